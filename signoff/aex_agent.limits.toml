@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 40000                       # twice the planned 20,000
+
+[limits]
+ir_drop_pct = 1.5                   # the partition's share of the 3% per rail; the top holds the other 1.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 2.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
