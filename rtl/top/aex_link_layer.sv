@@ -1,0 +1,129 @@
+// Mesh link: port registers at the pins, credit relay and link bring-up.
+module aex_link_layer
+  import aex_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                rst_n,
+  input  logic [47:0]         base_address,
+
+  // MESH PINS
+  output logic                mesh_req_valid,
+  output logic [REQ_BITS-1:0] mesh_req_data,
+  input  logic                mesh_req_credit,
+  input  logic                mesh_rsp_valid,
+  input  logic [RSP_BITS-1:0] mesh_rsp_data,
+  output logic                mesh_rsp_credit,
+  output logic                mesh_link_up,
+
+  // AGENT PARTITION
+  input  logic                agent_req_valid,
+  input  logic [REQ_BITS-1:0] agent_req_data,
+  output logic                agent_req_credit,
+  output logic                agent_rsp_valid,
+  output logic [RSP_BITS-1:0] agent_rsp_data,
+  input  logic                agent_rsp_credit,
+  output logic                link_up
+);
+
+  // Cycles after reset release before the link comes up. They cover the partition's
+  // own reset stages, so its credit counters are cleared before the stop sees link_up.
+  localparam int READY_CYCLES = 16;
+  localparam int COUNT_BITS = $clog2(READY_CYCLES) + 1;
+
+  localparam int ADDRESS_BITS = 48;
+
+  logic [COUNT_BITS-1:0]   ready_count_q;
+  logic                    link_ready;
+  logic                    link_up_q;
+  logic                    link_up_port_q;
+  logic [ADDRESS_BITS-1:0] base_q;
+  logic [ADDRESS_BITS-1:0] request_address;
+  logic [REQ_BITS-1:0]     request_data;
+  logic                    req_valid_port_q;
+  logic [REQ_BITS-1:0]     req_data_port_q;
+  logic                    req_credit_port_q;
+  logic                    rsp_valid_port_q;
+  logic [RSP_BITS-1:0]     rsp_data_port_q;
+  logic                    rsp_credit_port_q;
+
+  // LINK BRING-UP
+  assign link_ready = ready_count_q[COUNT_BITS-1];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ready_count_q <= '0;
+    end else if (!link_ready) begin
+      ready_count_q <= ready_count_q + 1'b1;
+    end
+  end
+
+  // The pin and the partition get separate registers with the same input, so the
+  // pin register drives nothing but its pin.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      link_up_q <= 1'b0;
+      link_up_port_q <= 1'b0;
+    end else begin
+      link_up_q <= link_ready;
+      link_up_port_q <= link_ready;
+    end
+  end
+
+  // REQUEST ADDRESS
+  // The partition sends the word's byte offset, and the base is added here. The local
+  // copy of the base keeps the long wire from the register block flop to flop.
+  always_ff @(posedge core_clk) begin
+    base_q <= base_address;
+  end
+
+  assign request_address = base_q + agent_req_data[REQ_ADDR_LSB +: ADDRESS_BITS];
+
+  always_comb begin
+    request_data = agent_req_data;
+    request_data[REQ_ADDR_LSB +: ADDRESS_BITS] = request_address;
+  end
+
+  // OUTPUT PORT REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      req_valid_port_q <= 1'b0;
+      rsp_credit_port_q <= 1'b0;
+    end else begin
+      req_valid_port_q <= agent_req_valid & link_up_q;
+      rsp_credit_port_q <= agent_rsp_credit & link_up_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    req_data_port_q <= request_data;
+  end
+
+  assign mesh_req_valid = req_valid_port_q;
+  assign mesh_req_data = req_data_port_q;
+  assign mesh_rsp_credit = rsp_credit_port_q;
+  assign mesh_link_up = link_up_port_q;
+
+  // INPUT PORT REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      req_credit_port_q <= 1'b0;
+      rsp_valid_port_q <= 1'b0;
+    end else begin
+      req_credit_port_q <= mesh_req_credit;
+      rsp_valid_port_q <= mesh_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rsp_data_port_q <= mesh_rsp_data;
+  end
+
+  // AGENT SIDE
+  // Credits and responses that reach the pins while the link is down belong to the
+  // link's previous life and are dropped.
+  assign agent_req_credit = req_credit_port_q & link_up_q;
+  assign agent_rsp_valid = rsp_valid_port_q & link_up_q;
+  assign agent_rsp_data = rsp_data_port_q;
+  assign link_up = link_up_q;
+
+endmodule
