@@ -1,0 +1,435 @@
+// Agent partition: four agents, their shared link port, completion stream and ring.
+module aex_agent
+  import aex_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            core_rst_n,
+  input  logic                            scan_en,
+  input  logic                            test_mode,
+  input  logic [AGENT_CHAINS-1:0]         scan_in,
+  output logic [AGENT_CHAINS-1:0]         scan_out,
+  input  logic [1:0]                      part_id,
+
+  // MESH LINK
+  input  logic                            link_up,
+  output logic                            req_valid,
+  output logic [REQ_BITS-1:0]             req_data,
+  input  logic                            req_credit,
+  input  logic                            rsp_valid,
+  input  logic [RSP_BITS-1:0]             rsp_data,
+  output logic                            rsp_credit,
+
+  // COMPLETION STREAM
+  output logic                            cmp_valid,
+  output logic [CMP_BITS-1:0]             cmp_data,
+  input  logic [NUM_BANKS-1:0]            cmp_credit,
+
+  // RUN CONTROL
+  input  logic [2:0]                      run_phase,
+  output logic                            init_done,
+  output logic                            run_done,
+  output logic                            drained,
+  output logic                            readback_done,
+  output logic [AGENTS_PER_PARTITION*ORT_DEPTH-1:0] ort_busy,
+
+  // REGISTER BUS
+  input  logic                            rb_req,
+  input  logic                            rb_write,
+  input  logic [RB_ADDR_BITS-1:0]         rb_addr,
+  input  logic [31:0]                     rb_wdata,
+  output logic                            rb_ack,
+  output logic                            rb_error,
+  output logic [31:0]                     rb_rdata,
+
+  // TRACE
+  input  logic [1:0]                      trace_mode,
+  input  logic [1:0]                      trace_bank,
+  input  logic [3:0]                      trace_agent,
+  output logic                            ev_valid,
+  output logic [EVENT_BITS-1:0]           ev_data
+);
+
+  localparam int AGENTS = AGENTS_PER_PARTITION;
+
+  logic [7:0]  stamp_q;
+  logic        phase_clear;
+
+  // CONFIGURATION
+  logic [AGENTS-1:0][31:0] op_count;
+  logic [AGENTS-1:0][23:0] mix;
+  logic [AGENTS-1:0][8:0]  word_base;
+  logic [AGENTS-1:0][8:0]  word_mask;
+  logic [AGENTS-1:0][31:0] seed;
+
+  // AGENT REQUESTS
+  logic [AGENTS-1:0]                agent_clk;
+  logic [AGENTS-1:0]                agent_active;
+  logic [AGENTS-1:0]                agent_req_valid;
+  logic [AGENTS-1:0]                agent_grant;
+  logic [AGENTS-1:0][2:0]           agent_req_opcode;
+  logic [AGENTS-1:0][TAG_BITS-1:0]  agent_req_tag;
+  logic [AGENTS-1:0][8:0]           agent_req_word;
+  logic [AGENTS-1:0][63:0]          agent_req_operand;
+  logic [AGENTS-1:0][63:0]          agent_req_compare;
+
+  // AGENT TABLES
+  logic [AGENTS-1:0][2:0]           agent_read_opcode;
+  logic [AGENTS-1:0][8:0]           agent_read_word;
+  logic [AGENTS-1:0][34:0]          agent_read_operand;
+  logic [AGENTS-1:0][63:0]          agent_read_compare;
+  logic [AGENTS-1:0]                agent_read_readback;
+  logic [AGENTS-1:0][ORT_DEPTH-1:0] agent_ort_busy;
+  logic [AGENTS-1:0][63:0]          agent_reservation;
+
+  // AGENT STATUS
+  logic [AGENTS-1:0]                agent_init_finished;
+  logic [AGENTS-1:0]                agent_run_finished;
+  logic [AGENTS-1:0]                agent_readback_finished;
+  logic [AGENTS-1:0][31:0]          issued;
+  logic [AGENTS-1:0][31:0]          completed;
+  logic [AGENTS-1:0][31:0]          cas_success;
+  logic [AGENTS-1:0][31:0]          sc_success;
+  logic [AGENTS-1:0][15:0]          cas_errors;
+  logic [AGENTS-1:0][15:0]          sc_errors;
+  logic [AGENTS-1:0][15:0]          status_errors;
+
+  // RESPONSE PATH
+  logic                head_valid;
+  logic [RSP_BITS-1:0] head_data;
+  logic [7:0]          head_stamp;
+  logic                buffer_empty;
+  logic [1:0]          head_agent;
+  logic                matched;
+  logic                dropped;
+  logic [2:0]          entry_opcode;
+  logic [8:0]          entry_word;
+  logic [34:0]         entry_operand;
+  logic [63:0]         entry_compare;
+  logic                entry_readback;
+  logic [63:0]         entry_reservation;
+  logic [15:0]         dropped_count;
+
+  logic                pop;
+  logic                outcome_status_ok;
+  logic                outcome_success;
+  logic                outcome_status_error;
+  logic                outcome_cas_error;
+  logic                outcome_sc_error;
+  logic [63:0]         outcome_value_after;
+  logic                advance;
+  logic [1:0]          advance_bank;
+  logic [63:0]         ring_entry;
+  logic                builder_empty;
+  logic [NUM_BANKS-1:0] bank_available;
+
+  logic                ring_read;
+  logic [7:0]          ring_index;
+  logic [63:0]         ring_data;
+  logic [7:0]          ring_head;
+
+  logic                error_valid;
+  logic [3:0]          error_code;
+
+  logic                drained_now;
+  logic                init_done_q;
+  logic                run_done_q;
+  logic                drained_q;
+  logic                readback_done_q;
+  logic [AGENTS*ORT_DEPTH-1:0] ort_busy_q;
+
+  assign phase_clear = run_phase == PHASE_CLEAR;
+
+  // CYCLE STAMP
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stamp_q <= '0;
+    end else begin
+      stamp_q <= stamp_q + 1'b1;
+    end
+  end
+
+  // REGISTERS
+  aex_agent_regs u_regs (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .run_phase    (run_phase),
+    .rb_req       (rb_req),
+    .rb_write     (rb_write),
+    .rb_addr      (rb_addr),
+    .rb_wdata     (rb_wdata),
+    .rb_ack       (rb_ack),
+    .rb_error     (rb_error),
+    .rb_rdata     (rb_rdata),
+    .op_count     (op_count),
+    .mix          (mix),
+    .word_base    (word_base),
+    .word_mask    (word_mask),
+    .seed         (seed),
+    .issued       (issued),
+    .completed    (completed),
+    .cas_errors   (cas_errors),
+    .sc_errors    (sc_errors),
+    .ort_busy     (agent_ort_busy),
+    .cas_success  (cas_success),
+    .sc_success   (sc_success),
+    .status_errors(status_errors),
+    .dropped_count(dropped_count),
+    .ring_read    (ring_read),
+    .ring_index   (ring_index),
+    .ring_data    (ring_data),
+    .ring_head    (ring_head)
+  );
+
+  // AGENTS
+  for (genvar a = 0; a < AGENTS; a++) begin : g_agent
+    logic rsp_event;
+
+    // The gate opens during reset so that the agent's flops take their reset values.
+    aex_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (agent_active[a] || !core_rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (agent_clk[a])
+    );
+
+    assign rsp_event = pop && matched && head_agent == 2'(a);
+
+    aex_agent_core #(
+      .AGENT_INDEX(a)
+    ) u_core (
+      .clk              (agent_clk[a]),
+      .rst_n            (core_rst_n),
+      .part_id          (part_id),
+      .run_phase        (run_phase),
+      .op_count         (op_count[a]),
+      .mix              (mix[a]),
+      .word_base        (word_base[a]),
+      .word_mask        (word_mask[a]),
+      .seed             (seed[a]),
+      .req_valid        (agent_req_valid[a]),
+      .req_grant        (agent_grant[a]),
+      .req_opcode       (agent_req_opcode[a]),
+      .req_tag          (agent_req_tag[a]),
+      .req_word         (agent_req_word[a]),
+      .req_operand      (agent_req_operand[a]),
+      .req_compare      (agent_req_compare[a]),
+      .read_tag         (head_data[RSP_TAG_LSB +: TAG_BITS]),
+      .read_opcode      (agent_read_opcode[a]),
+      .read_word        (agent_read_word[a]),
+      .read_operand     (agent_read_operand[a]),
+      .read_compare     (agent_read_compare[a]),
+      .read_readback    (agent_read_readback[a]),
+      .ort_busy         (agent_ort_busy[a]),
+      .reservation_value(agent_reservation[a]),
+      .rsp_event        (rsp_event),
+      .rsp_status_ok    (outcome_status_ok),
+      .rsp_success      (outcome_success),
+      .rsp_status_error (outcome_status_error),
+      .rsp_cas_error    (outcome_cas_error),
+      .rsp_sc_error     (outcome_sc_error),
+      .rsp_old          (head_data[RSP_OLD_LSB +: 64]),
+      .rsp_value_after  (outcome_value_after),
+      .init_finished    (agent_init_finished[a]),
+      .run_finished     (agent_run_finished[a]),
+      .readback_finished(agent_readback_finished[a]),
+      .active           (agent_active[a]),
+      .issued           (issued[a]),
+      .completed        (completed[a]),
+      .cas_success      (cas_success[a]),
+      .sc_success       (sc_success[a]),
+      .cas_errors       (cas_errors[a]),
+      .sc_errors        (sc_errors[a]),
+      .status_errors    (status_errors[a])
+    );
+  end
+
+  // REQUEST PORT
+  aex_request_arbiter u_arbiter (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .part_id      (part_id),
+    .link_up      (link_up),
+    .req_credit   (req_credit),
+    .agent_valid  (agent_req_valid),
+    .agent_opcode (agent_req_opcode),
+    .agent_tag    (agent_req_tag),
+    .agent_word   (agent_req_word),
+    .agent_operand(agent_req_operand),
+    .agent_compare(agent_req_compare),
+    .agent_grant  (agent_grant),
+    .req_valid    (req_valid),
+    .req_data     (req_data)
+  );
+
+  // RESPONSE PORT AND BUFFER
+  aex_response_buffer u_response_buffer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .link_up   (link_up),
+    .rsp_valid (rsp_valid),
+    .rsp_data  (rsp_data),
+    .stamp     (stamp_q),
+    .pop       (pop),
+    .head_valid(head_valid),
+    .head_data (head_data),
+    .head_stamp(head_stamp),
+    .empty     (buffer_empty),
+    .rsp_credit(rsp_credit)
+  );
+
+  aex_response_demux u_demux (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .clear            (phase_clear),
+    .part_id          (part_id),
+    .head_valid       (head_valid),
+    .head_agent_number(head_data[RSP_AGENT_LSB +: 4]),
+    .head_tag         (head_data[RSP_TAG_LSB +: TAG_BITS]),
+    .pop              (pop),
+    .ort_busy         (agent_ort_busy),
+    .agent_opcode     (agent_read_opcode),
+    .agent_word       (agent_read_word),
+    .agent_operand    (agent_read_operand),
+    .agent_compare    (agent_read_compare),
+    .agent_readback   (agent_read_readback),
+    .agent_reservation(agent_reservation),
+    .head_agent       (head_agent),
+    .matched          (matched),
+    .dropped          (dropped),
+    .entry_opcode     (entry_opcode),
+    .entry_word       (entry_word),
+    .entry_operand    (entry_operand),
+    .entry_compare    (entry_compare),
+    .entry_readback   (entry_readback),
+    .entry_reservation(entry_reservation),
+    .dropped_count    (dropped_count)
+  );
+
+  // COMPLETIONS
+  aex_completion_builder u_builder (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .part_id             (part_id),
+    .head_valid          (head_valid),
+    .head_matched        (matched),
+    .head_agent          (head_agent),
+    .head_tag            (head_data[RSP_TAG_LSB +: TAG_BITS]),
+    .head_status         (head_data[RSP_STATUS_LSB +: 2]),
+    .head_old            (head_data[RSP_OLD_LSB +: 64]),
+    .head_version        (head_data[RSP_VERSION_LSB +: VERSION_BITS]),
+    .head_stamp          (head_stamp),
+    .entry_opcode        (entry_opcode),
+    .entry_word          (entry_word),
+    .entry_operand       (entry_operand),
+    .entry_compare       (entry_compare),
+    .entry_readback      (entry_readback),
+    .entry_reservation   (entry_reservation),
+    .bank_available      (bank_available),
+    .ring_read           (ring_read),
+    .pop                 (pop),
+    .outcome_status_ok   (outcome_status_ok),
+    .outcome_success     (outcome_success),
+    .outcome_status_error(outcome_status_error),
+    .outcome_cas_error   (outcome_cas_error),
+    .outcome_sc_error    (outcome_sc_error),
+    .outcome_value_after (outcome_value_after),
+    .advance             (advance),
+    .advance_bank        (advance_bank),
+    .ring_entry          (ring_entry),
+    .cmp_valid           (cmp_valid),
+    .cmp_data            (cmp_data),
+    .empty               (builder_empty)
+  );
+
+  aex_bank_credits u_bank_credits (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .consume     (advance),
+    .consume_bank(advance_bank),
+    .cmp_credit  (cmp_credit),
+    .available   (bank_available)
+  );
+
+  aex_completion_ring u_ring (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .clear      (phase_clear),
+    .write      (advance),
+    .write_entry(ring_entry),
+    .read       (ring_read),
+    .read_index (ring_index),
+    .read_data  (ring_data),
+    .head       (ring_head)
+  );
+
+  // TRACE
+  // Error codes: 1 response naming no ORT entry, 2 CAS status disagreement, 3 SC with a
+  // wrong old value, 4 status error.
+  always_comb begin
+    error_valid = pop;
+    if (dropped) begin
+      error_code = 4'd1;
+    end else if (outcome_status_error) begin
+      error_code = 4'd4;
+    end else if (outcome_cas_error) begin
+      error_code = 4'd2;
+    end else if (outcome_sc_error) begin
+      error_code = 4'd3;
+    end else begin
+      error_valid = 1'b0;
+      error_code = 4'd0;
+    end
+  end
+
+  aex_agent_trace u_trace (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .trace_mode    (trace_mode),
+    .trace_agent   (trace_agent),
+    .stamp         (stamp_q),
+    .issue_valid   (req_valid),
+    .issue_agent   (req_data[REQ_AGENT_LSB +: 4]),
+    .issue_opcode  (req_data[REQ_OP_LSB +: 3]),
+    .issue_tag     (req_data[REQ_TAG_LSB +: 3]),
+    .issue_word    (req_data[REQ_ADDR_LSB + 3 +: WORD_BITS]),
+    .issue_operand (req_data[REQ_OPERAND_LSB +: 37]),
+    .error_valid   (error_valid),
+    .error_code    (error_code),
+    .error_agent   (head_data[RSP_AGENT_LSB +: 4]),
+    .error_tag     (head_data[RSP_TAG_LSB +: 3]),
+    .error_word    (matched ? entry_word : 9'd0),
+    .error_value   (head_data[RSP_OLD_LSB +: 44]),
+    .ev_valid      (ev_valid),
+    .ev_data       (ev_data)
+  );
+
+  // RUN STATUS
+  assign drained_now = !(|agent_ort_busy) && buffer_empty && builder_empty;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      init_done_q <= 1'b0;
+      run_done_q <= 1'b0;
+      drained_q <= 1'b0;
+      readback_done_q <= 1'b0;
+      ort_busy_q <= '0;
+    end else begin
+      init_done_q <= run_phase == PHASE_INIT && (&agent_init_finished) && drained_now;
+      run_done_q <= run_phase == PHASE_RUN && (&agent_run_finished);
+      drained_q <= drained_now;
+      readback_done_q <= (part_id == 2'd0 || part_id == 2'd3)
+                      || (run_phase == PHASE_READBACK && (&agent_readback_finished) && drained_now);
+      ort_busy_q <= agent_ort_busy;
+    end
+  end
+
+  assign init_done = init_done_q;
+  assign run_done = run_done_q;
+  assign drained = drained_q;
+  assign readback_done = readback_done_q;
+  assign ort_busy = ort_busy_q;
+
+  // Chains are stitched after placement, so the scan outputs start tied low.
+  assign scan_out = '0;
+
+endmodule
