@@ -1,0 +1,39 @@
+// Failed CAS and store-conditional counters of every agent, taken at the ingress registers.
+module aex_checker_failed
+  import aex_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     clear,
+  input  logic [NUM_PARTITIONS-1:0]                ingress_valid,
+  input  logic [NUM_PARTITIONS-1:0][CMP_BITS-1:0]  ingress_data,
+  output logic [NUM_AGENTS-1:0][31:0]              failed
+);
+
+  // Stream p carries only agents 4p to 4p+3, so each stream owns four counters and one
+  // incrementer, and the agent's low two bits pick the counter.
+  for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_stream
+    logic [2:0]  opcode;
+    logic [1:0]  local_agent;
+    logic        event_failed;
+    logic [31:0] incremented;
+
+    assign opcode       = ingress_data[p][CMP_OP_LSB +: 3];
+    assign local_agent  = ingress_data[p][CMP_AGENT_LSB +: 2];
+    assign event_failed = ingress_valid[p]
+                       && ((opcode == OP_CAS) || (opcode == OP_STORE_COND))
+                       && !ingress_data[p][CMP_SUCCESS_BIT];
+    assign incremented  = failed[p * AGENTS_PER_PARTITION + 32'(local_agent)] + 32'd1;
+
+    for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_agent
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          failed[p * AGENTS_PER_PARTITION + a] <= '0;
+        end else if (event_failed && (local_agent == 2'(a))) begin
+          failed[p * AGENTS_PER_PARTITION + a] <= incremented;
+        end
+      end
+    end
+  end
+
+endmodule
