@@ -35,8 +35,9 @@ module aex_ahb_bridge (
 
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
-    BRIDGE_HOLD1,
-    BRIDGE_HOLD2,
+    BRIDGE_DATA,
+    BRIDGE_CHECK,
+    BRIDGE_SEND,
     BRIDGE_WAIT,
     BRIDGE_ERROR
   } bridge_state_t;
@@ -119,17 +120,18 @@ module aex_ahb_bridge (
   assign legal_size = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'd0);
 
   assign launch = bridge_rst_n
-               && (state_q == BRIDGE_HOLD2)
+               && (state_q == BRIDGE_SEND)
                && hresetn_sync
                && core_ready_sync
                && handshake_ready
                && handshake_idle;
 
   // ACCESS STATE
-  // An access is sent no earlier than two cycles after its address phase, and only if
-  // the synchronized reset is still high then, which shows that the pin was high at
-  // the address phase. An address phase that met an asynchronous reset assertion is
-  // answered with ERROR and never reaches the core.
+  // The write data is taken at the first edge of the data phase, and the access is sent
+  // no earlier than two cycles later, only if the synchronized reset is still high
+  // then. That shows the pin was high from the address phase to the data edge, so an
+  // access that met an asynchronous reset assertion is answered with ERROR and never
+  // reaches the core.
   always_ff @(posedge ahb_hclk) begin
     if (!bridge_rst_n) begin
       state_q <= BRIDGE_IDLE;
@@ -144,17 +146,20 @@ module aex_ahb_bridge (
           if (transfer) begin
             hreadyout_q <= 1'b0;
             if (legal_size) begin
-              state_q <= BRIDGE_HOLD1;
+              state_q <= BRIDGE_DATA;
             end else begin
               hresp_q <= 1'b1;
               state_q <= BRIDGE_ERROR;
             end
           end
         end
-        BRIDGE_HOLD1: begin
-          state_q <= BRIDGE_HOLD2;
+        BRIDGE_DATA: begin
+          state_q <= BRIDGE_CHECK;
         end
-        BRIDGE_HOLD2: begin
+        BRIDGE_CHECK: begin
+          state_q <= BRIDGE_SEND;
+        end
+        BRIDGE_SEND: begin
           if (!hresetn_sync || !core_ready_sync) begin
             hresp_q <= 1'b1;
             state_q <= BRIDGE_ERROR;
@@ -186,9 +191,9 @@ module aex_ahb_bridge (
   end
 
   // HELD REQUEST
-  // Not reset. The address changes only at an address phase and the write data only
-  // when a request is sent, and neither can happen while the core side may still be
-  // sampling the previous request.
+  // Not reset. The address and write data change only in the first two cycles of an
+  // access, which cannot begin while the core side may still be sampling the previous
+  // request.
   always_ff @(posedge ahb_hclk) begin
     if (bridge_rst_n && transfer) begin
       address_q <= ahb_haddr[11:2];
@@ -197,7 +202,7 @@ module aex_ahb_bridge (
   end
 
   always_ff @(posedge ahb_hclk) begin
-    if (launch) begin
+    if (bridge_rst_n && (state_q == BRIDGE_DATA)) begin
       wdata_q <= ahb_hwdata;
     end
   end
