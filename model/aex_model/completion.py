@@ -1,7 +1,7 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from .constants import (OP_CAS, OP_FETCH_ADD, OP_LOAD, OP_LOAD_EXCL, OP_STORE,
-                        OP_STORE_COND, OP_SWAP, STATUS_ERROR, STATUS_OK)
+                        OP_STORE_COND, OP_SWAP, STATUS_FAIL, STATUS_OK)
 from .hashing import design_hash, signature
 from .values import MASK64, next_version, value_fields
 
@@ -9,7 +9,6 @@ from .values import MASK64, next_version, value_fields
 ERROR_CAS_STATUS = "cas_status"
 ERROR_SC_OLD_VALUE = "sc_old_value"
 ERROR_STATUS = "status_error"
-ERROR_UNEXPECTED_FAIL = "unexpected_fail"
 
 SEQUENCE_FIELD_MASK = (1 << 19) - 1
 
@@ -28,12 +27,15 @@ class Completion:
 
 def _write_completion(request, success, old, old_version, new, hash_function):
     new_version = next_version(old_version)
+    sequence = 0
+    if request.opcode != OP_FETCH_ADD:
+        sequence = value_fields(new)[1] & SEQUENCE_FIELD_MASK
     return Completion(word=request.word,
                       agent=request.agent,
                       opcode=request.opcode,
                       success=success,
                       readback=False,
-                      sequence=value_fields(new)[1] & SEQUENCE_FIELD_MASK,
+                      sequence=sequence,
                       delta=(new - old) & MASK64,
                       signature=signature(old, old_version, new, new_version, hash_function))
 
@@ -46,19 +48,18 @@ def _empty_completion(request, success):
 def build_completion(request, response, reservation_value=None, hash_function=design_hash):
     opcode = request.opcode
 
-    if response.status == STATUS_ERROR:
+    # FAIL is a legal status only for CAS and SC
+    legal = response.status == STATUS_OK or (response.status == STATUS_FAIL
+                                             and opcode in (OP_CAS, OP_STORE_COND))
+    if not legal:
         return _empty_completion(request, False), ERROR_STATUS
 
     if opcode == OP_FETCH_ADD:
-        if response.status != STATUS_OK:
-            return _empty_completion(request, False), ERROR_UNEXPECTED_FAIL
         new = (response.old + request.operand) & MASK64
         completion = _write_completion(request, True, response.old, response.version, new, hash_function)
         return completion, None
 
     if opcode == OP_SWAP:
-        if response.status != STATUS_OK:
-            return _empty_completion(request, False), ERROR_UNEXPECTED_FAIL
         completion = _write_completion(request, True, response.old, response.version,
                                        request.operand, hash_function)
         return completion, None
@@ -83,9 +84,12 @@ def build_completion(request, response, reservation_value=None, hash_function=de
                                        request.operand, hash_function)
         return completion, error
 
-    if opcode in (OP_LOAD, OP_LOAD_EXCL, OP_STORE):
-        if response.status != STATUS_OK:
-            return _empty_completion(request, False), ERROR_UNEXPECTED_FAIL
+    if opcode == OP_STORE:
+        # A store's completion carries the sequence field of the value it wrote
+        completion = _empty_completion(request, True)
+        return replace(completion, sequence=value_fields(request.operand)[1] & SEQUENCE_FIELD_MASK), None
+
+    if opcode in (OP_LOAD, OP_LOAD_EXCL):
         return _empty_completion(request, True), None
 
     raise ValueError(f"unknown opcode {opcode}")

@@ -1,24 +1,37 @@
 from dataclasses import dataclass
 
-# Galois form, shifting right. The taps give x^32 + x^22 + x^2 + x + 1, a maximal-length polynomial.
+# Galois form, shifting towards bit 0, x^32 + x^22 + x^2 + x + 1
 DEFAULT_WIDTH = 32
 DEFAULT_TAPS = 0x80200003
-DEFAULT_SEED = 0x1D872B41
+STEPS_PER_DRAW = 32
+RESET_STATE = 1
+DEFAULT_SEED_HIGH = 0x9E3779B
+
+
+def agent_seed(seed, agent):
+    # A zero SEED register gives every agent its own fixed seed
+    return seed if seed else (DEFAULT_SEED_HIGH << 4) | agent
 
 
 class Lfsr:
-    def __init__(self, seed=0, width=DEFAULT_WIDTH, taps=DEFAULT_TAPS):
+    def __init__(self, seed=RESET_STATE, width=DEFAULT_WIDTH, taps=DEFAULT_TAPS,
+                 steps_per_draw=STEPS_PER_DRAW):
         self.width = width
         self.mask = (1 << width) - 1
         self.taps = taps & self.mask
-        # A zero seed would lock the register, so the register takes a fixed non-zero default instead
-        self.state = (seed & self.mask) or (DEFAULT_SEED & self.mask) or 1
+        self.steps_per_draw = steps_per_draw
+        self.state = seed & self.mask
 
     def step(self):
         low_bit = self.state & 1
         self.state >>= 1
         if low_bit:
             self.state ^= self.taps
+        return self.state
+
+    def advance(self):
+        for _ in range(self.steps_per_draw):
+            self.step()
         return self.state
 
     def period(self, limit):
@@ -48,13 +61,12 @@ class Draw:
 
 def decode_draw(state, mix, layout=DrawLayout()):
     slot = (state >> layout.slot_lsb) & 7
-    kind = (mix >> (3 * slot)) & 7
     addend = (state >> layout.addend_lsb) & 0xFF
     # A zero addend would repeat a value, so it becomes 1
     if addend == 0:
         addend = 1
     return Draw(slot=slot,
-                kind=kind,
+                kind=(mix >> (3 * slot)) & 7,
                 word_offset=(state >> layout.word_lsb) & 0x1FF,
                 addend=addend,
                 table_index=(state >> layout.table_lsb) & 3)

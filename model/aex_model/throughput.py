@@ -9,12 +9,14 @@ from .constants import (AGENTS_PER_PARTITION, BANK_QUEUE_DEPTH, CORE_CLOCK_GHZ,
 TARGET_PER_CYCLE = 2.8
 
 
+# Cycle counts of the RTL: grant to reuse of an ORT entry, completion leaving the stall point to its
+# bank arbitration, pop to the credit being usable at the stall point, buffer pop to a new response
 @dataclass(frozen=True)
 class Timing:
     round_trip: int = 25
-    stall_to_arbitration: int = 5
-    bank_credit_return: int = 3
-    response_credit_loop: int = 5
+    stall_to_arbitration: int = 4
+    bank_credit_return: int = 2
+    response_credit_loop: int = 6
 
 
 def ideal_rate(ort_depth, round_trip):
@@ -75,7 +77,6 @@ class _Partition:
         self.buffer = deque()
         self.response_credits = RSP_BUFFER_DEPTH
         self.credit_returns = deque()
-        self.stage0 = None
         self.stage1 = None
         self.bank_credits = [queue_depth] * NUM_BANKS
         self.bank_returns = deque()
@@ -88,7 +89,7 @@ def simulate(ort_depth, timing=Timing(), workload="uniform", queue_depth=BANK_QU
     partitions = [_Partition(index, ort_depth, queue_depth) for index in range(NUM_PARTITIONS)]
     queues = [[deque() for _ in range(NUM_PARTITIONS)] for _ in range(NUM_BANKS)]
     bank_pointer = [0] * NUM_BANKS
-    response_delay = timing.round_trip - 2
+    response_delay = timing.round_trip - 1
     retired = 0
     stalled = 0
 
@@ -131,17 +132,10 @@ def simulate(ort_depth, timing=Timing(), workload="uniform", queue_depth=BANK_QU
                 elif measuring:
                     stalled += 1
 
-            # STAGE 0 TO STAGE 1 frees the ORT entry
+            # BUFFER POP into the stall point frees the ORT entry
             freed = None
-            if part.stage1 is None and part.stage0 is not None:
-                agent, word = part.stage0
-                part.stage1 = word
-                part.stage0 = None
-                freed = agent
-
-            # BUFFER POP
-            if part.stage0 is None and part.buffer:
-                part.stage0 = part.buffer.popleft()
+            if part.stage1 is None and part.buffer:
+                freed, part.stage1 = part.buffer.popleft()
                 part.credit_returns.append(cycle + timing.response_credit_loop)
 
             # REQUEST ARBITER: one request per cycle on the link
