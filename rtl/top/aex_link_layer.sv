@@ -31,13 +31,17 @@ module aex_link_layer
   localparam int COUNT_BITS = $clog2(READY_CYCLES) + 1;
 
   localparam int ADDRESS_BITS = 48;
+  localparam int OFFSET_BITS = 12;
 
   logic [COUNT_BITS-1:0]   ready_count_q;
   logic                    link_ready;
   logic                    link_up_q;
   logic                    link_up_port_q;
   logic [ADDRESS_BITS-1:0] base_q;
+  logic [ADDRESS_BITS-1:OFFSET_BITS] base_high_next;
+  logic [OFFSET_BITS:0]    low_sum;
   logic [ADDRESS_BITS-1:0] request_address;
+  logic                    unused_offset_bits;
   logic [REQ_BITS-1:0]     request_data;
   logic                    req_valid_port_q;
   logic [REQ_BITS-1:0]     req_data_port_q;
@@ -70,13 +74,22 @@ module aex_link_layer
   end
 
   // REQUEST ADDRESS
-  // The partition sends the word's byte offset, and the base is added here. The local
-  // copy of the base keeps the long wire from the register block flop to flop.
+  // The partition sends the word's byte offset, below 4 KB, and the base is added here.
+  // Only the low twelve bits are added on the partition's path, and their carry selects
+  // the base's upper bits or those plus one, which depend on the static base alone. The
+  // local copy of the base keeps the long wire from the register block flop to flop.
   always_ff @(posedge core_clk) begin
     base_q <= base_address;
   end
 
-  assign request_address = base_q + agent_req_data[REQ_ADDR_LSB +: ADDRESS_BITS];
+  assign low_sum = {1'b0, base_q[OFFSET_BITS-1:0]} + {1'b0, agent_req_data[REQ_ADDR_LSB +: OFFSET_BITS]};
+  assign base_high_next = base_q[ADDRESS_BITS-1:OFFSET_BITS] + 1'b1;
+  assign request_address[OFFSET_BITS-1:0] = low_sum[OFFSET_BITS-1:0];
+  assign request_address[ADDRESS_BITS-1:OFFSET_BITS] = low_sum[OFFSET_BITS]
+                                                       ? base_high_next
+                                                       : base_q[ADDRESS_BITS-1:OFFSET_BITS];
+
+  assign unused_offset_bits = |agent_req_data[REQ_ADDR_LSB + OFFSET_BITS +: ADDRESS_BITS - OFFSET_BITS];
 
   always_comb begin
     request_data = agent_req_data;

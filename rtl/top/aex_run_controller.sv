@@ -97,9 +97,6 @@ module aex_run_controller
   logic [2:0]                      cause_next;
   logic                            timed_out;
   logic [7:0]                      stuck_next;
-  logic [32:0]                     run_cycles_sum;
-  logic [32:0]                     drain_cycles_sum;
-  logic [32:0]                     readback_cycles_sum;
 
   // STATUS INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -243,9 +240,7 @@ module aex_run_controller
   end
 
   // CYCLE COUNTERS
-  assign run_cycles_sum = {1'b0, run_cycles_q} + 33'd1;
-  assign drain_cycles_sum = {1'b0, drain_cycles_q} + 33'd1;
-  assign readback_cycles_sum = {1'b0, readback_cycles_q} + 33'd1;
+  // Each counter stops at all ones.
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || start_accepted) begin
@@ -253,14 +248,14 @@ module aex_run_controller
       drain_cycles_q <= '0;
       readback_cycles_q <= '0;
     end else begin
-      if ((phase_q == PHASE_RUN) && !run_cycles_sum[32]) begin
-        run_cycles_q <= run_cycles_sum[31:0];
+      if ((phase_q == PHASE_RUN) && !(&run_cycles_q)) begin
+        run_cycles_q <= run_cycles_q + 32'd1;
       end
-      if ((phase_q == PHASE_DRAIN) && !drain_cycles_sum[32]) begin
-        drain_cycles_q <= drain_cycles_sum[31:0];
+      if ((phase_q == PHASE_DRAIN) && !(&drain_cycles_q)) begin
+        drain_cycles_q <= drain_cycles_q + 32'd1;
       end
-      if ((phase_q == PHASE_READBACK) && !readback_cycles_sum[32]) begin
-        readback_cycles_q <= readback_cycles_sum[31:0];
+      if ((phase_q == PHASE_READBACK) && !(&readback_cycles_q)) begin
+        readback_cycles_q <= readback_cycles_q + 32'd1;
       end
     end
   end

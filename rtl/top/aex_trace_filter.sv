@@ -27,6 +27,7 @@ module aex_trace_filter
   logic [TRACE_BITS-1:0]              trace_data_q;
   logic                               gap_pending_q;
   logic [31:0]                        lost_count_q;
+  logic [2:0]                         lost_now_q;
 
   logic [SOURCES-1:0]                 selected;
   logic [2:0]                         source;
@@ -85,13 +86,24 @@ module aex_trace_filter
 
   assign any_event = |event_valid_q;
   assign lost_now = valid_count - 3'(any_event);
-  assign lost_sum = {1'b0, lost_count_q} + {30'd0, lost_now};
+
+  // The count takes a cycle's losses one cycle later, so a clear keeps the losses of the
+  // cycle before it.
+  assign lost_sum = {1'b0, lost_count_q} + {30'd0, lost_now_q};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lost_now_q <= '0;
+    end else begin
+      lost_now_q <= lost_now;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lost_count_q <= '0;
     end else if (lost_clear) begin
-      lost_count_q <= {29'd0, lost_now};
+      lost_count_q <= {29'd0, lost_now_q};
     end else if (!lost_sum[32]) begin
       lost_count_q <= lost_sum[31:0];
     end else begin
