@@ -1,4 +1,4 @@
-// Checker partition: completion routing, bank sums and signatures, readback compare and lock-owner rings.
+// Checker partition with completion routing, bank sums and signatures, readback compare and lock-owner rings.
 module aex_checker
   import aex_pkg::*;
 (
@@ -143,7 +143,7 @@ module aex_checker
     end
   end
 
-  // INGRESS, cycle 4
+  // INGRESS, CYCLE 4
   assign port_valid = {cmp3_valid, cmp2_valid, cmp1_valid, cmp0_valid};
   assign port_data  = {cmp3_data, cmp2_data, cmp1_data, cmp0_data};
 
@@ -158,7 +158,7 @@ module aex_checker
     );
   end
 
-  // ROUTER, cycles 5 and 6
+  // ROUTER, CYCLES 5 AND 6
   aex_checker_router u_router (
     .clk                (core_clk),
     .rst_n              (rst_n),
@@ -191,7 +191,7 @@ module aex_checker
   assign cmp2_credit = credit[2];
   assign cmp3_credit = credit[3];
 
-  // BANKS, cycles 7 and 8
+  // BANKS, CYCLES 7 AND 8
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     aex_checker_bank #(
       .BANK(b)

@@ -1,4 +1,4 @@
-// One checker bank: read-modify-write of each word's sum and signature with a one-deep bypass.
+// Checker bank that updates each word's sum and signature by read-modify-write with a one-deep bypass.
 module aex_checker_bank
   import aex_pkg::*;
 #(
@@ -105,7 +105,8 @@ module aex_checker_bank
     .gated_clk  (data_clk)
   );
 
-  // B1, cycle 7: row address to both macros
+  // B1, CYCLE 7
+  // Row address to both macros
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       b1_valid <= 1'b0;
@@ -166,7 +167,8 @@ module aex_checker_bank
     b2_stamp          <= read_stamp;
   end
 
-  // B2, cycle 8: read data or bypass, add, write both macros
+  // B2, CYCLE 8
+  // Read data or bypass, add, write both macros
   assign sum_base       = (sum_read & {64{b2_select_read}}) | (sum_bypass & {64{b2_select_bypass}});
   assign signature_base = (signature_read & {64{b2_select_read}})
                         | (signature_bypass & {64{b2_select_bypass}});

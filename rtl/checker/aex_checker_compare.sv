@@ -1,4 +1,4 @@
-// Readback compare results: words compared, mismatches and the first failing word.
+// Readback compare results with the words compared, the mismatch count and the first failing word.
 module aex_checker_compare
   import aex_pkg::*;
 (
@@ -46,7 +46,8 @@ module aex_checker_compare
 
   assign compared_next = compared + (WORD_BITS + 1)'(compared_now);
 
-  // FIRST FAILURE, lowest bank first within a cycle
+  // FIRST FAILURE
+  // Within one cycle the lowest bank counts as first.
   always_comb begin
     first_found         = 1'b0;
     found_word          = result_word[0];
@@ -62,7 +63,7 @@ module aex_checker_compare
     end
   end
 
-  // ACCUMULATION, cleared by a new run
+  // ACCUMULATION
   always_ff @(posedge clk) begin
     if (!rst_n || (phase == PHASE_CLEAR)) begin
       compared    <= '0;

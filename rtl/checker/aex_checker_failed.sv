@@ -1,4 +1,4 @@
-// Failed CAS and store-conditional counters of every agent, taken at the ingress registers.
+// Failed CAS and store-conditional counters of every agent, taken from the ingress registers.
 module aex_checker_failed
   import aex_pkg::*;
 (
@@ -14,22 +14,37 @@ module aex_checker_failed
   // incrementer, and the agent's low two bits pick the counter.
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_stream
     logic [2:0]  opcode;
-    logic [1:0]  local_agent;
     logic        event_failed;
+    logic        counted;
+    logic [1:0]  counted_agent;
     logic [31:0] incremented;
 
+    // FAILED COMPLETION, CYCLE 5
     assign opcode       = ingress_data[p][CMP_OP_LSB +: 3];
-    assign local_agent  = ingress_data[p][CMP_AGENT_LSB +: 2];
     assign event_failed = ingress_valid[p]
                        && ((opcode == OP_CAS) || (opcode == OP_STORE_COND))
                        && !ingress_data[p][CMP_SUCCESS_BIT];
-    assign incremented  = failed[p * AGENTS_PER_PARTITION + 32'(local_agent)] + 32'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counted <= 1'b0;
+      end else begin
+        counted <= event_failed;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      counted_agent <= ingress_data[p][CMP_AGENT_LSB +: 2];
+    end
+
+    // COUNT, CYCLE 6
+    assign incremented = failed[p * AGENTS_PER_PARTITION + 32'(counted_agent)] + 32'd1;
 
     for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_agent
       always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
           failed[p * AGENTS_PER_PARTITION + a] <= '0;
-        end else if (event_failed && (local_agent == 2'(a))) begin
+        end else if (counted && (counted_agent == 2'(a))) begin
           failed[p * AGENTS_PER_PARTITION + a] <= incremented;
         end
       end

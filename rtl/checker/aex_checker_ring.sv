@@ -1,4 +1,4 @@
-// Lock-owner ring of two banks: a two-entry queue into a 256-entry memory, with a register read port.
+// Lock-owner ring of two banks, a two-entry queue into a 256-entry memory with a register read port.
 module aex_checker_ring (
   input  logic             clk,
   input  logic             rst_n,

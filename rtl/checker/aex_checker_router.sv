@@ -1,42 +1,42 @@
-// Stream-to-bank router: a queue per stream and bank pair, an arbiter per bank and the stream credits.
+// Router with a queue per stream and bank pair, a round-robin arbiter per bank and the stream credits.
 module aex_checker_router
   import aex_pkg::*;
 #(
   parameter int STREAM_BITS = $clog2(NUM_PARTITIONS),
   parameter int SLOT_BITS = $clog2(BANK_QUEUE_DEPTH)
 ) (
-  input  logic                                          clk,
-  input  logic                                          rst_n,
-  input  logic                                          scan_en,
+  input  logic                                                 clk,
+  input  logic                                                 rst_n,
+  input  logic                                                 scan_en,
 
   // Ingress registers
-  input  logic [NUM_PARTITIONS-1:0]                     ingress_valid,
-  input  logic [NUM_PARTITIONS-1:0][CMP_BITS-1:0]       ingress_data,
+  input  logic [NUM_PARTITIONS-1:0]                            ingress_valid,
+  input  logic [NUM_PARTITIONS-1:0][CMP_BITS-1:0]              ingress_data,
 
   // Arbitration, cycle 6
-  input  logic                                          grant_enable,
-  output logic [NUM_BANKS-1:0]                          pending,
-  output logic [NUM_BANKS-1:0]                          grant_valid,
-  output logic [NUM_BANKS-1:0][STREAM_BITS-1:0]          grant_stream,
-  output logic [NUM_BANKS-1:0][SLOT_BITS-1:0]            grant_slot,
-  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]            grant_row,
-  output logic                                          empty,
+  input  logic                                                 grant_enable,
+  output logic [NUM_BANKS-1:0]                                 pending,
+  output logic [NUM_BANKS-1:0]                                 grant_valid,
+  output logic [NUM_BANKS-1:0][STREAM_BITS-1:0]                grant_stream,
+  output logic [NUM_BANKS-1:0][SLOT_BITS-1:0]                  grant_slot,
+  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]                   grant_row,
+  output logic                                                 empty,
 
   // Entry read of each bank's granted slot, cycle 7
-  input  logic [NUM_BANKS-1:0]                          read_enable,
-  input  logic [NUM_BANKS-1:0][STREAM_BITS-1:0]          read_stream,
-  input  logic [NUM_BANKS-1:0][SLOT_BITS-1:0]            read_slot,
-  output logic [NUM_BANKS-1:0][63:0]                    read_delta,
-  output logic [NUM_BANKS-1:0][63:0]                    read_signature,
-  output logic [NUM_BANKS-1:0][3:0]                     read_agent,
-  output logic [NUM_BANKS-1:0][2:0]                     read_opcode,
-  output logic [NUM_BANKS-1:0]                          read_success,
-  output logic [NUM_BANKS-1:0]                          read_readback,
-  output logic [NUM_BANKS-1:0][CMP_SEQ_BITS-1:0]        read_owner_sequence,
-  output logic [NUM_BANKS-1:0][CMP_STAMP_BITS-1:0]      read_stamp,
+  input  logic [NUM_BANKS-1:0]                                 read_enable,
+  input  logic [NUM_BANKS-1:0][STREAM_BITS-1:0]                read_stream,
+  input  logic [NUM_BANKS-1:0][SLOT_BITS-1:0]                  read_slot,
+  output logic [NUM_BANKS-1:0][63:0]                           read_delta,
+  output logic [NUM_BANKS-1:0][63:0]                           read_signature,
+  output logic [NUM_BANKS-1:0][3:0]                            read_agent,
+  output logic [NUM_BANKS-1:0][2:0]                            read_opcode,
+  output logic [NUM_BANKS-1:0]                                 read_success,
+  output logic [NUM_BANKS-1:0]                                 read_readback,
+  output logic [NUM_BANKS-1:0][CMP_SEQ_BITS-1:0]               read_owner_sequence,
+  output logic [NUM_BANKS-1:0][CMP_STAMP_BITS-1:0]             read_stamp,
 
   // Credits, bit b of a stream's credit for bank b
-  output logic [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]      credit
+  output logic [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]             credit
 );
 
   typedef struct packed {
@@ -53,13 +53,13 @@ module aex_checker_router
 
   localparam int ENTRY_BITS = $bits(entry_t);
 
-  entry_t [NUM_PARTITIONS-1:0]                                   incoming;
-  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                    push;
-  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                    pop;
-  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                    nonempty;
-  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0][SLOT_BITS-1:0]      head;
+  entry_t [NUM_PARTITIONS-1:0]                                      incoming;
+  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                       push;
+  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                       pop;
+  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0]                       nonempty;
+  logic   [NUM_PARTITIONS-1:0][NUM_BANKS-1:0][SLOT_BITS-1:0]        head;
   entry_t [NUM_PARTITIONS-1:0][NUM_BANKS-1:0][BANK_QUEUE_DEPTH-1:0] slots;
-  entry_t [NUM_BANKS-1:0]                                        selected;
+  entry_t [NUM_BANKS-1:0]                                           selected;
 
   // ENTRY FROM THE COMPLETION
   for (genvar s = 0; s < NUM_PARTITIONS; s++) begin : g_incoming
@@ -74,7 +74,7 @@ module aex_checker_router
     assign incoming[s].row            = ingress_data[s][CMP_WORD_LSB + 2 +: ROW_BITS];
   end
 
-  // QUEUES, cycle 5
+  // QUEUES, CYCLE 5
   for (genvar s = 0; s < NUM_PARTITIONS; s++) begin : g_stream
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
       assign push[s][b] = ingress_valid[s] && (ingress_data[s][CMP_WORD_LSB +: 2] == 2'(b));
@@ -97,7 +97,7 @@ module aex_checker_router
     end
   end
 
-  // ARBITRATION, cycle 6
+  // ARBITRATION, CYCLE 6
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_arbiter
     logic [NUM_PARTITIONS-1:0] request;
 
@@ -137,7 +137,7 @@ module aex_checker_router
     end
   end
 
-  // SLOT READ, cycle 7
+  // SLOT READ, CYCLE 7
   // The granted slot is read in the cycle after its pop. Its stream has no credit for it
   // until the pop's credit pulse, so the slot can't be written before it is read.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_read

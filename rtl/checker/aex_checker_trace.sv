@@ -1,4 +1,4 @@
-// Trace events of the checker: retirements of one bank, or readback mismatches.
+// Trace events of the checker, the retirements of one bank or the readback mismatches.
 module aex_checker_trace
   import aex_pkg::*;
 #(
@@ -47,7 +47,7 @@ module aex_checker_trace
 
   assign failed = result_valid & (result_sum_bad | result_signature_bad);
 
-  // MISMATCH PICK, lowest bank first
+  // MISMATCH PICK
   always_comb begin
     error_found  = 1'b0;
     error_bank   = '0;
@@ -61,7 +61,7 @@ module aex_checker_trace
     end
   end
 
-  // Error code bits: 0 sum mismatch, 1 signature mismatch, 3 an earlier mismatch event was lost
+  // Code bit 0 is a sum mismatch, bit 1 a signature mismatch, and bit 3 marks an event after a lost one.
   assign error_code = {gap, 1'b0, result_signature_bad[error_bank], result_sum_bad[error_bank]};
 
   // EVENT SELECT
