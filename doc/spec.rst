@@ -1,0 +1,1110 @@
+===========================
+Ashbourne-AEX specification
+===========================
+
+Design
+======
+
+Ashbourne-AEX is the atomic-operation contention exerciser of the fabric-validation die.
+Sixteen agents issue fetch-add, swap, compare-and-swap (CAS) and load-exclusive/store-conditional
+(LL/SC) to a pool of 512 hot 64-bit words through four credited links to the coherent mesh.
+A checker keeps, for every word, the sum of all changes made to it and a signature of its values.
+At the end of a run every word is read back. It must equal its initial value plus its sum, and its
+signature must match, which shows that the word's history has one legal order.
+
+In normal operation software configures the agents and the top over the AHB-Lite port and writes
+START. The run controller then clears the checker's banks, stores the initial values, lets every
+agent issue its configured number of operations, waits until all of them have completed and
+retired, reads the 512 words back and compares them. The result goes to status registers and
+``irq`` is raised. Software then reads the result and the error counters and, if it wishes, the
+completion and lock-owner rings.
+
+The block is built in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as a top with five hardened partitions,
+in a strip of about 6:1 between the mesh stop row to the north and the debug funnel to the south.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Core clock
+     - 1.1 GHz (0.909 ns)
+   * - Agents
+     - 16, four in each of four agent partitions
+   * - Hot words
+     - 512 of 64 bits, in four checker banks
+   * - Outstanding requests per agent
+     - ``ORT_DEPTH`` = 5 (see `Latency and throughput`_)
+   * - Sustained rate
+     - at least 2.8 completions retired per cycle (3.1 G atomics/s)
+   * - Response to bank update
+     - 8 cycles without contention, 10 at most
+   * - Size
+     - about 114,000 cells and 14 SRAM macros
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 16 24
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``aex_top``
+     - 1
+     - 10,000 of its own
+     - none
+   * - agent partition
+     - ``aex_agent``
+     - ``u_agent0`` to ``u_agent3``
+     - 20,000 each
+     - 1 x ``fakeram_256x64`` (completion ring)
+   * - checker partition
+     - ``aex_checker``
+     - ``u_checker``
+     - 24,000
+     - 8 x ``fakeregfile_128x64`` (banks), 2 x ``fakeram7_256x32`` (lock-owner rings)
+
+Every macro sits behind a wrapper: ``aex_sram_bank`` (``fakeregfile_128x64``), ``aex_sram_ring``
+(``fakeram7_256x32``) and ``aex_sram_ring64`` (``fakeram_256x64``). Clock gates sit behind
+``aex_clock_gate``, synchronizers behind ``aex_sync`` and the core reset synchronizer behind
+``aex_reset_sync``. The four agent partitions are one hardened block, instantiated without parameter
+overrides. Each instance takes its number p from the ``part_id`` strap and holds the global agents
+4p to 4p+3.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - 10 ns
+     - everything but the AHB-Lite bridge
+   * - ``ahb_hclk``
+     - ``ahb_hclk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - the AHB-Lite bridge
+
+Every level has the modes ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1
+and every clock gate passes the clock, because its test enable is ``scan_en``. No clock is divided or
+generated inside the block, so every port runs on one of the two pin clocks.
+
+The two domains meet only between the bridge and the top's register master. Toward the core go a
+request toggle, a flush request and the held address, write flag and write data. Toward the bridge go
+an acknowledge toggle, a flush acknowledge, the response, a core-ready level and the interrupt
+request. Every control signal enters its new domain through a two-flop ``aex_sync``. Held data is
+taken only after its toggle has been seen equal on two consecutive samples of the receiving clock,
+and it stays unchanged from before the toggle until the acknowledge, so it is stable when taken.
+
+Resets
+======
+
+Both resets are active low. Inside every level all resets are synchronous, because ASAP7's scan flops
+have no asynchronous reset. Every clock gate has its enable forced to 1 while its domain's reset is
+asserted, so gated flops take their reset values too. Datapath registers that need no reset value
+(queue slots, ORT fields, hash stages) have none. SRAM contents are never reset.
+
+Core reset
+----------
+
+``core_rst_n`` is asynchronous at the pin. In the top it passes ``aex_reset_sync`` (two flops) and
+then two pipeline stages, with one copy for each of the 11 destinations: the four agent partitions,
+the checker, the four link layers, the run controller with the register master, and the trace
+filter. All copies have the same latency, so the whole core domain enters and leaves reset on the same
+edge. In ``test_mode`` the synchronizer passes the pin straight through.
+
+If the synchronizer first samples the pin low at edge C, every core-domain flop takes its reset value
+at edge C+4 (C+5 when the first sample goes metastable). If it first samples the pin high again at
+edge D, the logic runs normally from edge D+4.
+
+A core reset alone does the following.
+
+- Every core-domain register takes its reset value. The phase is IDLE, the cause is none, START is no
+  longer blocked, configuration registers hold their reset values and counters are zero. ORTs,
+  reservations, CAS tables, response buffers, completion pipelines, queues and bank pipelines are
+  empty. Request and response credit counts are zero, and stream credit counts are back at
+  ``BANK_QUEUE_DEPTH``.
+- SRAM contents are kept. The next run's CLEAR zeroes the banks. Ring heads return to 0, so ring
+  entries written before the reset stay readable until they are overwritten.
+- Every ``mesh<n>_link_up`` falls with the reset and rises again 17 cycles after the reset ends (see
+  `Link`_). While it is low the link sends no request and no response credit, and it drops every
+  credit and response that reaches its pins.
+- The register master answers every access with ERROR from the reset until 16 cycles after it ends,
+  and tells the bridge through its core-ready level (see `Registers`_).
+- The ``ahb_hclk`` domain keeps running and is not reset. ``irq`` falls within three
+  ``ahb_hclk`` cycles of the reset edge, because the pending interrupt is cleared.
+- Requests that the block issued before the reset may still be performed by the stops afterwards.
+  After ``link_up`` rises a stop grants request credits only once all of them have been performed, so
+  the next run's INIT stores follow every old request.
+
+AHB reset
+---------
+
+``ahb_hresetn`` may fall at any time and rises synchronously to ``ahb_hclk``, as AHB-Lite requires.
+The bridge's reset is the pin OR its two-flop synchronized copy. It therefore asserts only through
+the synchronized copy, on a clean edge, and ends at once with the pin, so the bridge takes an address
+phase in the first cycle after release. Both points answer the second review's case on an
+asynchronous assertion that meets a launching write.
+
+If the pin is first sampled low at edge R, the bridge's flops take their reset values at edge R+2
+(R+3 when metastable). An AHB reset alone does the following.
+
+- The bridge returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, its request toggle
+  returns to 0 and ``irq`` is low until the interrupt request is seen again.
+- The core domain is not reset. A run goes on, and no register changes.
+- An access that was launched to the core before the reset may still be performed there. Its
+  response is discarded, and the AHB master, whose transfer the reset ended, sees none.
+- After release the bridge holds its flush request until the core side has acknowledged it and
+  dropped the acknowledge again. During the flush the core side drops any request from before the
+  reset and sets its acknowledge toggle equal to the request toggle. The bridge launches no access
+  until the flush has ended, so an address phase in the first cycle after release is taken and waits
+  with ``ahb_hreadyout`` low.
+
+Both resets together
+--------------------
+
+Each domain behaves as if reset alone, and the order and overlap of the two resets are free. An access
+that the bridge takes while the core domain is in reset, or not yet ready after it, is answered with
+ERROR and has no effect.
+
+Minimum reset lengths
+---------------------
+
+``core_rst_n`` must be low across two rising edges of ``core_clk`` (2 cycles, 1.82 ns). The first edge
+may go metastable, and the second then captures the low level cleanly. Every destination then sees at
+least one reset cycle, and one is enough for the following reasons.
+
+- Flops reset synchronously in one cycle.
+- Each clock gate's enable is forced by the same reset copy as its flops. The gate's latch is
+  transparent while the clock is low, so the first reset edge already reaches the gated flops.
+- The reset pipeline delays the reset but never shortens it, and all copies have equal latency.
+- The link handshake and the register handshake are cleared after the release. ``link_up`` stays low
+  for 17 cycles, the register master refuses accesses for 16 cycles, and the bridge sees core-ready
+  low for at least 17 ``core_clk`` cycles (15.5 ns, more than six ``ahb_hclk`` cycles), which its
+  synchronizer can't miss.
+
+``ahb_hresetn`` must be low across three rising edges of ``ahb_hclk`` (3 cycles, 7.5 ns). The
+synchronized copy is low after the second edge, and the bridge's flops take their reset values on the
+third. The flush after the release needs no extra length.
+
+The top's RTL owner confirms each figure below. The bench runs both resets at the confirmed minimum.
+
+.. list-table:: Reset figures awaited from the top's RTL
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Derived here
+     - Confirmed from the RTL
+   * - ``core_rst_n`` minimum low time
+     - 2 ``core_clk`` cycles
+     - awaited
+   * - Pin sampled low to every core flop reset
+     - 4 edges (5 if metastable)
+     - awaited
+   * - Pin sampled high to ``mesh<n>_link_up`` high
+     - 20 edges
+     - awaited
+   * - Pin sampled high to the first register access accepted
+     - 20 ``core_clk`` edges plus two ``ahb_hclk`` edges
+     - awaited
+   * - ``ahb_hresetn`` minimum low time
+     - 3 ``ahb_hclk`` cycles
+     - awaited
+   * - Release of ``ahb_hresetn`` to the first access launched (flush)
+     - 5 to 7 ``ahb_hclk`` cycles
+     - awaited
+
+Function
+========
+
+Agents
+------
+
+Each agent has an operation generator, an outstanding-request table (ORT) of ``ORT_DEPTH`` entries, a
+reservation and a CAS value table. The partition's request arbiter grants one agent per cycle,
+round-robin from the agent after the last grant, against a request credit of its link. Every request
+carries the global agent number and the ORT index as its tag, and its entry is allocated at the
+grant. An agent draws no operation while its ORT is full.
+
+The generator is a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1, advanced 32 steps
+for every operation drawn in RUN. CLEAR loads it with SEED, or with {28'h9E3779B, agent number} when
+SEED is 0. A draw uses these fields of the state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State bits
+     - Use
+   * - [2:0]
+     - MIX slot, whose 3-bit code selects the operation
+   * - [11:3]
+     - word offset: word = (base + (offset AND mask)) mod 512, base and mask from WORDS
+   * - [19:12]
+     - fetch-add addend, with 0 replaced by 1
+   * - [21:20]
+     - CAS table entry
+
+Slot codes are 0 fetch-add, 1 swap, 2 CAS, 3 LL/SC pair, 4 load, and 5 to 7 fetch-add. MIX resets to
+0x888688, whose slots 0 to 7 are fetch-add, swap, CAS, LL/SC, fetch-add, swap, CAS and load.
+
+A value is {owner[63:59], sequence[58:24], count[23:0]}. Swap, CAS and SC write {agent, sequence, 0}
+with the agent's own 35-bit sequence counter, which is 1 after CLEAR and rises by one with every swap,
+CAS and SC issued. Fetch-add adds 1 to 255 to the count. The initial value of word w is {16, w, 0}.
+Owner 16 belongs to no agent. `Derived sizes`_ gives the longest run in which no value repeats.
+
+A CAS takes its word and compare value from the CAS table entry that the LFSR picks. The table holds
+four {word, value} pairs, each the value that one of the agent's own RUN responses left in its word,
+one entry per word, replaced round-robin. A response to a word already in the table refreshes its
+entry. When the picked entry is empty, the CAS goes to the drawn word with that word's initial value
+as compare. The table is cleared at CLEAR. CAS success is the agent's own (old == compare), and a
+fabric status that disagrees is counted in CAS_ERRORS.
+
+LL and SC follow these rules, which settle the second review's case on an agent's own request falling
+between its LL and SC.
+
+- An agent issues an LL to word w only when it has no outstanding request to w and no LL/SC pair in
+  progress.
+- It issues the SC only after the LL's response has arrived with status OK. The reservation then holds
+  {w, the LL's value}. An LL answered with FAIL or ERROR ends the pair without an SC.
+- From the LL until the SC's response has arrived, the agent issues nothing else to w. Other words are
+  issued as usual.
+- SC success is the fabric's status. The SC's old value is the reservation's value, and a successful
+  SC whose response carries another old value is counted in SC_ERRORS.
+
+So no write of the agent's own can fall between its LL and its SC, whatever order the fabric gives
+the agent's requests.
+
+ISSUED counts every request granted in RUN, an LL and its SC as two. An agent draws no new operation
+once ISSUED has reached OP_COUNT, but it still issues the SC of a pair it has started, so ISSUED ends
+at OP_COUNT or OP_COUNT + 1.
+
+In INIT, agent a of partition p stores the initial value of words 128p + 4i + a for i = 0 to 31,
+so each partition stores 128 words through its own link. In READBACK, agent a of partition 1 loads
+words 4i + a and agent a of partition 2 loads words 256 + 4i + a, for i = 0 to 63. Partitions 0 and 3
+load nothing.
+
+A response names its agent and tag. One whose agent is not in the partition, or whose tag names an
+empty ORT entry, is dropped and counted in DROPPED. Status FAIL is legal only for CAS and SC. A FAIL
+for any other operation, or an ERROR, is counted in STATUS_ERRORS, and the operation contributes
+nothing to the checker.
+
+Link
+----
+
+Each link layer holds the port flops of its mesh link, at the pins, and brings the link up. The agent
+partition behind it holds the request credit count, the response buffer and the response credits.
+
+- The request credit count is 8 bits. It restarts at zero while ``link_up`` is low. The partition
+  sends at most one request per cycle, and only against a credit.
+- The response buffer holds ``RSP_BUFFER_DEPTH`` = 8 responses. After ``link_up`` rises the partition
+  grants 8 response credits, then one for every response taken from the buffer. An empty buffer
+  passes the input register straight to the completion pipeline.
+- The link adds the word's byte offset (8w) to BASE on the way out.
+
+``mesh<n>_link_up`` follows these rules, which answer the first review's case of a core reset in
+mid-run.
+
+- It is low while the core domain is in reset and for 17 cycles after, then high until the next core
+  reset. The 16 counted cycles cover the partitions' own reset stages.
+- While it is low the stop sends nothing, counts no credits and discards responses to requests issued
+  before. The block sends no request and no response credit, and drops every credit and response that
+  reaches its pins.
+- When it rises both sides restart their credit counts at zero. The block grants its 8 response
+  credits in the following cycles, one per cycle. The stop grants request credits only once every
+  request that it took before the reset has been performed, so old requests can't change a word after
+  the next INIT (second review's case 3).
+
+Completions
+-----------
+
+The agent partition builds a completion for every response that matches an ORT entry, including INIT
+stores and READBACK loads, so that the checker can count them. The response carries the word's update
+number before the operation (its version), which is 0 after a plain store and rises by one with every
+write by fetch-add, swap, successful CAS and successful SC. The signature of a completion is
+H(new, n_new) - H(old, n_old) mod 2^64, with H defined in `Hash H`_. Because every update's signature
+ties its values to consecutive update numbers, a closed loop of exchanged old values no longer cancels
+(second review's case 1).
+
+.. list-table:: Contributions of each operation
+   :header-rows: 1
+   :widths: 24 22 22 12 20
+
+   * - Operation
+     - old, n_old
+     - new, n_new
+     - Delta
+     - Success bit
+   * - fetch-add
+     - response old, version
+     - old + addend, version + 1
+     - addend
+     - 1
+   * - swap
+     - response old, version
+     - operand, version + 1
+     - new - old
+     - 1
+   * - CAS, successful
+     - response old, version
+     - operand, version + 1
+     - new - old
+     - 1 (old == compare)
+   * - SC, successful
+     - reservation value, version
+     - operand, version + 1
+     - new - old
+     - 1 (status OK)
+   * - READBACK load
+     - initial value, 0
+     - response old, version
+     - new - old
+     - 1
+   * - load, LL, INIT store, failed CAS, failed SC, FAIL or ERROR status
+     - no contribution
+     - no contribution
+     - 0
+     - 0 for failed CAS and SC and for FAIL or ERROR status, else 1
+
+An operation that writes nothing hashes one value and version twice, so its signature is exactly
+zero. Stores appear only in INIT, where they set the version to 0, so each word's updates in RUN
+telescope from {initial value, 0} to its final value and version.
+
+The completion pipeline takes three cycles (see `Latency and throughput`_). A completion whose bank
+has no stream credit waits in the stage-1 register, and so does one that meets a ring read. The
+response buffer then stops being emptied and response credits are held back, so nothing is ever
+dropped. Each partition keeps one stream credit count per bank, ``BANK_QUEUE_DEPTH`` = 4 at reset,
+taken when a completion leaves stage 1 and returned by each ``cmp_credit`` pulse.
+
+Every completion leaving stage 1 also writes one 64-bit entry, a defined subset of the completion, to
+the partition's completion ring at its head. The ring holds the last 256 entries and is read through
+registers while no run is active.
+
+Checker
+-------
+
+Four ingress registers (cycle 4) feed a router with one queue for every stream and bank pair (16
+queues of ``BANK_QUEUE_DEPTH`` = 4 entries, written in cycle 5) and a round-robin arbiter per bank
+(cycle 6), which pops the granted queue and returns the stream's credit from a register. A busy bank
+stalls only the streams whose completions go to it, and the router itself never blocks.
+
+Bank b holds the words whose bits [1:0] are b, at row word[8:2], in two ``fakeregfile_128x64``: one
+for sums and one for signatures. A bank retires one completion per cycle.
+
+- B1 (cycle 7) sends the row to both macros' read ports and reads the granted queue slot. It compares
+  the row with the update in B2 and registers the bypass select, so the loop of B2 holds no
+  comparator.
+- B2 (cycle 8) takes the macro's read data, or the previous update's result when the previous cycle
+  wrote the same row, adds delta and signature, and writes both macros.
+- A READBACK completion writes nothing. In cycle 9 its word passes when the stored sum equals its
+  delta and the stored signature equals its signature.
+
+The macro makes a write at edge e visible to a read at edge e+1. Two updates to one row in consecutive
+cycles are the only case that the macro doesn't cover, and the one-deep bypass covers it.
+
+CLEAR zeroes one row of every bank per cycle, 128 cycles in all. The checker counts failed CAS and SC
+of each agent (FAILED, taken at the ingress registers), completions retired in RUN and DRAIN (RETIRED)
+and the words compared. It keeps the mismatch count and the first failing word, the lowest bank first
+when several fail in one cycle.
+
+The two lock-owner rings record successful CAS and SC completions as {word, agent, sequence[18:0]},
+ring 0 those of banks 0 and 1 and ring 1 those of banks 2 and 3. Each ring writes one entry per cycle
+from a two-entry queue. An entry that finds the queue full is lost and counted in RING_LOST.
+
+Run controller
+--------------
+
+.. list-table:: Run phases
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Phase
+     - Work
+     - Next phase
+   * - IDLE (0)
+     - none
+     - CLEAR on an accepted START
+   * - CLEAR (1)
+     - counters, CAS tables, reservations and sequence counters cleared, LFSRs loaded, banks zeroed
+     - INIT when the checker's clear is done and all four links are up
+   * - INIT (2)
+     - 512 stores of the initial values, 128 per link
+     - RUN when every partition's INIT is done and the checker is idle
+   * - RUN (3)
+     - agents issue their OP_COUNT operations
+     - DRAIN when every agent has finished
+   * - DRAIN (4)
+     - no new operation, wait for every ORT, buffer and pipeline to empty
+     - READBACK when every partition is drained and the checker is idle, DONE if aborted
+   * - READBACK (5)
+     - 512 loads through links 1 and 2
+     - COMPARE when partitions 1 and 2 are done and the checker is idle
+   * - COMPARE (6)
+     - the top reads every agent's error counts
+     - DONE when the checker has compared 512 words and the reads are done
+   * - DONE (7)
+     - result held, ``irq`` raised if enabled
+     - CLEAR on an accepted START
+
+A condition must hold for 8 consecutive cycles before its phase moves on. Status levels reach the
+controller over registered paths of different lengths, and a completion can sit between a partition's
+output register and the checker's ingress register while both report empty.
+
+- START is accepted only in IDLE or DONE while START is not blocked, and ignored otherwise. An
+  accepted START clears the cause, the cycle counters, STUCK and the pending interrupt.
+- ABORT in CLEAR, INIT, RUN, READBACK or COMPARE moves the run to DRAIN, and the drain ends in DONE
+  with cause abort. ABORT in DRAIN marks the run aborted. ABORT in IDLE or DONE has no effect. Draining
+  before DONE keeps old requests out of the next run (second review's case 3).
+- RUN_CYCLES, DRAIN_CYCLES and READBACK_CYCLES count the cycles spent in their phase during the run.
+  When DRAIN_CYCLES reaches DRAIN_LIMIT, or READBACK_CYCLES reaches READBACK_LIMIT, the run ends in
+  DONE with cause drain time-out or readback time-out. STUCK then records the first busy ORT entry,
+  the lowest global agent first and then the lowest tag, and START stays blocked until a core reset
+  (second review's case 3). A drain after an abort in READBACK continues the first drain's count.
+- In COMPARE the top reads each agent's CAS_ERRORS, SC_ERRORS and STATUS_ERRORS and each partition's
+  DROPPED over the register bus. The cause is compare fail if any word failed, else agent error if any
+  of those counts is nonzero or a read failed, else pass.
+- The interrupt is pending from the entry to DONE until IRQ_CLEAR or an accepted START. ``irq`` is the
+  pending bit AND IRQ_ENABLE, registered in the core domain, synchronized into ``ahb_hclk`` and
+  registered there.
+
+Registers
+---------
+
+The AHB-Lite bridge is the only logic on ``ahb_hclk``. It takes an address phase, holds it for two
+cycles and launches it to the core domain only if the synchronized copy of ``ahb_hresetn`` has stayed
+high, so an address phase that met a reset assertion never reaches the core. A launch flips the
+request toggle. The register master in the core domain accepts the request after seeing the toggle
+unchanged on two consecutive samples, decodes it, performs it on the top's own registers or passes it
+over the register bus to one partition, and flips the acknowledge toggle with the response. A
+partition answers 2 cycles after its request, or 3 and 4 for an agent's and the checker's ring data.
+
+The register map and the access rules are in the interface description, sections Register access and
+Registers.
+
+Trace
+-----
+
+The 72-bit valid-qualified trace has no backpressure and carries at most one event per cycle.
+TRACE_CONTROL selects one kind of event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Events
+     - Sources
+   * - 0
+     - none
+     - none
+   * - 1
+     - retirements of one bank
+     - the checker, at most one per cycle
+   * - 2
+     - issues of one agent
+     - the agent's partition, at most one per cycle
+   * - 3
+     - errors
+     - every agent partition (at most one per cycle each) and the checker (mismatches)
+
+Only mode 3 can offer more than one event in a cycle. The top registers the five sources, sends the
+checker's event first, then partition 0's to 3's, counts the others in TRACE_LOST and sets the gap
+bit of the next event sent. The checker may find mismatches in several banks in one cycle. It sends
+the lowest bank's, counts the others in its own TRACE_LOST and sets its event's gap code bit on its
+next mismatch event. The trace's output registers sit at the south-east corner of the die, and the
+trace has no fixed latency.
+
+Hash H
+======
+
+H maps a 64-bit value v and a 20-bit update number n to 64 bits. All arithmetic is mod 2^64 and rotl
+is a left rotation.
+
+.. code-block:: text
+
+   a = v
+   b = {n[19:0], 44'hB7E151628AE}
+   round r:  a = a + b;  b = rotl(b, r) XOR a
+
+   stage 1:  round 13;  a = rotl(a, 32);  round 17
+   stage 2:  a = rotl(a, 32);  round 29;  H = b
+
+Stage 1 sits in cycle 2 and stage 2 in cycle 3 of the completion pipeline. Each partition has two
+copies, one for the old and one for the new value.
+
+H is nonlinear under both XOR and addition. Neither H(x + d) - H(x) nor H(x XOR d) XOR H(x) is the
+same for all x, because the carries of the additions make the XOR steps' differences depend on x, and
+the XOR steps make the additions' differences depend on x. This is what the signature needs. A
+fetch-add's delta is its addend whatever old value the fabric returns, so only the signature can catch
+a wrong old value. With a hash that is linear under addition, such as any shift-and-add mix, which is
+multiplication by a constant k, the signature H(old + d) - H(old) = kd would not depend on old either,
+and the wrong value would pass. The update number enters b from the first round, so a wrong version
+changes the signature too.
+
+The signature check misses a fault only when a wrong contribution happens to produce the same signature
+sum. The reference model measures how often that happens for each of the reviews' fault cases.
+
+.. list-table:: Escape rate of H, awaited from the reference model
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Fault case
+     - Trials
+     - Escapes
+   * - Stale old value on a fetch-add
+     - awaited
+     - awaited
+   * - Random wrong old value on a fetch-add
+     - awaited
+     - awaited
+   * - Two swaps' old values exchanged, with their versions
+     - awaited
+     - awaited
+   * - Two swaps' old values exchanged, versions kept
+     - awaited
+     - awaited
+
+Latency and throughput
+======================
+
+Cycle 0 is the cycle in which the response is valid at the output of ``aex_agent``'s response input
+register. Each cycle below does its work and registers the result at its end.
+
+.. list-table:: Completion latency without contention
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - agent partition input register
+     - response sampled
+   * - 1
+     - agent partition
+     - ORT read by tag, outcome, new value, delta, stage-1 register
+   * - 2
+     - agent partition
+     - H stage 1 of old and new
+   * - 3
+     - agent partition output register
+     - H stage 2, signature, completion port register
+   * - 4
+     - top wiring, checker ingress register
+     - one flop-to-flop cycle across at most 300 um
+   * - 5
+     - checker router
+     - queue write
+   * - 6
+     - checker router
+     - bank arbitration and pop
+   * - 7
+     - bank B1
+     - row address to both macros, slot read, bypass select
+   * - 8
+     - bank B2
+     - read data or bypass, 64-bit add, write to both macros
+
+That leaves cycles 9 and 10 for a pipeline stage in the top's band, if placed timing asks for one.
+The bank loop runs from the macro's read data through the bypass multiplexer and the 64-bit adder to
+the macro's write setup (50 ps). The read takes 218 ps in the macro's typical-only view, 240 ps with
+its 10% derate, which leaves about 590 ps for wires, multiplexer and adder before OCV. Hold buffers for
+the write data go on the outputs of the delta and bypass registers, never on the read-data path.
+
+An ORT entry is busy from its grant until its response leaves cycle 1. The request passes two register
+stages on the way out (the partition's request register and the link's port flop), the test fabric
+answers 20 cycles after the request is at the port, and the response passes two stages on the way in
+(the link's port flop and the partition's input register). So an entry is busy 2 + 20 + 2 + 1 = 25
+cycles, or 26 when the response waits a cycle in a non-empty response buffer. Sixteen agents with D
+entries each then complete at most 16D / 25 operations per cycle.
+
+.. list-table:: Rate bound by the ORT
+   :header-rows: 1
+
+   * - ``ORT_DEPTH``
+     - 25-cycle loop
+     - 26-cycle loop
+     - Margin over 2.8 at 26 cycles
+   * - 4
+     - 2.56
+     - 2.46
+     - none
+   * - 5
+     - 3.20
+     - 3.08
+     - 10%
+   * - 6
+     - 3.84
+     - 3.69
+     - 32%
+
+The bound ignores losses to link sharing (each link carries one request and one response per cycle,
+against 0.8 per cycle at depth 5) and to bank conflicts (each bank retires one per cycle, against 0.8
+per cycle with uniform words). Depth 5 leaves a margin of 10% or less for them, depth 6 a third. We
+planned depth 5. The workload run measures the rate, which it prints as ``FIGURE atomics_per_cycle``
+(completions retired by the banks per ``core_clk`` cycle over the steady part of the run, at least
+2.8), and the first synthesis counts the cells. The depth within 2 to 8 that meets 2.8 and comes
+nearest 20,000 cells per agent partition is chosen.
+
+.. list-table:: ORT_DEPTH decision, awaited from the workload run and trial synthesis
+   :header-rows: 1
+
+   * - ``ORT_DEPTH``
+     - ``FIGURE atomics_per_cycle``
+     - Agent partition cells
+     - Chosen
+   * - 5
+     - awaited
+     - awaited
+     - awaited
+   * - 6
+     - awaited
+     - awaited
+     - awaited
+
+With every agent on one word all completions go to one bank, and the rate falls to the bank's own
+one per cycle.
+
+Derived sizes
+=============
+
+Values and words
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Reason
+   * - owner
+     - 5
+     - 16 agents and the initial-value owner 16
+   * - sequence
+     - 35
+     - one agent writes at most OP_COUNT + 1 < 2^32 values in a run, so the counter can't wrap
+   * - count
+     - 24
+     - the fetch-adds since the word's last fresh value, at most 255 each
+   * - version
+     - 20
+     - the response's update number, compared modulo 2^20
+   * - tag
+     - 3
+     - an ORT of up to 8 entries
+
+A value repeats only if a count carries into the sequence field. The count starts at 0 with every
+fresh value (INIT store, swap, successful CAS or SC), and 65,793 x 255 = 2^24 - 1. So no value repeats
+while no word takes more than 65,793 fetch-adds after its last fresh value. Software keeps runs inside
+this bound. With every agent fetch-adding one word, the sum of their OP_COUNT must stay at or below
+65,793 (4,112 each for 16 agents), which the hot word retires in about 60 us. With uniform words
+over the pool the bound is 512 times larger on average, but it holds only on average.
+
+Update numbers wrap at 2^20. The agents and the checker count them modulo 2^20 as well, so a wrap
+changes nothing. A misdelivered version that differs by a multiple of 2^20 would go unseen.
+
+Queues and buffers
+------------------
+
+Stream credits. A completion takes its bank's credit when it leaves stage 1 (end of cycle 1). The
+checker pops it at the end of cycle 6, registers the credit pulse, and the partition's counter takes
+the pulse at the end of cycle 7. A credit is therefore away for 6 cycles, and a queue of depth Q lets
+one stream send at most Q / 6 completions per cycle to one bank. With Q = 4 that is 0.67 per cycle.
+A stream needs 0.2 per cycle for each bank with uniform words (0.8 per partition at ``ORT_DEPTH`` = 5)
+and 0.25 with every agent on one word, where the bank itself allows one per cycle in all. Only a
+partition whose four agents all aim at one bank while the others don't is held below its own rate,
+at 0.67 against 0.8. Full rate for a lone stream would take Q = 6 and 32 more queue entries. The 16
+queues hold 16 x 4 x 171 = 10,944 bits in flops, the largest single item in the checker.
+
+Response buffer. A response taken from the buffer at the end of cycle 1 returns a credit from the
+partition's credit register at the end of cycle 2, which the link's port flop passes to the pin at the
+end of cycle 3. A response sent against it passes the link's port flop and the partition's input
+register. The loop is therefore 5 of our own cycles plus the stop's own turnaround s from credit to
+response. The buffer covers it at one response per cycle while 5 + s <= 8, that is for a stop that
+answers a credit within 3 cycles. A slower stop limits a link to 8 / (5 + s) responses per cycle,
+still above the 0.8 that depth 5 needs for any s up to 5.
+
+Lock rings. Each ring's queue takes at most two entries per cycle (its two banks) and writes one. Two
+entries suffice while successful CAS and SC retire at under one per cycle per ring, which holds by far
+for every MIX whose CAS and LL/SC slots are not all of the eight. RING_LOST shows when it doesn't.
+
+Scan chains
+-----------
+
+Chains hold at most 1,000 flops and stay within one level. Each level's count is its flop count over
+1,000, rounded up with room, and the first synthesis confirms it. The flop counts below are estimates
+from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 22 24
+
+   * - Level
+     - Estimated flops
+     - Chains
+     - Flops per chain
+     - Free places
+   * - top
+     - 2,450
+     - 6
+     - about 410
+     - about 3,550 (at least 100 needed)
+   * - agent partition
+     - 7,400
+     - 8
+     - about 925
+     - about 600
+   * - checker
+     - 14,400
+     - 16
+     - about 900
+     - about 1,600
+
+That gives 6 + 4 x 8 + 16 = 54 chains, and 54 ``scan_in`` and 54 ``scan_out`` pins on the west edge.
+The agent estimate is 7,400 flops at ``ORT_DEPTH`` = 5 and about 7,860 at 6, which still fits 8 chains
+with 140 places to spare. A higher count at first synthesis adds chains and changes the top's scan
+ports.
+
+Floorplan
+=========
+
+The die is a strip with west to east columns: a west column (AHB-Lite bridge, core reset synchronizer,
+scan ports), agent partitions A0 and A1, the checker, A2 and A3, and an east column
+(trace output registers at its south end). A north band and a south band run the full width. Every
+top-level channel, the bands and end columns included, is at most 10 um wide. Partitions use M1 to M6
+and the top M7, which is vertical, so no east-west wire crosses a partition and all long east-west
+wiring stays in the bands.
+
+Partition cores
+---------------
+
+Utilization is (standard cells + taps + macros) / core, measured after routing without fill or decap.
+The plan's cell counts at 0.13 um^2 per cell give the scale. Layout adds the items that the first
+design review listed (its finding R9): hold buffers at every live macro input (about four each, 724
+inputs in the checker and 74 in an agent partition), taps, shift-mode hold buffers, and at least 8%
+growth from the scan netlist to routing. With them the plan's cores would reach 59.6% (agent) and
+57.5% (checker), so each core is sized for its target with them included.
+
+.. list-table:: Partition cores, first estimate
+   :header-rows: 1
+
+   * - Partition
+     - Cells (um^2)
+     - Macros (um^2)
+     - With additions (um^2)
+     - Target
+     - Core (um^2)
+     - Core at 76.7 um high
+   * - agent
+     - 2,600
+     - 702
+     - 3,648
+     - 54%
+     - 6,755
+     - 88.1 x 76.7 um
+   * - checker
+     - 3,120
+     - 2,950
+     - 6,707
+     - 52%
+     - 12,898
+     - 168.2 x 76.7 um
+
+All partitions share one core height H, and the die is H + 20 um high. Its width is two 10 um end
+columns, four 10 um channels, four agents and the checker: W = 60 + (4 x 6,755 + 12,898) / H. A 6:1
+strip, W = 6 (H + 20), gives H = 76.7 um (284 rows of 0.27 um). The die is then about 581 x 97 um
+(56,200 um^2, 6.0:1). These figures are redone from the first synthesis's area after scan insertion
+with the same additions, and a trial place and route confirms them. The outline is fixed at RTL
+freeze.
+
+.. list-table:: Outline at RTL freeze, awaited from the first routed pass
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Routed utilization
+   * - top
+     - awaited
+     - awaited
+     - not applicable
+   * - agent partition
+     - awaited
+     - awaited
+     - awaited
+   * - checker
+     - awaited
+     - awaited
+     - awaited
+
+Placement and pins
+------------------
+
+- A0 and A1 are placed R0 and A2 and A3 MY, so every agent's completion pins, at its south-east corner
+  in the master, face the checker. A1's and A2's completion streams cross the 10 um channel beside the
+  checker, and A0's and A3's run in the south band.
+- Quarter n of the north edge spans x from nW/4 to (n+1)W/4. Mesh link n's pins, its link layer and
+  agent partition n sit in that quarter, with the port flops within 20 um of their pins and no logic
+  between flop and pin. The mesh pins of a link are placed above its agent's link pins, so the link's
+  wiring runs north-south.
+- Agent link pins lie on the partition's north edge, inside one window of the master that lands in its
+  quarter for R0 (A1) and MY (A2). A1 spans 20 + w to 20 + 2w from the west edge, with w the agent
+  width, and quarter 1 starts at W/4 = 15 + w + c/4, with c the checker width. The window is therefore
+  the east w + 5 - c/4 um of the master, 51 um with the widths above, and the symmetry of the strip
+  makes it the same window for A2. The window holds 293 link pins (request 193, response 97, the two
+  credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers 354 places. The pin
+  script and the CI floorplan check hold the window.
+- The checker's macros stand in six columns. Each bank's two ``fakeregfile_128x64`` (8.36 x 33.6 um)
+  form one column of 67.2 um, which leaves 9.5 um of the 76.7 um core for halos. Their pins, all on the
+  left edge on M4, face the bank's logic: banks 0 and 1 in the west half with their columns MY, banks 2
+  and 3 in the east half with their columns R0, the router and the two ``fakeram7_256x32`` lock rings
+  (8.36 x 42 um) between them. Each macro's pin edge keeps room for about four hold buffers per live
+  input.
+- The agent's ``fakeram_256x64`` (16.72 x 42 um) stands at the partition's south-west corner in the
+  master, its pins facing the logic.
+
+Band tracks
+-----------
+
+A 10 um band offers 208 horizontal tracks on M4 (0.048 um pitch) and 156 on M6 (0.064 um), 364 in
+all. The top's own cells cover under 10% of the bands, so M2 between them adds about 190 usable tracks
+per band for slow signals such as scan and status. We place the AHB-Lite bridge and the core reset
+synchronizer in the west column, the register master and the run controller in the north band's middle
+beside the clock entry, the trace selector in the south band under the checker and the trace output
+registers at the south-east corner. Each block's register response is gated by its own acknowledge
+and ORed along the band, so one 34-wire response path crosses a cut whatever the number of blocks
+behind it. The busiest cuts lie just west and just east of the checker.
+
+.. list-table:: Wires across the busiest cuts
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - West of the checker
+     - East of the checker
+   * - North: bridge to register master (toggles, flush, address, write data, response, core-ready, interrupt request)
+     - 82
+     - 0
+   * - North: register bus to the two agent partitions of the half (39 shared, one request each, 34 response)
+     - 75
+     - 75
+   * - North: run control of the two partitions (3 phase and 8 trace control wires, 24 status wires each)
+     - 59
+     - 59
+   * - North: BASE to the half's two link layers, and their ``link_up``
+     - 50
+     - 50
+   * - North: scan chains of the checker, with ``scan_en`` and ``test_mode``
+     - 34
+     - 0
+   * - North: trace output from the selector to the south-east corner
+     - 0
+     - 73
+   * - North: core reset to the pipeline stages beside their partitions
+     - 1
+     - 1
+   * - North band total (share of M4 and M6)
+     - 301 (83%)
+     - 258 (71%)
+   * - South: far completion stream (173 data, valid, 4 credits)
+     - 178
+     - 178
+   * - South: far partition's trace event (64 data and valid)
+     - 65
+     - 65
+   * - South: scan chains of A2 and A3, with ``scan_en`` and ``test_mode``
+     - 34
+     - 34
+   * - South band total (share of M4 and M6)
+     - 277 (76%)
+     - 277 (76%)
+
+With M2 the busiest band is at about 54% of its tracks. The near partitions' trace events join the south
+band for the last 10 to 20 um before the selector, and that short stretch carries 65 more. The A1 and A2
+completion streams cross the channels beside the checker and use no band. Without the ORed response the
+north band west of the checker would need 34 more wires. The trial route's overflow in the bands
+confirms these counts before the outline is fixed.
+
+Clocking
+========
+
+``core_clk`` enters at the middle of the north edge. A top-level spine in the north band feeds the five
+partition clock pins, which sit on the partitions' north edges, and the top's own clusters. The top
+allows for the insertion delay in each partition's timing view, so agent and checker trees of
+different depth arrive together.
+
+The core-domain skew over every register of the hierarchy must be 100 ps or less. We split it as
+follows.
+
+.. list-table:: Skew budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Budget
+   * - Inside a partition
+     - 30 ps
+   * - Spine arrival spread, the top's own clusters, and insertion mismatch between agent and checker trees
+     - 40 ps
+   * - Derates (5% on about 250 ps of unshared insertion, about 25 ps) and error
+     - 30 ps
+   * - Total
+     - 100 ps
+
+The flat-timing script measures the spread over every core-domain register of the hierarchy at SS and
+at FF.
+
+The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
+from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
+insertion, its clock-to-output (about 90 ps at SS) and the path to its pin within 20 um (about 40 ps),
+which allows about 280 ps of insertion at the mesh port flops. The clock tree is built to that
+allowance, and the base revision is already checked with the mesh ports at 473 ps from the mean clock
+arrival, with the propagated clock at SS (second review's case 2). A base that passes this check needs
+no change to its tree for the ECO.
+
+Power
+=====
+
+Partitions carry their grid on M1 to M6: M1 and M2 rails on every row, M5 and M6 straps, and block
+power pins on M6. The top routes to M7 and carries its straps on M7, over the partitions' M6 pins, with
+M8 and M9 for power only. Macros connect on M4 to the M5 straps and keep a 2 um halo.
+
+The 3% static IR limit per rail is shared, because the drops of the levels add: 1.5% from a
+partition's M6 pins to its cells, and 1.5% in the top from M9 to the partition pins and its own cells.
+At 0.63 V each share is 9.5 mV. For IR analysis we take 3 mW per ``fakeregfile_128x64``, 2 mW per
+``fakeram_256x64`` and 1.5 mW per ``fakeram7_256x32`` at 1.1 GHz, so the checker's macros draw 27 mW,
+mostly in its four bank columns, and each agent partition's 2 mW. Logic power comes from the workload
+run's activity.
+
+Test
+====
+
+- Full scan. Scan flops are swapped in after the floorplan and chains are stitched by location after a
+  first global placement. Chains hold at most 1,000 flops and stay within one level. The top's chains
+  keep at least 100 free places for flops that the ECO may add.
+- A chain holds flops of one clock only. The bridge's ``ahb_hclk`` flops take one of the top's chains.
+- Every clock gate's test enable is ``scan_en``, so gates pass the clock in ``shift`` and follow their
+  functional enable in capture.
+- In ``test_mode`` the core reset synchronizer passes ``core_rst_n`` straight through, so the tester
+  controls the reset.
+- The partitions tie ``scan_out`` to 0 in RTL, and the flow reconnects it after stitching. The top
+  drives ``scan_out[i] = scan_en AND chain_out[i]``, so the scan outputs are constant in ``func``.
+
+Port budgets
+============
+
+The top's budgets come from the requirements. Setup uncertainty is 27 ps, so a ``core_clk`` path has
+882 ps.
+
+.. list-table:: Top ports in ``func``
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the top
+   * - mesh links, base
+     - 382 ps
+     - 382 ps
+     - 500 ps
+   * - mesh links, ECO (also checked in the base)
+     - 473 ps
+     - 473 ps
+     - 409 ps
+   * - ``trace_valid``, ``trace_data``
+     - none
+     - 409 ps
+     - 473 ps
+   * - ``ahb_*``, ``irq`` (``ahb_hclk``, 2.5 ns)
+     - 1.0 ns
+     - 1.0 ns
+     - 1.473 ns
+
+In ``shift`` every port has 30% of the 10 ns period outside.
+
+Every partition port is registered at both ends, in the partition and in the top or the other
+partition, so each crossing is one flop-to-flop cycle through the top. The longest is the completion
+stream from A0 or A3 to the checker, across at most 300 um. We split the 882 ps of such a cycle as
+follows.
+
+.. list-table:: Flop-to-flop cycle between levels
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget
+   * - Launching partition, clock to pin
+     - 200 ps
+   * - Top, pin to pin (wires and repeaters, up to 300 um)
+     - 382 ps
+   * - Receiving partition, pin to flop, setup included
+     - 200 ps
+   * - Clock arrival difference between the two ends
+     - 100 ps
+
+So every partition port gets an input delay and an output delay of 882 - 200 = 682 ps in ``func``,
+taken from the mean clock arrival, and 30% of the period in ``shift``. The last reset pipeline stage of
+each partition sits next to its partition, so ``core_rst_n`` of a partition is timed like any other
+input.
+
+ECO readiness
+=============
+
+The ECO raises the mesh links' input and output delays to 473 ps and moves the trace bus to the east
+end of the south edge, with its 409 ps. The clock tree, the SRAMs, the partition placement and all
+other pins stay frozen, at most 5% of any level's cells change, and any new flop joins an existing
+clock leaf and scan chain. It touches only the top. We prepare the base as follows.
+
+- Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin, and
+  the base is checked at 473 ps on the mesh ports (see `Clocking`_).
+- The trace output registers sit at the south-east corner, within reach of both the east-edge pins and
+  the south-edge pins at the east end, with the 473 ps that the 409 ps budget leaves.
+- The top's chains keep far more than the 100 free places that a trace retiming stage of 73 flops needs,
+  and such a stage is under the 5% of the top's 10,000 cells.
+- Spare cells are placed in the south band's east end after global placement.
+
+Protocol models
+===============
+
+Two small Murphi models check the protocols before their RTL: one of the link messages (two agents, two
+words, two ORT entries, credits both ways, ``link_up`` across a reset, LL/SC reservations and CAS), in
+which a message that a state doesn't expect is an error, and one of a checker bank's pipeline cycle by
+cycle, with its queues, credits, bypass and the stall back to the agent partition. Both check
+ownership, data, order and deadlock. Each counterexample becomes a bench test.
+
+.. list-table:: Model results, awaited from the model runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - What it leaves out
+     - Findings and decisions
+   * - link messages
+     - awaited
+     - awaited
+     - awaited
+     - awaited
+   * - bank pipeline
+     - awaited
+     - awaited
+     - awaited
+     - awaited
