@@ -7,27 +7,37 @@ module aex_checker_arbiter #(
   input  logic                  rst_n,
   input  logic [REQUESTS-1:0]   request,
   output logic                  grant_valid,
+  output logic [REQUESTS-1:0]   grant,
   output logic [INDEX_BITS-1:0] grant_index
 );
 
   logic [INDEX_BITS-1:0] last;
+  logic [REQUESTS-1:0]   after_last;
+  logic [REQUESTS-1:0]   candidates;
 
   // PRIORITY AFTER THE LAST GRANT
+  // Requests above the last grant go first, and the lowest of them wins.
   always_comb begin
-    grant_valid = 1'b0;
-    grant_index = last;
-    for (int k = 1; k <= REQUESTS; k++) begin
-      logic [INDEX_BITS:0] sum;
-      logic [INDEX_BITS-1:0] candidate;
-      sum = (INDEX_BITS + 1)'(last) + (INDEX_BITS + 1)'(k);
-      candidate = (sum >= (INDEX_BITS + 1)'(REQUESTS)) ? INDEX_BITS'(sum - (INDEX_BITS + 1)'(REQUESTS))
-                                                       : INDEX_BITS'(sum);
-      if (!grant_valid && request[candidate]) begin
-        grant_valid = 1'b1;
-        grant_index = candidate;
+    for (int k = 0; k < REQUESTS; k++) begin
+      after_last[k] = (INDEX_BITS'(k) > last);
+    end
+  end
+
+  assign candidates = ((request & after_last) != '0) ? (request & after_last) : request;
+
+  always_comb begin
+    grant       = '0;
+    grant_index = '0;
+    for (int k = REQUESTS - 1; k >= 0; k--) begin
+      if (candidates[k]) begin
+        grant       = '0;
+        grant[k]    = 1'b1;
+        grant_index = INDEX_BITS'(k);
       end
     end
   end
+
+  assign grant_valid = (request != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -78,7 +78,6 @@ module aex_checker_router
   for (genvar s = 0; s < NUM_PARTITIONS; s++) begin : g_stream
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
       assign push[s][b] = ingress_valid[s] && (ingress_data[s][CMP_WORD_LSB +: 2] == 2'(b));
-      assign pop[s][b]  = grant_valid[b] && (grant_stream[b] == STREAM_BITS'(s));
 
       aex_checker_queue #(
         .WIDTH(ENTRY_BITS),
@@ -98,11 +97,16 @@ module aex_checker_router
   end
 
   // ARBITRATION, CYCLE 6
+  // Head rows and slots come from registers, so only the grant's multiplexer follows arbitration.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_arbiter
-    logic [NUM_PARTITIONS-1:0] request;
+    logic [NUM_PARTITIONS-1:0]                request;
+    logic [NUM_PARTITIONS-1:0]                grant;
+    logic [NUM_PARTITIONS-1:0][ROW_BITS-1:0]  head_row;
 
     for (genvar s = 0; s < NUM_PARTITIONS; s++) begin : g_request
-      assign request[s] = nonempty[s][b] && grant_enable;
+      assign request[s]  = nonempty[s][b] && grant_enable;
+      assign head_row[s] = slots[s][b][head[s][b]].row;
+      assign pop[s][b]   = grant[s];
     end
 
     aex_checker_arbiter #(
@@ -112,18 +116,20 @@ module aex_checker_router
       .rst_n      (rst_n),
       .request    (request),
       .grant_valid(grant_valid[b]),
+      .grant      (grant),
       .grant_index(grant_stream[b])
     );
 
     always_comb begin
-      pending[b] = 1'b0;
+      pending[b]    = 1'b0;
+      grant_slot[b] = '0;
+      grant_row[b]  = '0;
       for (int s = 0; s < NUM_PARTITIONS; s++) begin
-        pending[b] = pending[b] | nonempty[s][b];
+        pending[b]    = pending[b] | nonempty[s][b];
+        grant_slot[b] = grant_slot[b] | (head[s][b] & {SLOT_BITS{grant[s]}});
+        grant_row[b]  = grant_row[b] | (head_row[s] & {ROW_BITS{grant[s]}});
       end
     end
-
-    assign grant_slot[b] = head[grant_stream[b]][b];
-    assign grant_row[b]  = slots[grant_stream[b]][b][grant_slot[b]].row;
   end
 
   assign empty = (nonempty == '0);
