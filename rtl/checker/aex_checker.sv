@@ -124,13 +124,7 @@ module aex_checker
   logic [NUM_BANKS-1:0][31:0]                ring_entry;
   logic [1:0]                                trace_lost;
 
-  // RESET
-  // The reset is registered once on entry so that its tree inside the partition has a whole
-  // cycle. The extra edge of reset loses nothing, because every input sampled there comes from
-  // logic that was itself in reset an edge earlier.
-  always_ff @(posedge core_clk) begin
-    rst_n <= core_rst_n;
-  end
+  assign rst_n = core_rst_n;
 
   // SCAN
   // Chains are stitched after placement, which also connects the scan outputs.
