@@ -58,6 +58,7 @@ module aex_checker
   localparam int VALUE_BITS = 44;
 
   logic                                      rst_n;
+  logic                                      counter_clear;
   logic [2:0]                                phase;
   logic [1:0]                                mode;
   logic [1:0]                                mode_bank;
@@ -129,6 +130,14 @@ module aex_checker
   // SCAN
   // Chains are stitched after placement, which also connects the scan outputs.
   assign scan_out = '0;
+
+  // COUNTER CLEAR
+  // Counters are cleared by reset or by a new run from one register, which keeps the reset
+  // pin's fan-out small. They are read only through the request register, so clearing them
+  // an edge after the other registers can't be seen.
+  always_ff @(posedge core_clk) begin
+    counter_clear <= !rst_n || (run_phase == PHASE_CLEAR);
+  end
 
   // CONTROL INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -263,6 +272,7 @@ module aex_checker
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .phase               (phase),
+    .counter_clear       (counter_clear),
     .result_valid        (result_valid),
     .result_sum_bad      (result_sum_bad),
     .result_signature_bad(result_signature_bad),
@@ -282,7 +292,7 @@ module aex_checker
   aex_checker_failed u_failed (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .clear        (phase == PHASE_CLEAR),
+    .clear        (counter_clear),
     .ingress_valid(ingress_valid),
     .ingress_data (ingress_data),
     .failed       (failed)
@@ -316,6 +326,7 @@ module aex_checker
     .clk                (core_clk),
     .rst_n              (rst_n),
     .phase              (phase),
+    .counter_clear      (counter_clear),
     .rb_req             (rb_req),
     .rb_write           (rb_write),
     .rb_addr            (rb_addr),

@@ -5,6 +5,7 @@ module aex_checker_compare
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic [2:0]                          phase,
+  input  logic                                counter_clear,
 
   input  logic [NUM_BANKS-1:0]                result_valid,
   input  logic [NUM_BANKS-1:0]                result_sum_bad,
@@ -31,6 +32,7 @@ module aex_checker_compare
   logic [WORD_BITS-1:0] found_word;
   logic                 found_sum_bad;
   logic                 found_signature_bad;
+  logic                 in_compare;
 
   assign failed = result_valid & (result_sum_bad | result_signature_bad);
 
@@ -65,7 +67,7 @@ module aex_checker_compare
 
   // ACCUMULATION
   always_ff @(posedge clk) begin
-    if (!rst_n || (phase == PHASE_CLEAR)) begin
+    if (counter_clear) begin
       compared    <= '0;
       done        <= 1'b0;
       pass        <= 1'b1;
@@ -89,7 +91,7 @@ module aex_checker_compare
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (phase == PHASE_CLEAR)) begin
+    if (counter_clear) begin
       first_word          <= '0;
       first_sum_bad       <= 1'b0;
       first_signature_bad <= 1'b0;
@@ -101,13 +103,15 @@ module aex_checker_compare
   end
 
   // PORTS
+  assign in_compare = (phase == PHASE_READBACK) || (phase == PHASE_COMPARE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_done <= 1'b0;
       compare_pass <= 1'b0;
     end else begin
-      compare_done <= done && ((phase == PHASE_READBACK) || (phase == PHASE_COMPARE));
-      compare_pass <= done && pass;
+      compare_done <= done && in_compare;
+      compare_pass <= done && in_compare && pass;
     end
   end
 

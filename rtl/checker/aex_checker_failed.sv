@@ -42,7 +42,7 @@ module aex_checker_failed
 
     for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_agent
       always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
+        if (clear) begin
           failed[p * AGENTS_PER_PARTITION + a] <= '0;
         end else if (counted && (counted_agent == 2'(a))) begin
           failed[p * AGENTS_PER_PARTITION + a] <= incremented;

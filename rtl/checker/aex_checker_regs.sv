@@ -5,6 +5,7 @@ module aex_checker_regs
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [2:0]                    phase,
+  input  logic                          counter_clear,
 
   // Register bus
   input  logic                          rb_req,
@@ -113,7 +114,7 @@ module aex_checker_regs
   assign ring_lost_now = 3'(ring_lost[0]) + 3'(ring_lost[1]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (phase == PHASE_CLEAR)) begin
+    if (counter_clear) begin
       retired         <= '0;
       ring_lost_count <= '0;
     end else begin

@@ -44,6 +44,7 @@ module aex_checker_trace
   logic                  event_valid;
   logic [EVENT_BITS-1:0] event_data;
   logic [3:0]            error_code;
+  logic [1:0]            lost_now;
 
   assign failed = result_valid & (result_sum_bad | result_signature_bad);
 
@@ -89,15 +90,23 @@ module aex_checker_trace
 
   // Mismatches beyond the one sent in a cycle are lost and counted, and the next event
   // sent carries the gap bit.
-  assign lost = (trace_mode == MODE_ERROR) && error_found ? 2'(failed_count - 3'd1) : 2'd0;
+  assign lost_now = (trace_mode == MODE_ERROR) && error_found ? 2'(failed_count - 3'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (trace_mode != MODE_ERROR)) begin
       gap <= 1'b0;
-    end else if (lost != 2'd0) begin
+    end else if (lost_now != 2'd0) begin
       gap <= 1'b1;
     end else if (error_found) begin
       gap <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      lost <= lost_now;
     end
   end
 
