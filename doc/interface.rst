@@ -654,8 +654,9 @@ Overlap with a core reset
 -------------------------
 
 Let C be the first ``core_clk`` edge at which the reset synchronizer samples ``core_rst_n`` at 0, and D
-the first at which it samples it at 1 again. The core domain's flops hold their reset values from edge
-C+4 to edge D+3, and the register master takes accesses again from edge D+20. The bridge learns this
+the first at which it samples it at 1 again. The top's core-domain flops hold their reset values from
+edge C+4 to edge D+3 and the partitions' from edge C+5 to edge D+4. The register master takes accesses
+again from edge D+20. The bridge learns this
 from the core-ready level through its synchronizer, two ``ahb_hclk`` edges later, and the top's
 acknowledge toggle follows the bridge's request toggle while the core domain is in reset or not ready.
 
@@ -668,7 +669,7 @@ acknowledge toggle follows the bridge's request toggle while the core domain is 
    * - answered by the register master (acknowledge toggle flipped)
      - its own response, OKAY or ERROR by the rules above. A write's effect is undone by the reset
    * - taken by the register master, not yet answered
-     - ERROR. A write may have reached its register before C+4, and the reset undoes it
+     - ERROR. A write may have reached its register before its block's reset, which undoes it
    * - launched by the bridge, not yet taken
      - ERROR, not performed
    * - held by the bridge when core-ready is seen at 0
@@ -677,7 +678,7 @@ acknowledge toggle follows the bridge's request toggle while the core domain is 
        ``core_clk`` cycles after D plus two ``ahb_hclk`` edges)
      - ERROR, never launched. This includes an access in the first cycle after ``core_rst_n`` rises
 
-"Undone by the reset" means that after edge C+4 every register holds its reset value, whatever the
+"Undone by the reset" means that after edge C+5 every register holds its reset value, whatever the
 access wrote. SRAM contents are not reset, so ring data written before the reset stays readable.
 
 Overlap with an AHB reset
