@@ -654,9 +654,9 @@ Overlap with a core reset
 -------------------------
 
 Let C be the first ``core_clk`` edge at which the reset synchronizer samples ``core_rst_n`` at 0, and D
-the first at which it samples it at 1 again. The top's core-domain flops hold their reset values from
-edge C+4 to edge D+3 and the partitions' from edge C+5 to edge D+4. The register master takes accesses
-again from edge D+20. The bridge learns this
+the first at which it samples it at 1 again. The flops of the top and the checker hold their reset
+values from edge C+4 to edge D+3, and those of the agent partitions from edge C+5 to edge D+4. The
+register master takes accesses again from edge D+20. The bridge learns this
 from the core-ready level through its synchronizer, two ``ahb_hclk`` edges later, and the top's
 acknowledge toggle follows the bridge's request toggle while the core domain is in reset or not ready.
 

@@ -125,15 +125,17 @@ Core reset
 ``core_rst_n`` is asynchronous at the pin. In the top it passes ``aex_reset_sync`` (two flops) and
 then two pipeline stages, with one copy for each of the 11 destinations: the four agent partitions,
 the checker, the four link layers, the run controller with the register master, and the trace
-filter. All copies have the same latency. Each partition registers its copy once more on entry, so
-that its own reset tree has a whole cycle, and so the partitions enter and leave reset one edge after
-the top's own logic. In ``test_mode`` the synchronizer passes the pin straight through.
+filter. All copies have the same latency. Each agent partition registers its copy once more on entry,
+so that its own reset tree has a whole cycle, and so the agent partitions enter and leave reset one edge
+after the top's own logic and the checker. In ``test_mode`` the synchronizer passes the pin straight
+through.
 
-If the synchronizer first samples the pin low at edge C, the top's core-domain flops take their reset
-values at edge C+4 and the partitions' at edge C+5 (one edge later each when the first sample goes
-metastable). If it first samples the pin high again at edge D, the top's logic runs normally from edge
-D+4 and the partitions' from edge D+5. The top sends a partition nothing in the edge between, because
-``link_up`` and the register master wait 16 cycles after the release.
+If the synchronizer first samples the pin low at edge C, the flops of the top and the checker take
+their reset values at edge C+4 and those of the agent partitions at edge C+5 (one edge later each when
+the first sample goes metastable). If it first samples the pin high again at edge D, the top and the
+checker run normally from edge D+4 and the agent partitions from edge D+5. Nothing reaches an agent
+partition in the edge between. ``link_up`` and the register master wait 16 cycles after the release,
+the phase is IDLE, and the checker holds no completion whose credit it could return.
 
 A core reset alone does the following.
 
@@ -195,7 +197,8 @@ least one reset cycle, and one is enough for the following reasons.
 - Flops reset synchronously in one cycle.
 - Each clock gate's enable is forced by the same reset copy as its flops. The gate's latch is
   transparent while the clock is low, so the first reset edge already reaches the gated flops.
-- The reset pipeline, and each partition's entry register, delay the reset but never shorten it.
+- The reset pipeline, and each agent partition's entry register, delay the reset but never shorten
+  it.
 - The link handshake and the register handshake are cleared after the release. ``link_up`` stays low
   for 17 cycles, the register master refuses accesses for 16 cycles, and the bridge sees core-ready
   low for at least 17 ``core_clk`` cycles (15.5 ns, more than six ``ahb_hclk`` cycles), which its
@@ -218,7 +221,7 @@ The top's RTL owner confirms each figure below. The bench runs both resets at th
      - 2 ``core_clk`` cycles
      - awaited
    * - Pin sampled low to every core flop reset
-     - top 4 edges, partitions 5 (one more if metastable)
+     - top and checker 4 edges, agent partitions 5 (one more if metastable)
      - awaited
    * - Pin sampled high to ``mesh<n>_link_up`` high
      - 20 edges
