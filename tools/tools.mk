@@ -1,0 +1,21 @@
+# TOOLS
+# Synthesis is gatesyn, layout is laypnr under the OpenROAD flow's makefile, simulation is
+# poppy and equivalence is eqcheck.
+SYNTHESIS := gatesyn
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+export OPENROAD_EXE := $(shell command -v laypnr)
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(OPENROAD_EXE),)
+$(error laypnr is not on PATH)
+endif
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,FILE_LIST,OUTPUT_DIR,BLACK_BOXES)
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# EQUIVALENCE
+# $(call prove_equivalent,TOP,NETLIST,FILE_LIST,STAGES_DIR,WORK_DIR)
+prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
