@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# The flow times the functional period with scan_en free, so that shift paths get hold
+# repair beside the functional ones. Sign-off names func or shift.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set shift [expr {$mode eq "shift"}]
+
+# CLOCK
+if {$shift} {
+  set period 10000
+} else {
+  set period 909
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The bank stores and lock rings have typical views only, so they carry a wider derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+
+# TEST MODE
+if {$shift} {
+  # Shift mode holds the scan muxes on SI, the clock gates open.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The test bypasses are off outside shift mode.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set data_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*] cmp*_valid cmp*_data[*] run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Every budget counts from the mean clock arrival at this level's registers. The shift
+# mode gives each port 30% of its period.
+set core [at_mean_arrival core_clk]
+set budget [dict create stream 680 credit 680 control 382 trace 409 scan 382]
+if {$shift} {
+  dict for {interface value} $budget {
+    dict set budget $interface [expr {0.30 * $period}]
+  }
+}
+
+# Completion streams from the agents: one flop-to-flop cycle, 202 ps of it inside each partition
+set stream_inputs [get_ports {cmp*_valid cmp*_data[*]}]
+set_input_delay {*}$core -max [dict get $budget stream] $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+
+# Stream credits back to the agents, registered here
+set credit_outputs [get_ports {cmp*_credit[*]}]
+set_output_delay {*}$core -max [dict get $budget credit] $credit_outputs
+set_output_delay {*}$core -min 0 $credit_outputs
+
+# Run control and register bus, between registers of the top and of the checker
+set control_inputs [get_ports {core_rst_n run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
+set control_outputs [get_ports {clear_done idle compare_done compare_pass rb_ack rb_error rb_rdata[*]}]
+set_input_delay {*}$core -max [dict get $budget control] $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
+set_output_delay {*}$core -max [dict get $budget control] $control_outputs
+set_output_delay {*}$core -min 0 $control_outputs
+
+# Trace events, toward the trace port's 409 ps
+set trace_outputs [get_ports {ev_valid ev_data[*]}]
+set_output_delay {*}$core -max [dict get $budget trace] $trace_outputs
+set_output_delay {*}$core -min 0 $trace_outputs
+
+# Scan
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max [dict get $budget scan] $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
