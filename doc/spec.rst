@@ -190,18 +190,22 @@ ERROR and has no effect.
 Minimum reset lengths
 ---------------------
 
-``core_rst_n`` must be low across two rising edges of ``core_clk`` (2 cycles, 1.82 ns). The first edge
-may go metastable, and the second then captures the low level cleanly. Every destination then sees at
-least one reset cycle, and one is enough for the following reasons.
+``core_rst_n`` must be low across three rising edges of ``core_clk`` (3 cycles, 2.73 ns). The first
+edge may go metastable, so the synchronizer captures at least two clean low samples, and every
+destination sees at least two reset cycles. Two are needed, and enough, for the following reasons.
 
 - Flops reset synchronously in one cycle.
-- Each clock gate's enable is forced by the same reset copy as its flops. The gate's latch is
-  transparent while the clock is low, so the first reset edge already reaches the gated flops.
-- The reset pipeline, and each agent partition's entry register, delay the reset but never shorten
-  it.
+- Each agent partition registers its reset once more, so it resets one edge after the top and the
+  checker. With a single reset cycle the top and the checker would leave reset on the edge at which the
+  agent partitions first reset, and would sample the agent partitions' outputs while those still held
+  their start-up values. With two, every agent partition output holds its reset value an edge before
+  the top and the checker leave reset.
+- Each clock gate's enable is forced by the same reset as its flops. The gate's latch is transparent
+  while the clock is low, so the first reset edge already reaches the gated flops.
+- The reset pipeline and the agent partitions' entry registers delay the reset but never shorten it.
 - The link handshake and the register handshake are cleared after the release. ``link_up`` stays low
   for 17 cycles, the register master refuses accesses for 16 cycles, and the bridge sees core-ready
-  low for at least 17 ``core_clk`` cycles (15.5 ns, more than six ``ahb_hclk`` cycles), which its
+  low for at least 18 ``core_clk`` cycles (16.4 ns, more than six ``ahb_hclk`` cycles), which its
   synchronizer can't miss.
 
 ``ahb_hresetn`` must be low across three rising edges of ``ahb_hclk`` (3 cycles, 7.5 ns). The
@@ -218,7 +222,7 @@ The top's RTL owner confirms each figure below. The bench runs both resets at th
      - Derived here
      - Confirmed from the RTL
    * - ``core_rst_n`` minimum low time
-     - 2 ``core_clk`` cycles
+     - 3 ``core_clk`` cycles
      - awaited
    * - Pin sampled low to every core flop reset
      - top and checker 4 edges, agent partitions 5 (one more if metastable)
