@@ -10,42 +10,36 @@ module aex_checker_failed
   output logic [NUM_AGENTS-1:0][31:0]              failed
 );
 
-  // Stream p carries only agents 4p to 4p+3, so each stream owns four counters and one
-  // incrementer, and the agent's low two bits pick the counter.
+  // Stream p carries only agents 4p to 4p+3, so the agent's low two bits pick its counter.
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_stream
-    logic [2:0]  opcode;
-    logic        event_failed;
-    logic        counted;
-    logic [1:0]  counted_agent;
-    logic [31:0] incremented;
+    logic [2:0] opcode;
+    logic       event_failed;
+    logic [1:0] local_agent;
 
     // FAILED COMPLETION, CYCLE 5
     assign opcode       = ingress_data[p][CMP_OP_LSB +: 3];
+    assign local_agent  = ingress_data[p][CMP_AGENT_LSB +: 2];
     assign event_failed = ingress_valid[p]
                        && ((opcode == OP_CAS) || (opcode == OP_STORE_COND))
                        && !ingress_data[p][CMP_SUCCESS_BIT];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        counted <= 1'b0;
-      end else begin
-        counted <= event_failed;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      counted_agent <= ingress_data[p][CMP_AGENT_LSB +: 2];
-    end
-
-    // COUNT, CYCLE 6
-    assign incremented = failed[p * AGENTS_PER_PARTITION + 32'(counted_agent)] + 32'd1;
-
     for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_agent
+      logic counted;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          counted <= 1'b0;
+        end else begin
+          counted <= event_failed && (local_agent == 2'(a));
+        end
+      end
+
+      // COUNT, CYCLE 6
       always_ff @(posedge clk) begin
         if (clear) begin
           failed[p * AGENTS_PER_PARTITION + a] <= '0;
-        end else if (counted && (counted_agent == 2'(a))) begin
-          failed[p * AGENTS_PER_PARTITION + a] <= incremented;
+        end else if (counted) begin
+          failed[p * AGENTS_PER_PARTITION + a] <= failed[p * AGENTS_PER_PARTITION + a] + 32'd1;
         end
       end
     end
