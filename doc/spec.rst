@@ -1051,29 +1051,62 @@ The top's budgets come from the requirements. Setup uncertainty is 27 ps, so a `
 In ``shift`` every port has 30% of the 10 ns period outside.
 
 Every partition port is registered at both ends, in the partition and in the top or the other
-partition, so each crossing is one flop-to-flop cycle through the top. The longest is the completion
-stream from A0 or A3 to the checker, across at most 300 um. We split the 882 ps of such a cycle as
-follows.
+partition, so each crossing is one flop-to-flop cycle of 882 ps through the top. Its budget is split
+between the partition and what lies outside it, from the top's budgets and from the longest crossing,
+the completion stream from A0 or A3 to the checker across at most 300 um. The budgets count from the
+mean clock arrival at the level's registers, and the flat-timing script checks the real clock
+arrivals at both ends.
 
-.. list-table:: Flop-to-flop cycle between levels
+.. list-table:: Partition port budgets in ``func``
    :header-rows: 1
-   :widths: 60 40
+   :widths: 13 30 13 13 31
 
-   * - Part
-     - Budget
-   * - Launching partition, clock to pin
-     - 200 ps
-   * - Top, pin to pin (wires and repeaters, up to 300 um)
+   * - Group
+     - Ports
+     - Outside
+     - Inside
+     - Reason
+   * - link
+     - agent: ``link_up``, ``req_credit``, ``rsp_valid``, ``rsp_data``, ``req_valid``, ``req_data``,
+       ``rsp_credit``
      - 382 ps
-   * - Receiving partition, pin to flop, setup included
-     - 200 ps
-   * - Clock arrival difference between the two ends
-     - 100 ps
+     - 500 ps
+     - the link's port flops stand above the agent's link window, and the short hop gets the mesh
+       pins' own budget, which leaves the agent what the top has at its mesh pins
+   * - stream
+     - agent: ``cmp_valid``, ``cmp_data``. Checker: ``cmp<p>_valid``, ``cmp<p>_data``,
+       ``cmp<p>_credit``
+     - 680 ps
+     - 202 ps
+     - 202 ps in each partition leave 478 ps for up to 300 um of top wiring and repeaters
+   * - credit
+     - agent: ``cmp_credit``
+     - 640 ps
+     - 242 ps
+     - the pulse goes straight into the credit counters, so the agent takes 40 ps of the top's share,
+       which keeps 438 ps
+   * - control
+     - run phase, status levels, ``ort_busy``, register bus, TRACE_CONTROL fields, ``part_id``,
+       ``core_rst_n``
+     - 382 ps
+     - 500 ps
+     - between registers of the top and the partition, at the least budget of any top port
+   * - trace
+     - ``ev_valid``, ``ev_data``
+     - 409 ps
+     - 473 ps
+     - as the trace pins. The top registers every event before it selects one
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 382 ps
+     - 500 ps
+     - held constant in ``func``, so the figure only bounds their wiring
 
-So every partition port gets an input delay and an output delay of 882 - 200 = 682 ps in ``func``,
-taken from the mean clock arrival, and 30% of the period in ``shift``. The last reset pipeline stage of
-each partition sits next to its partition, so ``core_rst_n`` of a partition is timed like any other
-input.
+The last reset pipeline stage of each partition sits beside its partition, so ``core_rst_n`` meets the
+control budget like any other input. Control paths from the middle of the strip to A0 and A3 cross up
+to about 250 um in 382 ps less the launching flop's clock-to-output, which placed timing checks. If one
+fails, a register stage in the band is the remedy, because no control path has a fixed latency: the
+register bus waits for its acknowledge and the run controller lets every condition settle for 8 cycles.
 
 ECO readiness
 =============
