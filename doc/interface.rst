@@ -562,8 +562,8 @@ AHB-Lite
 
 - The bridge takes an access in a cycle with ``ahb_hsel``, ``ahb_hready`` and its own
   ``ahb_hreadyout`` at 1 and ``ahb_htrans`` NONSEQ or SEQ. Every access takes wait states. Their number
-  isn't fixed, about 7 to 10 ``ahb_hclk`` cycles with the core domain running, and more after an AHB
-  reset or with a ring read.
+  isn't fixed, about 8 to 11 ``ahb_hclk`` cycles with the core domain running, and more after an AHB
+  reset or with a ring read. The write data is taken at the first edge of the data phase.
 - Only 32-bit aligned accesses are legal (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0).
 - ERROR is the two-cycle AHB-Lite response (``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then both 1).
   An access answered ERROR has no effect.
@@ -695,7 +695,8 @@ The bridge's flops take their reset values at edge R+2 and hold them while the p
      - Outcome
    * - answered
      - as answered
-   * - launched to the core domain (at edge R+1 or earlier)
+   * - launched to the core domain (at edge R+1 or earlier, which the bridge allows only when the pin
+       was still high at the access's data edge)
      - performed in full with its own address and data, or not at all, by the core domain. No
        response reaches the AHB-Lite master, whose transfer the reset has ended
    * - held by the bridge, not launched

@@ -48,27 +48,31 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 26 16 24
+   :widths: 16 14 20 14 13 23
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - Trial synthesis
      - Macros
    * - top
      - ``aex_top``
      - 1
      - 10,000 of its own
+     - awaited
      - none
    * - agent partition
      - ``aex_agent``
      - ``u_agent0`` to ``u_agent3``
      - 20,000 each
+     - 28,226 each
      - 1 x ``fakeram_256x64`` (completion ring)
    * - checker partition
      - ``aex_checker``
      - ``u_checker``
      - 24,000
+     - 30,679
      - 8 x ``fakeregfile_128x64`` (banks), 2 x ``fakeram7_256x32`` (lock-owner rings)
 
 Every macro sits behind a wrapper: ``aex_sram_bank`` (``fakeregfile_128x64``), ``aex_sram_ring``
@@ -496,9 +500,11 @@ output register and the checker's ingress register while both report empty.
 Registers
 ---------
 
-The AHB-Lite bridge is the only logic on ``ahb_hclk``. It takes an address phase, holds it for two
-cycles and launches it to the core domain only if the synchronized copy of ``ahb_hresetn`` has stayed
-high, so an address phase that met a reset assertion never reaches the core. A launch flips the
+The AHB-Lite bridge is the only logic on ``ahb_hclk``. It takes the address at the address phase's
+edge and the write data at the first edge of the data phase, and launches the access to the core domain
+two edges later, only if the synchronized copy of ``ahb_hresetn`` is still high then. That shows the
+pin was high from the address phase to the data edge, so an access that met a reset assertion never
+reaches the core. A launch flips the
 request toggle. The register master in the core domain accepts the request after seeing the toggle
 unchanged on two consecutive samples, decodes it, performs it on the top's own registers or passes it
 over the register bus to one partition, and flips the acknowledge toggle with the response. A
@@ -759,38 +765,37 @@ Scan chains
 -----------
 
 Chains hold at most 1,000 flops and stay within one level. Each level's count is its flop count over
-1,000, rounded up with room, and the first synthesis confirms it. The flop counts below are estimates
-from the RTL.
+1,000, rounded up with room. The partitions' flop counts below are those of their trial synthesis, and
+the top's is an estimate from its RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 22 16 22 24
 
    * - Level
-     - Estimated flops
+     - Flops
      - Chains
      - Flops per chain
      - Free places
    * - top
-     - 2,450
+     - about 2,450 (estimate)
      - 6
      - about 410
      - about 3,550 (at least 100 needed)
    * - agent partition
-     - 7,400
+     - 6,230
      - 8
-     - about 925
-     - about 600
+     - about 780
+     - 1,770
    * - checker
-     - 14,400
+     - 14,347
      - 16
      - about 900
-     - about 1,600
+     - 1,653
 
 That gives 6 + 4 x 8 + 16 = 54 chains, and 54 ``scan_in`` and 54 ``scan_out`` pins on the west edge.
-The agent estimate is 7,400 flops at ``ORT_DEPTH`` = 5 and about 7,860 at 6, which still fits 8 chains
-with 140 places to spare. A higher count at first synthesis adds chains and changes the top's scan
-ports.
+``ORT_DEPTH`` = 6 would add about 460 flops to an agent partition (four agents, 114 bits each), which
+still fits 8 chains. A count that outgrows its chains adds chains and changes the top's scan ports.
 
 Floorplan
 =========
@@ -806,43 +811,51 @@ Partition cores
 ---------------
 
 Utilization is (standard cells + taps + macros) / core, measured after routing without fill or decap.
-The plan's cell counts at 0.13 um^2 per cell give the scale. Layout adds the items that the first
-design review listed (its finding R9): hold buffers at every live macro input (about four each, 724
-inputs in the checker and 74 in an agent partition), taps, shift-mode hold buffers, and at least 8%
-growth from the scan netlist to routing. With them the plan's cores would reach 59.6% (agent) and
-57.5% (checker), so each core is sized for its target with them included.
+Layout adds the items that the first design review listed (its finding R9): scan flops in place of
+plain ones (about 0.06 um^2 more each), at least 8% growth from the scan netlist to routing, hold
+buffers at every live macro input (about four each, 724 inputs in the checker and 74 in an agent
+partition), shift-mode hold buffers (about one per ten flops) and taps. With them the plan's cores
+would have reached 59.6% (agent) and 57.5% (checker), so each core is sized for its target with them
+included.
 
-.. list-table:: Partition cores, first estimate
+The trial synthesis, before scan insertion, came out above the plan: 28,226 cells (4,069 um^2 of
+standard cells, 6,230 flops) per agent partition and 30,679 cells (5,923 um^2, 14,347 flops) for the
+checker, against the plan's 20,000 and 24,000 cells. We size the cores from it.
+
+.. list-table:: Partition cores from the trial synthesis
    :header-rows: 1
 
    * - Partition
-     - Cells (um^2)
-     - Macros (um^2)
-     - With additions (um^2)
+     - Standard cells (um^2)
+     - With scan flops and 8% growth
+     - Hold buffers, shift-mode hold buffers, taps
+     - Macros
+     - Total
      - Target
      - Core (um^2)
-     - Core at 76.7 um high
    * - agent
-     - 2,600
+     - 4,069
+     - 4,799
+     - 26 + 55 + 22
      - 702
-     - 3,648
+     - 5,604
      - 54%
-     - 6,755
-     - 88.1 x 76.7 um
+     - 10,377
    * - checker
-     - 3,120
-     - 2,950
-     - 6,707
+     - 5,923
+     - 7,327
+     - 253 + 126 + 45
+     - 2,949
+     - 10,700
      - 52%
-     - 12,898
-     - 168.2 x 76.7 um
+     - 20,577
 
 All partitions share one core height H, and the die is H + 20 um high. Its width is two 10 um end
-columns, four 10 um channels, four agents and the checker: W = 60 + (4 x 6,755 + 12,898) / H. A 6:1
-strip, W = 6 (H + 20), gives H = 76.7 um (284 rows of 0.27 um). The die is then about 581 x 97 um
-(56,200 um^2, 6.0:1). These figures are redone from the first synthesis's area after scan insertion
-with the same additions, and a trial place and route confirms them. The outline is fixed at RTL
-freeze.
+columns, four 10 um channels, four agents and the checker: W = 60 + (4 x 10,377 + 20,577) / H. A 6:1
+strip, W = 6 (H + 20), gives H = 96.8 um (359 rows of 0.27 um), agent cores of about 107.2 x 96.8 um
+and a checker core of about 212.5 x 96.8 um. The die is then about 701 x 117 um (81,900 um^2, 6.0:1).
+Narrower channels make it shorter. These figures are redone from the first synthesis after scan
+insertion, a trial place and route confirms them, and the outline is fixed at RTL freeze.
 
 .. list-table:: Outline at RTL freeze, awaited from the first routed pass
    :header-rows: 1
@@ -877,12 +890,12 @@ Placement and pins
 - Agent link pins lie on the partition's north edge, inside one window of the master that lands in its
   quarter for R0 (A1) and MY (A2). A1 spans 20 + w to 20 + 2w from the west edge, with w the agent
   width, and quarter 1 starts at W/4 = 15 + w + c/4, with c the checker width. The window is therefore
-  the east w + 5 - c/4 um of the master, 51 um with the widths above, and the symmetry of the strip
-  makes it the same window for A2. The window holds 293 link pins (request 193, response 97, the two
-  credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers 354 places. The pin
+  the east w + 5 - c/4 um of the master, about 59 um with the widths above, and the symmetry of the
+  strip makes it the same window for A2. The window holds 293 link pins (request 193, response 97, the two
+  credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers about 400 places. The pin
   script and the CI floorplan check hold the window.
 - The checker's macros stand in six columns. Each bank's two ``fakeregfile_128x64`` (8.36 x 33.6 um)
-  form one column of 67.2 um, which leaves 9.5 um of the 76.7 um core for halos. Their pins, all on the
+  form one column of 67.2 um, which leaves about 30 um of the 96.8 um core for halos and wiring. Their pins, all on the
   left edge on M4, face the bank's logic: banks 0 and 1 in the west half with their columns MY, banks 2
   and 3 in the east half with their columns R0, the router and the two ``fakeram7_256x32`` lock rings
   (8.36 x 42 um) between them. Each macro's pin edge keeps room for about four hold buffers per live
@@ -1105,8 +1118,8 @@ arrivals at both ends.
 The last reset pipeline stage of each partition sits beside its partition, so ``core_rst_n`` meets the
 control budget like any other input. Control paths from the middle of the strip to A0 and A3 cross up
 to about 250 um in 382 ps less the launching flop's clock-to-output, which placed timing checks. If one
-fails, a register stage in the band is the remedy, because no control path has a fixed latency: the
-register bus waits for its acknowledge and the run controller lets every condition settle for 8 cycles.
+fails, a register stage in the band is the remedy, because no control path has a fixed latency. The
+register bus waits for its acknowledge, and the run controller lets every condition settle for 8 cycles.
 
 ECO readiness
 =============
