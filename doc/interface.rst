@@ -880,7 +880,8 @@ Agent partition registers
 -------------------------
 
 Blocks 2 to 5, byte addresses 0x200 + 0x100p for partition p. Local agent a (0 to 3, global agent
-4p + a) has its registers at 0x30a + the offsets below. Counters are cleared at CLEAR.
+4p + a) has its registers at 0x30 x a plus the offsets below, within the block. Counters are cleared
+at CLEAR.
 
 .. list-table::
    :header-rows: 1
