@@ -758,8 +758,8 @@ answers a credit within 3 cycles. A slower stop limits a link to 8 / (5 + s) res
 still above the 0.8 that depth 5 needs for any s up to 5.
 
 Lock rings. Each ring's queue takes at most two entries per cycle (its two banks) and writes one. Two
-entries suffice while successful CAS and SC retire at under one per cycle per ring, which holds by far
-for every MIX whose CAS and LL/SC slots are not all of the eight. RING_LOST shows when it doesn't.
+entries suffice while successful CAS and SC retire at under one per cycle per ring on average, and
+RING_LOST counts what a burst beyond that loses.
 
 Scan chains
 -----------
