@@ -111,9 +111,11 @@ generated inside the block, so every port runs on one of the two pin clocks.
 The two domains meet only between the bridge and the top's register master. Toward the core go a
 request toggle, a flush request and the held address, write flag and write data. Toward the bridge go
 an acknowledge toggle, a flush acknowledge, the response, a core-ready level and the interrupt
-request. Every control signal enters its new domain through a two-flop ``aex_sync``. Held data is
-taken only after its toggle has been seen equal on two consecutive samples of the receiving clock,
-and it stays unchanged from before the toggle until the acknowledge, so it is stable when taken.
+request. Every control signal enters its new domain through a two-flop ``aex_sync``. The core side
+takes the held request only after it has seen the request toggle unchanged on two consecutive samples,
+and the bridge takes the response after the acknowledge toggle has passed its synchronizer. Held data
+is written before its toggle flips and stays unchanged until the other side has answered, so it is
+stable when taken.
 
 Resets
 ======
