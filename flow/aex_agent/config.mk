@@ -1,0 +1,23 @@
+FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/outline.mk
+include $(FLOW_DIR)/common/settings.mk
+
+# DESIGN
+export DESIGN_NAME = aex_agent
+export DESIGN_NICKNAME = aex_agent
+export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(AGENT_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA = $(PARTITION_MARGIN) $(PARTITION_MARGIN) $(shell echo "$(AGENT_WIDTH) - $(PARTITION_MARGIN)" | bc) $(shell echo "$(PARTITION_HEIGHT) - $(PARTITION_MARGIN)" | bc)
+export FOOTPRINT_TCL = $(FLOW_DIR)/aex_agent/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aex_agent/macros.tcl
+export PDN_TCL = $(FLOW_COMMON)/pdn_partition.tcl
+
+# LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,39 @@
+# PLATFORM
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CORNERS
+# Each corner reads the macros' typical views, which the constraints derate by 10%.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
+
+# STAGE VARIABLES
+# Every stage sees every setting: the floorplan places the pins, and the placement steps
+# must find that out rather than place them again.
+export KEEP_VARS = 1
+
+# FLOORPLAN
+export FLOW_COMMON = $(FLOW_DIR)/common
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_first_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# CONSTRAINTS
+# The flow removes SDC_FILE from later stages, so the level's own file also goes under a
+# name of ours for the checks and for reading it again after the clock tree.
+export SDC_FILE = $(realpath $(FLOW_DIR)/../constraints)/$(DESIGN_NAME).sdc
+export LEVEL_SDC = $(SDC_FILE)
