@@ -882,40 +882,49 @@ insertion, a trial place and route confirms them, and the outline is fixed at RT
 Placement and pins
 ------------------
 
-- A0 and A1 are placed R0 and A2 and A3 MY, so every agent's completion pins, at its south-east corner
-  in the master, face the checker. A1's and A2's completion streams cross the 10 um channel beside the
-  checker, and A0's and A3's run in the south band.
+- A0 and A1 are placed R0 and A2 and A3 MY, so every agent's completion pins, at the south end of the
+  master's east edge, face the checker. A1's and A2's completion streams cross the channels beside the
+  checker into the south ends of its side edges. A0's and A3's run in the south band and enter the
+  west and east parts of the checker's south edge.
 - Quarter n of the north edge spans x from nW/4 to (n+1)W/4. Mesh link n's pins, its link layer and
   agent partition n sit in that quarter, with the port flops within 20 um of their pins and no logic
   between flop and pin. The mesh pins of a link are placed above its agent's link pins, so the link's
   wiring runs north-south.
 - Agent link pins lie on the partition's north edge, inside one window of the master that lands in its
-  quarter for R0 (A1) and MY (A2). A1 spans 20 + w to 20 + 2w from the west edge, with w the agent
-  width, and quarter 1 starts at W/4 = 15 + w + c/4, with c the checker width. The window is therefore
-  the east w + 5 - c/4 um of the master, about 59 um with the widths above, and the symmetry of the
-  strip makes it the same window for A2. The window holds 293 link pins (request 193, response 97, the two
-  credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers about 400 places. The pin
-  script and the CI floorplan check hold the window.
-- The checker's macros stand in six columns. Each bank's two ``fakeregfile_128x64`` (8.36 x 33.6 um)
-  form one column of 67.2 um, which leaves about 30 um of the 96.8 um core for halos and wiring. Their pins, all on the
-  left edge on M4, face the bank's logic: banks 0 and 1 in the west half with their columns MY, banks 2
-  and 3 in the east half with their columns R0, the router and the two ``fakeram7_256x32`` lock rings
-  (8.36 x 42 um) between them. Each macro's pin edge keeps room for about four hold buffers per live
-  input.
+  quarter for R0 (A1) and MY (A2). With 10 um columns and channels, A1 spans 20 + w to 20 + 2w from the
+  west edge, with w the agent width, and quarter 1 starts at W/4 = 15 + w + c/4, with c the checker
+  width. The window is therefore the east w + 5 - c/4 um of the master, about 59 um with the widths
+  above, and the symmetry of the strip makes it the same window for A2. It holds 293 link pins (request
+  193, response 97, the two credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which
+  offers about 400 places. The pin script and the CI floorplan check hold the window.
+- An agent partition's run control, register bus, trace event and clock pins lie on its north edge
+  west of the link window, and its scan pins on its south edge. The checker's run control, register
+  bus, trace event and clock pins lie on its north edge between the lock rings, and its scan pins in
+  the middle of its south edge.
+- The checker's macros stand in six columns along the north edge of its core, which leaves the south
+  strip open for the streams on their way to the router. Each bank's two ``fakeregfile_128x64`` (8.36 x
+  33.6 um) form one column of 67.2 um. Their pins, all on the left edge on M4, face the bank's logic.
+  West to east: bank 0's column, bank 0, bank 1's column, bank 1, the router with the two
+  ``fakeram7_256x32`` lock rings (8.36 x 42 um), bank 2, bank 2's column, bank 3, bank 3's column. The
+  columns of banks 0 and 1 are placed MY so that their pins face east. Each macro's pin edge keeps room
+  for about four hold buffers per live input.
 - The agent's ``fakeram_256x64`` (16.72 x 42 um) stands at the partition's south-west corner in the
-  master, its pins facing the logic.
+  master, mirrored so that its pins face the completion builder.
 
 Band tracks
 -----------
 
 A 10 um band offers 208 horizontal tracks on M4 (0.048 um pitch) and 156 on M6 (0.064 um), 364 in
 all. The top's own cells cover under 10% of the bands, so M2 between them adds about 190 usable tracks
-per band for slow signals such as scan and status. We place the AHB-Lite bridge and the core reset
-synchronizer in the west column, the register master and the run controller in the north band's middle
-beside the clock entry, the trace selector in the south band under the checker and the trace output
-registers at the south-east corner. Each block's register response is gated by its own acknowledge
-and ORed along the band, so one 34-wire response path crosses a cut whatever the number of blocks
-behind it. The busiest cuts lie just west and just east of the checker.
+per band for slow signals such as scan and status. The pin sides above put the register bus, the run
+control and the trace events in the north band, and the far streams and the scan wiring in the south
+band. We place the AHB-Lite bridge and the core reset synchronizer in the west column, the register
+master, the run controller and the trace selector in the north band's middle beside the clock entry,
+and the trace output registers at the south-east corner. The bridge's link to the register master and
+the trace output then go through the south band, which balances the two. Each block's register
+response is gated by the master's select for that block and ORed along the band, so one 34-wire
+response path crosses a cut whatever the number of blocks behind it. The busiest cuts lie just west
+and just east of the checker.
 
 .. list-table:: Wires across the busiest cuts
    :header-rows: 1
@@ -924,10 +933,7 @@ behind it. The busiest cuts lie just west and just east of the checker.
    * - Group
      - West of the checker
      - East of the checker
-   * - North: bridge to register master (toggles, flush, address, write data, response, core-ready, interrupt request)
-     - 82
-     - 0
-   * - North: register bus to the two agent partitions of the half (39 shared, one request each, 34 response)
+   * - North: register bus to the half's two agent partitions (39 shared, one request each, 34 response)
      - 75
      - 75
    * - North: run control of the two partitions (3 phase and 8 trace control wires, 24 status wires each)
@@ -936,36 +942,38 @@ behind it. The busiest cuts lie just west and just east of the checker.
    * - North: BASE to the half's two link layers, and their ``link_up``
      - 50
      - 50
-   * - North: scan chains of the checker, with ``scan_en`` and ``test_mode``
-     - 34
-     - 0
-   * - North: trace output from the selector to the south-east corner
-     - 0
-     - 73
+   * - North: trace events of the two partitions (64 data and valid each)
+     - 130
+     - 130
    * - North: core reset to the pipeline stages beside their partitions
      - 1
      - 1
    * - North band total (share of M4 and M6)
-     - 301 (83%)
-     - 258 (71%)
+     - 315 (87%)
+     - 315 (87%)
    * - South: far completion stream (173 data, valid, 4 credits)
      - 178
      - 178
-   * - South: far partition's trace event (64 data and valid)
-     - 65
-     - 65
-   * - South: scan chains of A2 and A3, with ``scan_en`` and ``test_mode``
-     - 34
+   * - South: bridge to register master (toggles, flush, address, write data, response, core-ready,
+       interrupt request)
+     - 82
+     - 0
+   * - South: trace output from the selector to the south-east corner
+     - 0
+     - 73
+   * - South: scan chains beyond the cut, with ``scan_en`` and ``test_mode`` (checker, A2, A3 to the
+       west, A2 and A3 to the east)
+     - 66
      - 34
    * - South band total (share of M4 and M6)
-     - 277 (76%)
-     - 277 (76%)
+     - 326 (90%)
+     - 285 (78%)
 
-With M2 the busiest band is at about 54% of its tracks. The near partitions' trace events join the south
-band for the last 10 to 20 um before the selector, and that short stretch carries 65 more. The A1 and A2
-completion streams cross the channels beside the checker and use no band. Without the ORed response the
-north band west of the checker would need 34 more wires. The trial route's overflow in the bands
-confirms these counts before the outline is fixed.
+The bands are the top's tightest resource. On M4 and M6 alone the busiest cut is at 90%, and with M2 at
+about 59%. Without the ORed response the north band would need 34 more wires per half, and with the
+trace events on the agents' south edges the south band would exceed its M4 and M6 tracks. The A1 and A2
+completion streams cross the channels beside the checker and use no band. The trial route's overflow
+in the bands confirms these counts before the outline is fixed.
 
 Clocking
 ========
