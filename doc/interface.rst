@@ -209,9 +209,9 @@ The chain order of ``scan_in`` and ``scan_out`` is: bits 0 to 5 the top's own ch
 Partition ports
 ===============
 
-Every partition output is driven from a flop, and every input but the constant ``part_id`` comes from
-a flop in the top or in the other partition, through top wiring and at most an AND gate. ``core_rst_n`` of each partition is a
-synchronous active-low reset from the last stage of the top's reset pipeline.
+Every partition output is driven from a flop, and every input but the constant ``part_id`` comes from a
+flop in the top or in the other partition, through top wiring and at most an AND gate. ``core_rst_n`` of
+each partition is a synchronous active-low reset from the last stage of the top's reset pipeline.
 
 .. list-table:: ``aex_agent`` (instances ``u_agent0`` to ``u_agent3``)
    :header-rows: 1
@@ -1075,7 +1075,8 @@ Trace
        checker
 
 The stamp is the low 8 bits of the partition's cycle counter, taken in cycle 0 for a retirement and in
-the cycle in which the request leaves the partition for an issue. The trace has no fixed latency from the event to ``trace_valid``.
+the cycle in which the request leaves the partition for an issue. The trace has no fixed latency from
+the event to ``trace_valid``.
 
 Where requests meet
 ===================
