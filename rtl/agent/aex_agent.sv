@@ -51,7 +51,10 @@ module aex_agent
 
   localparam int AGENTS = AGENTS_PER_PARTITION;
 
+  logic        rst_n;
+  logic [1:0]  part_id_q;
   logic [7:0]  stamp_q;
+  logic [2:0]  run_phase_q;
   logic        phase_clear;
 
   // CONFIGURATION
@@ -97,6 +100,7 @@ module aex_agent
   logic                head_valid;
   logic [RSP_BITS-1:0] head_data;
   logic [7:0]          head_stamp;
+  logic [AGENTS-1:0][ORT_DEPTH-1:0] head_route;
   logic                buffer_empty;
   logic [1:0]          head_agent;
   logic                matched;
@@ -104,24 +108,34 @@ module aex_agent
   logic [2:0]          entry_opcode;
   logic [8:0]          entry_word;
   logic [34:0]         entry_operand;
-  logic [63:0]         entry_compare;
+  logic                entry_cas_equal;
   logic                entry_readback;
   logic [63:0]         entry_reservation;
   logic [15:0]         dropped_count;
 
   logic                pop;
-  logic                outcome_status_ok;
+  logic                status_error;
+  logic                cas_error;
+  logic                sc_error;
+  logic                outcome_valid;
+  logic [1:0]          outcome_agent;
+  logic [2:0]          outcome_opcode;
+  logic [8:0]          outcome_word;
+  logic                outcome_readback;
   logic                outcome_success;
   logic                outcome_status_error;
   logic                outcome_cas_error;
   logic                outcome_sc_error;
-  logic [63:0]         outcome_value_after;
+  logic [63:0]         outcome_old;
+  logic [63:0]         outcome_new;
   logic                advance;
   logic [1:0]          advance_bank;
+  logic                ring_write;
   logic [63:0]         ring_entry;
   logic                builder_empty;
   logic [NUM_BANKS-1:0] bank_available;
 
+  logic                ring_hold;
   logic                ring_read;
   logic [7:0]          ring_index;
   logic [63:0]         ring_data;
@@ -137,11 +151,32 @@ module aex_agent
   logic                readback_done_q;
   logic [AGENTS*ORT_DEPTH-1:0] ort_busy_q;
 
-  assign phase_clear = run_phase == PHASE_CLEAR;
+  // LOCAL RESET
+  // The reset input is registered once more here, so the partition's reset tree starts
+  // at a flop and not at a port. It adds one cycle to the reset.
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  // The phase and the strap are registered again on entry, so that they start no long path
+  // at a port.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      run_phase_q <= PHASE_IDLE;
+    end else begin
+      run_phase_q <= run_phase;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    part_id_q <= part_id;
+  end
+
+  assign phase_clear = run_phase_q == PHASE_CLEAR;
 
   // CYCLE STAMP
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       stamp_q <= '0;
     end else begin
       stamp_q <= stamp_q + 1'b1;
@@ -151,8 +186,8 @@ module aex_agent
   // REGISTERS
   aex_agent_regs u_regs (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .run_phase    (run_phase),
+    .rst_n        (rst_n),
+    .run_phase    (run_phase_q),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
     .rb_addr      (rb_addr),
@@ -174,6 +209,7 @@ module aex_agent
     .sc_success   (sc_success),
     .status_errors(status_errors),
     .dropped_count(dropped_count),
+    .ring_hold    (ring_hold),
     .ring_read    (ring_read),
     .ring_index   (ring_index),
     .ring_data    (ring_data),
@@ -182,25 +218,28 @@ module aex_agent
 
   // AGENTS
   for (genvar a = 0; a < AGENTS; a++) begin : g_agent
-    logic rsp_event;
+    logic release_entry;
+    logic outcome_here;
 
-    // The gate opens during reset so that the agent's flops take their reset values.
+    assign release_entry = pop && matched && head_agent == 2'(a);
+    assign outcome_here = outcome_valid && outcome_agent == 2'(a);
+
+    // The gate opens during reset so that the agent's flops take their reset values, and
+    // for a response's outcome, which can follow the release of the agent's last entry.
     aex_clock_gate u_clock_gate (
       .clk        (core_clk),
-      .enable     (agent_active[a] || !core_rst_n),
+      .enable     (agent_active[a] || outcome_here || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (agent_clk[a])
     );
-
-    assign rsp_event = pop && matched && head_agent == 2'(a);
 
     aex_agent_core #(
       .AGENT_INDEX(a)
     ) u_core (
       .clk              (agent_clk[a]),
-      .rst_n            (core_rst_n),
-      .part_id          (part_id),
-      .run_phase        (run_phase),
+      .rst_n            (rst_n),
+      .part_id          (part_id_q),
+      .run_phase        (run_phase_q),
       .op_count         (op_count[a]),
       .mix              (mix[a]),
       .word_base        (word_base[a]),
@@ -213,7 +252,8 @@ module aex_agent
       .req_word         (agent_req_word[a]),
       .req_operand      (agent_req_operand[a]),
       .req_compare      (agent_req_compare[a]),
-      .read_tag         (head_data[RSP_TAG_LSB +: TAG_BITS]),
+      .read_select      (head_route[a]),
+      .release_entry    (release_entry),
       .read_opcode      (agent_read_opcode[a]),
       .read_word        (agent_read_word[a]),
       .read_operand     (agent_read_operand[a]),
@@ -221,14 +261,16 @@ module aex_agent
       .read_readback    (agent_read_readback[a]),
       .ort_busy         (agent_ort_busy[a]),
       .reservation_value(agent_reservation[a]),
-      .rsp_event        (rsp_event),
-      .rsp_status_ok    (outcome_status_ok),
-      .rsp_success      (outcome_success),
-      .rsp_status_error (outcome_status_error),
-      .rsp_cas_error    (outcome_cas_error),
-      .rsp_sc_error     (outcome_sc_error),
-      .rsp_old          (head_data[RSP_OLD_LSB +: 64]),
-      .rsp_value_after  (outcome_value_after),
+      .outcome_valid       (outcome_here),
+      .outcome_opcode      (outcome_opcode),
+      .outcome_word        (outcome_word),
+      .outcome_readback    (outcome_readback),
+      .outcome_success     (outcome_success),
+      .outcome_status_error(outcome_status_error),
+      .outcome_cas_error   (outcome_cas_error),
+      .outcome_sc_error    (outcome_sc_error),
+      .outcome_old         (outcome_old),
+      .outcome_new         (outcome_new),
       .init_finished    (agent_init_finished[a]),
       .run_finished     (agent_run_finished[a]),
       .readback_finished(agent_readback_finished[a]),
@@ -246,8 +288,8 @@ module aex_agent
   // REQUEST PORT
   aex_request_arbiter u_arbiter (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .part_id      (part_id),
+    .rst_n        (rst_n),
+    .part_id      (part_id_q),
     .link_up      (link_up),
     .req_credit   (req_credit),
     .agent_valid  (agent_req_valid),
@@ -262,9 +304,12 @@ module aex_agent
   );
 
   // RESPONSE PORT AND BUFFER
+  assign head_agent = head_data[RSP_AGENT_LSB +: 2];
+
   aex_response_buffer u_response_buffer (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_n),
+    .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),
     .rsp_data  (rsp_data),
@@ -273,18 +318,19 @@ module aex_agent
     .head_valid(head_valid),
     .head_data (head_data),
     .head_stamp(head_stamp),
+    .head_route(head_route),
     .empty     (buffer_empty),
     .rsp_credit(rsp_credit)
   );
 
   aex_response_demux u_demux (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_n),
     .clear            (phase_clear),
-    .part_id          (part_id),
     .head_valid       (head_valid),
-    .head_agent_number(head_data[RSP_AGENT_LSB +: 4]),
-    .head_tag         (head_data[RSP_TAG_LSB +: TAG_BITS]),
+    .head_route       (head_route),
+    .head_agent       (head_agent),
+    .head_old         (head_data[RSP_OLD_LSB +: 64]),
     .pop              (pop),
     .ort_busy         (agent_ort_busy),
     .agent_opcode     (agent_read_opcode),
@@ -293,13 +339,12 @@ module aex_agent
     .agent_compare    (agent_read_compare),
     .agent_readback   (agent_read_readback),
     .agent_reservation(agent_reservation),
-    .head_agent       (head_agent),
     .matched          (matched),
     .dropped          (dropped),
     .entry_opcode     (entry_opcode),
     .entry_word       (entry_word),
     .entry_operand    (entry_operand),
-    .entry_compare    (entry_compare),
+    .entry_cas_equal  (entry_cas_equal),
     .entry_readback   (entry_readback),
     .entry_reservation(entry_reservation),
     .dropped_count    (dropped_count)
@@ -308,8 +353,8 @@ module aex_agent
   // COMPLETIONS
   aex_completion_builder u_builder (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
-    .part_id             (part_id),
+    .rst_n               (rst_n),
+    .part_id             (part_id_q),
     .head_valid          (head_valid),
     .head_matched        (matched),
     .head_agent          (head_agent),
@@ -321,20 +366,29 @@ module aex_agent
     .entry_opcode        (entry_opcode),
     .entry_word          (entry_word),
     .entry_operand       (entry_operand),
-    .entry_compare       (entry_compare),
+    .entry_cas_equal     (entry_cas_equal),
     .entry_readback      (entry_readback),
     .entry_reservation   (entry_reservation),
     .bank_available      (bank_available),
-    .ring_read           (ring_read),
+    .ring_hold           (ring_hold),
     .pop                 (pop),
-    .outcome_status_ok   (outcome_status_ok),
+    .status_error        (status_error),
+    .cas_error           (cas_error),
+    .sc_error            (sc_error),
+    .outcome_valid       (outcome_valid),
+    .outcome_agent       (outcome_agent),
+    .outcome_opcode      (outcome_opcode),
+    .outcome_word        (outcome_word),
+    .outcome_readback    (outcome_readback),
     .outcome_success     (outcome_success),
     .outcome_status_error(outcome_status_error),
     .outcome_cas_error   (outcome_cas_error),
     .outcome_sc_error    (outcome_sc_error),
-    .outcome_value_after (outcome_value_after),
+    .outcome_old         (outcome_old),
+    .outcome_new         (outcome_new),
     .advance             (advance),
     .advance_bank        (advance_bank),
+    .ring_write          (ring_write),
     .ring_entry          (ring_entry),
     .cmp_valid           (cmp_valid),
     .cmp_data            (cmp_data),
@@ -343,7 +397,7 @@ module aex_agent
 
   aex_bank_credits u_bank_credits (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_n),
     .consume     (advance),
     .consume_bank(advance_bank),
     .cmp_credit  (cmp_credit),
@@ -352,9 +406,9 @@ module aex_agent
 
   aex_completion_ring u_ring (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .clear      (phase_clear),
-    .write      (advance),
+    .write      (ring_write),
     .write_entry(ring_entry),
     .read       (ring_read),
     .read_index (ring_index),
@@ -369,11 +423,11 @@ module aex_agent
     error_valid = pop;
     if (dropped) begin
       error_code = 4'd1;
-    end else if (outcome_status_error) begin
+    end else if (status_error) begin
       error_code = 4'd4;
-    end else if (outcome_cas_error) begin
+    end else if (cas_error) begin
       error_code = 4'd2;
-    end else if (outcome_sc_error) begin
+    end else if (sc_error) begin
       error_code = 4'd3;
     end else begin
       error_valid = 1'b0;
@@ -383,7 +437,7 @@ module aex_agent
 
   aex_agent_trace u_trace (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_n),
     .trace_mode    (trace_mode),
     .trace_agent   (trace_agent),
     .stamp         (stamp_q),
@@ -407,18 +461,18 @@ module aex_agent
   assign drained_now = !(|agent_ort_busy) && buffer_empty && builder_empty;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       init_done_q <= 1'b0;
       run_done_q <= 1'b0;
       drained_q <= 1'b0;
       readback_done_q <= 1'b0;
       ort_busy_q <= '0;
     end else begin
-      init_done_q <= run_phase == PHASE_INIT && (&agent_init_finished) && drained_now;
-      run_done_q <= run_phase == PHASE_RUN && (&agent_run_finished);
+      init_done_q <= run_phase_q == PHASE_INIT && (&agent_init_finished) && drained_now;
+      run_done_q <= run_phase_q == PHASE_RUN && (&agent_run_finished);
       drained_q <= drained_now;
-      readback_done_q <= (part_id == 2'd0 || part_id == 2'd3)
-                      || (run_phase == PHASE_READBACK && (&agent_readback_finished) && drained_now);
+      readback_done_q <= (part_id_q == 2'd0 || part_id_q == 2'd3)
+                      || (run_phase_q == PHASE_READBACK && (&agent_readback_finished) && drained_now);
       ort_busy_q <= agent_ort_busy;
     end
   end

@@ -5,14 +5,14 @@ module aex_agent_lfsr (
   input  logic        load,
   input  logic [31:0] seed,
   input  logic        advance,
-  output logic [31:0] state
+  output logic [31:0] state,
+  output logic [31:0] leap
 );
 
   // x^32 + x^22 + x^2 + x + 1, shifted towards bit 0
   localparam logic [31:0] TAPS = 32'h8020_0003;
 
   logic [31:0] state_q;
-  logic [31:0] leap;
 
   // A whole new word per draw, so the fields of one draw are not shifted copies of the last.
   always_comb begin

@@ -34,6 +34,7 @@ module aex_agent_regs
   input  logic [15:0]                                    dropped_count,
 
   // COMPLETION RING
+  output logic                                           ring_hold,
   output logic                                           ring_read,
   output logic [7:0]                                     ring_index,
   input  logic [63:0]                                    ring_data,
@@ -69,6 +70,7 @@ module aex_agent_regs
   logic                    write_q;
   logic [RB_ADDR_BITS-1:0] address_q;
   logic [31:0]             write_data_q;
+  logic                    ring_read_q;
   logic                    ring_wait_q;
   logic                    ring_high_q;
 
@@ -132,7 +134,7 @@ module aex_agent_regs
   // Configuration writes and ring reads are refused while a run is active.
   assign refused = run_active && (write_q ? config_hit : ring_data_hit);
   assign write_enable = pending_q && write_q && config_hit && !refused;
-  assign ring_read = pending_q && !write_q && ring_data_hit && !refused;
+  assign ring_hold = pending_q && !write_q && ring_data_hit && !refused;
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
@@ -192,22 +194,27 @@ module aex_agent_regs
   end
 
   // RESPONSE
-  // A ring read answers one cycle later than the others, when the macro's data is out.
+  // A ring read holds the completion pipeline for a cycle, reads the macro in the next and
+  // answers when the macro's data is out, two cycles later than the other registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ring_read_q <= 1'b0;
       ring_wait_q <= 1'b0;
       ring_high_q <= 1'b0;
       rb_ack_q <= 1'b0;
       rb_error_q <= 1'b0;
       rb_rdata_q <= '0;
     end else begin
-      ring_wait_q <= ring_read;
-      ring_high_q <= address_q == ADDR_RING_DATA_HI;
-      rb_ack_q <= (pending_q && !ring_read) || ring_wait_q;
+      ring_read_q <= ring_hold;
+      ring_wait_q <= ring_read_q;
+      if (pending_q) begin
+        ring_high_q <= address_q == ADDR_RING_DATA_HI;
+      end
+      rb_ack_q <= (pending_q && !ring_hold) || ring_wait_q;
       rb_error_q <= pending_q && refused;
       if (ring_wait_q) begin
         rb_rdata_q <= ring_high_q ? ring_data[63:32] : ring_data[31:0];
-      end else if (pending_q) begin
+      end else if (pending_q && !ring_hold) begin
         rb_rdata_q <= (write_q || refused) ? 32'd0 : read_value;
       end
     end
@@ -218,6 +225,7 @@ module aex_agent_regs
   assign word_base = word_base_q;
   assign word_mask = word_mask_q;
   assign seed = seed_q;
+  assign ring_read = ring_read_q;
   assign ring_index = ring_index_q;
   assign rb_ack = rb_ack_q;
   assign rb_error = rb_error_q;

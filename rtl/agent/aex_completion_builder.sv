@@ -20,26 +20,39 @@ module aex_completion_builder
   input  logic [2:0]          entry_opcode,
   input  logic [8:0]          entry_word,
   input  logic [34:0]         entry_operand,
-  input  logic [63:0]         entry_compare,
+  input  logic                entry_cas_equal,
   input  logic                entry_readback,
   input  logic [63:0]         entry_reservation,
 
   // STALL CONDITIONS
   input  logic [NUM_BANKS-1:0] bank_available,
-  input  logic                ring_read,
+  input  logic                ring_hold,
 
-  // OUTCOME TO THE AGENTS, CYCLE 1
+  // RESPONSE POP AND ITS ERRORS, CYCLE 1
   output logic                pop,
-  output logic                outcome_status_ok,
+  output logic                status_error,
+  output logic                cas_error,
+  output logic                sc_error,
+
+  // OUTCOME TO THE AGENTS, CYCLE 2
+  output logic                outcome_valid,
+  output logic [1:0]          outcome_agent,
+  output logic [2:0]          outcome_opcode,
+  output logic [8:0]          outcome_word,
+  output logic                outcome_readback,
   output logic                outcome_success,
   output logic                outcome_status_error,
   output logic                outcome_cas_error,
   output logic                outcome_sc_error,
-  output logic [63:0]         outcome_value_after,
+  output logic [63:0]         outcome_old,
+  output logic [63:0]         outcome_new,
 
-  // STAGE 1 LEAVING: BANK CREDIT AND RING ENTRY
+  // STAGE 1 LEAVING: BANK CREDIT
   output logic                advance,
   output logic [1:0]          advance_bank,
+
+  // STAGE 2: RING ENTRY
+  output logic                ring_write,
   output logic [63:0]         ring_entry,
 
   output logic                cmp_valid,
@@ -56,14 +69,12 @@ module aex_completion_builder
   logic        status_fail;
   logic        cas_equal;
   logic        reservation_equal;
+  logic        success;
   logic        writes;
+  logic [63:0] value_after;
   logic [63:0] written_value;
   logic [63:0] sum_value;
   logic [63:0] initial_value;
-  logic [63:0] minuend;
-  logic [63:0] subtrahend;
-  logic [63:0] difference;
-  logic [63:0] delta;
   logic [63:0] old_hashed;
   logic [63:0] new_hashed;
   logic [19:0] version_old;
@@ -75,13 +86,16 @@ module aex_completion_builder
 
   // STAGE 1 REGISTER
   logic        s1_valid_q;
+  logic        s1_loaded_q;
+  logic        s1_status_error_q;
+  logic        s1_cas_error_q;
+  logic        s1_sc_error_q;
   logic [8:0]  s1_word_q;
   logic [1:0]  s1_agent_q;
   logic [2:0]  s1_opcode_q;
   logic        s1_success_q;
   logic        s1_readback_q;
   logic [18:0] s1_sequence_q;
-  logic [63:0] s1_delta_q;
   logic [63:0] s1_old_q;
   logic [19:0] s1_version_old_q;
   logic [63:0] s1_new_q;
@@ -99,6 +113,7 @@ module aex_completion_builder
   logic [18:0] s2_sequence_q;
   logic [63:0] s2_delta_q;
   logic [7:0]  s2_stamp_q;
+  logic [TAG_BITS-1:0] s2_tag_q;
   logic [63:0] s2_old_a_q;
   logic [63:0] s2_old_b_q;
   logic [63:0] s2_new_a_q;
@@ -123,41 +138,26 @@ module aex_completion_builder
   assign is_store = entry_opcode == OP_STORE;
   assign status_ok = head_status == STATUS_OK;
   assign status_fail = head_status == STATUS_FAIL;
-  assign cas_equal = head_old == entry_compare;
+  assign cas_equal = entry_cas_equal;
   assign reservation_equal = head_old == entry_reservation;
 
   // FAIL is a legal status only for CAS and SC.
-  assign outcome_status_error = !(status_ok || (status_fail && (is_cas || is_sc)));
-  assign outcome_status_ok = status_ok;
-  assign outcome_success = is_cas ? (cas_equal && !outcome_status_error) : status_ok;
-  assign outcome_cas_error = is_cas && !outcome_status_error && (status_ok != cas_equal);
-  assign outcome_sc_error = is_sc && status_ok && !reservation_equal;
-  assign writes = outcome_success && (is_fetch_add || is_swap || is_cas || is_sc);
+  assign status_error = !(status_ok || (status_fail && (is_cas || is_sc)));
+  assign success = is_cas ? (cas_equal && !status_error) : status_ok;
+  assign cas_error = is_cas && !status_error && (status_ok != cas_equal);
+  assign sc_error = is_sc && status_ok && !reservation_equal;
+  assign writes = success && (is_fetch_add || is_swap || is_cas || is_sc);
 
   assign written_value = {1'b0, part_id, head_agent, entry_operand, 24'd0};
   assign sum_value = head_old + {56'd0, entry_operand[7:0]};
   assign initial_value = {INITIAL_OWNER, 26'd0, entry_word, 24'd0};
-  assign outcome_value_after = !writes ? head_old : (is_fetch_add ? sum_value : written_value);
+  assign value_after = !writes ? head_old : (is_fetch_add ? sum_value : written_value);
 
-  // DELTA AND HASH INPUTS
-  // An operation that writes nothing hashes the same value and version twice, so its
-  // signature is exactly zero.
-  assign minuend = entry_readback ? head_old : written_value;
-  assign subtrahend = entry_readback ? initial_value : (is_sc ? entry_reservation : head_old);
-  assign difference = minuend - subtrahend;
-
-  always_comb begin
-    if (writes && is_fetch_add) begin
-      delta = {56'd0, entry_operand[7:0]};
-    end else if (writes || entry_readback) begin
-      delta = difference;
-    end else begin
-      delta = '0;
-    end
-  end
-
+  // HASH INPUTS
+  // An operation that writes nothing hashes the same value and version twice, so both its
+  // delta and its signature are exactly zero.
   assign old_hashed = entry_readback ? initial_value : ((writes && is_sc) ? entry_reservation : head_old);
-  assign new_hashed = entry_readback ? head_old : outcome_value_after;
+  assign new_hashed = entry_readback ? head_old : value_after;
   assign version_old = entry_readback ? '0 : head_version;
   assign version_new = (writes && !entry_readback) ? head_version + 1'b1 : head_version;
 
@@ -172,9 +172,9 @@ module aex_completion_builder
   end
 
   // STALL AT STAGE 1
-  // A completion without a credit for its bank, or meeting a ring read, waits here and the
-  // response buffer stops popping.
-  assign advance = s1_valid_q && bank_available[s1_word_q[1:0]] && !ring_read;
+  // A completion without a credit for its bank waits here, and the response buffer stops
+  // popping. A ring read holds it for one cycle, so the ring has no write in the next.
+  assign advance = s1_valid_q && bank_available[s1_word_q[1:0]] && !ring_hold;
   assign advance_bank = s1_word_q[1:0];
   assign accept = !s1_valid_q || advance;
   assign pop = head_valid && (!head_matched || accept);
@@ -192,27 +192,39 @@ module aex_completion_builder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s1_loaded_q <= 1'b0;
+    end else begin
+      s1_loaded_q <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       s1_word_q <= '0;
       s1_agent_q <= '0;
       s1_opcode_q <= '0;
       s1_success_q <= 1'b0;
       s1_readback_q <= 1'b0;
       s1_sequence_q <= '0;
-      s1_delta_q <= '0;
       s1_old_q <= '0;
       s1_version_old_q <= '0;
       s1_new_q <= '0;
       s1_version_new_q <= '0;
       s1_stamp_q <= '0;
       s1_tag_q <= '0;
+      s1_status_error_q <= 1'b0;
+      s1_cas_error_q <= 1'b0;
+      s1_sc_error_q <= 1'b0;
     end else if (load) begin
+      s1_status_error_q <= status_error;
+      s1_cas_error_q <= cas_error;
+      s1_sc_error_q <= sc_error;
       s1_word_q <= entry_word;
       s1_agent_q <= head_agent;
       s1_opcode_q <= entry_opcode;
-      s1_success_q <= outcome_success;
+      s1_success_q <= success;
       s1_readback_q <= entry_readback;
       s1_sequence_q <= sequence_written;
-      s1_delta_q <= delta;
       s1_old_q <= old_hashed;
       s1_version_old_q <= version_old;
       s1_new_q <= new_hashed;
@@ -222,9 +234,20 @@ module aex_completion_builder
     end
   end
 
-  // RING ENTRY
-  assign ring_entry = {s1_stamp_q, s1_word_q, part_id, s1_agent_q, s1_opcode_q, s1_success_q, s1_tag_q,
-                       s1_delta_q[35:0]};
+  // OUTCOME
+  // The agents take a response's outcome from stage 1 in the cycle after it is loaded, so
+  // that their counters and tables hang off no cycle 1 path.
+  assign outcome_valid = s1_loaded_q;
+  assign outcome_agent = s1_agent_q;
+  assign outcome_opcode = s1_opcode_q;
+  assign outcome_word = s1_word_q;
+  assign outcome_readback = s1_readback_q;
+  assign outcome_success = s1_success_q;
+  assign outcome_status_error = s1_status_error_q;
+  assign outcome_cas_error = s1_cas_error_q;
+  assign outcome_sc_error = s1_sc_error_q;
+  assign outcome_old = s1_old_q;
+  assign outcome_new = s1_new_q;
 
   // HASH STAGE 1, CYCLE 2
   aex_hash_stage1 u_old_stage1 (
@@ -250,6 +273,7 @@ module aex_completion_builder
   end
 
   // Stage 2 and port data load every cycle: they follow stage 1, which holds still while stalled.
+  // The delta is new - old for every operation, because one that writes nothing has new = old.
   always_ff @(posedge clk) begin
     s2_word_q <= s1_word_q;
     s2_agent_q <= s1_agent_q;
@@ -257,13 +281,19 @@ module aex_completion_builder
     s2_success_q <= s1_success_q;
     s2_readback_q <= s1_readback_q;
     s2_sequence_q <= s1_sequence_q;
-    s2_delta_q <= s1_delta_q;
+    s2_delta_q <= s1_new_q - s1_old_q;
     s2_stamp_q <= s1_stamp_q;
+    s2_tag_q <= s1_tag_q;
     s2_old_a_q <= old_a;
     s2_old_b_q <= old_b;
     s2_new_a_q <= new_a;
     s2_new_b_q <= new_b;
   end
+
+  // RING ENTRY
+  assign ring_write = s2_valid_q;
+  assign ring_entry = {s2_stamp_q, s2_word_q, part_id, s2_agent_q, s2_opcode_q, s2_success_q, s2_tag_q,
+                       s2_delta_q[35:0]};
 
   // HASH STAGE 2 AND SIGNATURE, CYCLE 3
   aex_hash_stage2 u_old_stage2 (

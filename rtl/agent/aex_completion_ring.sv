@@ -13,7 +13,7 @@ module aex_completion_ring (
 
   logic [7:0] head_q;
 
-  // Reads and writes never meet: a read holds the completion pipeline for its cycle.
+  // Reads and writes never meet: the completion pipeline is held in the cycle before a read.
   aex_sram_ring64 u_sram (
     .clk       (clk),
     .enable    (write || read),

@@ -1,9 +1,12 @@
 // Response input register and buffer, with the response credits returned to the stop.
 module aex_response_buffer
   import aex_pkg::*;
-(
+#(
+  localparam int ROUTE_BITS = AGENTS_PER_PARTITION * ORT_DEPTH
+) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [1:0]          part_id,
   input  logic                link_up,
   input  logic                rsp_valid,
   input  logic [RSP_BITS-1:0] rsp_data,
@@ -13,31 +16,53 @@ module aex_response_buffer
   output logic                head_valid,
   output logic [RSP_BITS-1:0] head_data,
   output logic [7:0]          head_stamp,
+  output logic [ROUTE_BITS-1:0] head_route,
   output logic                empty,
 
   output logic                rsp_credit
 );
 
-  localparam int POINTER_BITS = $clog2(RSP_BUFFER_DEPTH);
-  localparam int COUNT_BITS = $clog2(RSP_BUFFER_DEPTH + 1);
+  localparam int BODY_DEPTH = RSP_BUFFER_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(BODY_DEPTH);
+  localparam int COUNT_BITS = $clog2(BODY_DEPTH + 1);
   localparam int PENDING_BITS = $clog2(2 * RSP_BUFFER_DEPTH + 1);
+  localparam int ENTRY_BITS = RSP_BITS + 8;
 
   logic                    input_valid_q;
-  logic [RSP_BITS-1:0]     input_data_q;
-  logic [7:0]              input_stamp_q;
+  logic [ENTRY_BITS-1:0]   input_q;
+  logic [ROUTE_BITS-1:0]   input_route_q;
 
-  logic [RSP_BITS-1:0]     entry_data_q  [RSP_BUFFER_DEPTH];
-  logic [7:0]              entry_stamp_q [RSP_BUFFER_DEPTH];
+  logic                    front_valid_q;
+  logic [ENTRY_BITS-1:0]   front_q;
+  logic [ROUTE_BITS-1:0]   front_route_q;
+  logic [ENTRY_BITS-1:0]   head;
+  logic [ENTRY_BITS-1:0]   body_head;
+
+  logic [ENTRY_BITS-1:0]   body_q [BODY_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   count_q;
-  logic                    buffer_empty;
-  logic                    push;
-  logic                    buffer_pop;
+  logic                    body_empty;
+  logic                    body_push;
+  logic                    body_pop;
 
   logic                    link_up_q;
   logic [PENDING_BITS-1:0] pending_credits_q;
   logic                    rsp_credit_q;
+
+  // ROUTE
+  // A response's agent and tag are decoded into one bit per ORT entry of the partition as it
+  // enters a head register, so cycle 1 selects its entry without a decoder. A response for
+  // another partition, or with a tag past the ORT, gets no bit.
+  function automatic logic [ROUTE_BITS-1:0] route(input logic [3:0] agent, input logic [TAG_BITS-1:0] tag,
+                                                   input logic [1:0] partition);
+    route = '0;
+    for (int a = 0; a < AGENTS_PER_PARTITION; a++) begin
+      for (int t = 0; t < ORT_DEPTH; t++) begin
+        route[a * ORT_DEPTH + t] = agent == {partition, 2'(a)} && tag == TAG_BITS'(t);
+      end
+    end
+  endfunction
 
   // INPUT REGISTER, CYCLE 0
   always_ff @(posedge clk) begin
@@ -49,25 +74,55 @@ module aex_response_buffer
   end
 
   always_ff @(posedge clk) begin
-    input_data_q <= rsp_data;
-    input_stamp_q <= stamp;
+    input_q <= {stamp, rsp_data};
+    input_route_q <= route(rsp_data[RSP_AGENT_LSB +: 4], rsp_data[RSP_TAG_LSB +: TAG_BITS], part_id);
   end
 
   // HEAD
-  // An empty buffer passes the input register straight to the head, so a response reaches
-  // cycle 1 without a buffer cycle.
-  assign buffer_empty = count_q == '0;
-  assign head_valid = !buffer_empty || input_valid_q;
-  assign head_data = buffer_empty ? input_data_q : entry_data_q[read_pointer_q];
-  assign head_stamp = buffer_empty ? input_stamp_q : entry_stamp_q[read_pointer_q];
-  assign buffer_pop = pop && !buffer_empty;
-  assign push = input_valid_q && !(pop && buffer_empty);
+  // The oldest buffered response waits in the front register, so the head is a two-way
+  // choice by a flop. With nothing buffered the input register is the head, and a
+  // response reaches cycle 1 without a buffer cycle.
+  assign head = front_valid_q ? front_q : input_q;
+  assign head_valid = front_valid_q || input_valid_q;
+  assign head_data = head[RSP_BITS-1:0];
+  assign head_stamp = head[RSP_BITS +: 8];
+  assign head_route = front_valid_q ? front_route_q : input_route_q;
 
-  // BUFFER
+  // FRONT AND BODY
+  // The body only fills behind a valid front, so it empties into the front in order.
+  assign body_empty = count_q == '0;
+  assign body_pop = front_valid_q && pop && !body_empty;
+  assign body_push = input_valid_q && front_valid_q && !(pop && body_empty);
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data_q[write_pointer_q] <= input_data_q;
-      entry_stamp_q[write_pointer_q] <= input_stamp_q;
+    if (!rst_n) begin
+      front_valid_q <= 1'b0;
+    end else if (front_valid_q) begin
+      if (pop) begin
+        front_valid_q <= !body_empty || input_valid_q;
+      end
+    end else begin
+      front_valid_q <= input_valid_q && !pop;
+    end
+  end
+
+  assign body_head = body_q[read_pointer_q];
+
+  always_ff @(posedge clk) begin
+    if (front_valid_q) begin
+      if (pop) begin
+        front_q <= body_empty ? input_q : body_head;
+        front_route_q <= body_empty ? input_route_q : route(body_head[RSP_AGENT_LSB +: 4], body_head[RSP_TAG_LSB +: TAG_BITS], part_id);
+      end
+    end else begin
+      front_q <= input_q;
+      front_route_q <= input_route_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (body_push) begin
+      body_q[write_pointer_q] <= input_q;
     end
   end
 
@@ -77,13 +132,13 @@ module aex_response_buffer
       read_pointer_q <= '0;
       count_q <= '0;
     end else begin
-      if (push) begin
-        write_pointer_q <= (write_pointer_q == POINTER_BITS'(RSP_BUFFER_DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+      if (body_push) begin
+        write_pointer_q <= (write_pointer_q == POINTER_BITS'(BODY_DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       end
-      if (buffer_pop) begin
-        read_pointer_q <= (read_pointer_q == POINTER_BITS'(RSP_BUFFER_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
+      if (body_pop) begin
+        read_pointer_q <= (read_pointer_q == POINTER_BITS'(BODY_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
-      count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(buffer_pop);
+      count_q <= count_q + COUNT_BITS'(body_push) - COUNT_BITS'(body_pop);
     end
   end
 

@@ -5,11 +5,11 @@ module aex_response_demux
   input  logic                                          clk,
   input  logic                                          rst_n,
   input  logic                                          clear,
-  input  logic [1:0]                                    part_id,
 
   input  logic                                          head_valid,
-  input  logic [3:0]                                    head_agent_number,
-  input  logic [TAG_BITS-1:0]                           head_tag,
+  input  logic [AGENTS_PER_PARTITION-1:0][ORT_DEPTH-1:0] head_route,
+  input  logic [1:0]                                    head_agent,
+  input  logic [63:0]                                   head_old,
   input  logic                                          pop,
 
   input  logic [AGENTS_PER_PARTITION-1:0][ORT_DEPTH-1:0] ort_busy,
@@ -20,41 +20,38 @@ module aex_response_demux
   input  logic [AGENTS_PER_PARTITION-1:0]               agent_readback,
   input  logic [AGENTS_PER_PARTITION-1:0][63:0]         agent_reservation,
 
-  output logic [1:0]                                    head_agent,
   output logic                                          matched,
   output logic                                          dropped,
   output logic [2:0]                                    entry_opcode,
   output logic [8:0]                                    entry_word,
   output logic [34:0]                                   entry_operand,
-  output logic [63:0]                                   entry_compare,
+  output logic                                          entry_cas_equal,
   output logic                                          entry_readback,
   output logic [63:0]                                   entry_reservation,
   output logic [15:0]                                   dropped_count
 );
 
-  logic        entry_busy;
-  logic [15:0] dropped_count_q;
-
-  assign head_agent = head_agent_number[1:0];
+  logic [AGENTS_PER_PARTITION-1:0] cas_equal;
+  logic [15:0]                     dropped_count_q;
 
   // ENTRY BUSY CHECK
+  assign matched = head_valid && (|(head_route & ort_busy));
+  assign dropped = head_valid && !matched;
+
+  // CAS COMPARE
+  // Each agent's compare value is checked before the agent is chosen, which takes the
+  // 64-bit multiplexer off the path to the CAS outcome.
   always_comb begin
-    entry_busy = 1'b0;
-    for (int t = 0; t < ORT_DEPTH; t++) begin
-      if (head_tag == TAG_BITS'(t)) begin
-        entry_busy = ort_busy[head_agent][t];
-      end
+    for (int a = 0; a < AGENTS_PER_PARTITION; a++) begin
+      cas_equal[a] = head_old == agent_compare[a];
     end
   end
-
-  assign matched = head_valid && head_agent_number[3:2] == part_id && entry_busy;
-  assign dropped = head_valid && !matched;
 
   // ENTRY OF THE NAMED AGENT
   assign entry_opcode = agent_opcode[head_agent];
   assign entry_word = agent_word[head_agent];
   assign entry_operand = agent_operand[head_agent];
-  assign entry_compare = agent_compare[head_agent];
+  assign entry_cas_equal = cas_equal[head_agent];
   assign entry_readback = agent_readback[head_agent];
   assign entry_reservation = agent_reservation[head_agent];
 
