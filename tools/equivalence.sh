@@ -36,7 +36,9 @@ cp -r "$(realpath "$stages")" "$work/inputs/stages"
 
 quoted=$(printf "'%s', " "${liberty[@]}")
 cat > "$work/job.yaml" <<JOB
-input_paths: [['inputs/reference.v', 'inputs/reference.v.boxes'], ['inputs/netlist.v', 'inputs/reference.v.boxes']]
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
