@@ -98,7 +98,7 @@ module aex_agent
 
   // RESPONSE PATH
   logic                head_valid;
-  logic [RSP_BITS-1:0] head_data;
+  logic [RSP_BITS-1:RSP_AGENT_LSB] head_data;  // the opcode echo is not kept
   logic [7:0]          head_stamp;
   logic [AGENTS-1:0][ORT_DEPTH-1:0] head_route;
   logic                buffer_empty;
@@ -312,7 +312,7 @@ module aex_agent
     .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),
-    .rsp_data  (rsp_data),
+    .rsp_data  (rsp_data[RSP_BITS-1:RSP_AGENT_LSB]),
     .stamp     (stamp_q),
     .pop       (pop),
     .head_valid(head_valid),

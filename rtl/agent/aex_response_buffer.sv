@@ -9,12 +9,12 @@ module aex_response_buffer
   input  logic [1:0]          part_id,
   input  logic                link_up,
   input  logic                rsp_valid,
-  input  logic [RSP_BITS-1:0] rsp_data,
+  input  logic [RSP_BITS-1:RSP_AGENT_LSB] rsp_data,
   input  logic [7:0]          stamp,
 
   input  logic                pop,
   output logic                head_valid,
-  output logic [RSP_BITS-1:0] head_data,
+  output logic [RSP_BITS-1:RSP_AGENT_LSB] head_data,
   output logic [7:0]          head_stamp,
   output logic [ROUTE_BITS-1:0] head_route,
   output logic                empty,
@@ -26,7 +26,8 @@ module aex_response_buffer
   localparam int POINTER_BITS = $clog2(BODY_DEPTH);
   localparam int COUNT_BITS = $clog2(BODY_DEPTH + 1);
   localparam int PENDING_BITS = $clog2(2 * RSP_BUFFER_DEPTH + 1);
-  localparam int ENTRY_BITS = RSP_BITS + 8;
+  localparam int DATA_BITS = RSP_BITS - RSP_AGENT_LSB;
+  localparam int ENTRY_BITS = DATA_BITS + 8;
 
   logic                    input_valid_q;
   logic [ENTRY_BITS-1:0]   input_q;
@@ -84,8 +85,8 @@ module aex_response_buffer
   // response reaches cycle 1 without a buffer cycle.
   assign head = front_valid_q ? front_q : input_q;
   assign head_valid = front_valid_q || input_valid_q;
-  assign head_data = head[RSP_BITS-1:0];
-  assign head_stamp = head[RSP_BITS +: 8];
+  assign head_data = head[DATA_BITS-1:0];
+  assign head_stamp = head[DATA_BITS +: 8];
   assign head_route = front_valid_q ? front_route_q : input_route_q;
 
   // FRONT AND BODY
@@ -112,7 +113,7 @@ module aex_response_buffer
     if (front_valid_q) begin
       if (pop) begin
         front_q <= body_empty ? input_q : body_head;
-        front_route_q <= body_empty ? input_route_q : route(body_head[RSP_AGENT_LSB +: 4], body_head[RSP_TAG_LSB +: TAG_BITS], part_id);
+        front_route_q <= body_empty ? input_route_q : route(body_head[0 +: 4], body_head[RSP_TAG_LSB - RSP_AGENT_LSB +: TAG_BITS], part_id);
       end
     end else begin
       front_q <= input_q;
