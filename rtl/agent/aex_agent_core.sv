@@ -279,8 +279,8 @@ module aex_agent_core
         fill_opcode = OP_STORE_COND;
         fill_word = reservation_word_q;
         fill_operand = sequence_q;
-      end else if (phase_run && count_left) begin
-        fill = !candidate_blocked;
+      end else if (phase_run) begin
+        fill = count_left && !candidate_blocked;
         draw_taken = 1'b1;
         if (draw_opcode_q == OP_FETCH_ADD) begin
           fill_operand = {27'd0, draw_addend_q};
@@ -292,7 +292,8 @@ module aex_agent_core
   end
 
   // A draw that the reservation rules block is skipped rather than waited for, so one
-  // LL/SC pair in flight does not hold up the agent's other operations.
+  // LL/SC pair in flight does not hold up the agent's other operations. Once the count is
+  // reached the LFSR runs on unseen, which keeps the count off the draw's path.
   assign lfsr_advance = draw_taken;
   assign fill_writes = fill_opcode == OP_SWAP || fill_opcode == OP_CAS || fill_opcode == OP_STORE_COND;
 

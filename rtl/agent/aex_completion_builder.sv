@@ -67,7 +67,6 @@ module aex_completion_builder
   logic        is_store;
   logic        status_ok;
   logic        status_fail;
-  logic        cas_equal;
   logic        reservation_equal;
   logic        success;
   logic        writes;
@@ -138,13 +137,12 @@ module aex_completion_builder
   assign is_store = entry_opcode == OP_STORE;
   assign status_ok = head_status == STATUS_OK;
   assign status_fail = head_status == STATUS_FAIL;
-  assign cas_equal = entry_cas_equal;
   assign reservation_equal = head_old == entry_reservation;
 
   // FAIL is a legal status only for CAS and SC.
   assign status_error = !(status_ok || (status_fail && (is_cas || is_sc)));
-  assign success = is_cas ? (cas_equal && !status_error) : status_ok;
-  assign cas_error = is_cas && !status_error && (status_ok != cas_equal);
+  assign success = is_cas ? (entry_cas_equal && !status_error) : status_ok;
+  assign cas_error = is_cas && !status_error && (status_ok != entry_cas_equal);
   assign sc_error = is_sc && status_ok && !reservation_equal;
   assign writes = success && (is_fetch_add || is_swap || is_cas || is_sc);
 
