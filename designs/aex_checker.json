@@ -1,0 +1,75 @@
+{
+  "top": "aex_checker",
+  "files": [
+    "rtl/aex_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/checker/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aex_tb",
+    "files": [
+      "rtl/agent/*.sv",
+      "rtl/top/*.sv",
+      "tb/cells/*.sv",
+      "macros/*.sv",
+      "tb/aex_tb_pkg.sv",
+      "tb/aex_tb_fabric.sv",
+      "tb/aex_tb_scoreboard.sv",
+      "tb/aex_tb_trace_monitor.sv",
+      "tb/aex_tb_ahb_master.sv",
+      "tb/aex_tb_watchdog.sv",
+      "tb/aex_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_checker",
+    "plusargs": [
+      "+test=operations",
+      "+test=contention",
+      "+test=workload",
+      "+test=faults",
+      "+test=trace",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=core_sweep",
+      "+test=both_resets",
+      "+test=review",
+      "+test=stress"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/aex_model/__init__.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/aex_checker/config.mk",
+    "sdc": [
+      "constraints/aex_checker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,29 @@
+include = "signoff/aex_checker.limits.toml"
+design = "designs/aex_checker.json"
+
+[files]
+synth = "build/aex_checker/synth/netlist.v"
+def = "build/aex_checker/final/aex_checker.def"
+gds = "build/aex_checker/final/aex_checker.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aex_checker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aex_checker.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
