@@ -1,0 +1,1869 @@
+module aex_tb;
+
+  import aex_pkg::*;
+  import aex_tb_pkg::*;
+
+  // Minimum reset lengths, in cycles of each domain's own clock
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AHB_RESET_CYCLES = 4;
+
+  // Inputs change this long after a clock edge, as a flop's output would
+  localparam real DRIVE_NS = 0.1;
+
+  // Reset values of the registers that the bench writes
+  localparam logic [31:0] LIMIT_RESET = 32'h00010000;
+
+  // CLOCKS AND RESETS
+  real core_period_ns = 0.909;
+  real ahb_period_ns = 2.5;
+  real ahb_phase_ns = 0.37;
+  logic core_clk = 1'b0;
+  logic ahb_hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic clocks_running = 1'b0;
+  logic core_reset_done = 1'b0;
+
+  string test_name = "operations";
+  int unsigned seed = 1;
+
+  // DUT PORTS
+  logic [3:0] mesh_req_valid;
+  logic [3:0][191:0] mesh_req_data;
+  logic [3:0] mesh_req_credit;
+  logic [3:0] mesh_rsp_valid;
+  logic [3:0][95:0] mesh_rsp_data;
+  logic [3:0] mesh_rsp_credit;
+  logic [3:0] mesh_link_up;
+  logic trace_valid;
+  logic [71:0] trace_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [ALL_CHAINS-1:0] scan_in = '0;
+  logic [ALL_CHAINS-1:0] scan_out;
+
+  // The only slave on the bus drives HREADY
+  assign ahb_hready = ahb_hreadyout;
+
+  aex_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .mesh0_req_valid (mesh_req_valid[0]),
+    .mesh0_req_data  (mesh_req_data[0]),
+    .mesh0_req_credit(mesh_req_credit[0]),
+    .mesh0_rsp_valid (mesh_rsp_valid[0]),
+    .mesh0_rsp_data  (mesh_rsp_data[0]),
+    .mesh0_rsp_credit(mesh_rsp_credit[0]),
+    .mesh0_link_up   (mesh_link_up[0]),
+    .mesh1_req_valid (mesh_req_valid[1]),
+    .mesh1_req_data  (mesh_req_data[1]),
+    .mesh1_req_credit(mesh_req_credit[1]),
+    .mesh1_rsp_valid (mesh_rsp_valid[1]),
+    .mesh1_rsp_data  (mesh_rsp_data[1]),
+    .mesh1_rsp_credit(mesh_rsp_credit[1]),
+    .mesh1_link_up   (mesh_link_up[1]),
+    .mesh2_req_valid (mesh_req_valid[2]),
+    .mesh2_req_data  (mesh_req_data[2]),
+    .mesh2_req_credit(mesh_req_credit[2]),
+    .mesh2_rsp_valid (mesh_rsp_valid[2]),
+    .mesh2_rsp_data  (mesh_rsp_data[2]),
+    .mesh2_rsp_credit(mesh_rsp_credit[2]),
+    .mesh2_link_up   (mesh_link_up[2]),
+    .mesh3_req_valid (mesh_req_valid[3]),
+    .mesh3_req_data  (mesh_req_data[3]),
+    .mesh3_req_credit(mesh_req_credit[3]),
+    .mesh3_rsp_valid (mesh_rsp_valid[3]),
+    .mesh3_rsp_data  (mesh_rsp_data[3]),
+    .mesh3_rsp_credit(mesh_rsp_credit[3]),
+    .mesh3_link_up   (mesh_link_up[3]),
+    .trace_valid     (trace_valid),
+    .trace_data      (trace_data),
+    .ahb_hclk        (ahb_hclk),
+    .ahb_hresetn     (ahb_hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .irq             (irq),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH COMPONENTS
+  aex_tb_fabric u_fabric (
+    .core_clk  (core_clk),
+    .link_up   (mesh_link_up),
+    .req_valid (mesh_req_valid),
+    .req_data  (mesh_req_data),
+    .req_credit(mesh_req_credit),
+    .rsp_valid (mesh_rsp_valid),
+    .rsp_data  (mesh_rsp_data),
+    .rsp_credit(mesh_rsp_credit)
+  );
+
+  aex_tb_scoreboard u_scoreboard (
+    .core_clk (core_clk),
+    .req_valid(mesh_req_valid),
+    .req_data (mesh_req_data),
+    .rsp_valid(mesh_rsp_valid),
+    .rsp_data (mesh_rsp_data)
+  );
+
+  aex_tb_trace_monitor u_trace (
+    .core_clk   (core_clk),
+    .trace_valid(trace_valid),
+    .trace_data (trace_data)
+  );
+
+  aex_tb_ahb_master u_ahb (
+    .hclk     (ahb_hclk),
+    .hresetn  (ahb_hresetn),
+    .hsel     (ahb_hsel),
+    .haddr    (ahb_haddr),
+    .htrans   (ahb_htrans),
+    .hwrite   (ahb_hwrite),
+    .hsize    (ahb_hsize),
+    .hburst   (ahb_hburst),
+    .hprot    (ahb_hprot),
+    .hwdata   (ahb_hwdata),
+    .hrdata   (ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp    (ahb_hresp)
+  );
+
+  aex_tb_watchdog u_watchdog (
+    .core_clk(core_clk)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    real half_ns;
+    wait (clocks_running);
+    half_ns = $rtoi(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(half_ns) core_clk = 1'b1;
+      #(core_period_ns - half_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(ahb_phase_ns);
+    forever begin
+      #(ahb_period_ns / 2.0) ahb_hclk = 1'b1;
+      #(ahb_period_ns / 2.0) ahb_hclk = 1'b0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    edge_now++;
+  end
+
+  // SCAN OUTPUTS HELD LOW IN FUNCTIONAL MODE
+  always @(posedge core_clk) begin
+    if (core_reset_done && scan_out !== '0) begin
+      tb_error($sformatf("scan_out is %h with scan_en low", scan_out));
+    end
+  end
+
+  // TEST PROGRAM
+  // The program lives in a class because one simulator copies a module task into
+  // every caller, while it compiles a class method once.
+  class bench_sequence;
+
+    // WAITS
+    task automatic core_cycles(input int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic ahb_cycles(input int count);
+      repeat (count) @(posedge ahb_hclk);
+    endtask
+
+    // REGISTER ACCESS
+    logic [31:0] config_cache[logic [11:0]];
+
+    task automatic ahb_access_now(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                  input logic [2:0] size, output logic [31:0] read_data, output logic error,
+                                  output logic aborted);
+      u_ahb.access_now(write, address, write_data, size, read_data, error, aborted);
+    endtask
+
+    task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error, output logic aborted);
+      u_ahb.access(write, address, write_data, read_data, error, aborted);
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+      logic error;
+      logic aborted;
+      reg_access(1'b0, address, 32'h0, data, error, aborted);
+      if (error || aborted) begin
+        tb_error($sformatf("read of %h answered %s", address, aborted ? "nothing" : "ERROR"));
+      end
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      logic error;
+      logic aborted;
+      reg_access(1'b1, address, data, unused, error, aborted);
+      if (error || aborted) begin
+        tb_error($sformatf("write of %h to %h answered %s", data, address, aborted ? "nothing" : "ERROR"));
+      end
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) begin
+        tb_error($sformatf("%s (%h) reads %h, expected %h", name, address, data, expected));
+      end
+    endtask
+
+    task automatic config_write(input logic [11:0] address, input logic [31:0] data);
+      if (!config_cache.exists(address) || config_cache[address] !== data) begin
+        reg_write(address, data);
+        config_cache[address] = data;
+      end
+    endtask
+
+    function automatic int phase_of(input logic [31:0] status);
+      return int'(status[2:0]);
+    endfunction
+
+    function automatic int cause_of(input logic [31:0] status);
+      return int'(status[6:4]);
+    endfunction
+
+    function automatic string cause_name(input int cause);
+      case (cause)
+        CAUSE_NONE: return "none";
+        CAUSE_PASS: return "pass";
+        CAUSE_COMPARE_FAIL: return "compare fail";
+        CAUSE_ABORT: return "abort";
+        CAUSE_DRAIN_TIMEOUT: return "drain time-out";
+        CAUSE_READBACK_TIMEOUT: return "readback time-out";
+        CAUSE_AGENT_ERROR: return "agent error";
+        default: return "unknown";
+      endcase
+    endfunction
+
+    // RUN CONFIGURATION
+    int cfg_op_count[NUM_AGENTS];
+    logic [23:0] cfg_mix[NUM_AGENTS];
+    int cfg_base_word[NUM_AGENTS];
+    int cfg_mask[NUM_AGENTS];
+    logic [31:0] cfg_seed[NUM_AGENTS];
+    int cfg_trace_mode = 0;
+    int cfg_trace_bank = 0;
+    int cfg_trace_agent = 0;
+    logic cfg_irq = 1'b1;
+    logic [31:0] cfg_drain_limit = 32'd4000;
+    logic [31:0] cfg_readback_limit = 32'd4000;
+    logic [47:0] cfg_base = 48'h0;
+    logic cfg_full_check = 1'b0;
+    logic cfg_ring_check = 1'b0;
+    logic cfg_lock_ring_check = 1'b0;
+
+    function automatic void config_reset();
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        cfg_op_count[a] = 0;
+        cfg_mix[a] = mix_all(SLOT_FETCH_ADD);
+        cfg_base_word[a] = 0;
+        cfg_mask[a] = 9'h1FF;
+        cfg_seed[a] = random32() | 32'h1;
+      end
+      cfg_trace_mode = 0;
+      cfg_trace_bank = 0;
+      cfg_trace_agent = 0;
+      cfg_irq = 1'b1;
+      cfg_drain_limit = 32'd4000;
+      cfg_readback_limit = 32'd4000;
+      cfg_base = {16'(random32()), random32()} & 48'h7FFF_FFFF_F000;
+      cfg_base[11:3] = 9'(random32());
+      cfg_full_check = 1'b0;
+      cfg_ring_check = 1'b0;
+      cfg_lock_ring_check = 1'b0;
+    endfunction
+
+    // Loads on links 1 and 2 are the readback's, so agents there get no load slot
+    function automatic void config_agents(input int first, input int last, input int op_count, input logic [23:0] mix,
+                                          input int base_word, input int mask);
+      for (int a = first; a <= last; a++) begin
+        logic [23:0] agent_mix;
+        agent_mix = mix;
+        if (a / AGENTS_PER_PARTITION == 1 || a / AGENTS_PER_PARTITION == 2) begin
+          for (int s = 0; s < 8; s++) begin
+            if (agent_mix[3 * s +: 3] == SLOT_LOAD) begin
+              agent_mix[3 * s +: 3] = SLOT_FETCH_ADD;
+            end
+          end
+        end
+        cfg_op_count[a] = op_count;
+        cfg_mix[a] = agent_mix;
+        cfg_base_word[a] = base_word;
+        cfg_mask[a] = mask;
+        cfg_seed[a] = random32() | 32'h1;
+      end
+    endfunction
+
+    task automatic apply_config();
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        config_write(agent_register(a, AGENT_OP_COUNT), 32'(cfg_op_count[a]));
+        config_write(agent_register(a, AGENT_MIX), {8'h0, cfg_mix[a]});
+        config_write(agent_register(a, AGENT_WORDS), {7'h0, 9'(cfg_mask[a]), 7'h0, 9'(cfg_base_word[a])});
+        config_write(agent_register(a, AGENT_SEED), cfg_seed[a]);
+      end
+      config_write(REG_TRACE_CONTROL, {24'h0, 4'(cfg_trace_agent), 2'(cfg_trace_bank), 2'(cfg_trace_mode)});
+      config_write(REG_IRQ_ENABLE, {31'h0, cfg_irq});
+      config_write(REG_DRAIN_LIMIT, cfg_drain_limit);
+      config_write(REG_READBACK_LIMIT, cfg_readback_limit);
+      config_write(REG_BASE_LO, {cfg_base[31:3], 3'b000});
+      config_write(REG_BASE_HI, {16'h0, cfg_base[47:32]});
+    endtask
+
+    // RUN
+    logic [31:0] run_status = 32'h0;
+    int run_count = 0;
+    logic [7:0] ring_head_before[NUM_PARTITIONS];
+    logic [15:0] lock_head_before = 16'h0;
+    int expected_stuck_agent = -1;
+    int expected_stuck_tag = -1;
+
+    task automatic start_run();
+      logic [31:0] data;
+      run_count++;
+      u_watchdog.set_stage($sformatf("run %0d of %s", run_count, test_name));
+      apply_config();
+      if (cfg_ring_check) begin
+        for (int p = 0; p < NUM_PARTITIONS; p++) begin
+          reg_read(partition_register(p, PART_RING_HEAD), data);
+          ring_head_before[p] = data[7:0];
+        end
+      end
+      if (cfg_lock_ring_check) begin
+        reg_read(REG_LOCK_RING_HEAD, data);
+        lock_head_before = data[15:0];
+      end
+      u_fabric.base_address = cfg_base;
+      performed_log.delete();
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        u_scoreboard.set_shadow(w, u_fabric.word_value(w), u_fabric.word_version(w));
+      end
+      injected_log.delete();
+      u_scoreboard.begin_run(cfg_base);
+      u_trace.start_capture();
+      tb_info($sformatf("run %0d starts", run_count));
+      reg_write(REG_CONTROL, CONTROL_START);
+    endtask
+
+    task automatic wait_phase(input int phase, input int limit);
+      int waited;
+      waited = 0;
+      forever begin
+        reg_read(REG_STATUS, run_status);
+        if (phase_of(run_status) == phase) begin
+          break;
+        end
+        core_cycles(8);
+        waited += 30;
+        if (waited > limit) begin
+          tb_error($sformatf("phase %0d never came, STATUS %h", phase, run_status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic wait_done(input int limit);
+      int waited;
+      waited = 0;
+      if (cfg_irq) begin
+        while (irq !== 1'b1 && waited < limit) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        reg_read(REG_STATUS, run_status);
+        if (waited >= limit) begin
+          tb_error($sformatf("run %0d did not end within %0d cycles, STATUS %h", run_count, limit, run_status));
+        end else if (phase_of(run_status) != int'(PHASE_DONE)) begin
+          tb_error($sformatf("irq raised in phase %0d", phase_of(run_status)));
+        end else if (!run_status[8]) begin
+          tb_error("irq high while STATUS shows no irq pending");
+        end
+      end else begin
+        forever begin
+          reg_read(REG_STATUS, run_status);
+          if (phase_of(run_status) == int'(PHASE_DONE)) begin
+            break;
+          end
+          if (irq !== 1'b0) begin
+            tb_error("irq raised with the interrupt disabled");
+          end
+          core_cycles(100);
+          waited += 125;
+          if (waited >= limit) begin
+            tb_error($sformatf("run %0d did not end within %0d cycles, STATUS %h", run_count, limit, run_status));
+            break;
+          end
+        end
+        if (run_status[8]) begin
+          tb_error("irq pending with the interrupt disabled");
+        end
+      end
+    endtask
+
+    function automatic int predicted_cause(output int alternative);
+      logic compare_bad;
+      logic agent_bad;
+      compare_bad = u_scoreboard.predicted_mismatches > 0;
+      agent_bad = u_scoreboard.predicted_agent_errors > 0;
+      alternative = -1;
+      if (!compare_bad && !agent_bad) begin
+        return CAUSE_PASS;
+      end
+      if (!agent_bad) begin
+        return CAUSE_COMPARE_FAIL;
+      end
+      if (!compare_bad) begin
+        return CAUSE_AGENT_ERROR;
+      end
+      alternative = CAUSE_AGENT_ERROR;
+      return CAUSE_COMPARE_FAIL;
+    endfunction
+
+    task automatic finish_run(input int expected_cause);
+      logic [31:0] data;
+      int cause;
+      int expected;
+      int alternative;
+      logic readback_complete;
+      logic [NUM_WORDS-1:0] failing;
+      int lost;
+
+      cause = cause_of(run_status);
+      readback_complete = (cause == CAUSE_PASS || cause == CAUSE_COMPARE_FAIL || cause == CAUSE_AGENT_ERROR);
+      u_scoreboard.predict(readback_complete);
+      if (expected_cause >= 0) begin
+        expected = expected_cause;
+        alternative = -1;
+      end else begin
+        expected = predicted_cause(alternative);
+      end
+      tb_info($sformatf("run %0d ends: %s (expected %s), %0d mismatches and %0d agent errors predicted", run_count,
+                        cause_name(cause), cause_name(expected), u_scoreboard.predicted_mismatches,
+                        u_scoreboard.predicted_agent_errors));
+      if (cause != expected && cause != alternative) begin
+        tb_error($sformatf("run %0d ended with cause %s, expected %s", run_count, cause_name(cause),
+                           cause_name(expected)));
+      end
+
+      // checker results
+      reg_read(REG_RESULT, data);
+      if (readback_complete && data[1:0] !== {u_scoreboard.predicted_mismatches == 0, 1'b1}) begin
+        tb_error($sformatf("RESULT reads %h, expected compare done and pass %b", data,
+                           u_scoreboard.predicted_mismatches == 0));
+      end
+      if (readback_complete) begin
+        reg_expect(REG_MISMATCHES, 32'(u_scoreboard.predicted_mismatches), "MISMATCHES");
+        reg_read(REG_FIRST_FAIL, data);
+        if (u_scoreboard.predicted_mismatches == 0) begin
+          if (data[9] !== 1'b0) begin
+            tb_error($sformatf("FIRST_FAIL reads %h with every word passing", data));
+          end
+        end else if (data[9] !== 1'b1 || !u_scoreboard.word_fail[data[8:0]] ||
+                     data[10] !== u_scoreboard.word_sum_bad[data[8:0]] ||
+                     data[11] !== u_scoreboard.word_signature_bad[data[8:0]]) begin
+          tb_error($sformatf("FIRST_FAIL reads %h; word %0d fails %b, sum %b, signature %b", data, data[8:0],
+                             u_scoreboard.word_fail[data[8:0]], u_scoreboard.word_sum_bad[data[8:0]],
+                             u_scoreboard.word_signature_bad[data[8:0]]));
+        end
+      end
+      reg_expect(REG_RETIRED, 32'(u_scoreboard.predicted_retired), "RETIRED");
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_expect(partition_register(p, PART_DROPPED), 32'(u_scoreboard.dropped[p]), $sformatf("DROPPED[%0d]", p));
+      end
+
+      // stuck entry after a time limit
+      reg_read(REG_STUCK, data);
+      if (cause == CAUSE_DRAIN_TIMEOUT || cause == CAUSE_READBACK_TIMEOUT) begin
+        if (data[0] !== 1'b1) begin
+          tb_error($sformatf("STUCK reads %h after a %s", data, cause_name(cause)));
+        end else if (expected_stuck_agent >= 0 &&
+                     (int'(data[4:1]) != expected_stuck_agent || int'(data[7:5]) != expected_stuck_tag)) begin
+          tb_error($sformatf("STUCK names agent %0d tag %0d, expected agent %0d tag %0d", data[4:1], data[7:5],
+                             expected_stuck_agent, expected_stuck_tag));
+        end
+        if (run_status[7] !== 1'b1 && cause == CAUSE_DRAIN_TIMEOUT) begin
+          tb_error("START not blocked after a drain time-out");
+        end
+      end else if (data[0] !== 1'b0) begin
+        tb_error($sformatf("STUCK reads %h after a %s", data, cause_name(cause)));
+      end
+
+      if (cfg_full_check) begin
+        check_counters();
+      end
+
+      // trace
+      reg_read(REG_TRACE_LOST, data);
+      lost = int'(data);
+      u_trace.stop_capture();
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        failing[w] = u_scoreboard.word_fail[w];
+      end
+      case (cfg_trace_mode)
+        0: u_trace.check_off();
+        1: u_trace.check_bank(cfg_trace_bank);
+        2: u_trace.check_agent(cfg_trace_agent);
+        default: u_trace.check_errors(agent_error_log.size(), readback_complete ? u_scoreboard.predicted_mismatches : 0,
+                                      lost, failing);
+      endcase
+      if (cfg_trace_mode != 3 && lost != 0) begin
+        tb_error($sformatf("TRACE_LOST reads %0d with trace mode %0d", lost, cfg_trace_mode));
+      end
+
+      if (cfg_ring_check) begin
+        check_completion_rings();
+      end
+      if (cfg_lock_ring_check) begin
+        check_lock_rings();
+      end
+
+      // interrupt clear
+      if (cfg_irq) begin
+        reg_write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+        ahb_cycles(4);
+        if (irq !== 1'b0) begin
+          tb_error("irq still high after IRQ_CLEAR");
+        end
+        reg_read(REG_STATUS, data);
+        if (data[8] !== 1'b0) begin
+          tb_error($sformatf("STATUS %h shows irq pending after IRQ_CLEAR", data));
+        end
+      end
+      u_scoreboard.stop_tracking();
+      expected_stuck_agent = -1;
+      expected_stuck_tag = -1;
+    endtask
+
+    task automatic run_and_check(input int expected_cause, input int limit);
+      start_run();
+      wait_done(limit);
+      finish_run(expected_cause);
+    endtask
+
+    // COUNTERS
+    task automatic check_counters();
+      logic [31:0] data;
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        reg_expect(agent_register(a, AGENT_CAS_ERRORS), 32'(u_scoreboard.cas_errors[a]), $sformatf("CAS_ERRORS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_SC_ERRORS), 32'(u_scoreboard.sc_errors[a]), $sformatf("SC_ERRORS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_STATUS_ERRORS), 32'(u_scoreboard.status_errors[a]),
+                   $sformatf("STATUS_ERRORS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_CAS_SUCCESS), 32'(u_scoreboard.cas_success[a]),
+                   $sformatf("CAS_SUCCESS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_SC_SUCCESS), 32'(u_scoreboard.sc_success[a]), $sformatf("SC_SUCCESS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_ISSUED), 32'(u_scoreboard.run_requests[a]), $sformatf("ISSUED[%0d]", a));
+        reg_expect(agent_register(a, AGENT_COMPLETED), 32'(u_scoreboard.run_completions[a]),
+                   $sformatf("COMPLETED[%0d]", a));
+        reg_read(agent_register(a, AGENT_ORT_BUSY), data);
+        if (cause_of(run_status) != CAUSE_DRAIN_TIMEOUT && cause_of(run_status) != CAUSE_READBACK_TIMEOUT &&
+            data[ORT_DEPTH-1:0] !== '0) begin
+          tb_error($sformatf("ORT_BUSY[%0d] reads %h after the run", a, data));
+        end
+        reg_expect(REG_FAILED + 12'(4 * a), 32'(u_scoreboard.failed[a]), $sformatf("FAILED[%0d]", a));
+      end
+    endtask
+
+    // RINGS
+    task automatic check_completion_rings();
+      logic [31:0] head;
+      logic [31:0] low;
+      logic [31:0] high;
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        int count;
+        count = completion_log[p].size();
+        reg_read(partition_register(p, PART_RING_HEAD), head);
+        if (head[7:0] - ring_head_before[p] != 8'(count)) begin
+          tb_error($sformatf("partition %0d ring head moved from %0d to %0d for %0d completions", p,
+                             ring_head_before[p], head[7:0], count));
+        end
+        for (int j = 1; j <= 6 && j <= count; j++) begin
+          completion_t expected;
+          logic [63:0] entry;
+          expected = completion_log[p][count - j];
+          reg_write(partition_register(p, PART_RING_INDEX), {24'h0, head[7:0] - 8'(j)});
+          reg_read(partition_register(p, PART_RING_DATA_LO), low);
+          reg_read(partition_register(p, PART_RING_DATA_HI), high);
+          entry = {high, low};
+          if (int'(entry[55:47]) != expected.word || int'(entry[46:43]) != expected.agent ||
+              entry[42:40] != expected.opcode || entry[39] != expected.success || int'(entry[38:36]) != expected.tag ||
+              entry[35:0] != expected.delta[35:0]) begin
+            tb_error($sformatf({"partition %0d ring entry %0d back reads word %0d agent %0d op %0d success %b tag %0d",
+                                " delta %h, expected word %0d agent %0d %s success %b tag %0d delta %h"}, p, j,
+                               entry[55:47], entry[46:43], entry[42:40], entry[39], entry[38:36], entry[35:0],
+                               expected.word, expected.agent, opcode_name(expected.opcode), expected.success,
+                               expected.tag, expected.delta[35:0]));
+          end
+        end
+      end
+    endtask
+
+    task automatic check_lock_rings();
+      logic [31:0] head;
+      logic [31:0] lost;
+      logic [31:0] data;
+      int successes[2];
+      int written[2];
+      logic [31:0] entries[2][$];
+      for (int r = 0; r < 2; r++) begin
+        successes[r] = 0;
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        foreach (completion_log[p][j]) begin
+          completion_t c;
+          c = completion_log[p][j];
+          if ((c.opcode == OP_CAS || c.opcode == OP_STORE_COND) && c.success && !c.init && !c.readback) begin
+            int r;
+            r = (c.word % NUM_BANKS) / 2;
+            successes[r]++;
+            entries[r].push_back({9'(c.word), 4'(c.agent), c.value_sequence});
+          end
+        end
+      end
+      reg_read(REG_LOCK_RING_HEAD, head);
+      reg_read(REG_RING_LOST, lost);
+      written[0] = int'(head[7:0] - lock_head_before[7:0]);
+      written[1] = int'(head[15:8] - lock_head_before[15:8]);
+      if (successes[0] + successes[1] < 256 && written[0] + written[1] + int'(lost) != successes[0] + successes[1]) begin
+        tb_error($sformatf("lock rings took %0d and %0d entries and lost %0d, for %0d and %0d successful CAS and SC",
+                           written[0], written[1], lost, successes[0], successes[1]));
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int j = 1; j <= 6 && j <= written[r]; j++) begin
+          logic found;
+          reg_write(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)});
+          reg_read(REG_LOCK_RING_DATA, data);
+          found = 1'b0;
+          foreach (entries[r][k]) begin
+            if (entries[r][k] == data) begin
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            tb_error($sformatf("lock ring %0d entry %0d back reads word %0d agent %0d sequence %0d, no such success", r,
+                               j, data[31:23], data[22:19], data[18:0]));
+          end
+        end
+      end
+    endtask
+
+    // RESETS
+    int link_epoch_before[4];
+
+    task automatic note_core_reset();
+      u_scoreboard.abandon_run();
+      u_trace.stop_capture();
+      config_cache.delete();
+      for (int n = 0; n < 4; n++) begin
+        link_epoch_before[n] = u_fabric.epoch[n] + (u_fabric.link_seen_up[n] ? 1 : 0);
+      end
+    endtask
+
+    // The pin is low for exactly the given number of rising edges
+    task automatic core_reset_pulse(input int cycles, input real phase);
+      @(posedge core_clk);
+      #(phase * core_period_ns);
+      core_rst_n = 1'b0;
+      note_core_reset();
+      repeat (cycles) @(posedge core_clk);
+      #(phase * core_period_ns);
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic core_reset_now(input int cycles);
+      core_rst_n = 1'b0;
+      note_core_reset();
+      repeat (cycles) @(posedge core_clk);
+      #(random_range(50, 800) * core_period_ns / 1000.0);
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic recover_core(input string where);
+      logic [31:0] status;
+      int waited;
+      waited = 0;
+      while (mesh_link_up !== 4'hF && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (mesh_link_up !== 4'hF) begin
+        tb_error($sformatf("links %b not up %0d cycles after the core reset (%s)", mesh_link_up, waited, where));
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (u_fabric.epoch[n] < link_epoch_before[n]) begin
+          tb_error($sformatf("link %0d stayed up through the core reset (%s)", n, where));
+        end
+      end
+      u_scoreboard.resume();
+      core_cycles(4);
+      reg_read(REG_STATUS, status);
+      if (status[8:0] !== 9'h0 || status[12:9] !== 4'hF) begin
+        tb_error($sformatf("STATUS reads %h after the core reset (%s)", status, where));
+      end
+    endtask
+
+    // Asserted at any time, released just after a rising edge, as AHB-Lite requires
+    task automatic ahb_reset_pulse(input int cycles, input real delay_ns);
+      #(delay_ns);
+      ahb_hresetn = 1'b0;
+      repeat (cycles) @(posedge ahb_hclk);
+      #(DRIVE_NS);
+      ahb_hresetn = 1'b1;
+    endtask
+
+    task automatic check_defaults(input string where);
+      reg_expect(REG_BASE_LO, 32'h0, {"BASE_LO ", where});
+      reg_expect(REG_BASE_HI, 32'h0, {"BASE_HI ", where});
+      reg_expect(REG_DRAIN_LIMIT, LIMIT_RESET, {"DRAIN_LIMIT ", where});
+      reg_expect(REG_READBACK_LIMIT, LIMIT_RESET, {"READBACK_LIMIT ", where});
+      reg_expect(REG_TRACE_CONTROL, 32'h0, {"TRACE_CONTROL ", where});
+      reg_expect(REG_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE ", where});
+    endtask
+
+    task automatic initial_reset(input int core_length, input int ahb_length);
+      core_rst_n = 1'b0;
+      ahb_hresetn = 1'b0;
+      clocks_running = 1'b1;
+      fork
+        begin
+          repeat (core_length) @(posedge core_clk);
+          #(random_range(50, 800) * core_period_ns / 1000.0);
+          core_rst_n = 1'b1;
+          u_fabric.enable();
+          u_scoreboard.enabled = 1'b1;
+        end
+        begin
+          repeat (ahb_length) @(posedge ahb_hclk);
+          #(DRIVE_NS);
+          ahb_hresetn = 1'b1;
+        end
+      join
+      core_cycles(12);
+      core_reset_done = 1'b1;
+      u_ahb.checking = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        link_epoch_before[n] = 0;
+      end
+      recover_core("first reset");
+    endtask
+
+    // MIXES
+    localparam logic [23:0] MIX_FULL = {SLOT_LOAD, SLOT_CAS, SLOT_FETCH_ADD, SLOT_LL_SC,
+                                        SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP};
+    localparam logic [23:0] MIX_WORKLOAD = {SLOT_FETCH_ADD, SLOT_CAS, SLOT_FETCH_ADD, SLOT_LL_SC,
+                                            SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP};
+    localparam logic [23:0] MIX_WRITES = {SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS,
+                                          SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD};
+
+    // REGISTER MAP
+    task automatic test_register_map();
+      logic [31:0] data;
+      logic error;
+      logic aborted;
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_read(REG_STATUS, data);
+      if (data[12:0] !== 13'h1E00) begin
+        tb_error($sformatf("STATUS reads %h after reset", data));
+      end
+      check_defaults("after reset");
+      reg_expect(REG_TRACE_LOST, 32'h0, "TRACE_LOST after reset");
+      reg_expect(REG_STUCK, 32'h0, "STUCK after reset");
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+      reg_expect(REG_RESULT, 32'h0, "RESULT after reset");
+
+      // field widths
+      reg_write(REG_BASE_LO, 32'hFFFF_FFFF);
+      reg_expect(REG_BASE_LO, 32'hFFFF_FFF8, "BASE_LO all ones");
+      reg_write(REG_BASE_HI, 32'hFFFF_FFFF);
+      reg_expect(REG_BASE_HI, 32'h0000_FFFF, "BASE_HI all ones");
+      reg_write(REG_TRACE_CONTROL, 32'hFFFF_FFFF);
+      reg_expect(REG_TRACE_CONTROL, 32'h0000_00FF, "TRACE_CONTROL all ones");
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE all ones");
+      reg_write(agent_register(7, AGENT_OP_COUNT), 32'h1234_5678);
+      reg_expect(agent_register(7, AGENT_OP_COUNT), 32'h1234_5678, "OP_COUNT of agent 7");
+      reg_write(agent_register(7, AGENT_OP_COUNT), 32'h0);
+      config_cache.delete();
+
+      // unmapped blocks read zero and ignore writes
+      reg_access(1'b1, 12'h710, 32'hDEAD_BEEF, data, error, aborted);
+      if (error || aborted) begin
+        tb_error("write to an unmapped block was not answered OKAY");
+      end
+      reg_access(1'b0, 12'h710, 32'h0, data, error, aborted);
+      if (error || aborted || data !== 32'h0) begin
+        tb_error($sformatf("read of an unmapped block gave %h, error %b", data, error));
+      end
+
+      // only word accesses
+      @(posedge ahb_hclk);
+      ahb_access_now(1'b1, REG_BASE_LO, 32'h0000_1230, 3'd1, data, error, aborted);
+      if (!error) begin
+        tb_error("halfword write was not answered ERROR");
+      end
+      @(posedge ahb_hclk);
+      ahb_access_now(1'b0, REG_ID, 32'h0, 3'd0, data, error, aborted);
+      if (!error) begin
+        tb_error("byte read was not answered ERROR");
+      end
+      reg_expect(REG_BASE_LO, 32'hFFFF_FFF8, "BASE_LO after a halfword write");
+    endtask
+
+    // Accesses that a run in progress must refuse, and reads it must allow
+    task automatic test_active_run_access();
+      logic [31:0] data;
+      logic error;
+      logic aborted;
+      reg_access(1'b1, REG_DRAIN_LIMIT, 32'h0000_0777, data, error, aborted);
+      if (!error) begin
+        tb_error("DRAIN_LIMIT write during a run was not answered ERROR");
+      end
+      reg_access(1'b1, agent_register(3, AGENT_OP_COUNT), 32'h0000_0777, data, error, aborted);
+      if (!error) begin
+        tb_error("OP_COUNT write during a run was not answered ERROR");
+      end
+      reg_access(1'b0, REG_LOCK_RING_DATA, 32'h0, data, error, aborted);
+      if (!error) begin
+        tb_error("lock ring read during a run was not answered ERROR");
+      end
+      reg_access(1'b0, partition_register(2, PART_RING_DATA_LO), 32'h0, data, error, aborted);
+      if (!error) begin
+        tb_error("completion ring read during a run was not answered ERROR");
+      end
+      reg_read(REG_STATUS, data);
+      if (data[3] !== 1'b1 || phase_of(data) == int'(PHASE_IDLE)) begin
+        tb_error($sformatf("STATUS reads %h during a run", data));
+      end
+      reg_read(REG_RETIRED, data);
+      reg_expect(REG_DRAIN_LIMIT, cfg_drain_limit, "DRAIN_LIMIT after a refused write");
+      reg_expect(agent_register(3, AGENT_OP_COUNT), 32'(cfg_op_count[3]), "OP_COUNT after a refused write");
+    endtask
+
+    // OPERATIONS
+    task automatic test_operations();
+      test_register_map();
+
+      // fetch-add alone, bank 1 trace, registers refused while active
+      config_reset();
+      config_agents(0, 15, 16, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 1;
+      cfg_full_check = 1'b1;
+      cfg_ring_check = 1'b1;
+      start_run();
+      test_active_run_access();
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+
+      // swap alone, issue trace of agent 5, interrupt disabled
+      config_reset();
+      config_agents(0, 15, 16, mix_all(SLOT_SWAP), 0, 9'h1FF);
+      cfg_trace_mode = 2;
+      cfg_trace_agent = 5;
+      cfg_irq = 1'b0;
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // CAS alone on few words, lock rings
+      config_reset();
+      config_agents(0, 15, 16, mix_all(SLOT_CAS), 64, 9'h00F);
+      cfg_full_check = 1'b1;
+      cfg_lock_ring_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // LL/SC alone, bank 2 trace, both rings
+      config_reset();
+      config_agents(0, 15, 12, mix_all(SLOT_LL_SC), 300, 9'h01F);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 2;
+      cfg_full_check = 1'b1;
+      cfg_ring_check = 1'b1;
+      cfg_lock_ring_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // loads alone from partitions 0 and 3, issue trace of agent 12
+      config_reset();
+      config_agents(0, 3, 16, mix_all(SLOT_LOAD), 0, 9'h1FF);
+      config_agents(12, 15, 16, mix_all(SLOT_LOAD), 0, 9'h1FF);
+      cfg_trace_mode = 2;
+      cfg_trace_agent = 12;
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+
+      test_latency();
+    endtask
+
+    // One agent alone on bank 0, so that no completion waits: the retirement trace
+    // gives the time from the response port to the trace port.
+    task automatic test_latency();
+      config_reset();
+      config_agents(0, 0, 40, mix_of(SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS, SLOT_FETCH_ADD,
+                                     SLOT_SWAP, SLOT_FETCH_ADD, SLOT_FETCH_ADD), 0, 9'h1FC);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 0;
+      run_and_check(CAUSE_PASS, 20000);
+      $display("FIGURE completion_to_trace_cycles %0d", u_trace.latency_max);
+      tb_info($sformatf("response port to trace port: %0d to %0d cycles, stamp offset spread %0d",
+                        u_trace.latency_min, u_trace.latency_max, u_trace.stamp_offset_spread));
+      if (u_trace.latency_max != u_trace.latency_min) begin
+        tb_error($sformatf("uncontended completions took %0d to %0d cycles to the trace port", u_trace.latency_min,
+                           u_trace.latency_max));
+      end
+      if (u_trace.stamp_offset_spread != 0) begin
+        tb_error($sformatf("retirement stamps drift by %0d cycles against the response port",
+                           u_trace.stamp_offset_spread));
+      end
+    endtask
+
+    // CONTENTION
+    task automatic measure_trace_rate(input int word_bank, output real rate, output int back_to_back);
+      int first;
+      int last;
+      int count;
+      int previous_edge;
+      int previous_word;
+      first = -1;
+      last = -1;
+      count = 0;
+      back_to_back = 0;
+      previous_edge = -10;
+      previous_word = -1;
+      foreach (u_trace.events[i]) begin
+        logic [63:0] body;
+        body = u_trace.events[i][63:0];
+        if (!body[38] && body[42:40] != OP_STORE) begin
+          int edge_count;
+          edge_count = int'(u_trace.event_edges[i]);
+          if (first < 0) begin
+            first = edge_count;
+          end
+          last = edge_count;
+          count++;
+          if (edge_count == previous_edge + 1 && int'(body[55:47]) == previous_word) begin
+            back_to_back++;
+          end
+          previous_edge = edge_count;
+          previous_word = int'(body[55:47]);
+        end
+      end
+      rate = (last > first) ? real'(count) / real'(last - first + 1) : 0.0;
+    endtask
+
+    task automatic test_contention();
+      real rate;
+      int back_to_back;
+      int successes;
+
+      // every agent on one word
+      config_reset();
+      config_agents(0, 15, 40, MIX_FULL, 37, 9'h000);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 37 % NUM_BANKS;
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 40000);
+      measure_trace_rate(cfg_trace_bank, rate, back_to_back);
+      successes = 0;
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        successes += u_scoreboard.cas_success[a];
+      end
+      $display("FIGURE hot_word_completions_per_cycle %0.3f", rate);
+      tb_info($sformatf("one word: %0.3f retirements per cycle, %0d back-to-back updates, %0d CAS successes", rate,
+                        back_to_back, successes));
+      if (rate < 0.9) begin
+        tb_error($sformatf("one word retired %0.3f completions per cycle, not about one", rate));
+      end
+      if (back_to_back < u_trace.matched / 2) begin
+        tb_error($sformatf("only %0d back-to-back updates of the hot word", back_to_back));
+      end
+      if (successes == 0) begin
+        tb_error("no CAS succeeded on the hot word");
+      end
+
+      // four words of one bank
+      config_reset();
+      config_agents(0, 15, 30, MIX_WRITES, 2, 9'h00C);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 2;
+      run_and_check(CAUSE_PASS, 40000);
+      measure_trace_rate(2, rate, back_to_back);
+      tb_info($sformatf("one bank: %0.3f retirements per cycle", rate));
+      if (rate < 0.9) begin
+        tb_error($sformatf("one bank retired %0.3f completions per cycle, not about one", rate));
+      end
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+      logic [31:0] cycles_before[2];
+      logic [31:0] cycles_after[2];
+      logic [31:0] retired_before;
+      logic [31:0] retired_after;
+      logic [31:0] status;
+      real rate;
+      real window;
+      int port_before;
+      int port_after;
+      int unsigned edge_before;
+      int unsigned edge_after;
+
+      config_reset();
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        config_agents(a, a, 400, MIX_WORKLOAD, random_range(0, 511), 9'h1FF);
+      end
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 0;
+      start_run();
+      wait_phase(int'(PHASE_RUN), 4000);
+      core_cycles(200);
+
+      // steady window between two samples of RETIRED and RUN_CYCLES
+      reg_read(REG_RUN_CYCLES, cycles_before[0]);
+      reg_read(REG_RETIRED, retired_before);
+      reg_read(REG_RUN_CYCLES, cycles_before[1]);
+      port_before = run_completions_total();
+      edge_before = edge_now;
+      core_cycles(1300);
+      reg_read(REG_RUN_CYCLES, cycles_after[0]);
+      reg_read(REG_RETIRED, retired_after);
+      reg_read(REG_RUN_CYCLES, cycles_after[1]);
+      port_after = run_completions_total();
+      edge_after = edge_now;
+      reg_read(REG_STATUS, status);
+      if (phase_of(status) != int'(PHASE_RUN)) begin
+        tb_error($sformatf("the workload left RUN inside its window (phase %0d)", phase_of(status)));
+      end
+      window = (real'(cycles_after[0]) + real'(cycles_after[1]) - real'(cycles_before[0]) - real'(cycles_before[1])) / 2.0;
+      rate = (window > 0.0) ? real'(retired_after - retired_before) / window : 0.0;
+      tb_info($sformatf("workload: %0d retired in %0.1f cycles, %0d responses at the ports in %0d cycles",
+                        retired_after - retired_before, window, port_after - port_before, edge_after - edge_before));
+
+      wait_done(40000);
+      finish_run(CAUSE_PASS);
+      $display("FIGURE atomics_per_cycle %0.3f", rate);
+      $display("FIGURE cycles %0d", edge_now);
+      if (rate < 2.8) begin
+        tb_error($sformatf("the workload retired %0.3f atomics per cycle, under 2.8", rate));
+      end
+    endtask
+
+    function automatic int run_completions_total();
+      int total;
+      total = 0;
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        total += u_scoreboard.run_completions[a];
+      end
+      return total;
+    endfunction
+
+    // FAULTS
+    task automatic expect_injected(input fault_kind_t kind, input int count);
+      int seen;
+      seen = 0;
+      foreach (injected_log[i]) begin
+        if (injected_log[i].kind == kind) begin
+          seen++;
+        end
+      end
+      if (seen != count) begin
+        tb_error($sformatf("%s injected %0d times, wanted %0d", kind.name(), seen, count));
+      end
+    endtask
+
+    task automatic blocked_start_check();
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[7] !== 1'b1) begin
+        tb_error($sformatf("STATUS %h: START not blocked after a time-out", status));
+      end
+      reg_write(REG_CONTROL, CONTROL_START);
+      core_cycles(200);
+      reg_read(REG_STATUS, status);
+      if (phase_of(status) != int'(PHASE_DONE) || u_scoreboard.init_issued != 0) begin
+        tb_error($sformatf("START ran while blocked: STATUS %h", status));
+      end
+    endtask
+
+    task automatic clean_run(input string where);
+      config_reset();
+      config_agents(0, 15, 12, MIX_FULL, random_range(0, 511), 9'h1FF);
+      tb_info($sformatf("clean run %s", where));
+      run_and_check(CAUSE_PASS, 20000);
+    endtask
+
+    task automatic test_faults();
+      int agent;
+      int tag;
+
+      // stale old value on a fetch-add: sum holds, signature fails
+      config_reset();
+      config_agents(0, 15, 12, mix_of(SLOT_FETCH_ADD, SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_FETCH_ADD,
+                                      SLOT_CAS, SLOT_FETCH_ADD, SLOT_FETCH_ADD), 100, 9'h007);
+      cfg_full_check = 1'b1;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 20, int'(OP_FETCH_ADD));
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      expect_injected(FAULT_FETCH_ADD_OLD, 1);
+
+      // CAS status that disagrees with the old value
+      config_reset();
+      config_agents(0, 15, 12, mix_of(SLOT_CAS, SLOT_SWAP, SLOT_CAS, SLOT_FETCH_ADD, SLOT_CAS, SLOT_CAS,
+                                      SLOT_SWAP, SLOT_CAS), 200, 9'h003);
+      cfg_full_check = 1'b1;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 10, int'(OP_CAS));
+      run_and_check(CAUSE_AGENT_ERROR, 20000);
+      expect_injected(FAULT_CAS_STATUS, 1);
+
+      // SC that succeeds after another agent's write
+      config_reset();
+      config_agents(0, 15, 16, mix_of(SLOT_LL_SC, SLOT_SWAP, SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_SWAP,
+                                      SLOT_LL_SC, SLOT_LL_SC), 400, 9'h001);
+      cfg_full_check = 1'b1;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_SC_SUCCESS, 1, -1, -1, 1, int'(OP_STORE_COND));
+      run_and_check(-1, 20000);
+      expect_injected(FAULT_SC_SUCCESS, 1);
+      if (u_scoreboard.predicted_agent_errors == 0 && u_scoreboard.predicted_mismatches == 0) begin
+        tb_error("the false SC success left no trace in the prediction");
+      end
+
+      // two swaps on one word exchange their old values
+      config_reset();
+      config_agents(0, 15, 10, mix_all(SLOT_SWAP), 450, 9'h001);
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_SWAP_EXCHANGE, 1, -1, -1, 1, int'(OP_SWAP));
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      expect_injected(FAULT_SWAP_EXCHANGE, 1);
+
+      // dropped response: drain time-out, the entry reported, START blocked until a core reset
+      config_reset();
+      config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_drain_limit = 32'd600;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_DROP, 1, -1, 6, 10, int'(OP_FETCH_ADD));
+      start_run();
+      wait_done(20000);
+      expect_injected(FAULT_DROP, 1);
+      if (injected_log.size() > 0) begin
+        expected_stuck_agent = injected_log[0].agent;
+        expected_stuck_tag = injected_log[0].tag;
+      end
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      blocked_start_check();
+      core_reset_pulse(CORE_RESET_CYCLES, 0.3);
+      recover_core("after a dropped response");
+      u_fabric.disarm_faults();
+      clean_run("after a dropped response");
+
+      // response with a wrong tag: dropped and counted, then the same time-out
+      config_reset();
+      config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_drain_limit = 32'd600;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_TAG, 1, -1, 9, 10, int'(OP_FETCH_ADD));
+      start_run();
+      wait_done(20000);
+      expect_injected(FAULT_TAG, 1);
+      if (injected_log.size() > 0) begin
+        expected_stuck_agent = injected_log[0].agent;
+        expected_stuck_tag = injected_log[0].tag;
+      end
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      if (u_scoreboard.dropped[2] != 1) begin
+        tb_error($sformatf("the wrong tag was not seen as a dropped response (%0d)", u_scoreboard.dropped[2]));
+      end
+      blocked_start_check();
+      core_reset_pulse(CORE_RESET_CYCLES, 0.6);
+      recover_core("after a wrong tag");
+      u_fabric.disarm_faults();
+
+      // dropped readback response: readback time-out
+      config_reset();
+      config_agents(0, 15, 6, MIX_WRITES, 0, 9'h1FF);
+      cfg_readback_limit = 32'd800;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_DROP, 1, 1, -1, 100, int'(OP_LOAD));
+      start_run();
+      wait_done(20000);
+      expect_injected(FAULT_DROP, 1);
+      if (injected_log.size() > 0) begin
+        expected_stuck_agent = injected_log[0].agent;
+        expected_stuck_tag = injected_log[0].tag;
+      end
+      finish_run(CAUSE_READBACK_TIMEOUT);
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("after a dropped readback");
+      u_fabric.disarm_faults();
+      clean_run("after a dropped readback");
+    endtask
+
+    // TRACE
+    task automatic test_trace();
+      logic [31:0] lost;
+
+      // filter off
+      config_reset();
+      config_agents(0, 15, 10, MIX_FULL, 0, 9'h1FF);
+      cfg_trace_mode = 0;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // issues of an agent in partition 3
+      config_reset();
+      config_agents(0, 15, 10, MIX_FULL, 0, 9'h1FF);
+      cfg_trace_mode = 2;
+      cfg_trace_agent = 15;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // bank 3 retirements
+      config_reset();
+      config_agents(0, 15, 10, MIX_FULL, 0, 9'h1FF);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 3;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // errors, two of them on one cycle from partitions 0 and 1, one later from partition 2
+      config_reset();
+      config_agents(0, 0, 6, mix_all(SLOT_CAS), 0, 9'h1FF);
+      config_agents(4, 4, 6, mix_all(SLOT_CAS), 0, 9'h1FF);
+      config_agents(8, 8, 6, mix_all(SLOT_CAS), 0, 9'h1FF);
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_CAS_COLLIDE, 2, -1, -1, 1, int'(OP_CAS));
+      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 5, int'(OP_CAS));
+      run_and_check(CAUSE_AGENT_ERROR, 20000);
+      expect_injected(FAULT_CAS_COLLIDE, 2);
+      expect_injected(FAULT_CAS_STATUS, 1);
+      reg_read(REG_TRACE_LOST, lost);
+      if (lost != 32'd1) begin
+        tb_error($sformatf("TRACE_LOST reads %0d after a forced collision", lost));
+      end
+      if (u_trace.events.size() != 2) begin
+        tb_error($sformatf("%0d error events came out, expected 2", u_trace.events.size()));
+      end else begin
+        if (u_trace.events[0][69] !== 1'b0 || u_trace.source_of(u_trace.events[0]) != 0) begin
+          tb_error("the collision's winner is not partition 0's event without a gap");
+        end
+        if (u_trace.events[1][69] !== 1'b1 || u_trace.source_of(u_trace.events[1]) != 2) begin
+          tb_error("the event after the collision does not carry the gap marker");
+        end
+      end
+      reg_write(REG_TRACE_LOST, 32'h0);
+      reg_expect(REG_TRACE_LOST, 32'h0, "TRACE_LOST after a write");
+      u_fabric.disarm_faults();
+    endtask
+
+    // CORE RESET
+    task automatic test_core_reset();
+      logic [31:0] data;
+      logic error;
+      logic aborted;
+
+      // alone, idle, at its minimum length: configuration back to reset values
+      reg_write(REG_BASE_LO, 32'h0ABC_DE08);
+      reg_write(REG_DRAIN_LIMIT, 32'h0000_1234);
+      reg_write(REG_TRACE_CONTROL, 32'h0000_0055);
+      core_reset_pulse(CORE_RESET_CYCLES, 0.25);
+      recover_core("idle");
+      check_defaults("after an idle core reset");
+      reg_expect(REG_ID, ID_VALUE, "ID after an idle core reset");
+
+      // an access that finds the core in reset is refused and has no effect
+      fork
+        core_reset_now(60);
+        begin
+          core_cycles(15);
+          reg_access(1'b1, REG_BASE_LO, 32'h0000_7770, data, error, aborted);
+          if (!error) begin
+            tb_error("write during a core reset was not answered ERROR");
+          end
+          reg_access(1'b0, REG_ID, 32'h0, data, error, aborted);
+          if (!error) begin
+            tb_error("read during a core reset was not answered ERROR");
+          end
+          if (trace_valid !== 1'b0 || mesh_link_up !== 4'h0 || mesh_req_valid !== 4'h0 ||
+              mesh_rsp_credit !== 4'h0) begin
+            tb_error($sformatf("core outputs active in reset: trace %b link_up %b req %b credit %b", trace_valid,
+                               mesh_link_up, mesh_req_valid, mesh_rsp_credit));
+          end
+        end
+      join
+      recover_core("long");
+      reg_expect(REG_BASE_LO, 32'h0, "BASE_LO after a write refused in reset");
+
+      // an access in the first cycle after the reset
+      for (int i = 0; i < 4; i++) begin
+        core_reset_then_access(i);
+      end
+
+      // START in the first cycle after the reset
+      core_reset_then_start();
+
+      // in every phase of a run
+      for (int phase = int'(PHASE_CLEAR); phase <= int'(PHASE_DONE); phase++) begin
+        reset_in_phase(phase);
+      end
+      clean_run("after resets in every phase");
+
+      // with requests of the old run still in the fabric
+      reset_with_stragglers();
+    endtask
+
+    task automatic core_reset_then_access(input int variant);
+      logic [31:0] data;
+      logic [31:0] value;
+      logic error;
+      logic aborted;
+      value = {random32()} & 32'hFFFF_FFF8;
+      core_rst_n = 1'b0;
+      note_core_reset();
+      core_cycles(CORE_RESET_CYCLES + variant);
+      @(posedge ahb_hclk);
+      fork
+        begin
+          #(random_range(100, 2300) / 1000.0);
+          core_rst_n = 1'b1;
+        end
+        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+      join
+      recover_core("access in the first cycle after");
+      reg_read(REG_BASE_LO, data);
+      if (error && data !== 32'h0) begin
+        tb_error($sformatf("write refused just after a core reset still took effect: BASE_LO %h", data));
+      end
+      if (!error && data !== value) begin
+        tb_error($sformatf("write answered OKAY just after a core reset left BASE_LO %h, not %h", data, value));
+      end
+      tb_info($sformatf("write in the first cycle after a core reset: %s", error ? "ERROR" : "OKAY"));
+    endtask
+
+    task automatic core_reset_then_start();
+      logic [31:0] data;
+      logic error;
+      logic aborted;
+      core_rst_n = 1'b0;
+      note_core_reset();
+      core_cycles(CORE_RESET_CYCLES);
+      u_fabric.base_address = 48'h0;
+      performed_log.delete();
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        u_scoreboard.set_shadow(w, u_fabric.word_value(w), u_fabric.word_version(w));
+      end
+      @(posedge ahb_hclk);
+      fork
+        begin
+          #(random_range(100, 2300) / 1000.0);
+          core_rst_n = 1'b1;
+        end
+        ahb_access_now(1'b1, REG_CONTROL, CONTROL_START, 3'd2, data, error, aborted);
+      join
+      u_scoreboard.begin_run(48'h0);
+      u_trace.start_capture();
+      config_reset();
+      cfg_base = 48'h0;
+      cfg_irq = 1'b0;
+      if (error) begin
+        recover_core("START refused after a core reset");
+        core_cycles(300);
+        reg_read(REG_STATUS, data);
+        if (phase_of(data) != int'(PHASE_IDLE) || u_scoreboard.init_issued != 0) begin
+          tb_error($sformatf("START refused just after a core reset still ran: STATUS %h", data));
+        end
+        u_scoreboard.stop_tracking();
+      end else begin
+        wait_done(20000);
+        finish_run(CAUSE_PASS);
+        recover_core("START just after a core reset");
+      end
+      tb_info($sformatf("START in the first cycle after a core reset: %s", error ? "ERROR" : "OKAY"));
+    endtask
+
+    task automatic reset_in_phase(input int phase);
+      int total;
+      int threshold;
+      config_reset();
+      config_agents(0, 15, 20, MIX_WRITES, random_range(0, 511), 9'h1FF);
+      total = 20 * NUM_AGENTS;
+      start_run();
+      threshold = random_range(10, 250);
+      case (phase)
+        int'(PHASE_CLEAR): core_cycles(random_range(0, 60));
+        int'(PHASE_INIT): while (u_scoreboard.init_issued <= threshold) @(posedge core_clk);
+        int'(PHASE_RUN): while (u_scoreboard.run_total <= threshold) @(posedge core_clk);
+        int'(PHASE_DRAIN): begin
+          while (u_scoreboard.run_total < total) @(posedge core_clk);
+          core_cycles(random_range(0, 12));
+        end
+        int'(PHASE_READBACK): while (u_scoreboard.readback_issued <= threshold) @(posedge core_clk);
+        int'(PHASE_COMPARE): begin
+          while (u_scoreboard.readback_answered < NUM_WORDS) @(posedge core_clk);
+          core_cycles(random_range(0, 4));
+        end
+        default: wait_done(20000);
+      endcase
+      tb_info($sformatf("core reset in phase %0d", phase));
+      core_reset_pulse(CORE_RESET_CYCLES, random_range(5, 95) / 100.0);
+      recover_core($sformatf("in phase %0d", phase));
+    endtask
+
+    // Partition 0 works on partition 1's words, and some of its requests stay in the
+    // fabric for long: the next run's initial stores must not be overtaken by them.
+    task automatic reset_with_stragglers();
+      config_reset();
+      config_agents(0, 3, 40, MIX_WRITES, 128, 9'h07F);
+      config_agents(4, 15, 40, MIX_WRITES, 0, 9'h1FF);
+      start_run();
+      while (u_scoreboard.run_total == 0) @(posedge core_clk);
+      u_fabric.straggler_link = 0;
+      u_fabric.straggler_latency = 700;
+      u_fabric.straggler_count = 6;
+      core_cycles(40);
+      core_reset_pulse(CORE_RESET_CYCLES, 0.4);
+      recover_core("with old requests in the fabric");
+      config_reset();
+      config_agents(0, 15, 12, MIX_FULL, 0, 9'h1FF);
+      run_and_check(CAUSE_PASS, 20000);
+      if (u_fabric.unperformed() != 0) begin
+        tb_error("old requests still in the fabric after the next run");
+      end
+    endtask
+
+    // AHB RESET
+    int access_cycles = 8;
+
+    task automatic measure_access();
+      logic [31:0] data;
+      reg_read(REG_ID, data);
+      access_cycles = int'(u_ahb.last_wait_cycles) + 1;
+      tb_info($sformatf("a register read takes %0d hclk cycles", access_cycles));
+    endtask
+
+    task automatic test_ahb_reset();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic error;
+      logic aborted;
+
+      // alone, idle, at its minimum length: the core keeps its registers
+      reg_write(REG_BASE_LO, 32'h0123_4560);
+      reg_write(REG_DRAIN_LIMIT, 32'h0000_2345);
+      reg_write(REG_TRACE_CONTROL, 32'h0000_002A);
+      ahb_reset_pulse(AHB_RESET_CYCLES, random_range(10, 2400) / 1000.0);
+      ahb_cycles(2);
+      if (irq !== 1'b0) begin
+        tb_error("irq high after an AHB reset with no run");
+      end
+      reg_expect(REG_BASE_LO, 32'h0123_4560, "BASE_LO after an AHB reset");
+      reg_expect(REG_DRAIN_LIMIT, 32'h0000_2345, "DRAIN_LIMIT after an AHB reset");
+      reg_expect(REG_TRACE_CONTROL, 32'h0000_002A, "TRACE_CONTROL after an AHB reset");
+      reg_write(REG_TRACE_CONTROL, 32'h0);
+      config_cache.delete();
+
+      // in mid-traffic the run goes on
+      config_reset();
+      config_agents(0, 15, 30, MIX_FULL, 0, 9'h1FF);
+      start_run();
+      while (u_scoreboard.run_total < 100) @(posedge core_clk);
+      ahb_reset_pulse(AHB_RESET_CYCLES, random_range(10, 2400) / 1000.0);
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+
+      // an access in the first cycle after the reset
+      for (int i = 0; i < 3; i++) begin
+        value = random32() & 32'hFFFF_FFF8;
+        ahb_hresetn = 1'b0;
+        repeat (AHB_RESET_CYCLES + i) @(posedge ahb_hclk);
+        #(DRIVE_NS);
+        ahb_hresetn = 1'b1;
+        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+        if (error || aborted) begin
+          tb_error("write in the first cycle after an AHB reset was not answered OKAY");
+        end
+        reg_expect(REG_BASE_LO, value, "BASE_LO written in the first cycle after an AHB reset");
+        ahb_hresetn = 1'b0;
+        repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
+        #(DRIVE_NS);
+        ahb_hresetn = 1'b1;
+        ahb_access_now(1'b0, REG_ID, 32'h0, 3'd2, data, error, aborted);
+        if (error || aborted || data !== ID_VALUE) begin
+          tb_error($sformatf("read in the first cycle after an AHB reset gave %h, error %b", data, error));
+        end
+      end
+      config_cache.delete();
+
+      // in each cycle of a write, on both sides of each edge
+      measure_access();
+      ahb_reset_write_sweep(0, access_cycles + 2);
+
+      // in each cycle of a ring read, which must leave no stale answer behind
+      for (int k = 0; k <= access_cycles + 1; k++) begin
+        @(posedge ahb_hclk);
+        fork
+          ahb_access_now(1'b0, REG_LOCK_RING_DATA, 32'h0, 3'd2, data, error, aborted);
+          ahb_reset_pulse(AHB_RESET_CYCLES, k * ahb_period_ns + ahb_period_ns / 2.0);
+        join
+        reg_expect(REG_ID, ID_VALUE, $sformatf("ID read after an AHB reset in cycle %0d of a ring read", k));
+        reg_expect(REG_DRAIN_LIMIT, 32'h0000_2345, "DRAIN_LIMIT after a ring read cut by an AHB reset");
+      end
+    endtask
+
+    task automatic ahb_reset_write_sweep(input int first, input int last);
+      logic [31:0] data;
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic error;
+      logic aborted;
+      real offsets[3];
+      offsets[0] = -0.002;
+      offsets[1] = 0.002;
+      offsets[2] = ahb_period_ns / 2.0;
+      reg_write(REG_BASE_HI, 32'h0000_5A5A);
+      reg_write(REG_DRAIN_LIMIT, 32'h0000_2345);
+      for (int k = first; k <= last; k++) begin
+        for (int o = 0; o < 3; o++) begin
+          if (k == 0 && o == 0) begin
+            continue;
+          end
+          previous = random32() & 32'hFFFF_FFF8;
+          value = random32() & 32'hFFFF_FFF8;
+          reg_write(REG_BASE_LO, previous);
+          @(posedge ahb_hclk);
+          fork
+            ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+            ahb_reset_pulse(AHB_RESET_CYCLES, k * ahb_period_ns + offsets[o]);
+          join
+          ahb_cycles(30);
+          reg_read(REG_BASE_LO, data);
+          if (data !== previous && data !== value) begin
+            tb_error($sformatf("AHB reset at cycle %0d plus %0.3f ns of a write left BASE_LO %h, neither %h nor %h", k,
+                               offsets[o], data, previous, value));
+          end
+          if (!aborted && !error && data !== value) begin
+            tb_error($sformatf("write answered OKAY before an AHB reset was lost: BASE_LO %h", data));
+          end
+          if (!aborted && error && data !== previous) begin
+            tb_error($sformatf("write answered ERROR before an AHB reset took effect: BASE_LO %h", data));
+          end
+          reg_expect(REG_BASE_HI, 32'h0000_5A5A, $sformatf("BASE_HI after an AHB reset in cycle %0d of a write", k));
+          reg_expect(REG_DRAIN_LIMIT, 32'h0000_2345,
+                     $sformatf("DRAIN_LIMIT after an AHB reset in cycle %0d of a write", k));
+        end
+      end
+      config_cache.delete();
+    endtask
+
+    // CORE RESET ACROSS A TRANSFER
+    task automatic test_core_sweep();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic error;
+      logic aborted;
+      int steps;
+      measure_access();
+      steps = $rtoi((access_cycles + 2) * ahb_period_ns / core_period_ns);
+      for (int k = 0; k <= steps; k++) begin
+        real phase;
+        phase = random_range(5, 95) / 100.0;
+        value = random32() & 32'hFFFF_FFF8;
+        @(posedge ahb_hclk);
+        fork
+          ahb_access_now(k % 4 == 3 ? 1'b0 : 1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+          begin
+            #((k + phase) * core_period_ns);
+            core_rst_n = 1'b0;
+            note_core_reset();
+            repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+            #(phase * core_period_ns);
+            core_rst_n = 1'b1;
+          end
+        join
+        recover_core($sformatf("across cycle %0d of a transfer", k));
+        if (k % 4 == 3) begin
+          if (!error && data !== 32'h0) begin
+            tb_error($sformatf("read across a core reset gave %h, BASE_LO holds its reset value", data));
+          end
+        end else begin
+          reg_read(REG_BASE_LO, data);
+          if (error && data !== 32'h0) begin
+            tb_error($sformatf("write refused across a core reset in cycle %0d took effect: BASE_LO %h", k, data));
+          end
+          if (data !== 32'h0 && data !== value) begin
+            tb_error($sformatf("core reset in cycle %0d of a write left BASE_LO %h", k, data));
+          end
+        end
+        reg_expect(REG_ID, ID_VALUE, $sformatf("ID after a core reset in cycle %0d of a transfer", k));
+        reg_write(REG_BASE_LO, 32'h0);
+      end
+      clean_run("after core resets across transfers");
+    endtask
+
+    // BOTH RESETS
+    task automatic both_reset_pulse(input real delay_ns);
+      real phase;
+      phase = random_range(5, 95) / 100.0;
+      #(delay_ns);
+      core_rst_n = 1'b0;
+      ahb_hresetn = 1'b0;
+      note_core_reset();
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #(phase * core_period_ns);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
+          #(DRIVE_NS);
+          ahb_hresetn = 1'b1;
+        end
+      join
+    endtask
+
+    task automatic test_both_resets();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic error;
+      logic aborted;
+
+      // together, idle, at their minimum lengths
+      reg_write(REG_BASE_LO, 32'h0000_0F08);
+      both_reset_pulse(random_range(10, 2400) / 1000.0);
+      recover_core("both, idle");
+      check_defaults("after both resets");
+
+      // together in mid-traffic
+      config_reset();
+      config_agents(0, 15, 30, MIX_FULL, 0, 9'h1FF);
+      start_run();
+      while (u_scoreboard.run_total < 150) @(posedge core_clk);
+      both_reset_pulse(random_range(10, 2400) / 1000.0);
+      recover_core("both, in mid-traffic");
+      clean_run("after both resets in mid-traffic");
+
+      // together in each cycle of a write
+      measure_access();
+      for (int k = 0; k <= access_cycles + 1; k++) begin
+        value = random32() & 32'hFFFF_FFF8;
+        @(posedge ahb_hclk);
+        fork
+          ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+          both_reset_pulse(k * ahb_period_ns + random_range(1, 2499) / 1000.0);
+        join
+        recover_core($sformatf("both, across cycle %0d of a write", k));
+        reg_expect(REG_BASE_LO, 32'h0, $sformatf("BASE_LO after both resets in cycle %0d of a write", k));
+      end
+
+      // an access in the first cycle after both
+      for (int i = 0; i < 2; i++) begin
+        value = random32() & 32'hFFFF_FFF8;
+        core_rst_n = 1'b0;
+        ahb_hresetn = 1'b0;
+        note_core_reset();
+        core_cycles(CORE_RESET_CYCLES);
+        @(posedge ahb_hclk);
+        #(DRIVE_NS);
+        core_rst_n = 1'b1;
+        ahb_hresetn = 1'b1;
+        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+        recover_core("access in the first cycle after both");
+        reg_read(REG_BASE_LO, data);
+        if ((error && data !== 32'h0) || (!error && data !== value)) begin
+          tb_error($sformatf("write in the first cycle after both resets answered %s, BASE_LO %h",
+                             error ? "ERROR" : "OKAY", data));
+        end
+      end
+      clean_run("after both resets");
+    endtask
+
+    // SECOND REVIEW
+    task automatic test_review();
+      logic [31:0] status;
+      int agent;
+      int tag;
+
+      // abort with requests in flight, some of them slow: the next run must pass
+      config_reset();
+      config_agents(0, 15, 200, MIX_WRITES, 0, 9'h1FF);
+      cfg_drain_limit = 32'd3000;
+      start_run();
+      while (u_scoreboard.run_total < 300) @(posedge core_clk);
+      u_fabric.straggler_link = 2;
+      u_fabric.straggler_latency = 400;
+      u_fabric.straggler_count = 5;
+      core_cycles(20);
+      reg_write(REG_CONTROL, CONTROL_ABORT);
+      wait_done(20000);
+      if (u_fabric.outstanding() != 0) begin
+        tb_error($sformatf("aborted run ended with %0d requests still in the fabric", u_fabric.outstanding()));
+      end
+      finish_run(CAUSE_ABORT);
+      clean_run("after an abort");
+
+      // an agent's own requests performed in any order around its LL and SC
+      u_fabric.reorder = 1'b1;
+      config_reset();
+      config_agents(0, 15, 30, mix_of(SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_SWAP, SLOT_LL_SC, SLOT_FETCH_ADD,
+                                      SLOT_CAS, SLOT_LL_SC), 20, 9'h007);
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 30000);
+      u_fabric.reorder = 1'b0;
+
+      // drain time-out with old requests left: START blocked, then a core reset, and
+      // the next run's initial stores wait for the old requests
+      config_reset();
+      config_agents(0, 3, 30, MIX_WRITES, 128, 9'h07F);
+      config_agents(4, 15, 30, MIX_WRITES, 0, 9'h1FF);
+      cfg_drain_limit = 32'd500;
+      start_run();
+      while (u_scoreboard.run_total == 0) @(posedge core_clk);
+      u_fabric.straggler_link = 0;
+      u_fabric.straggler_latency = 1500;
+      u_fabric.straggler_count = 3;
+      wait_done(20000);
+      u_fabric.first_outstanding(agent, tag);
+      expected_stuck_agent = agent;
+      expected_stuck_tag = tag;
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      blocked_start_check();
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("after a drain time-out");
+      config_reset();
+      config_agents(0, 15, 12, MIX_FULL, 0, 9'h1FF);
+      run_and_check(CAUSE_PASS, 20000);
+
+      // an AHB reset next to a write's launch edges
+      measure_access();
+      ahb_reset_write_sweep(1, access_cycles);
+    endtask
+
+    // RANDOM CONFIGURATIONS
+    task automatic test_stress();
+      for (int r = 0; r < 3; r++) begin
+        config_reset();
+        for (int a = 0; a < NUM_AGENTS; a++) begin
+          logic [23:0] mix;
+          for (int s = 0; s < 8; s++) begin
+            mix[3 * s +: 3] = 3'(random_range(0, 7));
+          end
+          config_agents(a, a, random_range(0, 30), mix, random_range(0, 511), 9'(random32()));
+        end
+        cfg_trace_mode = random_range(0, 2);
+        cfg_trace_bank = random_range(0, 3);
+        cfg_trace_agent = random_range(0, 15);
+        cfg_irq = 1'(random32());
+        cfg_full_check = 1'b1;
+        u_fabric.reorder = 1'(random32());
+        u_fabric.perform_delay = random_range(0, 19);
+        u_fabric.request_credits = random_range(1, 8);
+        u_fabric.credit_return_delay = random_range(1, 8);
+        u_fabric.credit_throttle = random_range(0, 3);
+        tb_info($sformatf("stress run %0d: reorder %b, %0d request credits, return after %0d, throttle %0d", r,
+                          u_fabric.reorder, u_fabric.request_credits, u_fabric.credit_return_delay,
+                          u_fabric.credit_throttle));
+        core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+        recover_core("before a stress run");
+        run_and_check(CAUSE_PASS, 60000);
+      end
+      u_fabric.reorder = 1'b0;
+      u_fabric.perform_delay = 10;
+      u_fabric.request_credits = 8;
+      u_fabric.credit_return_delay = 2;
+      u_fabric.credit_throttle = 0;
+    endtask
+
+    // MAIN
+    task automatic main();
+      int core_length;
+      int ahb_length;
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "operations";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+        core_period_ns = 0.909;
+      end
+      random_seed(seed);
+      ahb_phase_ns = random_range(10, 2400) / 1000.0;
+      $display("INFO  test %s, seed %0d, core_clk %0.3f ns, ahb_hclk %0.3f ns", test_name, seed, core_period_ns,
+               ahb_period_ns);
+
+      core_length = 2 * CORE_RESET_CYCLES;
+      ahb_length = 2 * AHB_RESET_CYCLES;
+      if (test_name == "core_reset" || test_name == "both_resets") begin
+        core_length = CORE_RESET_CYCLES;
+        ahb_length = AHB_RESET_CYCLES;
+      end
+      u_watchdog.set_limit(400000);
+      initial_reset(core_length, ahb_length);
+
+      case (test_name)
+        "operations": test_operations();
+        "contention": test_contention();
+        "workload": test_workload();
+        "faults": test_faults();
+        "trace": test_trace();
+        "core_reset": test_core_reset();
+        "ahb_reset": test_ahb_reset();
+        "core_sweep": test_core_sweep();
+        "both_resets": test_both_resets();
+        "review": test_review();
+        "stress": test_stress();
+        default: tb_error($sformatf("no test named %s", test_name));
+      endcase
+
+      core_cycles(20);
+      $display("INFO  %0d runs, %0d core cycles, %0d register accesses", run_count, edge_now, u_ahb.transfers);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL (%0d errors)", error_count);
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  bench_sequence tests;
+
+  initial begin
+    tests = new;
+    tests.main();
+  end
+
+endmodule

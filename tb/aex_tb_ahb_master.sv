@@ -1,0 +1,139 @@
+module aex_tb_ahb_master (
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [2:0]  hburst,
+  output logic [3:0]  hprot,
+  output logic [31:0] hwdata,
+  input  logic [31:0] hrdata,
+  input  logic        hreadyout,
+  input  logic        hresp
+);
+
+  import aex_tb_pkg::*;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  // Outputs change this long after the edge, as a flop's would
+  localparam real DRIVE_NS = 0.1;
+
+  logic checking = 1'b0;
+  logic busy = 1'b0;
+  logic data_phase = 1'b0;
+  logic error_first_seen = 1'b0;
+  int timeout_cycles = 4000;
+  int unsigned last_wait_cycles = 0;
+  int unsigned transfers = 0;
+  int unsigned errors_seen = 0;
+
+  initial begin
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    hwdata = 32'h0;
+  end
+
+  // One access. The caller is at a rising edge of hclk, or just after it, so the
+  // address phase goes out in the cycle that starts there.
+  task automatic access_now(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output logic error,
+                            output logic aborted);
+    int waited;
+    read_data = 32'h0;
+    error = 1'b0;
+    aborted = 1'b0;
+    if (busy) begin
+      tb_error("AHB master used by two processes at once");
+    end
+    busy = 1'b1;
+
+    // address phase
+    #(DRIVE_NS);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = TRANS_NONSEQ;
+    hwrite = write;
+    hsize = size;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    @(posedge hclk);
+    if (!hresetn) begin
+      aborted = 1'b1;
+    end else if (hreadyout !== 1'b1) begin
+      tb_error($sformatf("AHB address phase of %h met HREADYOUT %b", address, hreadyout));
+    end
+
+    // data phase
+    data_phase = !aborted;
+    #(DRIVE_NS);
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    hwdata = write ? write_data : 32'h0;
+    waited = 0;
+    while (!aborted) begin
+      @(posedge hclk);
+      waited++;
+      if (!hresetn) begin
+        aborted = 1'b1;
+      end else if (hreadyout === 1'b1) begin
+        read_data = hrdata;
+        error = hresp;
+        break;
+      end else if (waited > timeout_cycles) begin
+        tb_error($sformatf("AHB access to %h hung for %0d cycles", address, waited));
+        aborted = 1'b1;
+      end
+    end
+    data_phase = 1'b0;
+    last_wait_cycles = waited;
+    transfers++;
+    if (error) begin
+      errors_seen++;
+    end
+    if (!write && !error && !aborted && $isunknown(read_data)) begin
+      tb_error($sformatf("AHB read of %h returned unknown bits %h", address, read_data));
+    end
+    busy = 1'b0;
+  endtask
+
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                        output logic [31:0] read_data, output logic error, output logic aborted);
+    @(posedge hclk);
+    while (!hresetn) begin
+      @(posedge hclk);
+    end
+    access_now(write, address, write_data, 3'd2, read_data, error, aborted);
+  endtask
+
+  // PROTOCOL CHECKS
+  always @(posedge hclk) begin
+    if (checking && hresetn) begin
+      if ($isunknown(hreadyout) || $isunknown(hresp)) begin
+        tb_error($sformatf("AHB HREADYOUT %b HRESP %b unknown", hreadyout, hresp));
+      end
+      if (hreadyout === 1'b1 && hresp === 1'b1 && !error_first_seen) begin
+        tb_error("AHB ERROR response without its first cycle");
+      end
+      if (!data_phase && hreadyout !== 1'b1) begin
+        tb_error("AHB HREADYOUT low with no transfer in its data phase");
+      end
+      if (!data_phase && hresp !== 1'b0) begin
+        tb_error("AHB HRESP high with no transfer in its data phase");
+      end
+      error_first_seen = (hreadyout === 1'b0 && hresp === 1'b1);
+    end else begin
+      error_first_seen = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,576 @@
+module aex_tb_scoreboard (
+  input logic             core_clk,
+  input logic [3:0]       req_valid,
+  input logic [3:0][191:0] req_data,
+  input logic [3:0]       rsp_valid,
+  input logic [3:0][95:0] rsp_data
+);
+
+  import aex_pkg::*;
+  import aex_tb_pkg::*;
+
+  localparam int KIND_INIT = 0;
+  localparam int KIND_RUN = 1;
+  localparam int KIND_READBACK = 2;
+
+  localparam int LL_NONE = 0;
+  localparam int LL_ISSUED = 1;
+  localparam int LL_HELD = 2;
+  localparam int SC_ISSUED = 3;
+
+  logic enabled = 1'b0;
+  logic tracking = 1'b0;
+  logic ignoring = 1'b0;
+  logic [47:0] base_address = 48'h0;
+  int unsigned run_start_edge = 0;
+
+  // ORT MIRROR
+  logic ort_busy[NUM_AGENTS][8];
+  logic [2:0] ort_opcode[NUM_AGENTS][8];
+  int ort_word[NUM_AGENTS][8];
+  logic [63:0] ort_operand[NUM_AGENTS][8];
+  logic [63:0] ort_compare[NUM_AGENTS][8];
+  int ort_kind[NUM_AGENTS][8];
+
+  // AGENT STATE
+  logic [34:0] next_sequence[NUM_AGENTS];
+  int ll_state[NUM_AGENTS];
+  int ll_word[NUM_AGENTS];
+  logic [63:0] ll_value[NUM_AGENTS];
+
+  // COUNTS
+  int run_requests[NUM_AGENTS];
+  int run_operations[NUM_AGENTS];
+  int run_completions[NUM_AGENTS];
+  int all_requests[NUM_AGENTS];
+  int all_completions[NUM_AGENTS];
+  int cas_success[NUM_AGENTS];
+  int sc_success[NUM_AGENTS];
+  int cas_errors[NUM_AGENTS];
+  int sc_errors[NUM_AGENTS];
+  int status_errors[NUM_AGENTS];
+  int failed[NUM_AGENTS];
+  int dropped[NUM_PARTITIONS];
+  int opcode_completions[8];
+  int init_issued;
+  int init_answered;
+  int readback_issued;
+  int readback_answered;
+  int run_outstanding;
+  int run_total;
+  int swap_exchanges_seen;
+  logic init_seen[NUM_WORDS];
+  logic readback_seen[NUM_WORDS];
+  int unsigned last_run_response_edge;
+  int unsigned first_run_request_edge;
+
+  // PER WORD
+  logic [63:0] word_sum[NUM_WORDS];
+  logic [63:0] word_signature[NUM_WORDS];
+  logic readback_valid[NUM_WORDS];
+  logic [63:0] final_value[NUM_WORDS];
+  logic [19:0] final_version[NUM_WORDS];
+
+  // REPLAY OF THE FABRIC'S ORDER
+  logic [63:0] shadow_value[NUM_WORDS];
+  logic [19:0] shadow_version[NUM_WORDS];
+  logic shadow_initialized[NUM_WORDS];
+  logic value_seen[logic [63:0]];
+  int replayed = 0;
+
+  // PREDICTIONS
+  logic word_fail[NUM_WORDS];
+  logic word_sum_bad[NUM_WORDS];
+  logic word_signature_bad[NUM_WORDS];
+  int predicted_mismatches;
+  int predicted_agent_errors;
+  int predicted_retired;
+
+  initial begin
+    clear_run();
+    for (int w = 0; w < NUM_WORDS; w++) begin
+      shadow_value[w] = 64'h0;
+      shadow_version[w] = 20'h0;
+    end
+  end
+
+  function automatic void clear_run();
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      for (int t = 0; t < 8; t++) begin
+        ort_busy[a][t] = 1'b0;
+        ort_opcode[a][t] = 3'd0;
+        ort_word[a][t] = 0;
+        ort_operand[a][t] = 64'h0;
+        ort_compare[a][t] = 64'h0;
+        ort_kind[a][t] = KIND_RUN;
+      end
+      next_sequence[a] = 35'd1;
+      ll_state[a] = LL_NONE;
+      ll_word[a] = 0;
+      ll_value[a] = 64'h0;
+      run_requests[a] = 0;
+      run_operations[a] = 0;
+      run_completions[a] = 0;
+      all_requests[a] = 0;
+      all_completions[a] = 0;
+      cas_success[a] = 0;
+      sc_success[a] = 0;
+      cas_errors[a] = 0;
+      sc_errors[a] = 0;
+      status_errors[a] = 0;
+      failed[a] = 0;
+      issue_log[a].delete();
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      dropped[p] = 0;
+      completion_log[p].delete();
+    end
+    for (int op = 0; op < 8; op++) begin
+      opcode_completions[op] = 0;
+    end
+    for (int w = 0; w < NUM_WORDS; w++) begin
+      init_seen[w] = 1'b0;
+      readback_seen[w] = 1'b0;
+      word_sum[w] = 64'h0;
+      word_signature[w] = 64'h0;
+      readback_valid[w] = 1'b0;
+      final_value[w] = 64'h0;
+      final_version[w] = 20'h0;
+      word_fail[w] = 1'b0;
+      word_sum_bad[w] = 1'b0;
+      word_signature_bad[w] = 1'b0;
+      shadow_initialized[w] = 1'b0;
+    end
+    value_seen.delete();
+    agent_error_log.delete();
+    init_issued = 0;
+    init_answered = 0;
+    readback_issued = 0;
+    readback_answered = 0;
+    run_outstanding = 0;
+    run_total = 0;
+    swap_exchanges_seen = 0;
+    predicted_mismatches = 0;
+    predicted_agent_errors = 0;
+    predicted_retired = 0;
+    last_run_response_edge = 0;
+    first_run_request_edge = 0;
+  endfunction
+
+  // CONTROL FROM THE TEST
+  function automatic void set_shadow(input int word, input logic [63:0] value, input logic [19:0] version);
+    shadow_value[word] = value;
+    shadow_version[word] = version;
+  endfunction
+
+  function automatic void begin_run(input logic [47:0] base);
+    clear_run();
+    base_address = base;
+    run_start_edge = edge_now;
+    tracking = 1'b1;
+    ignoring = 1'b0;
+  endfunction
+
+  function automatic void stop_tracking();
+    tracking = 1'b0;
+  endfunction
+
+  // Requests still leave for a few cycles after the reset pin falls
+  function automatic void abandon_run();
+    tracking = 1'b0;
+    ignoring = 1'b1;
+  endfunction
+
+  function automatic void resume();
+    ignoring = 1'b0;
+  endfunction
+
+  // REPLAY
+  function automatic void replay(input performed_t record);
+    logic [63:0] new_value;
+    logic [19:0] new_version;
+    int w;
+    w = record.word;
+    if (record.old_value !== shadow_value[w] || record.old_version !== shadow_version[w]) begin
+      tb_error($sformatf("fabric order broken on word %0d: %h/%0d performed, replay holds %h/%0d", w,
+                         record.old_value, record.old_version, shadow_value[w], shadow_version[w]));
+    end
+    if (record.written && record.stale && shadow_initialized[w]) begin
+      tb_error($sformatf("agent %0d %s issued before a reset changed word %0d after its initial store",
+                         record.agent, opcode_name(record.opcode), w));
+    end
+    if (record.written) begin
+      case (record.opcode)
+        OP_STORE: begin
+          new_value = record.operand;
+          new_version = 20'h0;
+        end
+        OP_FETCH_ADD: begin
+          new_value = record.old_value + record.operand;
+          new_version = record.old_version + 20'h1;
+        end
+        default: begin
+          new_value = record.operand;
+          new_version = record.old_version + 20'h1;
+        end
+      endcase
+      if (record.opcode == OP_STORE && tracking) begin
+        shadow_initialized[w] = 1'b1;
+        value_seen[new_value] = 1'b1;
+      end else if (shadow_initialized[w] && tracking) begin
+        if (value_seen.exists(new_value)) begin
+          tb_error($sformatf("value %h written to word %0d by agent %0d repeats", new_value, w, record.agent));
+        end
+        value_seen[new_value] = 1'b1;
+      end
+      shadow_value[w] = new_value;
+      shadow_version[w] = new_version;
+    end
+  endfunction
+
+  // AGENT ERRORS
+  function automatic void note_agent_error(input int link, input int agent, input int tag, input int word,
+                                           input string kind);
+    agent_error_t entry;
+    entry.edge_count = edge_now;
+    entry.link = link;
+    entry.agent = agent;
+    entry.tag = tag;
+    entry.word = word;
+    entry.kind = kind;
+    agent_error_log.push_back(entry);
+  endfunction
+
+  // RESPONSES
+  function automatic void take_response(input int n, input logic [95:0] data);
+    completion_t entry;
+    logic [2:0] opcode;
+    logic [1:0] status;
+    logic [63:0] old_value;
+    logic [19:0] version;
+    logic [63:0] new_value;
+    logic own_success;
+    int g;
+    int t;
+    int w;
+
+    opcode = data[RSP_OP_LSB +: 3];
+    g = int'(data[RSP_AGENT_LSB +: 4]);
+    t = int'(data[RSP_TAG_LSB +: TAG_BITS]);
+    status = data[RSP_STATUS_LSB +: 2];
+    old_value = data[RSP_OLD_LSB +: 64];
+    version = data[RSP_VERSION_LSB +: VERSION_BITS];
+
+    if (!ort_busy[g][t]) begin
+      dropped[n]++;
+      note_agent_error(n, g, t, 0, "dropped");
+      return;
+    end
+    ort_busy[g][t] = 1'b0;
+    w = ort_word[g][t];
+    if (opcode != ort_opcode[g][t]) begin
+      tb_error($sformatf("link %0d response echoes opcode %0d for a %s", n, opcode,
+                         opcode_name(ort_opcode[g][t])));
+    end
+
+    entry.edge_count = edge_now;
+    entry.link = n;
+    entry.agent = g;
+    entry.tag = t;
+    entry.opcode = ort_opcode[g][t];
+    entry.word = w;
+    entry.success = 1'b1;
+    entry.readback = 1'b0;
+    entry.init = 1'b0;
+    entry.delta = 64'h0;
+    entry.signature = 64'h0;
+    entry.value_sequence = 19'h0;
+    all_completions[g]++;
+    opcode_completions[entry.opcode]++;
+
+    if (status == STATUS_ERROR) begin
+      status_errors[g]++;
+      note_agent_error(n, g, t, w, "status");
+    end
+
+    case (ort_kind[g][t])
+      KIND_INIT: begin
+        entry.init = 1'b1;
+        init_answered++;
+      end
+      KIND_READBACK: begin
+        entry.readback = 1'b1;
+        readback_answered++;
+        readback_valid[w] = 1'b1;
+        final_value[w] = old_value;
+        final_version[w] = version;
+        entry.delta = old_value - initial_value(w);
+        entry.signature = signature(old_value, version, initial_value(w), 20'h0);
+      end
+      default: begin
+        run_completions[g]++;
+        run_outstanding--;
+        last_run_response_edge = edge_now;
+        case (entry.opcode)
+          OP_FETCH_ADD: begin
+            new_value = old_value + ort_operand[g][t];
+            entry.delta = ort_operand[g][t];
+            entry.signature = signature(new_value, version + 20'h1, old_value, version);
+          end
+          OP_SWAP: begin
+            entry.delta = ort_operand[g][t] - old_value;
+            entry.signature = signature(ort_operand[g][t], version + 20'h1, old_value, version);
+            entry.value_sequence = ort_operand[g][t][42:24];
+          end
+          OP_CAS: begin
+            own_success = (old_value == ort_compare[g][t]);
+            entry.success = own_success;
+            if (status != (own_success ? STATUS_OK : STATUS_FAIL) && status != STATUS_ERROR) begin
+              cas_errors[g]++;
+              note_agent_error(n, g, t, w, "cas");
+            end
+            if (own_success) begin
+              cas_success[g]++;
+              entry.delta = ort_operand[g][t] - old_value;
+              entry.signature = signature(ort_operand[g][t], version + 20'h1, old_value, version);
+              entry.value_sequence = ort_operand[g][t][42:24];
+            end else begin
+              failed[g]++;
+            end
+          end
+          OP_LOAD_EXCL: begin
+            if (ll_state[g] == LL_ISSUED && ll_word[g] == w) begin
+              ll_state[g] = LL_HELD;
+              ll_value[g] = old_value;
+            end
+          end
+          OP_STORE_COND: begin
+            entry.success = (status == STATUS_OK);
+            if (entry.success) begin
+              sc_success[g]++;
+              entry.delta = ort_operand[g][t] - ll_value[g];
+              entry.signature = signature(ort_operand[g][t], version + 20'h1, ll_value[g], version);
+              entry.value_sequence = ort_operand[g][t][42:24];
+              if (old_value != ll_value[g]) begin
+                sc_errors[g]++;
+                note_agent_error(n, g, t, w, "sc");
+              end
+            end else begin
+              failed[g]++;
+            end
+            ll_state[g] = LL_NONE;
+          end
+          default: begin
+          end
+        endcase
+        word_sum[w] += entry.delta;
+        word_signature[w] += entry.signature;
+      end
+    endcase
+    completion_log[n].push_back(entry);
+  endfunction
+
+  // REQUESTS
+  function automatic void take_request(input int n, input logic [191:0] data);
+    issue_t entry;
+    logic [47:0] offset;
+    logic [63:0] operand;
+    logic [63:0] compare;
+    logic [2:0] opcode;
+    int g;
+    int t;
+    int w;
+    int kind;
+
+    opcode = data[REQ_OP_LSB +: 3];
+    g = int'(data[REQ_AGENT_LSB +: 4]);
+    t = int'(data[REQ_TAG_LSB +: TAG_BITS]);
+    operand = data[REQ_OPERAND_LSB +: 64];
+    compare = data[REQ_COMPARE_LSB +: 64];
+    offset = data[REQ_ADDR_LSB +: 48] - base_address;
+    w = int'(offset[11:3]);
+
+    if (!tracking) begin
+      if (!ignoring) begin
+        tb_error($sformatf("link %0d %s request from agent %0d with no run started", n, opcode_name(opcode), g));
+      end
+      return;
+    end
+    if (ort_busy[g][t]) begin
+      return;
+    end
+
+    // classify
+    if (opcode == OP_STORE) begin
+      kind = KIND_INIT;
+      init_issued++;
+      if (w / 128 != n) begin
+        tb_error($sformatf("initial store of word %0d on link %0d", w, n));
+      end
+      if (init_seen[w]) begin
+        tb_error($sformatf("word %0d stored twice in one run", w));
+      end
+      init_seen[w] = 1'b1;
+      if (operand != initial_value(w)) begin
+        tb_error($sformatf("initial store of word %0d writes %h", w, operand));
+      end
+    end else if (opcode == OP_LOAD && (n == 1 || n == 2)) begin
+      kind = KIND_READBACK;
+      readback_issued++;
+      if (w / 256 != n - 1) begin
+        tb_error($sformatf("readback of word %0d on link %0d", w, n));
+      end
+      if (readback_seen[w]) begin
+        tb_error($sformatf("word %0d read back twice in one run", w));
+      end
+      readback_seen[w] = 1'b1;
+      if (run_outstanding != 0) begin
+        tb_error($sformatf("readback of word %0d with %0d operations still in flight", w, run_outstanding));
+      end
+    end else begin
+      kind = KIND_RUN;
+      if (init_answered != NUM_WORDS) begin
+        tb_error($sformatf("agent %0d issues a %s with %0d of %0d initial stores answered", g,
+                           opcode_name(opcode), init_answered, NUM_WORDS));
+      end
+      if (readback_issued != 0) begin
+        tb_error($sformatf("agent %0d issues a %s after readback began", g, opcode_name(opcode)));
+      end
+      if (run_total == 0) begin
+        first_run_request_edge = edge_now;
+      end
+      run_requests[g]++;
+      run_total++;
+      run_outstanding++;
+      if (opcode != OP_STORE_COND) begin
+        run_operations[g]++;
+      end
+      check_reservation_rule(n, g, opcode, w);
+      if (opcode == OP_SWAP || opcode == OP_CAS || opcode == OP_STORE_COND) begin
+        if (operand[63:59] != 5'(g) || operand[23:0] != 24'd0 || operand[58:24] != next_sequence[g]) begin
+          tb_error($sformatf("agent %0d %s writes %h, expected owner %0d value_sequence %0d count 0", g,
+                             opcode_name(opcode), operand, g, next_sequence[g]));
+        end
+        next_sequence[g] = operand[58:24] + 35'd1;
+      end
+    end
+
+    all_requests[g]++;
+    ort_busy[g][t] = 1'b1;
+    ort_opcode[g][t] = opcode;
+    ort_word[g][t] = w;
+    ort_operand[g][t] = operand;
+    ort_compare[g][t] = compare;
+    ort_kind[g][t] = kind;
+
+    entry.edge_count = edge_now;
+    entry.agent = g;
+    entry.tag = t;
+    entry.opcode = opcode;
+    entry.word = w;
+    entry.operand = operand;
+    issue_log[g].push_back(entry);
+  endfunction
+
+  // An agent issues LL only with nothing in flight to that word, and then nothing
+  // but the SC to that word until the SC has been answered.
+  function automatic void check_reservation_rule(input int n, input int g, input logic [2:0] opcode,
+                                                 input int w);
+    logic in_flight;
+    in_flight = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      if (ort_busy[g][t] && ort_word[g][t] == w && ort_kind[g][t] == KIND_RUN) begin
+        in_flight = 1'b1;
+      end
+    end
+    case (opcode)
+      OP_LOAD_EXCL: begin
+        if (ll_state[g] != LL_NONE) begin
+          tb_error($sformatf("agent %0d issues LL to word %0d while its reservation on word %0d is open", g, w,
+                             ll_word[g]));
+        end
+        if (in_flight) begin
+          tb_error($sformatf("agent %0d issues LL to word %0d with its own request to it in flight", g, w));
+        end
+        ll_state[g] = LL_ISSUED;
+        ll_word[g] = w;
+      end
+      OP_STORE_COND: begin
+        if (ll_state[g] != LL_HELD || ll_word[g] != w) begin
+          tb_error($sformatf("agent %0d issues SC to word %0d without an answered LL to it", g, w));
+        end
+        ll_state[g] = SC_ISSUED;
+      end
+      default: begin
+        if (ll_state[g] != LL_NONE && ll_word[g] == w) begin
+          tb_error($sformatf("agent %0d issues a %s to word %0d between its LL and SC", g, opcode_name(opcode),
+                             w));
+        end
+      end
+    endcase
+  endfunction
+
+  // MONITOR
+  always @(posedge core_clk) begin
+    while (performed_log.size() > 0) begin
+      replay(performed_log.pop_front());
+      replayed++;
+    end
+    if (tracking) begin
+      for (int n = 0; n < NUM_PARTITIONS; n++) begin
+        if (rsp_valid[n] === 1'b1) begin
+          take_response(n, rsp_data[n]);
+        end
+      end
+    end
+    if (enabled) begin
+      for (int n = 0; n < NUM_PARTITIONS; n++) begin
+        if (req_valid[n] === 1'b1) begin
+          take_request(n, req_data[n]);
+        end
+      end
+    end
+  end
+
+  // PREDICTION AT RUN END
+  function automatic void predict(input logic readback_reached);
+    logic [63:0] expected_sum;
+    logic [63:0] expected_signature;
+    predicted_mismatches = 0;
+    predicted_agent_errors = 0;
+    predicted_retired = 0;
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      predicted_agent_errors += cas_errors[a] + sc_errors[a] + status_errors[a];
+      predicted_retired += run_completions[a];
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      predicted_agent_errors += dropped[p];
+    end
+    if (!readback_reached) begin
+      return;
+    end
+    for (int w = 0; w < NUM_WORDS; w++) begin
+      if (!readback_valid[w]) begin
+        tb_error($sformatf("word %0d was not read back", w));
+        continue;
+      end
+      if (final_value[w] !== shadow_value[w] || final_version[w] !== shadow_version[w]) begin
+        tb_error($sformatf("readback of word %0d gave %h/%0d, the fabric holds %h/%0d", w, final_value[w],
+                           final_version[w], shadow_value[w], shadow_version[w]));
+      end
+      expected_sum = final_value[w] - initial_value(w);
+      expected_signature = signature(final_value[w], final_version[w], initial_value(w), 20'h0);
+      word_sum_bad[w] = (word_sum[w] != expected_sum);
+      word_signature_bad[w] = (word_signature[w] != expected_signature);
+      word_fail[w] = word_sum_bad[w] || word_signature_bad[w];
+      if (word_fail[w]) begin
+        predicted_mismatches++;
+      end
+    end
+  endfunction
+
+  function automatic int agent_errors_of(input int a);
+    return cas_errors[a] + sc_errors[a] + status_errors[a];
+  endfunction
+
+endmodule

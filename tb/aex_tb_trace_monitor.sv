@@ -1,0 +1,259 @@
+module aex_tb_trace_monitor (
+  input logic        core_clk,
+  input logic        trace_valid,
+  input logic [71:0] trace_data
+);
+
+  import aex_pkg::*;
+  import aex_tb_pkg::*;
+
+  localparam int SOURCE_CHECKER = 4;
+
+  logic capturing = 1'b0;
+  logic [71:0] events[$];
+  int unsigned event_edges[$];
+
+  // figures of the last check
+  int latency_min = 0;
+  int latency_max = 0;
+  int stamp_offset_spread = 0;
+  int gap_events = 0;
+  int matched = 0;
+  int timed = 0;
+
+  function automatic void start_capture();
+    events.delete();
+    event_edges.delete();
+    capturing = 1'b1;
+  endfunction
+
+  function automatic void stop_capture();
+    capturing = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (capturing) begin
+      if ($isunknown(trace_valid)) begin
+        tb_error("trace_valid is unknown");
+      end else if (trace_valid) begin
+        if ($isunknown(trace_data)) begin
+          tb_error($sformatf("trace_data has unknown bits: %h", trace_data));
+        end
+        events.push_back(trace_data);
+        event_edges.push_back(edge_now);
+      end
+    end
+  end
+
+  // FIELDS
+  function automatic int kind_of(input logic [71:0] data);
+    return int'(data[71:70]);
+  endfunction
+
+  function automatic int source_of(input logic [71:0] data);
+    return int'(data[68:66]);
+  endfunction
+
+  function automatic void check_frame(input int i, input int kind, input int source);
+    if (kind_of(events[i]) != kind) begin
+      tb_error($sformatf("trace event %0d has kind %0d, expected %0d", i, kind_of(events[i]), kind));
+    end
+    if (source >= 0 && source_of(events[i]) != source) begin
+      tb_error($sformatf("trace event %0d has source %0d, expected %0d", i, source_of(events[i]), source));
+    end
+    if (events[i][65:64] != 2'b00) begin
+      tb_error($sformatf("trace event %0d has spare bits %b", i, events[i][65:64]));
+    end
+  endfunction
+
+  function automatic void note_latency(input logic first, input int latency);
+    if (first || latency < latency_min) begin
+      latency_min = latency;
+    end
+    if (first || latency > latency_max) begin
+      latency_max = latency;
+    end
+  endfunction
+
+  // MODE 0
+  function automatic void check_off();
+    if (events.size() != 0) begin
+      tb_error($sformatf("trace off, yet %0d events came out", events.size()));
+    end
+  endfunction
+
+  // MODE 1: every retirement of one bank, each stream in its own order
+  function automatic void check_bank(input int bank);
+    int position[NUM_PARTITIONS];
+    int expected_total;
+    int offset_min[NUM_PARTITIONS];
+    int offset_max[NUM_PARTITIONS];
+    logic offset_seen[NUM_PARTITIONS];
+    matched = 0;
+    timed = 0;
+    gap_events = 0;
+    latency_min = 0;
+    latency_max = 0;
+    stamp_offset_spread = 0;
+    expected_total = 0;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      position[p] = 0;
+      offset_seen[p] = 1'b0;
+      offset_min[p] = 0;
+      offset_max[p] = 0;
+      foreach (completion_log[p][j]) begin
+        if (completion_log[p][j].word % NUM_BANKS == bank) begin
+          expected_total++;
+        end
+      end
+    end
+    foreach (events[i]) begin
+      logic [63:0] body;
+      int word;
+      int agent;
+      int p;
+      completion_t expected;
+      int latency;
+      int offset;
+      check_frame(i, int'(TRACE_RETIRE), SOURCE_CHECKER);
+      if (events[i][69]) begin
+        gap_events++;
+      end
+      body = events[i][63:0];
+      word = int'(body[55:47]);
+      agent = int'(body[46:43]);
+      p = agent / AGENTS_PER_PARTITION;
+      if (word % NUM_BANKS != bank) begin
+        tb_error($sformatf("bank %0d trace shows word %0d", bank, word));
+        continue;
+      end
+      while (position[p] < completion_log[p].size() && completion_log[p][position[p]].word % NUM_BANKS != bank) begin
+        position[p]++;
+      end
+      if (position[p] >= completion_log[p].size()) begin
+        tb_error($sformatf("bank %0d trace event for word %0d agent %0d matches no completion", bank, word, agent));
+        continue;
+      end
+      expected = completion_log[p][position[p]];
+      position[p]++;
+      if (expected.word != word || expected.agent != agent || body[42:40] != expected.opcode ||
+          body[39] != expected.success || body[38] != expected.readback || body[37:0] != expected.delta[37:0]) begin
+        tb_error($sformatf({"bank %0d retirement %0d is word %0d agent %0d op %0d success %b readback %b delta %h,",
+                            " expected word %0d agent %0d %s success %b readback %b delta %h"}, bank, i, word, agent,
+                           body[42:40], body[39], body[38], body[37:0], expected.word, expected.agent,
+                           opcode_name(expected.opcode), expected.success, expected.readback,
+                           expected.delta[37:0]));
+      end
+      // latency of run completions only; initial stores and readback meet contention
+      if (!expected.init && !expected.readback) begin
+        latency = int'(event_edges[i] - expected.edge_count);
+        note_latency(timed == 0, latency);
+        timed++;
+        offset = int'(8'(body[63:56] - expected.edge_count[7:0]));
+        if (!offset_seen[p]) begin
+          offset_seen[p] = 1'b1;
+          offset_min[p] = offset;
+          offset_max[p] = offset;
+        end else begin
+          offset_min[p] = (offset < offset_min[p]) ? offset : offset_min[p];
+          offset_max[p] = (offset > offset_max[p]) ? offset : offset_max[p];
+        end
+      end
+      matched++;
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (offset_seen[p] && offset_max[p] - offset_min[p] > stamp_offset_spread) begin
+        stamp_offset_spread = offset_max[p] - offset_min[p];
+      end
+    end
+    if (matched != expected_total) begin
+      tb_error($sformatf("bank %0d trace carried %0d retirements, %0d completions went to the bank", bank,
+                         matched, expected_total));
+    end
+    if (gap_events != 0) begin
+      tb_error($sformatf("bank %0d trace marks %0d gaps with nothing lost", bank, gap_events));
+    end
+  endfunction
+
+  // MODE 2: every issue of one agent, in order
+  function automatic void check_agent(input int agent);
+    int p;
+    p = agent / AGENTS_PER_PARTITION;
+    matched = 0;
+    gap_events = 0;
+    latency_min = 0;
+    latency_max = 0;
+    foreach (events[i]) begin
+      logic [63:0] body;
+      issue_t expected;
+      check_frame(i, int'(TRACE_ISSUE), p);
+      if (events[i][69]) begin
+        gap_events++;
+      end
+      body = events[i][63:0];
+      if (matched >= issue_log[agent].size()) begin
+        tb_error($sformatf("agent %0d trace has more issues than the link carried", agent));
+        break;
+      end
+      expected = issue_log[agent][matched];
+      if (int'(body[55:52]) != agent || body[51:49] != expected.opcode || int'(body[48:46]) != expected.tag ||
+          int'(body[45:37]) != expected.word || body[36:0] != expected.operand[36:0]) begin
+        tb_error($sformatf({"agent %0d issue %0d traced as agent %0d op %0d tag %0d word %0d operand %h,",
+                            " the link carried %s tag %0d word %0d operand %h"}, agent, matched, body[55:52],
+                           body[51:49], body[48:46], body[45:37], body[36:0], opcode_name(expected.opcode),
+                           expected.tag, expected.word, expected.operand[36:0]));
+      end
+      note_latency(matched == 0, int'(event_edges[i]) - int'(expected.edge_count));
+      matched++;
+    end
+    if (matched != issue_log[agent].size()) begin
+      tb_error($sformatf("agent %0d trace carried %0d issues, the link carried %0d", agent, matched,
+                         issue_log[agent].size()));
+    end
+    if (gap_events != 0) begin
+      tb_error($sformatf("agent %0d trace marks %0d gaps with nothing lost", agent, gap_events));
+    end
+  endfunction
+
+  // MODE 3: errors, counted against the lost-event count
+  function automatic void check_errors(input int expected_agent_events, input int expected_checker_events,
+                                       input int lost, input logic [NUM_WORDS-1:0] failing_words);
+    int agent_events;
+    int checker_events;
+    agent_events = 0;
+    checker_events = 0;
+    gap_events = 0;
+    foreach (events[i]) begin
+      logic [63:0] body;
+      check_frame(i, int'(TRACE_ERROR), -1);
+      body = events[i][63:0];
+      if (events[i][69]) begin
+        gap_events++;
+      end
+      if (source_of(events[i]) == SOURCE_CHECKER) begin
+        checker_events++;
+        if (!failing_words[body[52:44]]) begin
+          tb_error($sformatf("checker error event names word %0d, which passed", body[52:44]));
+        end
+      end else if (source_of(events[i]) < NUM_PARTITIONS) begin
+        agent_events++;
+      end else begin
+        tb_error($sformatf("error event from source %0d", source_of(events[i])));
+      end
+      tb_info($sformatf("error event: source %0d code %0d agent %0d tag %0d word %0d value %h gap %b",
+                        source_of(events[i]), body[63:60], body[59:56], body[55:53], body[52:44], body[43:0],
+                        events[i][69]));
+    end
+    if (agent_events + checker_events + lost != expected_agent_events + expected_checker_events) begin
+      tb_error($sformatf("error trace: %0d agent and %0d checker events and %0d lost, expected %0d and %0d",
+                         agent_events, checker_events, lost, expected_agent_events, expected_checker_events));
+    end
+    if (gap_events > lost) begin
+      tb_error($sformatf("error trace marks %0d gaps for %0d lost events", gap_events, lost));
+    end
+    if (lost == 0 && gap_events != 0) begin
+      tb_error("error trace marks a gap with nothing lost");
+    end
+  endfunction
+
+endmodule
