@@ -36,21 +36,38 @@ flow = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
+# PARTITION VIEWS
+# The top reads each partition as a block, by its LEF and one timing view a corner, each
+# corner written in a session of its own. The views take the level's func constraints, so
+# that scan paths leave no arcs, less set_driving_cell, which would be counted into every arc.
+VIEW_SOURCE := 3_6_place_repair_timing
+partition_views = $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib
+aex_top_VIEWS := $(foreach partition,$(PARTITIONS),$(call partition_views,$(partition)))
+aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call results,$(partition))/$(partition)_slow.lib)
+
+$(BUILD)/%/views.done: $(BUILD)/%/place.done constraints/%.sdc
+	grep -v '^set_driving_cell' constraints/$*.sdc > $(call results,$*)/$(VIEW_SOURCE).sdc
+	SIGNOFF_MODE=func $(call flow,$*,do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=slow)
+	SIGNOFF_MODE=func $(call flow,$*,do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=fast)
+	touch $@
+
 # SYNTHESIS
+$(BUILD)/aex_top/synth.stamp: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views.done)
+
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$($*_RTL) constraints/$*.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$($*_RTL) $($*_SYNTH_LIBS) constraints/$*.sdc tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $($*_RTL) > $(@D)/files.f
-	NUM_CORES=$(THREADS) $(PIN) $(call synthesize,$*,constraints/$*.sdc,$(@D)/files.f,$(@D),$($*_BLACK_BOXES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	NUM_CORES=$(THREADS) SYNTH_EXTRA_LIBS="$($*_SYNTH_LIBS)" $(PIN) $(call synthesize,$*,constraints/$*.sdc,$(@D)/files.f,$(@D),$($*_BLACK_BOXES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cp $(@D)/$*.v $@
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/netlist.v constraints/$(1).sdc flow/outline.mk \
   flow/common/settings.mk flow/common/scan_swap.tcl flow/common/tapcell.tcl \
-  $(wildcard flow/common/pdn_*.tcl) flow/common/dont_use.tcl $(wildcard flow/$(1)/*)
+  $(wildcard flow/common/pdn_*.tcl) flow/common/dont_use.tcl flow/common/link_window.tcl $(wildcard flow/$(1)/*)
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v FORCE
 	$(call stamp,$(call FLOORPLAN_INPUTS,$*))
@@ -63,8 +80,9 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
 	touch $@
 
 # PLACEMENT
-PLACE_INPUTS = $(call results,$(1))/2_floorplan.odb flow/common/settings.mk \
-  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/$(1)/config.mk
+PLACE_INPUTS = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc flow/common/settings.mk \
+  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/$(1)/config.mk \
+  $($(1)_VIEWS)
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.done FORCE
 	$(call stamp,$(call PLACE_INPUTS,$*))

@@ -1,19 +1,9 @@
 # LINK WINDOW
-# A0 and A1 stand R0 and A2 and A3 MY, mirror images about the middle of the die, so a
-# window of the master's north edge that lies in quarter 0 for A0 and in quarter 1 for A1
-# also lies in quarters 3 and 2 for A3 and A2.
+source $::env(FLOW_COMMON)/link_window.tcl
 set width $::env(AGENT_WIDTH)
-set top_width $::env(TOP_WIDTH)
-set quarter [expr {$top_width / 4}]
-set first_x $::env(TOP_COLUMN)
-set second_x [expr {$first_x + $width + $::env(TOP_CHANNEL)}]
-set clearance 2.0
-
-set window_start [expr {max($clearance, $quarter - $second_x + $clearance)}]
-set window_end [expr {min($width - $clearance, $quarter - $first_x - $clearance, 2 * $quarter - $second_x - $clearance)}]
-if {$window_end - $window_start < 40.0} {
-  utl::error FLW 123 "The link window from $window_start to $window_end um is too narrow."
-}
+set clearance $link_clearance
+set window_start $link_window_start
+set window_end $link_window_end
 utl::info FLW 124 "Link pins from $window_start to $window_end um of the north edge."
 
 # PIN REGIONS

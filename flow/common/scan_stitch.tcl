@@ -64,6 +64,7 @@ proc scan_output_net {block inst} {
 }
 
 # PORTS
+set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_inputs {}
 set scan_outputs {}
 foreach port [$block getBTerms] {
@@ -77,6 +78,12 @@ foreach port [$block getBTerms] {
 set chain_count [dict size $scan_inputs]
 if {$chain_count == 0 || $chain_count != [dict size $scan_outputs]} {
   utl::error FLW 111 "Found $chain_count scan_in and [dict size $scan_outputs] scan_out ports."
+}
+
+# At the top, the first SCAN_OWN_CHAINS ports serve its own flops, and the others the
+# partitions' chains, which the RTL joins already.
+if {[info exists ::env(SCAN_OWN_CHAINS)]} {
+  set chain_count $::env(SCAN_OWN_CHAINS)
 }
 
 # FLOPS BY CLOCK DOMAIN
@@ -189,7 +196,17 @@ dict for {clock flops} $domains {
         }
       }
     }
-    $scan_output connect $previous
+    if {[info exists ::env(SCAN_OUTPUT_GATE)]} {
+      # The top's scan outputs are gated with scan_en, so they stay at 0 outside shift.
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)] scan_out_gate_$chain]
+      set gated [odb::dbNet_create $block scan_out_gated_$chain]
+      [$gate findITerm A] connect $scan_enable
+      [$gate findITerm B] connect $previous
+      [$gate findITerm Y] connect $gated
+      $scan_output connect $gated
+    } else {
+      $scan_output connect $previous
+    }
     lappend report [format "chain %2d  %-10s %4d flops" $chain $clock [llength $insts]]
     incr chain
   }

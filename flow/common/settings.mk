@@ -20,6 +20,9 @@ export FLOW_COMMON = $(FLOW_DIR)/common
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+# The platform keeps 10 um free round every macro, which would close the top's bands and
+# the checker's bank columns. One um leaves the memories' pins their hold buffers.
+export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -1,0 +1,40 @@
+FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/outline.mk
+include $(FLOW_DIR)/common/settings.mk
+
+# DESIGN
+export DESIGN_NAME = aex_top
+export DESIGN_NICKNAME = aex_top
+
+# PARTITIONS
+# Each partition enters as a hardened block, by the views written from its own layout,
+# one corner a session.
+PARTITION_VIEWS = $(realpath $(FLOW_DIR)/..)/build/$(1)/results/asap7/$(1)/base/$(1)
+export MACRO_LEF_FILES = $(call PARTITION_VIEWS,aex_agent).lef $(call PARTITION_VIEWS,aex_checker).lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_slow.lib $(call PARTITION_VIEWS,aex_checker)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_fast.lib $(call PARTITION_VIEWS,aex_checker)_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(TOP_WIDTH) - 1.08" | bc) $(shell echo "$(TOP_HEIGHT) - 1.08" | bc)
+export FOOTPRINT_TCL = $(FLOW_DIR)/aex_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aex_top/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/aex_top/pdn.tcl
+
+# LAYERS
+# Signals route to M7, and M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PORTS
+# Mesh port flops drive and take their pins with no cell between.
+export DONT_BUFFER_PORTS = 1
+
+# SCAN
+# Six chains serve the top's own flops, and their outputs are gated with scan_en.
+export SCAN_OWN_CHAINS = 6
+export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
