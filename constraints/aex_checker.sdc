@@ -57,6 +57,11 @@ if {$shift} {
     dict set budget $interface [expr {0.30 * $period}]
   }
 }
+if {$mode eq "flow"} {
+  # With scan_en free, the flow times scan_en through the scan enable tree and the scan
+  # output gates within one functional period. Those paths exist only in shift mode.
+  dict set budget scan 100
+}
 
 # Completion streams from the agents: one flop-to-flop cycle, 202 ps of it inside each partition
 set stream_inputs [get_ports {cmp*_valid cmp*_data[*]}]
@@ -88,3 +93,8 @@ set_input_delay {*}$core -max [dict get $budget scan] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+if {$mode eq "func"} {
+  # The SI pins take scan data only while scan_en is 1, which func mode holds at 0, so
+  # their checks against the scan_in ports carry no function there.
+  set_false_path -from [get_ports {scan_in[*]}]
+}
