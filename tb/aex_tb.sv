@@ -1,11 +1,17 @@
 module aex_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_pkg::*;
   import aex_tb_pkg::*;
 
-  // Minimum reset lengths, in cycles of each domain's own clock
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int AHB_RESET_CYCLES = 4;
+  // Minimum reset lengths, in rising edges of each domain's own clock
+  localparam int CORE_RESET_CYCLES = 3;
+  localparam int AHB_RESET_CYCLES = 3;
+
+  // Pin sampled high to every link up
+  localparam int LINK_UP_EDGES = 20;
 
   // Inputs change this long after a clock edge, as a flop's output would
   localparam real DRIVE_NS = 0.1;
@@ -182,6 +188,14 @@ module aex_tb;
     edge_now++;
   end
 
+  // LINKS SEEN DOWN SINCE THE LAST CORE RESET
+  logic links_dropped = 1'b0;
+  always @(posedge core_clk) begin
+    if (mesh_link_up === 4'h0) begin
+      links_dropped = 1'b1;
+    end
+  end
+
   // SCAN OUTPUTS HELD LOW IN FUNCTIONAL MODE
   always @(posedge core_clk) begin
     if (core_reset_done && scan_out !== '0) begin
@@ -288,6 +302,7 @@ module aex_tb;
     logic cfg_full_check = 1'b0;
     logic cfg_ring_check = 1'b0;
     logic cfg_lock_ring_check = 1'b0;
+    logic [31:0] cfg_start_control = CONTROL_START;
 
     function automatic void config_reset();
       for (int a = 0; a < NUM_AGENTS; a++) begin
@@ -308,23 +323,14 @@ module aex_tb;
       cfg_full_check = 1'b0;
       cfg_ring_check = 1'b0;
       cfg_lock_ring_check = 1'b0;
+      cfg_start_control = CONTROL_START;
     endfunction
 
-    // Loads on links 1 and 2 are the readback's, so agents there get no load slot
-    function automatic void config_agents(input int first, input int last, input int op_count, input logic [23:0] mix,
-                                          input int base_word, input int mask);
+    function automatic void config_agents(input int first, input int last, input int op_count,
+                                          input logic [23:0] mix, input int base_word, input int mask);
       for (int a = first; a <= last; a++) begin
-        logic [23:0] agent_mix;
-        agent_mix = mix;
-        if (a / AGENTS_PER_PARTITION == 1 || a / AGENTS_PER_PARTITION == 2) begin
-          for (int s = 0; s < 8; s++) begin
-            if (agent_mix[3 * s +: 3] == SLOT_LOAD) begin
-              agent_mix[3 * s +: 3] = SLOT_FETCH_ADD;
-            end
-          end
-        end
         cfg_op_count[a] = op_count;
-        cfg_mix[a] = agent_mix;
+        cfg_mix[a] = mix;
         cfg_base_word[a] = base_word;
         cfg_mask[a] = mask;
         cfg_seed[a] = random32() | 32'h1;
@@ -349,26 +355,18 @@ module aex_tb;
     // RUN
     logic [31:0] run_status = 32'h0;
     int run_count = 0;
-    logic [7:0] ring_head_before[NUM_PARTITIONS];
-    logic [15:0] lock_head_before = 16'h0;
     int expected_stuck_agent = -1;
     int expected_stuck_tag = -1;
+    logic [31:0] checker_lost_before = 32'h0;
 
     task automatic start_run();
       logic [31:0] data;
       run_count++;
       u_watchdog.set_stage($sformatf("run %0d of %s", run_count, test_name));
       apply_config();
-      if (cfg_ring_check) begin
-        for (int p = 0; p < NUM_PARTITIONS; p++) begin
-          reg_read(partition_register(p, PART_RING_HEAD), data);
-          ring_head_before[p] = data[7:0];
-        end
-      end
-      if (cfg_lock_ring_check) begin
-        reg_read(REG_LOCK_RING_HEAD, data);
-        lock_head_before = data[15:0];
-      end
+      reg_write(REG_TRACE_LOST, 32'h0);
+      reg_read(REG_CHECKER_TRACE_LOST, data);
+      checker_lost_before = data;
       u_fabric.base_address = cfg_base;
       performed_log.delete();
       for (int w = 0; w < NUM_WORDS; w++) begin
@@ -376,9 +374,12 @@ module aex_tb;
       end
       injected_log.delete();
       u_scoreboard.begin_run(cfg_base);
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        u_scoreboard.set_op_count(a, cfg_op_count[a]);
+      end
       u_trace.start_capture();
       tb_info($sformatf("run %0d starts", run_count));
-      reg_write(REG_CONTROL, CONTROL_START);
+      reg_write(REG_CONTROL, cfg_start_control);
     endtask
 
     task automatic wait_phase(input int phase, input int limit);
@@ -430,53 +431,53 @@ module aex_tb;
             break;
           end
         end
-        if (run_status[8]) begin
-          tb_error("irq pending with the interrupt disabled");
+        if (!run_status[8]) begin
+          tb_error("no interrupt pending in DONE");
         end
       end
     endtask
 
-    function automatic int predicted_cause(output int alternative);
-      logic compare_bad;
-      logic agent_bad;
-      compare_bad = u_scoreboard.predicted_mismatches > 0;
-      agent_bad = u_scoreboard.predicted_agent_errors > 0;
-      alternative = -1;
-      if (!compare_bad && !agent_bad) begin
-        return CAUSE_PASS;
-      end
-      if (!agent_bad) begin
+    // compare fail wins over agent errors
+    function automatic int predicted_cause();
+      if (u_scoreboard.predicted_mismatches > 0) begin
         return CAUSE_COMPARE_FAIL;
       end
-      if (!compare_bad) begin
+      if (u_scoreboard.predicted_agent_errors > 0) begin
         return CAUSE_AGENT_ERROR;
       end
-      alternative = CAUSE_AGENT_ERROR;
-      return CAUSE_COMPARE_FAIL;
+      return CAUSE_PASS;
     endfunction
 
     task automatic finish_run(input int expected_cause);
       logic [31:0] data;
       int cause;
       int expected;
-      int alternative;
       logic readback_complete;
       logic [NUM_WORDS-1:0] failing;
+      logic [NUM_WORDS-1:0] sum_bad;
+      logic [NUM_WORDS-1:0] signature_bad;
       int lost;
 
       cause = cause_of(run_status);
       readback_complete = (cause == CAUSE_PASS || cause == CAUSE_COMPARE_FAIL || cause == CAUSE_AGENT_ERROR);
       u_scoreboard.predict(readback_complete);
-      if (expected_cause >= 0) begin
+      if (expected_cause == CAUSE_ABORT || expected_cause == CAUSE_DRAIN_TIMEOUT ||
+          expected_cause == CAUSE_READBACK_TIMEOUT) begin
         expected = expected_cause;
-        alternative = -1;
       end else begin
-        expected = predicted_cause(alternative);
+        expected = predicted_cause();
+        if (expected_cause >= 0 && expected != expected_cause) begin
+          tb_error($sformatf("run %0d was meant to end in %s, the scoreboard predicts %s", run_count,
+                             cause_name(expected_cause), cause_name(expected)));
+        end
       end
       tb_info($sformatf("run %0d ends: %s (expected %s), %0d mismatches and %0d agent errors predicted", run_count,
                         cause_name(cause), cause_name(expected), u_scoreboard.predicted_mismatches,
                         u_scoreboard.predicted_agent_errors));
-      if (cause != expected && cause != alternative) begin
+      tb_info($sformatf("run %0d: %0d run completions, %0d CAS and %0d SC successes, %0d failed", run_count,
+                        u_scoreboard.predicted_retired, u_scoreboard.total_of(0), u_scoreboard.total_of(1),
+                        u_scoreboard.total_of(2)));
+      if (cause != expected) begin
         tb_error($sformatf("run %0d ended with cause %s, expected %s", run_count, cause_name(cause),
                            cause_name(expected)));
       end
@@ -534,13 +535,18 @@ module aex_tb;
       u_trace.stop_capture();
       for (int w = 0; w < NUM_WORDS; w++) begin
         failing[w] = u_scoreboard.word_fail[w];
+        sum_bad[w] = u_scoreboard.word_sum_bad[w];
+        signature_bad[w] = u_scoreboard.word_signature_bad[w];
       end
       case (cfg_trace_mode)
         0: u_trace.check_off();
         1: u_trace.check_bank(cfg_trace_bank);
         2: u_trace.check_agent(cfg_trace_agent);
-        default: u_trace.check_errors(agent_error_log.size(), readback_complete ? u_scoreboard.predicted_mismatches : 0,
-                                      lost, failing);
+        default: begin
+          reg_read(REG_CHECKER_TRACE_LOST, data);
+          u_trace.check_errors(lost, int'(data - checker_lost_before), failing, sum_bad, signature_bad,
+                               readback_complete ? u_scoreboard.predicted_mismatches : 0);
+        end
       endcase
       if (cfg_trace_mode != 3 && lost != 0) begin
         tb_error($sformatf("TRACE_LOST reads %0d with trace mode %0d", lost, cfg_trace_mode));
@@ -554,16 +560,14 @@ module aex_tb;
       end
 
       // interrupt clear
-      if (cfg_irq) begin
-        reg_write(REG_CONTROL, CONTROL_IRQ_CLEAR);
-        ahb_cycles(4);
-        if (irq !== 1'b0) begin
-          tb_error("irq still high after IRQ_CLEAR");
-        end
-        reg_read(REG_STATUS, data);
-        if (data[8] !== 1'b0) begin
-          tb_error($sformatf("STATUS %h shows irq pending after IRQ_CLEAR", data));
-        end
+      reg_write(REG_CONTROL, CONTROL_IRQ_CLEAR);
+      ahb_cycles(4);
+      if (irq !== 1'b0) begin
+        tb_error("irq still high after IRQ_CLEAR");
+      end
+      reg_read(REG_STATUS, data);
+      if (data[8] !== 1'b0) begin
+        tb_error($sformatf("STATUS %h shows irq pending after IRQ_CLEAR", data));
       end
       u_scoreboard.stop_tracking();
       expected_stuck_agent = -1;
@@ -588,6 +592,11 @@ module aex_tb;
                    $sformatf("CAS_SUCCESS[%0d]", a));
         reg_expect(agent_register(a, AGENT_SC_SUCCESS), 32'(u_scoreboard.sc_success[a]), $sformatf("SC_SUCCESS[%0d]", a));
         reg_expect(agent_register(a, AGENT_ISSUED), 32'(u_scoreboard.run_requests[a]), $sformatf("ISSUED[%0d]", a));
+        if (cause_of(run_status) != CAUSE_ABORT && cause_of(run_status) != CAUSE_DRAIN_TIMEOUT &&
+            u_scoreboard.run_requests[a] != cfg_op_count[a] && u_scoreboard.run_requests[a] != cfg_op_count[a] + 1) begin
+          tb_error($sformatf("agent %0d issued %0d requests for OP_COUNT %0d", a, u_scoreboard.run_requests[a],
+                             cfg_op_count[a]));
+        end
         reg_expect(agent_register(a, AGENT_COMPLETED), 32'(u_scoreboard.run_completions[a]),
                    $sformatf("COMPLETED[%0d]", a));
         reg_read(agent_register(a, AGENT_ORT_BUSY), data);
@@ -608,9 +617,8 @@ module aex_tb;
         int count;
         count = completion_log[p].size();
         reg_read(partition_register(p, PART_RING_HEAD), head);
-        if (head[7:0] - ring_head_before[p] != 8'(count)) begin
-          tb_error($sformatf("partition %0d ring head moved from %0d to %0d for %0d completions", p,
-                             ring_head_before[p], head[7:0], count));
+        if (head[7:0] != 8'(count)) begin
+          tb_error($sformatf("partition %0d ring head is %0d after %0d completions", p, head[7:0], count));
         end
         for (int j = 1; j <= 6 && j <= count; j++) begin
           completion_t expected;
@@ -644,7 +652,7 @@ module aex_tb;
         successes[r] = 0;
       end
       for (int p = 0; p < NUM_PARTITIONS; p++) begin
-        foreach (completion_log[p][j]) begin
+        for (int j = 0; j < completion_log[p].size(); j++) begin
           completion_t c;
           c = completion_log[p][j];
           if ((c.opcode == OP_CAS || c.opcode == OP_STORE_COND) && c.success && !c.init && !c.readback) begin
@@ -657,8 +665,8 @@ module aex_tb;
       end
       reg_read(REG_LOCK_RING_HEAD, head);
       reg_read(REG_RING_LOST, lost);
-      written[0] = int'(head[7:0] - lock_head_before[7:0]);
-      written[1] = int'(head[15:8] - lock_head_before[15:8]);
+      written[0] = int'(head[7:0]);
+      written[1] = int'(head[15:8]);
       if (successes[0] + successes[1] < 256 && written[0] + written[1] + int'(lost) != successes[0] + successes[1]) begin
         tb_error($sformatf("lock rings took %0d and %0d entries and lost %0d, for %0d and %0d successful CAS and SC",
                            written[0], written[1], lost, successes[0], successes[1]));
@@ -669,7 +677,7 @@ module aex_tb;
           reg_write(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)});
           reg_read(REG_LOCK_RING_DATA, data);
           found = 1'b0;
-          foreach (entries[r][k]) begin
+          for (int k = 0; k < entries[r].size(); k++) begin
             if (entries[r][k] == data) begin
               found = 1'b1;
             end
@@ -684,14 +692,23 @@ module aex_tb;
 
     // RESETS
     int link_epoch_before[4];
+    int unsigned release_edge = 0;
+    int last_link_up_edges = 0;
 
     task automatic note_core_reset();
+      links_dropped = 1'b0;
       u_scoreboard.abandon_run();
       u_trace.stop_capture();
       config_cache.delete();
       for (int n = 0; n < 4; n++) begin
         link_epoch_before[n] = u_fabric.epoch[n] + (u_fabric.link_seen_up[n] ? 1 : 0);
       end
+    endtask
+
+    // D is the first rising edge that samples the released pin
+    task automatic release_core();
+      core_rst_n = 1'b1;
+      release_edge = core_clk ? edge_now + 1 : edge_now;
     endtask
 
     // The pin is low for exactly the given number of rising edges
@@ -702,7 +719,7 @@ module aex_tb;
       note_core_reset();
       repeat (cycles) @(posedge core_clk);
       #(phase * core_period_ns);
-      core_rst_n = 1'b1;
+      release_core();
     endtask
 
     task automatic core_reset_now(input int cycles);
@@ -710,27 +727,46 @@ module aex_tb;
       note_core_reset();
       repeat (cycles) @(posedge core_clk);
       #(random_range(50, 800) * core_period_ns / 1000.0);
-      core_rst_n = 1'b1;
+      release_core();
     endtask
 
     task automatic recover_core(input string where);
       logic [31:0] status;
       int waited;
+      int delay;
+      // a short reset reaches the links only after the pin has risen again
       waited = 0;
-      while (mesh_link_up !== 4'hF && waited < 4000) begin
+      @(posedge core_clk);
+      while (!links_dropped && waited < 12) begin
         @(posedge core_clk);
         waited++;
       end
+      if (!links_dropped) begin
+        tb_error($sformatf("links %b stayed up through the core reset (%s)", mesh_link_up, where));
+      end
+      waited = 0;
+      while (mesh_link_up !== 4'hF && waited < 4000) begin
+        if (mesh_link_up !== 4'h0 && mesh_link_up !== 4'hF) begin
+          tb_error($sformatf("links came up apart: %b (%s)", mesh_link_up, where));
+        end
+        @(posedge core_clk);
+        waited++;
+      end
+      delay = int'(edge_now) - 1 - int'(release_edge);
       if (mesh_link_up !== 4'hF) begin
         tb_error($sformatf("links %b not up %0d cycles after the core reset (%s)", mesh_link_up, waited, where));
+      end else if (delay < LINK_UP_EDGES || delay > LINK_UP_EDGES + 1) begin
+        tb_error($sformatf("links up %0d edges after the pin was sampled high, not %0d (%s)", delay, LINK_UP_EDGES,
+                           where));
       end
+      last_link_up_edges = delay;
       for (int n = 0; n < 4; n++) begin
         if (u_fabric.epoch[n] < link_epoch_before[n]) begin
           tb_error($sformatf("link %0d stayed up through the core reset (%s)", n, where));
         end
       end
       u_scoreboard.resume();
-      core_cycles(4);
+      ahb_cycles(4);
       reg_read(REG_STATUS, status);
       if (status[8:0] !== 9'h0 || status[12:9] !== 4'hF) begin
         tb_error($sformatf("STATUS reads %h after the core reset (%s)", status, where));
@@ -743,6 +779,9 @@ module aex_tb;
       ahb_hresetn = 1'b0;
       repeat (cycles) @(posedge ahb_hclk);
       #(DRIVE_NS);
+      if (cycles >= AHB_RESET_CYCLES && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0)) begin
+        tb_error($sformatf("in AHB reset: HREADYOUT %b HRESP %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+      end
       ahb_hresetn = 1'b1;
     endtask
 
@@ -763,7 +802,10 @@ module aex_tb;
         begin
           repeat (core_length) @(posedge core_clk);
           #(random_range(50, 800) * core_period_ns / 1000.0);
-          core_rst_n = 1'b1;
+          release_core();
+
+          // outputs are judged once the reset has reached every flop
+          repeat (3) @(posedge core_clk);
           u_fabric.enable();
           u_scoreboard.enabled = 1'b1;
         end
@@ -805,6 +847,20 @@ module aex_tb;
       reg_expect(REG_STUCK, 32'h0, "STUCK after reset");
       reg_expect(REG_CONTROL, 32'h0, "CONTROL");
       reg_expect(REG_RESULT, 32'h0, "RESULT after reset");
+      for (int a = 0; a < NUM_AGENTS; a += 15) begin
+        reg_expect(agent_register(a, AGENT_OP_COUNT), 32'd1024, $sformatf("OP_COUNT[%0d] after reset", a));
+        reg_expect(agent_register(a, AGENT_MIX), 32'h0088_8688, $sformatf("MIX[%0d] after reset", a));
+        reg_expect(agent_register(a, AGENT_WORDS), 32'h01FF_0000, $sformatf("WORDS[%0d] after reset", a));
+        reg_expect(agent_register(a, AGENT_SEED), 32'h0, $sformatf("SEED[%0d] after reset", a));
+      end
+
+      // ABORT with no run does nothing
+      reg_write(REG_CONTROL, CONTROL_ABORT);
+      core_cycles(30);
+      reg_read(REG_STATUS, data);
+      if (data[8:0] !== 9'h0) begin
+        tb_error($sformatf("ABORT with no run changed STATUS to %h", data));
+      end
 
       // field widths
       reg_write(REG_BASE_LO, 32'hFFFF_FFFF);
@@ -869,6 +925,7 @@ module aex_tb;
       if (data[3] !== 1'b1 || phase_of(data) == int'(PHASE_IDLE)) begin
         tb_error($sformatf("STATUS reads %h during a run", data));
       end
+      reg_write(REG_CONTROL, CONTROL_START);
       reg_read(REG_RETIRED, data);
       reg_expect(REG_DRAIN_LIMIT, cfg_drain_limit, "DRAIN_LIMIT after a refused write");
       reg_expect(agent_register(3, AGENT_OP_COUNT), 32'(cfg_op_count[3]), "OP_COUNT after a refused write");
@@ -878,8 +935,9 @@ module aex_tb;
     task automatic test_operations();
       test_register_map();
 
-      // fetch-add alone, bank 1 trace, registers refused while active
+      // fetch-add alone, bank 1 trace, registers refused while active, START with ABORT
       config_reset();
+      cfg_start_control = CONTROL_START | CONTROL_ABORT;
       config_agents(0, 15, 16, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
       cfg_trace_mode = 1;
       cfg_trace_bank = 1;
@@ -899,12 +957,15 @@ module aex_tb;
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 20000);
 
-      // CAS alone on few words, lock rings
+      // CAS alone on few words, lock rings; the CAS table must supply live values
       config_reset();
       config_agents(0, 15, 16, mix_all(SLOT_CAS), 64, 9'h00F);
       cfg_full_check = 1'b1;
       cfg_lock_ring_check = 1'b1;
       run_and_check(CAUSE_PASS, 20000);
+      if (u_scoreboard.total_of(0) == 0) begin
+        tb_error("no CAS succeeded on sixteen shared words");
+      end
 
       // LL/SC alone, bank 2 trace, both rings
       config_reset();
@@ -1010,9 +1071,6 @@ module aex_tb;
       if (back_to_back < u_trace.matched / 2) begin
         tb_error($sformatf("only %0d back-to-back updates of the hot word", back_to_back));
       end
-      if (successes == 0) begin
-        tb_error("no CAS succeeded on the hot word");
-      end
 
       // four words of one bank
       config_reset();
@@ -1106,6 +1164,8 @@ module aex_tb;
 
     task automatic blocked_start_check();
       logic [31:0] status;
+      int requests;
+      requests = u_scoreboard.init_issued + u_scoreboard.run_total;
       reg_read(REG_STATUS, status);
       if (status[7] !== 1'b1) begin
         tb_error($sformatf("STATUS %h: START not blocked after a time-out", status));
@@ -1113,7 +1173,7 @@ module aex_tb;
       reg_write(REG_CONTROL, CONTROL_START);
       core_cycles(200);
       reg_read(REG_STATUS, status);
-      if (phase_of(status) != int'(PHASE_DONE) || u_scoreboard.init_issued != 0) begin
+      if (phase_of(status) != int'(PHASE_DONE) || u_scoreboard.init_issued + u_scoreboard.run_total != requests) begin
         tb_error($sformatf("START ran while blocked: STATUS %h", status));
       end
     endtask
@@ -1356,19 +1416,15 @@ module aex_tb;
       fork
         begin
           #(random_range(100, 2300) / 1000.0);
-          core_rst_n = 1'b1;
+          release_core();
         end
         ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
       join
       recover_core("access in the first cycle after");
-      reg_read(REG_BASE_LO, data);
-      if (error && data !== 32'h0) begin
-        tb_error($sformatf("write refused just after a core reset still took effect: BASE_LO %h", data));
+      if (!error || aborted) begin
+        tb_error("write in the first cycle after a core reset was not answered ERROR");
       end
-      if (!error && data !== value) begin
-        tb_error($sformatf("write answered OKAY just after a core reset left BASE_LO %h, not %h", data, value));
-      end
-      tb_info($sformatf("write in the first cycle after a core reset: %s", error ? "ERROR" : "OKAY"));
+      reg_expect(REG_BASE_LO, 32'h0, "BASE_LO after a write in the first cycle after a core reset");
     endtask
 
     task automatic core_reset_then_start();
@@ -1387,7 +1443,7 @@ module aex_tb;
       fork
         begin
           #(random_range(100, 2300) / 1000.0);
-          core_rst_n = 1'b1;
+          release_core();
         end
         ahb_access_now(1'b1, REG_CONTROL, CONTROL_START, 3'd2, data, error, aborted);
       join
@@ -1396,20 +1452,16 @@ module aex_tb;
       config_reset();
       cfg_base = 48'h0;
       cfg_irq = 1'b0;
-      if (error) begin
-        recover_core("START refused after a core reset");
-        core_cycles(300);
-        reg_read(REG_STATUS, data);
-        if (phase_of(data) != int'(PHASE_IDLE) || u_scoreboard.init_issued != 0) begin
-          tb_error($sformatf("START refused just after a core reset still ran: STATUS %h", data));
-        end
-        u_scoreboard.stop_tracking();
-      end else begin
-        wait_done(20000);
-        finish_run(CAUSE_PASS);
-        recover_core("START just after a core reset");
+      if (!error || aborted) begin
+        tb_error("START in the first cycle after a core reset was not answered ERROR");
       end
-      tb_info($sformatf("START in the first cycle after a core reset: %s", error ? "ERROR" : "OKAY"));
+      recover_core("START in the first cycle after");
+      core_cycles(300);
+      reg_read(REG_STATUS, data);
+      if (phase_of(data) != int'(PHASE_IDLE) || u_scoreboard.init_issued != 0) begin
+        tb_error($sformatf("START refused just after a core reset still ran: STATUS %h", data));
+      end
+      u_scoreboard.stop_tracking();
     endtask
 
     task automatic reset_in_phase(input int phase);
@@ -1436,7 +1488,14 @@ module aex_tb;
         default: wait_done(20000);
       endcase
       tb_info($sformatf("core reset in phase %0d", phase));
+      if (phase == int'(PHASE_DONE) && irq !== 1'b1) begin
+        tb_error("irq low in DONE with the interrupt enabled");
+      end
       core_reset_pulse(CORE_RESET_CYCLES, random_range(5, 95) / 100.0);
+      ahb_cycles(5);
+      if (irq !== 1'b0) begin
+        tb_error("irq still high after a core reset");
+      end
       recover_core($sformatf("in phase %0d", phase));
     endtask
 
@@ -1608,23 +1667,15 @@ module aex_tb;
             note_core_reset();
             repeat (CORE_RESET_CYCLES) @(posedge core_clk);
             #(phase * core_period_ns);
-            core_rst_n = 1'b1;
+            release_core();
           end
         join
         recover_core($sformatf("across cycle %0d of a transfer", k));
-        if (k % 4 == 3) begin
-          if (!error && data !== 32'h0) begin
-            tb_error($sformatf("read across a core reset gave %h, BASE_LO holds its reset value", data));
-          end
-        end else begin
-          reg_read(REG_BASE_LO, data);
-          if (error && data !== 32'h0) begin
-            tb_error($sformatf("write refused across a core reset in cycle %0d took effect: BASE_LO %h", k, data));
-          end
-          if (data !== 32'h0 && data !== value) begin
-            tb_error($sformatf("core reset in cycle %0d of a write left BASE_LO %h", k, data));
-          end
+        // the reset undoes whatever the access wrote
+        if (k % 4 == 3 && !error && data !== 32'h0) begin
+          tb_error($sformatf("read across a core reset gave %h, BASE_LO holds its reset value", data));
         end
+        reg_expect(REG_BASE_LO, 32'h0, $sformatf("BASE_LO after a core reset in cycle %0d of a write", k));
         reg_expect(REG_ID, ID_VALUE, $sformatf("ID after a core reset in cycle %0d of a transfer", k));
         reg_write(REG_BASE_LO, 32'h0);
       end
@@ -1643,7 +1694,7 @@ module aex_tb;
         begin
           repeat (CORE_RESET_CYCLES) @(posedge core_clk);
           #(phase * core_period_ns);
-          core_rst_n = 1'b1;
+          release_core();
         end
         begin
           repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
@@ -1696,7 +1747,7 @@ module aex_tb;
         core_cycles(CORE_RESET_CYCLES);
         @(posedge ahb_hclk);
         #(DRIVE_NS);
-        core_rst_n = 1'b1;
+        release_core();
         ahb_hresetn = 1'b1;
         ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
         recover_core("access in the first cycle after both");

@@ -14,6 +14,9 @@ module aex_tb_ahb_master (
   input  logic        hresp
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_tb_pkg::*;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
@@ -124,15 +127,18 @@ module aex_tb_ahb_master (
       if (hreadyout === 1'b1 && hresp === 1'b1 && !error_first_seen) begin
         tb_error("AHB ERROR response without its first cycle");
       end
-      if (!data_phase && hreadyout !== 1'b1) begin
-        tb_error("AHB HREADYOUT low with no transfer in its data phase");
-      end
-      if (!data_phase && hresp !== 1'b0) begin
-        tb_error("AHB HRESP high with no transfer in its data phase");
-      end
       error_first_seen = (hreadyout === 1'b0 && hresp === 1'b1);
     end else begin
       error_first_seen = 1'b0;
+    end
+  end
+
+  // Checked mid-cycle, where the data phase flag doesn't move
+  always @(negedge hclk) begin
+    if (checking && hresetn && !data_phase && !busy) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        tb_error($sformatf("AHB HREADYOUT %b HRESP %b with no transfer in its data phase", hreadyout, hresp));
+      end
     end
   end
 

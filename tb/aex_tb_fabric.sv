@@ -9,6 +9,9 @@ module aex_tb_fabric (
   input  logic [3:0]       rsp_credit
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_pkg::*;
   import aex_tb_pkg::*;
 
@@ -394,13 +397,13 @@ module aex_tb_fabric (
         last_swap_id[w] = -1;
       end
       OP_FETCH_ADD: begin
-        write_word(w, current + entry.operand, version + 20'h1);
-        written = 1'b1;
         if (fault_applies(FAULT_FETCH_ADD_OLD, id) && previous_valid[w]) begin
           entry.old_value = previous_value[w];
           entry.old_version = previous_version[w];
           note_fault(FAULT_FETCH_ADD_OLD, id, entry.tag);
         end
+        write_word(w, current + entry.operand, version + 20'h1);
+        written = 1'b1;
         last_swap_id[w] = -1;
       end
       OP_SWAP: begin

@@ -1,5 +1,8 @@
 package aex_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_pkg::*;
 
   // TOP REGISTERS
@@ -27,6 +30,7 @@ package aex_tb_pkg;
   localparam logic [11:0] REG_LOCK_RING_INDEX = 12'h114;
   localparam logic [11:0] REG_LOCK_RING_DATA = 12'h118;
   localparam logic [11:0] REG_LOCK_RING_HEAD = 12'h11C;
+  localparam logic [11:0] REG_CHECKER_TRACE_LOST = 12'h120;
   localparam logic [11:0] REG_FAILED = 12'h140;
 
   // AGENT REGISTERS, offsets within an agent's group
@@ -139,14 +143,20 @@ package aex_tb_pkg;
     logic [63:0] operand;
   } issue_t;
 
-  // Error that an agent partition must count
+  // Error that an agent partition must count, with its trace code
+  localparam int ERROR_DROPPED = 1;
+  localparam int ERROR_CAS = 2;
+  localparam int ERROR_SC = 3;
+  localparam int ERROR_STATUS = 4;
+
   typedef struct {
     int unsigned edge_count;
     int link;
     int agent;
     int tag;
     int word;
-    string kind;
+    int code;
+    logic [63:0] old_value;
   } agent_error_t;
 
   // SHARED LOGS

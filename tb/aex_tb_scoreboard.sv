@@ -6,6 +6,9 @@ module aex_tb_scoreboard (
   input logic [3:0][95:0] rsp_data
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_pkg::*;
   import aex_tb_pkg::*;
 
@@ -33,6 +36,7 @@ module aex_tb_scoreboard (
   int ort_kind[NUM_AGENTS][8];
 
   // AGENT STATE
+  int op_count[NUM_AGENTS];
   logic [34:0] next_sequence[NUM_AGENTS];
   int ll_state[NUM_AGENTS];
   int ll_word[NUM_AGENTS];
@@ -40,7 +44,6 @@ module aex_tb_scoreboard (
 
   // COUNTS
   int run_requests[NUM_AGENTS];
-  int run_operations[NUM_AGENTS];
   int run_completions[NUM_AGENTS];
   int all_requests[NUM_AGENTS];
   int all_completions[NUM_AGENTS];
@@ -87,6 +90,9 @@ module aex_tb_scoreboard (
   int predicted_retired;
 
   initial begin
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      op_count[a] = 1024;
+    end
     clear_run();
     for (int w = 0; w < NUM_WORDS; w++) begin
       shadow_value[w] = 64'h0;
@@ -109,7 +115,6 @@ module aex_tb_scoreboard (
       ll_word[a] = 0;
       ll_value[a] = 64'h0;
       run_requests[a] = 0;
-      run_operations[a] = 0;
       run_completions[a] = 0;
       all_requests[a] = 0;
       all_completions[a] = 0;
@@ -171,6 +176,10 @@ module aex_tb_scoreboard (
     ignoring = 1'b0;
   endfunction
 
+  function automatic void set_op_count(input int agent, input int count);
+    op_count[agent] = count;
+  endfunction
+
   function automatic void stop_tracking();
     tracking = 1'b0;
   endfunction
@@ -179,6 +188,9 @@ module aex_tb_scoreboard (
   function automatic void abandon_run();
     tracking = 1'b0;
     ignoring = 1'b1;
+    for (int w = 0; w < NUM_WORDS; w++) begin
+      shadow_initialized[w] = 1'b0;
+    end
   endfunction
 
   function automatic void resume();
@@ -230,14 +242,15 @@ module aex_tb_scoreboard (
 
   // AGENT ERRORS
   function automatic void note_agent_error(input int link, input int agent, input int tag, input int word,
-                                           input string kind);
+                                           input int code, input logic [63:0] old_value);
     agent_error_t entry;
     entry.edge_count = edge_now;
     entry.link = link;
     entry.agent = agent;
     entry.tag = tag;
     entry.word = word;
-    entry.kind = kind;
+    entry.code = code;
+    entry.old_value = old_value;
     agent_error_log.push_back(entry);
   endfunction
 
@@ -261,9 +274,9 @@ module aex_tb_scoreboard (
     old_value = data[RSP_OLD_LSB +: 64];
     version = data[RSP_VERSION_LSB +: VERSION_BITS];
 
-    if (!ort_busy[g][t]) begin
+    if (g / AGENTS_PER_PARTITION != n || !ort_busy[g][t]) begin
       dropped[n]++;
-      note_agent_error(n, g, t, 0, "dropped");
+      note_agent_error(n, g, t, 0, ERROR_DROPPED, old_value);
       return;
     end
     ort_busy[g][t] = 1'b0;
@@ -288,9 +301,25 @@ module aex_tb_scoreboard (
     all_completions[g]++;
     opcode_completions[entry.opcode]++;
 
-    if (status == STATUS_ERROR) begin
+    // ERROR, or FAIL for an operation that can't fail, contributes nothing
+    if (status == STATUS_ERROR || status == 2'd3 ||
+        (status == STATUS_FAIL && entry.opcode != OP_CAS && entry.opcode != OP_STORE_COND)) begin
       status_errors[g]++;
-      note_agent_error(n, g, t, w, "status");
+      note_agent_error(n, g, t, w, ERROR_STATUS, old_value);
+      entry.success = 1'b0;
+      if (ort_kind[g][t] == KIND_RUN) begin
+        run_completions[g]++;
+        run_outstanding--;
+        if (entry.opcode == OP_LOAD_EXCL || entry.opcode == OP_STORE_COND) begin
+          ll_state[g] = LL_NONE;
+        end
+      end else if (ort_kind[g][t] == KIND_INIT) begin
+        init_answered++;
+      end else begin
+        readback_answered++;
+      end
+      completion_log[n].push_back(entry);
+      return;
     end
 
     case (ort_kind[g][t])
@@ -325,9 +354,9 @@ module aex_tb_scoreboard (
           OP_CAS: begin
             own_success = (old_value == ort_compare[g][t]);
             entry.success = own_success;
-            if (status != (own_success ? STATUS_OK : STATUS_FAIL) && status != STATUS_ERROR) begin
+            if (status != (own_success ? STATUS_OK : STATUS_FAIL)) begin
               cas_errors[g]++;
-              note_agent_error(n, g, t, w, "cas");
+              note_agent_error(n, g, t, w, ERROR_CAS, old_value);
             end
             if (own_success) begin
               cas_success[g]++;
@@ -353,7 +382,7 @@ module aex_tb_scoreboard (
               entry.value_sequence = ort_operand[g][t][42:24];
               if (old_value != ll_value[g]) begin
                 sc_errors[g]++;
-                note_agent_error(n, g, t, w, "sc");
+                note_agent_error(n, g, t, w, ERROR_SC, old_value);
               end
             end else begin
               failed[g]++;
@@ -400,12 +429,12 @@ module aex_tb_scoreboard (
       return;
     end
 
-    // classify
+    // classify: stores are INIT's, and loads past an agent's count are READBACK's
     if (opcode == OP_STORE) begin
       kind = KIND_INIT;
       init_issued++;
-      if (w / 128 != n) begin
-        tb_error($sformatf("initial store of word %0d on link %0d", w, n));
+      if (w / 128 != n || w % NUM_BANKS != g % AGENTS_PER_PARTITION) begin
+        tb_error($sformatf("agent %0d stores the initial value of word %0d on link %0d", g, w, n));
       end
       if (init_seen[w]) begin
         tb_error($sformatf("word %0d stored twice in one run", w));
@@ -414,11 +443,11 @@ module aex_tb_scoreboard (
       if (operand != initial_value(w)) begin
         tb_error($sformatf("initial store of word %0d writes %h", w, operand));
       end
-    end else if (opcode == OP_LOAD && (n == 1 || n == 2)) begin
+    end else if (opcode == OP_LOAD && run_requests[g] >= op_count[g]) begin
       kind = KIND_READBACK;
       readback_issued++;
-      if (w / 256 != n - 1) begin
-        tb_error($sformatf("readback of word %0d on link %0d", w, n));
+      if ((n != 1 && n != 2) || w / 256 != n - 1 || w % NUM_BANKS != g % AGENTS_PER_PARTITION) begin
+        tb_error($sformatf("agent %0d reads back word %0d on link %0d", g, w, n));
       end
       if (readback_seen[w]) begin
         tb_error($sformatf("word %0d read back twice in one run", w));
@@ -442,13 +471,14 @@ module aex_tb_scoreboard (
       run_requests[g]++;
       run_total++;
       run_outstanding++;
-      if (opcode != OP_STORE_COND) begin
-        run_operations[g]++;
+      if (run_requests[g] > op_count[g] + 1 || (run_requests[g] == op_count[g] + 1 && opcode != OP_STORE_COND)) begin
+        tb_error($sformatf("agent %0d issues request %0d, a %s, with OP_COUNT %0d", g, run_requests[g],
+                           opcode_name(opcode), op_count[g]));
       end
       check_reservation_rule(n, g, opcode, w);
       if (opcode == OP_SWAP || opcode == OP_CAS || opcode == OP_STORE_COND) begin
         if (operand[63:59] != 5'(g) || operand[23:0] != 24'd0 || operand[58:24] != next_sequence[g]) begin
-          tb_error($sformatf("agent %0d %s writes %h, expected owner %0d value_sequence %0d count 0", g,
+          tb_error($sformatf("agent %0d %s writes %h, expected owner %0d sequence %0d count 0", g,
                              opcode_name(opcode), operand, g, next_sequence[g]));
         end
         next_sequence[g] = operand[58:24] + 35'd1;
@@ -567,6 +597,15 @@ module aex_tb_scoreboard (
         predicted_mismatches++;
       end
     end
+  endfunction
+
+  function automatic int total_of(input int which);
+    int total;
+    total = 0;
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      total += (which == 0) ? cas_success[a] : (which == 1) ? sc_success[a] : failed[a];
+    end
+    return total;
   endfunction
 
   function automatic int agent_errors_of(input int a);

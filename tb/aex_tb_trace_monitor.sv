@@ -4,6 +4,9 @@ module aex_tb_trace_monitor (
   input logic [71:0] trace_data
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_pkg::*;
   import aex_tb_pkg::*;
 
@@ -101,7 +104,7 @@ module aex_tb_trace_monitor (
       offset_seen[p] = 1'b0;
       offset_min[p] = 0;
       offset_max[p] = 0;
-      foreach (completion_log[p][j]) begin
+      for (int j = 0; j < completion_log[p].size(); j++) begin
         if (completion_log[p][j].word % NUM_BANKS == bank) begin
           expected_total++;
         end
@@ -215,38 +218,72 @@ module aex_tb_trace_monitor (
     end
   endfunction
 
-  // MODE 3: errors, counted against the lost-event count
-  function automatic void check_errors(input int expected_agent_events, input int expected_checker_events,
-                                       input int lost, input logic [NUM_WORDS-1:0] failing_words);
+  // MODE 3: errors, each partition's in its own order, less those lost
+  function automatic void check_errors(input int lost, input int checker_lost, input logic [NUM_WORDS-1:0] failing,
+                                       input logic [NUM_WORDS-1:0] sum_bad, input logic [NUM_WORDS-1:0] signature_bad,
+                                       input int mismatches);
+    int position[NUM_PARTITIONS];
     int agent_events;
     int checker_events;
+    int skipped;
     agent_events = 0;
     checker_events = 0;
+    skipped = 0;
     gap_events = 0;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      position[p] = 0;
+    end
     foreach (events[i]) begin
       logic [63:0] body;
+      int source;
       check_frame(i, int'(TRACE_ERROR), -1);
       body = events[i][63:0];
+      source = source_of(events[i]);
       if (events[i][69]) begin
         gap_events++;
       end
-      if (source_of(events[i]) == SOURCE_CHECKER) begin
+      if (source == SOURCE_CHECKER) begin
+        int word;
+        word = int'(body[52:44]);
         checker_events++;
-        if (!failing_words[body[52:44]]) begin
-          tb_error($sformatf("checker error event names word %0d, which passed", body[52:44]));
+        if (!failing[word]) begin
+          tb_error($sformatf("checker error event names word %0d, which passed", word));
+        end else if (body[60] !== sum_bad[word] || body[61] !== signature_bad[word] || body[62] !== 1'b0 ||
+                     body[55:53] !== 3'd0) begin
+          tb_error($sformatf("checker error event for word %0d has code %b tag %0d, expected sum %b signature %b",
+                             word, body[63:60], body[55:53], sum_bad[word], signature_bad[word]));
         end
-      end else if (source_of(events[i]) < NUM_PARTITIONS) begin
+      end else if (source < NUM_PARTITIONS) begin
+        agent_error_t expected;
+        logic found;
         agent_events++;
+        found = 1'b0;
+        while (!found && position[source] < agent_error_log.size()) begin
+          expected = agent_error_log[position[source]];
+          position[source]++;
+          if (expected.link != source) begin
+            continue;
+          end
+          if (int'(body[63:60]) == expected.code && int'(body[59:56]) == expected.agent &&
+              int'(body[55:53]) == expected.tag && int'(body[52:44]) == (expected.code == ERROR_DROPPED ? 0 :
+              expected.word) && body[43:0] == expected.old_value[43:0]) begin
+            found = 1'b1;
+          end else begin
+            skipped++;
+          end
+        end
+        if (!found) begin
+          tb_error($sformatf("partition %0d error event code %0d agent %0d tag %0d word %0d value %h matches no error",
+                             source, body[63:60], body[59:56], body[55:53], body[52:44], body[43:0]));
+        end
       end else begin
-        tb_error($sformatf("error event from source %0d", source_of(events[i])));
+        tb_error($sformatf("error event from source %0d", source));
       end
-      tb_info($sformatf("error event: source %0d code %0d agent %0d tag %0d word %0d value %h gap %b",
-                        source_of(events[i]), body[63:60], body[59:56], body[55:53], body[52:44], body[43:0],
-                        events[i][69]));
     end
-    if (agent_events + checker_events + lost != expected_agent_events + expected_checker_events) begin
-      tb_error($sformatf("error trace: %0d agent and %0d checker events and %0d lost, expected %0d and %0d",
-                         agent_events, checker_events, lost, expected_agent_events, expected_checker_events));
+    if (agent_events + checker_events + lost + checker_lost != agent_error_log.size() + mismatches) begin
+      tb_error($sformatf({"error trace: %0d agent and %0d checker events, %0d lost at the top and %0d in the",
+                          " checker; expected %0d agent errors and %0d mismatches"}, agent_events, checker_events,
+                         lost, checker_lost, agent_error_log.size(), mismatches));
     end
     if (gap_events > lost) begin
       tb_error($sformatf("error trace marks %0d gaps for %0d lost events", gap_events, lost));

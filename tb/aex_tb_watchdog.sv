@@ -2,6 +2,9 @@ module aex_tb_watchdog (
   input logic core_clk
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import aex_tb_pkg::*;
 
   int unsigned limit = 2000000;
