@@ -45,6 +45,7 @@ if {$mode eq "func"} {
 # PORT ELECTRICAL
 set data_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*] cmp*_valid cmp*_data[*] run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
@@ -60,7 +61,7 @@ if {$shift} {
 if {$mode eq "flow"} {
   # With scan_en free, the flow times scan_en through the scan enable tree and the scan
   # output gates within one functional period. Those paths exist only in shift mode.
-  dict set budget scan 100
+  dict set budget scan 0
 }
 
 # Completion streams from the agents: one flop-to-flop cycle, 202 ps of it inside each partition
@@ -93,8 +94,3 @@ set_input_delay {*}$core -max [dict get $budget scan] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-if {$mode eq "func"} {
-  # The SI pins take scan data only while scan_en is 1, which func mode holds at 0, so
-  # their checks against the scan_in ports carry no function there.
-  set_false_path -from [get_ports {scan_in[*]}]
-}

@@ -45,6 +45,7 @@ if {$mode eq "func"} {
 # PORT ELECTRICAL
 set data_inputs [get_ports {core_rst_n mesh*_req_credit mesh*_rsp_valid mesh*_rsp_data[*] ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_en test_mode scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk ahb_hclk}]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
@@ -61,7 +62,7 @@ if {$shift} {
 if {$mode eq "flow"} {
   # With scan_en free, the flow times scan_en through the scan enable tree and the scan
   # output gates within one functional period. Those paths exist only in shift mode.
-  dict set budget scan 100
+  dict set budget scan 0
 }
 
 # Mesh links
@@ -93,9 +94,10 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 if {$mode eq "func"} {
-  # The SI pins take scan data only while scan_en is 1, which func mode holds at 0, so
-  # their checks against the scan_in ports carry no function there.
-  set_false_path -from [get_ports {scan_in[*]}]
+  # The scan inputs on the west edge reach chains across the whole die. Their data counts
+  # only in shift mode, since func mode holds scan_en at 0, so here they are bounded by the
+  # shift mode's time for them rather than by one functional period.
+  set_max_delay [expr {0.70 * 10000}] -from [get_ports {scan_in[*]}]
 }
 
 # CORE RESET
