@@ -5,19 +5,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set failures {}
 
 # CONSTRAINTS
-# The level's own SDC is read again in a clean session, and every warning it raises counts.
+# The level's own SDC is read again in each mode, func last, and every warning it raises
+# counts. Unconstrained endpoints are then looked for in func mode.
 load_design $::env(CHECK_STAGE).odb 3_place.sdc
-set sdc_log $::env(LOG_DIR)/check_sdc.log
-log_begin $sdc_log
-read_sdc $::env(LEVEL_SDC)
-log_end
-set channel [open $sdc_log r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\[?(WARNING|ERROR)} $line]} {
-    lappend failures "constraint: $line"
+foreach mode {shift flow func} {
+  set ::env(SIGNOFF_MODE) $mode
+  set sdc_log $::env(LOG_DIR)/check_sdc_$mode.log
+  log_begin $sdc_log
+  read_sdc $::env(LEVEL_SDC)
+  log_end
+  set channel [open $sdc_log r]
+  foreach line [split [read $channel] \n] {
+    # Each reading after the first defines the clocks anew, which is expected here.
+    if {[regexp {^\[?(WARNING|ERROR)} $line] && ![string match *STA-9735* $line]} {
+      lappend failures "constraint ($mode): $line"
+    }
   }
+  close $channel
 }
-close $channel
 
 estimate_parasitics -placement
 report_worst_slack -max
