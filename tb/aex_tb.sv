@@ -188,12 +188,18 @@ module aex_tb;
     edge_now++;
   end
 
-  // LINKS SEEN DOWN SINCE THE LAST CORE RESET
+  // LINKS SEEN DOWN SINCE THE LAST CORE RESET, AND THE EDGE THAT SAW THEM UP
   logic links_dropped = 1'b0;
+  logic links_were_up = 1'b0;
+  int unsigned links_up_edge = 0;
   always @(posedge core_clk) begin
     if (mesh_link_up === 4'h0) begin
       links_dropped = 1'b1;
     end
+    if (mesh_link_up === 4'hF && !links_were_up) begin
+      links_up_edge = edge_now;
+    end
+    links_were_up = (mesh_link_up === 4'hF);
   end
 
   // SCAN OUTPUTS HELD LOW IN FUNCTIONAL MODE
@@ -693,6 +699,7 @@ module aex_tb;
     // RESETS
     int link_epoch_before[4];
     int unsigned release_edge = 0;
+    realtime release_time = 0.0;
     int last_link_up_edges = 0;
 
     task automatic note_core_reset();
@@ -709,6 +716,7 @@ module aex_tb;
     task automatic release_core();
       core_rst_n = 1'b1;
       release_edge = core_clk ? edge_now + 1 : edge_now;
+      release_time = $realtime;
     endtask
 
     // The pin is low for exactly the given number of rising edges
@@ -752,14 +760,16 @@ module aex_tb;
         @(posedge core_clk);
         waited++;
       end
-      delay = int'(edge_now) - 1 - int'(release_edge);
+      #(DRIVE_NS);
+      delay = int'(links_up_edge) - 1 - int'(release_edge);
       if (mesh_link_up !== 4'hF) begin
         tb_error($sformatf("links %b not up %0d cycles after the core reset (%s)", mesh_link_up, waited, where));
       end else if (delay < LINK_UP_EDGES || delay > LINK_UP_EDGES + 1) begin
-        tb_error($sformatf("links up %0d edges after the pin was sampled high, not %0d (%s)", delay, LINK_UP_EDGES,
-                           where));
+        tb_error($sformatf("links up %0d edges after the pin was sampled high at edge %0d (released at %0.3f ns), not %0d (%s)",
+                           delay, release_edge, release_time, LINK_UP_EDGES, where));
       end
       last_link_up_edges = delay;
+      tb_info($sformatf("links up %0d edges after the pin was sampled high (%s)", delay, where));
       for (int n = 0; n < 4; n++) begin
         if (u_fabric.epoch[n] < link_epoch_before[n]) begin
           tb_error($sformatf("link %0d stayed up through the core reset (%s)", n, where));
@@ -998,7 +1008,15 @@ module aex_tb;
       cfg_trace_mode = 1;
       cfg_trace_bank = 0;
       run_and_check(CAUSE_PASS, 20000);
+      // Two port stages lie before cycle 0, and at least the checker's event flop and the
+      // trace output register after the bank's write, so the write comes no later than
+      // cycle latency - 4.
       $display("FIGURE completion_to_trace_cycles %0d", u_trace.latency_max);
+      $display("FIGURE completion_update_cycle_bound %0d", u_trace.latency_max - 4);
+      if (u_trace.latency_max - 4 > 10) begin
+        tb_error($sformatf("a completion may reach its bank %0d cycles after cycle 0, more than 10",
+                           u_trace.latency_max - 4));
+      end
       tb_info($sformatf("response port to trace port: %0d to %0d cycles, stamp offset spread %0d",
                         u_trace.latency_min, u_trace.latency_max, u_trace.stamp_offset_spread));
       if (u_trace.latency_max != u_trace.latency_min) begin
