@@ -219,20 +219,20 @@ package aex_tb_pkg;
     logic [63:0] a;
     logic [63:0] b;
     a = value;
-    b = {version, 44'hB7E151628AE};
+    b = {version, 44'hB7E151628AE} ^ {44'd0, version};
 
     // stage 1
     a = a + b;
-    b = rotl64(b, 13) ^ a;
+    b = b ^ rotl64(a, 13) ^ rotl64(a, 41);
     a = rotl64(a, 32);
     a = a + b;
-    b = rotl64(b, 17) ^ a;
+    b = b ^ rotl64(a, 17) ^ rotl64(a, 53);
 
     // stage 2
     a = rotl64(a, 32);
     a = a + b;
-    b = rotl64(b, 29) ^ a;
-    return b;
+    b = b ^ rotl64(a, 29) ^ rotl64(a, 7);
+    return a ^ b;
   endfunction
 
   function automatic logic [63:0] signature(input logic [63:0] new_value, input logic [19:0] new_version,
