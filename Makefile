@@ -114,3 +114,4 @@ eqcheck: $(BUILD)/aex_checker/place.done
 	$(call prove_equivalent,aex_checker,$(call results,aex_checker)/3_6_place_repair_timing.v,$(BUILD)/aex_checker/synth/files.f,$(BUILD)/aex_checker/synth/stages,$(BUILD)/aex_checker/eqcheck)
 
 FORCE:
+include mk/checks.mk

@@ -1,0 +1,67 @@
+# PROJECT CHECKS
+# Model tests, the sign-off command's function and early groups, and the floorplan and
+# scan targets on placed levels. `make test` is what CI runs.
+
+SIGNOFF_JOBS ?= 4
+CI_STEPS := test-model signoff-function ci-flow eqcheck placed-defs check-floorplan signoff-early
+
+.PHONY: test test-model signoff-function signoff-early placed-defs check-floorplan model
+
+test:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# MODEL
+test-model:
+	python3 -m pytest -q model/tests
+
+model:
+	model/murphi/run.sh
+
+# FUNCTION
+# Lock, design description and bench at every level, and mutants from the bench's first pass.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+signoff-function:
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff_ci/$$level.function || status=1; \
+	done; exit $$status
+
+# PLACED DEF
+# Placed databases are read by other tools as DEF.
+placed_def = $(call results,$(1))/3_6_place_repair_timing.def
+$(BUILD)/%/placed_def.done: $(BUILD)/%/place.done flow/common/write_placed_def.tcl
+	$(call flow,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/write_placed_def.tcl DEF_STAGE=3_6_place_repair_timing RUN_LOG_NAME_STEM=3_9_def)
+	touch $@
+
+placed-defs: $(BUILD)/aex_checker/placed_def.done $(BUILD)/aex_agent/placed_def.done
+
+# FLOORPLAN AND SCAN TARGETS
+# Placed partitions, and the top where it has been placed.
+ASAP7_LEF := $(PLATFORM_DIR)/lef
+CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
+check_floorplan = LEVEL=$(1) DEF=$(2) LEFS="$(CHECK_LEFS) $(3)" MAX_ROUTING_LAYER=$(4) \
+  MACRO_PLACE_HALO="$(MACRO_PLACE_HALO)" FLOW_COMMON=flow/common \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+
+MACRO_PLACE_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO = //p' flow/common/settings.mk)
+include flow/outline.mk
+
+check-floorplan: placed-defs
+	@status=0; \
+	$(call check_floorplan,aex_checker,$(call placed_def,aex_checker),,M6) || status=1; \
+	$(call check_floorplan,aex_agent,$(call placed_def,aex_agent),,M6) || status=1; \
+	if [ -f $(call placed_def,aex_top) ]; then \
+	  $(call check_floorplan,aex_top,$(call placed_def,aex_top),$(foreach partition,$(PARTITIONS),$(call results,$(partition))/$(partition).lef),M7) || status=1; \
+	else echo "NOTE aex_top: not placed in this build, not checked"; fi; \
+	exit $$status
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed partitions, constraints on the top's netlist.
+signoff-early: placed-defs $(BUILD)/aex_top/synth/netlist.v
+	@status=0; \
+	signoff run signoff/aex_checker.toml --early $(call placed_def,aex_checker) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_checker.early || status=1; \
+	signoff run signoff/aex_agent.toml --early $(call placed_def,aex_agent) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_agent.early || status=1; \
+	signoff run signoff/aex_top.toml --early $(BUILD)/aex_top/synth/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
+	exit $$status
