@@ -27,7 +27,6 @@ module aex_tb;
   logic ahb_hclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ahb_hresetn = 1'b0;
-  logic clocks_running = 1'b0;
   logic core_reset_done = 1'b0;
 
   string test_name = "operations";
@@ -167,7 +166,9 @@ module aex_tb;
   // CLOCK GENERATION
   initial begin
     real half_ns;
-    wait (clocks_running);
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.909;
+    end
     half_ns = $rtoi(core_period_ns * 500.0) / 1000.0;
     forever begin
       #(half_ns) core_clk = 1'b1;
@@ -175,12 +176,99 @@ module aex_tb;
     end
   end
 
+  // ahb_hclk starts at a phase that the seed picks
   initial begin
-    wait (clocks_running);
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    ahb_phase_ns = 0.01 + ((seed * 7919) % 2390) / 1000.0;
     #(ahb_phase_ns);
     forever begin
       #(ahb_period_ns / 2.0) ahb_hclk = 1'b1;
       #(ahb_period_ns / 2.0) ahb_hclk = 1'b0;
+    end
+  end
+
+  // RESET PIN SCHEDULERS
+  // The program plans each pulse and these processes drive the pins: a simulator may
+  // not settle the design's logic after a write made from a class. A plan is taken one
+  // cycle ahead of its time. The pin is released after a number of rising edges plus a
+  // phase, or, with no edge count, at a time the program gives later.
+  logic core_plan = 1'b0;
+  realtime core_assert_at = 0.0;
+  int core_release_edges = 0;
+  real core_release_phase = 0.5;
+  realtime core_release_at = 0.0;
+  int unsigned core_pulses = 0;
+  int unsigned release_edge = 0;
+  realtime release_time = 0.0;
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (core_plan && core_assert_at < $realtime + core_period_ns) begin
+        core_plan = 1'b0;
+        if (core_assert_at > $realtime) begin
+          #(core_assert_at - $realtime);
+        end
+        core_rst_n = 1'b0;
+        if (core_release_edges > 0) begin
+          repeat (core_release_edges) @(posedge core_clk);
+          #(core_release_phase * core_period_ns);
+        end else begin
+          while (core_release_at == 0.0 || core_release_at > $realtime + core_period_ns) begin
+            @(posedge core_clk);
+          end
+          if (core_release_at > $realtime) begin
+            #(core_release_at - $realtime);
+          end
+          core_release_at = 0.0;
+        end
+        core_rst_n = 1'b1;
+
+        // D is the first rising edge that samples the released pin
+        release_edge = core_clk ? edge_now + 1 : edge_now;
+        release_time = $realtime;
+        core_pulses++;
+      end
+    end
+  end
+
+  logic ahb_plan = 1'b0;
+  realtime ahb_assert_at = 0.0;
+  int ahb_release_edges = 0;
+  realtime ahb_release_at = 0.0;
+  int unsigned ahb_pulses = 0;
+
+  // Released just after a rising edge, as AHB-Lite requires
+  initial begin
+    forever begin
+      @(posedge ahb_hclk);
+      if (ahb_plan && ahb_assert_at < $realtime + ahb_period_ns) begin
+        ahb_plan = 1'b0;
+        if (ahb_assert_at > $realtime) begin
+          #(ahb_assert_at - $realtime);
+        end
+        ahb_hresetn = 1'b0;
+        if (ahb_release_edges > 0) begin
+          repeat (ahb_release_edges) @(posedge ahb_hclk);
+          #(DRIVE_NS);
+          if (ahb_release_edges >= AHB_RESET_CYCLES && core_reset_done &&
+              (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0)) begin
+            tb_error($sformatf("in AHB reset: HREADYOUT %b HRESP %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+          end
+        end else begin
+          while (ahb_release_at == 0.0 || ahb_release_at > $realtime + ahb_period_ns) begin
+            @(posedge ahb_hclk);
+          end
+          if (ahb_release_at > $realtime) begin
+            #(ahb_release_at - $realtime);
+          end
+          ahb_release_at = 0.0;
+        end
+        ahb_hresetn = 1'b1;
+        ahb_pulses++;
+      end
     end
   end
 
@@ -224,17 +312,40 @@ module aex_tb;
     endtask
 
     // REGISTER ACCESS
+    // An access posted between two edges of ahb_hclk starts at the next rising edge.
+    int unsigned ahb_expected_done = 0;
     logic [31:0] config_cache[logic [11:0]];
 
-    task automatic ahb_access_now(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                                  input logic [2:0] size, output logic [31:0] read_data, output logic error,
-                                  output logic aborted);
-      u_ahb.access_now(write, address, write_data, size, read_data, error, aborted);
+    task automatic ahb_post(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size);
+      ahb_expected_done = u_ahb.requests_done + 1;
+      u_ahb.post(write, address, write_data, size);
+    endtask
+
+    task automatic ahb_collect(output logic [31:0] read_data, output logic error, output logic aborted);
+      while (u_ahb.requests_done < ahb_expected_done) begin
+        @(posedge ahb_hclk);
+      end
+      read_data = u_ahb.result_data;
+      error = u_ahb.result_error;
+      aborted = u_ahb.result_aborted;
+    endtask
+
+    task automatic reg_access_size(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                   input logic [2:0] size, output logic [31:0] read_data, output logic error,
+                                   output logic aborted);
+      @(posedge ahb_hclk);
+      while (!ahb_hresetn) begin
+        @(posedge ahb_hclk);
+      end
+      #(DRIVE_NS);
+      ahb_post(write, address, write_data, size);
+      ahb_collect(read_data, error, aborted);
     endtask
 
     task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output logic error, output logic aborted);
-      u_ahb.access(write, address, write_data, read_data, error, aborted);
+      reg_access_size(write, address, write_data, 3'd2, read_data, error, aborted);
     endtask
 
     task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -698,8 +809,6 @@ module aex_tb;
 
     // RESETS
     int link_epoch_before[4];
-    int unsigned release_edge = 0;
-    realtime release_time = 0.0;
     int last_link_up_edges = 0;
 
     task automatic note_core_reset();
@@ -712,30 +821,55 @@ module aex_tb;
       end
     endtask
 
-    // D is the first rising edge that samples the released pin
-    task automatic release_core();
-      core_rst_n = 1'b1;
-      release_edge = core_clk ? edge_now + 1 : edge_now;
-      release_time = $realtime;
+    // PULSE PLANS, taken by the pin schedulers one cycle ahead
+    function automatic void plan_core_pulse(input realtime assert_at, input int edges, input real phase);
+      core_assert_at = assert_at;
+      core_release_edges = edges;
+      core_release_phase = phase;
+      core_release_at = 0.0;
+      core_plan = 1'b1;
+    endfunction
+
+    function automatic void plan_core_release(input realtime release_at);
+      core_release_at = release_at;
+    endfunction
+
+    function automatic void plan_ahb_pulse(input realtime assert_at, input int edges);
+      ahb_assert_at = assert_at;
+      ahb_release_edges = edges;
+      ahb_release_at = 0.0;
+      ahb_plan = 1'b1;
+    endfunction
+
+    function automatic void plan_ahb_release(input realtime release_at);
+      ahb_release_at = release_at;
+    endfunction
+
+    task automatic wait_core_pulses(input int unsigned count);
+      while (core_pulses < count) begin
+        @(posedge core_clk);
+      end
     endtask
 
-    // The pin is low for exactly the given number of rising edges
+    task automatic wait_ahb_pulses(input int unsigned count);
+      while (ahb_pulses < count) begin
+        @(posedge ahb_hclk);
+      end
+    endtask
+
+    // The pin falls at the given phase of a cycle and is low for exactly the given
+    // number of rising edges
     task automatic core_reset_pulse(input int cycles, input real phase);
+      int unsigned target;
+      target = core_pulses + 1;
       @(posedge core_clk);
-      #(phase * core_period_ns);
-      core_rst_n = 1'b0;
+      plan_core_pulse($realtime + (1.0 + phase) * core_period_ns, cycles, phase);
       note_core_reset();
-      repeat (cycles) @(posedge core_clk);
-      #(phase * core_period_ns);
-      release_core();
+      wait_core_pulses(target);
     endtask
 
     task automatic core_reset_now(input int cycles);
-      core_rst_n = 1'b0;
-      note_core_reset();
-      repeat (cycles) @(posedge core_clk);
-      #(random_range(50, 800) * core_period_ns / 1000.0);
-      release_core();
+      core_reset_pulse(cycles, random_range(5, 80) / 100.0);
     endtask
 
     task automatic recover_core(input string where);
@@ -785,14 +919,12 @@ module aex_tb;
 
     // Asserted at any time, released just after a rising edge, as AHB-Lite requires
     task automatic ahb_reset_pulse(input int cycles, input real delay_ns);
-      #(delay_ns);
-      ahb_hresetn = 1'b0;
-      repeat (cycles) @(posedge ahb_hclk);
+      int unsigned target;
+      target = ahb_pulses + 1;
+      @(posedge ahb_hclk);
       #(DRIVE_NS);
-      if (cycles >= AHB_RESET_CYCLES && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0)) begin
-        tb_error($sformatf("in AHB reset: HREADYOUT %b HRESP %b irq %b", ahb_hreadyout, ahb_hresp, irq));
-      end
-      ahb_hresetn = 1'b1;
+      plan_ahb_pulse($realtime - DRIVE_NS + ahb_period_ns + delay_ns, cycles);
+      wait_ahb_pulses(target);
     endtask
 
     task automatic check_defaults(input string where);
@@ -804,27 +936,17 @@ module aex_tb;
       reg_expect(REG_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE ", where});
     endtask
 
+    // Both pins are low from the start
     task automatic initial_reset(input int core_length, input int ahb_length);
-      core_rst_n = 1'b0;
-      ahb_hresetn = 1'b0;
-      clocks_running = 1'b1;
-      fork
-        begin
-          repeat (core_length) @(posedge core_clk);
-          #(random_range(50, 800) * core_period_ns / 1000.0);
-          release_core();
+      plan_core_pulse(0.0, core_length, random_range(5, 80) / 100.0);
+      plan_ahb_pulse(0.0, ahb_length);
+      wait_core_pulses(1);
 
-          // outputs are judged once the reset has reached every flop
-          repeat (3) @(posedge core_clk);
-          u_fabric.enable();
-          u_scoreboard.enabled = 1'b1;
-        end
-        begin
-          repeat (ahb_length) @(posedge ahb_hclk);
-          #(DRIVE_NS);
-          ahb_hresetn = 1'b1;
-        end
-      join
+      // outputs are judged once the reset has reached every flop
+      repeat (3) @(posedge core_clk);
+      u_fabric.enable();
+      u_scoreboard.enabled = 1'b1;
+      wait_ahb_pulses(1);
       core_cycles(12);
       core_reset_done = 1'b1;
       u_ahb.checking = 1'b1;
@@ -897,13 +1019,11 @@ module aex_tb;
       end
 
       // only word accesses
-      @(posedge ahb_hclk);
-      ahb_access_now(1'b1, REG_BASE_LO, 32'h0000_1230, 3'd1, data, error, aborted);
+      reg_access_size(1'b1, REG_BASE_LO, 32'h0000_1230, 3'd1, data, error, aborted);
       if (!error) begin
         tb_error("halfword write was not answered ERROR");
       end
-      @(posedge ahb_hclk);
-      ahb_access_now(1'b0, REG_ID, 32'h0, 3'd0, data, error, aborted);
+      reg_access_size(1'b0, REG_ID, 32'h0, 3'd0, data, error, aborted);
       if (!error) begin
         tb_error("byte read was not answered ERROR");
       end
@@ -1421,23 +1541,54 @@ module aex_tb;
       reset_with_stragglers();
     endtask
 
+    // The core reset is held for a while and released inside the address phase of the
+    // access, so that the access is sampled at the first ahb_hclk edge after the release.
+    task automatic core_reset_then(input int extra_cycles, input logic write, input logic [11:0] address,
+                                   input logic [31:0] write_data, output logic [31:0] read_data,
+                                   output logic error, output logic aborted);
+      int unsigned target;
+      realtime edge_time;
+      target = core_pulses + 1;
+      @(posedge core_clk);
+      plan_core_pulse($realtime + 1.3 * core_period_ns, 0, 0.0);
+      note_core_reset();
+      core_cycles(CORE_RESET_CYCLES + 3 + extra_cycles);
+      @(posedge ahb_hclk);
+      edge_time = $realtime;
+      #(DRIVE_NS);
+      ahb_post(write, address, write_data, 3'd2);
+      plan_core_release(edge_time + ahb_period_ns + random_range(200, 2300) / 1000.0);
+      ahb_collect(read_data, error, aborted);
+      wait_core_pulses(target);
+    endtask
+
+    // The AHB reset is held for the given edges and released just after the edge at
+    // which the access starts, so that its address phase is the first cycle after.
+    task automatic ahb_reset_then(input int edges, input logic write, input logic [11:0] address,
+                                  input logic [31:0] write_data, output logic [31:0] read_data,
+                                  output logic error, output logic aborted);
+      int unsigned target;
+      realtime edge_time;
+      target = ahb_pulses + 1;
+      @(posedge ahb_hclk);
+      edge_time = $realtime;
+      #(DRIVE_NS);
+      plan_ahb_pulse(edge_time + ahb_period_ns + 0.7, 0);
+      plan_ahb_release(edge_time + (edges + 1) * ahb_period_ns + DRIVE_NS);
+      repeat (edges) @(posedge ahb_hclk);
+      #(DRIVE_NS);
+      ahb_post(write, address, write_data, 3'd2);
+      ahb_collect(read_data, error, aborted);
+      wait_ahb_pulses(target);
+    endtask
+
     task automatic core_reset_then_access(input int variant);
       logic [31:0] data;
       logic [31:0] value;
       logic error;
       logic aborted;
       value = {random32()} & 32'hFFFF_FFF8;
-      core_rst_n = 1'b0;
-      note_core_reset();
-      core_cycles(CORE_RESET_CYCLES + variant);
-      @(posedge ahb_hclk);
-      fork
-        begin
-          #(random_range(100, 2300) / 1000.0);
-          release_core();
-        end
-        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
-      join
+      core_reset_then(variant, 1'b1, REG_BASE_LO, value, data, error, aborted);
       recover_core("access in the first cycle after");
       if (!error || aborted) begin
         tb_error("write in the first cycle after a core reset was not answered ERROR");
@@ -1449,22 +1600,12 @@ module aex_tb;
       logic [31:0] data;
       logic error;
       logic aborted;
-      core_rst_n = 1'b0;
-      note_core_reset();
-      core_cycles(CORE_RESET_CYCLES);
+      core_reset_then(0, 1'b1, REG_CONTROL, CONTROL_START, data, error, aborted);
       u_fabric.base_address = 48'h0;
       performed_log.delete();
       for (int w = 0; w < NUM_WORDS; w++) begin
         u_scoreboard.set_shadow(w, u_fabric.word_value(w), u_fabric.word_version(w));
       end
-      @(posedge ahb_hclk);
-      fork
-        begin
-          #(random_range(100, 2300) / 1000.0);
-          release_core();
-        end
-        ahb_access_now(1'b1, REG_CONTROL, CONTROL_START, 3'd2, data, error, aborted);
-      join
       u_scoreboard.begin_run(48'h0);
       u_trace.start_capture();
       config_reset();
@@ -1582,20 +1723,12 @@ module aex_tb;
       // an access in the first cycle after the reset
       for (int i = 0; i < 3; i++) begin
         value = random32() & 32'hFFFF_FFF8;
-        ahb_hresetn = 1'b0;
-        repeat (AHB_RESET_CYCLES + i) @(posedge ahb_hclk);
-        #(DRIVE_NS);
-        ahb_hresetn = 1'b1;
-        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+        ahb_reset_then(AHB_RESET_CYCLES + i, 1'b1, REG_BASE_LO, value, data, error, aborted);
         if (error || aborted) begin
           tb_error("write in the first cycle after an AHB reset was not answered OKAY");
         end
         reg_expect(REG_BASE_LO, value, "BASE_LO written in the first cycle after an AHB reset");
-        ahb_hresetn = 1'b0;
-        repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
-        #(DRIVE_NS);
-        ahb_hresetn = 1'b1;
-        ahb_access_now(1'b0, REG_ID, 32'h0, 3'd2, data, error, aborted);
+        ahb_reset_then(AHB_RESET_CYCLES, 1'b0, REG_ID, 32'h0, data, error, aborted);
         if (error || aborted || data !== ID_VALUE) begin
           tb_error($sformatf("read in the first cycle after an AHB reset gave %h, error %b", data, error));
         end
@@ -1608,14 +1741,27 @@ module aex_tb;
 
       // in each cycle of a ring read, which must leave no stale answer behind
       for (int k = 0; k <= access_cycles + 1; k++) begin
-        @(posedge ahb_hclk);
-        fork
-          ahb_access_now(1'b0, REG_LOCK_RING_DATA, 32'h0, 3'd2, data, error, aborted);
-          ahb_reset_pulse(AHB_RESET_CYCLES, k * ahb_period_ns + ahb_period_ns / 2.0);
-        join
+        ahb_reset_across(1'b0, REG_LOCK_RING_DATA, 32'h0, k * ahb_period_ns + ahb_period_ns / 2.0, data, error,
+                         aborted);
         reg_expect(REG_ID, ID_VALUE, $sformatf("ID read after an AHB reset in cycle %0d of a ring read", k));
         reg_expect(REG_DRAIN_LIMIT, 32'h0000_2345, "DRAIN_LIMIT after a ring read cut by an AHB reset");
       end
+    endtask
+
+    // The access starts at an edge X, and the AHB reset falls at X plus the offset
+    task automatic ahb_reset_across(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                    input real offset_ns, output logic [31:0] read_data, output logic error,
+                                    output logic aborted);
+      int unsigned target;
+      realtime edge_time;
+      target = ahb_pulses + 1;
+      @(posedge ahb_hclk);
+      edge_time = $realtime;
+      #(DRIVE_NS);
+      ahb_post(write, address, write_data, 3'd2);
+      plan_ahb_pulse(edge_time + ahb_period_ns + offset_ns, AHB_RESET_CYCLES);
+      ahb_collect(read_data, error, aborted);
+      wait_ahb_pulses(target);
     endtask
 
     task automatic ahb_reset_write_sweep(input int first, input int last);
@@ -1638,11 +1784,7 @@ module aex_tb;
           previous = random32() & 32'hFFFF_FFF8;
           value = random32() & 32'hFFFF_FFF8;
           reg_write(REG_BASE_LO, previous);
-          @(posedge ahb_hclk);
-          fork
-            ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
-            ahb_reset_pulse(AHB_RESET_CYCLES, k * ahb_period_ns + offsets[o]);
-          join
+          ahb_reset_across(1'b1, REG_BASE_LO, value, k * ahb_period_ns + offsets[o], data, error, aborted);
           ahb_cycles(30);
           reg_read(REG_BASE_LO, data);
           if (data !== previous && data !== value) begin
@@ -1670,24 +1812,23 @@ module aex_tb;
       logic error;
       logic aborted;
       int steps;
+      int unsigned target;
+      realtime edge_time;
       measure_access();
       steps = $rtoi((access_cycles + 2) * ahb_period_ns / core_period_ns);
       for (int k = 0; k <= steps; k++) begin
         real phase;
         phase = random_range(5, 95) / 100.0;
         value = random32() & 32'hFFFF_FFF8;
+        target = core_pulses + 1;
         @(posedge ahb_hclk);
-        fork
-          ahb_access_now(k % 4 == 3 ? 1'b0 : 1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
-          begin
-            #((k + phase) * core_period_ns);
-            core_rst_n = 1'b0;
-            note_core_reset();
-            repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-            #(phase * core_period_ns);
-            release_core();
-          end
-        join
+        edge_time = $realtime;
+        #(DRIVE_NS);
+        ahb_post(k % 4 == 3 ? 1'b0 : 1'b1, REG_BASE_LO, value, 3'd2);
+        plan_core_pulse(edge_time + ahb_period_ns + (k + phase) * core_period_ns, CORE_RESET_CYCLES, phase);
+        note_core_reset();
+        ahb_collect(data, error, aborted);
+        wait_core_pulses(target);
         recover_core($sformatf("across cycle %0d of a transfer", k));
         // the reset undoes whatever the access wrote
         if (k % 4 == 3 && !error && data !== 32'h0) begin
@@ -1701,25 +1842,22 @@ module aex_tb;
     endtask
 
     // BOTH RESETS
-    task automatic both_reset_pulse(input real delay_ns);
-      real phase;
-      phase = random_range(5, 95) / 100.0;
-      #(delay_ns);
-      core_rst_n = 1'b0;
-      ahb_hresetn = 1'b0;
+    task automatic plan_both(input realtime assert_at);
+      plan_core_pulse(assert_at, CORE_RESET_CYCLES, random_range(5, 80) / 100.0);
+      plan_ahb_pulse(assert_at, AHB_RESET_CYCLES);
       note_core_reset();
-      fork
-        begin
-          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-          #(phase * core_period_ns);
-          release_core();
-        end
-        begin
-          repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
-          #(DRIVE_NS);
-          ahb_hresetn = 1'b1;
-        end
-      join
+    endtask
+
+    task automatic both_reset_pulse(input real delay_ns);
+      int unsigned core_target;
+      int unsigned ahb_target;
+      core_target = core_pulses + 1;
+      ahb_target = ahb_pulses + 1;
+      @(posedge ahb_hclk);
+      #(DRIVE_NS);
+      plan_both($realtime - DRIVE_NS + ahb_period_ns + delay_ns);
+      wait_core_pulses(core_target);
+      wait_ahb_pulses(ahb_target);
     endtask
 
     task automatic test_both_resets();
@@ -1727,6 +1865,9 @@ module aex_tb;
       logic [31:0] value;
       logic error;
       logic aborted;
+      int unsigned core_target;
+      int unsigned ahb_target;
+      realtime edge_time;
 
       // together, idle, at their minimum lengths
       reg_write(REG_BASE_LO, 32'h0000_0F08);
@@ -1747,11 +1888,16 @@ module aex_tb;
       measure_access();
       for (int k = 0; k <= access_cycles + 1; k++) begin
         value = random32() & 32'hFFFF_FFF8;
+        core_target = core_pulses + 1;
+        ahb_target = ahb_pulses + 1;
         @(posedge ahb_hclk);
-        fork
-          ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
-          both_reset_pulse(k * ahb_period_ns + random_range(1, 2499) / 1000.0);
-        join
+        edge_time = $realtime;
+        #(DRIVE_NS);
+        ahb_post(1'b1, REG_BASE_LO, value, 3'd2);
+        plan_both(edge_time + ahb_period_ns + k * ahb_period_ns + random_range(1, 2499) / 1000.0);
+        ahb_collect(data, error, aborted);
+        wait_core_pulses(core_target);
+        wait_ahb_pulses(ahb_target);
         recover_core($sformatf("both, across cycle %0d of a write", k));
         reg_expect(REG_BASE_LO, 32'h0, $sformatf("BASE_LO after both resets in cycle %0d of a write", k));
       end
@@ -1759,15 +1905,22 @@ module aex_tb;
       // an access in the first cycle after both
       for (int i = 0; i < 2; i++) begin
         value = random32() & 32'hFFFF_FFF8;
-        core_rst_n = 1'b0;
-        ahb_hresetn = 1'b0;
-        note_core_reset();
-        core_cycles(CORE_RESET_CYCLES);
+        core_target = core_pulses + 1;
+        ahb_target = ahb_pulses + 1;
         @(posedge ahb_hclk);
+        edge_time = $realtime;
         #(DRIVE_NS);
-        release_core();
-        ahb_hresetn = 1'b1;
-        ahb_access_now(1'b1, REG_BASE_LO, value, 3'd2, data, error, aborted);
+        plan_core_pulse(edge_time + ahb_period_ns + 0.7, 0, 0.0);
+        plan_ahb_pulse(edge_time + ahb_period_ns + 0.7, 0);
+        note_core_reset();
+        plan_core_release(edge_time + (AHB_RESET_CYCLES + 1) * ahb_period_ns + DRIVE_NS);
+        plan_ahb_release(edge_time + (AHB_RESET_CYCLES + 1) * ahb_period_ns + DRIVE_NS);
+        repeat (AHB_RESET_CYCLES) @(posedge ahb_hclk);
+        #(DRIVE_NS);
+        ahb_post(1'b1, REG_BASE_LO, value, 3'd2);
+        ahb_collect(data, error, aborted);
+        wait_core_pulses(core_target);
+        wait_ahb_pulses(ahb_target);
         recover_core("access in the first cycle after both");
         reg_read(REG_BASE_LO, data);
         if ((error && data !== 32'h0) || (!error && data !== value)) begin
@@ -1881,16 +2034,9 @@ module aex_tb;
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "operations";
       end
-      if (!$value$plusargs("seed=%d", seed)) begin
-        seed = 1;
-      end
-      if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-        core_period_ns = 0.909;
-      end
       random_seed(seed);
-      ahb_phase_ns = random_range(10, 2400) / 1000.0;
-      $display("INFO  test %s, seed %0d, core_clk %0.3f ns, ahb_hclk %0.3f ns", test_name, seed, core_period_ns,
-               ahb_period_ns);
+      $display("INFO  test %s, seed %0d, core_clk %0.3f ns, ahb_hclk %0.3f ns from %0.3f ns", test_name, seed,
+               core_period_ns, ahb_period_ns, ahb_phase_ns);
 
       core_length = 2 * CORE_RESET_CYCLES;
       ahb_length = 2 * AHB_RESET_CYCLES;

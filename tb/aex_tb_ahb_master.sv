@@ -109,14 +109,45 @@ module aex_tb_ahb_master (
     busy = 1'b0;
   endtask
 
-  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                        output logic [31:0] read_data, output logic error, output logic aborted);
-    @(posedge hclk);
-    while (!hresetn) begin
+  // ACCESS SERVER
+  // The program posts an access between two edges, and this process starts it at the
+  // next rising edge. A simulator may not settle the design's logic after a write made
+  // from a class, so every pin is driven from here.
+  logic request_valid = 1'b0;
+  logic request_write = 1'b0;
+  logic [11:0] request_address = 12'h0;
+  logic [31:0] request_data = 32'h0;
+  logic [2:0] request_size = 3'd2;
+  int unsigned requests_done = 0;
+  logic [31:0] result_data = 32'h0;
+  logic result_error = 1'b0;
+  logic result_aborted = 1'b0;
+
+  initial begin
+    forever begin
       @(posedge hclk);
+      if (request_valid) begin
+        logic [31:0] read_data;
+        logic error;
+        logic aborted;
+        request_valid = 1'b0;
+        access_now(request_write, request_address, request_data, request_size, read_data, error, aborted);
+        result_data = read_data;
+        result_error = error;
+        result_aborted = aborted;
+        requests_done++;
+      end
     end
-    access_now(write, address, write_data, 3'd2, read_data, error, aborted);
-  endtask
+  end
+
+  function automatic void post(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                               input logic [2:0] size);
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    request_size = size;
+    request_valid = 1'b1;
+  endfunction
 
   // PROTOCOL CHECKS
   always @(posedge hclk) begin
