@@ -809,7 +809,6 @@ module aex_tb;
 
     // RESETS
     int link_epoch_before[4];
-    int last_link_up_edges = 0;
 
     task automatic note_core_reset();
       links_dropped = 1'b0;
@@ -902,7 +901,6 @@ module aex_tb;
         tb_error($sformatf("links up %0d edges after the pin was sampled high at edge %0d (released at %0.3f ns), not %0d (%s)",
                            delay, release_edge, release_time, LINK_UP_EDGES, where));
       end
-      last_link_up_edges = delay;
       tb_info($sformatf("links up %0d edges after the pin was sampled high (%s)", delay, where));
       for (int n = 0; n < 4; n++) begin
         if (u_fabric.epoch[n] < link_epoch_before[n]) begin
@@ -1150,7 +1148,7 @@ module aex_tb;
     endtask
 
     // CONTENTION
-    task automatic measure_trace_rate(input int word_bank, output real rate, output int back_to_back);
+    task automatic measure_trace_rate(output real rate, output int back_to_back);
       int first;
       int last;
       int count;
@@ -1195,7 +1193,7 @@ module aex_tb;
       cfg_trace_bank = 37 % NUM_BANKS;
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 40000);
-      measure_trace_rate(cfg_trace_bank, rate, back_to_back);
+      measure_trace_rate(rate, back_to_back);
       successes = 0;
       for (int a = 0; a < NUM_AGENTS; a++) begin
         successes += u_scoreboard.cas_success[a];
@@ -1216,7 +1214,7 @@ module aex_tb;
       cfg_trace_mode = 1;
       cfg_trace_bank = 2;
       run_and_check(CAUSE_PASS, 40000);
-      measure_trace_rate(2, rate, back_to_back);
+      measure_trace_rate(rate, back_to_back);
       tb_info($sformatf("one bank: %0.3f retirements per cycle", rate));
       if (rate < 0.9) begin
         tb_error($sformatf("one bank retired %0.3f completions per cycle, not about one", rate));
@@ -2063,6 +2061,7 @@ module aex_tb;
       endcase
 
       core_cycles(20);
+      u_fabric.report();
       $display("INFO  %0d runs, %0d core cycles, %0d register accesses", run_count, edge_now, u_ahb.transfers);
       if (error_count == 0) begin
         $display("BENCH PASS");

@@ -22,7 +22,6 @@ module aex_tb_fabric (
     int epoch;
     int agent;
     int tag;
-    int agent_number;
     logic [2:0] opcode;
     int word;
     logic [63:0] operand;
@@ -85,7 +84,6 @@ module aex_tb_fabric (
   request_t requests[int];
   int active_ids[$];
   int next_id = 0;
-  int agent_requests[NUM_AGENTS];
   logic collide_done[2] = '{1'b0, 1'b0};
 
   // LINK STATE
@@ -115,7 +113,6 @@ module aex_tb_fabric (
     for (int a = 0; a < NUM_AGENTS; a++) begin
       reservation_valid[a] = 1'b0;
       reservation_word[a] = 0;
-      agent_requests[a] = 0;
     end
     for (int n = 0; n < LINKS; n++) begin
       link_seen_up[n] = 1'b0;
@@ -159,9 +156,6 @@ module aex_tb_fabric (
     fault_specs.delete();
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
-    for (int a = 0; a < NUM_AGENTS; a++) begin
-      agent_requests[a] = 0;
-    end
   endfunction
 
   function automatic int outstanding();
@@ -201,6 +195,13 @@ module aex_tb_fabric (
         agent = requests[id].agent;
         tag = requests[id].tag;
       end
+    end
+  endfunction
+
+  function automatic void report();
+    for (int n = 0; n < LINKS; n++) begin
+      tb_info($sformatf("link %0d carried %0d requests and %0d responses, and discarded %0d at link resets", n,
+                        requests_seen[n], responses_sent[n], discarded_count[n]));
     end
   endfunction
 
@@ -314,8 +315,6 @@ module aex_tb_fabric (
     end
 
     // faults count the requests that they could hit
-    agent_requests[entry.agent]++;
-    entry.agent_number = agent_requests[entry.agent];
     entry.eligible = '0;
     foreach (fault_specs[i]) begin
       if ((fault_specs[i].link < 0 || n == fault_specs[i].link) &&
