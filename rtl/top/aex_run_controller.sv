@@ -84,6 +84,7 @@ module aex_run_controller
   logic [31:0]                     run_cycles_q;
   logic [31:0]                     drain_cycles_q;
   logic [31:0]                     readback_cycles_q;
+  logic [NUM_PARTITIONS-1:0][5:0]  partition_first_q;  // {tag, local agent, valid}
   logic [7:0]                      stuck_candidate_q;
   logic [7:0]                      stuck_q;
   logic [NUM_PARTITIONS:0][2:0]    run_phase_q;
@@ -96,6 +97,7 @@ module aex_run_controller
   logic [2:0]                      phase_next;
   logic [2:0]                      cause_next;
   logic                            timed_out;
+  logic [NUM_PARTITIONS-1:0][5:0]  partition_first_next;
   logic [7:0]                      stuck_next;
 
   // STATUS INPUT REGISTERS
@@ -261,15 +263,32 @@ module aex_run_controller
   end
 
   // STUCK ORT ENTRY
-  // Lowest global agent first, then lowest tag. The entry is taken from the previous
-  // cycle's busy bits, which are static by the time a limit passes.
+  // Lowest global agent first, then lowest tag. Each partition's first busy entry is found
+  // and registered, and the next cycle picks the lowest partition that has one. The busy
+  // bits are a few cycles old by then, which makes no difference to an entry that has been
+  // stuck since long before the limit passed.
+  always_comb begin
+    for (int partition = 0; partition < NUM_PARTITIONS; partition++) begin
+      partition_first_next[partition] = '0;
+      for (int agent = AGENTS_PER_PARTITION - 1; agent >= 0; agent--) begin
+        for (int tag = ORT_DEPTH - 1; tag >= 0; tag--) begin
+          if (ort_busy_q[(partition * AGENTS_PER_PARTITION + agent) * ORT_DEPTH + tag]) begin
+            partition_first_next[partition] = {3'(tag), 2'(agent), 1'b1};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    partition_first_q <= partition_first_next;
+  end
+
   always_comb begin
     stuck_next = '0;
-    for (int agent = NUM_AGENTS - 1; agent >= 0; agent--) begin
-      for (int tag = ORT_DEPTH - 1; tag >= 0; tag--) begin
-        if (ort_busy_q[agent * ORT_DEPTH + tag]) begin
-          stuck_next = {3'(tag), 4'(agent), 1'b1};
-        end
+    for (int partition = NUM_PARTITIONS - 1; partition >= 0; partition--) begin
+      if (partition_first_q[partition][0]) begin
+        stuck_next = {partition_first_q[partition][5:3], 2'(partition), partition_first_q[partition][2:1], 1'b1};
       end
     end
   end
