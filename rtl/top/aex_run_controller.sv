@@ -81,6 +81,10 @@ module aex_run_controller
   logic                            scan_start_q;
   logic [SETTLE_BITS-1:0]          settle_count_q;
   logic                            limit_reached_q;
+  logic [31:0]                     drain_remaining_q;
+  logic                            drain_expired_q;
+  logic [31:0]                     readback_remaining_q;
+  logic                            readback_expired_q;
   logic [31:0]                     run_cycles_q;
   logic [31:0]                     drain_cycles_q;
   logic [31:0]                     readback_cycles_q;
@@ -218,11 +222,36 @@ module aex_run_controller
   end
 
   // SETTLE COUNTER AND LIMITS
-  // DRAIN_CYCLES and READBACK_CYCLES count every cycle of their phase in the run, and
-  // the limits are compared with them, so a second drain after an abort in readback
-  // continues the first one's count.
-  assign limit_reached = ((phase_q == PHASE_DRAIN) && (drain_cycles_q >= drain_limit))
-                      || ((phase_q == PHASE_READBACK) && (readback_cycles_q >= readback_limit));
+  // Each limit is loaded into a down-counter in CLEAR, which every run passes before DRAIN
+  // and READBACK, and the counter counts the same cycles as DRAIN_CYCLES or
+  // READBACK_CYCLES. It reaches zero when the cycle count reaches the limit, and a second
+  // drain after an abort in readback continues the first one's count. The zero flag is
+  // registered with the counter, so that no 32-bit compare lies before the phase logic.
+  assign limit_reached = ((phase_q == PHASE_DRAIN) && drain_expired_q)
+                      || ((phase_q == PHASE_READBACK) && readback_expired_q);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drain_remaining_q <= '0;
+      drain_expired_q <= 1'b1;
+      readback_remaining_q <= '0;
+      readback_expired_q <= 1'b1;
+    end else if (phase_q == PHASE_CLEAR) begin
+      drain_remaining_q <= drain_limit;
+      drain_expired_q <= (drain_limit == 32'd0);
+      readback_remaining_q <= readback_limit;
+      readback_expired_q <= (readback_limit == 32'd0);
+    end else begin
+      if ((phase_q == PHASE_DRAIN) && !drain_expired_q) begin
+        drain_remaining_q <= drain_remaining_q - 32'd1;
+        drain_expired_q <= (drain_remaining_q == 32'd1);
+      end
+      if ((phase_q == PHASE_READBACK) && !readback_expired_q) begin
+        readback_remaining_q <= readback_remaining_q - 32'd1;
+        readback_expired_q <= (readback_remaining_q == 32'd1);
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
