@@ -121,6 +121,9 @@ module aex_register_master
   logic [RB_ADDR_BITS-1:0]       rb_addr_q;
   logic [31:0]                   rb_wdata_q;
   logic [NUM_PARTITIONS:0]       target_q;
+  logic [NUM_PARTITIONS:0]       rb_ack_q;
+  logic [NUM_PARTITIONS:0]       rb_error_q;
+  logic [NUM_PARTITIONS:0][31:0] rb_rdata_q;
 
   logic                          scan_active_q;
   logic [SCAN_INDEX_BITS-1:0]    scan_index_q;
@@ -253,15 +256,31 @@ module aex_register_master
   end
 
   // BUS RESPONSE
-  always_comb begin
-    bus_rdata = '0;
-    for (int index = 0; index <= NUM_PARTITIONS; index++) begin
-      bus_rdata = bus_rdata | (rb_rdata[index] & {32{target_q[index]}});
+  // Each partition's response is registered before the select, because the far agent
+  // partitions' wires take most of a cycle. The master waits for the acknowledge, so the
+  // extra cycle changes nothing else.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rb_ack_q <= '0;
+    end else begin
+      rb_ack_q <= rb_ack;
     end
   end
 
-  assign bus_ack = |(rb_ack & target_q);
-  assign bus_error = |(rb_error & target_q);
+  always_ff @(posedge core_clk) begin
+    rb_error_q <= rb_error;
+    rb_rdata_q <= rb_rdata;
+  end
+
+  always_comb begin
+    bus_rdata = '0;
+    for (int index = 0; index <= NUM_PARTITIONS; index++) begin
+      bus_rdata = bus_rdata | (rb_rdata_q[index] & {32{target_q[index]}});
+    end
+  end
+
+  assign bus_ack = |(rb_ack_q & target_q);
+  assign bus_error = |(rb_error_q & target_q);
 
   // SCAN ADDRESSES
   always_comb begin
@@ -283,10 +302,10 @@ module aex_register_master
   end
 
   always_comb begin
-    scan_pending_next = scan_pending_q & ~rb_ack[NUM_PARTITIONS:1];
+    scan_pending_next = scan_pending_q & ~rb_ack_q[NUM_PARTITIONS:1];
     scan_found = 1'b0;
     for (int partition = 0; partition < NUM_PARTITIONS; partition++) begin
-      if (rb_ack[partition + 1] && (rb_error[partition + 1] || (|rb_rdata[partition + 1]))) begin
+      if (rb_ack_q[partition + 1] && (rb_error_q[partition + 1] || (|rb_rdata_q[partition + 1]))) begin
         scan_found = 1'b1;
       end
     end
