@@ -55,6 +55,8 @@ module aex_agent
   logic [1:0]  part_id_q;
   logic [7:0]  stamp_q;
   logic [2:0]  run_phase_q;
+  logic [1:0]  trace_mode_q;
+  logic [3:0]  trace_agent_q;
   logic        phase_clear;
 
   // CONFIGURATION
@@ -158,13 +160,17 @@ module aex_agent
     rst_n <= core_rst_n;
   end
 
-  // The phase and the strap are registered again on entry, so that they start no long path
-  // at a port.
+  // The phase, the trace selection and the strap are registered again on entry, so that
+  // they start no long path at a port.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       run_phase_q <= PHASE_IDLE;
+      trace_mode_q <= '0;
+      trace_agent_q <= '0;
     end else begin
       run_phase_q <= run_phase;
+      trace_mode_q <= trace_mode;
+      trace_agent_q <= trace_agent;
     end
   end
 
@@ -438,8 +444,8 @@ module aex_agent
   aex_agent_trace u_trace (
     .clk           (core_clk),
     .rst_n         (rst_n),
-    .trace_mode    (trace_mode),
-    .trace_agent   (trace_agent),
+    .trace_mode    (trace_mode_q),
+    .trace_agent   (trace_agent_q),
     .stamp         (stamp_q),
     .issue_valid   (req_valid),
     .issue_agent   (req_data[REQ_AGENT_LSB +: 4]),
