@@ -401,11 +401,14 @@ module aex_register_master
     end
   end
 
+  // The bus response is taken in every cycle of the wait, so the acknowledge doesn't
+  // gate the 33 result flops. The last cycle taken is the acknowledge's, because the
+  // master leaves the wait with it.
   always_ff @(posedge core_clk) begin
     if (state_q == MASTER_DECODE) begin
       result_rdata_q <= top_block ? top_rdata : '0;
       result_error_q <= top_block && top_write_error;
-    end else if ((state_q == MASTER_WAIT) && bus_ack) begin
+    end else if (state_q == MASTER_WAIT) begin
       result_rdata_q <= bus_rdata;
       result_error_q <= bus_error;
     end
