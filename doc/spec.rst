@@ -551,20 +551,22 @@ trace has no fixed latency.
 Hash H
 ======
 
-H maps a 64-bit value v and a 20-bit update number n to 64 bits. All arithmetic is mod 2^64 and rotl
-is a left rotation.
+H maps a 64-bit value v and a 20-bit update number n to 64 bits. All arithmetic is mod 2^64, rotl is
+a left rotation and XOR is bitwise.
 
 .. code-block:: text
 
    a = v
-   b = {n[19:0], 44'hB7E151628AE}
-   round r:  a = a + b;  b = rotl(b, r) XOR a
+   b = {n[19:0], 44'hB7E151628AE} XOR {44'b0, n[19:0]}
+   round (r, s):  a = a + b;  b = b XOR rotl(a, r) XOR rotl(a, s)
 
-   stage 1:  round 13;  a = rotl(a, 32);  round 17
-   stage 2:  a = rotl(a, 32);  round 29;  H = b
+   stage 1:  round (13, 41);  a = rotl(a, 32);  round (17, 53)
+   stage 2:  a = rotl(a, 32);  round (29, 7);  H = a XOR b
 
-Stage 1 sits in cycle 2 and stage 2 in cycle 3 of the completion pipeline. Each partition has two
-copies, one for the old and one for the new value.
+Stage 1 (``aex_hash_stage1``) sits in cycle 2 and stage 2 (``aex_hash_stage2``) in cycle 3 of the
+completion pipeline, with the signature's subtraction after stage 2. Each partition has two copies, one
+for the old and one for the new value. A stage holds two adders in series at most, each followed by a
+three-input XOR.
 
 H is nonlinear under both XOR and addition. Neither H(x + d) - H(x) nor H(x XOR d) XOR H(x) is the
 same for all x, because the carries of the additions make the XOR steps' differences depend on x, and
@@ -572,31 +574,69 @@ the XOR steps make the additions' differences depend on x. This is what the sign
 fetch-add's delta is its addend whatever old value the fabric returns, so only the signature can catch
 a wrong old value. With a hash that is linear under addition, such as any shift-and-add mix, which is
 multiplication by a constant k, the signature H(old + d) - H(old) = kd would not depend on old either,
-and the wrong value would pass. The update number enters b from the first round, so a wrong version
-changes the signature too.
+and the wrong value would pass. The update number enters both ends of b, so it reaches the low bits
+in the first round and a wrong version changes the signature too. Without the version no hash can
+catch two swaps whose old values are exchanged, because their deltas and signatures still telescope
+(second review's case 1).
 
 The signature check misses a fault only when a wrong contribution happens to produce the same signature
-sum. The reference model measures how often that happens for each of the reviews' fault cases.
+sum. The reference model measures this for each of the reviews' fault cases, with values drawn as the
+agents make them (owner 0 to 16, sequence under 2^20, count under 2^16), versions under 2^12 and addends
+of 1 to 255. The figures below come from ``python3 -m aex_model escape``, run in the reference model's
+directory with seed 1 and two processes, which runs 10^6 trials of each case for the design's H and for
+the single-rotation form, and 10^4 for the two weak forms.
 
-.. list-table:: Escape rate of H, awaited from the reference model
+.. list-table:: Escapes of the signature check
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Fault case
-     - Trials
-     - Escapes
-   * - Stale old value on a fetch-add
-     - awaited
-     - awaited
+     - H, in 10^6
+     - Single rotation, in 10^6
+     - Shift-and-add, in 10^4
+     - H without version, in 10^4
+   * - Stale old value on a fetch-add, current version
+     - 0
+     - 192
+     - 10,000
+     - 0
+   * - Stale old value and version on a fetch-add
+     - 0
+     - 0
+     - 10,000
+     - 0
    * - Random wrong old value on a fetch-add
-     - awaited
-     - awaited
+     - 0
+     - 0
+     - 10,000
+     - 0
    * - Two swaps' old values exchanged, with their versions
-     - awaited
-     - awaited
+     - 0
+     - 2
+     - 10,000
+     - 10,000
    * - Two swaps' old values exchanged, versions kept
-     - awaited
-     - awaited
+     - 0
+     - 1
+     - 10,000
+     - 10,000
+   * - Three swaps' old values rotated, versions kept
+     - 0
+     - 0
+     - 10,000
+     - 10,000
+
+H let no fault through in 10^6 trials of any case, so its escape rate for each case is under 3 x 10^-6
+at 95% confidence from these trials alone. The low bits of its signature error behave like those of a
+random function. Over the six cases the low 8, 12, 16 and 20 bits were zero in 3,893 to 4,195, 239 to
+290, 10 to 20 and 1 to 3 trials of 10^6, against 3,906, 244, 15 and 1 expected, which is consistent with
+an escape rate near 2^-64.
+
+We dropped the first, single-rotation form of H (rounds a = a + b, b = rotl(b, r) XOR a, with
+H = b), because it let about 2 in 10,000 stale fetch-add old values with the current version pass,
+and its error was far from random in the low bits (16,148 of 10^6 trials escaped in the low 20 bits).
+A linear hash passes every one of these faults, and any hash without the version passes every exchange
+of old values, as the table shows.
 
 Latency and throughput
 ======================
