@@ -214,37 +214,33 @@ destination sees at least two reset cycles. Two are needed, and enough, for the 
   low for at least 18 ``core_clk`` cycles (16.4 ns, more than six ``ahb_hclk`` cycles), which its
   synchronizer can't miss.
 
-``ahb_hresetn`` must be low across three rising edges of ``ahb_hclk`` (3 cycles, 7.5 ns). The
-synchronized copy is low after the second edge, and the bridge's flops take their reset values on the
-third. The flush after the release needs no extra length.
+``ahb_hresetn`` must be low across four rising edges of ``ahb_hclk`` (4 cycles, 10 ns). The
+bridge's reset asserts only through the two-flop synchronized copy, so with a clean first sample the
+copy is low after the second edge and the bridge's flops take their reset values on the third. The
+first edge may go metastable, which delays both by one edge, so the fourth edge is needed. The flush
+after the release needs no extra length.
 
-The top's RTL owner confirms each figure below. The bench runs both resets at the confirmed minimum.
+The figures below are those of the RTL. The bench runs each reset at its minimum length.
 
-.. list-table:: Reset figures awaited from the top's RTL
+.. list-table:: Reset figures
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 55 45
 
    * - Figure
-     - Derived here
-     - Confirmed from the RTL
+     - Value
    * - ``core_rst_n`` minimum low time
      - 3 ``core_clk`` cycles
-     - awaited
-   * - Pin sampled low to every core flop reset
-     - top and checker 4 edges, agent partitions 5 (one more if metastable)
-     - awaited
-   * - Pin sampled high to ``mesh<n>_link_up`` high
-     - 20 edges
-     - awaited
-   * - Pin sampled high to the first register access accepted
-     - 20 ``core_clk`` edges plus two ``ahb_hclk`` edges
-     - awaited
+   * - Pin first sampled low at edge C to the reset of every core flop
+     - top and checker at C+4, agent partitions at C+5 (one edge later each if the first sample
+       goes metastable)
+   * - Pin first sampled high at edge D to ``mesh<n>_link_up`` high
+     - D+20
+   * - Pin first sampled high at edge D to the first register access accepted
+     - D+20, and the bridge sees core-ready two ``ahb_hclk`` edges later
    * - ``ahb_hresetn`` minimum low time
-     - 3 ``ahb_hclk`` cycles
-     - awaited
-   * - Release of ``ahb_hresetn`` to the first access launched (flush)
+     - 4 ``ahb_hclk`` cycles
+   * - Release of ``ahb_hresetn`` to the end of the bridge's flush
      - 5 to 7 ``ahb_hclk`` cycles
-     - awaited
 
 Function
 ========
