@@ -405,8 +405,9 @@ dropped. Each partition keeps one stream credit count per bank, ``BANK_QUEUE_DEP
 taken when a completion leaves stage 1 and returned by each ``cmp_credit`` pulse.
 
 Every completion leaving stage 1 also writes one 64-bit entry, a defined subset of the completion, to
-the partition's completion ring at its head. The ring holds the last 256 entries and is read through
-registers while no run is active.
+the partition's completion ring at its head, from the stage-2 register in the next cycle. The ring
+holds the last 256 entries and is read through registers while no run is active. A ring read holds
+stage 1 for one cycle, so that the single-port ring has no write in the cycle of the read.
 
 Checker
 -------
@@ -484,10 +485,16 @@ output register and the checker's ingress register while both report empty.
   with cause abort. ABORT in DRAIN marks the run aborted. ABORT in IDLE or DONE has no effect. Draining
   before DONE keeps old requests out of the next run (second review's case 3).
 - RUN_CYCLES, DRAIN_CYCLES and READBACK_CYCLES count the cycles spent in their phase during the run.
-  When DRAIN_CYCLES reaches DRAIN_LIMIT, or READBACK_CYCLES reaches READBACK_LIMIT, the run ends in
-  DONE with cause drain time-out or readback time-out. STUCK then records the first busy ORT entry,
-  the lowest global agent first and then the lowest tag, and START stays blocked until a core reset
-  (second review's case 3). A drain after an abort in READBACK continues the first drain's count.
+  Each limit is loaded in CLEAR into a down-counter that counts the same cycles, with a registered
+  zero flag, so no 32-bit compare lies on the phase logic's path. The run ends in DONE with cause
+  drain time-out or readback time-out two cycles after the count reaches DRAIN_LIMIT or
+  READBACK_LIMIT, so the phase's cycle counter then reads its limit + 2. A limit of 0 ends its phase
+  in the same way after 2 cycles. A drain after an abort in READBACK continues the first drain's count.
+- On a time-out STUCK records the first busy ORT entry, the lowest global agent first and then the
+  lowest tag, and START stays blocked until a core reset (second review's case 3). Each partition's
+  first busy entry is found and registered, and the lowest partition that has one is picked in the
+  next cycle, so STUCK is taken from busy bits that reached the run controller three cycles before the
+  time-out. That makes no difference to an entry that has been stuck since long before the limit.
 - In COMPARE the top reads each agent's CAS_ERRORS, SC_ERRORS and STATUS_ERRORS and each partition's
   DROPPED over the register bus. The cause is compare fail if any word failed, else agent error if any
   of those counts is nonzero or a read failed, else pass.
@@ -502,14 +509,20 @@ The AHB-Lite bridge is the only logic on ``ahb_hclk``. It takes the address at t
 edge and the write data at the first edge of the data phase, and launches the access to the core domain
 two edges later, only if the synchronized copy of ``ahb_hresetn`` is still high then. That shows the
 pin was high from the address phase to the data edge, so an access that met a reset assertion never
-reaches the core. A launch flips the
-request toggle. The register master in the core domain accepts the request after seeing the toggle
-unchanged on two consecutive samples, decodes it, performs it on the top's own registers or passes it
-over the register bus to one partition, and flips the acknowledge toggle with the response. A
-partition answers 2 cycles after its request, or 3 and 4 for an agent's and the checker's ring data.
+reaches the core. A launch flips the request toggle. The register master in the core domain accepts
+the request after seeing the toggle unchanged on two consecutive samples, decodes it, performs it on
+the top's own registers or passes it over the register bus to one partition, and flips the
+acknowledge toggle with the response.
+
+A partition answers 2 cycles after its request, or 3 and 4 for an agent's and the checker's ring
+data. The master registers every partition's ``rb_ack``, ``rb_error`` and ``rb_rdata`` before its
+block select, so that the far partitions' response wires end at a flop, and takes the response one
+cycle after the partition sends it. With the address phase at ``ahb_hclk`` edge A, a top register
+access ends at about edge A+9 and a partition register access at about A+10 to A+11, because the two
+clocks are asynchronous.
 
 The register map and the access rules are in the interface description, sections Register access and
-Registers.
+Register map.
 
 Trace
 -----
@@ -652,10 +665,10 @@ register. Each cycle below does its work and registers the result at its end.
      - response sampled
    * - 1
      - agent partition
-     - ORT read by tag, outcome, new value, delta, stage-1 register
+     - ORT read by tag, outcome, new value, stage-1 register
    * - 2
      - agent partition
-     - H stage 1 of old and new
+     - delta, H stage 1 of old and new
    * - 3
      - agent partition output register
      - H stage 2, signature, completion port register
