@@ -41,39 +41,44 @@ in a strip of about 6:1 between the mesh stop row to the north and the debug fun
    * - Response to bank update
      - 8 cycles without contention, 10 at most
    * - Size
-     - about 114,000 cells and 14 SRAM macros
+     - about 158,000 cells at trial synthesis and 14 SRAM macros
 
 Levels and names
 ================
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 20 14 13 23
+   :widths: 15 13 18 17 14 23
 
    * - Level
      - Module
      - Instances
-     - Planned cells
      - Trial synthesis
+     - Cells limit
      - Macros
    * - top
      - ``aex_top``
      - 1
-     - 10,000 of its own
-     - awaited
+     - 7,335 cells of its own, 2,758 registers
+     - 20,000
      - none
    * - agent partition
      - ``aex_agent``
      - ``u_agent0`` to ``u_agent3``
-     - 20,000 each
-     - 28,226 each
+     - 30,037 cells, 6,496 registers each
+     - 40,000
      - 1 x ``fakeram_256x64`` (completion ring)
    * - checker partition
      - ``aex_checker``
      - ``u_checker``
-     - 24,000
-     - 30,679
+     - about 31,000 cells, 14,351 registers
+     - 48,000
      - 8 x ``fakeregfile_128x64`` (banks), 2 x ``fakeram7_256x32`` (lock-owner rings)
+
+The plan estimated 10,000 cells for the top, 20,000 per agent partition and 24,000 for the checker,
+114,000 in all. Trial synthesis gives about 158,000, and we size the floorplan from it (see
+`Partition cores`_). The cells limits are those of the locked sign-off limits, twice the plan's
+estimates, and a synthesized netlist may reach 1.5 times its limit.
 
 Every macro sits behind a wrapper: ``aex_sram_bank`` (``fakeregfile_128x64``), ``aex_sram_ring``
 (``fakeram7_256x32``) and ``aex_sram_ring64`` (``fakeram_256x64``). Clock gates sit behind
@@ -723,27 +728,37 @@ entries each then complete at most 16D / 25 operations per cycle.
 
 The bound ignores losses to link sharing (each link carries one request and one response per cycle,
 against 0.8 per cycle at depth 5) and to bank conflicts (each bank retires one per cycle, against 0.8
-per cycle with uniform words). Depth 5 leaves a margin of 10% or less for them, depth 6 a third. We
-planned depth 5. The workload run measures the rate, which it prints as ``FIGURE atomics_per_cycle``
-(completions retired by the banks per ``core_clk`` cycle over the steady part of the run, at least
-2.8), and the first synthesis counts the cells. The depth within 2 to 8 that meets 2.8 and comes
-nearest 20,000 cells per agent partition is chosen.
+per cycle with uniform words). Depth 5 leaves a margin of 10% or less for them, depth 6 a third. The
+workload run measures the rate, which it prints as ``FIGURE atomics_per_cycle``: completions retired
+by the banks per ``core_clk`` cycle over the steady part of the run, taken from RETIRED and RUN_CYCLES
+over 1,300 cycles that start 200 cycles into RUN, with all 16 agents on the whole pool. It must be at
+least 2.8. The depth within 2 to 8 that meets 2.8 with the fewest cells is chosen.
 
-.. list-table:: ORT_DEPTH decision, awaited from the workload run and trial synthesis
+.. list-table:: ORT_DEPTH decision
    :header-rows: 1
+   :widths: 14 44 22 20
 
    * - ``ORT_DEPTH``
      - ``FIGURE atomics_per_cycle``
      - Agent partition cells
      - Chosen
+   * - 4
+     - not run, the bound of 2.56 is under 2.8
+     - 27,174
+     - no
    * - 5
-     - awaited
-     - awaited
-     - awaited
+     - 3.154
+     - 28,230
+     - yes
    * - 6
-     - awaited
-     - awaited
-     - awaited
+     - not run
+     - 29,688
+     - no
+
+``ORT_DEPTH`` stays 5. The figure of 3.154 is 13% over the 2.8 target and comes from the bench check of
+the sign-off run on the top, commit 3688690. The cell counts are those of the depth comparison's trial
+synthesis, and the current RTL gives 30,037 cells at depth 5. Depth 6 would add about 1,460 cells per
+partition for margin that the rate doesn't need.
 
 With every agent on one word all completions go to one bank, and the rate falls to the bank's own
 one per cycle.
@@ -819,8 +834,7 @@ Scan chains
 -----------
 
 Chains hold at most 1,000 flops and stay within one level. Each level's count is its flop count over
-1,000, rounded up with room. The partitions' flop counts below are those of their trial synthesis, and
-the top's is an estimate from its RTL.
+1,000, rounded up with room. The flop counts below are the registers of each level's trial synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -832,20 +846,20 @@ the top's is an estimate from its RTL.
      - Flops per chain
      - Free places
    * - top
-     - about 2,450 (estimate)
+     - 2,758
      - 6
-     - about 410
-     - about 3,550 (at least 100 needed)
+     - about 460
+     - 3,242 (at least 100 needed)
    * - agent partition
-     - 6,230
+     - 6,496
      - 8
-     - about 780
-     - 1,770
+     - about 812
+     - 1,504
    * - checker
-     - 14,347
+     - 14,351
      - 16
-     - about 900
-     - 1,653
+     - about 897
+     - 1,649
 
 That gives 6 + 4 x 8 + 16 = 54 chains, and 54 ``scan_in`` and 54 ``scan_out`` pins on the west edge.
 ``ORT_DEPTH`` = 6 would add about 460 flops to an agent partition (four agents, 114 bits each), which
@@ -872,9 +886,9 @@ partition), shift-mode hold buffers (about one per ten flops) and taps. With the
 would have reached 59.6% (agent) and 57.5% (checker), so each core is sized for its target with them
 included.
 
-The trial synthesis, before scan insertion, came out above the plan: 28,226 cells (4,069 um^2 of
-standard cells, 6,230 flops) per agent partition and 30,679 cells (5,923 um^2, 14,347 flops) for the
-checker, against the plan's 20,000 and 24,000 cells. We size the cores from it.
+The trial synthesis, before scan insertion, came out well above the plan: 30,037 cells (4,274 um^2 of
+standard cells, 6,496 flops) per agent partition and about 31,000 cells (5,950 um^2, 14,351 flops) for
+the checker, against the plan's 20,000 and 24,000 cells. We size the cores from it.
 
 .. list-table:: Partition cores from the trial synthesis
    :header-rows: 1
@@ -885,33 +899,48 @@ checker, against the plan's 20,000 and 24,000 cells. We size the cores from it.
      - Hold buffers, shift-mode hold buffers, taps
      - Macros
      - Total
-     - Target
-     - Core (um^2)
+     - Core at the target
+     - Core in the flow
+     - Estimated utilization
    * - agent
-     - 4,069
-     - 4,799
-     - 26 + 55 + 22
+     - 4,274
+     - 5,037
+     - 26 + 57 + 24
      - 702
-     - 5,604
-     - 54%
-     - 10,377
+     - 5,846
+     - 10,826 at 54%
+     - 11,180
+     - 52.3%
    * - checker
-     - 5,923
-     - 7,327
-     - 253 + 126 + 45
+     - 5,950
+     - 7,356
+     - 253 + 126 + 47
      - 2,949
-     - 10,700
-     - 52%
-     - 20,577
+     - 10,731
+     - 20,636 at 52%
+     - 21,625
+     - 49.6%
 
-All partitions share one core height H, and the die is H + 20 um high. Its width is two 10 um end
-columns, four 10 um channels, four agents and the checker: W = 60 + (4 x 10,377 + 20,577) / H. A 6:1
-strip, W = 6 (H + 20), gives H = 96.8 um (359 rows of 0.27 um), agent cores of about 107.2 x 96.8 um
-and a checker core of about 212.5 x 96.8 um. The die is then about 701 x 117 um (81,900 um^2, 6.0:1).
-Narrower channels make it shorter. These figures are redone from the first synthesis after scan
-insertion, a trial place and route confirms them, and the outline is fixed at RTL freeze.
+The flow's cores are slightly larger than the targets ask with 8% growth. They hold the targets with
+up to 12% growth from the scan netlist to routing in the agent partition and 15% in the checker,
+which covers the lower part of the 8 to 20% that layout usually adds. The first routed pass gives the
+real figure.
 
-.. list-table:: Outline at RTL freeze, awaited from the first routed pass
+All partitions share one core height of 97.2 um (360 rows of 0.27 um), and every partition's core
+stands 1.08 um inside its own die on each side, so a partition is 99.36 um high. The agent core is
+115.02 um wide and the checker core 222.48 um, both whole numbers of 0.054 um sites. The top adds a
+9.72 um band north and south, a 9.72 um column at each end and a 4.32 um channel between neighbouring
+partitions, so the gap between two partition cores is 6.48 um.
+
+- Height: 97.2 + 2 x 1.08 + 2 x 9.72 = 118.8 um.
+- Width: 2 x 9.72 + 4 x (115.02 + 2 x 1.08) + (222.48 + 2 x 1.08) + 4 x 4.32 = 730.08 um.
+
+The die is therefore 730.08 x 118.8 um (86,700 um^2), a strip of about 6.15:1, and every channel,
+band and end column is under the 10 um limit. The outline is fixed at RTL freeze, which has not been
+declared yet. Until then a trial place and route confirms the cores, and a larger synthesis changes
+the core widths and, through them, the die.
+
+.. list-table:: Outline in the flow, fixed at RTL freeze
    :header-rows: 1
 
    * - Level
@@ -919,17 +948,17 @@ insertion, a trial place and route confirms them, and the outline is fixed at RT
      - Core (um)
      - Routed utilization
    * - top
-     - awaited
-     - awaited
+     - 730.08 x 118.8
+     - 727.92 x 116.64
      - not applicable
    * - agent partition
-     - awaited
-     - awaited
-     - awaited
+     - 117.18 x 99.36
+     - 115.02 x 97.2
+     - awaited from the first routed pass
    * - checker
-     - awaited
-     - awaited
-     - awaited
+     - 224.64 x 99.36
+     - 222.48 x 97.2
+     - awaited from the first routed pass
 
 Placement and pins
 ------------------
@@ -943,12 +972,13 @@ Placement and pins
   between flop and pin. The mesh pins of a link are placed above its agent's link pins, so the link's
   wiring runs north-south.
 - Agent link pins lie on the partition's north edge, inside one window of the master that lands in its
-  quarter for R0 (A1) and MY (A2). With 10 um columns and channels, A1 spans 20 + w to 20 + 2w from the
-  west edge, with w the agent width, and quarter 1 starts at W/4 = 15 + w + c/4, with c the checker
-  width. The window is therefore the east w + 5 - c/4 um of the master, about 59 um with the widths
-  above, and the symmetry of the strip makes it the same window for A2. It holds 293 link pins (request
-  193, response 97, the two credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which
-  offers about 400 places. The pin script and the CI floorplan check hold the window.
+  quarter for R0 (A1) and MY (A2). A1's die spans 131.22 to 248.40 um from the die's west edge and
+  quarter 1 starts at W/4 = 182.52 um, so with 2 um of clearance at each end the window runs from
+  53.30 to 115.18 um of the agent's north edge, 61.9 um wide. It lies in quarter 0 for A0 too, and the
+  symmetry of the strip makes it the same window for A2 and A3. It holds 293 link pins (request 193,
+  response 97, the two credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers
+  about 430 places. The pin script fails on a window under 40 um, and the CI floorplan check holds the
+  pins to it.
 - An agent partition's run control, register bus, trace event and clock pins lie on its north edge
   west of the link window, and its scan pins on its south edge. The checker's run control, register
   bus, trace event and clock pins lie on its north edge between the lock rings, and its scan pins in
@@ -966,17 +996,28 @@ Placement and pins
 Band tracks
 -----------
 
-A 10 um band offers 208 horizontal tracks on M4 (0.048 um pitch) and 156 on M6 (0.064 um), 364 in
-all. The top's own cells cover under 10% of the bands, so M2 between them adds about 190 usable tracks
+A 9.72 um band offers 202 horizontal tracks on M4 (0.048 um pitch) and 151 on M6 (0.064 um), 353 in
+all. The top's own cells cover under 10% of the bands, so M2 between them adds about 185 usable tracks
 per band for slow signals such as scan and status. The pin sides above put the register bus, the run
 control and the trace events in the north band, and the far streams and the scan wiring in the south
 band. We place the AHB-Lite bridge and the core reset synchronizer in the west column, the register
 master, the run controller and the trace selector in the north band's middle beside the clock entry,
 and the trace output registers at the south-east corner. The bridge's link to the register master and
-the trace output then go through the south band, which balances the two. Each block's register
-response is gated by the master's select for that block and ORed along the band, so one 34-wire
-response path crosses a cut whatever the number of blocks behind it. The busiest cuts lie just west
-and just east of the checker.
+the trace output then go through the south band, which balances the two. The busiest cuts lie just
+west and just east of the checker.
+
+The register master registers each block's 34-wire response (``rb_ack``, ``rb_error``, ``rb_rdata``)
+before its block select, and the select and OR follow those flops. Two layouts are possible, and the
+table counts the first.
+
+- The response flops are placed beside their partitions and the half's two responses are ORed in that
+  half, so one 34-wire response path crosses each cut.
+- The flops and the select stay beside the master, so both partitions' responses cross the cut and the
+  north band carries 34 more wires per half, 349 in all (99% of M4 and M6).
+
+The top's flow places the partitions and leaves the master's flops and gates to global placement, so
+the top's trial route decides which layout results. The second leaves the north band almost no spare
+track on M4 and M6.
 
 .. list-table:: Wires across the busiest cuts
    :header-rows: 1
@@ -985,10 +1026,12 @@ and just east of the checker.
    * - Group
      - West of the checker
      - East of the checker
-   * - North: register bus to the half's two agent partitions (39 shared, one request each, 34 response)
+   * - North: register bus to the half's two agent partitions (39 shared, one request each, 34
+       response)
      - 75
      - 75
-   * - North: run control of the two partitions (3 phase and 8 trace control wires, 24 status wires each)
+   * - North: run control of the two partitions (3 phase and 8 trace control wires, 24 status wires
+       each)
      - 59
      - 59
    * - North: BASE to the half's two link layers, and their ``link_up``
@@ -1001,8 +1044,8 @@ and just east of the checker.
      - 1
      - 1
    * - North band total (share of M4 and M6)
-     - 315 (87%)
-     - 315 (87%)
+     - 315 (89%)
+     - 315 (89%)
    * - South: far completion stream (173 data, valid, 4 credits)
      - 178
      - 178
@@ -1018,14 +1061,14 @@ and just east of the checker.
      - 66
      - 34
    * - South band total (share of M4 and M6)
-     - 326 (90%)
-     - 285 (78%)
+     - 326 (92%)
+     - 285 (81%)
 
-The bands are the top's tightest resource. On M4 and M6 alone the busiest cut is at 90%, and with M2 at
-about 59%. Without the ORed response the north band would need 34 more wires per half, and with the
-trace events on the agents' south edges the south band would exceed its M4 and M6 tracks. The A1 and A2
-completion streams cross the channels beside the checker and use no band. The trial route's overflow
-in the bands confirms these counts before the outline is fixed.
+The bands are the top's tightest resource. On M4 and M6 alone the busiest cut is at 92%, and with M2 at
+about 61% (65% in the north band if the responses cross unORed). With the trace events on the agents'
+south edges the south band would exceed its M4 and M6 tracks. The A1 and A2 completion streams cross
+the channels beside the checker and use no band. The trial route's overflow in the bands confirms
+these counts before the outline is fixed.
 
 Clocking
 ========
@@ -1069,7 +1112,7 @@ Power
 
 Partitions carry their grid on M1 to M6: M1 and M2 rails on every row, M5 and M6 straps, and block
 power pins on M6. The top routes to M7 and carries its straps on M7, over the partitions' M6 pins, with
-M8 and M9 for power only. Macros connect on M4 to the M5 straps and keep a 2 um halo.
+M8 and M9 for power only. Macros connect on M4 to the M5 straps and keep a 1.08 um halo.
 
 The 3% static IR limit per rail is shared, because the drops of the levels add: 1.5% from a
 partition's M6 pins to its cells, and 1.5% in the top from M9 to the partition pins and its own cells.
@@ -1196,7 +1239,7 @@ clock leaf and scan chain. It touches only the top. We prepare the base as follo
 - The trace output registers sit at the south-east corner, within reach of both the east-edge pins and
   the south-edge pins at the east end, with the 473 ps that the 409 ps budget leaves.
 - The top's chains keep far more than the 100 free places that a trace retiming stage of 73 flops needs,
-  and such a stage is under the 5% of the top's 10,000 cells.
+  and such a stage is about 1% of the top's 7,335 cells at trial synthesis, well under the 5%.
 - Spare cells are placed in the south band's east end after global placement.
 
 Protocol models
