@@ -561,9 +561,11 @@ AHB-Lite
 --------
 
 - The bridge takes an access in a cycle with ``ahb_hsel``, ``ahb_hready`` and its own
-  ``ahb_hreadyout`` at 1 and ``ahb_htrans`` NONSEQ or SEQ. Every access takes wait states. Their number
-  isn't fixed, about 8 to 11 ``ahb_hclk`` cycles with the core domain running, and more after an AHB
-  reset or with a ring read. The write data is taken at the first edge of the data phase.
+  ``ahb_hreadyout`` at 1 and ``ahb_htrans`` NONSEQ or SEQ. Every access takes wait states, and their
+  number isn't fixed, because the two clocks are asynchronous. With the address phase at edge A and the
+  core domain running, an access to a top register ends at about edge A+9 and one to a partition
+  register at about A+10 to A+11. It takes longer after an AHB reset or with a ring read. The write
+  data is taken at the first edge of the data phase.
 - Only 32-bit aligned accesses are legal (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0).
 - ERROR is the two-cycle AHB-Lite response (``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then both 1).
   An access answered ERROR has no effect.
@@ -724,6 +726,8 @@ The top's register master drives one register bus request at a time.
 - The block answers with a one-cycle ``rb_ack`` pulse, with ``rb_error`` and ``rb_rdata`` in the same
   cycle, 2 cycles after ``rb_req``. An agent partition's ring data read answers after 3 cycles and the
   checker's after 4. ``rb_rdata`` is 0 for writes and for errors, and has no meaning without ``rb_ack``.
+- The register master registers every block's ``rb_ack``, ``rb_error`` and ``rb_rdata`` before its
+  block select, so it takes a response one cycle after the block sends it.
 - In COMPARE the register master also reads CAS_ERRORS, SC_ERRORS and STATUS_ERRORS of every agent and
   DROPPED of every partition, with one request to all four agent partitions at a time. These reads take
   turns with AHB-Lite accesses and are not visible at the AHB-Lite port.
@@ -816,11 +820,13 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - STUCK
      - RO
      - 0
-     - [0] valid, [4:1] global agent, [7:5] tag of the first busy ORT entry when a time limit passed.
-       Cleared by START
+     - [0] valid, [4:1] global agent, [7:5] tag of the first busy ORT entry when a time limit passed,
+       from the busy bits three cycles before the time-out. Cleared by START
 
-A limit of 0 ends its phase with a time-out at once. A write to TRACE_LOST clears it without missing a
-loss, because losses not yet counted at the clear are counted after it.
+DRAIN and READBACK end with a time-out two cycles after DRAIN_CYCLES or READBACK_CYCLES reaches its
+limit, so the counter then reads the limit + 2. A limit of 0 ends its phase after 2 cycles. The limits
+are taken at CLEAR. A write to TRACE_LOST clears it without missing a loss, because losses not yet
+counted at the clear are counted after it.
 
 Checker registers
 -----------------
@@ -870,7 +876,8 @@ Block 1, byte addresses 0x100 to 0x1FF. Counters are cleared at CLEAR unless not
    * - 0x20
      - TRACE_LOST
      - RO, write clears
-     - mismatch events lost in the checker, not cleared at CLEAR
+     - mismatch events lost in the checker, not cleared at CLEAR. A loss in the cycle of a clearing
+       write is not counted
    * - 0x40 + 4a
      - FAILED[a]
      - RO
@@ -1068,8 +1075,8 @@ Trace
      - Code
    * - agent partition
      - 1 response naming no busy ORT entry, 2 CAS status disagreement, 3 successful SC with a wrong old
-       value, 4 ERROR status or an illegal FAIL. One response gives one event, in this order of
-       precedence
+       value, 4 ERROR status or an illegal FAIL. One response gives one event. Codes 2 to 4 exclude one
+       another, and code 1 takes precedence over them
    * - checker
      - bit 0 sum mismatch, bit 1 signature mismatch, bit 3 an earlier mismatch event was lost in the
        checker
