@@ -7,8 +7,9 @@ it. They worked concrete cases through it by reading and calculation and reporte
 they could show. A second review of the plan added five cases (S1 to S5). Every fix below is part of
 the Ashbourne-AEX specification.
 
-Bench runs are named as they are selected, by ``+test=NAME``. Checks that are not bench runs are named
-by what they measure.
+Bench runs are named as they are selected, by ``+test=NAME``, and the bench's test list holds eleven
+runs. Reference model tests are named by their test case (``make test-model``), and flow checks by
+their make target. A case that no run or check covers yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,11 @@ by what they measure.
      - ``mesh<n>_link_up`` per link, low in reset and 17 cycles after. The stop sends nothing and counts
        no credits while it is low and discards responses to older requests, both sides restart their
        credits when it rises, and a response naming an empty entry is dropped and counted.
-     - ``core_reset`` (mid-traffic and in every phase, then a clean run), ``stress``, link messages
-       model
+     - ``core_reset`` (reset when idle and in every phase from CLEAR to DONE, each followed by a check
+       that every link drops and rises 20 edges after the pin is sampled high, then a clean run; reset
+       with old requests held in the fabric, then a run that must pass), ``stress`` (a core reset before
+       each of three runs with random credits, credit delays and reordering). Link messages model: not
+       yet covered
    * - R2
      - A write in the first cycle after ``ahb_hresetn`` rose was wiped by the bridge's synchronized
        reset and still answered OKAY. A short AHB reset during a ring read let a stale acknowledge end
@@ -37,7 +41,13 @@ by what they measure.
      - The bridge's reset ends with the pin. Toggle handshake with a flush after an AHB reset and a
        16-cycle ready window after a core reset. An access that meets a core reset gets ERROR and
        leaves no effect. Minimum reset lengths and every overlap's outcome are specified.
-     - ``ahb_reset``, ``core_reset``, ``core_sweep``, ``both_resets``
+     - ``ahb_reset`` (idle, in mid-traffic, an access in the first cycle after, a write cut in each
+       cycle just before and after each edge, a ring read cut in each cycle), ``core_reset`` (access
+       during the reset and in the first cycle after), ``core_sweep`` (core reset in each core cycle
+       across a transfer), ``both_resets`` (idle, in mid-traffic, in each cycle of a write, an access in
+       the first cycle after). The core reset runs at its 3-cycle minimum. The bench holds
+       ``ahb_hresetn`` low for 3 edges, under its 4-cycle minimum, so the AHB reset at its minimum
+       length is not yet covered
    * - R3
      - With every agent on one word, one bank retires one completion per cycle against about 3.2
        arriving. A 4-deep queue overflowed in about 7 cycles, and a correct fabric failed the compare.
@@ -45,21 +55,27 @@ by what they measure.
      - Credits per stream and bank from the checker's queues. A completion without credit waits in
        stage 1, the response buffer stops emptying and response credits are held back. The hot-word
        rate is one per cycle.
-     - ``contention`` (no loss, ``FIGURE hot_word_completions_per_cycle``), bank pipeline model
+     - ``contention`` (all 16 agents on one word: the compare passes, the bank's retirement trace shows
+       at least 0.9 per cycle, printed as ``FIGURE hot_word_completions_per_cycle``, with at least half
+       the updates back to back; four words of one bank at 0.9 per cycle or more), model test
+       ``test_one_word_retires_one_per_cycle``. Bank pipeline model: not yet covered
    * - R4
      - A response with a corrupted agent field leaves another agent's ORT entry busy for ever. The drain
        never ends, no result or ``irq`` appears and the rings can't be read.
      - serious
      - ABORT, drain and readback time limits, DONE with the cause and the stuck agent and tag in
        STUCK, and ring reads whenever no run is active.
-     - ``faults`` (dropped response, wrong tag, dropped readback load), ``review`` (abort)
+     - ``faults`` (dropped response and wrong tag: drain time-out, STUCK names the entry, START blocked
+       until a core reset, then a clean run; dropped readback load: readback time-out), ``review``
+       (abort with slow requests ends in DONE with cause abort and an empty fabric), model test
+       ``test_dropped_response_leaves_the_run_stuck``
    * - R5
      - At power-up the run controller is idle and the agent and bank clock gates are closed, so ORT,
        reservation and bank valid bits keep unknown values, which reach ``mesh<n>_req_valid``.
      - serious
      - Every clock gate's enable is forced on while its domain's reset is asserted.
-     - four-state reset simulation (awaited), ``core_reset`` and ``both_resets`` run from a random
-       start state
+     - four-state reset simulation: not yet covered. The sign-off run's gate-level check runs every
+       bench run on the netlists from three random start states and from all ones
    * - R6
      - An LL reads v0, another agent swaps the word, and the fabric wrongly lets the SC succeed and
        returns the swap's value as old. The deltas telescope, and sum and signature both match. A CAS
@@ -68,22 +84,31 @@ by what they measure.
      - The reservation keeps the LL's value, which is the SC's old value, and a successful SC that
        returns another old value is an error. CAS success is the agent's own and a disagreeing status
        is an error. Nothing else goes to the reserved word before the SC.
-     - ``faults`` (false SC success, wrong CAS status)
+     - ``faults`` (an SC that succeeds after another agent's write, a CAS status that disagrees with the
+       old value, each counted as the scoreboard predicts), model tests
+       ``test_wrong_cas_status_is_an_agent_error`` and
+       ``test_store_conditional_passed_after_a_lost_reservation``
    * - R7
      - Keeping the last value seen of every word for every agent takes 512 x 64 bits per agent, 131
        Kbit per partition, about 6.5 times its cell budget.
      - serious
      - A four-entry {word, value} table per agent, filled from its own responses.
-     - agent cell count at first synthesis (awaited), CAS successes in ``operations`` and
-       ``contention``
+     - agent partition cells at trial synthesis (30,037, under the 40,000 limit), ``operations`` (CAS
+       alone on sixteen shared words must succeed at least once). ``contention`` only reports the hot
+       word's CAS successes and requires none, and the specification does not require a CAS to succeed
+       on the hot word
    * - R8
      - A shift-and-add hash is multiplication by a constant, so the signature is a multiple of the sum
        and a fetch-add's wrong old value passes. A sparse xor-shift let a stale old value pass in 10,000
        of 10,000 trials and a random one about once in 600.
      - serious
-     - H is built from add-rotate-xor rounds, nonlinear under both XOR and addition. The specification
-       states the property and the measured escape rate.
-     - ``faults`` (stale old value on a fetch-add), reference model escape-rate test
+     - H is built from add-rotate-xor rounds with two rotations of a in each XOR step and the version in
+       both ends of b, nonlinear under both XOR and addition. A first form with one rotation let about
+       2 in 10,000 stale fetch-add old values pass and was dropped. The specification states the
+       property and the measured escape rates.
+     - ``faults`` (stale old value on a fetch-add ends in compare fail), model tests
+       ``test_design_hash_catches_every_case`` and ``test_linear_hash_passes_every_fault``, and
+       ``python3 -m aex_model escape`` (no escape of H in 10^6 trials of each case)
    * - R9
      - The cores were sized at exactly the utilization targets from cell area alone. Hold buffers at
        about 724 live macro inputs, taps, shift-mode hold buffers and 8% growth to routing take the
@@ -91,7 +116,8 @@ by what they measure.
      - serious
      - Each core is sized from the first synthesis's area after scan plus those items, and a trial
        place and route confirms it before RTL freeze.
-     - routed utilization from the project's script at the first full pass (awaited)
+     - ``make check-floorplan`` (each placed partition's utilization at or under its target). Routed
+       utilization from the project's script at the first full pass: not yet covered
    * - R10
      - 40 ps inside partitions and 60 ps for spine and mismatch used the whole 100 ps skew limit, with
        nothing for the 5% derates on about 250 ps of unshared insertion (about 25 ps) or for the top's
@@ -99,7 +125,7 @@ by what they measure.
      - serious
      - 30 ps inside partitions, 40 ps for spine, top clusters and mismatch, 30 ps in hand, measured
        over every core-domain register at SS and FF.
-     - flat-timing script's skew figure at SS and FF (awaited)
+     - flat-timing script's skew figure at SS and FF: not yet covered
    * - R11
      - The banks retire at least 2.8 completions per cycle and the trace carries one event per cycle
        without backpressure, so most events were lost without rule. A 170-bit completion needed three
@@ -107,37 +133,46 @@ by what they measure.
      - serious
      - The trace is a register-selected filter of at most one event per cycle, with a lost-event count
        and a gap marker. A ring entry is a defined 64-bit subset of a completion.
-     - ``trace`` (each filter, forced collision), ``operations`` (completion ring readback)
+     - ``trace`` (filter off, issues of agent 15, retirements of bank 3, errors with two in one cycle:
+       TRACE_LOST reads 1 and the next event carries the gap bit), ``operations`` (issue and retirement
+       traces, each partition's completion ring head and its last six entries)
    * - M1
      - Top chains filled near 1,000 flops leave no place for a trace retiming stage in the ECO.
      - minor
      - The top's chains keep at least 100 free places.
-     - chain report at the first full pass (awaited)
+     - ``make check-floorplan`` on the placed top (chains of at most 1,000 flops, at least 100 free
+       places). The top is not placed in CI, so this is not yet covered
    * - M2
      - The lock-owner rings record a sequence that completions did not carry.
      - minor
      - Completions carry the written value's sequence[18:0], and the band tracks were recounted.
-     - ``operations`` (lock ring readback)
+     - ``operations`` (the CAS and LL/SC runs read both lock rings: entries written plus RING_LOST equal
+       the successful CAS and SC, and each ring's last six entries match successes)
    * - M3
      - The round trip is 25 or 26 cycles, not 24, so five ORT entries give 3.2 or 3.08 per cycle, a
        margin under 10% over 2.8.
      - minor
      - The loop is counted from the RTL, and the workload run decides between depths 5 and 6.
-     - ``workload`` (``FIGURE atomics_per_cycle``)
+     - ``workload`` (``FIGURE atomics_per_cycle`` 3.154 at ``ORT_DEPTH`` 5 against 2.8, in the bench
+       check of the sign-off run on the top, commit 3688690), model tests
+       ``test_planned_depth_meets_the_target`` and ``test_four_entries_miss_the_target``
    * - M4
      - The bank loop used the macro's read time without its derate. 218 ps is 240 ps with the 10%
        typical-view derate, which leaves about 590 ps for wires, multiplexer and adder.
      - minor
      - Budget taken with the derate, and hold buffers on the write data placed after the delta and
        bypass registers.
-     - placed timing of the bank loop in the checker's flow run (awaited)
+     - placed timing of the bank loop: not yet covered. ``make ci-flow`` places the checker and reports
+       its worst slack, but judges no path
    * - M5
      - With W = 562 um quarter 1 starts at 140.5 um while A1 spans 105 to 190 um, so A1's link pins
        could fall outside their quarter, and the die width was not the sum of its parts.
      - minor
-     - W is the sum of columns, partitions and channels, and the agent's link pins lie in a window of
-       about 50 um that lands in its quarter for both R0 and MY copies.
-     - CI floorplan check (pins within their quarter windows)
+     - W is the sum of columns, partitions and channels, and the agent's link pins lie in a window (61.9
+       um with the flow's outline) that lands in its quarter for both R0 and MY copies.
+     - ``make check-floorplan`` (agent link pins inside the link window, and on a placed top each link's
+       pins in its quarter), and the pin script fails on a window under 40 um. The top is not placed in
+       CI, so its quarters are not yet covered
    * - S1
      - Agent 0 swaps in a, then agent 1 swaps in b, and the fabric exchanges the two old values. The sum
        and signature telescope to b - x and H(b) - H(x) and match the readback, although no order lets
@@ -145,7 +180,8 @@ by what they measure.
      - serious
      - The response carries the word's update number, the signature is H(value, number), and the
        readback is compared against the final number.
-     - ``faults`` (exchanged swap old values), reference model escape-rate test
+     - ``faults`` (two swaps exchange their old values: compare fail), model tests
+       ``test_exchanged_swaps_need_the_version`` and ``test_unversioned_hash_passes_exchanges_only``
    * - S2
      - Mesh outputs are timed from the ``core_clk`` pin. Insertion, clock-to-output and the output path
        have 500 ps in the base but 409 ps in the ECO, so a base at 450 ps passes and the ECO fails by
@@ -153,7 +189,7 @@ by what they measure.
      - serious
      - The base is checked with the mesh ports at 473 ps from the mean clock arrival at SS with the
        propagated clock, and the tree is built to the insertion allowance of about 280 ps.
-     - base mesh-port check at 473 ps in the top's flow run (awaited)
+     - base mesh-port check at 473 ps: not yet covered
    * - S3
      - After an abort with up to 80 atomics in flight the run went straight to DONE. A delayed old
        fetch-add then reaches a word after the next run's INIT store, so memory changes but the sum
@@ -163,16 +199,20 @@ by what they measure.
      - ABORT drains before DONE, a time-out blocks START until a core reset, a stop grants request
        credits after ``link_up`` rises only once its older requests are performed, and INIT waits for
        all four links.
-     - ``review`` (abort with slow requests, time-out with old requests then reset and run)
+     - ``review`` (abort with slow requests in flight: DONE with cause abort, an empty fabric and a
+       passing next run; drain time-out with old requests: START blocked, core reset, passing next run),
+       ``core_reset`` (reset with old requests in the fabric, then a passing run). Link messages model:
+       not yet covered
    * - S4
      - ``ahb_hresetn`` falls inside the setup window of the edge at which a write launches. The request
        toggle flips while some held address or data flops clear, and the core receives a fresh request
        with mixed contents.
      - serious
-     - The bridge's reset asserts only through its synchronized copy and ends with the pin, and an access
-       is launched only if the synchronized copy has stayed high for two cycles after its address
+     - The bridge's reset asserts only through its synchronized copy and ends with the pin, and an
+       access is launched only if the synchronized copy has stayed high for two cycles after its address
        phase.
-     - ``ahb_reset``, ``review`` (AHB reset beside a write's launch edges)
+     - ``ahb_reset`` and ``review`` (AHB reset in each cycle of a write, just before and just after each
+       edge: the register holds the old or the new value, as its response says)
    * - S5
      - An agent fetch-adds w, then issues an LL to w while the first is outstanding. The mesh performs
        the LL, then the fetch-add, then the SC, which succeeds and returns x + 5. The agent counts an
@@ -180,4 +220,6 @@ by what they measure.
      - serious
      - An LL is issued only when the agent has no outstanding request to the word, and then nothing but
        the SC goes to that word until the SC's response has arrived.
-     - ``review`` (fabric reorders an agent's own requests around LL/SC)
+     - ``review`` (the fabric performs each agent's own requests in any order around its LL/SC, and the
+       run must pass), model test ``test_own_write_between_load_exclusive_and_store_conditional``. Link
+       messages model: not yet covered
