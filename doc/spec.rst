@@ -343,6 +343,9 @@ mid-run.
 - While it is low the stop sends nothing, counts no credits and discards responses to requests issued
   before. The block sends no request and no response credit, and drops every credit and response that
   reaches its pins.
+- After a core reset of the minimum length it stays low for at least 18 cycles at the pin. Every
+  credit and response that the stop sent before it saw ``link_up`` fall must reach the block's pins
+  within that time, so that none is counted after ``link_up`` rises (see `Protocol models`_).
 - When it rises both sides restart their credit counts at zero. The block grants its 8 response
   credits in the following cycles, one per cycle. The stop grants request credits only once every
   request that it took before the reset has been performed, so old requests can't change a word after
@@ -1245,27 +1248,110 @@ clock leaf and scan chain. It touches only the top. We prepare the base as follo
 Protocol models
 ===============
 
-Two small Murphi models check the protocols before their RTL: one of the link messages (two agents, two
-words, two ORT entries, credits both ways, ``link_up`` across a reset, LL/SC reservations and CAS), in
-which a message that a state doesn't expect is an error, and one of a checker bank's pipeline cycle by
-cycle, with its queues, credits, bypass and the stall back to the agent partition. Both check
-ownership, data, order and deadlock. Each counterexample becomes a bench test.
+Two small Murphi models check the protocols beside the RTL. The link model holds the messages of one
+mesh link, in which a message that a state doesn't expect is an error. The bank model holds one
+checker bank cycle by cycle, with its queues, credits, bypass and the stall back to the agent
+partition. Both check ownership, data, order and deadlock. ``make model`` runs them outside CI, on two
+threads with a limit of 300 s each, together with variants that break one rule each and must stop on
+their own error, so every check is seen to fail once. The whole run takes about six minutes.
 
-.. list-table:: Model results, awaited from the model runs
+.. list-table:: Model runs
    :header-rows: 1
+   :widths: 26 16 10 48
 
-   * - Model
+   * - Run
      - States
      - Time
-     - What it leaves out
-     - Findings and decisions
-   * - link messages
-     - awaited
-     - awaited
-     - awaited
-     - awaited
+     - Result
+   * - link
+     - 8,686,135
+     - 102 s
+     - no error
+   * - link, monitor keeps the agent's own reservation
+     - 8,702,175
+     - 100 s
+     - no error
+   * - link, request credits before old requests are done
+     - 1,626
+     - 0 s
+     - stops: sums differ from memory after the run
+   * - link, ``link_up`` rises early
+     - 9
+     - 0 s
+     - stops: request credits not conserved
+   * - link, LL with a request outstanding to its word
+     - 105,528
+     - 1 s
+     - stops: successful SC returns another old value
+   * - link, ORT entry freed at the SC's issue
+     - 709,707
+     - 8 s
+     - stops: successful SC returns another old value
    * - bank pipeline
-     - awaited
-     - awaited
-     - awaited
-     - awaited
+     - 3,457,012
+     - 98 s
+     - no error
+   * - bank, no bypass
+     - 175,100
+     - 4 s
+     - stops: bank adds to a stale sum
+   * - bank, one initial credit too many
+     - 3,745
+     - 0 s
+     - stops: push into a full queue
+   * - bank, stall limited to 4 cycles
+     - 402,134
+     - 10 s
+     - stops: completion stalled more than 4 cycles
+
+The link model has two agents with two ORT entries each, two words, two credits each way, one core
+reset at any point and a short run after it. Values are counted modulo four. It leaves out loads and
+the readback, the other three links, the phases after RUN, the response buffer's own entries, a
+second reset and longer runs. The bank model has two streams, one bank of two rows and a queue of two
+slots per stream. It leaves out the other banks and streams, the queue depth of four, the clear, the
+readback compare, the lock-owner rings and the stall for a ring read.
+
+The models led to these decisions.
+
+- The stop's signals reach the block in order through a fixed latency, and a request or credit that
+  the block sends before a core reset reaches the stop before ``link_up`` falls.
+- ``link_up`` may rise again only after every response and credit that the stop sent before it saw
+  ``link_up`` fall has reached the block. Its minimum low time of 18 cycles (see `Link`_) must cover
+  the stop's reaction and the wire latency both ways. Without this a credit granted before the reset
+  is counted after it.
+- After ``link_up`` rises the stop grants request credits only once every request it took before the
+  fall has been performed. Without this an INIT store issued before the reset is performed after the
+  next run's first fetch-add, and the compare fails on a correct fabric.
+- With the agents' LL/SC rule (see `Agents`_) the outcome does not depend on whether the fabric's
+  monitor clears a reservation on the agent's own write, so that choice is left to the fabric.
+- The bank's one-deep bypass is needed and enough. Without it, two back-to-back completions to one row
+  add the second to the value read at the edge that writes the first.
+- Reading a queue slot one cycle after its pop is safe, because a completion that uses the returned
+  credit reaches the queue four edges after the read.
+- The stream credits at reset must equal the queue depth. One more lets a burst from one stream
+  overflow its queue.
+- With two slots per stream, a completion waits at most five cycles at the stall point when three
+  completions of each stream go to one bank in three cycles.
+
+.. list-table:: Counterexamples and the bench runs that cover them
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Counterexample
+     - Bench run
+   * - request credits before old requests are done
+     - ``core_reset`` (reset with old requests held in the fabric) and ``review`` (drain time-out with
+       old requests, then a core reset)
+   * - ``link_up`` rises early
+     - ``core_reset`` (resets of the minimum length in every phase, with credits and responses in
+       flight)
+   * - LL with a request outstanding to its word, entry freed at the SC's issue
+     - ``review`` (the fabric performs an agent's own requests in any order around its LL/SC). A fabric
+       whose monitor keeps the agent's reservation across its own write: not yet covered
+   * - no bypass
+     - ``contention`` (back-to-back updates of one word from every partition)
+   * - one initial credit too many
+     - ``contention`` (bursts of completions to one bank, with the queue's overflow assertion in the
+       RTL)
+   * - stall limited to 4 cycles
+     - ``contention`` (every agent on one word, one completion per cycle with no loss)
