@@ -474,8 +474,10 @@ answer them in any order, and answers each request exactly once while ``mesh<n>_
        reservation is cleared either way
      - OK if written, else FAIL
 
-Every write to a word clears every reservation on it. The response carries the value and version from
-before the operation.
+Every write to a word clears every other agent's reservation on it. Whether it also clears the writing
+agent's own reservation is the fabric's choice, because an agent never writes its reserved word between
+its LL and its SC, and the outcome is the same either way. The response carries the value and version
+from before the operation.
 
 Credits
 -------
@@ -492,7 +494,10 @@ Link rules
 ----------
 
 - ``mesh<n>_link_up`` is 0 while the core domain is in reset and for 17 cycles after the reset ends,
-  then 1 until the next core reset.
+  then 1 until the next core reset. After a core reset of the minimum length it is 0 for at least 18
+  cycles.
+- Every credit and response that the stop sent before it saw ``mesh<n>_link_up`` fall reaches the
+  block's pins while ``mesh<n>_link_up`` is still 0.
 - While it is 0, the stop sends nothing, counts no credits and discards its responses to requests that
   it took before. The block sends no request and no response credit, and ignores
   ``mesh<n>_req_credit`` and ``mesh<n>_rsp_valid``.
