@@ -31,8 +31,9 @@ their make target. A case that no run or check covers yet says so.
      - ``core_reset`` (reset when idle and in every phase from CLEAR to DONE, each followed by a check
        that every link drops and rises 20 edges after the pin is sampled high, then a clean run; reset
        with old requests held in the fabric, then a run that must pass), ``stress`` (a core reset before
-       each of three runs with random credits, credit delays and reordering). Link messages model: not
-       yet covered
+       each of three runs with random credits, credit delays and reordering), link model in
+       ``make model`` (no error with a core reset at any point, and the variant whose ``link_up`` rises
+       early stops)
    * - R2
      - A write in the first cycle after ``ahb_hresetn`` rose was wiped by the bridge's synchronized
        reset and still answered OKAY. A short AHB reset during a ring read let a stale acknowledge end
@@ -58,7 +59,8 @@ their make target. A case that no run or check covers yet says so.
      - ``contention`` (all 16 agents on one word: the compare passes, the bank's retirement trace shows
        at least 0.9 per cycle, printed as ``FIGURE hot_word_completions_per_cycle``, with at least half
        the updates back to back; four words of one bank at 0.9 per cycle or more), model test
-       ``test_one_word_retires_one_per_cycle``. Bank pipeline model: not yet covered
+       ``test_one_word_retires_one_per_cycle``, bank pipeline model in ``make model`` (no error, and the
+       variants without the bypass or with one credit too many stop)
    * - R4
      - A response with a corrupted agent field leaves another agent's ORT entry busy for ever. The drain
        never ends, no result or ``irq`` appears and the rings can't be read.
@@ -201,8 +203,8 @@ their make target. A case that no run or check covers yet says so.
        all four links.
      - ``review`` (abort with slow requests in flight: DONE with cause abort, an empty fabric and a
        passing next run; drain time-out with old requests: START blocked, core reset, passing next run),
-       ``core_reset`` (reset with old requests in the fabric, then a passing run). Link messages model:
-       not yet covered
+       ``core_reset`` (reset with old requests in the fabric, then a passing run), link model in
+       ``make model`` (the variant that grants request credits before old requests are done stops)
    * - S4
      - ``ahb_hresetn`` falls inside the setup window of the edge at which a write launches. The request
        toggle flips while some held address or data flops clear, and the core receives a fresh request
@@ -221,5 +223,6 @@ their make target. A case that no run or check covers yet says so.
      - An LL is issued only when the agent has no outstanding request to the word, and then nothing but
        the SC goes to that word until the SC's response has arrived.
      - ``review`` (the fabric performs each agent's own requests in any order around its LL/SC, and the
-       run must pass), model test ``test_own_write_between_load_exclusive_and_store_conditional``. Link
-       messages model: not yet covered
+       run must pass), model test ``test_own_write_between_load_exclusive_and_store_conditional``, link
+       model in ``make model`` (the variants that issue an LL with a request outstanding to its word, or
+       free the ORT entry at the SC's issue, stop)
