@@ -827,8 +827,8 @@ answers a credit within 3 cycles. A slower stop limits a link to 8 / (5 + s) res
 still above the 0.8 that depth 5 needs for any s up to 5.
 
 Lock rings. Each ring's queue takes at most two entries per cycle (its two banks) and writes one. The
-specification fixes the queue at two entries with a count of lost entries, and two entries are not a
-bound derived from a rate. Losses come with bursts, not with the average rate. With all 16 agents in
+queue is fixed at two entries with a count of lost entries, and two entries are not a bound derived
+from a rate. Losses come with bursts, not with the average rate. With all 16 agents in
 step on LL/SC, the bench saw 9 of 44 entries lost on ring 0 and 3 of 37 on ring 1. RING_LOST counts
 every loss, and the rings are a debug record only, so a loss never changes a word's sum, signature or
 compare.
