@@ -6,7 +6,7 @@ Ashbourne-AEX is the atomic-operation contention exerciser of the fabric-validat
 ASAP7 at 1.1 GHz as a top with four agent partitions and one checker partition.
 
 - The specification gives the design, its resets, function, hash, latency, derived sizes, floorplan,
-  clocking, power, test and port budgets.
+  clocking, power, test, port budgets, ECO readiness and the protocol models' results.
 - The interface description gives every port and register of the top and the partitions, the link
   protocol, the register access rules and the outcome wherever requests meet.
 - The design review lists the faults found in the plan, their fixes and the runs that cover them.
