@@ -13,9 +13,9 @@ LINEAR_HASHES = ("shift_add", "unversioned")
 
 
 def print_escape(trials, linear_trials, processes, seed):
-    print(f"ESCAPE RATES (seed {seed}; {trials} trials for the full hashes, {linear_trials} for the linear ones)")
-    header = f"{'case':20s} {'hash':16s} {'trials':>8s} {'escapes':>8s} {'rate':>9s}   low 8/12/16/20 bits"
-    print(header)
+    print(f"ESCAPE RATES (seed {seed}; {trials} trials for the full hashes, "
+          f"{linear_trials} for the linear ones)")
+    print(f"{'case':20s} {'hash':16s} {'trials':>8s} {'escapes':>8s} {'rate':>9s}   low 8/12/16/20 bits")
     for case in escape.CASES:
         for hash_name in FULL_HASHES + LINEAR_HASHES:
             count = trials if hash_name in FULL_HASHES else linear_trials
@@ -37,14 +37,16 @@ def print_throughput(cycles, seed):
         timing = throughput.Timing(round_trip=round_trip)
         for depth in (4, 5, 6):
             ideal = throughput.ideal_rate(depth, round_trip)
-            shallow = throughput.simulate(depth, timing, "uniform", BANK_QUEUE_DEPTH, cycles=cycles, seed=seed)
-            deep = throughput.simulate(depth, timing, "uniform", 8, cycles=cycles, seed=seed)
-            bank = throughput.simulate(depth, timing, "hot_bank", BANK_QUEUE_DEPTH, cycles=cycles, seed=seed)
-            word = throughput.simulate(depth, timing, "hot_word", BANK_QUEUE_DEPTH, cycles=cycles, seed=seed)
+            options = {"cycles": cycles, "seed": seed}
+            shallow = throughput.simulate(depth, timing, "uniform", BANK_QUEUE_DEPTH, **options)
+            deep = throughput.simulate(depth, timing, "uniform", 8, **options)
+            bank = throughput.simulate(depth, timing, "hot_bank", BANK_QUEUE_DEPTH, **options)
+            word = throughput.simulate(depth, timing, "hot_word", BANK_QUEUE_DEPTH, **options)
             marker = " <" if shallow.per_cycle < throughput.TARGET_PER_CYCLE else ""
             print(f"{depth:3d} {round_trip:4d} {ideal:6.3f} {shallow.per_cycle:10.3f} {deep.per_cycle:10.3f} "
                   f"{bank.per_cycle:8.3f} {word.per_cycle:8.3f} {shallow.giga_per_second:7.2f}{marker}")
-    print(f"target {throughput.TARGET_PER_CYCLE} per cycle; '<' marks a miss; ORT_DEPTH in the package is {ORT_DEPTH}")
+    print(f"target {throughput.TARGET_PER_CYCLE} per cycle; '<' marks a miss; "
+          f"ORT_DEPTH in the package is {ORT_DEPTH}")
     print()
 
 

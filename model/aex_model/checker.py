@@ -26,9 +26,6 @@ class Checker:
         self.retired = 0
         self.result = CompareResult()
 
-    def clear(self):
-        self.__init__(len(self.sums))
-
     def retire(self, completion):
         if completion.readback:
             self._compare(completion)

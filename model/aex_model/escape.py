@@ -95,7 +95,7 @@ class Case:
 
 
 CASES = (
-    Case("stale_value", "fetch-add returns the previous old value with the current version", case_stale_value),
+    Case("stale_value", "fetch-add returns the previous old value, current version", case_stale_value),
     Case("stale_response", "fetch-add returns the previous old value and version", case_stale_response),
     Case("random_old", "fetch-add returns a random wrong old value", case_random_old),
     Case("exchange_responses", "two swaps exchange their old values and versions", case_exchange_responses),

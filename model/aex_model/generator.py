@@ -107,7 +107,7 @@ class AgentSequence:
 
 
 def random_history(operations, agents=16, seed=1, word_mask=0x1FF, mix=DEFAULT_MIX):
-    # Agents take turns at random, the fabric performs each request at once, so the list is in the fabric's order
+    # Agents take turns at random and the fabric performs each request at once, in the fabric's order
     rng = random.Random(seed)
     sequences = [AgentSequence(agent, seed=rng.getrandbits(32) | 1, mix=mix, word_mask=word_mask)
                  for agent in range(agents)]

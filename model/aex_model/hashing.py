@@ -78,8 +78,6 @@ HASHES = {
     "unversioned": unversioned_hash,
 }
 
-DESIGN_HASH = "double_rotation"
-
 
 def design_hash(value, version):
     return double_rotation_hash(value, version)

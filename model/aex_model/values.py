@@ -57,7 +57,3 @@ def next_version(version):
 def longest_fetch_add_run():
     # Fetch-adds of the largest addend that keep the count field from carrying into the sequence
     return COUNT_MASK // MAX_ADDEND
-
-
-def longest_agent_write_run():
-    return SEQ_MASK

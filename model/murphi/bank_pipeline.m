@@ -204,13 +204,15 @@ begin
     if old_banks[b].b1.valid then
       entry := old_banks[b].queues[old_banks[b].b1.stream].slots[old_banks[b].b1.slot];
       assert entry.valid "granted slot read after it was emptied";
-      assert bank_of(entry.word) = b & row_of(entry.word) = old_banks[b].b1.row "granted slot overwritten before its read";
+      assert bank_of(entry.word) = b & row_of(entry.word) = old_banks[b].b1.row
+        "granted slot overwritten before its read";
       banks[b].b2.valid := true;
       banks[b].b2.row := old_banks[b].b1.row;
       banks[b].b2.word := entry.word;
       banks[b].b2.marked := entry.marked;
       banks[b].b2.stream := old_banks[b].b1.stream;
-      banks[b].b2.select_bypass := BYPASS_ENABLED & old_banks[b].b2.valid & old_banks[b].b2.row = old_banks[b].b1.row;
+      banks[b].b2.select_bypass := BYPASS_ENABLED & old_banks[b].b2.valid
+                                   & old_banks[b].b2.row = old_banks[b].b1.row;
       undefine banks[b].queues[old_banks[b].b1.stream].slots[old_banks[b].b1.slot];
       banks[b].queues[old_banks[b].b1.stream].slots[old_banks[b].b1.slot].valid := false;
     endif;
@@ -281,6 +283,7 @@ begin
     endif;
 
     -- STALL POINT: holds while its bank has no credit, else takes the next response
+    -- A bounded wait here is the deadlock check, because the clock rule is always enabled.
     if old_streams[s].stall.valid & !advance[s] then
       assert old_streams[s].stall_wait < STALL_LIMIT "completion stalled too long";
       streams[s].stall_wait := old_streams[s].stall_wait + 1;
@@ -366,7 +369,7 @@ ruleset first: choice_t; second: choice_t do
   end;
 end;
 
--- OWNERSHIP: a stream's credits, its completions in flight, its queue entries and pulses add up to the depth
+-- OWNERSHIP: credits, completions in flight, queue entries and pulses add up to the depth
 invariant "credits conserved"
   forall s: stream_t do forall b: bank_t do
     streams[s].credits[b] + in_flight(s, b) + banks[b].queues[s].count
@@ -379,6 +382,4 @@ invariant "sums complete when empty"
     banks[bank_of(w)].macro[row_of(w)] = expected_sum(w)
   end;
 
--- DEADLOCK: the queue heads are never passed over (above), and credits are conserved, so every
--- queue drains and returns its credits. The stall point is checked to wait a bounded time.
 

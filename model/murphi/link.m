@@ -641,8 +641,10 @@ invariant "response credits conserved"
 invariant "ORT entries match the stop's requests"
   (block_up & stop_up)
   -> forall a: agent_t do forall t: tag_t do
-       agents[a].ort[t].busy = (held[t][a].valid | exists i: index_t do
-         (i < waiting.fill) & waiting.slots[i].agent = a & waiting.slots[i].tag = t end
+       agents[a].ort[t].busy = (held[t][a].valid
          | exists i: index_t do
-         (i < wire.fill) & wire.slots[i].kind = RESPONSE & wire.slots[i].agent = a & wire.slots[i].tag = t end)
+             (i < waiting.fill) & waiting.slots[i].agent = a & waiting.slots[i].tag = t end
+         | exists i: index_t do
+             (i < wire.fill) & wire.slots[i].kind = RESPONSE
+             & wire.slots[i].agent = a & wire.slots[i].tag = t end)
      end end;
