@@ -60,9 +60,6 @@ module aex_tb;
   logic [ALL_CHAINS-1:0] scan_in = '0;
   logic [ALL_CHAINS-1:0] scan_out;
 
-  // The only slave on the bus drives HREADY
-  assign ahb_hready = ahb_hreadyout;
-
   aex_top dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -154,6 +151,7 @@ module aex_tb;
     .hburst   (ahb_hburst),
     .hprot    (ahb_hprot),
     .hwdata   (ahb_hwdata),
+    .hready   (ahb_hready),
     .hrdata   (ahb_hrdata),
     .hreadyout(ahb_hreadyout),
     .hresp    (ahb_hresp)
@@ -319,7 +317,7 @@ module aex_tb;
     task automatic ahb_post(input logic write, input logic [11:0] address, input logic [31:0] write_data,
                             input logic [2:0] size);
       ahb_expected_done = u_ahb.requests_done + 1;
-      u_ahb.post(write, address, write_data, size);
+      u_ahb.post(write, address, write_data, size, 0);
     endtask
 
     task automatic ahb_collect(output logic [31:0] read_data, output logic error, output logic aborted);
@@ -340,6 +338,17 @@ module aex_tb;
       end
       #(DRIVE_NS);
       ahb_post(write, address, write_data, size);
+      ahb_collect(read_data, error, aborted);
+    endtask
+
+    // Behind an access to another slave that holds HREADY low for the given cycles
+    task automatic reg_access_behind_other(input int waits, input logic write, input logic [11:0] address,
+                                           input logic [31:0] write_data, output logic [31:0] read_data,
+                                           output logic error, output logic aborted);
+      @(posedge ahb_hclk);
+      #(DRIVE_NS);
+      ahb_expected_done = u_ahb.requests_done + 1;
+      u_ahb.post(write, address, write_data, 3'd2, waits);
       ahb_collect(read_data, error, aborted);
     endtask
 
@@ -450,7 +459,7 @@ module aex_tb;
         cfg_mix[a] = mix;
         cfg_base_word[a] = base_word;
         cfg_mask[a] = mask;
-        cfg_seed[a] = random32() | 32'h1;
+        cfg_seed[a] = (random32() % 4 == 0) ? 32'h0 : random32();
       end
     endfunction
 
@@ -493,6 +502,7 @@ module aex_tb;
       u_scoreboard.begin_run(cfg_base);
       for (int a = 0; a < NUM_AGENTS; a++) begin
         u_scoreboard.set_op_count(a, cfg_op_count[a]);
+        u_scoreboard.set_generator(a, cfg_seed[a], cfg_mix[a], cfg_base_word[a], cfg_mask[a]);
       end
       u_trace.start_capture();
       tb_info($sformatf("run %0d starts", run_count));
@@ -748,8 +758,7 @@ module aex_tb;
           if (int'(entry[55:47]) != expected.word || int'(entry[46:43]) != expected.agent ||
               entry[42:40] != expected.opcode || entry[39] != expected.success || int'(entry[38:36]) != expected.tag ||
               entry[35:0] != expected.delta[35:0]) begin
-            tb_error($sformatf({"partition %0d ring entry %0d back reads word %0d agent %0d op %0d success %b tag %0d",
-                                " delta %h, expected word %0d agent %0d %s success %b tag %0d delta %h"}, p, j,
+            tb_error($sformatf("partition %0d ring entry %0d back reads word %0d agent %0d op %0d success %b tag %0d delta %h, expected word %0d agent %0d %s success %b tag %0d delta %h", p, j,
                                entry[55:47], entry[46:43], entry[42:40], entry[39], entry[38:36], entry[35:0],
                                expected.word, expected.agent, opcode_name(expected.opcode), expected.success,
                                expected.tag, expected.delta[35:0]));
@@ -1001,9 +1010,25 @@ module aex_tb;
       reg_expect(REG_TRACE_CONTROL, 32'h0000_00FF, "TRACE_CONTROL all ones");
       reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
       reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE all ones");
-      reg_write(agent_register(7, AGENT_OP_COUNT), 32'h1234_5678);
-      reg_expect(agent_register(7, AGENT_OP_COUNT), 32'h1234_5678, "OP_COUNT of agent 7");
-      reg_write(agent_register(7, AGENT_OP_COUNT), 32'h0);
+      // every agent's configuration, and the ring indices, written and read back
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        logic [31:0] pattern;
+        pattern = random32();
+        reg_write(agent_register(a, AGENT_OP_COUNT), pattern);
+        reg_write(agent_register(a, AGENT_MIX), ~pattern);
+        reg_write(agent_register(a, AGENT_WORDS), pattern ^ 32'h5A5A_A5A5);
+        reg_write(agent_register(a, AGENT_SEED), pattern + 32'h1234_5678);
+        reg_expect(agent_register(a, AGENT_OP_COUNT), pattern, $sformatf("OP_COUNT[%0d]", a));
+        reg_expect(agent_register(a, AGENT_MIX), ~pattern & 32'h00FF_FFFF, $sformatf("MIX[%0d]", a));
+        reg_expect(agent_register(a, AGENT_WORDS), (pattern ^ 32'h5A5A_A5A5) & 32'h01FF_01FF, $sformatf("WORDS[%0d]", a));
+        reg_expect(agent_register(a, AGENT_SEED), pattern + 32'h1234_5678, $sformatf("SEED[%0d]", a));
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_write(partition_register(p, PART_RING_INDEX), 32'hFFFF_FF00 | 32'(p * 37 + 5));
+        reg_expect(partition_register(p, PART_RING_INDEX), 32'(p * 37 + 5), $sformatf("RING_INDEX of partition %0d", p));
+      end
+      reg_write(REG_LOCK_RING_INDEX, 32'hFFFF_FFFF);
+      reg_expect(REG_LOCK_RING_INDEX, 32'h0000_01FF, "lock RING_INDEX all ones");
       config_cache.delete();
 
       // unmapped blocks read zero and ignore writes
@@ -1026,6 +1051,21 @@ module aex_tb;
         tb_error("byte read was not answered ERROR");
       end
       reg_expect(REG_BASE_LO, 32'hFFFF_FFF8, "BASE_LO after a halfword write");
+
+      // an address phase that waits for HREADY behind another slave's wait states
+      for (int waits = 1; waits <= 4; waits++) begin
+        logic [31:0] value;
+        value = random32() & 32'hFFFF_FFF8;
+        reg_access_behind_other(waits, 1'b1, REG_BASE_LO, value, data, error, aborted);
+        if (error || aborted) begin
+          tb_error("write behind another slave's wait states was not answered OKAY");
+        end
+        reg_access_behind_other(waits, 1'b0, REG_BASE_LO, 32'h0, data, error, aborted);
+        if (error || aborted || data !== value) begin
+          tb_error($sformatf("BASE_LO read behind another slave gave %h, written %h", data, value));
+        end
+      end
+      reg_write(REG_BASE_LO, 32'hFFFF_FFF8);
     endtask
 
     // Accesses that a run in progress must refuse, and reads it must allow
@@ -1331,6 +1371,7 @@ module aex_tb;
                                       SLOT_CAS, SLOT_FETCH_ADD, SLOT_FETCH_ADD), 100, 9'h007);
       cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
+      cfg_trace_mode = 3;
       u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 20, int'(OP_FETCH_ADD));
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
       expect_injected(FAULT_FETCH_ADD_OLD, 1);
@@ -1351,6 +1392,7 @@ module aex_tb;
                                       SLOT_LL_SC, SLOT_LL_SC), 400, 9'h001);
       cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
+      cfg_trace_mode = 3;
       u_fabric.arm_fault(FAULT_SC_SUCCESS, 1, -1, -1, 1, int'(OP_STORE_COND));
       run_and_check(-1, 20000);
       expect_injected(FAULT_SC_SUCCESS, 1);
@@ -1362,6 +1404,7 @@ module aex_tb;
       config_reset();
       config_agents(0, 15, 10, mix_all(SLOT_SWAP), 450, 9'h001);
       u_fabric.disarm_faults();
+      cfg_trace_mode = 3;
       u_fabric.arm_fault(FAULT_SWAP_EXCHANGE, 1, -1, -1, 1, int'(OP_SWAP));
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
       expect_injected(FAULT_SWAP_EXCHANGE, 1);

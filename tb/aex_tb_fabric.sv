@@ -614,8 +614,11 @@ module aex_tb_fabric (
         end
       end
 
-      // response credits from the block
+      // response credits from the block, never while its link is down
       for (int n = 0; n < LINKS; n++) begin
+        if (link_up[n] !== 1'b1 && rsp_credit[n] !== 1'b0) begin
+          tb_error($sformatf("mesh%0d_rsp_credit is %b while mesh%0d_link_up is %b", n, rsp_credit[n], n, link_up[n]));
+        end
         if (link_seen_up[n] && rsp_credit[n] === 1'b1) begin
           response_credits[n]++;
           if (response_credits[n] > response_credit_limit) begin

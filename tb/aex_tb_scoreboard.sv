@@ -35,6 +35,26 @@ module aex_tb_scoreboard (
   logic [63:0] ort_compare[NUM_AGENTS][8];
   int ort_kind[NUM_AGENTS][8];
 
+  // OPERATION GENERATORS
+  // Galois LFSR shifting towards bit 0, x^32 + x^22 + x^2 + x + 1
+  localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
+
+  // A word whose LL/SC pair ended at the port this recently may still hold back a draw:
+  // under contention the agent takes its responses from the buffer long after.
+  localparam int PAIR_WINDOW = 256;
+
+  // The agent drops a draw that its LL/SC rules or its CAS table hold back, one per
+  // cycle while they do, so a request can stand many draws further on.
+  localparam int MAX_SKIPPED_DRAWS = 256;
+
+  logic [31:0] lfsr[NUM_AGENTS];
+  logic [23:0] generator_mix[NUM_AGENTS];
+  int generator_base[NUM_AGENTS];
+  int generator_mask[NUM_AGENTS];
+  logic left_values[NUM_AGENTS][logic [72:0]];
+  int draws[NUM_AGENTS];
+  int unsigned pair_seen[NUM_AGENTS][int];
+
   // AGENT STATE
   int op_count[NUM_AGENTS];
   logic [34:0] next_sequence[NUM_AGENTS];
@@ -180,6 +200,106 @@ module aex_tb_scoreboard (
     op_count[agent] = count;
   endfunction
 
+  // CLEAR loads each LFSR and empties each CAS table
+  function automatic void set_generator(input int agent, input logic [31:0] seed, input logic [23:0] mix,
+                                        input int base, input int mask);
+    lfsr[agent] = (seed != 32'h0) ? seed : {28'h9E3779B, 4'(agent)};
+    generator_mix[agent] = mix;
+    generator_base[agent] = base;
+    generator_mask[agent] = mask;
+    left_values[agent].delete();
+    draws[agent] = 0;
+    pair_seen[agent].delete();
+  endfunction
+
+  function automatic logic [31:0] lfsr_advance(input logic [31:0] state);
+    logic [31:0] next;
+    next = state;
+    repeat (32) begin
+      next = next[0] ? ({1'b0, next[31:1]} ^ LFSR_TAPS) : {1'b0, next[31:1]};
+    end
+    return next;
+  endfunction
+
+  function automatic logic [2:0] drawn_opcode(input int g, input logic [31:0] state);
+    case (generator_mix[g][3 * int'(state[2:0]) +: 3])
+      SLOT_SWAP: return OP_SWAP;
+      SLOT_CAS: return OP_CAS;
+      SLOT_LL_SC: return OP_LOAD_EXCL;
+      SLOT_LOAD: return OP_LOAD;
+      default: return OP_FETCH_ADD;
+    endcase
+  endfunction
+
+  function automatic int drawn_word_of(input int g, input logic [31:0] state);
+    return (generator_base[g] + (int'(state[11:3]) & generator_mask[g])) % NUM_WORDS;
+  endfunction
+
+  // Any LL or CAS may be dropped, and anything for a word whose pair was open lately
+  function automatic logic may_skip(input int g, input logic [31:0] state);
+    logic [2:0] opcode;
+    int w;
+    opcode = drawn_opcode(g, state);
+    w = drawn_word_of(g, state);
+    if (opcode == OP_LOAD_EXCL || opcode == OP_CAS) begin
+      return 1'b1;
+    end
+    if (ll_state[g] != LL_NONE && ll_word[g] == w) begin
+      return 1'b1;
+    end
+    return pair_seen[g].exists(w) && pair_seen[g][w] + PAIR_WINDOW >= edge_now;
+  endfunction
+
+  // A CAS compares its drawn word's initial value, from an empty entry, or a value that
+  // one of the agent's own responses in this run left in its word.
+  function automatic logic cas_fits(input int g, input int drawn_word, input int w, input logic [63:0] compare);
+    if (w == drawn_word && compare == initial_value(drawn_word)) begin
+      return 1'b1;
+    end
+    return left_values[g].exists({9'(w), compare});
+  endfunction
+
+  function automatic logic draw_fits(input int g, input logic [31:0] state, input logic [2:0] opcode, input int w,
+                                     input logic [63:0] operand);
+    logic [7:0] addend;
+    addend = (state[19:12] == 8'd0) ? 8'd1 : state[19:12];
+    if (opcode != drawn_opcode(g, state)) begin
+      return 1'b0;
+    end
+    if (opcode == OP_CAS) begin
+      return 1'b1;
+    end
+    return w == drawn_word_of(g, state) && (opcode != OP_FETCH_ADD || operand == 64'(addend));
+  endfunction
+
+  // Each request but an SC is one of the agent's draws
+  function automatic void check_draw(input int g, input logic [2:0] opcode, input int w, input logic [63:0] operand,
+                                     input logic [63:0] compare);
+    logic [31:0] state;
+    logic fits;
+    int skipped;
+    state = lfsr[g];
+    skipped = 0;
+    fits = draw_fits(g, state, opcode, w, operand) &&
+           (opcode != OP_CAS || cas_fits(g, drawn_word_of(g, state), w, compare));
+    while (!fits && skipped < MAX_SKIPPED_DRAWS && may_skip(g, state)) begin
+      state = lfsr_advance(state);
+      skipped++;
+      fits = draw_fits(g, state, opcode, w, operand) &&
+             (opcode != OP_CAS || cas_fits(g, drawn_word_of(g, state), w, compare));
+    end
+    draws[g] += skipped + 1;
+    if (!fits) begin
+      tb_error($sformatf("agent %0d issued a %s to word %0d (operand %h, compare %h), draw %0d is a %s to word %0d adding %0d", g, opcode_name(opcode), w, operand, compare, draws[g], opcode_name(drawn_opcode(g, state)), drawn_word_of(g, state), (state[19:12] == 8'd0) ? 8'd1 : state[19:12]));
+      return;
+    end
+    lfsr[g] = lfsr_advance(state);
+  endfunction
+
+  function automatic void note_table(input int g, input int w, input logic [63:0] value);
+    left_values[g][{9'(w), value}] = 1'b1;
+  endfunction
+
   function automatic void stop_tracking();
     tracking = 1'b0;
   endfunction
@@ -312,6 +432,7 @@ module aex_tb_scoreboard (
         run_outstanding--;
         if (entry.opcode == OP_LOAD_EXCL || entry.opcode == OP_STORE_COND) begin
           ll_state[g] = LL_NONE;
+          pair_seen[g][w] = edge_now;
         end
       end else if (ort_kind[g][t] == KIND_INIT) begin
         init_answered++;
@@ -340,6 +461,7 @@ module aex_tb_scoreboard (
         run_completions[g]++;
         run_outstanding--;
         last_run_response_edge = edge_now;
+        note_table(g, w, table_value_of(entry.opcode, status, old_value, ort_operand[g][t], ort_compare[g][t]));
         case (entry.opcode)
           OP_FETCH_ADD: begin
             new_value = old_value + ort_operand[g][t];
@@ -388,6 +510,7 @@ module aex_tb_scoreboard (
               failed[g]++;
             end
             ll_state[g] = LL_NONE;
+            pair_seen[g][w] = edge_now;
           end
           default: begin
           end
@@ -397,6 +520,19 @@ module aex_tb_scoreboard (
       end
     endcase
     completion_log[n].push_back(entry);
+  endfunction
+
+  // The value that a response left in its word
+  function automatic logic [63:0] table_value_of(input logic [2:0] opcode, input logic [1:0] status,
+                                                 input logic [63:0] old_value, input logic [63:0] operand,
+                                                 input logic [63:0] compare);
+    case (opcode)
+      OP_FETCH_ADD: return (status == STATUS_OK) ? old_value + operand : old_value;
+      OP_SWAP: return (status == STATUS_OK) ? operand : old_value;
+      OP_CAS: return (old_value == compare) ? operand : old_value;
+      OP_STORE_COND: return (status == STATUS_OK) ? operand : old_value;
+      default: return old_value;
+    endcase
   endfunction
 
   // REQUESTS
@@ -475,6 +611,9 @@ module aex_tb_scoreboard (
         tb_error($sformatf("agent %0d issues request %0d, a %s, with OP_COUNT %0d", g, run_requests[g],
                            opcode_name(opcode), op_count[g]));
       end
+      if (opcode != OP_STORE_COND) begin
+        check_draw(g, opcode, w, operand, compare);
+      end
       check_reservation_rule(n, g, opcode, w);
       if (opcode == OP_SWAP || opcode == OP_CAS || opcode == OP_STORE_COND) begin
         if (operand[63:59] != 5'(g) || operand[23:0] != 24'd0 || operand[58:24] != next_sequence[g]) begin
@@ -524,6 +663,7 @@ module aex_tb_scoreboard (
         end
         ll_state[g] = LL_ISSUED;
         ll_word[g] = w;
+        pair_seen[g][w] = edge_now;
       end
       OP_STORE_COND: begin
         if (ll_state[g] != LL_HELD || ll_word[g] != w) begin
