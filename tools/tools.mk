@@ -19,3 +19,10 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 # EQUIVALENCE
 # $(call prove_equivalent,TOP,NETLIST,FILE_LIST,STAGES_DIR,WORK_DIR)
 prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# LAYOUT HOOKS
+# laypnr's own options and steps, which the layout settings in flow/ name only by these
+# variables. Its tree builder spends skew on timing unless -max_skew bounds it, and the
+# settings give each level's limit after this option.
+export CTS_SKEW_LIMIT_OPTION := -max_skew
+export POST_DETAIL_ROUTE_TCL := $(CURDIR)/tools/route_repair.tcl
