@@ -7,9 +7,9 @@ CPUS ?= 0-7
 THREADS ?= 8
 PIN := taskset -c $(CPUS)
 
-.PHONY: all synth floorplan place ci-flow eqcheck FORCE
+.PHONY: all ci-flow eqcheck FORCE
 .SECONDARY:
-all: place
+all: final
 
 # SOURCES
 COMMON_RTL := rtl/aex_pkg.sv $(sort $(wildcard rtl/common/*.sv))
@@ -37,19 +37,26 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 # PARTITION VIEWS
-# The top reads each partition as a block, by its LEF and one timing view a corner, each
-# corner written in a session of its own. The views take the level's func constraints, so
-# that scan paths leave no arcs, less set_driving_cell, which would be counted into every arc.
-VIEW_SOURCE := 3_6_place_repair_timing
-partition_views = $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib
+# The top reads each partition as a hardened block, by the LEF, GDS and timing views written
+# from its routed layout into its final folder. Each timing view is written in a session with
+# one corner loaded, from the level's func constraints less set_driving_cell, which would be
+# counted into every arc. The func mode leaves scan paths without arcs.
+final = $(BUILD)/$(1)/final
+VIEW_CORNERS := slow fast typical
+partition_views = $(call final,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call final,$(1))/$(1)_$(corner).lib)
 aex_top_VIEWS := $(foreach partition,$(PARTITIONS),$(call partition_views,$(partition)))
-aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call results,$(partition))/$(partition)_slow.lib)
+aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition)_slow.lib)
 
-$(BUILD)/%/views.done: $(BUILD)/%/place.done constraints/%.sdc
-	grep -v '^set_driving_cell' constraints/$*.sdc > $(call results,$*)/$(VIEW_SOURCE).sdc
-	SIGNOFF_MODE=func $(call flow,$*,do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=slow)
-	SIGNOFF_MODE=func $(call flow,$*,do-generate_abstract ABSTRACT_SOURCE=$(VIEW_SOURCE) CORNERS=fast)
+$(BUILD)/%/views.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_views.tcl
+	grep -v '^set_driving_cell' constraints/$*.sdc > $(call final,$*)/$*_views.sdc
+	$(call write_view,$*,slow)
+	$(call write_view,$*,fast)
+	$(call write_view,$*,typical)
 	touch $@
+
+write_view = SIGNOFF_MODE=func $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+  CORNERS=$(2) VIEW_SDC=$(abspath $(call final,$(1)))/$(1)_views.sdc VIEW_DIR=$(abspath $(call final,$(1))) \
+  RUN_LOG_NAME_STEM=7_views_$(2)) > $(BUILD)/$(1)/views_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1)
 
 # SYNTHESIS
 $(BUILD)/aex_top/synth.stamp: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views.done)
@@ -87,20 +94,125 @@ PLACE_INPUTS = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floor
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.done FORCE
 	$(call stamp,$(call PLACE_INPUTS,$*))
 
-$(BUILD)/%/place.done: $(BUILD)/%/place.stamp flow/common/report_stage.tcl
+$(BUILD)/%/place.done: $(BUILD)/%/place.stamp
 	$(call flow,$*,do-place do-3_6_place_repair_timing)
-	$(call flow,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl REPORT_STAGE=3_6_place_repair_timing RUN_LOG_NAME_STEM=3_7_report)
 	touch $@
 
+# STAGE REPORTS
+# Each stage's report times its saved database at both corners in func mode, and is written
+# again when the stage or the report script changes.
+report_stage = $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=$(3))
+
+$(BUILD)/%/place.report: $(BUILD)/%/place.done flow/common/report_stage.tcl
+	$(call report_stage,$*,3_6_place_repair_timing,3_7_report)
+	touch $@
+
+$(BUILD)/%/cts.report: $(BUILD)/%/cts.done flow/common/report_stage.tcl
+	$(call report_stage,$*,4_cts,4_2_report)
+	touch $@
+
+$(BUILD)/%/grt.report: $(BUILD)/%/grt.done flow/common/report_stage.tcl
+	$(call report_stage,$*,5_1_grt,5_1_report)
+	touch $@
+
+$(BUILD)/%/route.report: $(BUILD)/%/route.done flow/common/report_stage.tcl
+	$(call report_stage,$*,5_route,5_4_report)
+	touch $@
+
+$(BUILD)/%/final.report: $(BUILD)/%/final.done flow/common/report_stage.tcl
+	$(call report_stage,$*,6_final,6_2_report)
+	touch $@
+
+# CLOCK TREE
+# The tree is built on the repaired placement, which the flow reads as 3_place.
+CTS_INPUTS = $(call results,$(1))/3_6_place_repair_timing.odb flow/common/settings.mk tools/tools.mk \
+  flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/$(1)/config.mk constraints/$(1).sdc
+
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.done FORCE
+	$(call stamp,$(call CTS_INPUTS,$*))
+
+$(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp
+	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
+	$(call flow,$*,do-cts)
+	touch $@
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(call results,$(1))/4_cts.odb flow/common/settings.mk flow/$(1)/config.mk
+
+$(BUILD)/%/grt.stamp: $(BUILD)/%/cts.done FORCE
+	$(call stamp,$(call GRT_INPUTS,$*))
+
+$(BUILD)/%/grt.done: $(BUILD)/%/grt.stamp
+	$(call flow,$*,do-grt)
+	touch $@
+
+# DETAILED ROUTE
+ROUTE_INPUTS = $(call results,$(1))/5_1_grt.odb flow/common/settings.mk tools/tools.mk tools/route_repair.tcl \
+  flow/$(1)/config.mk
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/grt.done FORCE
+	$(call stamp,$(call ROUTE_INPUTS,$*))
+
+$(BUILD)/%/route.done: $(BUILD)/%/route.stamp
+	$(call flow,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# FINISH
+# The final DEF is written from the final database before extraction. The level's final
+# folder holds what sign-off and the top read.
+FINAL_INPUTS = $(call results,$(1))/5_route.odb flow/common/settings.mk flow/$(1)/config.mk
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.done FORCE
+	$(call stamp,$(call FINAL_INPUTS,$*))
+
+$(BUILD)/%/final.done: $(BUILD)/%/final.stamp
+	$(call flow,$*,do-finish)
+	$(call flow,$*,do-gds)
+	@mkdir -p $(call final,$*)
+	cp $(call results,$*)/6_final.def $(call final,$*)/$*.def
+	cp $(call results,$*)/6_final.gds $(call final,$*)/$*.gds
+	cp $(call results,$*)/6_final.v $(call final,$*)/$*.v
+	cp $(call results,$*)/6_final.spef $(call final,$*)/$*.spef
+	touch $@
+
+# HAND-OFF
+# GDS, netlist, SPEF and constraints of every level, and LEF and timing views of the partitions.
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views.done)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	@for partition in $(PARTITIONS); do \
+	  cp $(BUILD)/$$partition/final/$$partition.lef $(BUILD)/$$partition/final/$${partition}_*.lib $(HANDOFF)/$$partition/; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# PICTURES
+# A picture of each level's final layout for the documents, drawn from its DEF.
+doc/images/%.png: $(BUILD)/%/final.done flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call final,$*)/$*.def PICTURE_IMAGE=$@ \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter aex_top,$*),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))" \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
 # LEVEL TARGETS
+STAGES := synth floorplan place cts grt route final
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/netlist.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan.done))
-$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place.done))
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+$(foreach stage,$(filter-out synth floorplan,$(STAGES)),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).report)))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(foreach stage,place cts grt route,$(BUILD)/$(level)/$(stage).report)))
+$(foreach level,$(LEVELS),$(eval gds-$(level): final-$(level)))
+$(foreach partition,$(PARTITIONS),$(eval views-$(partition): $(BUILD)/$(partition)/views.done))
+.PHONY: handoff pictures $(foreach stage,$(STAGES) gds,$(foreach level,$(LEVELS),$(stage)-$(level))) $(foreach partition,$(PARTITIONS),views-$(partition))
 
-synth: $(foreach level,$(LEVELS),synth-$(level))
-floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
-place: $(foreach level,$(LEVELS),place-$(level))
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+.PHONY: $(STAGES)
 
 # CI FLOW
 # The checker is placed, then held to its constraints, macros and supplies.

@@ -52,15 +52,16 @@ set_load 4 [all_outputs]
 # Every budget counts from the mean clock arrival at this level's registers. The shift
 # mode gives each port 30% of its period.
 set core [at_mean_arrival core_clk]
-set budget [dict create link 382 stream 680 credit 640 control 382 trace 409 scan 382]
+set budget [dict create link 382 stream 680 credit 640 control 382 trace 409 scan 382 scan_out 382]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
   }
 }
 if {$mode eq "flow"} {
-  # With scan_en free, the flow times scan_en through the scan enable tree and the scan
-  # output gates within one functional period. Those paths exist only in shift mode.
+  # With scan_en free, the flow times scan_en through the scan enable tree within one
+  # functional period, a path that exists only in shift mode, so the scan inputs take no
+  # budget here. The scan outputs keep the func budget, their tightest.
   dict set budget scan 0
 }
 
@@ -100,5 +101,5 @@ set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max [dict get $budget scan] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
+set_output_delay {*}$core -max [dict get $budget scan_out] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs

@@ -15,6 +15,10 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/aex_checker/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aex_checker/macros.tcl
 export PDN_TCL = $(FLOW_COMMON)/pdn_partition.tcl
 
+# CLOCK TREE
+# The partition's share of the core clock's skew is 30 ps, and the tree is held 5 ps inside it.
+export CLOCK_SKEW_LIMIT = 25
+
 # LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

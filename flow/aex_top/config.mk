@@ -7,12 +7,14 @@ export DESIGN_NAME = aex_top
 export DESIGN_NICKNAME = aex_top
 
 # PARTITIONS
-# Each partition enters as a hardened block, by the views written from its own layout,
-# one corner a session.
-PARTITION_VIEWS = $(realpath $(FLOW_DIR)/..)/build/$(1)/results/asap7/$(1)/base/$(1)
+# Each partition enters as a hardened block, by the LEF, GDS and timing views written from
+# its routed layout, one corner a session.
+PARTITION_VIEWS = $(realpath $(FLOW_DIR)/..)/build/$(1)/final/$(1)
 export MACRO_LEF_FILES = $(call PARTITION_VIEWS,aex_agent).lef $(call PARTITION_VIEWS,aex_checker).lef
+export ADDITIONAL_GDS = $(call PARTITION_VIEWS,aex_agent).gds $(call PARTITION_VIEWS,aex_checker).gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_slow.lib $(call PARTITION_VIEWS,aex_checker)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_fast.lib $(call PARTITION_VIEWS,aex_checker)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_typical.lib $(call PARTITION_VIEWS,aex_checker)_typical.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN

@@ -1,13 +1,28 @@
 # STAGE TIMING REPORT
 # Times a saved stage at both corners in func mode: the level's own constraints with scan
-# shift off, rather than the flow's, which leave scan_en free.
+# shift off, rather than the flow's, which leave scan_en free. Wires are estimated from the
+# placement up to the clock tree, taken from the global routes, and extracted once routed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+set stage [scan $::env(REPORT_STAGE) %d]
+set ::clock_tree_built [expr {$stage >= 4}]
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match 5_1_* $::env(REPORT_STAGE)]} {
+  estimate_parasitics -global_routing
+} elseif {$stage >= 5} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  if {$stage == 4} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
 
 set report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_timing.rpt
 set summary_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_summary.txt
@@ -15,7 +30,9 @@ set summary_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_summary.txt
 # PATHS
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner slow
+  report_checks -path_delay max -group_path_count 5 -digits 1 -corner fast
   report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast
+  report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   check_setup -verbose
 }
@@ -23,36 +40,44 @@ set channel [open $report_file w]
 puts $channel $paths
 close $channel
 
-# SUMMARY
+# CELLS AND AREA
+# Utilization counts cells, taps and macros over the core, without fill and decap.
 set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
+set tap_area 0.0
 set flops 0
 set gates 0
 set macros 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     incr macros
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isFiller] || [string match DECAP* $name] || [string match FILLER* $name]} {
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    set tap_area [expr {$tap_area + $area}]
     continue
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+  if {[string match SDFH* $name] || [string match DFF* $name]} {
     incr flops
   }
-  if {[string match ICG* [$master getName]]} {
+  if {[string match ICG* $name]} {
     incr gates
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
 set lines [list \
   "stage            $::env(REPORT_STAGE)" \
@@ -63,10 +88,34 @@ set lines [list \
   "macros           $macros" \
   "macro_area_um2   [format %.1f $macro_area]" \
   "core_area_um2    [format %.1f $core_area]" \
-  "utilization_pct  [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]" \
-  "setup_wns_ps     [format %.1f [worst_slack -max -corner slow]]" \
-  "setup_tns_ps     [format %.1f [total_negative_slack -max -corner slow]]" \
-  "hold_wns_ps      [format %.1f [worst_slack -min -corner fast]]"]
+  "utilization_pct  [format %.1f $utilization]"]
+
+# SLACK
+foreach corner {slow fast} {
+  lappend lines \
+    "setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]" \
+    "setup_tns_${corner}_ps [format %.1f [total_negative_slack -max -corner $corner]]" \
+    "hold_wns_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]" \
+    "hold_tns_${corner}_ps  [format %.1f [total_negative_slack -min -corner $corner]]"
+}
+
+# CLOCK ARRIVAL
+# Register clock pins only, each at the middle of its early and late arrival, as the port
+# budgets count them.
+if {$stage >= 4} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set times [dict values $pins]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend lines [format "clock_%s_%s_ps  latency %.1f to %.1f, mean %.1f, spread %.1f" \
+        $name $corner $low $high $mean [expr {$high - $low}]]
+    }
+  }
+}
+
 set channel [open $summary_file w]
 puts $channel [join $lines \n]
 close $channel
