@@ -16,7 +16,7 @@ const
   -- Variants that must fail, set by run.sh
   GRANT_BEFORE_OLD_DONE: false;
   LL_WITH_OUTSTANDING: false;
-  FREE_AT_SC_ISSUE: false;
+  RELEASE_WORD_AT_SC_ISSUE: false;
   MONITOR_KEEPS_OWN_RESERVATION: false;
   EARLY_LINK_UP: false;
 
@@ -300,7 +300,7 @@ end;
 function reserved_by_pair(a: agent_t; w: word_t): boolean;
 begin
   if agents[a].pair = PAIR_IDLE then return false; endif;
-  if FREE_AT_SC_ISSUE & agents[a].pair = PAIR_SC_ISSUED then return false; endif;
+  if RELEASE_WORD_AT_SC_ISSUE & agents[a].pair = PAIR_SC_ISSUED then return false; endif;
   return agents[a].reserved_word = w;
 end;
 

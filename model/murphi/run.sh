@@ -94,7 +94,7 @@ variant link link_early_up "request credits conserved" EARLY_LINK_UP=true
 variant link link_ll_overlap "successful SC returned another old value" \
   LL_WITH_OUTSTANDING=true MONITOR_KEEPS_OWN_RESERVATION=true
 variant link link_sc_overlap "successful SC returned another old value" \
-  FREE_AT_SC_ISSUE=true MONITOR_KEEPS_OWN_RESERVATION=true
+  RELEASE_WORD_AT_SC_ISSUE=true MONITOR_KEEPS_OWN_RESERVATION=true
 
 # BANK PIPELINE
 variant bank_pipeline bank_pipeline pass
