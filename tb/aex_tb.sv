@@ -635,6 +635,8 @@ module aex_tb;
         reg_expect(partition_register(p, PART_DROPPED), 32'(u_scoreboard.dropped[p]), $sformatf("DROPPED[%0d]", p));
       end
 
+        check_phase_cycles(cause, readback_complete);
+
       // stuck entry after a time limit
       reg_read(REG_STUCK, data);
       if (cause == CAUSE_DRAIN_TIMEOUT || cause == CAUSE_READBACK_TIMEOUT) begin
@@ -699,6 +701,47 @@ module aex_tb;
       u_scoreboard.stop_tracking();
       expected_stuck_agent = -1;
       expected_stuck_tag = -1;
+    endtask
+
+    // The phase counters against what the ports showed of each phase. A phase's
+    // conditions hold for 8 cycles and pass registered paths before it moves on, which
+    // the slack covers. A drain also waits for the banks to work off their queues, and a
+    // time-out takes a few cycles after its counter reaches the limit.
+    task automatic check_phase_cycles(input int cause, input logic readback_complete);
+      localparam int SLACK = 64;
+      logic [31:0] run_cycles;
+      logic [31:0] drain_cycles;
+      logic [31:0] readback_cycles;
+      int span;
+      reg_read(REG_RUN_CYCLES, run_cycles);
+      reg_read(REG_DRAIN_CYCLES, drain_cycles);
+      reg_read(REG_READBACK_CYCLES, readback_cycles);
+      if (u_scoreboard.run_total > 0) begin
+        span = int'(u_scoreboard.last_run_request_edge - u_scoreboard.first_run_request_edge);
+        if (run_cycles < 32'(span) || run_cycles > 32'(span + SLACK)) begin
+          tb_error($sformatf("RUN_CYCLES reads %0d, the requests of RUN spanned %0d cycles", run_cycles, span));
+        end
+      end
+      if (cause == CAUSE_DRAIN_TIMEOUT) begin
+        if (drain_cycles < cfg_drain_limit || drain_cycles > cfg_drain_limit + 8) begin
+          tb_error($sformatf("DRAIN_CYCLES reads %0d after a drain time-out at %0d", drain_cycles, cfg_drain_limit));
+        end
+      end else if (cause != CAUSE_ABORT && (drain_cycles < 8 || drain_cycles > 32'(4 * SLACK))) begin
+        tb_error($sformatf("DRAIN_CYCLES reads %0d", drain_cycles));
+      end
+      if (cause == CAUSE_READBACK_TIMEOUT) begin
+        if (readback_cycles < cfg_readback_limit || readback_cycles > cfg_readback_limit + 8) begin
+          tb_error($sformatf("READBACK_CYCLES reads %0d after a readback time-out at %0d", readback_cycles,
+                             cfg_readback_limit));
+        end
+      end else if (readback_complete) begin
+        span = int'(u_scoreboard.last_readback_response_edge - u_scoreboard.first_readback_request_edge);
+        if (readback_cycles < 32'(span) || readback_cycles > 32'(span + SLACK)) begin
+          tb_error($sformatf("READBACK_CYCLES reads %0d, the readback spanned %0d cycles", readback_cycles, span));
+        end
+      end else if (cause == CAUSE_DRAIN_TIMEOUT && readback_cycles != 32'h0) begin
+        tb_error($sformatf("READBACK_CYCLES reads %0d after a drain time-out", readback_cycles));
+      end
     endtask
 
     task automatic run_and_check(input int expected_cause, input int limit);
@@ -1372,9 +1415,11 @@ module aex_tb;
       cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
       cfg_trace_mode = 3;
-      u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 20, int'(OP_FETCH_ADD));
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 5, int'(OP_FETCH_ADD), b);
+      end
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
-      expect_injected(FAULT_FETCH_ADD_OLD, 1);
+      expect_injected(FAULT_FETCH_ADD_OLD, NUM_BANKS);
 
       // CAS status that disagrees with the old value
       config_reset();
@@ -1382,20 +1427,22 @@ module aex_tb;
                                       SLOT_SWAP, SLOT_CAS), 200, 9'h003);
       cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
-      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 10, int'(OP_CAS));
+      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 10, int'(OP_CAS), -1);
       run_and_check(CAUSE_AGENT_ERROR, 20000);
       expect_injected(FAULT_CAS_STATUS, 1);
 
       // SC that succeeds after another agent's write
       config_reset();
       config_agents(0, 15, 16, mix_of(SLOT_LL_SC, SLOT_SWAP, SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_SWAP,
-                                      SLOT_LL_SC, SLOT_LL_SC), 400, 9'h001);
+                                      SLOT_LL_SC, SLOT_LL_SC), 400, 9'h003);
       cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
       cfg_trace_mode = 3;
-      u_fabric.arm_fault(FAULT_SC_SUCCESS, 1, -1, -1, 1, int'(OP_STORE_COND));
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        u_fabric.arm_fault(FAULT_SC_SUCCESS, 1, -1, -1, 1, int'(OP_STORE_COND), b);
+      end
       run_and_check(-1, 20000);
-      expect_injected(FAULT_SC_SUCCESS, 1);
+      expect_injected(FAULT_SC_SUCCESS, NUM_BANKS);
       if (u_scoreboard.predicted_agent_errors == 0 && u_scoreboard.predicted_mismatches == 0) begin
         tb_error("the false SC success left no trace in the prediction");
       end
@@ -1405,7 +1452,7 @@ module aex_tb;
       config_agents(0, 15, 10, mix_all(SLOT_SWAP), 450, 9'h001);
       u_fabric.disarm_faults();
       cfg_trace_mode = 3;
-      u_fabric.arm_fault(FAULT_SWAP_EXCHANGE, 1, -1, -1, 1, int'(OP_SWAP));
+      u_fabric.arm_fault(FAULT_SWAP_EXCHANGE, 1, -1, -1, 1, int'(OP_SWAP), -1);
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
       expect_injected(FAULT_SWAP_EXCHANGE, 1);
 
@@ -1414,7 +1461,7 @@ module aex_tb;
       config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
       cfg_drain_limit = 32'd600;
       u_fabric.disarm_faults();
-      u_fabric.arm_fault(FAULT_DROP, 1, -1, 6, 10, int'(OP_FETCH_ADD));
+      u_fabric.arm_fault(FAULT_DROP, 1, -1, 6, 10, int'(OP_FETCH_ADD), -1);
       start_run();
       wait_done(20000);
       expect_injected(FAULT_DROP, 1);
@@ -1434,7 +1481,7 @@ module aex_tb;
       config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
       cfg_drain_limit = 32'd600;
       u_fabric.disarm_faults();
-      u_fabric.arm_fault(FAULT_TAG, 1, -1, 9, 10, int'(OP_FETCH_ADD));
+      u_fabric.arm_fault(FAULT_TAG, 1, -1, 9, 10, int'(OP_FETCH_ADD), -1);
       start_run();
       wait_done(20000);
       expect_injected(FAULT_TAG, 1);
@@ -1456,7 +1503,7 @@ module aex_tb;
       config_agents(0, 15, 6, MIX_WRITES, 0, 9'h1FF);
       cfg_readback_limit = 32'd800;
       u_fabric.disarm_faults();
-      u_fabric.arm_fault(FAULT_DROP, 1, 1, -1, 100, int'(OP_LOAD));
+      u_fabric.arm_fault(FAULT_DROP, 1, 1, -1, 100, int'(OP_LOAD), -1);
       start_run();
       wait_done(20000);
       expect_injected(FAULT_DROP, 1);
@@ -1502,8 +1549,8 @@ module aex_tb;
       config_agents(8, 8, 6, mix_all(SLOT_CAS), 0, 9'h1FF);
       cfg_trace_mode = 3;
       u_fabric.disarm_faults();
-      u_fabric.arm_fault(FAULT_CAS_COLLIDE, 2, -1, -1, 1, int'(OP_CAS));
-      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 5, int'(OP_CAS));
+      u_fabric.arm_fault(FAULT_CAS_COLLIDE, 2, -1, -1, 1, int'(OP_CAS), -1);
+      u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 5, int'(OP_CAS), -1);
       run_and_check(CAUSE_AGENT_ERROR, 20000);
       expect_injected(FAULT_CAS_COLLIDE, 2);
       expect_injected(FAULT_CAS_STATUS, 1);

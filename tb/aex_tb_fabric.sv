@@ -63,6 +63,7 @@ module aex_tb_fabric (
     int agent;
     int number;
     int opcode;
+    int bank;
     int seen;
   } fault_spec_t;
 
@@ -140,7 +141,7 @@ module aex_tb_fabric (
   endtask
 
   function automatic void arm_fault(input fault_kind_t kind, input int count, input int link, input int agent,
-                                    input int number, input int opcode);
+                                    input int number, input int opcode, input int bank);
     fault_spec_t spec;
     spec.kind = kind;
     spec.count = count;
@@ -148,6 +149,7 @@ module aex_tb_fabric (
     spec.agent = agent;
     spec.number = number;
     spec.opcode = opcode;
+    spec.bank = bank;
     spec.seen = 0;
     fault_specs.push_back(spec);
   endfunction
@@ -220,6 +222,7 @@ module aex_tb_fabric (
           (fault_specs[i].link < 0 || requests[id].link == fault_specs[i].link) &&
           (fault_specs[i].agent < 0 || requests[id].agent == fault_specs[i].agent) &&
           (fault_specs[i].opcode < 0 || int'(requests[id].opcode) == fault_specs[i].opcode) &&
+          (fault_specs[i].bank < 0 || requests[id].word % NUM_BANKS == fault_specs[i].bank) &&
           (i >= 8 || requests[id].eligible[i])) begin
         return i;
       end
@@ -319,7 +322,8 @@ module aex_tb_fabric (
     foreach (fault_specs[i]) begin
       if ((fault_specs[i].link < 0 || n == fault_specs[i].link) &&
           (fault_specs[i].agent < 0 || entry.agent == fault_specs[i].agent) &&
-          (fault_specs[i].opcode < 0 || int'(entry.opcode) == fault_specs[i].opcode)) begin
+          (fault_specs[i].opcode < 0 || int'(entry.opcode) == fault_specs[i].opcode) &&
+          (fault_specs[i].bank < 0 || entry.word % NUM_BANKS == fault_specs[i].bank)) begin
         fault_specs[i].seen++;
         if (i < 8 && fault_specs[i].seen >= fault_specs[i].number) begin
           entry.eligible[i] = 1'b1;

@@ -86,6 +86,9 @@ module aex_tb_scoreboard (
   logic readback_seen[NUM_WORDS];
   int unsigned last_run_response_edge;
   int unsigned first_run_request_edge;
+  int unsigned last_run_request_edge;
+  int unsigned first_readback_request_edge;
+  int unsigned last_readback_response_edge;
 
   // PER WORD
   logic [63:0] word_sum[NUM_WORDS];
@@ -180,6 +183,9 @@ module aex_tb_scoreboard (
     predicted_retired = 0;
     last_run_response_edge = 0;
     first_run_request_edge = 0;
+    last_run_request_edge = 0;
+    first_readback_request_edge = 0;
+    last_readback_response_edge = 0;
   endfunction
 
   // CONTROL FROM THE TEST
@@ -451,6 +457,7 @@ module aex_tb_scoreboard (
       KIND_READBACK: begin
         entry.readback = 1'b1;
         readback_answered++;
+        last_readback_response_edge = edge_now;
         readback_valid[w] = 1'b1;
         final_value[w] = old_value;
         final_version[w] = version;
@@ -581,6 +588,9 @@ module aex_tb_scoreboard (
       end
     end else if (opcode == OP_LOAD && run_requests[g] >= op_count[g]) begin
       kind = KIND_READBACK;
+      if (readback_issued == 0) begin
+        first_readback_request_edge = edge_now;
+      end
       readback_issued++;
       if ((n != 1 && n != 2) || w / 256 != n - 1 || w % NUM_BANKS != g % AGENTS_PER_PARTITION) begin
         tb_error($sformatf("agent %0d reads back word %0d on link %0d", g, w, n));
@@ -604,6 +614,7 @@ module aex_tb_scoreboard (
       if (run_total == 0) begin
         first_run_request_edge = edge_now;
       end
+      last_run_request_edge = edge_now;
       run_requests[g]++;
       run_total++;
       run_outstanding++;
