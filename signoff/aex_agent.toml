@@ -1,10 +1,13 @@
 include = "signoff/aex_agent.limits.toml"
 design = "designs/aex_agent.json"
 
+[vars]
+level = "build/aex_agent"
+
 [files]
-synth = "build/aex_agent/synth/netlist.v"
-def = "build/aex_agent/final/aex_agent.def"
-gds = "build/aex_agent/final/aex_agent.gds"
+synth = "$level/synth/netlist.v"
+def = "$level/final/aex_agent.def"
+gds = "$level/final/aex_agent.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,13 @@
 include = "signoff/aex_checker.limits.toml"
 design = "designs/aex_checker.json"
 
+[vars]
+level = "build/aex_checker"
+
 [files]
-synth = "build/aex_checker/synth/netlist.v"
-def = "build/aex_checker/final/aex_checker.def"
-gds = "build/aex_checker/final/aex_checker.gds"
+synth = "$level/synth/netlist.v"
+def = "$level/final/aex_checker.def"
+gds = "$level/final/aex_checker.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +60,14 @@ output_ns = [0.0, 0.68]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
 output_ns = [0.0, 0.409]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "the checker's only writable register, RING_INDEX, holds nine bits; the register bus is 32 bits wide at every block"
+
+[[allow]]
+what = "unread_input"
+names = ["trace_agent", "test_mode"]
+reason = "the checker traces bank retirements and its own errors, never one agent's issues; it has no asynchronous reset or test bypass for test_mode to select"

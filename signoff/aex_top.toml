@@ -2,10 +2,13 @@ include = "signoff/aex_top.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+level = "build/aex_top"
+
 [files]
-synth = "build/aex_top/synth/netlist.v"
-def = "build/aex_top/final/aex_top.def"
-gds = "build/aex_top/final/aex_top.gds"
+synth = "$level/synth/netlist.v"
+def = "$level/final/aex_top.def"
+gds = "$level/final/aex_top.gds"
 
 [[mode]]
 name = "func"
