@@ -3,6 +3,8 @@
 # scan targets on placed levels. `make test` is what CI runs.
 
 SIGNOFF_JOBS ?= 4
+
+$(shell mkdir -p $(BUILD))
 CI_STEPS := test-model signoff-function ci-flow eqcheck placed-defs check-floorplan signoff-early
 
 .PHONY: test test-model signoff-function signoff-early placed-defs check-floorplan model
@@ -21,10 +23,14 @@ model:
 # Lock, design description and bench at every level, and mutants from the bench's first pass.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 signoff-function:
-	@status=0; for level in $(LEVELS); do \
+	@pids=""; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff_ci/$$level.function || status=1; \
-	done; exit $$status
+	    --out $(BUILD)/signoff_ci/$$level.function > $(BUILD)/signoff_ci.$$level.function.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff_ci.$$level.function.log; done; \
+	exit $$status
 
 # PLACED DEF
 # Placed databases are read by other tools as DEF.
@@ -58,10 +64,17 @@ check-floorplan: placed-defs
 	exit $$status
 
 # EARLY SIGN-OFF
-# Constraints and taps on the placed partitions, constraints on the top's netlist.
-signoff-early: placed-defs $(BUILD)/aex_top/synth/netlist.v
+# Constraints and taps on the placed partitions, constraints on the top's netlist. CI
+# synthesizes the top with the partitions as black boxes alone, without their routed views.
+$(BUILD)/ci/aex_top/netlist.v: $(aex_top_RTL) constraints/aex_top.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(aex_top_RTL) > $(@D)/files.f
+	NUM_CORES=$(THREADS) SYNTH_EXTRA_LIBS= $(PIN) $(call synthesize,aex_top,constraints/aex_top.sdc,$(@D)/files.f,$(@D),$(aex_top_BLACK_BOXES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cp $(@D)/aex_top.v $@
+
+signoff-early: placed-defs $(BUILD)/ci/aex_top/netlist.v
 	@status=0; \
 	signoff run signoff/aex_checker.toml --early $(call placed_def,aex_checker) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_checker.early || status=1; \
 	signoff run signoff/aex_agent.toml --early $(call placed_def,aex_agent) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_agent.early || status=1; \
-	signoff run signoff/aex_top.toml --early $(BUILD)/aex_top/synth/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
+	signoff run signoff/aex_top.toml --early $(BUILD)/ci/aex_top/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
 	exit $$status

@@ -49,3 +49,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
+
+# PORT DRIVERS AND LOADS
+# Every port is taken as driven by a four-times buffer and loaded by 4 fF, as the
+# specification's port budget section assumes for the mesh stops, the funnel and the bus.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
