@@ -78,3 +78,26 @@ signoff-early: placed-defs $(BUILD)/ci/aex_top/netlist.v
 	signoff run signoff/aex_agent.toml --early $(call placed_def,aex_agent) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_agent.early || status=1; \
 	signoff run signoff/aex_top.toml --early $(BUILD)/ci/aex_top/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
 	exit $$status
+
+# ROUTED LEVELS
+# The same targets on each level's final layout, where routed utilization is judged.
+final_def = $(BUILD)/$(1)/final/$(1).def
+check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
+	@status=0; \
+	$(call check_floorplan,aex_checker,$(call final_def,aex_checker),,M6) || status=1; \
+	$(call check_floorplan,aex_agent,$(call final_def,aex_agent),,M6) || status=1; \
+	$(call check_floorplan,aex_top,$(call final_def,aex_top),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7) || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each, partitions
+# first, and the project's own checks. Runs outside CI; its failures are the next work.
+signoff: handoff pictures
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	exit $$status
+
+.PHONY: check-routed signoff

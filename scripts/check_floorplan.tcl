@@ -54,6 +54,27 @@ if {[dict exists $planned_utilization $level]} {
   }
 }
 
+# THRESHOLD MIX
+# SLVT may be at most 35% of a level's standard cells; fill, taps and macros aside.
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match "*FILL*" $name] || [string match "*TAP*" $name] || [string match "*DECAP*" $name]} {
+    continue
+  }
+  incr counted
+  if {[string match "*_ASAP7_75t_SL" $name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+note [format "SLVT %.1f%% of %d cells" $slvt_share $counted]
+if {$slvt_share > 35.0} {
+  fail [format "SLVT is %.1f%% of the cells, over 35%%" $slvt_share]
+}
+
 # MACROS AND KEEP-OUTS
 # A memory's pins (all on its master's west edge) face the logic: one in the west half is
 # mirrored (MY) so that they face east, one in the east half stands R0. The checker's lock
