@@ -56,3 +56,14 @@ input_ns = [0.0, 0.64]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
 output_ns = [0.0, 0.409]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rsp_data[0]", "rsp_data[1]", "rsp_data[2]"]
+reason = "the response's opcode echo is not kept: each completion takes the opcode from its own outstanding-request entry"
+
+[[allow]]
+what = "unread_input"
+names = ["trace_bank", "test_mode"]
+reason = "bank retirements are traced by the checker, not the agents; the partition has no asynchronous reset or test bypass for test_mode to select"
