@@ -74,7 +74,8 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/netlist.v constraints/$(1).sdc flow/outline.mk \
   flow/common/settings.mk flow/common/scan_swap.tcl flow/common/tapcell.tcl \
-  $(wildcard flow/common/pdn_*.tcl) flow/common/dont_use.tcl flow/common/link_window.tcl $(wildcard flow/$(1)/*)
+  $(wildcard flow/common/pdn_*.tcl) flow/common/dont_use.tcl flow/common/link_window.tcl flow/common/stream_pins.tcl \
+  $(wildcard flow/$(1)/*)
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth/netlist.v FORCE
 	$(call stamp,$(call FLOORPLAN_INPUTS,$*))

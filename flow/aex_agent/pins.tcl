@@ -14,11 +14,13 @@ set control_end [expr {$window_start - $clearance}]
 set clock_x [expr {$control_end / 2}]
 
 set_io_pin_constraint -pin_names [get_ports {link_up req_* rsp_*}] -region top:$window_start-$window_end
-set_io_pin_constraint -pin_names [get_ports {cmp_*}] -region right:1-30
 set_io_pin_constraint -pin_names [get_ports {core_clk}] -region top:[expr {$clock_x - 0.5}]-[expr {$clock_x + 0.5}]
 set_io_pin_constraint -pin_names [get_ports {core_rst_n part_id[*] run_phase[*] init_done run_done drained readback_done ort_busy[*] rb_* trace_* ev_*}] \
   -region top:$clearance-$control_end
 set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] \
   -region bottom:[expr {0.3 * $width}]-[expr {0.6 * $width}]
+
+source $::env(FLOW_COMMON)/stream_pins.tcl
+place_stream_pins cmp_ $width
 
 place_pins -hor_layers M4 -ver_layers M5

@@ -16,8 +16,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aex_checker/macros.tcl
 export PDN_TCL = $(FLOW_COMMON)/pdn_partition.tcl
 
 # CLOCK TREE
-# The partition's share of the core clock's skew is 30 ps, and the tree is held 5 ps inside it.
-export CLOCK_SKEW_LIMIT = 25
+# The partition's share of the core clock's skew is 30 ps. The tree is held to 15 ps, its
+# routing reserve included, which keeps the registers at the ports near the mean arrival
+# that the port budgets count from.
+export CLOCK_SKEW_LIMIT = 15
 
 # LAYERS
 export MIN_ROUTING_LAYER = M2

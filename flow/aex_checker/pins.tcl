@@ -6,10 +6,7 @@
 set width $::env(CHECKER_WIDTH)
 set height $::env(PARTITION_HEIGHT)
 set middle [expr {$width / 2}]
-set stream_rise 25.0
 
-set_io_pin_constraint -pin_names [get_ports {cmp1_*}] -region left:1-$stream_rise
-set_io_pin_constraint -pin_names [get_ports {cmp2_*}] -region right:1-$stream_rise
 set_io_pin_constraint -pin_names [get_ports {cmp0_*}] -region bottom:5-[expr {0.38 * $width}]
 set_io_pin_constraint -pin_names [get_ports {cmp3_*}] -region bottom:[expr {0.62 * $width}]-[expr {$width - 5}]
 set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] \
@@ -17,5 +14,9 @@ set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in[*] scan_o
 set_io_pin_constraint -pin_names [get_ports {core_clk}] -region top:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
 set_io_pin_constraint -pin_names [get_ports {core_rst_n run_phase[*] clear_done idle compare_* rb_* trace_* ev_*}] \
   -region top:[expr {$middle - 18}]-[expr {$middle + 18}]
+
+source $::env(FLOW_COMMON)/stream_pins.tcl
+place_stream_pins cmp1_ 0.0
+place_stream_pins cmp2_ $width
 
 place_pins -hor_layers M4 -ver_layers M5
