@@ -801,7 +801,8 @@ module aex_tb;
           if (int'(entry[55:47]) != expected.word || int'(entry[46:43]) != expected.agent ||
               entry[42:40] != expected.opcode || entry[39] != expected.success || int'(entry[38:36]) != expected.tag ||
               entry[35:0] != expected.delta[35:0]) begin
-            tb_error($sformatf("partition %0d ring entry %0d back reads word %0d agent %0d op %0d success %b tag %0d delta %h, expected word %0d agent %0d %s success %b tag %0d delta %h", p, j,
+            tb_error($sformatf("partition %0d ring entry %0d back reads word %0d agent %0d op %0d success %b tag %0d delta %h, expected word %0d agent %0d %s success %b tag %0d delta %h",
+                               p, j,
                                entry[55:47], entry[46:43], entry[42:40], entry[39], entry[38:36], entry[35:0],
                                expected.word, expected.agent, opcode_name(expected.opcode), expected.success,
                                expected.tag, expected.delta[35:0]));

@@ -296,7 +296,9 @@ module aex_tb_scoreboard (
     end
     draws[g] += skipped + 1;
     if (!fits) begin
-      tb_error($sformatf("agent %0d issued a %s to word %0d (operand %h, compare %h), draw %0d is a %s to word %0d adding %0d", g, opcode_name(opcode), w, operand, compare, draws[g], opcode_name(drawn_opcode(g, state)), drawn_word_of(g, state), (state[19:12] == 8'd0) ? 8'd1 : state[19:12]));
+      tb_error($sformatf("agent %0d issued a %s to word %0d (operand %h, compare %h), draw %0d is a %s to word %0d adding %0d",
+                         g, opcode_name(opcode), w, operand, compare, draws[g], opcode_name(drawn_opcode(g, state)),
+                         drawn_word_of(g, state), (state[19:12] == 8'd0) ? 8'd1 : state[19:12]));
       return;
     end
     lfsr[g] = lfsr_advance(state);

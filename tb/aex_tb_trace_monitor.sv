@@ -141,7 +141,8 @@ module aex_tb_trace_monitor (
       position[p]++;
       if (expected.word != word || expected.agent != agent || body[42:40] != expected.opcode ||
           body[39] != expected.success || body[38] != expected.readback || body[37:0] != expected.delta[37:0]) begin
-        tb_error($sformatf("bank %0d retirement %0d is word %0d agent %0d op %0d success %b readback %b delta %h, expected word %0d agent %0d %s success %b readback %b delta %h", bank, i, word, agent,
+        tb_error($sformatf("bank %0d retirement %0d is word %0d agent %0d op %0d success %b readback %b delta %h, expected word %0d agent %0d %s success %b readback %b delta %h",
+                           bank, i, word, agent,
                            body[42:40], body[39], body[38], body[37:0], expected.word, expected.agent,
                            opcode_name(expected.opcode), expected.success, expected.readback,
                            expected.delta[37:0]));
@@ -200,7 +201,8 @@ module aex_tb_trace_monitor (
       expected = issue_log[agent][matched];
       if (int'(body[55:52]) != agent || body[51:49] != expected.opcode || int'(body[48:46]) != expected.tag ||
           int'(body[45:37]) != expected.word || body[36:0] != expected.operand[36:0]) begin
-        tb_error($sformatf("agent %0d issue %0d traced as agent %0d op %0d tag %0d word %0d operand %h, the link carried %s tag %0d word %0d operand %h", agent, matched, body[55:52],
+        tb_error($sformatf("agent %0d issue %0d traced as agent %0d op %0d tag %0d word %0d operand %h, the link carried %s tag %0d word %0d operand %h",
+                           agent, matched, body[55:52],
                            body[51:49], body[48:46], body[45:37], body[36:0], opcode_name(expected.opcode),
                            expected.tag, expected.word, expected.operand[36:0]));
       end
@@ -279,7 +281,8 @@ module aex_tb_trace_monitor (
       end
     end
     if (agent_events + checker_events + lost + checker_lost != agent_error_log.size() + mismatches) begin
-      tb_error($sformatf("error trace: %0d agent and %0d checker events, %0d lost at the top and %0d in the checker; expected %0d agent errors and %0d mismatches", agent_events, checker_events,
+      tb_error($sformatf("error trace: %0d agent and %0d checker events, %0d lost at the top and %0d in the checker; expected %0d agent errors and %0d mismatches",
+                         agent_events, checker_events,
                          lost, checker_lost, agent_error_log.size(), mismatches));
     end
     if (gap_events > lost) begin
