@@ -277,11 +277,17 @@ module aex_tb;
   // LINKS SEEN DOWN SINCE THE LAST CORE RESET, AND THE EDGE THAT SAW THEM UP
   logic links_dropped = 1'b0;
   logic links_were_up = 1'b0;
+  logic links_were_down = 1'b0;
   int unsigned links_up_edge = 0;
+  int unsigned links_down_edge = 0;
   always @(posedge core_clk) begin
     if (mesh_link_up === 4'h0) begin
       links_dropped = 1'b1;
+      if (!links_were_down) begin
+        links_down_edge = edge_now;
+      end
     end
+    links_were_down = (mesh_link_up === 4'h0);
     if (mesh_link_up === 4'hF && !links_were_up) begin
       links_up_edge = edge_now;
     end
@@ -955,6 +961,9 @@ module aex_tb;
                            delay, release_edge, release_time, LINK_UP_EDGES, where));
       end
       tb_info($sformatf("links up %0d edges after the pin was sampled high (%s)", delay, where));
+      if (core_reset_done && links_up_edge - links_down_edge < 18) begin
+        tb_error($sformatf("links low for %0d cycles only (%s)", links_up_edge - links_down_edge, where));
+      end
       for (int n = 0; n < 4; n++) begin
         if (u_fabric.epoch[n] < link_epoch_before[n]) begin
           tb_error($sformatf("link %0d stayed up through the core reset (%s)", n, where));
@@ -2044,14 +2053,17 @@ module aex_tb;
       finish_run(CAUSE_ABORT);
       clean_run("after an abort");
 
-      // an agent's own requests performed in any order around its LL and SC
+      // an agent's own requests performed in any order around its LL and SC, with the
+      // fabric keeping a writer's own reservation
       u_fabric.reorder = 1'b1;
+      u_fabric.keep_own_reservation = 1'b1;
       config_reset();
       config_agents(0, 15, 30, mix_of(SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_SWAP, SLOT_LL_SC, SLOT_FETCH_ADD,
                                       SLOT_CAS, SLOT_LL_SC), 20, 9'h007);
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 30000);
       u_fabric.reorder = 1'b0;
+      u_fabric.keep_own_reservation = 1'b0;
 
       // drain time-out with old requests left: START blocked, then a core reset, and
       // the next run's initial stores wait for the old requests
@@ -2098,6 +2110,7 @@ module aex_tb;
         cfg_irq = 1'(random32());
         cfg_full_check = 1'b1;
         u_fabric.reorder = 1'(random32());
+        u_fabric.keep_own_reservation = 1'(random32());
         u_fabric.perform_delay = random_range(0, 19);
         u_fabric.request_credits = random_range(1, 8);
         u_fabric.credit_return_delay = random_range(1, 8);
@@ -2110,6 +2123,7 @@ module aex_tb;
         run_and_check(CAUSE_PASS, 60000);
       end
       u_fabric.reorder = 1'b0;
+      u_fabric.keep_own_reservation = 1'b0;
       u_fabric.perform_delay = 10;
       u_fabric.request_credits = 8;
       u_fabric.credit_return_delay = 2;

@@ -54,6 +54,7 @@ module aex_tb_fabric (
   int straggler_count = 0;
   int straggler_link = -1;
   int straggler_latency = 600;
+  logic keep_own_reservation = 1'b0;
 
   // FAULT ARMING
   typedef struct {
@@ -354,21 +355,24 @@ module aex_tb_fabric (
   endfunction
 
   // PERFORMING
-  function automatic void clear_reservations(input int word);
+  // A write clears every other agent's reservation on its word, and the writer's own
+  // unless the fabric keeps it
+  function automatic void clear_reservations(input int word, input int writer);
     for (int a = 0; a < NUM_AGENTS; a++) begin
-      if (reservation_valid[a] && reservation_word[a] == word) begin
+      if (reservation_valid[a] && reservation_word[a] == word && !(keep_own_reservation && a == writer)) begin
         reservation_valid[a] = 1'b0;
       end
     end
   endfunction
 
-  function automatic void write_word(input int word, input logic [63:0] value, input logic [19:0] version);
+  function automatic void write_word(input int word, input logic [63:0] value, input logic [19:0] version,
+                                     input int writer);
     previous_value[word] = memory_value[word];
     previous_version[word] = memory_version[word];
     previous_valid[word] = 1'b1;
     memory_value[word] = value;
     memory_version[word] = version;
-    clear_reservations(word);
+    clear_reservations(word, writer);
   endfunction
 
   function automatic void perform(input int id);
@@ -394,7 +398,7 @@ module aex_tb_fabric (
       OP_LOAD: begin
       end
       OP_STORE: begin
-        write_word(w, entry.operand, 20'h0);
+        write_word(w, entry.operand, 20'h0, entry.agent);
         previous_valid[w] = 1'b0;
         written = 1'b1;
         last_swap_id[w] = -1;
@@ -405,12 +409,12 @@ module aex_tb_fabric (
           entry.old_version = previous_version[w];
           note_fault(FAULT_FETCH_ADD_OLD, id, entry.tag);
         end
-        write_word(w, current + entry.operand, version + 20'h1);
+        write_word(w, current + entry.operand, version + 20'h1, entry.agent);
         written = 1'b1;
         last_swap_id[w] = -1;
       end
       OP_SWAP: begin
-        write_word(w, entry.operand, version + 20'h1);
+        write_word(w, entry.operand, version + 20'h1, entry.agent);
         written = 1'b1;
         other = last_swap_id[w];
         last_swap_id[w] = id;
@@ -429,7 +433,7 @@ module aex_tb_fabric (
       OP_CAS: begin
         success = (current == entry.compare);
         if (success) begin
-          write_word(w, entry.operand, version + 20'h1);
+          write_word(w, entry.operand, version + 20'h1, entry.agent);
           written = 1'b1;
           last_swap_id[w] = -1;
         end
@@ -458,7 +462,7 @@ module aex_tb_fabric (
         end
         reservation_valid[entry.agent] = 1'b0;
         if (success) begin
-          write_word(w, entry.operand, version + 20'h1);
+          write_word(w, entry.operand, version + 20'h1, entry.agent);
           written = 1'b1;
           last_swap_id[w] = -1;
         end
