@@ -8,7 +8,7 @@ module aex_tb;
 
   // Minimum reset lengths, in rising edges of each domain's own clock
   localparam int CORE_RESET_CYCLES = 3;
-  localparam int AHB_RESET_CYCLES = 3;
+  localparam int AHB_RESET_CYCLES = 4;
 
   // Pin sampled high to every link up
   localparam int LINK_UP_EDGES = 20;
