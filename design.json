@@ -59,7 +59,8 @@
       "+test=core_sweep",
       "+test=both_resets",
       "+test=review",
-      "+test=stress"
+      "+test=stress",
+      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",
