@@ -7,9 +7,11 @@ it. They worked concrete cases through it by reading and calculation and reporte
 they could show. A second review of the plan added five cases (S1 to S5). Every fix below is part of
 the Ashbourne-AEX specification.
 
-Bench runs are named as they are selected, by ``+test=NAME``, and the bench's test list holds eleven
-runs. Reference model tests are named by their test case (``make test-model``), and flow checks by
-their make target. A case that no run or check covers yet says so.
+Bench runs are named as they are selected, by ``+test=NAME``. The bench's test list holds twelve
+runs, the eleven tests and a second ``core_reset`` run from a random start state
+(``+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``), in which every register
+starts at a random value. Reference model tests are named by their test case (``make test-model``),
+and flow checks by their make target. A case that no run or check covers yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,10 @@ their make target. A case that no run or check covers yet says so.
        no credits while it is low and discards responses to older requests, both sides restart their
        credits when it rises, and a response naming an empty entry is dropped and counted.
      - ``core_reset`` (reset when idle and in every phase from CLEAR to DONE, each followed by a check
-       that every link drops and rises 20 edges after the pin is sampled high, then a clean run; reset
-       with old requests held in the fabric, then a run that must pass), ``stress`` (a core reset before
-       each of three runs with random credits, credit delays and reordering), link model in
+       that every link drops, stays low for at least 18 cycles and rises 20 edges after the pin is
+       sampled high, then a clean run; reset with old requests held in the fabric, then a run that must
+       pass), ``core_reset`` from a random start state (the same checks), ``stress`` (a core reset
+       before each of three runs with random credits, credit delays and reordering), link model in
        ``make model`` (no error with a core reset at any point, and the variant whose ``link_up`` rises
        early stops)
    * - R2
@@ -46,9 +49,8 @@ their make target. A case that no run or check covers yet says so.
        cycle just before and after each edge, a ring read cut in each cycle), ``core_reset`` (access
        during the reset and in the first cycle after), ``core_sweep`` (core reset in each core cycle
        across a transfer), ``both_resets`` (idle, in mid-traffic, in each cycle of a write, an access in
-       the first cycle after). The core reset runs at its 3-cycle minimum. The bench holds
-       ``ahb_hresetn`` low for 3 edges, under its 4-cycle minimum, so the AHB reset at its minimum
-       length is not yet covered
+       the first cycle after), ``core_reset`` from a random start state (the same accesses). The core
+       reset runs at its 3-cycle minimum and the AHB reset at its 4-cycle minimum
    * - R3
      - With every agent on one word, one bank retires one completion per cycle against about 3.2
        arriving. A 4-deep queue overflowed in about 7 cycles, and a correct fabric failed the compare.
@@ -76,8 +78,10 @@ their make target. A case that no run or check covers yet says so.
        reservation and bank valid bits keep unknown values, which reach ``mesh<n>_req_valid``.
      - serious
      - Every clock gate's enable is forced on while its domain's reset is asserted.
-     - four-state reset simulation: not yet covered. The sign-off run's gate-level check runs every
-       bench run on the netlists from three random start states and from all ones
+     - ``core_reset`` from a random start state (every register starts at a random value, the
+       power-up reset at its minimum length must clear them, and the resets and runs that follow must
+       pass). Four-state reset simulation: not yet covered. The sign-off run's gate-level check runs
+       every bench run on the netlists from three random start states and from all ones
    * - R6
      - An LL reads v0, another agent swaps the word, and the fabric wrongly lets the SC succeed and
        returns the swap's value as old. The deltas telescope, and sum and signature both match. A CAS
@@ -222,7 +226,8 @@ their make target. A case that no run or check covers yet says so.
      - serious
      - An LL is issued only when the agent has no outstanding request to the word, and then nothing but
        the SC goes to that word until the SC's response has arrived.
-     - ``review`` (the fabric performs each agent's own requests in any order around its LL/SC, and the
-       run must pass), model test ``test_own_write_between_load_exclusive_and_store_conditional``, link
-       model in ``make model`` (the variants that issue an LL with a request outstanding to its word, or
-       free the ORT entry at the SC's issue, stop)
+     - ``review`` (the fabric performs each agent's own requests in any order around its LL/SC, with a
+       monitor that keeps a writer's own reservation, and the run must pass), model test
+       ``test_own_write_between_load_exclusive_and_store_conditional``, link model in ``make model``
+       (the variants that issue an LL with a request outstanding to its word, or free the ORT entry at
+       the SC's issue, stop)

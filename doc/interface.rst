@@ -828,10 +828,16 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - [0] valid, [4:1] global agent, [7:5] tag of the first busy ORT entry when a time limit passed,
        from the busy bits three cycles before the time-out. Cleared by START
 
-DRAIN and READBACK end with a time-out two cycles after DRAIN_CYCLES or READBACK_CYCLES reaches its
-limit, so the counter then reads the limit + 2. A limit of 0 ends its phase after 2 cycles. The limits
-are taken at CLEAR. A write to TRACE_LOST clears it without missing a loss, because losses not yet
-counted at the clear are counted after it.
+The limits are taken at CLEAR. A time-out ends DRAIN or READBACK two cycles after DRAIN_CYCLES or
+READBACK_CYCLES has reached its limit, so after a time-out the counter reads the limit + 2 (0xFFFFFFFF
+where it stops). A limit of 0 ends its phase after 2 cycles. A drain after an abort in READBACK or
+COMPARE continues the first drain's count in DRAIN_CYCLES and toward DRAIN_LIMIT. The one exception
+to the limit + 2 follows from this. If the first drain ended in one of the two cycles after
+DRAIN_CYCLES reached the limit, the second drain times out after 2 cycles, and DRAIN_CYCLES then reads
+the limit + 3 or + 4.
+
+A write to TRACE_LOST clears it without missing a loss, because losses not yet counted at the clear
+are counted after it.
 
 Checker registers
 -----------------

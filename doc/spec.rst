@@ -257,11 +257,13 @@ Each agent has an operation generator, an outstanding-request table (ORT) of ``O
 reservation and a CAS value table. The partition's request arbiter grants one agent per cycle,
 round-robin from the agent after the last grant, against a request credit of its link. Every request
 carries the global agent number and the ORT index as its tag, and its entry is allocated at the
-grant. An agent draws no operation while its ORT is full.
+grant. Each agent builds its next request in a one-entry request slot, which asks for the grant
+while the agent has a free ORT entry. The agent draws only while the slot is empty, so with a full ORT
+one drawn request waits in the slot.
 
 The generator is a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1, advanced 32 steps
-for every operation drawn in RUN. CLEAR loads it with SEED, or with {28'h9E3779B, agent number} when
-SEED is 0. A draw uses these fields of the state.
+for every draw in RUN, issued or skipped (see below). CLEAR loads it with SEED, or with
+{28'h9E3779B, agent number} when SEED is 0. A draw uses these fields of the state.
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +289,26 @@ CAS and SC issued. Fetch-add adds 1 to 255 to the count. The initial value of wo
 Owner 16 belongs to no agent. `Derived sizes`_ gives the longest run in which no value repeats.
 
 A CAS takes its word and compare value from the CAS table entry that the LFSR picks. The table holds
-four {word, value} pairs, each the value that one of the agent's own RUN responses left in its word,
-one entry per word, replaced round-robin. A response to a word already in the table refreshes its
-entry. When the picked entry is empty, the CAS goes to the drawn word with that word's initial value
-as compare. The table is cleared at CLEAR. CAS success is the agent's own (old == compare), and a
-fabric status that disagrees is counted in CAS_ERRORS.
+four {word, value} pairs, one entry per word, each the value that one of the agent's own RUN responses
+left in its word. A response counted in STATUS_ERRORS leaves nothing in the table. A response to a
+word already in the table refreshes that word's entry, and one to another word replaces the entry at
+a round-robin pointer, which then moves on. When the picked entry is empty, the CAS goes to the drawn
+word with that word's initial value as compare. The table is cleared at CLEAR. CAS success is the
+agent's own (old == compare), and a fabric status that disagrees is counted in CAS_ERRORS.
+
+The ORT keeps only a CAS's table index, and the compare value for its response is read from the entry
+again. An entry is therefore locked from the draw that puts a CAS from it into the request slot until
+that CAS's response has released its ORT entry. The lock counts every such CAS that is waiting or
+outstanding. A response that would refresh or replace a locked entry is dropped, and the entry keeps
+its older value. The pointer moves on after a dropped replacement all the same. A CAS drawn from a
+locked entry is issued as usual with the older value, and a CAS's own response can refresh its entry
+when no other CAS holds it.
+
+Dropping these updates is a deliberate choice. Sums, signatures and the compare stay correct, because
+each CAS is judged against the compare value that it sent, but fewer CAS succeed. In the workload run
+with seed 1, for example, agent 15 issues six CAS to word 143 from one entry in close succession. The
+first succeeds, but its refresh is dropped because the second already waits in the slot, and the other
+five send the stale value and fail.
 
 LL and SC follow these rules, which settle the second review's case on an agent's own request falling
 between its LL and SC.
@@ -308,9 +325,22 @@ between its LL and SC.
 So no write of the agent's own can fall between its LL and its SC, whatever order the fabric gives
 the agent's requests.
 
-ISSUED counts every request granted in RUN, an LL and its SC as two. An agent draws no new operation
-once ISSUED has reached OP_COUNT, but it still issues the SC of a pair it has started, so ISSUED ends
-at OP_COUNT or OP_COUNT + 1.
+A draw that these rules hold back is skipped, not kept. In RUN the agent takes one draw in every
+cycle in which its request slot is empty and no SC is due. A draw that passes fills the slot, and one
+that is held back is dropped, so a blocked agent skips one draw per cycle and the LFSR moves on each
+time. The following draws are skipped.
+
+- An LL while a pair is in progress, from the LL's draw until the SC's response or the LL's failing
+  response has arrived, or while the agent has a busy ORT entry for its word.
+- Any other operation while a pair is in progress and its word is the reserved word. For a CAS this is
+  the word of its table entry, or the drawn word when the entry is empty.
+
+Every other draw is issued, in the order of the draws. A locked CAS table entry holds back no draw.
+
+ISSUED counts every request granted in RUN, an LL and its SC as two, and OP_COUNT is compared with it.
+A skipped draw is never issued, so it counts toward neither. Once ISSUED has reached OP_COUNT the
+agent skips every draw, but it still issues the SC of a pair it has started, so ISSUED ends at
+OP_COUNT or OP_COUNT + 1.
 
 In INIT, agent a of partition p stores the initial value of words 128p + 4i + a for i = 0 to 31,
 so each partition stores 128 words through its own link. In READBACK, agent a of partition 1 loads
@@ -495,9 +525,9 @@ output register and the checker's ingress register while both report empty.
 - RUN_CYCLES, DRAIN_CYCLES and READBACK_CYCLES count the cycles spent in their phase during the run.
   Each limit is loaded in CLEAR into a down-counter that counts the same cycles, with a registered
   zero flag, so no 32-bit compare lies on the phase logic's path. The run ends in DONE with cause
-  drain time-out or readback time-out two cycles after the count reaches DRAIN_LIMIT or
-  READBACK_LIMIT, so the phase's cycle counter then reads its limit + 2. A limit of 0 ends its phase
-  in the same way after 2 cycles. A drain after an abort in READBACK continues the first drain's count.
+  drain time-out or readback time-out shortly after the count reaches DRAIN_LIMIT or READBACK_LIMIT,
+  because the flag and the time-out are both registered. The interface description gives the exact
+  cycle, and the counts that software then reads, in section Top registers.
 - On a time-out STUCK records the first busy ORT entry, the lowest global agent first and then the
   lowest tag, and START stays blocked until a core reset (second review's case 3). Each partition's
   first busy entry is found and registered, and the lowest partition that has one is picked in the
@@ -1346,8 +1376,9 @@ The models led to these decisions.
      - ``core_reset`` (resets of the minimum length in every phase, with credits and responses in
        flight)
    * - LL with a request outstanding to its word, entry freed at the SC's issue
-     - ``review`` (the fabric performs an agent's own requests in any order around its LL/SC). A fabric
-       whose monitor keeps the agent's reservation across its own write: not yet covered
+     - ``review`` (the fabric performs an agent's own requests in any order around its LL/SC, and its
+       monitor keeps a writer's own reservation). ``stress`` also chooses at random, for each of its
+       three runs, whether the monitor keeps a writer's own reservation
    * - no bypass
      - ``contention`` (back-to-back updates of one word from every partition)
    * - one initial credit too many
