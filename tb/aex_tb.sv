@@ -589,6 +589,12 @@ module aex_tb;
       logic [NUM_WORDS-1:0] failing;
       logic [NUM_WORDS-1:0] sum_bad;
       logic [NUM_WORDS-1:0] signature_bad;
+      logic [NUM_WORDS-1:0][3:0] readers;
+      logic [NUM_WORDS-1:0][43:0] stored_sums;
+      logic first_found;
+      int first_word;
+      logic first_sum_bad;
+      logic first_signature_bad;
       int lost;
 
       cause = cause_of(run_status);
@@ -635,6 +641,17 @@ module aex_tb;
                              u_scoreboard.word_fail[data[8:0]], u_scoreboard.word_sum_bad[data[8:0]],
                              u_scoreboard.word_signature_bad[data[8:0]]));
         end
+
+        // the checker's first mismatch event is the first failure, the lowest bank's in its cycle
+        if (cfg_trace_mode == 3 && u_scoreboard.predicted_mismatches > 0) begin
+          u_trace.first_checker_error(first_found, first_word, first_sum_bad, first_signature_bad);
+          if (!first_found) begin
+            tb_error("no checker mismatch event came out of the error trace");
+          end else if (data[11:0] !== {first_signature_bad, first_sum_bad, 1'b1, 9'(first_word)}) begin
+            tb_error($sformatf("FIRST_FAIL reads %h, the first mismatch traced was word %0d, sum %b, signature %b",
+                               data, first_word, first_sum_bad, first_signature_bad));
+          end
+        end
       end
       reg_expect(REG_RETIRED, 32'(u_scoreboard.predicted_retired), "RETIRED");
       for (int p = 0; p < NUM_PARTITIONS; p++) begin
@@ -672,6 +689,8 @@ module aex_tb;
         failing[w] = u_scoreboard.word_fail[w];
         sum_bad[w] = u_scoreboard.word_sum_bad[w];
         signature_bad[w] = u_scoreboard.word_signature_bad[w];
+        readers[w] = 4'(u_scoreboard.readback_agent[w]);
+        stored_sums[w] = u_scoreboard.word_sum[w][43:0];
       end
       case (cfg_trace_mode)
         0: u_trace.check_off();
@@ -679,8 +698,8 @@ module aex_tb;
         2: u_trace.check_agent(cfg_trace_agent);
         default: begin
           reg_read(REG_CHECKER_TRACE_LOST, data);
-          u_trace.check_errors(lost, int'(data - checker_lost_before), failing, sum_bad, signature_bad,
-                               readback_complete ? u_scoreboard.predicted_mismatches : 0);
+          u_trace.check_errors(lost, int'(data - checker_lost_before), failing, sum_bad, signature_bad, readers,
+                               stored_sums, readback_complete ? u_scoreboard.predicted_mismatches : 0);
         end
       endcase
       if (cfg_trace_mode != 3 && lost != 0) begin
@@ -1430,6 +1449,22 @@ module aex_tb;
       end
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
       expect_injected(FAULT_FETCH_ADD_OLD, NUM_BANKS);
+
+      // stale old values on three words that are read back far apart, word 7 of bank 3
+      // first, then word 301 of bank 1 and word 200 of bank 0: FIRST_FAIL and the error
+      // trace must agree on the first
+      config_reset();
+      config_agents(0, 3, 8, mix_all(SLOT_FETCH_ADD), 7, 9'h000);
+      config_agents(4, 7, 8, mix_all(SLOT_FETCH_ADD), 301, 9'h000);
+      config_agents(8, 11, 8, mix_all(SLOT_FETCH_ADD), 200, 9'h000);
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 3, int'(OP_FETCH_ADD), 3);
+      u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 3, int'(OP_FETCH_ADD), 1);
+      u_fabric.arm_fault(FAULT_FETCH_ADD_OLD, 1, -1, -1, 3, int'(OP_FETCH_ADD), 0);
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      expect_injected(FAULT_FETCH_ADD_OLD, 3);
 
       // CAS status that disagrees with the old value
       config_reset();

@@ -94,6 +94,7 @@ module aex_tb_scoreboard (
   logic [63:0] word_sum[NUM_WORDS];
   logic [63:0] word_signature[NUM_WORDS];
   logic readback_valid[NUM_WORDS];
+  int readback_agent[NUM_WORDS];
   logic [63:0] final_value[NUM_WORDS];
   logic [19:0] final_version[NUM_WORDS];
 
@@ -162,6 +163,7 @@ module aex_tb_scoreboard (
       word_sum[w] = 64'h0;
       word_signature[w] = 64'h0;
       readback_valid[w] = 1'b0;
+      readback_agent[w] = 0;
       final_value[w] = 64'h0;
       final_version[w] = 20'h0;
       word_fail[w] = 1'b0;
@@ -461,6 +463,7 @@ module aex_tb_scoreboard (
         readback_answered++;
         last_readback_response_edge = edge_now;
         readback_valid[w] = 1'b1;
+        readback_agent[w] = g;
         final_value[w] = old_value;
         final_version[w] = version;
         entry.delta = old_value - initial_value(w);

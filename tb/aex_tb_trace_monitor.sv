@@ -218,10 +218,28 @@ module aex_tb_trace_monitor (
     end
   endfunction
 
+  // The checker's first mismatch event, which no other source can displace at the top
+  function automatic void first_checker_error(output logic found, output int word, output logic sum_bad,
+                                              output logic signature_bad);
+    found = 1'b0;
+    word = 0;
+    sum_bad = 1'b0;
+    signature_bad = 1'b0;
+    foreach (events[i]) begin
+      if (!found && kind_of(events[i]) == int'(TRACE_ERROR) && source_of(events[i]) == SOURCE_CHECKER) begin
+        found = 1'b1;
+        word = int'(events[i][52:44]);
+        sum_bad = events[i][60];
+        signature_bad = events[i][61];
+      end
+    end
+  endfunction
+
   // MODE 3: errors, each partition's in its own order, less those lost
   function automatic void check_errors(input int lost, input int checker_lost, input logic [NUM_WORDS-1:0] failing,
                                        input logic [NUM_WORDS-1:0] sum_bad, input logic [NUM_WORDS-1:0] signature_bad,
-                                       input int mismatches);
+                                       input logic [NUM_WORDS-1:0][3:0] readers,
+                                       input logic [NUM_WORDS-1:0][43:0] stored_sums, input int mismatches);
     int position[NUM_PARTITIONS];
     int agent_events;
     int checker_events;
@@ -252,6 +270,9 @@ module aex_tb_trace_monitor (
                      body[55:53] !== 3'd0) begin
           tb_error($sformatf("checker error event for word %0d has code %b tag %0d, expected sum %b signature %b",
                              word, body[63:60], body[55:53], sum_bad[word], signature_bad[word]));
+        end else if (body[59:56] !== readers[word] || body[43:0] !== stored_sums[word]) begin
+          tb_error($sformatf("checker error event for word %0d names agent %0d and sum %h, expected %0d and %h", word,
+                             body[59:56], body[43:0], readers[word], stored_sums[word]));
         end
       end else if (source < NUM_PARTITIONS) begin
         agent_error_t expected;
