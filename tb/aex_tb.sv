@@ -871,6 +871,8 @@ module aex_tb;
           logic found;
           reg_write(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)});
           reg_read(REG_LOCK_RING_DATA, data);
+          reg_expect(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)},
+                     "lock RING_INDEX after a ring read");
           found = 1'b0;
           for (int k = 0; k < entries[r].size(); k++) begin
             if (entries[r][k] == data) begin
@@ -1141,6 +1143,8 @@ module aex_tb;
     endtask
 
     // Accesses that a run in progress must refuse, and reads it must allow
+    logic [8:0] lock_index_before_run = 9'h0;
+
     task automatic test_active_run_access();
       logic [31:0] data;
       logic error;
@@ -1157,6 +1161,10 @@ module aex_tb;
       if (!error) begin
         tb_error("lock ring read during a run was not answered ERROR");
       end
+      reg_access(1'b1, REG_LOCK_RING_INDEX, {23'h0, ~lock_index_before_run}, data, error, aborted);
+      if (!error) begin
+        tb_error("lock RING_INDEX write during a run was not answered ERROR");
+      end
       reg_access(1'b0, partition_register(2, PART_RING_DATA_LO), 32'h0, data, error, aborted);
       if (!error) begin
         tb_error("completion ring read during a run was not answered ERROR");
@@ -1169,6 +1177,7 @@ module aex_tb;
       reg_read(REG_RETIRED, data);
       reg_expect(REG_DRAIN_LIMIT, cfg_drain_limit, "DRAIN_LIMIT after a refused write");
       reg_expect(agent_register(3, AGENT_OP_COUNT), 32'(cfg_op_count[3]), "OP_COUNT after a refused write");
+      reg_expect(REG_LOCK_RING_INDEX, {23'h0, lock_index_before_run}, "lock RING_INDEX after a refused write");
     endtask
 
     // OPERATIONS
@@ -1183,6 +1192,8 @@ module aex_tb;
       cfg_trace_bank = 1;
       cfg_full_check = 1'b1;
       cfg_ring_check = 1'b1;
+      lock_index_before_run = 9'h1A5;
+      reg_write(REG_LOCK_RING_INDEX, {23'h0, lock_index_before_run});
       start_run();
       test_active_run_access();
       wait_done(20000);
