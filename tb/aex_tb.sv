@@ -627,6 +627,10 @@ module aex_tb;
         tb_error($sformatf("RESULT reads %h, expected compare done and pass %b", data,
                            u_scoreboard.predicted_mismatches == 0));
       end
+      if (!readback_complete && u_scoreboard.readback_answered < NUM_WORDS && data !== 32'h0) begin
+        tb_error($sformatf("RESULT reads %h with %0d of %0d words read back", data, u_scoreboard.readback_answered,
+                           NUM_WORDS));
+      end
       if (readback_complete) begin
         reg_expect(REG_MISMATCHES, 32'(u_scoreboard.predicted_mismatches), "MISMATCHES");
         reg_read(REG_FIRST_FAIL, data);
@@ -766,6 +770,17 @@ module aex_tb;
         end
       end else if (cause == CAUSE_DRAIN_TIMEOUT && readback_cycles != 32'h0) begin
         tb_error($sformatf("READBACK_CYCLES reads %0d after a drain time-out", readback_cycles));
+      end
+    endtask
+
+    // RESULT shows nothing until all 512 words are compared, and a word is compared only
+    // after its readback response has passed the port
+    task automatic expect_compare_pending(input string where);
+      logic [31:0] data;
+      reg_read(REG_RESULT, data);
+      if (u_scoreboard.readback_answered < NUM_WORDS && data !== 32'h0) begin
+        tb_error($sformatf("RESULT reads %h %s, with %0d of %0d words read back", data, where,
+                           u_scoreboard.readback_answered, NUM_WORDS));
       end
     endtask
 
@@ -1271,6 +1286,8 @@ module aex_tb;
     endtask
 
     // CONTENTION
+    localparam int FAILED_RUN_OPS = 600;
+
     task automatic measure_trace_rate(output real rate, output int back_to_back);
       int first;
       int last;
@@ -1342,6 +1359,71 @@ module aex_tb;
       if (rate < 0.9) begin
         tb_error($sformatf("one bank retired %0.3f completions per cycle, not about one", rate));
       end
+
+      // CAS on four hot words, one in each bank: most fail, so that every FAILED count
+      // passes 512, and RESULT shows nothing while the readback goes on
+      config_reset();
+      config_agents(0, 15, FAILED_RUN_OPS, mix_all(SLOT_CAS), random_range(0, 511), 9'h003);
+      cfg_full_check = 1'b1;
+      start_run();
+      wait_phase(int'(PHASE_READBACK), 40000);
+      expect_compare_pending("in READBACK");
+      wait_done(40000);
+      finish_run(CAUSE_PASS);
+      tb_info($sformatf("failed CAS per agent: %0d to %0d", u_scoreboard.failed.min()[0],
+                        u_scoreboard.failed.max()[0]));
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        if (u_scoreboard.failed[a] < 512) begin
+          tb_error($sformatf("agent %0d failed %0d CAS, fewer than the 512 that this run is meant to count",
+                             a, u_scoreboard.failed[a]));
+        end
+      end
+
+      // every stream on bank 0, after which each FAILED count must read 0 again
+      config_reset();
+      config_agents(0, 15, 48, mix_all(SLOT_FETCH_ADD), 0, 9'h1FC);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 0;
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 40000);
+      check_stream_shares(0);
+    endtask
+
+    // With every stream's queue for a bank held full, its round-robin arbiter grants
+    // each stream a quarter of the bank's retirements. The window leaves out the start
+    // and the end of RUN, where the queues fill and empty.
+    task automatic check_stream_shares(input int bank);
+      int run_events[$];
+      int count[NUM_PARTITIONS];
+      int first;
+      int last;
+      foreach (u_trace.events[i]) begin
+        logic [63:0] body;
+        body = u_trace.events[i][63:0];
+        if (!body[38] && body[42:40] != OP_STORE && int'(body[55:47]) % NUM_BANKS == bank) begin
+          run_events.push_back(int'(body[46:43]) / AGENTS_PER_PARTITION);
+        end
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        count[p] = 0;
+      end
+      first = run_events.size() / 10;
+      last = run_events.size() * 6 / 10;
+      for (int i = first; i < last; i++) begin
+        count[run_events[i]]++;
+      end
+      tb_info($sformatf("bank %0d retirements %0d to %0d by stream: %0d %0d %0d %0d", bank, first, last - 1,
+                        count[0], count[1], count[2], count[3]));
+      if (last - first < 100) begin
+        tb_error($sformatf("bank %0d retired %0d run completions, too few to judge its arbiter", bank,
+                           run_events.size()));
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        if (5 * count[p] < last - first || 10 * count[p] > 3 * (last - first)) begin
+          tb_error($sformatf("stream %0d took %0d of %0d retirements of bank %0d with every stream waiting", p,
+                             count[p], last - first, bank));
+        end
+      end
     endtask
 
     // WORKLOAD
@@ -1380,6 +1462,7 @@ module aex_tb;
       reg_read(REG_RUN_CYCLES, cycles_after[1]);
       port_after = run_completions_total();
       edge_after = edge_now;
+      expect_compare_pending("in RUN");
       reg_read(REG_STATUS, status);
       if (phase_of(status) != int'(PHASE_RUN)) begin
         tb_error($sformatf("the workload left RUN inside its window (phase %0d)", phase_of(status)));
