@@ -89,7 +89,7 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
 
 # PLACEMENT
 PLACE_INPUTS = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc flow/common/settings.mk \
-  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/$(1)/config.mk \
+  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/dont_use.tcl $(wildcard flow/$(1)/*) \
   $($(1)_VIEWS)
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.done FORCE
@@ -138,7 +138,7 @@ $(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp
 	touch $@
 
 # GLOBAL ROUTE
-GRT_INPUTS = $(call results,$(1))/4_cts.odb flow/common/settings.mk flow/$(1)/config.mk
+GRT_INPUTS = $(call results,$(1))/4_cts.odb flow/common/settings.mk flow/$(1)/config.mk $(wildcard flow/$(1)/global_route.tcl)
 
 $(BUILD)/%/grt.stamp: $(BUILD)/%/cts.done FORCE
 	$(call stamp,$(call GRT_INPUTS,$*))
@@ -161,7 +161,7 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.stamp
 # FINISH
 # The final DEF is written from the final database before extraction. The level's final
 # folder holds what sign-off and the top read.
-FINAL_INPUTS = $(call results,$(1))/5_route.odb flow/common/settings.mk flow/$(1)/config.mk
+FINAL_INPUTS = $(call results,$(1))/5_route.odb flow/common/settings.mk flow/$(1)/config.mk $(wildcard flow/$(1)/final_report.tcl)
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.done FORCE
 	$(call stamp,$(call FINAL_INPUTS,$*))
@@ -194,7 +194,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done) $(foreach parti
 # A picture of each level's final layout for the documents, drawn from its DEF.
 doc/images/%.png: $(BUILD)/%/final.done flow/common/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call final,$*)/$*.def PICTURE_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call final,$*)/$*.def PICTURE_IMAGE=$@ PICTURE_SIGNALS=$(if $(filter aex_top,$*),1,0) \
 	  PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter aex_top,$*),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))" \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -93,6 +93,12 @@ set_input_delay {*}$core -max [dict get $budget scan] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [dict get $budget scan] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+if {$mode eq "flow"} {
+  # With scan_en free, the flow also times the partitions' scan outputs through their
+  # scan_en gates to the west edge within one functional period, a path that exists only
+  # in shift mode. The flow bounds it by the shift mode's time for it instead.
+  set_max_delay [expr {0.70 * 10000}] -to $scan_outputs
+}
 if {$mode eq "func"} {
   # The scan inputs on the west edge reach chains across the whole die. Their data counts
   # only in shift mode, since func mode holds scan_en at 0, so here they are bounded by the
@@ -109,7 +115,13 @@ if {$shift} {
   # The pin is asynchronous and meets only the reset synchronizer. The bound keeps its
   # wire within one core period of that synchronizer, and hold has no meaning there.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
+  if {$mode eq "flow"} {
+    # Shift mode times the pin's hold at the synchronizer's first stage too, so the flow,
+    # which repairs hold for both modes, gives it the shift mode's earliest arrival.
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  } else {
+    set_false_path -hold -from [get_ports core_rst_n]
+  }
 }
 
 # CLOCK CROSSINGS

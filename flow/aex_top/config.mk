@@ -24,14 +24,23 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/aex_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aex_top/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/aex_top/pdn.tcl
 
+# CLOCK TREE
+# The spine from the middle of the north edge feeds the five partition clock pins and the
+# top's own registers. The tree builder counts each partition's insertion delay from its
+# timing view, so the spine's arrivals, the top's own clusters and the mismatch between
+# the agent and checker trees share the top's 40 ps of the core clock's skew.
+export CLOCK_SKEW_LIMIT = 35
+
 # LAYERS
 # Signals route to M7, and M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PORTS
-# Mesh port flops drive and take their pins with no cell between.
+# Mesh port flops drive and take their pins with no cell between. Other ports that reach
+# logic get a buffer of their own before repair.
 export DONT_BUFFER_PORTS = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/aex_top/port_buffers.tcl
 
 # SCAN
 # Six chains serve the top's own flops, and their outputs are gated with scan_en.
@@ -40,3 +49,9 @@ export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aex_top/global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/aex_top/final_report.tcl
