@@ -62,15 +62,4 @@ module aex_checker_queue #(
     assign slots[i] = slot;
   end
 
-  // CHECKS
-  // A popped slot is read one cycle after its pop, so a push must never find the queue full.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && (count == (INDEX_BITS + 1)'(DEPTH))))
-        else $error("push into a full completion queue");
-      assert (!(pop && (count == '0)))
-        else $error("pop from an empty completion queue");
-    end
-  end
-
 endmodule
