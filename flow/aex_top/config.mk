@@ -37,8 +37,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PORTS
-# Mesh port flops drive and take their pins with no cell between. Other ports that reach
-# logic get a buffer of their own before repair.
+# Mesh port flops drive and take their pins with no cell between. Ports that reach logic
+# get a buffer of their own before repair.
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/aex_top/port_buffers.tcl
 

@@ -1,7 +1,9 @@
 # PORT BUFFERS
 # The flow leaves the top's ports unbuffered, so that the mesh port flops meet their pins
-# directly. Every other port whose net also reaches logic, not registers alone, gets one
-# buffer at its pin, as sign-off asks of a port that switches. Clock ports have their tree.
+# directly. A port whose net also reaches logic, not registers, buffers and inverters alone,
+# gets one buffer at its pin, as sign-off asks of a port that switches. Among the mesh ports
+# that is only the credit and valid inputs, whose port flops have a reset gate. Clock ports
+# have their tree.
 # Repair would take the buffers out again as paying nothing, so they are kept untouched.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -10,12 +12,12 @@ set buffered 0
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match mesh* $name] || $name in $clock_ports} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
     continue
   }
   set reaches_logic 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(SDFH|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(SDFH|DFF|BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
       set reaches_logic 1
     }
   }
