@@ -1,0 +1,34 @@
+run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,utilization pct
+001A,2026-12-22,45afea7,aex_checker,clock tree (stock wire estimate and buffers),,,,,,,
+001B,2026-12-22,45afea7,aex_checker,clock tree (memories hung on leaves),,,,,,,
+001C,2026-12-22,45afea7,aex_checker,clock tree (memories as tree sinks),,,,,,,
+003A,2026-12-22,45afea7,aex_agent,clock tree,-20.2,-20.2,10.0,,,5217.6,53.3
+003B,2026-12-23,9713cea,aex_agent,final,18.1,0.0,11.9,,0,5269.3,53.8
+004A,2026-12-22,45afea7,aex_checker,detailed route (no routed repair),-6.2,-61.1,5.7,6,0,8515.5,53.5
+004B,2026-12-23,9713cea,aex_checker,final,-3.6,-103.6,10.8,6,0,8587.0,53.8
+004C,2026-12-23,9713cea,aex_checker,final (ordered stream pins),-7.3,-321.0,8.5,,0,8715.6,54.4
+004D,2026-12-23,d4463d5,aex_checker,final,5.2,0.0,7.0,32,0,8731.9,54.5
+005A,2026-12-23,9713cea,aex_top,global route failed (stock reserve),,,,53788,,,
+005B,2026-12-23,9713cea,aex_top,global route failed (reserve 0.1),,,,10730,,,
+005C,2026-12-23,9713cea,aex_top,global route failed (M4 and M6 free),,,,2421,,,
+005D,2026-12-23,9713cea,aex_top,global route failed (hub regions),,,,109846,,,
+005E,2026-12-23,9713cea,aex_top,global route failed (link pins aligned),,,,1112,,,
+005F,2026-12-23,9713cea,aex_top,global route failed (aligned and hub regions),,,,96361,,,
+005G,2026-12-23,9713cea,aex_top,global route failed (density 0.25),,,,3685,,,
+005H,2026-12-23,9713cea,aex_top,global route failed (stream pins ordered),,,,860,,,
+005I,2026-12-23,9713cea,aex_top,global route failed (bridge and trace regions and channel blockages),,,,6750,,,
+005J,2026-12-23,9713cea,aex_top,global route failed (bridge at the south-west corner),,,,12590,,,
+005K,2026-12-23,9713cea,aex_top,global route failed (M2 free too),,,,201,,,
+005L,2026-12-23,9713cea,aex_top,global route failed (density 0.32),,,,2551,,,
+005M,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.15),,,,165,,,
+005N,2026-12-23,9713cea,aex_top,global route failed (channel blockages),,,,960,,,
+005O,2026-12-23,9713cea,aex_top,global route failed (register master region),,,,15251,,,
+005P,2026-12-23,9713cea,aex_top,global route failed (trace output region),,,,447,,,
+005Q,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.1 and M7 0.05),,,,153,,,
+005R,2026-12-23,d4463d5,aex_top,global route (agents' trace events on the south edge),,,,0,,,
+006A,2026-12-23,ba078f8,aex_agent,final,12.6,0.0,11.9,1,0,5266.4,53.7
+006B,2026-12-23,d4463d5,aex_top,final,-12.3,-42.7,8.3,12,0,2867.6,84.7
+006C,2026-12-23,d4463d5,aex_top,final (scan outputs at the shift time),2.1,0.0,9.7,1,0,2874.9,84.7
+006D,2026-12-23,d4463d5,aex_top,final (port buffers and reset pin hold),4.2,0.0,3.7,1,0,2895.0,84.7
+006E,2026-12-23,ba078f8,aex_top,final,17.5,0.0,3.6,1,0,2897.2,84.7
+006F,2026-12-23,807c223,aex_top,final (mesh credit and valid ports buffered),34.8,0.0,6.1,3,0,2814.3,84.6
