@@ -47,7 +47,7 @@ checker read hold 1 to 5 ps worse than the flow's own report.
      - met
      - +7.2%
 
-These three trials ran on the tree with the memories hung on leaves (record 001). On the
+These three trials ran on the tree with the memories hung on leaves (see Checker clock tree: wire estimate, buffers and memory clock pins). On the
 chosen tree the same repair added 9,685 buffers.
 
 The delay cells HB1xp67 to HB4xp67, which the platform bars, did no better in a trial

@@ -31,10 +31,10 @@ the 680 ps budget and the hold padding was then a few ps wide.
 Fixes
 -----
 
-- Timing repair on the extracted routes after detailed routing (record in ``tools/``):
+- Timing repair on the extracted routes after detailed routing, a step of the tools' own:
   -6.2 to -3.6 ps by the flow's own report.
 - Stream pins in one order and pitch on the agent's east edge and the checker's side
-  edges, for the top's routing (record 005). On the checker alone this moved the ingress
+  edges, for the top's routing (see Top global route with the partitions as blocks). On the checker alone this moved the ingress
   flops, and the worst slack fell to -7.3 ps, -0.3 ps at sign-off.
 - The partitions' trees held to 15 ps in place of 25. The ingress flops then sit within
   the tree's 15 ps of the mean.

@@ -1,7 +1,7 @@
 Top routed with the partitions as hardened blocks
 =================================================
 
-With the changes of record 005 the top's global route completed, and the top went through
+With the changes found in Top global route with the partitions as blocks, the top's global route completed, and the top went through
 detailed routing with no violations, to its final DEF and GDS. The partitions enter as
 blocks by the LEF, GDS and timing views written from their own routed layouts.
 

@@ -49,7 +49,7 @@ electrical and clock groups passed at all three.
 
 What was not run: the sign-off's DRC, LVS, grid, IR drop, equivalence and the other groups,
 flat timing across the levels, and the skew over every core-domain register of the
-hierarchy (record 006 gives an estimate). Paths into the memories rest on their typical-only
+hierarchy (Top routed with the partitions as hardened blocks gives an estimate). Paths into the memories rest on their typical-only
 views and are estimates.
 
 What stands open:
@@ -57,7 +57,7 @@ What stands open:
 - The checker's stream inputs hold the least setup slack of any level, 2 ps at sign-off.
 - The hub of the top (register master, run controller and trace selector), the bridge and
   the trace output registers are where the placer puts them, not where the plan puts them
-  (record 005). The trace output registers lie spread from x = 408 to 677 um, not at the
+  (see Top global route with the partitions as blocks). The trace output registers lie spread from x = 408 to 677 um, not at the
   south-east corner.
 - The agents' trace events leave from their south edges and run in the south band, where
   the plan put them in the north band.
