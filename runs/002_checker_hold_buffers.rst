@@ -14,11 +14,8 @@ margin on top. Each of the 692 stream data inputs therefore needs about 40 ps of
 The scan chains' QN to SI links need a few ps each at the 10 ps margin, about 6,700 of
 them before repair.
 
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 7755 endpoints with hold violations.
-   final |  16 |  8193 |  0 |  +5.9% | -30.100 | -177.336 | g_ingress[1].u_ingress.data[53]$_DFF_P_/D
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 8193 buffers
+Before repair 7,755 ends missed hold with the margin. Repair stopped after 8,193 buffers
+with the worst at -30.1 ps, on an ingress flop of the stream from A1.
 
 Fix
 ---

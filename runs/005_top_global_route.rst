@@ -5,12 +5,8 @@ The first global route of the top, with the routed partitions as blocks, failed 
 congestion. All east-west wiring of the top runs in the two 9.72 um bands, and the router
 found 4% of the die over capacity, up to 181% near the north edge above A1 and A2.
 
-.. code-block:: text
-
-   [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to
-   181% near (507.3, 107.2) um. With 21230 tracks over 115% and 1748 gcell edges short of
-   free tracks (2.2 tracks a crowded gcell), it is unlikely to close
-   [ERROR GRT-0116] Global routing finished with congestion.
+The router gave up with 21,230 tracks over 115% of capacity and 1,748 gcell edges with
+no free track, and named the band above A1 and A2 at the north edge as the tightest.
 
 We ran the top from synthesis to global route in a scratch folder for each change, from
 the same netlist, and kept what reduced the overflow. The scratch runs used working copies

@@ -14,10 +14,7 @@ The flow times the top with ``scan_en`` free, and its repair after routing spent
 the path from each partition's ``scan_out`` pin through its ``scan_en`` gate to the west
 edge, which can't meet one functional period and exists only in shift mode.
 
-.. code-block:: text
-
-   final |  0 | 17 | 0 | 0 | 1 | +0.0% | -42.889 | -516.3 | 25 | scan_out[36]
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+It ended with 25 ends still failing, the worst at -42.9 ps on ``scan_out[36]``.
 
 In the flow's mode those paths now have the shift mode's time for them, 70% of its 10 ns,
 and repair went to the real misses, the request address adders of link 1.
