@@ -16,7 +16,9 @@ if {$stage >= 4} {
 if {[string match 5_1_* $::env(REPORT_STAGE)]} {
   estimate_parasitics -global_routing
 } elseif {$stage >= 5} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_report.spef
+  read_spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_report.spef
 } else {
   if {$stage == 4} {
     set_wire_rc -clock -layer M5
@@ -101,12 +103,28 @@ foreach corner {slow fast} {
 
 # CLOCK ARRIVAL
 # Register clock pins only, each at the middle of its early and late arrival, as the port
-# budgets count them.
+# budgets count them. The sign-off helper that the constraints source measures them.
+proc register_arrivals {clock} {
+  set arrivals {}
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      dict set arrivals $corner [dict values $pins]
+    }
+  } else {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend arrivals $corner [sta::time_sta_ui $time]
+      }
+    }
+  }
+  return $arrivals
+}
+
 if {$stage >= 4} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    dict for {corner pins} [::clock_arrival::sinks $name] {
-      set times [dict values $pins]
+    dict for {corner times} [register_arrivals $name] {
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
