@@ -59,7 +59,7 @@ check-floorplan: placed-defs
 	$(call check_floorplan,aex_checker,$(call placed_def,aex_checker),,M6) || status=1; \
 	$(call check_floorplan,aex_agent,$(call placed_def,aex_agent),,M6) || status=1; \
 	if [ -f $(call placed_def,aex_top) ]; then \
-	  $(call check_floorplan,aex_top,$(call placed_def,aex_top),$(foreach partition,$(PARTITIONS),$(call results,$(partition))/$(partition).lef),M7) || status=1; \
+	  $(call check_floorplan,aex_top,$(call placed_def,aex_top),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7) || status=1; \
 	else echo "NOTE aex_top: not placed in this build, not checked"; fi; \
 	exit $$status
 
