@@ -123,7 +123,8 @@ and flow checks by their make target. A case that no run or check covers yet say
      - Each core is sized from the first synthesis's area after scan plus those items, and a trial
        place and route confirms it before RTL freeze.
      - ``make check-floorplan`` (each placed partition's utilization at or under its target). Routed
-       utilization from the project's script at the first full pass: not yet covered
+       utilization at the first full pass: agent partition 53.7%, checker 54.5%, over its 52% target,
+       which is open
    * - R10
      - 40 ps inside partitions and 60 ps for spine and mismatch used the whole 100 ps skew limit, with
        nothing for the 5% derates on about 250 ps of unshared insertion (about 25 ps) or for the top's
@@ -131,7 +132,9 @@ and flow checks by their make target. A case that no run or check covers yet say
      - serious
      - 30 ps inside partitions, 40 ps for spine, top clusters and mismatch, 30 ps in hand, measured
        over every core-domain register at SS and FF.
-     - flat-timing script's skew figure at SS and FF: not yet covered
+     - flat-timing script's skew figure at SS and FF: not yet covered. An estimate from the partitions'
+       own routed trees and their clock pin arrivals in the top gives a spread of 56 ps at SS and 35 ps
+       at FF
    * - R11
      - The banks retire at least 2.8 completions per cycle and the trace carries one event per cycle
        without backpressure, so most events were lost without rule. A 170-bit completion needed three

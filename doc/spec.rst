@@ -592,8 +592,8 @@ Only mode 3 can offer more than one event in a cycle. The top registers the five
 checker's event first, then partition 0's to 3's, counts the others in TRACE_LOST and sets the gap
 bit of the next event sent. The checker may find mismatches in several banks in one cycle. It sends
 the lowest bank's, counts the others in its own TRACE_LOST and sets its event's gap code bit on its
-next mismatch event. The trace's output registers sit at the south-east corner of the die, and the
-trace has no fixed latency.
+next mismatch event. The trace has no fixed latency. Its output registers belong at the south-east
+corner of the die, which the layout does not hold yet (see `ECO readiness`_).
 
 Hash H
 ======
@@ -901,12 +901,15 @@ still fits 8 chains. A count that outgrows its chains adds chains and changes th
 Floorplan
 =========
 
-The die is a strip with west to east columns: a west column (AHB-Lite bridge, core reset synchronizer,
-scan ports), agent partitions A0 and A1, the checker, A2 and A3, and an east column
-(trace output registers at its south end). A north band and a south band run the full width. Every
-top-level channel, the bands and end columns included, is at most 10 um wide. Partitions use M1 to M6
-and the top M7, which is vertical, so no east-west wire crosses a partition and all long east-west
-wiring stays in the bands.
+The die is a strip with west to east columns: a west column, agent partitions A0 and A1, the checker,
+A2 and A3, and an east column. A north band and a south band run the full width. Every top-level
+channel, the bands and end columns included, is at most 10 um wide. Partitions use M1 to M6 and the
+top M7, which is vertical, so no east-west wire crosses a partition and all long east-west wiring
+stays in the bands.
+
+The plan puts the AHB-Lite bridge and the core reset synchronizer in the west column and the trace
+output registers at the south end of the east column. The top's flow places only the partitions and
+the pins, and leaves every cell of the top to the placer (see `ECO readiness`_).
 
 Partition cores
 ---------------
@@ -956,8 +959,9 @@ the checker, against the plan's 20,000 and 24,000 cells. We size the cores from 
 
 The flow's cores are slightly larger than the targets ask with 8% growth. They hold the targets with
 up to 12% growth from the scan netlist to routing in the agent partition and 15% in the checker,
-which covers the lower part of the 8 to 20% that layout usually adds. The first routed pass gives the
-real figure.
+which covers the lower part of the 8 to 20% that layout usually adds. At the first full pass the
+routed agent partition reached 53.7%, under its 54% target, and the checker 54.5%, over its 52%
+target. The checker's figure is open.
 
 All partitions share one core height of 97.2 um (360 rows of 0.27 um), and every partition's core
 stands 1.08 um inside its own die on each side, so a partition is 99.36 um high. The agent core is
@@ -987,11 +991,11 @@ the core widths and, through them, the die.
    * - agent partition
      - 117.18 x 99.36
      - 115.02 x 97.2
-     - awaited from the first routed pass
+     - 53.7%
    * - checker
      - 224.64 x 99.36
      - 222.48 x 97.2
-     - awaited from the first routed pass
+     - 54.5%, over the 52% target
 
 Placement and pins
 ------------------
@@ -1000,10 +1004,14 @@ Placement and pins
   master's east edge, face the checker. A1's and A2's completion streams cross the channels beside the
   checker into the south ends of its side edges. A0's and A3's run in the south band and enter the
   west and east parts of the checker's south edge.
+- A completion stream's pins have one order and pitch on the agent's east edge and on the checker's
+  side edges. The valid bit comes first, then the data bits and the bank credits, from 2 um above the
+  south edge at 0.144 um on M4, so the near streams cross their channels straight.
 - Quarter n of the north edge spans x from nW/4 to (n+1)W/4. Mesh link n's pins, its link layer and
   agent partition n sit in that quarter, with the port flops within 20 um of their pins and no logic
-  between flop and pin. The mesh pins of a link are placed above its agent's link pins, so the link's
-  wiring runs north-south.
+  between flop and pin (one deviation is open, see `ECO readiness`_). Each mesh pin is placed straight
+  above the agent link pin that its port flop serves, so a link's wires cross the north band instead
+  of running along it.
 - Agent link pins lie on the partition's north edge, inside one window of the master that lands in its
   quarter for R0 (A1) and MY (A2). A1's die spans 131.22 to 248.40 um from the die's west edge and
   quarter 1 starts at W/4 = 182.52 um, so with 2 um of clearance at each end the window runs from
@@ -1012,10 +1020,11 @@ Placement and pins
   response 97, the two credits and ``link_up``) on M5 at a three-track pitch of 0.144 um, which offers
   about 430 places. The pin script fails on a window under 40 um, and the CI floorplan check holds the
   pins to it.
-- An agent partition's run control, register bus, trace event and clock pins lie on its north edge
-  west of the link window, and its scan pins on its south edge. The checker's run control, register
-  bus, trace event and clock pins lie on its north edge between the lock rings, and its scan pins in
-  the middle of its south edge.
+- An agent partition's run control, register bus and clock pins lie on its north edge west of the
+  link window. Its scan pins lie on its south edge from 30 to 60% of its width, and its trace event
+  pins from 62 to 95%, the part nearer the checker, so the events run in the south band. The
+  checker's run control, register bus, trace event and clock pins lie on its north edge between the
+  lock rings, and its scan pins in the middle of its south edge.
 - The checker's macros stand in six columns along the north edge of its core, which leaves the south
   strip open for the streams on their way to the router. Each bank's two ``fakeregfile_128x64`` (8.36 x
   33.6 um) form one column of 67.2 um. Their pins, all on the left edge on M4, face the bank's logic.
@@ -1031,13 +1040,16 @@ Band tracks
 
 A 9.72 um band offers 202 horizontal tracks on M4 (0.048 um pitch) and 151 on M6 (0.064 um), 353 in
 all. The top's own cells cover under 10% of the bands, so M2 between them adds about 185 usable tracks
-per band for slow signals such as scan and status. The pin sides above put the register bus, the run
-control and the trace events in the north band, and the far streams and the scan wiring in the south
-band. We place the AHB-Lite bridge and the core reset synchronizer in the west column, the register
-master, the run controller and the trace selector in the north band's middle beside the clock entry,
-and the trace output registers at the south-east corner. The bridge's link to the register master and
-the trace output then go through the south band, which balances the two. The busiest cuts lie just
-west and just east of the checker.
+per band, 538 in all. The top's global route gives M2, M4 and M6 all their tracks, and the table
+counts all three. The pin sides above put the register bus and the run control in the north band,
+and the far streams, the agents' trace events and the scan wiring in the south band.
+
+The table counts the plan's places: the AHB-Lite bridge and the core reset synchronizer in the west
+column, the register master, the run controller and the trace selector in the north band's middle
+beside the clock entry, and the trace output registers at the south-east corner. The bridge's link to
+the register master and the trace output then go through the south band. The placer puts these cells
+elsewhere (see `ECO readiness`_), so the routed wiring departs from the table. The busiest cuts lie
+just west and just east of the checker.
 
 The register master registers each block's 34-wire response (``rb_ack``, ``rb_error``, ``rb_rdata``)
 before its block select, and the select and OR follow those flops. Two layouts are possible, and the
@@ -1046,11 +1058,10 @@ table counts the first.
 - The response flops are placed beside their partitions and the half's two responses are ORed in that
   half, so one 34-wire response path crosses each cut.
 - The flops and the select stay beside the master, so both partitions' responses cross the cut and the
-  north band carries 34 more wires per half, 349 in all (99% of M4 and M6).
+  north band carries 34 more wires per half, 219 in all (41%).
 
 The top's flow places the partitions and leaves the master's flops and gates to global placement, so
-the top's trial route decides which layout results. The second leaves the north band almost no spare
-track on M4 and M6.
+the top's route decides which layout results. Either fits the north band.
 
 .. list-table:: Wires across the busiest cuts
    :header-rows: 1
@@ -1070,15 +1081,12 @@ track on M4 and M6.
    * - North: BASE to the half's two link layers, and their ``link_up``
      - 50
      - 50
-   * - North: trace events of the two partitions (64 data and valid each)
-     - 130
-     - 130
    * - North: core reset to the pipeline stages beside their partitions
      - 1
      - 1
-   * - North band total (share of M4 and M6)
-     - 315 (89%)
-     - 315 (89%)
+   * - North band total (share of M2, M4 and M6)
+     - 185 (34%)
+     - 185 (34%)
    * - South: far completion stream (173 data, valid, 4 credits)
      - 178
      - 178
@@ -1086,6 +1094,9 @@ track on M4 and M6.
        interrupt request)
      - 82
      - 0
+   * - South: trace events of the two partitions (64 data and valid each)
+     - 130
+     - 130
    * - South: trace output from the selector to the south-east corner
      - 0
      - 73
@@ -1093,15 +1104,17 @@ track on M4 and M6.
        west, A2 and A3 to the east)
      - 66
      - 34
-   * - South band total (share of M4 and M6)
-     - 326 (92%)
-     - 285 (81%)
+   * - South band total (share of M2, M4 and M6)
+     - 456 (85%)
+     - 415 (77%)
 
-The bands are the top's tightest resource. On M4 and M6 alone the busiest cut is at 92%, and with M2 at
-about 61% (65% in the north band if the responses cross unORed). With the trace events on the agents'
-south edges the south band would exceed its M4 and M6 tracks. The A1 and A2 completion streams cross
-the channels beside the checker and use no band. The trial route's overflow in the bands confirms
-these counts before the outline is fixed.
+The bands are the top's tightest resource. The south band's busiest cut holds 456 wires, 85% of its
+M2, M4 and M6 tracks but 129% of M4 and M6 alone, so the south band needs M2. The north band's cut is
+at 52% of M4 and M6. The A1 and A2 completion streams cross the channels beside the checker and use no
+band. With the trace events in the north band, the top's global route stayed over capacity at the
+north band's cut beside A1 while the south band had room. It completed with no overflow only after the
+agents' trace events moved to their south edges (see the run record Top global route with the
+partitions as blocks).
 
 Clocking
 ========
@@ -1130,7 +1143,11 @@ follows.
      - 100 ps
 
 The flat-timing script measures the spread over every core-domain register of the hierarchy at SS and
-at FF.
+at FF. Flat timing has not been run yet. An estimate adds each partition's register latencies from its
+own routed tree to the arrival at its clock pin in the top. It puts the core-domain registers between
+311 and 367 ps at SS, a spread of 56 ps, and between 192 and 226 ps at FF, a spread of 35 ps, both
+under the 100 ps limit (see the run record Top routed with the partitions as hardened blocks). These
+figures are an estimate until flat timing has run.
 
 The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
 from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
@@ -1267,13 +1284,26 @@ end of the south edge, with its 409 ps. The clock tree, the SRAMs, the partition
 other pins stay frozen, at most 5% of any level's cells change, and any new flop joins an existing
 clock leaf and scan chain. It touches only the top. We prepare the base as follows.
 
-- Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin, and
-  the base is checked at 473 ps on the mesh ports (see `Clocking`_).
-- The trace output registers sit at the south-east corner, within reach of both the east-edge pins and
-  the south-edge pins at the east end, with the 473 ps that the 409 ps budget leaves.
+- Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin but
+  for the open item below, and the base is checked at 473 ps on the mesh ports (see `Clocking`_).
+- The trace output registers are to sit at the south-east corner, within reach of both the east-edge
+  pins and the south-edge pins at the east end, with the 473 ps that the 409 ps budget leaves.
 - The top's chains keep far more than the 100 free places that a trace retiming stage of 73 flops needs,
   and such a stage is about 1% of the top's 7,335 cells at trial synthesis, well under the 5%.
 - Spare cells are placed in the south band's east end after global placement.
+
+Two items are open and must be settled before RTL freeze.
+
+- The hub (register master, run controller and trace selector), the AHB-Lite bridge and the trace
+  output registers are placed by the placer, not by regions. A placement region for each was tried,
+  and every one made the top's global route worse (see the run record Top global route with the
+  partitions as blocks). The trace output registers therefore spread across about x = 408 to 677 um
+  instead of standing at the south-east corner within reach of both trace pin sites.
+- The top's mesh credit and valid input port flops have a synchronous reset, so a reset gate stands
+  between pin and flop in ``aex_link_layer``, against the rule of no logic between port flop and pin.
+  The flow puts a buffer on the six of these ports that reach such a gate, the four request credits
+  and the response valid bits of links 0 and 3. ``link_up`` already discards these inputs while the
+  link is down, so dropping that reset would remove both the gate and the buffer.
 
 Protocol models
 ===============
