@@ -7,7 +7,7 @@ CPUS ?= 0-7
 THREADS ?= 8
 PIN := taskset -c $(CPUS)
 
-.PHONY: all ci-flow eqcheck FORCE
+.PHONY: all ci-flow equivalence FORCE
 .SECONDARY:
 all: final
 
@@ -222,9 +222,9 @@ ci-flow: $(BUILD)/aex_checker/place.done
 
 # EQUIVALENCE
 # The placed checker's netlist, without taps and scan outputs, against the RTL.
-eqcheck: $(BUILD)/aex_checker/place.done
+equivalence: $(BUILD)/aex_checker/place.done
 	$(call flow,aex_checker,run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl NETLIST_STAGE=3_6_place_repair_timing RUN_LOG_NAME_STEM=3_9_netlist)
-	$(call prove_equivalent,aex_checker,$(call results,aex_checker)/3_6_place_repair_timing.v,$(BUILD)/aex_checker/synth/files.f,$(BUILD)/aex_checker/synth/stages,$(BUILD)/aex_checker/eqcheck)
+	$(call prove_equivalent,aex_checker,$(call results,aex_checker)/3_6_place_repair_timing.v,$(BUILD)/aex_checker/synth/files.f,$(BUILD)/aex_checker/synth/stages,$(BUILD)/aex_checker/equivalence)
 
 FORCE:
 include mk/checks.mk
