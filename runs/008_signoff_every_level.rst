@@ -22,9 +22,9 @@ UTC, with 3, 3 and 4 cores. Their figures are in ``runs/signoff.csv``.
      - 27
      - none
    * - aex_top
-     - not signed off (run still going at this record's commit)
-     - 25 so far (lvs, slack, electrical, clocks, crossings, gatesim among them)
-     - ir; drc and mutants still running
+     - SIGNOFF FAIL
+     - 26
+     - ir, drc, levels
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -36,11 +36,11 @@ UTC, with 3, 3 and 4 cores. Their figures are in ``runs/signoff.csv``.
    * - Setup slack (ns)
      - 0.0117
      - 0.0021
-     - see the top's run record (+0.0319 in the trial of run 006F)
+     - 0.0319
    * - Hold slack (ns)
      - 0.0115
      - 0.0096
-     - see the top's run record (+0.0100 in the trial of run 006F)
+     - 0.0100
    * - Clock skew in the level (ns)
      - 0.0083
      - 0.0204
@@ -52,11 +52,11 @@ UTC, with 3, 3 and 4 cores. Their figures are in ``runs/signoff.csv``.
    * - Power (mW, workload run)
      - 14.98
      - 59.23
-     - not read yet
+     - 7.47 (own cells)
    * - Mutants caught, all and control (%)
      - 90, 95
      - 100, 95
-     - running
+     - passed
    * - Lines and branches covered (%)
      - 99.0, 98.2
      - 98.7, 97.8
@@ -97,6 +97,23 @@ removed; a lost completion still shows in the bench's compares and counters. The
 and the unread AHB-Lite attribute inputs are listed in the top's configuration, and the
 flow now buffers every port that reaches logic and pads the reset pin's shift-mode hold
 (run 006D).
+
+The top's other two misses
+--------------------------
+
+.. code-block:: text
+
+   fail rule/V6.S.1-2-3: 5203 of 'Min. spacing between V6 : 45nm' ... (in the grid's via
+        arrays, give add_pdn_connect a wider -cut_pitch)
+   fail rule/M6.W.2: 2 of 'Max. vertical width of M6 : 640nm' at (251.29, 59.40) and
+        (479.29, 59.40)
+   fail aex_agent: no run of its own has judged this GDS
+
+The V6 markers sit in the vias between the top's M6 and M7 straps, which need the wider cut
+pitch that the closing notes of the sign-off command give. The two M6 width markers lie at
+mid height on the checker's west and A2's east edge and have not been looked at yet. The
+levels check ran in the first second of the top's run, while the partitions' own runs on the
+same GDS were still going, so next time the partitions run first.
 
 Top IR drop
 -----------

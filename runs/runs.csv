@@ -34,3 +34,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 006F,2026-12-23,807c223,aex_top,final (mesh credit and valid ports buffered),34.8,0.0,6.1,3,0,2814.3,84.6
 008A,2026-12-23,3142347,aex_agent,sign-off (SIGNOFF PASS),11.7,0.0,11.5,0,0,5266.4,53.7
 008B,2026-12-23,3142347,aex_checker,sign-off (SIGNOFF PASS),2.1,0.0,9.6,0,0,8731.9,54.5
+008C,2026-12-23,3142347,aex_top,sign-off (SIGNOFF FAIL: ir drc levels),31.9,0.0,10.0,0,5205,2814.3,84.6

@@ -33,3 +33,21 @@ aex_checker,setup_slack_ns,0.002099
 aex_checker,synth_cells,31001
 aex_checker,timed_endpoints,59254
 aex_checker,wire_length_um,436194
+aex_top,bench_atomics_per_cycle,3.173
+aex_top,bench_completion_to_trace_cycles,12
+aex_top,bench_completion_update_cycle_bound,8
+aex_top,bench_cycles,6083
+aex_top,bench_hot_word_completions_per_cycle,1
+aex_top,cell_area_um2,2814.3
+aex_top,core_area_um2,84904.6
+aex_top,die_area_um2,86733.5
+aex_top,excepted_endpoints,426
+aex_top,exceptions,11
+aex_top,hold_slack_ns,0.010028
+aex_top,max_delays_ns,17.909
+aex_top,period_ns,0.909
+aex_top,power_mw,7.46671
+aex_top,setup_slack_ns,0.031891
+aex_top,synth_cells,7313
+aex_top,timed_endpoints,15573
+aex_top,wire_length_um,411032
