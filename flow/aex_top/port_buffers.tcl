@@ -1,9 +1,8 @@
 # PORT BUFFERS
 # The flow leaves the top's ports unbuffered, so that the mesh port flops meet their pins
 # directly. A port whose net also reaches logic, not registers, buffers and inverters alone,
-# gets one buffer at its pin, as sign-off asks of a port that switches. Among the mesh ports
-# that is only the credit and valid inputs, whose port flops have a reset gate. Clock ports
-# have their tree.
+# gets one buffer at its pin, as sign-off asks of a port that switches. No mesh port is among
+# them, since the mesh port flops have no reset gate. Clock ports have their tree.
 # Repair would take the buffers out again as paying nothing, so they are kept untouched.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

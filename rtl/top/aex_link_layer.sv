@@ -117,17 +117,11 @@ module aex_link_layer
   assign mesh_link_up = link_up_port_q;
 
   // INPUT PORT REGISTERS
+  // No reset, so no gate stands between pin and flop. The agent side below discards
+  // whatever these hold until link_up, which reset clears.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      req_credit_port_q <= 1'b0;
-      rsp_valid_port_q <= 1'b0;
-    end else begin
-      req_credit_port_q <= mesh_req_credit;
-      rsp_valid_port_q <= mesh_rsp_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
+    req_credit_port_q <= mesh_req_credit;
+    rsp_valid_port_q <= mesh_rsp_valid;
     rsp_data_port_q <= mesh_rsp_data;
   end
 
