@@ -20,6 +20,11 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 # $(call prove_equivalent,TOP,NETLIST,FILE_LIST,STAGES_DIR,WORK_DIR)
 prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
+# SIMULATION
+# $(call simulate,rtl|gates,TOP,FILE_LIST,LOG,PLUSARGS) runs a bench in four states, and
+# a netlist with zero delay.
+simulate = tools/simulate.sh $(1) $(2) $(3) $(4) $(5)
+
 # LAYOUT HOOKS
 # laypnr's own options and steps, which the layout settings in flow/ name only by these
 # variables. Its tree builder spends skew on timing unless -max_skew bounds it, and the
