@@ -76,7 +76,8 @@ def judge_scan(folder):
     elif int(summary.group(1)) != len(expected):
         misses.append(f"the simulation shifted {summary.group(1)} chains, the table has {len(expected)}")
 
-    edges = f"{summary.group(2)} edges" if summary else "an unknown number of edges"
+    shifted = re.search(r"SCAN SHIFT (PASS|FAIL) chains \d+ .*edges (\d+)$", log, re.MULTILINE)
+    edges = f"{shifted.group(2)} edges" if shifted else "no edges"
     print(f"{level}: {len(expected)} chains, {edges} shifted in {seconds.strip() if seconds else '?'} s")
     print(f"  {'chain':>5} {'source':<18} {'flops':>6} {'parity':>6} {'first out':>9} {'compared':>8}  verdict")
     for index, word in enumerate(expected):
@@ -95,6 +96,7 @@ def judge_scan(folder):
             verdict = f"FAIL {match.group(6)} mismatches, {match.group(7)} unknown"
         if verdict != "PASS":
             misses.append(f"chain {index}: {verdict[5:]}")
+        first = first if first >= 0 else "never"
         print(f"  {index:>5} {sources.get(index, '-'):<18} {length:>6} {parity:>6} {first:>9} {compared:>8}  {verdict}")
     extra = sorted(set(seen) - set(range(len(expected))))
     if extra:

@@ -115,7 +115,7 @@ module aex_scan_driver #(
     if (failed_chains == 0) begin
       $display("SCAN SHIFT PASS chains %0d edges %0d", CHAINS, edges);
     end else begin
-      $error("SCAN SHIFT FAIL %0d of %0d chains failed", failed_chains, CHAINS);
+      $error("SCAN SHIFT FAIL chains %0d failed %0d edges %0d", CHAINS, failed_chains, edges);
     end
     $finish;
   end
