@@ -7,7 +7,7 @@ module aex_agent_reset_tb;
 
   localparam real CORE_PERIOD_NS = 0.909;
   localparam int RESET_EDGES = 2;  // every destination sees at least two reset cycles
-  localparam int SETTLE_EDGES = 3;  // the entry register delays the reset by one edge
+  localparam int SETTLE_EDGES = 2;  // the entry register delays the reset by one edge
   localparam int RUN_EDGES = 40;
   localparam int OUTPUTS = 16;
 

@@ -7,7 +7,7 @@ module aex_checker_reset_tb;
 
   localparam real CORE_PERIOD_NS = 0.909;
   localparam int RESET_EDGES = 2;  // every destination sees at least two reset cycles
-  localparam int SETTLE_EDGES = 2;
+  localparam int SETTLE_EDGES = 1;
   localparam int RUN_EDGES = 40;
   localparam int OUTPUTS = 14;
 
