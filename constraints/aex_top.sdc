@@ -54,6 +54,11 @@ set_load 4 [all_outputs]
 set core [at_mean_arrival core_clk]
 set bus [at_mean_arrival ahb_hclk]
 set budget [dict create mesh 382 trace 409 ahb 1000 scan 382]
+if {[info exists ::env(MESH_BUDGET)]} {
+  # The base is also timed with the ECO's mesh budget, which MESH_BUDGET gives in ps.
+  # Without it the flow and sign-off keep 382 ps.
+  dict set budget mesh $::env(MESH_BUDGET)
+}
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $core_period}]
