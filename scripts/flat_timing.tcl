@@ -1,0 +1,265 @@
+set inputs $::env(FLAT_INPUTS)
+set top $::env(FLAT_TOP)
+set report_dir $::env(FLAT_REPORT_DIR)
+file mkdir $report_dir
+set figures [open $report_dir/figures.txt w]
+set paths [open $report_dir/paths.rpt w]
+
+proc figure {args} {
+  global figures
+  puts $figures [join $args " "]
+  flush $figures
+}
+
+proc ps {value} {
+  return [format %.2f $value]
+}
+
+set mesh_budget sdc
+if {[info exists ::env(MESH_BUDGET)]} {
+  set mesh_budget $::env(MESH_BUDGET)
+}
+figure session mode $::env(SIGNOFF_MODE) corner $::env(FLAT_CORNER) mesh_budget $mesh_budget
+
+# LIBRARIES
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+# NETLISTS
+# Without LEF the design links from Liberty alone, which is all that timing needs.
+read_verilog $inputs/$top.v
+foreach module $::env(FLAT_PARTITIONS) {
+  read_verilog $inputs/$module.v
+}
+link_design -hier $top
+
+set partitions [get_cells * -filter "is_hierarchical==1"]
+if {![llength $partitions]} {
+  error "$top holds no partition instance"
+}
+
+# PARASITICS
+# Each file's share is the number of drivers that it completes. A driver that stays
+# unannotated, wholly or in part, is an error only where its net reaches a load or a port.
+proc unannotated_drivers {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set pins {}
+  set counted 0
+  set sections 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+      incr counted $count
+      incr sections
+    } elseif {$line ne ""} {
+      lappend pins $line
+    }
+  }
+  if {$sections != 2 || [llength $pins] != $counted} {
+    error "report_parasitic_annotation counts $counted drivers in $sections sections and lists [llength $pins]"
+  }
+  return $pins
+}
+
+set levels [list top]
+set spef_files [dict create top $inputs/$top.spef]
+foreach instance $partitions {
+  set name [get_full_name $instance]
+  lappend levels $name
+  dict set spef_files $name $inputs/[get_property $instance ref_name].spef
+}
+
+proc level_of {name} {
+  global levels
+  set head [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && $head in $levels} {
+    return $head
+  }
+  return top
+}
+
+set before [llength [unannotated_drivers]]
+foreach level $levels {
+  set file [dict get $spef_files $level]
+  if {$level eq "top"} {
+    read_spef $file
+  } else {
+    read_spef -path $level $file
+  }
+  set after [llength [unannotated_drivers]]
+  figure spef $level annotated [expr {$before - $after}] file [file tail $file]
+  set before $after
+}
+
+set open_drivers [dict create]
+set loaded_drivers [dict create]
+foreach level $levels {
+  dict set open_drivers $level 0
+  dict set loaded_drivers $level 0
+}
+foreach name [unannotated_drivers] {
+  set level [level_of $name]
+  dict incr open_drivers $level
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    dict incr loaded_drivers $level
+    puts $paths "unannotated driver not found by name: $name"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set others [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+  if {$others > 0} {
+    dict incr loaded_drivers $level
+    puts $paths "unannotated driver with loads: $name"
+  }
+}
+foreach level $levels {
+  figure annotation $level unannotated [dict get $open_drivers $level] with_loads [dict get $loaded_drivers $level]
+}
+
+# CONSTRAINTS
+# The constraints take the port budgets from the mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# The memories have typical views only. Their partitions' own constraints derate them by
+# 10%, which the top's own constraints leave out, so the derate is repeated here.
+set memory_cells {}
+foreach memory [get_cells -hierarchical -filter "is_memory==1"] {
+  lappend memory_cells [get_full_name [get_property $memory liberty_cell]]
+}
+set memory_cells [lsort -unique $memory_cells]
+if {[llength $memory_cells]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells $memory_cells]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells $memory_cells]
+}
+set_propagated_clock [all_clocks]
+
+set core_clock $::env(FLAT_CLOCK)
+set reference [at_mean_arrival $core_clock]
+set reference_pin [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
+figure reference $core_clock pin [get_full_name $reference_pin] mean [ps [mean_clock_arrival $core_clock]] memories [llength $memory_cells]
+
+set clocked 0
+foreach clock [all_clocks] {
+  incr clocked [llength [all_registers -clock $clock]]
+}
+figure registers all [llength [all_registers]] clocked $clocked
+
+# SLACK
+foreach {side check} {max setup min hold} {
+  figure $check wns [ps [worst_slack -$side]] tns [ps [total_negative_slack -$side]] violators [sta::endpoint_violation_count $side]
+  with_output_to_variable text [list report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 2]
+  puts $paths $text
+}
+
+# PARTITION CROSSINGS
+# Paths through any pin of a partition, worst first, one for each endpoint.
+set boundary [get_pins -of_objects $partitions]
+foreach {side check} {max setup min hold} {
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $check path crosses a partition boundary"
+  }
+  foreach end [lrange $ends 0 9] {
+    figure crossing $check slack [ps [get_property $end slack]] from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]
+  }
+  with_output_to_variable text [list report_checks -through $boundary -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 2]
+  puts $paths $text
+}
+
+# MESH PORTS
+set mesh_ports [dict create input [get_ports -filter "direction==input" mesh*] output [get_ports -filter "direction==output" mesh*]]
+foreach direction {input output} {
+  set ports [dict get $mesh_ports $direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      error "no $check path at the mesh ${direction}s"
+    }
+    set end [lindex $ends 0]
+    figure mesh $direction $check slack [ps [get_property $end slack]] ports [llength $ports] from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]
+  }
+  with_output_to_variable text [list report_checks $option $ports -path_delay max -format full_clock_expanded -digits 2]
+  puts $paths $text
+}
+
+# CLOCK ARRIVAL
+# Every register and memory clock pin of the core clock, clock gates left out. A pin's
+# arrival is the middle of its early and late arrival, as the port budgets take it, and
+# the skew is the spread of these. The bound is the latest late arrival less the earliest
+# early one, derates included and no common path credited.
+if {$::env(FLAT_SKEW)} {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $core_clock -clock_pins] {
+    if {![get_property [get_property $pin instance] is_clock_gate]} {
+      lappend sinks $pin
+    }
+  }
+  foreach memory [get_cells -hierarchical -filter "is_memory==1"] {
+    foreach pin [get_pins -of_objects $memory] {
+      if {[get_property $pin is_clock] && $core_clock in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend sinks $pin
+      }
+    }
+  }
+
+  set head "($core_clock ^) "
+  set missing 0
+  set arrivals [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || ![regexp {^[rf] ([-0-9.]+):([-0-9.]+)} [string range $text [expr {$at + [string length $head]}] end] -> early late]} {
+      incr missing
+      puts $paths "no arrival of $core_clock at $name"
+      continue
+    }
+    dict lappend arrivals [level_of $name] [list $pin $early $late]
+    dict lappend arrivals all [list $pin $early $late]
+  }
+  figure sinks $core_clock pins [llength $sinks] missing $missing
+
+  foreach level [concat all $levels] {
+    if {![dict exists $arrivals $level]} {
+      error "no clock arrival in $level"
+    }
+    set rows [lmap row [dict get $arrivals $level] {
+      lassign $row pin early late
+      list [get_full_name $pin] $early $late [expr {($early + $late) / 2.0}] $pin
+    }]
+    set by_middle [lsort -real -index 3 $rows]
+    set earliest [lindex $by_middle 0]
+    set latest [lindex $by_middle end]
+    set early [lindex [lsort -real -index 1 $rows] 0]
+    set late [lindex [lsort -real -index 2 $rows] end]
+    set mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 3}]] / [llength $rows]}]
+    figure skew $level pins [llength $rows] \
+      earliest [ps [lindex $earliest 3]] at [lindex $earliest 0] \
+      latest [ps [lindex $latest 3]] at [lindex $latest 0] \
+      mean [ps $mean] spread [ps [expr {[lindex $latest 3] - [lindex $earliest 3]}]] \
+      early [ps [lindex $early 1]] at [lindex $early 0] \
+      late [ps [lindex $late 2]] at [lindex $late 0] \
+      bound [ps [expr {[lindex $late 2] - [lindex $early 1]}]]
+    if {$level eq "all"} {
+      set bound_pins [list [lindex $late 4] [lindex $early 4]]
+    }
+  }
+
+  # The clock paths of the bound's two pins, late and early, show their common part.
+  lassign $bound_pins late_pin early_pin
+  with_output_to_variable text [list report_checks -from $late_pin -path_delay max -format full_clock_expanded -digits 2]
+  puts $paths $text
+  with_output_to_variable text [list report_checks -to [get_property $early_pin instance] -path_delay max -format full_clock_expanded -digits 2]
+  puts $paths $text
+}
+
+figure end
+close $figures
+close $paths
