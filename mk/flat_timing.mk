@@ -1,0 +1,75 @@
+# FLAT TIMING
+FLAT ?= $(BUILD)/flat
+FLAT_BUILD ?= $(BUILD)
+FLAT_CPUS ?= 8-10
+FLAT_THREADS ?= 3
+FLAT_SKEW_LIMIT ?= 100
+FLAT_MESH_BUDGET ?= 473
+FLAT_TIME_LIMIT ?= 1800
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast mesh_eco_slow
+
+.PHONY: flat-timing flat-inputs $(addprefix flat-session-,$(FLAT_SESSIONS))
+
+# INPUTS
+# Every session reads one copy of the final netlists and SPEF files, so that a level
+# rebuilt during the run can't mix two layouts. A file that changes while it is copied
+# stops the run.
+FLAT_FILES := $(foreach level,$(LEVELS),$(foreach kind,v spef,$(FLAT_BUILD)/$(level)/final/$(level).$(kind)))
+
+# Liberty as the flow reads it for the partitions: the cells' corner lists and the
+# memories' views.
+flow_variable = MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLAT))/flow print-$(2) | sed -n "s/^$(2): //p"
+
+flat-inputs:
+	@rm -rf $(FLAT)/inputs
+	@mkdir -p $(FLAT)/inputs
+	@for file in $(FLAT_FILES); do \
+	  if [ ! -s $$file ]; then echo "FLAT TIMING FAIL: $$file is missing or empty"; exit 1; fi; \
+	  cp -p $$file $(FLAT)/inputs/ || exit 1; \
+	  if ! cmp -s $$file $(FLAT)/inputs/$$(basename $$file); then echo "FLAT TIMING FAIL: $$file changed while it was copied"; exit 1; fi; \
+	done
+	@for file in $(FLAT_FILES); do \
+	  printf '%s %s %s\n' "$$(date -u -r $$file '+%Y-%m-%dT%H:%M:%SZ')" "$$(sha256sum < $$file | cut -c1-16)" $$file; \
+	done > $(FLAT)/inputs/manifest.txt
+	@{ git rev-parse --short HEAD; git status --porcelain -- constraints scripts mk flow; } > $(FLAT)/inputs/commit.txt
+	@for corner in slow fast; do \
+	  variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  for partition in $(PARTITIONS); do $(call flow_variable,$$partition,$$variable); done \
+	    | tr ' ' '\n' | awk 'NF && !seen[$$0]++' > $(FLAT)/inputs/liberty_$$corner.txt; \
+	  if [ ! -s $(FLAT)/inputs/liberty_$$corner.txt ]; then echo "FLAT TIMING FAIL: the flow names no $$corner Liberty"; exit 1; fi; \
+	done
+
+# SESSIONS
+# $(call flat_session,NAME,MODE,CORNER,MESH_BUDGET,SKEW) runs one session and keeps its
+# exit status for the summary, which judges it.
+flat_session = mkdir -p $(FLAT)/$(1); rm -f $(FLAT)/$(1)/*; \
+  SIGNOFF_MODE=$(2) FLAT_CORNER=$(3) $(if $(4),MESH_BUDGET=$(4)) FLAT_SKEW=$(5) \
+  FLAT_LIBERTY="$$(cat $(FLAT)/inputs/liberty_$(3).txt)" \
+  FLAT_INPUTS=$(abspath $(FLAT))/inputs FLAT_TOP=aex_top FLAT_PARTITIONS="$(PARTITIONS)" FLAT_CLOCK=core_clk \
+  FLAT_SDC=$(CURDIR)/constraints/aex_top.sdc FLAT_REPORT_DIR=$(abspath $(FLAT))/$(1) \
+  timeout $(FLAT_TIME_LIMIT) taskset -c $(FLAT_CPUS) $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(FLAT_THREADS) \
+    scripts/flat_timing.tcl > $(FLAT)/$(1)/session.log 2>&1; \
+  echo $$? > $(FLAT)/$(1)/status; \
+  echo "flat timing session $(1): exit $$(cat $(FLAT)/$(1)/status)"
+
+flat-session-func_slow: flat-inputs
+	@$(call flat_session,func_slow,func,slow,,1)
+
+flat-session-func_fast: flat-inputs
+	@$(call flat_session,func_fast,func,fast,,1)
+
+flat-session-shift_slow: flat-inputs
+	@$(call flat_session,shift_slow,shift,slow,,0)
+
+flat-session-shift_fast: flat-inputs
+	@$(call flat_session,shift_fast,shift,fast,,0)
+
+flat-session-mesh_eco_slow: flat-inputs
+	@$(call flat_session,mesh_eco_slow,func,slow,$(FLAT_MESH_BUDGET),0)
+
+# SUMMARY
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@python3 scripts/flat_timing_summary.py --root $(FLAT) --sessions $(FLAT_SESSIONS) \
+	  --base-session func_slow --mesh-session mesh_eco_slow --mesh-budget $(FLAT_MESH_BUDGET) \
+	  --skew-limit $(FLAT_SKEW_LIMIT) --out $(FLAT)/summary.txt
