@@ -49,6 +49,7 @@ export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aex_top/trace_region.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aex_top/global_route.tcl
