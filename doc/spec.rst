@@ -954,30 +954,31 @@ the checker, against the plan's 20,000 and 24,000 cells. We size the cores from 
      - 2,949
      - 10,731
      - 20,636 at 52%
-     - 21,625
-     - 49.6%
+     - 22,675
+     - 47.3%
 
 The flow's cores are slightly larger than the targets ask with 8% growth. They hold the targets with
 up to 12% growth from the scan netlist to routing in the agent partition and 15% in the checker,
 which covers the lower part of the 8 to 20% that layout usually adds. At the first full pass the
-routed agent partition reached 53.7%, under its 54% target, and the checker 54.5%, over its 52%
-target. The checker's figure is open.
+routed agent partition reached 53.7%, under its 54% target, and the checker 54.5% on a 222.48 um
+core, over its 52% target. For RTL freeze the checker core grew by 10.8 um, two pitches of the core's
+M5 straps, so that its memory pins keep the same place between the straps. An 8.1 um step put the
+pins of the east column under the straps and left 1,240 router faults there. On the wider core the
+checker routed at 51.6% (run 009A).
 
 All partitions share one core height of 97.2 um (360 rows of 0.27 um), and every partition's core
 stands 1.08 um inside its own die on each side, so a partition is 99.36 um high. The agent core is
-115.02 um wide and the checker core 222.48 um, both whole numbers of 0.054 um sites. The top adds a
+115.02 um wide and the checker core 233.28 um, both whole numbers of 0.054 um sites. The top adds a
 9.72 um band north and south, a 9.72 um column at each end and a 4.32 um channel between neighbouring
 partitions, so the gap between two partition cores is 6.48 um.
 
 - Height: 97.2 + 2 x 1.08 + 2 x 9.72 = 118.8 um.
-- Width: 2 x 9.72 + 4 x (115.02 + 2 x 1.08) + (222.48 + 2 x 1.08) + 4 x 4.32 = 730.08 um.
+- Width: 2 x 9.72 + 4 x (115.02 + 2 x 1.08) + (233.28 + 2 x 1.08) + 4 x 4.32 = 740.88 um.
 
-The die is therefore 730.08 x 118.8 um (86,700 um^2), a strip of about 6.15:1, and every channel,
-band and end column is under the 10 um limit. The outline is fixed at RTL freeze, which has not been
-declared yet. Until then a trial place and route confirms the cores, and a larger synthesis changes
-the core widths and, through them, the die.
+The die is therefore 740.88 x 118.8 um (88,017 um^2), a strip of about 6.24:1, and every channel,
+band and end column is under the 10 um limit. The outline is fixed at RTL freeze (see `RTL freeze`_).
 
-.. list-table:: Outline in the flow, fixed at RTL freeze
+.. list-table:: Outline, fixed at RTL freeze
    :header-rows: 1
 
    * - Level
@@ -985,17 +986,17 @@ the core widths and, through them, the die.
      - Core (um)
      - Routed utilization
    * - top
-     - 730.08 x 118.8
-     - 727.92 x 116.64
+     - 740.88 x 118.8
+     - 738.72 x 116.64
      - not applicable
    * - agent partition
      - 117.18 x 99.36
      - 115.02 x 97.2
      - 53.7%
    * - checker
-     - 224.64 x 99.36
-     - 222.48 x 97.2
-     - 54.5%, over the 52% target
+     - 235.44 x 99.36
+     - 233.28 x 97.2
+     - 51.6% (run 009A)
 
 Placement and pins
 ------------------
@@ -1284,26 +1285,21 @@ end of the south edge, with its 409 ps. The clock tree, the SRAMs, the partition
 other pins stay frozen, at most 5% of any level's cells change, and any new flop joins an existing
 clock leaf and scan chain. It touches only the top. We prepare the base as follows.
 
-- Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin but
-  for the open item below, and the base is checked at 473 ps on the mesh ports (see `Clocking`_).
-- The trace output registers are to sit at the south-east corner, within reach of both the east-edge
-  pins and the south-edge pins at the east end, with the 473 ps that the 409 ps budget leaves.
+- Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin.
+  The credit and valid input port flops have no reset, since ``link_up``, which reset clears,
+  discards what they hold until the link is up. The base is checked at 473 ps on the mesh ports
+  (see `Clocking`_).
+- The trace output registers sit at the south-east corner, in a placement region in the east
+  column's lower half, within reach of both the east-edge pins and the south-edge pins at the east
+  end, with the 473 ps that the 409 ps budget leaves.
 - The top's chains keep far more than the 100 free places that a trace retiming stage of 73 flops needs,
   and such a stage is about 1% of the top's 7,335 cells at trial synthesis, well under the 5%.
-- Spare cells are placed in the south band's east end after global placement.
+- The ECO may add and move cells within its 5%, so the base places no spare cells.
 
-Two items are open and must be settled before RTL freeze.
-
-- The hub (register master, run controller and trace selector), the AHB-Lite bridge and the trace
-  output registers are placed by the placer, not by regions. A placement region for each was tried,
-  and every one made the top's global route worse (see the run record Top global route with the
-  partitions as blocks). The trace output registers therefore spread across about x = 408 to 677 um
-  instead of standing at the south-east corner within reach of both trace pin sites.
-- The top's mesh credit and valid input port flops have a synchronous reset, so a reset gate stands
-  between pin and flop in ``aex_link_layer``, against the rule of no logic between port flop and pin.
-  The flow puts a buffer on the six of these ports that reach such a gate, the four request credits
-  and the response valid bits of links 0 and 3. ``link_up`` already discards these inputs while the
-  link is down, so dropping that reset would remove both the gate and the buffer.
+One item is open. The hub (register master, run controller and trace selector) and the AHB-Lite
+bridge are placed by the placer, not by regions. A placement region for each was tried, and every
+one made the top's global route worse (see the run record Top global route with the partitions as
+blocks).
 
 Protocol models
 ===============

@@ -4,7 +4,7 @@
 export PARTITION_MARGIN = 1.08
 export PARTITION_CORE_HEIGHT = 97.2
 export AGENT_CORE_WIDTH = 115.02
-export CHECKER_CORE_WIDTH = 222.48
+export CHECKER_CORE_WIDTH = 233.28
 
 # TOP OUTLINE (um)
 # West to east: west column, A0, A1, checker, A2, A3, east column, with a channel between

@@ -16,8 +16,12 @@ set core_width [expr {$core_right - $core_left}]
 # core's edge keeps it inside.
 set core_top [expr {$core_top - 0.1}]
 
-# Columns 1 and 2 stand this share of the core width in from the core's edges
+# Columns 1 and 2 stand this share of the core width in from the core's edges, rounded to
+# the 5.4 um pitch of the core's M5 straps. The memory pins then keep their place between
+# the straps, where the router reaches them; with other offsets it left shorts at the pins.
 set inner_share 0.17
+set strap_pitch 5.4
+set inner_offset [expr {round($inner_share * $core_width / $strap_pitch) * $strap_pitch}]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,8 +35,8 @@ foreach inst [$block getInsts] {
   if {[regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.u_(sums|signatures)\.} $name -> bank store]} {
     set x [lindex [list \
       $core_left \
-      [expr {$core_left + $inner_share * $core_width}] \
-      [expr {$core_right - $inner_share * $core_width - $width}] \
+      [expr {$core_left + $inner_offset}] \
+      [expr {$core_right - $inner_offset - $width}] \
       [expr {$core_right - $width}]] $bank]
     set stack [expr {$store eq "sums" ? 1 : 2}]
     set y [expr {$core_top - $stack * $height}]
