@@ -20,8 +20,9 @@ model:
 	model/murphi/run.sh
 
 # FUNCTION
-# Lock, design description and bench at every level, and mutants from the bench's first pass.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Lock, design description and bench at every level, mutants from the bench's first pass, and
+# coverage from RTL freeze on.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	@pids=""; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
