@@ -196,9 +196,18 @@ foreach direction {input output} {
 # early one, derates included and no common path credited.
 if {$::env(FLAT_SKEW)} {
   set sinks {}
+  set rising [dict create]
   foreach pin [all_registers -rise_clock $core_clock -clock_pins] {
+    dict set rising [get_full_name $pin] 1
     if {![get_property [get_property $pin instance] is_clock_gate]} {
       lappend sinks $pin
+    }
+  }
+  set falling 0
+  foreach pin [all_registers -clock $core_clock -clock_pins] {
+    if {![dict exists $rising [get_full_name $pin]]} {
+      incr falling
+      puts $paths "not measured, clocked on the falling edge: [get_full_name $pin]"
     }
   }
   foreach memory [get_cells -hierarchical -filter "is_memory==1"] {
@@ -224,7 +233,7 @@ if {$::env(FLAT_SKEW)} {
     dict lappend arrivals [level_of $name] [list $pin $early $late]
     dict lappend arrivals all [list $pin $early $late]
   }
-  figure sinks $core_clock pins [llength $sinks] missing $missing
+  figure sinks $core_clock pins [expr {[llength $sinks] + $falling}] missing [expr {$missing + $falling}]
 
   foreach level [concat all $levels] {
     if {![dict exists $arrivals $level]} {
