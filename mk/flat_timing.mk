@@ -18,7 +18,7 @@ FLAT_FILES := $(foreach level,$(LEVELS),$(foreach kind,v spef,$(FLAT_BUILD)/$(le
 
 # Liberty as the flow reads it for the partitions: the cells' corner lists and the
 # memories' views.
-flow_variable = MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+flat_flow_variable = MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLAT))/flow print-$(2) | sed -n "s/^$(2): //p"
 
 flat-inputs:
@@ -35,7 +35,7 @@ flat-inputs:
 	@{ git rev-parse --short HEAD; git status --porcelain -- constraints scripts mk flow; } > $(FLAT)/inputs/commit.txt
 	@for corner in slow fast; do \
 	  variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
-	  for partition in $(PARTITIONS); do $(call flow_variable,$$partition,$$variable); done \
+	  for partition in $(PARTITIONS); do $(call flat_flow_variable,$$partition,$$variable); done \
 	    | tr ' ' '\n' | awk 'NF && !seen[$$0]++' > $(FLAT)/inputs/liberty_$$corner.txt; \
 	  if [ ! -s $(FLAT)/inputs/liberty_$$corner.txt ]; then echo "FLAT TIMING FAIL: the flow names no $$corner Liberty"; exit 1; fi; \
 	done
