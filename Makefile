@@ -127,7 +127,8 @@ $(BUILD)/%/final.report: $(BUILD)/%/final.done flow/common/report_stage.tcl
 # CLOCK TREE
 # The tree is built on the repaired placement, which the flow reads as 3_place.
 CTS_INPUTS = $(call results,$(1))/3_6_place_repair_timing.odb flow/common/settings.mk tools/tools.mk \
-  flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/$(1)/config.mk constraints/$(1).sdc
+  flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/$(1)/config.mk constraints/$(1).sdc \
+  $(wildcard flow/$(1)/clock_balance.tcl)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.done FORCE
 	$(call stamp,$(call CTS_INPUTS,$*))
@@ -228,3 +229,5 @@ equivalence: $(BUILD)/aex_checker/place.done
 
 FORCE:
 include mk/checks.mk
+include mk/flat_timing.mk
+include mk/scan_sim.mk

@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 4
 
 $(shell mkdir -p $(BUILD))
-CI_STEPS := test-model signoff-function ci-flow equivalence placed-defs check-floorplan signoff-early
+CI_STEPS := test-model signoff-function reset-sim ci-flow equivalence placed-defs check-floorplan signoff-early
 
 .PHONY: test test-model signoff-function signoff-early placed-defs check-floorplan model
 
@@ -91,14 +91,24 @@ check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 	exit $$status
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each, partitions
-# first, and the project's own checks. Runs outside CI; its failures are the next work.
+# Every level from a clean checkout to GDS, then the sign-off command on the partitions side
+# by side and on the top after them, whose levels check reads their verdicts, and the
+# project's own checks. Runs outside CI; its failures are the next work.
+SIGNOFF_RECORD ?= --record
 signoff: handoff pictures
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	pids=""; for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(PARTITIONS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
+	signoff run signoff/aex_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.aex_top.log 2>&1 || status=1; \
+	tail -n 3 $(BUILD)/signoff.aex_top.log; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
 	exit $$status
 
 .PHONY: check-routed signoff
