@@ -30,6 +30,8 @@ export PDN_TCL = $(FLOW_DIR)/aex_top/pdn.tcl
 # timing view, so the spine's arrivals, the top's own clusters and the mismatch between
 # the agent and checker trees share the top's 40 ps of the core clock's skew.
 export CLOCK_SKEW_LIMIT = 35
+export POST_CTS_TCL = $(FLOW_DIR)/aex_top/clock_balance.tcl
+export CHECKER_CLOCK_OFFSET = 26
 
 # LAYERS
 # Signals route to M7, and M8 and M9 carry power only.
