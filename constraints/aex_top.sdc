@@ -51,7 +51,13 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers. The shift
 # mode gives each port 30% of its period.
-set core [at_mean_arrival core_clk]
+if {[info exists ::env(CORE_REFERENCE_PIN)]} {
+  # Flat timing of the whole hierarchy names the top's own register nearest their mean,
+  # which is what the mean below finds when the partitions are blocks.
+  set core [list -clock core_clk -reference_pin [get_pins $::env(CORE_REFERENCE_PIN)]]
+} else {
+  set core [at_mean_arrival core_clk]
+}
 set bus [at_mean_arrival ahb_hclk]
 set budget [dict create mesh 382 trace 409 ahb 1000 scan 382]
 if {[info exists ::env(MESH_BUDGET)]} {

@@ -121,6 +121,45 @@ foreach level $levels {
   figure annotation $level unannotated [dict get $open_drivers $level] with_loads [dict get $loaded_drivers $level]
 }
 
+# PORT REFERENCE
+# Sign-off times the top with its partitions as blocks, so the top's port budgets count
+# from the mean clock arrival at the top's own registers. The register of the top nearest
+# that mean is named to the constraints here, since the mean over the whole hierarchy
+# would move every port budget by the partitions' later trees.
+proc own_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set name [get_full_name $pin]
+    if {[level_of $name] ne "top"} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no clock arrival at $name"
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    error "the top has no register of $clock"
+  }
+  return $arrivals
+}
+
+proc mean_of {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[lmap row $arrivals {lindex $row 1}]] / [llength $arrivals]}]
+}
+
+set core_clock $::env(FLAT_CLOCK)
+create_clock -name $core_clock -period 1000 [get_ports $core_clock]
+set_propagated_clock [all_clocks]
+set own_arrivals [own_arrivals $core_clock]
+set own_mean [mean_of $own_arrivals]
+set nearest [lindex [lsort -real -index 1 [lmap row $own_arrivals {
+  list [lindex $row 0] [expr {abs([lindex $row 1] - $own_mean)}]
+}]] 0]
+set ::env(CORE_REFERENCE_PIN) [lindex $nearest 0]
+
 # CONSTRAINTS
 # The constraints take the port budgets from the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
@@ -139,10 +178,8 @@ if {[llength $memory_cells]} {
 }
 set_propagated_clock [all_clocks]
 
-set core_clock $::env(FLAT_CLOCK)
-set reference [at_mean_arrival $core_clock]
-set reference_pin [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
-figure reference $core_clock pin [get_full_name $reference_pin] mean [ps [mean_clock_arrival $core_clock]] memories [llength $memory_cells]
+set own_mean [mean_of [own_arrivals $core_clock]]
+figure reference $core_clock pin $::env(CORE_REFERENCE_PIN) mean [ps $own_mean] memories [llength $memory_cells]
 
 set clocked 0
 foreach clock [all_clocks] {

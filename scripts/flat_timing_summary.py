@@ -316,7 +316,7 @@ def main():
             lines.append(f"  {session.corner}: earliest {whole['earliest_at']}, latest {whole['latest_at']}")
         if session.reference:
             clock, pin, mean, _ = session.reference
-            lines.append(f"  {session.corner}: port budgets count from {pin}, nearest the mean of {mean:.2f} ps")
+            lines.append(f"  {session.corner}: port budgets count from {pin}, nearest the mean of the top's own registers, {mean:.2f} ps")
     lines.append("")
 
     for session in sessions.values():
