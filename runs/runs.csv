@@ -35,3 +35,13 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 008A,2026-12-23,3142347,aex_agent,sign-off (SIGNOFF PASS),11.7,0.0,11.5,0,0,5266.4,53.7
 008B,2026-12-23,3142347,aex_checker,sign-off (SIGNOFF PASS),2.1,0.0,9.6,0,0,8731.9,54.5
 008C,2026-12-23,3142347,aex_top,sign-off (SIGNOFF FAIL: ir drc levels),31.9,0.0,10.0,0,5205,2814.3,84.6
+009X,2026-12-23,b76c0c9,aex_checker,final failed (uncommitted trial core of 230.58 um: 1240 router faults at the memory pins),,,,,1240,,
+009A,2026-12-23,8bbbf16,aex_checker,final (core 233.28 um),0.1,0.0,10.4,22,0,8648.0,51.6
+009B,2026-12-23,8bbbf16,aex_agent,final (rebuilt for the outline file),12.6,0.0,11.9,6,0,5266.4,53.7
+009Y,2026-12-23,c60b0ff,aex_top,final (two make calls may have overlapped; not used),5.7,0.0,10.2,2,0,,84.7
+009C,2026-12-23,4cadb10,aex_top,final (M6 straps in the bands; trace region; checker clock pin delay),31.6,0.0,10.2,1,0,2951.5,84.8
+009D,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: full M6 to M7 arrays; M8 and M9 at 10.8 um; drop 1.82% VDD),3.5,0.0,-9.4,1,0,2919.5,84.8
+009E,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 2.0 um at 5.4 um; drop 1.21% VDD),12.5,0.0,,3,42,,
+009F,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M7 and M8 at 5.4 um; drop 1.04% VDD),0.8,0.0,,3,42,,
+009G,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 1.6 um at 5.4 um; drop 1.29% VDD),10.6,0.0,10.3,1,0,,
+009H,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 and M9 1.6 um at 5.4 um; drop 1.07% VDD),10.7,0.0,10.3,1,0,,
