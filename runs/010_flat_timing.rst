@@ -29,9 +29,9 @@ then, and copied them before the first session.
      - 04:10:38
      - adefabbb1efc6210, 4c8d732c8a0d4ac3
 
-The top's files were written less than three minutes after the agent's, far less than a
-route of the top takes, so the top was most likely routed against earlier views of the
-partitions. The figures below hold for this set only.
+The top was routed against these partitions' views, written at 04:08 and 04:09; a route of
+the top takes about three minutes on this machine. The figures below hold for this set only,
+the first trial. The final layouts at RTL freeze are timed in the last section.
 
 Parasitics
 ----------
@@ -273,5 +273,54 @@ Not run
   credited. Only the bound and its one pair are given above.
 - The sign-off command was not run on these layouts, and the figures were not compared with
   the levels' own sign-off runs.
-- These layouts come from a rebuild in progress, so the figures will change with the final
-  layouts, which are timed again by the same target.
+- The derated skew bound is not judged. The check compares the spread of the arrivals with
+  the 100 ps limit, as the sign-off command's own skew figure of each level is a spread of
+  arrivals. The bound is given beside it.
+
+Final layouts at RTL freeze
+---------------------------
+
+The first trial led to two changes.
+
+- The top's port budgets count from the mean clock arrival at the top's own registers when
+  sign-off times the top with its partitions as blocks. Flat timing now names the top's own
+  register nearest that mean to the constraints, through ``CORE_REFERENCE_PIN``, instead of
+  the mean over the whole hierarchy. On the first layouts of the checker clock delay, the
+  mean over the hierarchy had shown 351 hold misses at FF on mesh outputs, down to -11.77 ps,
+  where the top's own report read +10.2 ps.
+- Two clock buffers at the checker's clock pin take up the 26 to 40 ps by which the checker's
+  registers came ahead of the agents' (run record Layouts at RTL freeze).
+
+``make flat-timing`` on the layouts of runs 009A, 009B and 009C, at commit 4cadb10, gave:
+
+.. code-block:: text
+
+   session         mode  corner  mesh  setup WNS  viol  hold WNS  viol  cross setup  cross hold  mesh in  mesh out
+   func_slow       func    slow   sdc      10.80     0     27.04     0        33.94       84.84   144.86    224.50
+   func_fast       func    fast   sdc     265.68     0      7.47     0       440.06       28.73   331.49    355.51
+   shift_slow     shift    slow   sdc    5035.16     0     27.04     0      5035.16       84.84  6617.86   6697.50
+   shift_fast     shift    fast   sdc    6003.12     0      7.47     0      6003.12       28.73  6804.48   6828.51
+   mesh_eco_slow   func    slow   473      10.80     0     27.04     0        33.94       84.84    53.86    133.50
+
+   corner      level   pins  earliest  latest    mean   skew  early min  late max  derated bound
+   slow          all  43035    335.48  381.39  367.72  45.92     311.93    410.30          98.37
+   slow          top   2664    335.48  360.96  346.47  25.48     311.93    387.11          75.17
+   slow    u_checker  14379    358.08  380.17  369.76  22.09     331.66    410.30          78.65
+   fast          all  43035    210.64  242.12  228.15  31.49     196.25    259.21          62.95
+
+   FLAT TIMING PASS
+
+The agents' spread is 12.0 ps at SS and 13.0 ps at FF, with means of 364.6 to 373.9 ps at SS.
+Core-domain skew over the hierarchy is 45.9 ps at SS and 31.5 ps at FF, and the derated bound
+at SS, 98.4 ps, is also under 100 ps. The mesh ports at the ECO's 473 ps keep 53.9 ps on the
+inputs and 133.5 ps on the outputs at SS. The worst setup path, 10.8 ps, lies inside agent
+partition 2, in its completion builder (``u_builder.s1_version_old_q[0]`` to
+``u_builder.s2_old_b_q[62]``). The agent's own sign-off reads 14.5 ps.
+
+With ``FLAT_SKEW_LIMIT=1``, on the layouts of run 009Y, the changed target failed as before:
+
+.. code-block:: text
+
+   FAIL func_slow: core clock skew 51.82 ps is over 1 ps
+   FAIL func_fast: core clock skew 35.67 ps is over 1 ps
+   FLAT TIMING FAIL

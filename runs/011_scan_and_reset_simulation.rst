@@ -181,3 +181,22 @@ What was not run
 - The stitching log and the final netlist of a level are read as they stand, so a log of
   a newer layout than its netlist would fail the length comparison until both are
   rebuilt.
+
+Final netlists at RTL freeze
+----------------------------
+
+Both targets ran again on the final netlists of runs 009A, 009B and 009C at commit 4cadb10,
+where the checker core is wider and the top holds the M6 straps, the trace output region and
+the checker's clock pin delay. The chains are as above, each a length the stitching step
+logged:
+
+.. code-block:: text
+
+   53 u_checker chain 15    896      0       896      258  PASS
+   SCAN SHIFT PASS levels 3 chains 78
+
+   RESET SIM PASS levels 3 control outputs 41
+
+The reset run reads the RTL, in which the top's mesh credit and valid input port flops have
+no reset. No control output was unknown after reset, since ``link_up`` holds the agent side
+of those inputs at 0 until the link is up.
