@@ -178,16 +178,15 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.stamp
 	touch $@
 
 # HAND-OFF
-# GDS, netlist, SPEF and constraints of every level, and LEF and timing views of the partitions.
+# GDS, LEF, timing views, netlist, SPEF and constraints of every level. The top's views are
+# what chip integration reads; the partitions' are what the top reads.
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views.done)
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done $(BUILD)/$(level)/views.done)
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/final/$$level.lef $(BUILD)/$$level/final/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-	@for partition in $(PARTITIONS); do \
-	  cp $(BUILD)/$$partition/final/$$partition.lef $(BUILD)/$$partition/final/$${partition}_*.lib $(HANDOFF)/$$partition/; \
 	done
 	@ls -l $(HANDOFF)/*
 
@@ -210,8 +209,8 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan
 $(foreach stage,$(filter-out synth floorplan,$(STAGES)),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).report)))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(foreach stage,place cts grt route,$(BUILD)/$(level)/$(stage).report)))
 $(foreach level,$(LEVELS),$(eval gds-$(level): final-$(level)))
-$(foreach partition,$(PARTITIONS),$(eval views-$(partition): $(BUILD)/$(partition)/views.done))
-.PHONY: handoff pictures $(foreach stage,$(STAGES) gds,$(foreach level,$(LEVELS),$(stage)-$(level))) $(foreach partition,$(PARTITIONS),views-$(partition))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.done))
+.PHONY: handoff pictures $(foreach stage,$(STAGES) gds,$(foreach level,$(LEVELS),$(stage)-$(level))) $(foreach level,$(LEVELS),views-$(level))
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
 .PHONY: $(STAGES)
