@@ -1570,6 +1570,19 @@ module aex_tb;
       run_and_check(CAUSE_AGENT_ERROR, 20000);
       expect_injected(FAULT_CAS_STATUS, 1);
 
+      // ERROR status on one fetch-add of every agent: counted once, not performed
+      config_reset();
+      config_agents(0, 15, 12, mix_of(SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS, SLOT_FETCH_ADD, SLOT_LOAD,
+                                      SLOT_FETCH_ADD, SLOT_FETCH_ADD), 40, 9'h03F);
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        u_fabric.arm_fault(FAULT_STATUS_ERROR, 1, -1, a, 1, int'(OP_FETCH_ADD), -1);
+      end
+      run_and_check(CAUSE_AGENT_ERROR, 20000);
+      expect_injected(FAULT_STATUS_ERROR, NUM_AGENTS);
+
       // SC that succeeds after another agent's write
       config_reset();
       config_agents(0, 15, 16, mix_of(SLOT_LL_SC, SLOT_SWAP, SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_SWAP,

@@ -394,84 +394,90 @@ module aex_tb_fabric (
     entry.old_version = version;
     entry.status = STATUS_OK;
 
-    case (entry.opcode)
-      OP_LOAD: begin
-      end
-      OP_STORE: begin
-        write_word(w, entry.operand, 20'h0, entry.agent);
-        previous_valid[w] = 1'b0;
-        written = 1'b1;
-        last_swap_id[w] = -1;
-      end
-      OP_FETCH_ADD: begin
-        if (fault_applies(FAULT_FETCH_ADD_OLD, id) && previous_valid[w]) begin
-          entry.old_value = previous_value[w];
-          entry.old_version = previous_version[w];
-          note_fault(FAULT_FETCH_ADD_OLD, id, entry.tag);
+    // An operation answered ERROR is not performed
+    if (fault_applies(FAULT_STATUS_ERROR, id)) begin
+      note_fault(FAULT_STATUS_ERROR, id, entry.tag);
+      entry.status = STATUS_ERROR;
+    end else begin
+      case (entry.opcode)
+        OP_LOAD: begin
         end
-        write_word(w, current + entry.operand, version + 20'h1, entry.agent);
-        written = 1'b1;
-        last_swap_id[w] = -1;
-      end
-      OP_SWAP: begin
-        write_word(w, entry.operand, version + 20'h1, entry.agent);
-        written = 1'b1;
-        other = last_swap_id[w];
-        last_swap_id[w] = id;
-        if (other >= 0 && fault_applies(FAULT_SWAP_EXCHANGE, id) && requests.exists(other)) begin
-          if (requests[other].agent != entry.agent && !requests[other].responded &&
-              !requests[other].discarded && requests[other].epoch == epoch[requests[other].link]) begin
-            entry.old_value = requests[other].old_value;
-            entry.old_version = requests[other].old_version;
-            requests[other].old_value = current;
-            requests[other].old_version = version;
-            note_fault(FAULT_SWAP_EXCHANGE, id, entry.tag);
-            last_swap_id[w] = -1;
+        OP_STORE: begin
+          write_word(w, entry.operand, 20'h0, entry.agent);
+          previous_valid[w] = 1'b0;
+          written = 1'b1;
+          last_swap_id[w] = -1;
+        end
+        OP_FETCH_ADD: begin
+          if (fault_applies(FAULT_FETCH_ADD_OLD, id) && previous_valid[w]) begin
+            entry.old_value = previous_value[w];
+            entry.old_version = previous_version[w];
+            note_fault(FAULT_FETCH_ADD_OLD, id, entry.tag);
+          end
+          write_word(w, current + entry.operand, version + 20'h1, entry.agent);
+          written = 1'b1;
+          last_swap_id[w] = -1;
+        end
+        OP_SWAP: begin
+          write_word(w, entry.operand, version + 20'h1, entry.agent);
+          written = 1'b1;
+          other = last_swap_id[w];
+          last_swap_id[w] = id;
+          if (other >= 0 && fault_applies(FAULT_SWAP_EXCHANGE, id) && requests.exists(other)) begin
+            if (requests[other].agent != entry.agent && !requests[other].responded &&
+                !requests[other].discarded && requests[other].epoch == epoch[requests[other].link]) begin
+              entry.old_value = requests[other].old_value;
+              entry.old_version = requests[other].old_version;
+              requests[other].old_value = current;
+              requests[other].old_version = version;
+              note_fault(FAULT_SWAP_EXCHANGE, id, entry.tag);
+              last_swap_id[w] = -1;
+            end
           end
         end
-      end
-      OP_CAS: begin
-        success = (current == entry.compare);
-        if (success) begin
-          write_word(w, entry.operand, version + 20'h1, entry.agent);
-          written = 1'b1;
-          last_swap_id[w] = -1;
+        OP_CAS: begin
+          success = (current == entry.compare);
+          if (success) begin
+            write_word(w, entry.operand, version + 20'h1, entry.agent);
+            written = 1'b1;
+            last_swap_id[w] = -1;
+          end
+          entry.status = success ? STATUS_OK : STATUS_FAIL;
+          if (fault_applies(FAULT_CAS_STATUS, id)) begin
+            entry.status = success ? STATUS_FAIL : STATUS_OK;
+            note_fault(FAULT_CAS_STATUS, id, entry.tag);
+          end else if (fault_applies(FAULT_CAS_COLLIDE, id) && (entry.link == 0 || entry.link == 1) &&
+                       !collide_pending_on(entry.link) && !collide_done[entry.link]) begin
+            entry.status = success ? STATUS_FAIL : STATUS_OK;
+            entry.collide = 1'b1;
+            collide_done[entry.link] = 1'b1;
+            requests[id].collide = 1'b1;
+            note_fault(FAULT_CAS_COLLIDE, id, entry.tag);
+          end
         end
-        entry.status = success ? STATUS_OK : STATUS_FAIL;
-        if (fault_applies(FAULT_CAS_STATUS, id)) begin
-          entry.status = success ? STATUS_FAIL : STATUS_OK;
-          note_fault(FAULT_CAS_STATUS, id, entry.tag);
-        end else if (fault_applies(FAULT_CAS_COLLIDE, id) && (entry.link == 0 || entry.link == 1) &&
-                     !collide_pending_on(entry.link) && !collide_done[entry.link]) begin
-          entry.status = success ? STATUS_FAIL : STATUS_OK;
-          entry.collide = 1'b1;
-          collide_done[entry.link] = 1'b1;
-          requests[id].collide = 1'b1;
-          note_fault(FAULT_CAS_COLLIDE, id, entry.tag);
+        OP_LOAD_EXCL: begin
+          reservation_valid[entry.agent] = 1'b1;
+          reservation_word[entry.agent] = w;
         end
-      end
-      OP_LOAD_EXCL: begin
-        reservation_valid[entry.agent] = 1'b1;
-        reservation_word[entry.agent] = w;
-      end
-      OP_STORE_COND: begin
-        success = reservation_valid[entry.agent] && reservation_word[entry.agent] == w;
-        if (!success && fault_applies(FAULT_SC_SUCCESS, id)) begin
-          success = 1'b1;
-          note_fault(FAULT_SC_SUCCESS, id, entry.tag);
+        OP_STORE_COND: begin
+          success = reservation_valid[entry.agent] && reservation_word[entry.agent] == w;
+          if (!success && fault_applies(FAULT_SC_SUCCESS, id)) begin
+            success = 1'b1;
+            note_fault(FAULT_SC_SUCCESS, id, entry.tag);
+          end
+          reservation_valid[entry.agent] = 1'b0;
+          if (success) begin
+            write_word(w, entry.operand, version + 20'h1, entry.agent);
+            written = 1'b1;
+            last_swap_id[w] = -1;
+          end
+          entry.status = success ? STATUS_OK : STATUS_FAIL;
         end
-        reservation_valid[entry.agent] = 1'b0;
-        if (success) begin
-          write_word(w, entry.operand, version + 20'h1, entry.agent);
-          written = 1'b1;
-          last_swap_id[w] = -1;
+        default: begin
+          entry.status = STATUS_ERROR;
         end
-        entry.status = success ? STATUS_OK : STATUS_FAIL;
-      end
-      default: begin
-        entry.status = STATUS_ERROR;
-      end
-    endcase
+      endcase
+    end
 
     entry.performed = 1'b1;
     requests[id] = entry;

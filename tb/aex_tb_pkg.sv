@@ -86,7 +86,8 @@ package aex_tb_pkg;
     FAULT_DROP,
     FAULT_TAG,
     FAULT_SWAP_EXCHANGE,
-    FAULT_CAS_COLLIDE
+    FAULT_CAS_COLLIDE,
+    FAULT_STATUS_ERROR
   } fault_kind_t;
 
   // Operation as the fabric performed it, in its own order
