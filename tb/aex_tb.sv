@@ -819,6 +819,10 @@ module aex_tb;
     endtask
 
     // RINGS
+    // A stuck address bit n shows only in an entry that one written 2^n later has
+    // overwritten, so 48 entries back cover bits 0 to 4 in any alignment of the head.
+    localparam int RING_CHECK_ENTRIES = 48;
+
     task automatic check_completion_rings();
       logic [31:0] head;
       logic [31:0] low;
@@ -830,7 +834,7 @@ module aex_tb;
         if (head[7:0] != 8'(count)) begin
           tb_error($sformatf("partition %0d ring head is %0d after %0d completions", p, head[7:0], count));
         end
-        for (int j = 1; j <= 6 && j <= count; j++) begin
+        for (int j = 1; j <= RING_CHECK_ENTRIES && j <= count; j++) begin
           completion_t expected;
           logic [63:0] entry;
           expected = completion_log[p][count - j];
