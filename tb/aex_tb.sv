@@ -2274,6 +2274,21 @@ module aex_tb;
       u_fabric.request_credits = 8;
       u_fabric.credit_return_delay = 2;
       u_fabric.credit_throttle = 0;
+
+      // One request credit in 31 cycles leaves the checker idle between INIT completions
+      // while stores still wait in the agents, and RUN must wait for every store's answer.
+      config_reset();
+      config_agents(0, 15, 8, MIX_FULL, 0, 9'h1FF);
+      cfg_full_check = 1'b1;
+      u_fabric.credit_throttle = 30;
+      tb_info("sparse request credits in INIT");
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.init_answered < NUM_WORDS; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 0;
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
     endtask
 
     // MAIN
