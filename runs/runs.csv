@@ -45,3 +45,9 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 009F,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M7 and M8 at 5.4 um; drop 1.04% VDD),0.8,0.0,,3,42,,
 009G,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 1.6 um at 5.4 um; drop 1.29% VDD),10.6,0.0,10.3,1,0,,
 009H,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 and M9 1.6 um at 5.4 um; drop 1.07% VDD),10.7,0.0,10.3,1,0,,
+012A,2026-12-23,4cadb10,aex_top,sign-off of run 009C (SIGNOFF FAIL: ir at the checker's pins; stale pending rows),39.2,0.0,10.1,,0,2951.5,84.8
+012B,2026-12-23,79540af,aex_agent,sign-off (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6
+012C,2026-12-23,79540af,aex_checker,sign-off (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
+012D,2026-12-23,d20250b,aex_agent,release sign-off from a clean checkout (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6
+012E,2026-12-23,d20250b,aex_checker,release sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
+012F,2026-12-23,d20250b,aex_top,release sign-off from a clean checkout (SIGNOFF PASS),20.2,0.0,10.0,,0,2842.2,84.7
