@@ -992,11 +992,11 @@ band and end column is under the 10 um limit. The outline is fixed at RTL freeze
    * - agent partition
      - 117.18 x 99.36
      - 115.02 x 97.2
-     - 53.7%
+     - 53.6% (run 012D)
    * - checker
      - 235.44 x 99.36
      - 233.28 x 97.2
-     - 51.6% (run 009A)
+     - 51.6% (runs 009A, 012E)
 
 Placement and pins
 ------------------
@@ -1143,12 +1143,23 @@ follows.
    * - Total
      - 100 ps
 
-The flat-timing script measures the spread over every core-domain register of the hierarchy at SS and
-at FF. Flat timing has not been run yet. An estimate adds each partition's register latencies from its
-own routed tree to the arrival at its clock pin in the top. It puts the core-domain registers between
-311 and 367 ps at SS, a spread of 56 ps, and between 192 and 226 ps at FF, a spread of 35 ps, both
-under the 100 ps limit (see the run record Top routed with the partitions as hardened blocks). These
-figures are an estimate until flat timing has run.
+The flat-timing script (``make flat-timing``) measures the spread over every core-domain register and
+memory clock pin of the hierarchy at SS and at FF, with each level's own extracted parasitics. On the
+release layouts it reads 53.7 ps at SS and 37.0 ps at FF. The spread is 12.1 ps inside each agent
+partition and 22.1 ps inside the checker at SS, and 27.0 ps over the top's own registers (run record
+Sign-off at RTL freeze).
+
+The tree builder reached the checker's clock pin too early for its longer internal tree, by 26 to
+40 ps against the agents at SS on the first layouts at freeze. Two clock buffers after the tree now
+delay that pin by about 33 ps at SS, ahead of timing repair (run record Layouts at RTL freeze). On
+the release layouts the checker's mean arrival lies 7 ps past the latest agent's, and the agents'
+means spread over 27 ps.
+
+The check judges the spread of arrivals, as the sign-off command's skew figure of each level does.
+The derates are timed on every path by the sign-off's slack checks. The latest late arrival less the
+earliest early one, with both 5% derates and no credit for the shared path, is 106.3 ps at SS.
+Unshared insertion is about 350 ps at SS rather than the 250 ps that the budget assumed, so the
+derates take about 35 ps, and read that way the budget is missed by 6.3 ps.
 
 The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
 from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
@@ -1156,7 +1167,8 @@ insertion, its clock-to-output (about 90 ps at SS) and the path to its pin withi
 which allows about 280 ps of insertion at the mesh port flops. The clock tree is built to that
 allowance, and the base revision is already checked with the mesh ports at 473 ps from the mean clock
 arrival, with the propagated clock at SS (second review's case 2). A base that passes this check needs
-no change to its tree for the ECO.
+no change to its tree for the ECO. On the release layouts the check leaves 41.0 ps of setup slack on
+the mesh inputs and 143.0 ps on the outputs (run record Sign-off at RTL freeze).
 
 Power
 =====
@@ -1164,6 +1176,13 @@ Power
 Partitions carry their grid on M1 to M6: M1 and M2 rails on every row, M5 and M6 straps, and block
 power pins on M6. The top routes to M7 and carries its straps on M7, over the partitions' M6 pins, with
 M8 and M9 for power only. Macros connect on M4 to the M5 straps and keep a 1.08 um halo.
+
+The top's own cells in the bands, columns and channels have M1 and M2 rails and M5 straps, and two
+pairs of M6 straps in each band join those to the M7 straps, which also run north to south. M8 and M9
+straps stand at a 5.4 um pitch, and the vias between M6 and M7 are full arrays at a 0.078 um cut pitch.
+The sign-off analysis takes each partition's power at the middle of its M6 pins, and the checker's
+59 mW made 3.5% of drop there with M8 and M9 at 21.6 um. The release layouts read 1.07% on VDD and
+0.58% on VSS at the top (run record Sign-off at RTL freeze).
 
 The 3% static IR limit per rail is shared, because the drops of the levels add: 1.5% from a
 partition's M6 pins to its cells, and 1.5% in the top from M9 to the partition pins and its own cells.
@@ -1300,6 +1319,39 @@ One item is open. The hub (register master, run controller and trace selector) a
 bridge are placed by the placer, not by regions. A placement region for each was tried, and every
 one made the top's global route worse (see the run record Top global route with the partitions as
 blocks).
+
+RTL freeze
+==========
+
+We declare RTL freeze with the RTL and memory models as they stand at commit 311f214, the last
+change to ``rtl/`` and ``macros/``. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. The outline above is fixed with it.
+
+At freeze every level's bench passes and the sign-off command's coverage and mutant checks meet
+their bars, in the release run from a clean checkout (run record Sign-off at RTL freeze).
+
+.. list-table:: Coverage and mutants at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Lines covered
+     - Branches covered
+     - Mutants caught, all and control
+   * - aex_agent
+     - 99.0%
+     - 98.2%
+     - 90%, 95%
+   * - aex_checker
+     - 98.7%
+     - 97.8%
+     - 100%, 95%
+   * - aex_top
+     - 99.0%
+     - 98.2%
+     - 86.7%, 90%
+
+The last change before freeze took the reset off the top's mesh credit and valid input port flops
+(see `ECO readiness`_). CI measures coverage at every level from freeze on.
 
 Protocol models
 ===============
