@@ -1061,6 +1061,8 @@ module aex_tb;
                                         SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP};
     localparam logic [23:0] MIX_WORKLOAD = {SLOT_FETCH_ADD, SLOT_CAS, SLOT_FETCH_ADD, SLOT_LL_SC,
                                             SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP};
+    localparam logic [23:0] MIX_TABLE = {SLOT_FETCH_ADD, SLOT_CAS, SLOT_LOAD, SLOT_CAS, SLOT_SWAP, SLOT_CAS,
+                                         SLOT_FETCH_ADD, SLOT_CAS};
     localparam logic [23:0] MIX_WRITES = {SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS,
                                           SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD};
 
@@ -1236,6 +1238,38 @@ module aex_tb;
       if (u_scoreboard.total_of(0) == 0) begin
         tb_error("no CAS succeeded on sixteen shared words");
       end
+
+      // CAS table held exactly: one agent on each link, one request in flight, eight words
+      // of which four pairs differ only in bit 4. A single request credit per link keeps
+      // the block from saving credits up before RUN, and RUN gets one credit in 51 cycles.
+      u_fabric.request_credits = 1;
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("before the CAS table run");
+      config_reset();
+      config_agents(0, 0, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(5, 5, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(10, 10, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(12, 12, 40, MIX_TABLE, 64, 9'h013);
+      cfg_full_check = 1'b1;
+      u_scoreboard.exact_table = 1'b1;
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.init_answered < NUM_WORDS; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 50;
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 160; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_scoreboard.exact_table = 1'b0;
+      u_fabric.credit_throttle = 0;
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+      if (u_scoreboard.table_checked < 40) begin
+        tb_error($sformatf("only %0d CAS held to the table model", u_scoreboard.table_checked));
+      end
+      u_fabric.request_credits = 8;
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("after the CAS table run");
 
       // LL/SC alone, bank 2 trace, both rings
       config_reset();

@@ -55,6 +55,38 @@ module aex_tb_scoreboard (
   int draws[NUM_AGENTS];
   int unsigned pair_seen[NUM_AGENTS][int];
 
+  // CAS TABLE MODEL
+  // Held exactly only where every agent has one request in flight at a time. A draw then
+  // follows the grant of the agent's previous request, and sees every response that
+  // reached the port more than TABLE_SETTLE cycles before that request did.
+  localparam int CAS_TABLE_ENTRIES = 4;
+  localparam int TABLE_SETTLE = 8;
+
+  typedef struct {
+    int unsigned edge_count;
+    int word;
+    logic [63:0] value;
+    int request;
+  } table_update_t;
+
+  typedef struct {
+    int request;
+    int index;
+  } table_lock_t;
+
+  logic exact_table = 1'b0;
+  logic table_valid[NUM_AGENTS][CAS_TABLE_ENTRIES];
+  int table_word[NUM_AGENTS][CAS_TABLE_ENTRIES];
+  logic [63:0] table_value[NUM_AGENTS][CAS_TABLE_ENTRIES];
+  int table_pointer[NUM_AGENTS];
+  table_update_t table_updates[NUM_AGENTS][$];
+  table_lock_t table_locks[NUM_AGENTS][$];
+  int unsigned previous_request_edge[NUM_AGENTS];
+  int table_requests[NUM_AGENTS];
+  int table_request_of[NUM_AGENTS][8];
+  logic [31:0] draw_state[NUM_AGENTS];
+  int table_checked;
+
   // AGENT STATE
   int op_count[NUM_AGENTS];
   logic [34:0] next_sequence[NUM_AGENTS];
@@ -218,6 +250,15 @@ module aex_tb_scoreboard (
     left_values[agent].delete();
     draws[agent] = 0;
     pair_seen[agent].delete();
+    for (int i = 0; i < CAS_TABLE_ENTRIES; i++) begin
+      table_valid[agent][i] = 1'b0;
+    end
+    table_pointer[agent] = 0;
+    table_updates[agent].delete();
+    table_locks[agent].delete();
+    previous_request_edge[agent] = 0;
+    table_requests[agent] = 0;
+    table_checked = 0;
   endfunction
 
   function automatic logic [31:0] lfsr_advance(input logic [31:0] state);
@@ -303,11 +344,88 @@ module aex_tb_scoreboard (
                          drawn_word_of(g, state), (state[19:12] == 8'd0) ? 8'd1 : state[19:12]));
       return;
     end
+    draw_state[g] = state;
     lfsr[g] = lfsr_advance(state);
   endfunction
 
   function automatic void note_table(input int g, input int w, input logic [63:0] value);
     left_values[g][{9'(w), value}] = 1'b1;
+  endfunction
+
+  // A response refreshes its word's entry or replaces the one at the pointer, unless
+  // another CAS holds that entry, and releases its own CAS's hold
+  function automatic void table_catch_up(input int g, input int unsigned horizon);
+    while (table_updates[g].size() > 0 && table_updates[g][0].edge_count + TABLE_SETTLE <= horizon) begin
+      table_update_t update;
+      int index;
+      logic hit;
+      logic locked;
+      update = table_updates[g].pop_front();
+      hit = 1'b0;
+      index = table_pointer[g];
+      for (int i = 0; i < CAS_TABLE_ENTRIES; i++) begin
+        if (table_valid[g][i] && table_word[g][i] == update.word) begin
+          hit = 1'b1;
+          index = i;
+        end
+      end
+      locked = 1'b0;
+      foreach (table_locks[g][i]) begin
+        if (table_locks[g][i].request != update.request && table_locks[g][i].index == index) begin
+          locked = 1'b1;
+        end
+      end
+      if (!locked) begin
+        table_valid[g][index] = 1'b1;
+        table_word[g][index] = update.word;
+        table_value[g][index] = update.value;
+      end
+      if (!hit) begin
+        table_pointer[g] = (table_pointer[g] + 1) % CAS_TABLE_ENTRIES;
+      end
+      for (int i = table_locks[g].size() - 1; i >= 0; i--) begin
+        if (table_locks[g][i].request == update.request) begin
+          table_locks[g].delete(i);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_table_draw(input int g, input int t, input logic [2:0] opcode, input int w,
+                                           input logic [63:0] compare);
+    table_lock_t lock;
+    int index;
+    int expected_word;
+    logic [63:0] expected_compare;
+    table_catch_up(g, previous_request_edge[g]);
+    previous_request_edge[g] = edge_now;
+    table_requests[g]++;
+    table_request_of[g][t] = table_requests[g];
+    if (opcode != OP_CAS) begin
+      return;
+    end
+    index = int'(draw_state[g][21:20]);
+    if (table_valid[g][index]) begin
+      expected_word = table_word[g][index];
+      expected_compare = table_value[g][index];
+    end else begin
+      expected_word = drawn_word_of(g, draw_state[g]);
+      expected_compare = initial_value(expected_word);
+    end
+    if (w != expected_word || compare != expected_compare) begin
+      tb_error($sformatf("agent %0d CAS from table entry %0d goes to word %0d comparing %h, expected word %0d comparing %h%s",
+                         g, index, w, compare, expected_word, expected_compare,
+                         table_valid[g][index] ? "" : " (entry empty)"));
+    end
+    table_checked++;
+
+    // A CAS from an empty entry compares its word's initial value, which it never reads
+    // from the table again, so it holds no lock.
+    if (table_valid[g][index]) begin
+      lock.request = table_requests[g];
+      lock.index = index;
+      table_locks[g].push_back(lock);
+    end
   endfunction
 
   function automatic void stop_tracking();
@@ -474,6 +592,14 @@ module aex_tb_scoreboard (
         run_outstanding--;
         last_run_response_edge = edge_now;
         note_table(g, w, table_value_of(entry.opcode, status, old_value, ort_operand[g][t], ort_compare[g][t]));
+        if (exact_table) begin
+          table_update_t update;
+          update.edge_count = edge_now;
+          update.word = w;
+          update.value = table_value_of(entry.opcode, status, old_value, ort_operand[g][t], ort_compare[g][t]);
+          update.request = table_request_of[g][t];
+          table_updates[g].push_back(update);
+        end
         case (entry.opcode)
           OP_FETCH_ADD: begin
             new_value = old_value + ort_operand[g][t];
@@ -629,6 +755,9 @@ module aex_tb_scoreboard (
       end
       if (opcode != OP_STORE_COND) begin
         check_draw(g, opcode, w, operand, compare);
+      end
+      if (exact_table) begin
+        check_table_draw(g, t, opcode, w, compare);
       end
       check_reservation_rule(n, g, opcode, w);
       if (opcode == OP_SWAP || opcode == OP_CAS || opcode == OP_STORE_COND) begin
