@@ -2323,6 +2323,22 @@ module aex_tb;
       u_fabric.credit_throttle = 0;
       wait_done(20000);
       finish_run(CAUSE_PASS);
+
+      // One request credit in 51 cycles through the whole run: every agent's ORT empties
+      // between its stores, and INIT must still wait for its last stores
+      config_reset();
+      config_agents(0, 15, 4, MIX_FULL, 0, 9'h1FF);
+      cfg_full_check = 1'b1;
+      u_fabric.credit_throttle = 50;
+      tb_info("sparser request credits through a whole run");
+      start_run();
+      wait_done(20000);
+      u_fabric.credit_throttle = 0;
+      if (phase_of(run_status) > int'(PHASE_INIT) && u_scoreboard.init_answered < NUM_WORDS) begin
+        tb_error($sformatf("the run left INIT with %0d of %0d initial stores answered", u_scoreboard.init_answered,
+                           NUM_WORDS));
+      end
+      finish_run(CAUSE_PASS);
     endtask
 
     // MAIN
