@@ -447,8 +447,8 @@ module aex_agent_core
   end
 
   // STATUS
-  assign init_finished = !init_left;
-  assign readback_finished = !readback_partition || !readback_left;
+  assign init_finished = !init_left && !slot_valid_q;
+  assign readback_finished = !readback_partition || (!readback_left && !slot_valid_q);
   assign run_finished = !count_left && !slot_valid_q && pair_q != PAIR_LL_ISSUED && pair_q != PAIR_SC_READY;
 
   assign active = phase_clear
