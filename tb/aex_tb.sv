@@ -2326,13 +2326,17 @@ module aex_tb;
 
       // One request credit in 51 cycles through the whole run: every agent's ORT empties
       // between its stores, and INIT must still wait for its last stores
+      // Readback of 512 words at that rate takes about 6,600 cycles, so the drain and
+      // readback limits are raised above it.
       config_reset();
       config_agents(0, 15, 4, MIX_FULL, 0, 9'h1FF);
       cfg_full_check = 1'b1;
+      cfg_drain_limit = 32'd20000;
+      cfg_readback_limit = 32'd20000;
       u_fabric.credit_throttle = 50;
       tb_info("sparser request credits through a whole run");
       start_run();
-      wait_done(20000);
+      wait_done(40000);
       u_fabric.credit_throttle = 0;
       if (phase_of(run_status) > int'(PHASE_INIT) && u_scoreboard.init_answered < NUM_WORDS) begin
         tb_error($sformatf("the run left INIT with %0d of %0d initial stores answered", u_scoreboard.init_answered,
