@@ -293,7 +293,7 @@ four {word, value} pairs, one entry per word, each the value that one of the age
 left in its word. A response counted in STATUS_ERRORS leaves nothing in the table. A response to a
 word already in the table refreshes that word's entry, and one to another word replaces the entry at
 a round-robin pointer, which then moves on. When the picked entry is empty, the CAS goes to the drawn
-word with that word's initial value as compare. The table is cleared at CLEAR. CAS success is the
+word with that word's initial value as compare, and it locks no entry. The table is cleared at CLEAR. CAS success is the
 agent's own (old == compare), and a fabric status that disagrees is counted in CAS_ERRORS.
 
 The ORT keeps only a CAS's table index, and the compare value for its response is read from the entry
@@ -1352,6 +1352,12 @@ their bars, in the release run from a clean checkout (run record Sign-off at RTL
 
 The last change before freeze took the reset off the top's mesh credit and valid input port flops
 (see `ECO readiness`_). CI measures coverage at every level from freeze on.
+
+One RTL change followed freeze, on a failing run. In the stress run's case with one request credit
+in 51 cycles, an agent partition reported ``init_done`` while its agents' last INIT stores still
+waited in their request slots, so the run left INIT with 496 of 512 stores answered and hung in RUN.
+Since commit b23e9f4 an agent reports its INIT and readback sequences finished only once its request
+slot is empty.
 
 Protocol models
 ===============
