@@ -51,3 +51,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 012D,2026-12-23,d20250b,aex_agent,release sign-off from a clean checkout (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6
 012E,2026-12-23,d20250b,aex_checker,release sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
 012F,2026-12-23,d20250b,aex_top,release sign-off from a clean checkout (SIGNOFF PASS),20.2,0.0,10.0,,0,2842.2,84.7
+013A,2026-12-23,fb74f24,aex_agent,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),8.0,0.0,9.9,1,0,5218.1,53.3
+013B,2026-12-23,fb74f24,aex_checker,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),4.2,0.0,10.3,22,0,8648.0,51.6
+013C,2026-12-23,fb74f24,aex_top,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),35.8,0.0,9.9,1,0,2926.0,84.8

@@ -4,18 +4,18 @@ aex_agent,bench_completion_to_trace_cycles,12
 aex_agent,bench_completion_update_cycle_bound,8
 aex_agent,bench_cycles,6083
 aex_agent,bench_hot_word_completions_per_cycle,1
-aex_agent,cell_area_um2,5250.56
+aex_agent,cell_area_um2,5218.05
 aex_agent,core_area_um2,11179.9
 aex_agent,die_area_um2,11643
 aex_agent,excepted_endpoints,0
 aex_agent,exceptions,4
-aex_agent,hold_slack_ns,0.010866
+aex_agent,hold_slack_ns,0.009931
 aex_agent,period_ns,0.909
-aex_agent,power_mw,14.7763
-aex_agent,setup_slack_ns,0.014461
-aex_agent,synth_cells,30036
+aex_agent,power_mw,14.782
+aex_agent,setup_slack_ns,0.007973
+aex_agent,synth_cells,29900
 aex_agent,timed_endpoints,27138
-aex_agent,wire_length_um,203102
+aex_agent,wire_length_um,208293
 aex_checker,bench_atomics_per_cycle,3.173
 aex_checker,bench_completion_to_trace_cycles,12
 aex_checker,bench_completion_update_cycle_bound,8
@@ -38,16 +38,16 @@ aex_top,bench_completion_to_trace_cycles,12
 aex_top,bench_completion_update_cycle_bound,8
 aex_top,bench_cycles,6083
 aex_top,bench_hot_word_completions_per_cycle,1
-aex_top,cell_area_um2,2842.15
+aex_top,cell_area_um2,2926.03
 aex_top,core_area_um2,86164.3
 aex_top,die_area_um2,88016.5
 aex_top,excepted_endpoints,426
 aex_top,exceptions,11
-aex_top,hold_slack_ns,0.009962
+aex_top,hold_slack_ns,0.009877
 aex_top,max_delays_ns,17.909
 aex_top,period_ns,0.909
-aex_top,power_mw,125.862
-aex_top,setup_slack_ns,0.020217
+aex_top,power_mw,126.058
+aex_top,setup_slack_ns,0.035772
 aex_top,synth_cells,7325
 aex_top,timed_endpoints,15573
-aex_top,wire_length_um,423447
+aex_top,wire_length_um,426792
