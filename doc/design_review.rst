@@ -123,8 +123,8 @@ and flow checks by their make target. A case that no run or check covers yet say
      - Each core is sized from the first synthesis's area after scan plus those items, and a trial
        place and route confirms it before RTL freeze.
      - ``make check-floorplan`` (each placed partition's utilization at or under its target), and
-       ``make check-routed`` on the release layouts: agent partition 53.6%, checker 51.6% on its core
-       widened at RTL freeze (run record Sign-off at RTL freeze)
+       ``make check-routed`` on the release layouts: agent partition 53.3%, checker 51.6% on its core
+       widened at RTL freeze (run record Release after the INIT fix)
    * - R10
      - 40 ps inside partitions and 60 ps for spine and mismatch used the whole 100 ps skew limit, with
        nothing for the 5% derates on about 250 ps of unshared insertion (about 25 ps) or for the top's
@@ -132,10 +132,11 @@ and flow checks by their make target. A case that no run or check covers yet say
      - serious
      - 30 ps inside partitions, 40 ps for spine, top clusters and mismatch, 30 ps in hand, measured
        over every core-domain register at SS and FF.
-     - ``make flat-timing`` on the release layouts: 53.7 ps at SS and 37.0 ps at FF over 43,035
-       clock pins, 12.1 ps inside each agent partition and 22.1 ps inside the checker at SS. With
-       both derates and no credit for the shared path the bound is 106.3 ps at SS, over the 100 ps
-       that the budget's reading with derates would allow (run record Sign-off at RTL freeze)
+     - ``make flat-timing`` on the release layouts: 58.0 ps at SS and 35.0 ps at FF over 43,035
+       clock pins, 7.6 ps inside each agent partition, 22.1 ps inside the checker and 41.7 ps over
+       the top's own registers at SS, the last over its 40 ps share. With both derates and no
+       credit for the shared path the bound is 114.0 ps at SS, over the 100 ps that the budget's
+       reading with derates would allow (run record Release after the INIT fix)
    * - R11
      - The banks retire at least 2.8 completions per cycle and the trace carries one event per cycle
        without backpressure, so most events were lost without rule. A 170-bit completion needed three
@@ -200,8 +201,8 @@ and flow checks by their make target. A case that no run or check covers yet say
      - The base is checked with the mesh ports at 473 ps from the mean clock arrival at SS with the
        propagated clock, and the tree is built to the insertion allowance of about 280 ps.
      - ``make flat-timing``, session ``mesh_eco_slow``: with the mesh ports at 473 ps the inputs keep
-       41.0 ps and the outputs 143.0 ps of setup slack at SS on the release layouts (run record
-       Sign-off at RTL freeze)
+       39.5 ps and the outputs 159.4 ps of setup slack at SS on the release layouts (run record
+       Release after the INIT fix)
    * - S3
      - After an abort with up to 80 atomics in flight the run went straight to DONE. A delayed old
        fetch-add then reaches a word after the next run's INIT store, so memory changes but the sum

@@ -992,11 +992,11 @@ band and end column is under the 10 um limit. The outline is fixed at RTL freeze
    * - agent partition
      - 117.18 x 99.36
      - 115.02 x 97.2
-     - 53.6% (run 012D)
+     - 53.3% (run 013A)
    * - checker
      - 235.44 x 99.36
      - 233.28 x 97.2
-     - 51.6% (runs 009A, 012E)
+     - 51.6% (runs 009A, 013B)
 
 Placement and pins
 ------------------
@@ -1145,21 +1145,22 @@ follows.
 
 The flat-timing script (``make flat-timing``) measures the spread over every core-domain register and
 memory clock pin of the hierarchy at SS and at FF, with each level's own extracted parasitics. On the
-release layouts it reads 53.7 ps at SS and 37.0 ps at FF. The spread is 12.1 ps inside each agent
-partition and 22.1 ps inside the checker at SS, and 27.0 ps over the top's own registers (run record
-Sign-off at RTL freeze).
+release layouts it reads 58.0 ps at SS and 35.0 ps at FF. The spread is 7.6 ps inside each agent
+partition and 22.1 ps inside the checker at SS, and 41.7 ps over the top's own registers, which is
+over the 40 ps that the budget gives spine, clusters and mismatch together (run record Release after
+the INIT fix).
 
 The tree builder reached the checker's clock pin too early for its longer internal tree, by 26 to
 40 ps against the agents at SS on the first layouts at freeze. Two clock buffers after the tree now
 delay that pin by about 33 ps at SS, ahead of timing repair (run record Layouts at RTL freeze). On
-the release layouts the checker's mean arrival lies 7 ps past the latest agent's, and the agents'
-means spread over 27 ps.
+the release layouts the checker's mean arrival lies 12 ps past the latest agent's, so a fixed delay
+overshoots as the top's placement moves.
 
 The check judges the spread of arrivals, as the sign-off command's skew figure of each level does.
 The derates are timed on every path by the sign-off's slack checks. The latest late arrival less the
-earliest early one, with both 5% derates and no credit for the shared path, is 106.3 ps at SS.
-Unshared insertion is about 350 ps at SS rather than the 250 ps that the budget assumed, so the
-derates take about 35 ps, and read that way the budget is missed by 6.3 ps.
+earliest early one, with both 5% derates and no credit for the shared path, is 114.0 ps at SS.
+Unshared insertion is about 360 ps at SS rather than the 250 ps that the budget assumed, so the
+derates take about 36 ps, and read that way the budget is missed by 14.0 ps.
 
 The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
 from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
@@ -1167,8 +1168,8 @@ insertion, its clock-to-output (about 90 ps at SS) and the path to its pin withi
 which allows about 280 ps of insertion at the mesh port flops. The clock tree is built to that
 allowance, and the base revision is already checked with the mesh ports at 473 ps from the mean clock
 arrival, with the propagated clock at SS (second review's case 2). A base that passes this check needs
-no change to its tree for the ECO. On the release layouts the check leaves 41.0 ps of setup slack on
-the mesh inputs and 143.0 ps on the outputs (run record Sign-off at RTL freeze).
+no change to its tree for the ECO. On the release layouts the check leaves 39.5 ps of setup slack on
+the mesh inputs and 159.4 ps on the outputs (run record Release after the INIT fix).
 
 Power
 =====
@@ -1182,7 +1183,7 @@ pairs of M6 straps in each band join those to the M7 straps, which also run nort
 straps stand at a 5.4 um pitch, and the vias between M6 and M7 are full arrays at a 0.078 um cut pitch.
 The sign-off analysis takes each partition's power at the middle of its M6 pins, and the checker's
 59 mW made 3.5% of drop there with M8 and M9 at 21.6 um. The release layouts read 1.07% on VDD and
-0.58% on VSS at the top (run record Sign-off at RTL freeze).
+0.58% on VSS at the top (run record Release after the INIT fix).
 
 The 3% static IR limit per rail is shared, because the drops of the levels add: 1.5% from a
 partition's M6 pins to its cells, and 1.5% in the top from M9 to the partition pins and its own cells.
@@ -1328,7 +1329,8 @@ change to ``rtl/`` and ``macros/``. From here on an RTL change needs a reason fr
 review or a failing test, and its commit names that reason. The outline above is fixed with it.
 
 At freeze every level's bench passes and the sign-off command's coverage and mutant checks meet
-their bars, in the release run from a clean checkout (run record Sign-off at RTL freeze).
+their bars, in the release run from a clean checkout after the one change below (run record
+Release after the INIT fix).
 
 .. list-table:: Coverage and mutants at RTL freeze
    :header-rows: 1
@@ -1338,17 +1340,17 @@ their bars, in the release run from a clean checkout (run record Sign-off at RTL
      - Branches covered
      - Mutants caught, all and control
    * - aex_agent
-     - 99.0%
-     - 98.2%
-     - 90%, 95%
+     - 99.3%
+     - 98.5%
+     - 100%, 95%
    * - aex_checker
      - 98.7%
      - 97.8%
      - 100%, 95%
    * - aex_top
-     - 99.0%
-     - 98.2%
-     - 86.7%, 90%
+     - 99.1%
+     - 98.4%
+     - 90%, 100%
 
 The last change before freeze took the reset off the top's mesh credit and valid input port flops
 (see `ECO readiness`_). CI measures coverage at every level from freeze on.
