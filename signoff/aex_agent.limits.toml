@@ -23,3 +23,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 117.18 x 99.36 um
+max = 11644

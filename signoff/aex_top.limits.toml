@@ -52,3 +52,7 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_atomics_per_cycle"  # FIGURE atomics_per_cycle of the workload run
 min = 2.8
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 740.88 x 118.8 um
+max = 88017
