@@ -40,10 +40,11 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 # The top reads each partition as a hardened block, by the LEF, GDS and timing views written
 # from its routed layout into its final folder. Each timing view is written in a session with
 # one corner loaded, from the level's func constraints less set_driving_cell, which would be
-# counted into every arc. The func mode leaves scan paths without arcs.
+# counted into every arc. The func mode leaves scan paths without arcs. Each session also
+# writes the partition's mean clock insertion at that corner, which the top's tree uses.
 final = $(BUILD)/$(1)/final
 VIEW_CORNERS := slow fast typical
-partition_views = $(call final,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call final,$(1))/$(1)_$(corner).lib)
+partition_views = $(call final,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call final,$(1))/$(1)_$(corner).lib $(call final,$(1))/$(1)_clock_$(corner).txt)
 aex_top_VIEWS := $(foreach partition,$(PARTITIONS),$(call partition_views,$(partition)))
 aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition)_slow.lib)
 
@@ -128,7 +129,7 @@ $(BUILD)/%/final.report: $(BUILD)/%/final.done flow/common/report_stage.tcl
 # The tree is built on the repaired placement, which the flow reads as 3_place.
 CTS_INPUTS = $(call results,$(1))/3_6_place_repair_timing.odb flow/common/settings.mk tools/tools.mk \
   flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/$(1)/config.mk constraints/$(1).sdc \
-  $(wildcard flow/$(1)/clock_balance.tcl)
+  $(wildcard flow/$(1)/clock_balance.tcl) $($(1)_VIEWS)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.done FORCE
 	$(call stamp,$(call CTS_INPUTS,$*))

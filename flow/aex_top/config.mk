@@ -28,10 +28,12 @@ export PDN_TCL = $(FLOW_DIR)/aex_top/pdn.tcl
 # The spine from the middle of the north edge feeds the five partition clock pins and the
 # top's own registers. The tree builder counts each partition's insertion delay from its
 # timing view, so the spine's arrivals, the top's own clusters and the mismatch between
-# the agent and checker trees share the top's 40 ps of the core clock's skew.
-export CLOCK_SKEW_LIMIT = 35
+# the agent and checker trees share the top's 40 ps of the core clock's skew. At a limit
+# of 35 ps the builder spent the skew on timing and the routed top spread its own registers
+# over 42 ps, so it is held to 15.
+export CLOCK_SKEW_LIMIT = 15
 export POST_CTS_TCL = $(FLOW_DIR)/aex_top/clock_balance.tcl
-export CHECKER_CLOCK_OFFSET = 26
+export PARTITION_CLOCK_FILES = $(call PARTITION_VIEWS,aex_agent)_clock_slow.txt $(call PARTITION_VIEWS,aex_checker)_clock_slow.txt
 
 # LAYERS
 # Signals route to M7, and M8 and M9 carry power only.
