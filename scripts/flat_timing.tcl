@@ -298,6 +298,136 @@ if {$::env(FLAT_SKEW)} {
     }
   }
 
+  # SKEW WITH COMMON PATH CREDIT
+  # Each pair of pins is read as timing analysis reads a path between them: the late
+  # arrival at the launch less the early arrival at the capture, less the late and early
+  # difference at the last clock pin that both paths share. The clock tree is walked up
+  # from every pin through the cells' clock inputs, and each cell's output is a node.
+  set driver_of [dict create]
+  proc clock_driver {pin} {
+    upvar driver_of driver_of
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "no net at clock pin [get_full_name $pin]"
+    }
+    set key [get_full_name $net]
+    if {![dict exists $driver_of $key]} {
+      set drivers [sta::net_driver_pins $net]
+      if {[llength $drivers] != 1} {
+        error "clock net $key has [llength $drivers] drivers"
+      }
+      dict set driver_of $key [lindex $drivers 0]
+    }
+    return [dict get $driver_of $key]
+  }
+
+  proc clock_input {driver clock} {
+    if {[get_property $driver is_port]} {
+      return ""
+    }
+    set instance [get_property $driver instance]
+    set master [get_property $instance ref_name]
+    if {[string match INV* $master]} {
+      error "inverting cell $master in the clock tree at [get_full_name $instance]"
+    }
+    set inputs {}
+    foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
+      if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "[get_full_name $instance] ($master) has [llength $inputs] inputs of $clock"
+    }
+    return [lindex $inputs 0]
+  }
+
+  # The tree: each node's children, and each child's late and early extremes with their pins.
+  set children [dict create]
+  set parent [dict create]
+  set node_pin [dict create]
+  foreach row [dict get $arrivals all] {
+    lassign $row pin early late
+    set driver [clock_driver $pin]
+    set node [get_full_name $driver]
+    dict set node_pin $node $driver
+    dict lappend children $node [list [get_full_name $pin] $late [get_full_name $pin] $early [get_full_name $pin]]
+    while {![dict exists $parent $node]} {
+      set input [clock_input [dict get $node_pin $node] $core_clock]
+      if {$input eq ""} {
+        dict set parent $node ""
+        break
+      }
+      set above [clock_driver $input]
+      set above_name [get_full_name $above]
+      dict set parent $node $above_name
+      dict set node_pin $above_name $above
+      dict lappend children $above_name [list node $node]
+      set node $above_name
+    }
+  }
+  set roots {}
+  dict for {node above} $parent {
+    if {$above eq ""} {
+      lappend roots $node
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "the core clock tree has [llength $roots] roots: $roots"
+  }
+
+  # Nodes deepest first, so that each child's extremes are known before its parent's.
+  set depth [dict create]
+  foreach node [dict keys $parent] {
+    set level 0
+    for {set above [dict get $parent $node]} {$above ne ""} {set above [dict get $parent $above]} {
+      incr level
+    }
+    dict set depth $node $level
+  }
+  set order [lsort -integer -decreasing -index 1 [lmap node [dict keys $depth] {list $node [dict get $depth $node]}]]
+
+  set extremes [dict create]
+  set worst {}
+  foreach entry $order {
+    set node [lindex $entry 0]
+    set rows {}
+    foreach child [dict get $children $node] {
+      if {[lindex $child 0] eq "node"} {
+        lappend rows [dict get $extremes [lindex $child 1]]
+      } else {
+        lappend rows [lrange $child 1 end]
+      }
+    }
+    set index 0
+    set by_late [lsort -real -decreasing -index 0 [lmap row $rows {linsert $row end [incr index]}]]
+    set by_early [lsort -real -increasing -index 2 $by_late]
+    dict set extremes $node [list {*}[lrange [lindex $by_late 0] 0 1] {*}[lrange [lindex $by_early 0] 2 3]]
+    if {[llength $rows] < 2} {
+      continue
+    }
+    # The best pair from two different children: the latest late and the earliest early,
+    # or the runner-up on either side where both come from one child.
+    set pairs {}
+    foreach launch [lrange $by_late 0 1] {
+      foreach capture [lrange $by_early 0 1] {
+        if {[lindex $launch 4] != [lindex $capture 4]} {
+          lappend pairs [list [expr {[lindex $launch 0] - [lindex $capture 2]}] [lindex $launch 1] [lindex $capture 3]]
+        }
+      }
+    }
+    set pair [lindex [lsort -real -decreasing -index 0 $pairs] 0]
+    set common [dict get $node_pin $node]
+    set credit [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+    set value [expr {[lindex $pair 0] - $credit}]
+    if {$worst eq "" || $value > [lindex $worst 0]} {
+      set worst [list $value [lindex $pair 1] [lindex $pair 2] $node $credit]
+    }
+  }
+  lassign $worst value launch capture common credit
+  figure crpr_skew all nodes [dict size $parent] worst [ps $value] launch $launch capture $capture \
+    common $common credit [ps $credit]
+
   # The clock paths of the bound's two pins, late and early, show their common part.
   lassign $bound_pins late_pin early_pin
   with_output_to_variable text [list report_checks -from $late_pin -path_delay max -format full_clock_expanded -digits 2]

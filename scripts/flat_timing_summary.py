@@ -22,6 +22,9 @@ PATTERNS = {
         rf"skew {NAME} pins (\d+) earliest {NUMBER} at {NAME} latest {NUMBER} at {NAME} mean {NUMBER} spread {NUMBER}"
         rf" early {NUMBER} at {NAME} late {NUMBER} at {NAME} bound {NUMBER}"
     ),
+    "crpr_skew": (
+        rf"crpr_skew {NAME} nodes (\d+) worst {NUMBER} launch {NAME} capture {NAME} common {NAME} credit {NUMBER}"
+    ),
     "end": r"end",
 }
 
@@ -41,6 +44,7 @@ class Session:
         self.mesh = {}
         self.sinks = None
         self.skew = {}
+        self.crpr_skew = None
         self.ended = False
         self.complete = False
 
@@ -88,6 +92,16 @@ def parse(name, text, problems):
                 "late": float(fields[10]),
                 "late_at": fields[11],
                 "bound": float(fields[12]),
+            }
+        elif kind == "crpr_skew":
+            session.crpr_skew = {
+                "level": fields[0],
+                "nodes": int(fields[1]),
+                "worst": float(fields[2]),
+                "launch": fields[3],
+                "capture": fields[4],
+                "common": fields[5],
+                "credit": float(fields[6]),
             }
         elif kind == "end":
             session.ended = True
@@ -150,7 +164,17 @@ def judge_skew(session, limit, problems):
     if whole["pins"] != pins - missing:
         problems.append(f"{name}: the skew counts {whole['pins']} of {pins - missing} clock pins")
     if whole["spread"] > limit:
-        problems.append(f"{name}: core clock skew {whole['spread']:.2f} ps is over {limit:g} ps")
+        problems.append(f"{name}: core clock arrival spread {whole['spread']:.2f} ps is over {limit:g} ps")
+    # The limit is judged as timing analysis reads skew: derates on both paths, with credit
+    # for the clock path that launch and capture share.
+    derated = session.crpr_skew
+    if derated is None or derated["level"] != "all":
+        problems.append(f"{name}: no derated skew with common path credit")
+        return
+    if derated["nodes"] < 2:
+        problems.append(f"{name}: the derated skew walked a clock tree of {derated['nodes']} nodes")
+    if derated["worst"] > limit:
+        problems.append(f"{name}: derated core clock skew {derated['worst']:.2f} ps is over {limit:g} ps")
 
 
 def judge_mesh(base, eco, budget, problems):
@@ -309,7 +333,15 @@ def main():
                 f"{figures['bound']:.2f}",
             ])
     lines.append(f"Core clock arrival at register and memory clock pins (ps); the skew limit is {arguments.skew_limit:g} ps")
-    lines += table(["corner", "level", "pins", "earliest", "latest", "mean", "skew", "early min", "late max", "derated bound"], rows)
+    lines += table(["corner", "level", "pins", "earliest", "latest", "mean", "spread", "early min", "late max", "no credit"], rows)
+    lines.append("")
+    rows = []
+    for session in skew_sessions:
+        derated = session.crpr_skew
+        if derated:
+            rows.append([session.corner, f"{derated['worst']:.2f}", f"{derated['credit']:.2f}", derated["common"], derated["launch"], derated["capture"]])
+    lines.append(f"Derated skew with common path credit (ps), judged against {arguments.skew_limit:g} ps")
+    lines += table(["corner", "skew", "credit", "common pin", "launch", "capture"], rows)
     for session in skew_sessions:
         whole = session.skew.get("all")
         if whole:
