@@ -6,7 +6,18 @@ FLAT_THREADS ?= 3
 FLAT_SKEW_LIMIT ?= 100
 FLAT_MESH_BUDGET ?= 473
 FLAT_TIME_LIMIT ?= 1800
+FLAT_TOP_FINAL ?= $(FLAT_BUILD)/aex_top/final
+
+# The base is timed with its own mesh budget and once more with the ECO's. The ECO
+# revision, whose constraints carry the ECO's budget, is timed with that alone.
+FLAT_REVISION_MESH ?=
+ifeq ($(FLAT_REVISION_MESH),)
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast mesh_eco_slow
+FLAT_MESH_ARGUMENTS := --base-session func_slow --mesh-session mesh_eco_slow
+else
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_MESH_ARGUMENTS := --mesh-session func_slow
+endif
 
 .PHONY: flat-timing flat-inputs $(addprefix flat-session-,$(FLAT_SESSIONS))
 
@@ -14,7 +25,8 @@ FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast mesh_eco_slow
 # Every session reads one copy of the final netlists and SPEF files, so that a level
 # rebuilt during the run can't mix two layouts. A file that changes while it is copied
 # stops the run.
-FLAT_FILES := $(foreach level,$(LEVELS),$(foreach kind,v spef,$(FLAT_BUILD)/$(level)/final/$(level).$(kind)))
+flat_final = $(if $(filter aex_top,$(1)),$(FLAT_TOP_FINAL),$(FLAT_BUILD)/$(1)/final)
+FLAT_FILES := $(foreach level,$(LEVELS),$(foreach kind,v spef,$(call flat_final,$(level))/$(level).$(kind)))
 
 # Liberty as the flow reads it for the partitions: the cells' corner lists and the
 # memories' views.
@@ -54,16 +66,16 @@ flat_session = mkdir -p $(FLAT)/$(1); rm -f $(FLAT)/$(1)/*; \
   echo "flat timing session $(1): exit $$(cat $(FLAT)/$(1)/status)"
 
 flat-session-func_slow: flat-inputs
-	@$(call flat_session,func_slow,func,slow,,1)
+	@$(call flat_session,func_slow,func,slow,$(FLAT_REVISION_MESH),1)
 
 flat-session-func_fast: flat-inputs
-	@$(call flat_session,func_fast,func,fast,,1)
+	@$(call flat_session,func_fast,func,fast,$(FLAT_REVISION_MESH),1)
 
 flat-session-shift_slow: flat-inputs
-	@$(call flat_session,shift_slow,shift,slow,,0)
+	@$(call flat_session,shift_slow,shift,slow,$(FLAT_REVISION_MESH),0)
 
 flat-session-shift_fast: flat-inputs
-	@$(call flat_session,shift_fast,shift,fast,,0)
+	@$(call flat_session,shift_fast,shift,fast,$(FLAT_REVISION_MESH),0)
 
 flat-session-mesh_eco_slow: flat-inputs
 	@$(call flat_session,mesh_eco_slow,func,slow,$(FLAT_MESH_BUDGET),0)
@@ -71,5 +83,5 @@ flat-session-mesh_eco_slow: flat-inputs
 # SUMMARY
 flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 	@python3 scripts/flat_timing_summary.py --root $(FLAT) --sessions $(FLAT_SESSIONS) \
-	  --base-session func_slow --mesh-session mesh_eco_slow --mesh-budget $(FLAT_MESH_BUDGET) \
+	  $(FLAT_MESH_ARGUMENTS) --mesh-budget $(FLAT_MESH_BUDGET) \
 	  --skew-limit $(FLAT_SKEW_LIMIT) --out $(FLAT)/summary.txt

@@ -258,7 +258,12 @@ if {$level eq "aex_agent"} {
   foreach link {0 1 2 3} {
     expect_side mesh${link}_* north [expr {$link * $quarter}] [expr {($link + 1) * $quarter}]
   }
-  expect_side trace_* east
+  # The ECO revision moves the trace bus to the east half of the south edge.
+  if {[info exists ::env(TRACE_EDGE)] && $::env(TRACE_EDGE) eq "south"} {
+    expect_side trace_* south [expr {0.5 * $die_width}] $die_width
+  } else {
+    expect_side trace_* east
+  }
   foreach pattern {ahb_* irq core_rst_n scan_*} {
     expect_side $pattern west
   }

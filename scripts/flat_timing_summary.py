@@ -200,6 +200,18 @@ def judge_mesh(base, eco, budget, problems):
     return shifts[0]
 
 
+def judge_own_mesh(session, budget, problems):
+    if session is None or not session.complete:
+        problems.append("the mesh session is missing or failed")
+        return
+    if session.mesh_budget != str(budget):
+        problems.append(f"{session.name}: mesh budget {session.mesh_budget}, expected {budget}")
+    for direction in ("input", "output"):
+        entry = session.mesh.get((direction, "setup"))
+        if entry is not None and entry[0] < 0:
+            problems.append(f"{session.name}: mesh {direction} setup slack {entry[0]:.2f} ps at {budget} ps")
+
+
 # TABLES
 def table(header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
@@ -223,7 +235,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, type=pathlib.Path)
     parser.add_argument("--sessions", required=True, nargs="+")
-    parser.add_argument("--base-session", required=True)
+    parser.add_argument("--base-session")
     parser.add_argument("--mesh-session", required=True)
     parser.add_argument("--mesh-budget", required=True, type=int)
     parser.add_argument("--skew-limit", required=True, type=float)
@@ -261,7 +273,10 @@ def main():
         sessions[name] = session
 
     # A session that did not end cleanly is failed already, and its report is not judged.
-    skew_sessions = [session for session in sessions.values() if session.mode == "func" and session.mesh_budget == "sdc"]
+    # The base's skew is read in its sessions at its own budget. A revision timed at the
+    # ECO's budget alone has no base session, and its functional sessions are its own.
+    own_budget = "sdc" if arguments.base_session else str(arguments.mesh_budget)
+    skew_sessions = [session for session in sessions.values() if session.mode == "func" and session.mesh_budget == own_budget]
     for corner in ("slow", "fast"):
         if not any(session.corner == corner and session.complete for session in skew_sessions):
             problems.append(f"no functional session at the {corner} corner measured the skew")
@@ -270,7 +285,9 @@ def main():
             judge_skew(session, arguments.skew_limit, problems)
 
     shift = None
-    if all(name in sessions and sessions[name].complete for name in (arguments.base_session, arguments.mesh_session)):
+    if arguments.base_session is None:
+        judge_own_mesh(sessions.get(arguments.mesh_session), arguments.mesh_budget, problems)
+    elif all(name in sessions and sessions[name].complete for name in (arguments.base_session, arguments.mesh_session)):
         shift = judge_mesh(sessions[arguments.base_session], sessions[arguments.mesh_session], arguments.mesh_budget, problems)
     else:
         problems.append("the mesh budget was not compared, since a mesh session is missing or failed")
