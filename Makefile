@@ -28,10 +28,11 @@ define stamp
 endef
 
 # LAYOUT FLOW
-# $(call flow,LEVEL,TARGETS) runs stages of the OpenROAD flow on a level's own folder.
+# $(call flow,LEVEL,TARGETS[,FOLDER]) runs stages of the OpenROAD flow on a level's own
+# folder, or on the given one.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 flow = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(or $(3),$(BUILD)/$(1))) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
@@ -50,14 +51,24 @@ aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call final,$(partition
 
 $(BUILD)/%/views.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_views.tcl
 	grep -v '^set_driving_cell' constraints/$*.sdc > $(call final,$*)/$*_views.sdc
-	$(call write_view,$*,slow)
-	$(call write_view,$*,fast)
-	$(call write_view,$*,typical)
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$*,$(corner),$(BUILD)/$*);)
 	touch $@
 
+# $(call write_view,LEVEL,CORNER,FOLDER) writes one corner's view from the folder's layout.
 write_view = SIGNOFF_MODE=func $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-  CORNERS=$(2) VIEW_SDC=$(abspath $(call final,$(1)))/$(1)_views.sdc VIEW_DIR=$(abspath $(call final,$(1))) \
-  RUN_LOG_NAME_STEM=7_views_$(2)) > $(BUILD)/$(1)/views_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1)
+  CORNERS=$(2) VIEW_SDC=$(abspath $(3)/final)/$(1)_views.sdc VIEW_DIR=$(abspath $(3)/final) \
+  RUN_LOG_NAME_STEM=7_views_$(2),$(3)) > $(3)/views_$(2).log 2>&1 || (tail -20 $(3)/views_$(2).log; exit 1)
+
+# MODE CONSTRAINTS
+# Each mode's constraints as the routed layout reads them, written out for the hand-off.
+$(BUILD)/%/mode_sdc.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_mode_sdc.tcl
+	$(foreach mode,func shift,$(call write_mode_sdc,$*,$(mode),$(BUILD)/$*,constraints/$*.sdc);)
+	touch $@
+
+# $(call write_mode_sdc,LEVEL,MODE,FOLDER,SDC)
+write_mode_sdc = SIGNOFF_MODE=$(2) $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_mode_sdc.tcl \
+  MODE_SDC=$(CURDIR)/$(4) MODE_SDC_OUT=$(abspath $(3)/final)/$(1)_$(2).sdc RUN_LOG_NAME_STEM=7_sdc_$(2),$(3)) \
+  > $(3)/sdc_$(2).log 2>&1 || (tail -20 $(3)/sdc_$(2).log; exit 1)
 
 # SYNTHESIS
 $(BUILD)/aex_top/synth.stamp: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views.done)
@@ -178,18 +189,31 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.stamp
 	cp $(call results,$*)/6_final.spef $(call final,$*)/$*.spef
 	touch $@
 
+include mk/eco.mk
+
 # HAND-OFF
-# GDS, LEF, timing views, netlist, SPEF and constraints of every level. The top's views are
-# what chip integration reads; the partitions' are what the top reads.
+# One folder per revision, with every level's routed database (the layout tool's own and
+# DEF), GDS, LEF, timing views per corner, netlist, SPEF per corner and constraints per mode.
+# The kit has one set of extraction rules, so the slow and fast SPEF are the same file. The
+# partitions are the same in both revisions.
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done $(BUILD)/$(level)/views.done)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/final/$$level.lef $(BUILD)/$$level/final/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
+HANDOFF_BASE := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done $(BUILD)/$(level)/views.done $(BUILD)/$(level)/mode_sdc.done)
+
+# $(call handoff_level,REVISION,LEVEL,FOLDER)
+handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  cp $(3)/results/asap7/$(2)/base/6_final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb && \
+  cp $(foreach kind,def gds v lef,$(3)/final/$(2).$(kind)) $(HANDOFF)/$(1)/$(2)/ && \
+  cp $(foreach corner,$(VIEW_CORNERS),$(3)/final/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/ && \
+  cp $(foreach mode,func shift,$(3)/final/$(2)_$(mode).sdc) $(HANDOFF)/$(1)/$(2)/ && \
+  cp $(3)/final/$(2).spef $(HANDOFF)/$(1)/$(2)/$(2)_slow.spef && \
+  cp $(3)/final/$(2).spef $(HANDOFF)/$(1)/$(2)/$(2)_fast.spef
+
+handoff: $(HANDOFF_BASE) $(HANDOFF_ECO)
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),$(call handoff_level,base,$(level),$(BUILD)/$(level)) &&) true
+	$(foreach level,$(PARTITIONS),$(call handoff_level,eco,$(level),$(BUILD)/$(level)) &&) true
+	$(call handoff_level,eco,aex_top,$(ECO_WORK))
+	@ls -l $(HANDOFF)/*/*
 
 # PICTURES
 # A picture of each level's final layout for the documents, drawn from its DEF.
@@ -201,7 +225,20 @@ doc/images/%.png: $(BUILD)/%/final.done flow/common/picture.tcl
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
-pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+# A placement picture of each level with its cells coloured by unit, drawn with the
+# KLayout Python module from the final DEF.
+PYTHON_EXE ?= python3
+placement_lefs = $(PICTURE_LEFS) $(if $(filter aex_top,$(1)),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))
+define placement_picture
+doc/images/$(1)_placement.png: $(BUILD)/$(1)/final.done scripts/placement_picture.py
+	@mkdir -p $$(@D)
+	$$(PIN) $$(PYTHON_EXE) scripts/placement_picture.py --def $(call final,$(1))/$(1).def --image $$@ \
+	  $$(foreach lef,$$(call placement_lefs,$(1)),--lef $$(lef))
+endef
+$(foreach level,$(LEVELS),$(eval $(call placement_picture,$(level))))
+placement-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placement.png)
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png) placement-pictures
 
 # LEVEL TARGETS
 STAGES := synth floorplan place cts grt route final
@@ -211,7 +248,7 @@ $(foreach stage,$(filter-out synth floorplan,$(STAGES)),$(foreach level,$(LEVELS
 $(foreach level,$(LEVELS),$(eval final-$(level): $(foreach stage,place cts grt route,$(BUILD)/$(level)/$(stage).report)))
 $(foreach level,$(LEVELS),$(eval gds-$(level): final-$(level)))
 $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.done))
-.PHONY: handoff pictures $(foreach stage,$(STAGES) gds,$(foreach level,$(LEVELS),$(stage)-$(level))) $(foreach level,$(LEVELS),views-$(level))
+.PHONY: handoff pictures placement-pictures $(foreach stage,$(STAGES) gds,$(foreach level,$(LEVELS),$(stage)-$(level))) $(foreach level,$(LEVELS),views-$(level))
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
 .PHONY: $(STAGES)
