@@ -91,11 +91,13 @@ check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 	exit $$status
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on the partitions side
-# by side and on the top after them, whose levels check reads their verdicts, and the
-# project's own checks. Runs outside CI; its failures are the next work.
+# Every level of both revisions from a clean checkout to GDS, then the sign-off command on
+# the partitions side by side and on the base and ECO tops side by side after them, whose
+# levels checks read the partitions' verdicts, and the project's own checks on both
+# revisions. Runs outside CI; its failures are the next work.
 SIGNOFF_RECORD ?= --record
-signoff: handoff pictures
+SIGNOFF_TOPS := aex_top aex_top_eco
+signoff: handoff pictures eco-pictures
 	@status=0; \
 	pids=""; for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 & \
@@ -103,12 +105,17 @@ signoff: handoff pictures
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(PARTITIONS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
-	signoff run signoff/aex_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.aex_top.log 2>&1 || status=1; \
-	tail -n 3 $(BUILD)/signoff.aex_top.log; \
+	pids=""; for top in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$top.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for top in $(SIGNOFF_TOPS); do tail -n 3 $(BUILD)/signoff.$$top.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 .PHONY: check-routed signoff
