@@ -911,6 +911,20 @@ The plan puts the AHB-Lite bridge and the core reset synchronizer in the west co
 output registers at the south end of the east column. The top's flow places only the partitions and
 the pins, and leaves every cell of the top to the placer (see `ECO readiness`_).
 
+The placement pictures show where each unit's cells stand on the release layout. Cells are coloured
+by unit, macros are outlined and named, and pins are marked by group. A cell whose name carries no
+unit takes the unit of the register, memory or pin that its output feeds. The top's picture is cut at
+the checker's middle into a west and an east half.
+
+.. image:: images/aex_top_placement.png
+   :alt: Placement of the top, coloured by unit
+
+.. image:: images/aex_agent_placement.png
+   :alt: Placement of the agent partition, coloured by unit
+
+.. image:: images/aex_checker_placement.png
+   :alt: Placement of the checker partition, coloured by unit
+
 Partition cores
 ---------------
 
@@ -1125,42 +1139,53 @@ partition clock pins, which sit on the partitions' north edges, and the top's ow
 allows for the insertion delay in each partition's timing view, so agent and checker trees of
 different depth arrive together.
 
-The core-domain skew over every register of the hierarchy must be 100 ps or less. We split it as
-follows.
+The core-domain skew over every register of the hierarchy must be 100 ps or less. We judge it as a
+timing tool reads the skew between a launch and a capture register: over every pair of core-domain
+register and memory clock pins in the hierarchy, the late arrival at the launch less the early arrival
+at the capture, with both 5% derates, less the difference of late and early arrival at the last clock
+pin that the two share. This is the figure that setup and hold analysis sees on any path between the
+two. The plain spread of arrivals leaves the derates out, and the bound with no common path credit
+counts pessimism on the shared spine that no path sees. ``make flat-timing`` measures all three at SS
+and at FF, with each level's own extracted parasitics, and judges the first two against 100 ps.
 
-.. list-table:: Skew budget
+.. list-table:: Skew budget at SS
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 15 35
 
    * - Item
      - Budget
-   * - Inside a partition
-     - 30 ps
-   * - Spine arrival spread, the top's own clusters, and insertion mismatch between agent and checker trees
-     - 40 ps
-   * - Derates (5% on about 250 ps of unshared insertion, about 25 ps) and error
-     - 30 ps
-   * - Total
+     - Measured
+   * - Spread inside one partition
+     - 25 ps
+     - 7.6 ps in an agent, 22.1 ps in the checker
+   * - Spread over the hierarchy: spine arrivals, the top's own clusters, mismatch between agent and
+       checker trees, and the partitions' own spread
+     - 45 ps
+     - 32.7 ps (the top's own registers 27.7 ps, level means from 367.3 to 386.3 ps)
+   * - Derates on the unshared insertion, less the common path credit
+     - 50 ps
+     - 49.0 ps
+   * - Margin
+     - 5 ps
+     - 18.3 ps
+   * - Skew as judged
      - 100 ps
+     - 81.7 ps (56.2 ps at FF)
 
-The flat-timing script (``make flat-timing``) measures the spread over every core-domain register and
-memory clock pin of the hierarchy at SS and at FF, with each level's own extracted parasitics. On the
-release layouts it reads 58.0 ps at SS and 35.0 ps at FF. The spread is 7.6 ps inside each agent
-partition and 22.1 ps inside the checker at SS, and 41.7 ps over the top's own registers, which is
-over the 40 ps that the budget gives spine, clusters and mismatch together (run record Release after
-the INIT fix).
+The plan split the skew as 30 ps inside a partition, 40 ps for spine, clusters and mismatch, and 30 ps
+for derates and error, taking 250 ps of unshared insertion. The measured insertion is about 375 ps at
+SS, and the paths of registers in different partitions part at the spine's first or second buffer, so
+the derates take about 49 ps. The split above follows the measured one (run record Top clock tree held
+to 15 ps). Read with no common path credit the bound is 89.6 ps at SS.
 
-The tree builder reached the checker's clock pin too early for its longer internal tree, by 26 to
-40 ps against the agents at SS on the first layouts at freeze. Two clock buffers after the tree now
-delay that pin by about 33 ps at SS, ahead of timing repair (run record Layouts at RTL freeze). On
-the release layouts the checker's mean arrival lies 12 ps past the latest agent's, so a fixed delay
-overshoots as the top's placement moves.
-
-The check judges the spread of arrivals, as the sign-off command's skew figure of each level does.
-The derates are timed on every path by the sign-off's slack checks. The latest late arrival less the
-earliest early one, with both 5% derates and no credit for the shared path, is 114.0 ps at SS.
-Unshared insertion is about 360 ps at SS rather than the 250 ps that the budget assumed, so the
-derates take about 36 ps, and read that way the budget is missed by 14.0 ps.
+Two settings hold the spread. The top's tree builder is held to 15 ps of skew, because at 35 ps it
+spent the skew on timing and spread the top's own registers over 42 ps. The checker's internal tree is
+about 49 ps longer than an agent's (mean insertion 211.9 against 162.7 ps at SS, measured on the
+routed partitions and written beside their timing views). After the tree is built, the top estimates
+each partition's registers at the arrival at its clock pin plus that insertion, and adds clock buffers
+at the checker's pin while the checker is short of the agents' mean by more than half a buffer. On the
+current layout it adds none. The estimate uses placement parasitics, so the routed means can differ
+from it by a few picoseconds.
 
 The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
 from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
