@@ -17,8 +17,9 @@ endif
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 # EQUIVALENCE
-# $(call prove_equivalent,TOP,NETLIST,FILE_LIST,STAGES_DIR,WORK_DIR)
-prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+# $(call prove_equivalent,TOP,NETLIST,FILE_LIST,STAGES_DIR,WORK_DIR[,CLOCKS[,BLACK_BOXES]])
+# CLOCKS is core_clk unless given.
+prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(or $(6),core_clk)" $(7)
 
 # SIMULATION
 # $(call simulate,rtl|gates,TOP,FILE_LIST,LOG,PLUSARGS) runs a bench in four states, and
