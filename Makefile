@@ -190,6 +190,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.stamp
 	touch $@
 
 include mk/eco.mk
+include mk/equivalence.mk
 
 # HAND-OFF
 # One folder per revision, with every level's routed database (the layout tool's own and

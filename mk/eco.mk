@@ -129,3 +129,5 @@ doc/images/aex_top_eco_placement.png: $(ECO_WORK)/eco.done scripts/placement_pic
 
 eco-pictures: doc/images/aex_top_eco.png doc/images/aex_top_eco_placement.png
 .PHONY: eco-pictures
+
+$(ECO_WORK)/final/aex_top.v: $(ECO_WORK)/eco.done ;
