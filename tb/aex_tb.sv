@@ -1066,6 +1066,17 @@ module aex_tb;
     localparam logic [23:0] MIX_WRITES = {SLOT_CAS, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS,
                                           SLOT_SWAP, SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD};
 
+    // HASH CLAW
+    // Agent 9's first swap on word 64 reported with old value CLAW_OLD, and the readback
+    // of word 64 with value CLAW_READBACK, give H(CLAW_OLD, 0) + H(CLAW_READBACK, 1) =
+    // H(swap operand, 1) + H(initial value, 0), so the word's signature passes while its
+    // sum fails. Found by tests/cases/hash_claw.c with arguments 64 9 1,
+    // which repeats the same pair on one thread in about a minute.
+    localparam int CLAW_WORD = 64;
+    localparam int CLAW_AGENT = 9;
+    localparam logic [63:0] CLAW_OLD = 64'h2287_5586_2508_5650;
+    localparam logic [63:0] CLAW_READBACK = 64'hF499_9665_023C_A1E3;
+
     // REGISTER MAP
     task automatic test_register_map();
       logic [31:0] data;
@@ -1568,6 +1579,7 @@ module aex_tb;
     task automatic test_faults();
       int agent;
       int tag;
+      logic [63:0] claw_operand;
 
       // stale old value on a fetch-add: sum holds, signature fails
       config_reset();
@@ -1645,6 +1657,30 @@ module aex_tb;
       u_fabric.arm_fault(FAULT_SWAP_EXCHANGE, 1, -1, -1, 1, int'(OP_SWAP), -1);
       run_and_check(CAUSE_COMPARE_FAIL, 20000);
       expect_injected(FAULT_SWAP_EXCHANGE, 1);
+
+      // a bank 0 word whose sum fails while its signature matches, from a wrong old value
+      // on a swap and a wrong readback value that collide in H
+      claw_operand = {1'b0, 4'(CLAW_AGENT), 35'd1, 24'd0};
+      if (hash(CLAW_OLD, 20'd0) + hash(CLAW_READBACK, 20'd1) !==
+          hash(claw_operand, 20'd1) + hash(initial_value(CLAW_WORD), 20'd0)) begin
+        tb_error("the hash claw values do not collide in H");
+      end
+      config_reset();
+      config_agents(CLAW_AGENT, CLAW_AGENT, 1, mix_all(SLOT_SWAP), CLAW_WORD, 9'h000);
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      u_fabric.force_old(FAULT_OLD_VALUE, CLAW_WORD, OP_SWAP, CLAW_OLD);
+      u_fabric.force_old(FAULT_READBACK_VALUE, CLAW_WORD, OP_LOAD, CLAW_READBACK);
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      expect_injected(FAULT_OLD_VALUE, 1);
+      expect_injected(FAULT_READBACK_VALUE, 1);
+      if (!u_scoreboard.word_sum_bad[CLAW_WORD] || u_scoreboard.word_signature_bad[CLAW_WORD]) begin
+        tb_error($sformatf("word %0d predicted with sum mismatch %b and signature mismatch %b, expected 1 and 0",
+                           CLAW_WORD, u_scoreboard.word_sum_bad[CLAW_WORD],
+                           u_scoreboard.word_signature_bad[CLAW_WORD]));
+      end
+      u_fabric.disarm_faults();
 
       // dropped response: drain time-out, the entry reported, START blocked until a core reset
       config_reset();
@@ -2244,6 +2280,24 @@ module aex_tb;
       run_and_check(CAUSE_PASS, 30000);
       u_fabric.reorder = 1'b0;
       u_fabric.keep_own_reservation = 1'b0;
+
+      // LL drawn with every ORT entry busy: a slow fabric keeps all entries of each agent
+      // busy on four words, so that each entry holds the word of some LL draw
+      u_fabric.latency = 60;
+      config_reset();
+      config_agents(0, 15, 160, mix_of(SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LOAD, SLOT_FETCH_ADD, SLOT_LL_SC,
+                                       SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD), 100, 9'h003);
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 40000);
+      u_fabric.latency = 20;
+      tb_info($sformatf("LL draws held back by ORT entries 0 to 4: %0d %0d %0d %0d %0d", u_scoreboard.ll_held_by_tag[0],
+                        u_scoreboard.ll_held_by_tag[1], u_scoreboard.ll_held_by_tag[2],
+                        u_scoreboard.ll_held_by_tag[3], u_scoreboard.ll_held_by_tag[4]));
+      for (int t = 0; t < ORT_DEPTH; t++) begin
+        if (u_scoreboard.ll_held_by_tag[t] == 0) begin
+          tb_error($sformatf("no LL draw met ORT entry %0d holding its word", t));
+        end
+      end
 
       // drain time-out with old requests left: START blocked, then a core reset, and
       // the next run's initial stores wait for the old requests

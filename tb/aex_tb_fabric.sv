@@ -70,6 +70,17 @@ module aex_tb_fabric (
 
   fault_spec_t fault_specs[$];
 
+  // Old values reported in place of the word's, each once, for the next request of its
+  // opcode to its word
+  typedef struct {
+    fault_kind_t kind;
+    int word;
+    logic [2:0] opcode;
+    logic [63:0] value;
+  } forced_old_t;
+
+  forced_old_t forced_olds[$];
+
   // WORD MEMORY
   logic [63:0] memory_value[NUM_WORDS];
   logic [19:0] memory_version[NUM_WORDS];
@@ -155,8 +166,19 @@ module aex_tb_fabric (
     fault_specs.push_back(spec);
   endfunction
 
+  function automatic void force_old(input fault_kind_t kind, input int word, input logic [2:0] opcode,
+                                    input logic [63:0] value);
+    forced_old_t entry;
+    entry.kind = kind;
+    entry.word = word;
+    entry.opcode = opcode;
+    entry.value = value;
+    forced_olds.push_back(entry);
+  endfunction
+
   function automatic void disarm_faults();
     fault_specs.delete();
+    forced_olds.delete();
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
   endfunction
@@ -383,6 +405,7 @@ module aex_tb_fabric (
     logic written;
     logic success;
     int other;
+    int forced;
     int w;
 
     entry = requests[id];
@@ -477,6 +500,19 @@ module aex_tb_fabric (
           entry.status = STATUS_ERROR;
         end
       endcase
+    end
+
+    forced = -1;
+    foreach (forced_olds[i]) begin
+      if (forced < 0 && forced_olds[i].word == w && forced_olds[i].opcode == entry.opcode &&
+          entry.status == STATUS_OK) begin
+        forced = i;
+      end
+    end
+    if (forced >= 0) begin
+      entry.old_value = forced_olds[forced].value;
+      note_fault(forced_olds[forced].kind, id, entry.tag);
+      forced_olds.delete(forced);
     end
 
     entry.performed = 1'b1;

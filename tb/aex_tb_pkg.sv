@@ -87,7 +87,9 @@ package aex_tb_pkg;
     FAULT_TAG,
     FAULT_SWAP_EXCHANGE,
     FAULT_CAS_COLLIDE,
-    FAULT_STATUS_ERROR
+    FAULT_STATUS_ERROR,
+    FAULT_OLD_VALUE,
+    FAULT_READBACK_VALUE
   } fault_kind_t;
 
   // Operation as the fabric performed it, in its own order

@@ -87,6 +87,12 @@ module aex_tb_scoreboard (
   logic [31:0] draw_state[NUM_AGENTS];
   int table_checked;
 
+  // LL DRAWS AGAINST THE ORT
+  // Skipped LL draws whose word an ORT entry of the agent held, by tag. A request still
+  // in flight at the next issue was in its entry at the skipped draw, except an SC, which
+  // may have been granted after it.
+  int ll_held_by_tag[8];
+
   // AGENT STATE
   int op_count[NUM_AGENTS];
   logic [34:0] next_sequence[NUM_AGENTS];
@@ -188,6 +194,7 @@ module aex_tb_scoreboard (
     end
     for (int op = 0; op < 8; op++) begin
       opcode_completions[op] = 0;
+      ll_held_by_tag[op] = 0;
     end
     for (int w = 0; w < NUM_WORDS; w++) begin
       init_seen[w] = 1'b0;
@@ -332,6 +339,7 @@ module aex_tb_scoreboard (
     fits = draw_fits(g, state, opcode, w, operand) &&
            (opcode != OP_CAS || cas_fits(g, drawn_word_of(g, state), w, compare));
     while (!fits && skipped < MAX_SKIPPED_DRAWS && may_skip(g, state)) begin
+      note_skipped_ll(g, state);
       state = lfsr_advance(state);
       skipped++;
       fits = draw_fits(g, state, opcode, w, operand) &&
@@ -346,6 +354,19 @@ module aex_tb_scoreboard (
     end
     draw_state[g] = state;
     lfsr[g] = lfsr_advance(state);
+  endfunction
+
+  function automatic void note_skipped_ll(input int g, input logic [31:0] state);
+    int w;
+    if (drawn_opcode(g, state) != OP_LOAD_EXCL) begin
+      return;
+    end
+    w = drawn_word_of(g, state);
+    for (int t = 0; t < 8; t++) begin
+      if (ort_busy[g][t] && ort_word[g][t] == w && ort_kind[g][t] == KIND_RUN && ort_opcode[g][t] != OP_STORE_COND) begin
+        ll_held_by_tag[t]++;
+      end
+    end
   endfunction
 
   function automatic void note_table(input int g, input int w, input logic [63:0] value);
@@ -869,7 +890,7 @@ module aex_tb_scoreboard (
         tb_error($sformatf("word %0d was not read back", w));
         continue;
       end
-      if (final_value[w] !== shadow_value[w] || final_version[w] !== shadow_version[w]) begin
+      if ((final_value[w] !== shadow_value[w] || final_version[w] !== shadow_version[w]) && !readback_forced(w)) begin
         tb_error($sformatf("readback of word %0d gave %h/%0d, the fabric holds %h/%0d", w, final_value[w],
                            final_version[w], shadow_value[w], shadow_version[w]));
       end
@@ -882,6 +903,15 @@ module aex_tb_scoreboard (
         predicted_mismatches++;
       end
     end
+  endfunction
+
+  function automatic logic readback_forced(input int w);
+    foreach (injected_log[i]) begin
+      if (injected_log[i].kind == FAULT_READBACK_VALUE && injected_log[i].word == w) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic int total_of(input int which);
