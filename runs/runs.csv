@@ -56,3 +56,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 013C,2026-12-23,fb74f24,aex_top,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),35.8,0.0,9.9,1,0,2926.0,84.8
 014A,2026-12-23,39c245a,aex_top,routed trial: tree at 35 ps with the derived checker delay (flat derated skew 91.6 ps at SS),11.9,0.0,,1,0,,
 014B,2026-12-23,39c245a,aex_top,routed trial: tree at 15 ps with the derived checker delay (flat derated skew 81.7 ps at SS; sign-off timing and electrical PASS),68.0,0.0,9.9,1,0,,
+015A,2026-12-23,0b2eeec,aex_top_eco,ECO on the routed base top: 73 trace pins to the south edge and their nets rerouted; no cell changed,14.0,0.0,10.1,,0,2960.8,84.8
+016A,2026-12-23,0b2eeec,aex_agent,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),8.0,0.0,9.9,,0,5218.1,53.3
+016B,2026-12-23,0b2eeec,aex_checker,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
+016C,2026-12-23,0b2eeec,aex_top,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),68.0,0.0,9.9,1,0,2960.8,84.8
+016D,2026-12-23,0b2eeec,aex_top_eco,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),17.2,0.0,9.9,,0,2960.8,84.8
