@@ -124,19 +124,22 @@ and flow checks by their make target. A case that no run or check covers yet say
        place and route confirms it before RTL freeze.
      - ``make check-floorplan`` (each placed partition's utilization at or under its target), and
        ``make check-routed`` on the release layouts: agent partition 53.3%, checker 51.6% on its core
-       widened at RTL freeze (run record Release after the INIT fix)
+       widened at RTL freeze (run record Release 1.0)
    * - R10
      - 40 ps inside partitions and 60 ps for spine and mismatch used the whole 100 ps skew limit, with
        nothing for the 5% derates on about 250 ps of unshared insertion (about 25 ps) or for the top's
        own clusters.
      - serious
-     - 30 ps inside partitions, 40 ps for spine, top clusters and mismatch, 30 ps in hand, measured
-       over every core-domain register at SS and FF.
-     - ``make flat-timing`` on the release layouts: 58.0 ps at SS and 35.0 ps at FF over 43,035
-       clock pins, 7.6 ps inside each agent partition, 22.1 ps inside the checker and 41.7 ps over
-       the top's own registers at SS, the last over its 40 ps share. With both derates and no
-       credit for the shared path the bound is 114.0 ps at SS, over the 100 ps that the budget's
-       reading with derates would allow (run record Release after the INIT fix)
+     - The skew is judged as timing analysis reads it, with both derates and credit for the
+       common clock path, over every core-domain register and memory clock pin at SS and FF. The
+       budget follows the measured split: 25 ps inside a partition, 45 ps of spread over the
+       hierarchy, 50 ps for derates and 5 ps in hand. The top's tree is held to 15 ps, and the
+       checker's clock pin delay is derived from the partitions' measured insertion.
+     - ``make flat-timing`` on the release 1.0 layouts: 81.7 ps at SS and 56.2 ps at FF over 43,035
+       clock pins, with a spread of 32.7 and 25.3 ps; 7.6 ps inside each agent partition, 22.1 ps
+       inside the checker and 27.7 ps over the top's own registers at SS. The release before it
+       read 105.5 ps at SS and failed the same check (run records Top clock tree held to 15 ps and
+       Release 1.0)
    * - R11
      - The banks retire at least 2.8 completions per cycle and the trace carries one event per cycle
        without backpressure, so most events were lost without rule. A 170-bit completion needed three
@@ -201,8 +204,8 @@ and flow checks by their make target. A case that no run or check covers yet say
      - The base is checked with the mesh ports at 473 ps from the mean clock arrival at SS with the
        propagated clock, and the tree is built to the insertion allowance of about 280 ps.
      - ``make flat-timing``, session ``mesh_eco_slow``: with the mesh ports at 473 ps the inputs keep
-       39.5 ps and the outputs 159.4 ps of setup slack at SS on the release layouts (run record
-       Release after the INIT fix)
+       13.9 ps and the outputs 145.5 ps of setup slack at SS on the release 1.0 layouts, and the ECO
+       revision signs off at +17.2 ps (run records Release 1.0 and ECO revision)
    * - S3
      - After an abort with up to 80 atomics in flight the run went straight to DONE. A delayed old
        fetch-add then reaches a word after the next run's INIT store, so memory changes but the sum

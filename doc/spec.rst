@@ -911,7 +911,7 @@ The plan puts the AHB-Lite bridge and the core reset synchronizer in the west co
 output registers at the south end of the east column. The top's flow places only the partitions and
 the pins, and leaves every cell of the top to the placer (see `ECO readiness`_).
 
-The placement pictures show where each unit's cells stand on the release layout. Cells are coloured
+The placement pictures show where each unit's cells stand on the release 1.0 layout. Cells are coloured
 by unit, macros are outlined and named, and pins are marked by group. A cell whose name carries no
 unit takes the unit of the register, memory or pin that its output feeds. The top's picture is cut at
 the checker's middle into a west and an east half.
@@ -1175,8 +1175,8 @@ and at FF, with each level's own extracted parasitics, and judges the first two 
 The plan split the skew as 30 ps inside a partition, 40 ps for spine, clusters and mismatch, and 30 ps
 for derates and error, taking 250 ps of unshared insertion. The measured insertion is about 375 ps at
 SS, and the paths of registers in different partitions part at the spine's first or second buffer, so
-the derates take about 49 ps. The split above follows the measured one (run record Top clock tree held
-to 15 ps). Read with no common path credit the bound is 89.6 ps at SS.
+the derates take about 49 ps. The split above follows the measured one (run records Top clock tree
+held to 15 ps and Release 1.0). Read with no common path credit the bound is 89.5 ps at SS.
 
 Two settings hold the spread. The top's tree builder is held to 15 ps of skew, because at 35 ps it
 spent the skew on timing and spread the top's own registers over 42 ps. The checker's internal tree is
@@ -1193,8 +1193,9 @@ insertion, its clock-to-output (about 90 ps at SS) and the path to its pin withi
 which allows about 280 ps of insertion at the mesh port flops. The clock tree is built to that
 allowance, and the base revision is already checked with the mesh ports at 473 ps from the mean clock
 arrival, with the propagated clock at SS (second review's case 2). A base that passes this check needs
-no change to its tree for the ECO. On the release layouts the check leaves 39.5 ps of setup slack on
-the mesh inputs and 159.4 ps on the outputs (run record Release after the INIT fix).
+no change to its tree for the ECO. On the release 1.0 layouts the check leaves 13.9 ps of setup slack
+on the mesh inputs and 145.5 ps on the outputs, and the ECO revision's sign-off reads +17.2 ps of setup
+at SS with the 473 ps budgets (run records Release 1.0 and ECO revision).
 
 Power
 =====
@@ -1207,8 +1208,8 @@ The top's own cells in the bands, columns and channels have M1 and M2 rails and 
 pairs of M6 straps in each band join those to the M7 straps, which also run north to south. M8 and M9
 straps stand at a 5.4 um pitch, and the vias between M6 and M7 are full arrays at a 0.078 um cut pitch.
 The sign-off analysis takes each partition's power at the middle of its M6 pins, and the checker's
-59 mW made 3.5% of drop there with M8 and M9 at 21.6 um. The release layouts read 1.07% on VDD and
-0.58% on VSS at the top (run record Release after the INIT fix).
+59 mW made 3.5% of drop there with M8 and M9 at 21.6 um. The release 1.0 layouts read 1.07% on VDD and
+0.58% on VSS at the top (run record Release 1.0).
 
 The 3% static IR limit per rail is shared, because the drops of the levels add: 1.5% from a
 partition's M6 pins to its cells, and 1.5% in the top from M9 to the partition pins and its own cells.
@@ -1355,7 +1356,8 @@ review or a failing test, and its commit names that reason. The outline above is
 
 At freeze every level's bench passes and the sign-off command's coverage and mutant checks meet
 their bars, in the release run from a clean checkout after the one change below (run record
-Release after the INIT fix).
+Release 1.0). The agent's figures and the top's mutant figure rose from the release before it,
+when two more bench runs caught the ORT probe mutant and the checker trace's sum-only mutant.
 
 .. list-table:: Coverage and mutants at RTL freeze
    :header-rows: 1
@@ -1367,7 +1369,7 @@ Release after the INIT fix).
    * - aex_agent
      - 99.3%
      - 98.5%
-     - 100%, 95%
+     - 100%, 100%
    * - aex_checker
      - 98.7%
      - 97.8%
@@ -1375,7 +1377,7 @@ Release after the INIT fix).
    * - aex_top
      - 99.1%
      - 98.4%
-     - 90%, 100%
+     - 93.3%, 100%
 
 The last change before freeze took the reset off the top's mesh credit and valid input port flops
 (see `ECO readiness`_). CI measures coverage at every level from freeze on.
