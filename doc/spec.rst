@@ -1347,6 +1347,14 @@ bridge are placed by the placer, not by regions. A placement region for each was
 one made the top's global route worse (see the run record Top global route with the partitions as
 blocks).
 
+The ECO revision came out as prepared. The script on the base's routed top places the 73 trace pins on
+M5 at the south edge's east end, from x 728.65 to 739.79 um, and routes their nets again. No other
+pin, wire or cell changes: the mesh ports meet 473 ps with the base's tree and port flops, and the
+trace outputs keep 153 ps of setup slack, so no repair or retiming stage is needed and no RTL patch
+is made. Its constraints are the base's with the mesh budget at 473 ps, and its sign-off freezes
+ports, netlist, logic, clock tree, placement, pins and outline against the base's final layout with
+only the trace pins excepted (run record ECO revision).
+
 RTL freeze
 ==========
 
