@@ -76,12 +76,17 @@ The ECO's own checks
   a DEF with 6% of the cells moved, on a cut-off DEF, and on the ECO's DEF when ``trace_valid`` is not
   among the pins it may move.
 - ``make check-routed-eco`` runs the floorplan check on the ECO's DEF, with the trace pins held to the
-  east half of the south edge and every other pin to its planned side and window.
+  east half of the south edge and every other pin to its planned side and window. Run on the same DEF
+  with the base's trace side, it fails on every trace pin (``pin trace_data[0] is on the south edge,
+  planned east``).
 - ``make flat-timing-eco`` times the ECO's hierarchy in func and shift at SS and FF with the mesh ports
-  at 473 ps. ``make scan-shift-eco`` shifts every chain of the ECO's netlist.
+  at 473 ps. Its summary, given 382 ps as the revision's budget, fails (``mesh budget 473, expected
+  382``, and no functional session at that budget to measure the skew). ``make scan-shift-eco``
+  shifts every chain of the ECO's netlist.
 - ``make equivalence-eco`` proves the ECO's routed top equal to the frozen RTL with the partitions as
-  black boxes. It was run on the same ECO built from the same base in a trial folder (commit
-  7e8bbe7): EQUIVALENT, exit 0. It is not part of ``make signoff``.
+  black boxes. Run after the release in its build folder, on the release's ECO netlist: EQUIVALENT,
+  exit 0, in 4 s. It is not part of ``make signoff``. A copy of the routed top with one AND gate
+  before ``u_run_controller.phase_q[1]`` made an OR failed as NOT-EQUIVALENT.
 - The sign-off configuration ``signoff/aex_top_eco.toml`` includes the locked limits, adds the mesh
   ports' 0.473 ns budgets in func, and freezes ports, netlist, logic, clock tree, placement, pins,
   pin order and outline against the base's final DEF, with the 73 trace pins as the only exception.

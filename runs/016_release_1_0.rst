@@ -130,8 +130,8 @@ Against the release of fb74f24 the derated skew with credit fell from 105.5 to 8
 spread from 58.0 to 32.7 ps. The ECO revision's flat timing gives the same skew and the same mesh
 figures, since its clock tree and port flops are the base's.
 
-Not run or not judged here: the ECO's equivalence proof is not part of ``make signoff`` and ran on the
-same ECO in a trial folder (run record ECO revision). DRC is judged on the sign-off command's draw of
+Not run or not judged here: the ECO's equivalence proof is not part of ``make signoff``, and was run
+after it in the same build folder (EQUIVALENT, run record ECO revision). DRC is judged on the sign-off command's draw of
 windows, and LVS traces metal and vias to the cells' pins, as the kit has no LVS deck. The memories'
 paths rest on typical-only views.
 
