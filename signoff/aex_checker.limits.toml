@@ -9,6 +9,11 @@ ir_drop_pct = 1.5                   # the partition's share of the 3% per rail; 
 top_layer = "M6"
 top_supply_layer = "M6"
 
+[power]                             # the workload that power is judged on, fixed with the locked bench
+workload = "test=workload"
+mode = "func"
+corner = "TT"
+
 [power.macro_mw]
 fakeregfile_128x64 = 3.0
 fakeram7_256x32 = 1.5

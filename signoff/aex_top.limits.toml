@@ -9,6 +9,11 @@ ir_drop_pct = 1.5                   # the top's share of the 3% per rail; partit
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]                             # the workload that power is judged on, fixed with the locked bench
+workload = "test=workload"
+mode = "func"
+corner = "TT"
+
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
@@ -56,3 +61,7 @@ min = 2.8
 [[goal]]
 figure = "die_area_um2"             # outline fixed at RTL freeze: 740.88 x 118.8 um
 max = 88017
+
+[[goal]]
+figure = "power_mw"                 # the hierarchy's power on the workload at TT: 126.2 mW at release 1.0, less 10%
+max = 113.0
