@@ -269,3 +269,4 @@ FORCE:
 include mk/checks.mk
 include mk/flat_timing.mk
 include mk/scan_sim.mk
+include mk/power.mk
