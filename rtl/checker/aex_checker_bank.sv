@@ -57,6 +57,8 @@ module aex_checker_bank
 
   logic                      bank_clk;
   logic                      data_clk;
+  logic                      read_clk;
+  logic                      write_clk;
 
   logic                      b1_valid;
   logic                      b1_clear;
@@ -103,6 +105,23 @@ module aex_checker_bank
     .enable     (b1_valid || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
+  );
+
+  // The macro pair's clock pins take their energy on every edge, with or without an access,
+  // so each port gets its own gate. Each enable is the registered port enable that the
+  // macro samples, and a read port that is not clocked holds its data as one with ren low.
+  aex_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (b1_read || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  aex_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (b2_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
   );
 
   // B1, CYCLE 7
@@ -176,20 +195,22 @@ module aex_checker_bank
   assign signature_new  = signature_base + b2_signature;
 
   aex_sram_bank u_sums (
-    .clk         (bank_clk),
+    .read_clk    (read_clk),
     .read_enable (b1_read),
     .read_row    (b1_row),
     .read_data   (sum_read),
+    .write_clk   (write_clk),
     .write_enable(b2_write),
     .write_row   (b2_row),
     .write_data  (sum_new)
   );
 
   aex_sram_bank u_signatures (
-    .clk         (bank_clk),
+    .read_clk    (read_clk),
     .read_enable (b1_read),
     .read_row    (b1_row),
     .read_data   (signature_read),
+    .write_clk   (write_clk),
     .write_enable(b2_write),
     .write_row   (b2_row),
     .write_data  (signature_new)
