@@ -292,6 +292,7 @@ module aex_checker
   aex_checker_failed u_failed (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (counter_clear),
     .ingress_valid(ingress_valid),
     .ingress_data (ingress_data),

@@ -4,6 +4,7 @@ module aex_checker_failed
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic                                     clear,
   input  logic [NUM_PARTITIONS-1:0]                ingress_valid,
   input  logic [NUM_PARTITIONS-1:0][CMP_BITS-1:0]  ingress_data,
@@ -24,7 +25,9 @@ module aex_checker_failed
                        && !ingress_data[p][CMP_SUCCESS_BIT];
 
     for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_agent
-      logic counted;
+      logic        counted;
+      logic        count_clk;
+      logic [31:0] count;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -34,14 +37,24 @@ module aex_checker_failed
         end
       end
 
+      // CLOCK GATES
+      aex_clock_gate u_count_gate (
+        .clk        (clk),
+        .enable     (clear || counted || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (count_clk)
+      );
+
       // COUNT, CYCLE 6
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (clear) begin
-          failed[p * AGENTS_PER_PARTITION + a] <= '0;
+          count <= '0;
         end else if (counted) begin
-          failed[p * AGENTS_PER_PARTITION + a] <= failed[p * AGENTS_PER_PARTITION + a] + 32'd1;
+          count <= count + 32'd1;
         end
       end
+
+      assign failed[p * AGENTS_PER_PARTITION + a] = count;
     end
   end
 
