@@ -326,6 +326,7 @@ module aex_checker
   aex_checker_regs u_regs (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .phase              (phase),
     .counter_clear      (counter_clear),
     .rb_req             (rb_req),

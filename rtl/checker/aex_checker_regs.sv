@@ -4,6 +4,7 @@ module aex_checker_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [2:0]                    phase,
   input  logic                          counter_clear,
 
@@ -66,6 +67,12 @@ module aex_checker_regs
   logic [31:0]             trace_lost_count;
   logic [2:0]              retired_now;
   logic [2:0]              ring_lost_now;
+  logic                    retired_clk;
+  logic                    lost_clk;
+  logic                    response_clk;
+  logic                    trace_lost_clear;
+  logic                    retired_load;
+  logic                    lost_load;
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
@@ -111,22 +118,44 @@ module aex_checker_regs
     end
   end
 
-  assign ring_lost_now = 3'(ring_lost[0]) + 3'(ring_lost[1]);
+  assign ring_lost_now    = 3'(ring_lost[0]) + 3'(ring_lost[1]);
+  assign trace_lost_clear = request && write && (address == ADDR_TRACE_LOST);
+  assign retired_load     = ((phase == PHASE_RUN) || (phase == PHASE_DRAIN)) && (retire_valid != '0);
+  assign lost_load        = (ring_lost != '0) || (trace_lost != '0) || trace_lost_clear;
 
-  always_ff @(posedge clk) begin
+  // COUNTER CLOCK GATES
+  aex_clock_gate u_retired_gate (
+    .clk        (clk),
+    .enable     (counter_clear || retired_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (retired_clk)
+  );
+
+  aex_clock_gate u_lost_gate (
+    .clk        (clk),
+    .enable     (counter_clear || lost_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (lost_clk)
+  );
+
+  always_ff @(posedge retired_clk) begin
     if (counter_clear) begin
-      retired         <= '0;
+      retired <= '0;
+    end else if ((phase == PHASE_RUN) || (phase == PHASE_DRAIN)) begin
+      retired <= retired + 32'(retired_now);
+    end
+  end
+
+  always_ff @(posedge lost_clk) begin
+    if (counter_clear) begin
       ring_lost_count <= '0;
     end else begin
-      if ((phase == PHASE_RUN) || (phase == PHASE_DRAIN)) begin
-        retired <= retired + 32'(retired_now);
-      end
       ring_lost_count <= ring_lost_count + 32'(ring_lost_now);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (request && write && (address == ADDR_TRACE_LOST))) begin
+  always_ff @(posedge lost_clk) begin
+    if (!rst_n || trace_lost_clear) begin
       trace_lost_count <= '0;
     end else begin
       trace_lost_count <= trace_lost_count + 32'(trace_lost);
@@ -171,7 +200,16 @@ module aex_checker_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The response registers return to zero in the cycle after an acknowledge and hold it
+  // until the next request, so their gate stays open only around an access.
+  aex_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (request || ring_wait2 || rb_ack || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       rb_ack   <= 1'b0;
       rb_error <= 1'b0;
