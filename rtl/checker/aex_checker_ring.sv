@@ -30,6 +30,8 @@ module aex_checker_ring (
   logic [7:0]       port_address;
   logic [31:0]      port_data;
   logic             ring_clk;
+  logic             queue_clk;
+  logic             port_clk;
 
   // QUEUE
   // A register read takes the memory for one cycle, and the queue waits.
@@ -64,7 +66,14 @@ module aex_checker_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  aex_clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     ((count != 2'd0) || (push_valid != 2'b00) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     queue <= queue_next;
   end
 
@@ -81,7 +90,15 @@ module aex_checker_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data load only for an access, which the memory takes at the next edge.
+  aex_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (read_request || pop || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_address <= read_request ? read_index : head;
     port_data    <= queue[0];
   end
