@@ -271,6 +271,7 @@ module aex_checker
   aex_checker_compare u_compare (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .phase               (phase),
     .counter_clear       (counter_clear),
     .result_valid        (result_valid),

@@ -4,6 +4,7 @@ module aex_checker_compare
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [2:0]                          phase,
   input  logic                                counter_clear,
 
@@ -33,6 +34,7 @@ module aex_checker_compare
   logic                 found_sum_bad;
   logic                 found_signature_bad;
   logic                 in_compare;
+  logic                 failure_clk;
 
   assign failed = result_valid & (result_sum_bad | result_signature_bad);
 
@@ -68,11 +70,8 @@ module aex_checker_compare
   // ACCUMULATION
   always_ff @(posedge clk) begin
     if (counter_clear) begin
-      compared    <= '0;
-      done        <= 1'b0;
-      pass        <= 1'b1;
-      mismatches  <= '0;
-      first_valid <= 1'b0;
+      compared <= '0;
+      done     <= 1'b0;
     end else begin
       if (!done) begin
         compared <= compared_next;
@@ -80,6 +79,24 @@ module aex_checker_compare
       if (compared_next >= (WORD_BITS + 1)'(NUM_WORDS)) begin
         done <= 1'b1;
       end
+    end
+  end
+
+  // FAILURE RECORD
+  // Every failure register loads only on the clear or a failing word.
+  aex_clock_gate u_failure_gate (
+    .clk        (clk),
+    .enable     (counter_clear || (failed != '0) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (failure_clk)
+  );
+
+  always_ff @(posedge failure_clk) begin
+    if (counter_clear) begin
+      pass        <= 1'b1;
+      mismatches  <= '0;
+      first_valid <= 1'b0;
+    end else begin
       if (failed_now != '0) begin
         pass       <= 1'b0;
         mismatches <= mismatches + 32'(failed_now);
@@ -90,7 +107,7 @@ module aex_checker_compare
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge failure_clk) begin
     if (counter_clear) begin
       first_word          <= '0;
       first_sum_bad       <= 1'b0;
