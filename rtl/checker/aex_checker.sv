@@ -358,6 +358,7 @@ module aex_checker
   aex_checker_trace u_trace (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .trace_mode          (mode),
     .trace_bank          (mode_bank),
     .retire_valid        (retire_valid),

@@ -6,6 +6,7 @@ module aex_checker_trace
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic [1:0]                               trace_mode,
   input  logic [1:0]                               trace_bank,
 
@@ -45,6 +46,7 @@ module aex_checker_trace
   logic [EVENT_BITS-1:0] event_data;
   logic [3:0]            error_code;
   logic [1:0]            lost_now;
+  logic                  event_clk;
 
   assign failed = result_valid & (result_sum_bad | result_signature_bad);
 
@@ -114,12 +116,24 @@ module aex_checker_trace
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;
-      ev_data  <= '0;
     end else begin
       ev_valid <= event_valid;
-      if (event_valid) begin
-        ev_data <= event_data;
-      end
+    end
+  end
+
+  // The event data register loads only with an event, through its own gate.
+  aex_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (event_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    if (!rst_n) begin
+      ev_data <= '0;
+    end else begin
+      ev_data <= event_data;
     end
   end
 
