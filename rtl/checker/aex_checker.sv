@@ -271,6 +271,7 @@ module aex_checker
   aex_checker_compare u_compare (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .phase               (phase),
     .counter_clear       (counter_clear),
     .result_valid        (result_valid),
@@ -292,6 +293,7 @@ module aex_checker
   aex_checker_failed u_failed (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (counter_clear),
     .ingress_valid(ingress_valid),
     .ingress_data (ingress_data),
@@ -325,6 +327,7 @@ module aex_checker
   aex_checker_regs u_regs (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .phase              (phase),
     .counter_clear      (counter_clear),
     .rb_req             (rb_req),
@@ -355,6 +358,7 @@ module aex_checker
   aex_checker_trace u_trace (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .trace_mode          (mode),
     .trace_bank          (mode_bank),
     .retire_valid        (retire_valid),
