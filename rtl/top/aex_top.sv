@@ -544,6 +544,7 @@ module aex_top
   aex_trace_filter u_trace_filter (
     .core_clk   (core_clk),
     .rst_n      (rst_n[TRACE_COPY]),
+    .scan_en    (scan_en),
     .trace_mode (trace_mode),
     .lost_clear (trace_lost_clear),
     .event_valid(event_valid),
