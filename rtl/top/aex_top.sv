@@ -468,6 +468,7 @@ module aex_top
   aex_register_master u_register_master (
     .core_clk          (core_clk),
     .rst_n             (rst_n[CONTROL_COPY]),
+    .scan_en           (scan_en),
     .request_toggle    (request_toggle),
     .flush_request     (flush_request),
     .request_address   (request_address),
