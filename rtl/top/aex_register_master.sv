@@ -38,6 +38,7 @@ module aex_register_master
   output logic                          irq_clear,
   output logic                          irq_enable,
   output logic [47:0]                   base_address,
+  output logic                          base_update,
   output logic [31:0]                   drain_limit,
   output logic [31:0]                   readback_limit,
   output logic [1:0]                    trace_mode,
@@ -144,6 +145,7 @@ module aex_register_master
   logic                          abort_q;
   logic                          irq_clear_q;
   logic                          trace_lost_clear_q;
+  logic                          base_update_q;
 
   logic [3:0]                    block;
   logic [5:0]                    word;
@@ -486,11 +488,13 @@ module aex_register_master
       abort_q <= 1'b0;
       irq_clear_q <= 1'b0;
       trace_lost_clear_q <= 1'b0;
+      base_update_q <= 1'b0;
     end else begin
       start_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[0];
       abort_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[1];
       irq_clear_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[2];
       trace_lost_clear_q <= top_write && (word == WORD_TRACE_LOST);
+      base_update_q <= top_write && ((word == WORD_BASE_LO) || (word == WORD_BASE_HI));
     end
   end
 
@@ -511,6 +515,7 @@ module aex_register_master
   assign irq_clear = irq_clear_q;
   assign irq_enable = irq_enable_q;
   assign base_address = {base_q, 3'd0};
+  assign base_update = base_update_q;
   assign drain_limit = drain_limit_q;
   assign readback_limit = readback_limit_q;
   assign trace_mode = trace_control_q[1:0];

@@ -112,6 +112,7 @@ module aex_top
   logic                                     trace_lost_clear;
   logic [31:0]                              trace_lost;
   logic [47:0]                              base_address;
+  logic                                     base_update;
   logic                                     start;
   logic                                     abort;
   logic                                     irq_clear;
@@ -159,7 +160,9 @@ module aex_top
   aex_link_layer u_link0 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 0]),
+    .scan_en         (scan_en),
     .base_address    (base_address),
+    .base_update     (base_update),
     .mesh_req_valid  (mesh0_req_valid),
     .mesh_req_data   (mesh0_req_data),
     .mesh_req_credit (mesh0_req_credit),
@@ -179,7 +182,9 @@ module aex_top
   aex_link_layer u_link1 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 1]),
+    .scan_en         (scan_en),
     .base_address    (base_address),
+    .base_update     (base_update),
     .mesh_req_valid  (mesh1_req_valid),
     .mesh_req_data   (mesh1_req_data),
     .mesh_req_credit (mesh1_req_credit),
@@ -199,7 +204,9 @@ module aex_top
   aex_link_layer u_link2 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 2]),
+    .scan_en         (scan_en),
     .base_address    (base_address),
+    .base_update     (base_update),
     .mesh_req_valid  (mesh2_req_valid),
     .mesh_req_data   (mesh2_req_data),
     .mesh_req_credit (mesh2_req_credit),
@@ -219,7 +226,9 @@ module aex_top
   aex_link_layer u_link3 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 3]),
+    .scan_en         (scan_en),
     .base_address    (base_address),
+    .base_update     (base_update),
     .mesh_req_valid  (mesh3_req_valid),
     .mesh_req_data   (mesh3_req_data),
     .mesh_req_credit (mesh3_req_credit),
@@ -494,6 +503,7 @@ module aex_top
     .irq_clear         (irq_clear),
     .irq_enable        (irq_enable),
     .base_address      (base_address),
+    .base_update       (base_update),
     .drain_limit       (drain_limit),
     .readback_limit    (readback_limit),
     .trace_mode        (trace_mode),
