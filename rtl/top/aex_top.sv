@@ -441,6 +441,7 @@ module aex_top
   aex_run_controller u_run_controller (
     .core_clk       (core_clk),
     .rst_n          (rst_n[CONTROL_COPY]),
+    .scan_en        (scan_en),
     .start          (start),
     .abort          (abort),
     .irq_clear      (irq_clear),
