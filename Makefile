@@ -217,27 +217,25 @@ handoff: $(HANDOFF_BASE) $(HANDOFF_ECO)
 	@ls -l $(HANDOFF)/*/*
 
 # PICTURES
-# A picture of each level's final layout for the documents, drawn from its DEF.
-doc/images/%.png: $(BUILD)/%/final.done flow/common/picture.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call final,$*)/$*.def PICTURE_IMAGE=$@ PICTURE_SIGNALS=$(if $(filter aex_top,$*),1,0) \
-	  PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter aex_top,$*),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))" \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+# Two pictures of each level's final DEF for the documents, drawn with the KLayout Python
+# module, one of the routing by metal layer and one of the placement by unit.
+PYTHON_EXE ?= python3
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
-
-# A placement picture of each level with its cells coloured by unit, drawn with the
-# KLayout Python module from the final DEF.
-PYTHON_EXE ?= python3
-placement_lefs = $(PICTURE_LEFS) $(if $(filter aex_top,$(1)),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))
-define placement_picture
-doc/images/$(1)_placement.png: $(BUILD)/$(1)/final.done scripts/placement_picture.py
+picture_lefs = $(PICTURE_LEFS) $(if $(filter aex_top,$(1)),$(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef))
+define pictures
+doc/images/$(1).png: $(BUILD)/$(1)/final.done scripts/layout_picture.py
 	@mkdir -p $$(@D)
-	$$(PIN) $$(PYTHON_EXE) scripts/placement_picture.py --def $(call final,$(1))/$(1).def --image $$@ \
-	  $$(foreach lef,$$(call placement_lefs,$(1)),--lef $$(lef))
+	$$(PIN) $$(PYTHON_EXE) scripts/layout_picture.py --routed --def $(call final,$(1))/$(1).def --image $$@ \
+	  $$(foreach lef,$$(call picture_lefs,$(1)),--lef $$(lef))
+
+doc/images/$(1)_placement.png: $(BUILD)/$(1)/final.done scripts/layout_picture.py
+	@mkdir -p $$(@D)
+	$$(PIN) $$(PYTHON_EXE) scripts/layout_picture.py --def $(call final,$(1))/$(1).def --image $$@ \
+	  $$(foreach lef,$$(call picture_lefs,$(1)),--lef $$(lef))
 endef
-$(foreach level,$(LEVELS),$(eval $(call placement_picture,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call pictures,$(level))))
 placement-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placement.png)
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png) placement-pictures
 

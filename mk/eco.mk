@@ -116,16 +116,15 @@ eco-checks:
 
 # PICTURES
 # The ECO's routed top and its placement picture, drawn as the base's are.
-doc/images/aex_top_eco.png: $(ECO_WORK)/eco.done flow/common/picture.tcl
+doc/images/aex_top_eco.png: $(ECO_WORK)/eco.done scripts/layout_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_WORK)/final/aex_top.def PICTURE_IMAGE=$@ PICTURE_SIGNALS=1 \
-	  PICTURE_LEFS="$(PICTURE_LEFS) $(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).lef)" \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO_WORK)/picture.log 2>&1 || (tail -20 $(ECO_WORK)/picture.log; exit 1)
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py --routed --def $(ECO_WORK)/final/aex_top.def --image $@ \
+	  $(foreach lef,$(call picture_lefs,aex_top),--lef $(lef))
 
-doc/images/aex_top_eco_placement.png: $(ECO_WORK)/eco.done scripts/placement_picture.py
+doc/images/aex_top_eco_placement.png: $(ECO_WORK)/eco.done scripts/layout_picture.py
 	@mkdir -p $(@D)
-	$(PIN) $(PYTHON_EXE) scripts/placement_picture.py --def $(ECO_WORK)/final/aex_top.def --image $@ \
-	  $(foreach lef,$(call placement_lefs,aex_top),--lef $(lef))
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py --def $(ECO_WORK)/final/aex_top.def --image $@ \
+	  $(foreach lef,$(call picture_lefs,aex_top),--lef $(lef))
 
 eco-pictures: doc/images/aex_top_eco.png doc/images/aex_top_eco_placement.png
 .PHONY: eco-pictures

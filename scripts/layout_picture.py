@@ -105,6 +105,13 @@ PARTITIONS = ("agent", "checker")
 PIN_GROUP = re.compile(r"^(mesh\d|ahb|scan|trace|req|rsp|cmp\d?|rb|ev|run)_")
 
 MACRO_FILL = "#f4f4f4"
+CELL_FILL = "#e4e4e4"
+CELL_LEGEND = "standard cells"
+ROUTING_NOTE = "power straps not drawn"
+METAL_COLOURS = {
+    "M1": "#7f7f7f", "M2": "#1f77b4", "M3": "#d62728", "M4": "#2ca02c", "M5": "#ff7f0e",
+    "M6": "#9467bd", "M7": "#17becf", "M8": "#8c564b", "M9": "#e377c2",
+}
 # Colour 0 reads as unset, so black is one step above it.
 BLACK = "#010101"
 TEXT_WIDTH = 0.9
@@ -117,14 +124,24 @@ def unescape(name):
 # LEF
 def read_lefs(paths):
     macros = {}
+    metals = {}
     for path in paths:
         macro = None
         pin = None
+        metal = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
+                if words[0] == "LAYER" and macro is None:
+                    metal = words[1]
+                elif metal is not None and words[:2] == ["TYPE", "ROUTING"]:
+                    metals[metal] = 0.0
+                elif metal in metals and words[0] == "WIDTH" and not metals[metal]:
+                    metals[metal] = float(words[1])
+                elif metal is not None and words[:2] == ["END", metal]:
+                    metal = None
                 if words[0] == "MACRO":
                     macro = {"class": "", "size": (0.0, 0.0), "pins": {}}
                     macros[words[1]] = macro
@@ -143,14 +160,16 @@ def read_lefs(paths):
                     macro["pins"][pin]["clock"] = True
                 elif pin is not None and words[0] == "END" and words[1:] == [pin]:
                     pin = None
-    return macros
+    return macros, metals
 
 
 # DEF
-def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": []}
+def read_def(path, routed=False):
+    layout = {"components": {}, "pins": {}, "nets": [], "wires": collections.defaultdict(list)}
     placed = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
     connection = re.compile(r"\( (\S+) (\S+) \)")
+    route = re.compile(r"(?:\+ ROUTED|NEW) (\S+) (.*)")
+    point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
     section = None
     statement = []
     with open(path) as def_file:
@@ -171,6 +190,23 @@ def read_def(path):
             if words[0] == "END" and words[1:] == [section]:
                 section = None
                 continue
+
+            # Routing
+            # Signal wires are kept from point to point. Vias and patches are left out, being
+            # below a pixel at any picture size, and so are the power straps, whose grid would
+            # cover the whole die.
+            if routed and section == "NETS":
+                found = route.search(line)
+                if found and "RECT" not in found.group(2):
+                    points = point.findall(found.group(2))
+                    segments = layout["wires"][found.group(1)]
+                    x, y = None, None
+                    for point_x, point_y in points:
+                        next_x = x if point_x == "*" else int(point_x)
+                        next_y = y if point_y == "*" else int(point_y)
+                        if x is not None:
+                            segments.append((x, y, next_x, next_y))
+                        x, y = next_x, next_y
             statement.append(line)
             if not line.rstrip().endswith(";"):
                 continue
@@ -386,10 +422,26 @@ def pin_group(name):
     return found.group(1) if found else base
 
 
-def draw(layout, macros, level, kinds, unit, counts, image, width_px):
+def metal_legend(metal):
+    return f"{metal} signal wires"
+
+
+def cell_box(layout, macros, component):
+    """The placed outline of a component in nanometres."""
+    width, height = macros[component["cell"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = component["origin"][0] / layout["dbu"]
+    y = component["origin"][1] / layout["dbu"]
+    return db.Box(int(x * 1000), int(y * 1000), int((x + width) * 1000), int((y + height) * 1000))
+
+
+def draw(layout, macros, level, kinds, unit, styles, order, shapes, notes, image, width_px, thin=False):
+    """Draw the die in rows with its pins and blocks labelled. Styles are (key, legend, colour)
+    in legend order, order lists the keys from the bottom up, shapes(scale) gives each key's
+    region in nanometres once the scale is known, and notes end the legend."""
     dbu = layout["dbu"]
     left, bottom, right, top = (value / dbu for value in layout["die"])
-    units = level["units"]
     text_px = 12
     mark_px = 6
 
@@ -407,14 +459,19 @@ def draw(layout, macros, level, kinds, unit, counts, image, width_px):
              for edge in ("north", "south", "west", "east")}
 
     # Legend entries
-    entries = [(key, legend) for key, legend, _, _ in units if key in PARTITIONS or counts[key]]
+    entries = [(key, legend) for key, legend, _ in styles]
     if any(kinds[name] == "block" and unit.get(name) not in PARTITIONS for name in kinds):
         entries.append(("macro", "memory macro"))
     entries.append(("pin", "pins, labelled by group"))
     rows = level.get("rows", 1)
     if rows > 1:
         entries.append(("note", f"die cut into {rows} rows, west at the top"))
-    legend_px = max(text_width(text, text_px) for _, text in entries) + 3 * text_px
+    entries.extend(("note", note) for note in notes)
+
+    # Both kinds of picture leave the same room for the legend, so that they share a scale.
+    texts = [text for _, text in entries] + [legend for _, legend, _, _ in level["units"]]
+    texts += [CELL_LEGEND, ROUTING_NOTE] + [metal_legend(metal) for metal in METAL_COLOURS]
+    legend_px = max(text_width(text, text_px) for text in texts) + 3 * text_px
 
     # Scale
     # A long die is cut into rows of equal width. Margins are set in pixels, so the scale
@@ -462,7 +519,7 @@ def draw(layout, macros, level, kinds, unit, counts, image, width_px):
     picture.dbu = 0.001
     whole = picture.create_cell("whole")
     cell = picture.create_cell(layout["design"])
-    layers = {key: picture.layer(number + 1, 0) for number, (key, _, _, _) in enumerate(units)}
+    layers = {key: picture.layer(number + 1, 0) for number, (key, _, _) in enumerate(styles)}
     block_layer = picture.layer(100, 0)
     macro_layer = picture.layer(101, 0)
     mark_layer = picture.layer(102, 0)
@@ -477,35 +534,23 @@ def draw(layout, macros, level, kinds, unit, counts, image, width_px):
 
     whole.shapes(block_layer).insert(outline(box(left, bottom, right, top), 1.5 * scale))
 
-    # Cells
-    # Each unit's cells are merged and closed by a pixel or two, so that row gaps and
-    # single sites do not break a unit into dots.
-    regions = collections.defaultdict(db.Region)
+    # Blocks
     blocks = []
     for name, component in layout["components"].items():
-        if kinds[name] == "physical":
-            continue
-        size = macros[component["cell"]]["size"]
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            size = (size[1], size[0])
-        x = component["origin"][0] / dbu
-        y = component["origin"][1] / dbu
-        area = box(x, y, x + size[0], y + size[1])
         if kinds[name] != "block":
-            regions[unit[name]].insert(area)
             continue
+        area = cell_box(layout, macros, component)
         key = unit.get(name, "other")
         if key in PARTITIONS:
             whole.shapes(layers[key]).insert(area)
-            blocks.append((db.DBox(x, y, x + size[0], y + size[1]), unescape(name), 1.3 * text_height))
+            blocks.append((area.to_dtype(0.001), unescape(name), 1.3 * text_height))
         else:
             whole.shapes(macro_layer).insert(area)
-            blocks.append((db.DBox(x, y, x + size[0], y + size[1]), macro_label(name), text_height))
+            blocks.append((area.to_dtype(0.001), macro_label(name), text_height))
         whole.shapes(block_layer).insert(outline(area, 1.5 * scale))
 
-    closing = int(level.get("closing", 0.6) * scale * 1000)
-    for key, region in regions.items():
-        whole.shapes(layers[key]).insert(region.merged().sized(closing).sized(-closing))
+    for key, region in shapes(scale).items():
+        whole.shapes(layers[key]).insert(region)
 
     # Pins
     half = 0.5 * scale
@@ -534,7 +579,12 @@ def draw(layout, macros, level, kinds, unit, counts, image, width_px):
                                   bottom - mark - 0.5 * text_height, "right", True))
         elif edge in ("north", "south"):
             y = top + mark + 0.5 * text_height if edge == "north" else bottom - mark - 1.5 * text_height
+            # A label at either end of a row is kept within the row, since the margin beyond
+            # that end may be too narrow for half of it.
             for group, position in zip(edge_names, centres):
+                half = text_width(group, text_height) / 2
+                row = min(max(int((position - left) / (cuts[1] - left)), 0), rows - 1)
+                position = min(max(position, cuts[row] + half), cuts[row + 1] - half)
                 texts.append((group, text_height, position, y, "centre", False))
         else:
             positions = spread(centres, 1.4 * text_height)
@@ -620,15 +670,33 @@ def draw(layout, macros, level, kinds, unit, counts, image, width_px):
         properties.width = width
         view.insert_layer(view.end_layers(), properties)
 
-    drawing_order = sorted(units, key=lambda entry: (entry[0] != "other", entry[0] == "clock"))
-    for key, _, fill, _ in drawing_order:
-        show(layers[key], fill)
+    fills = {key: fill for key, _, fill in styles}
+    for key in order:
+        show(layers[key], fills[key])
     show(macro_layer, MACRO_FILL)
     show(block_layer, BLACK)
     show(mark_layer, BLACK)
     show(text_layer, "#ffffff", width=1)
     view.update_content()
-    view.save_image_with_options(image, width_px, height_px, 0, 2, 0, frame, False)
+    if not thin:
+        view.save_image_with_options(image, width_px, height_px, 0, 2, 0, frame, False)
+        return
+
+    # Thin wires
+    # Wires are far below a pixel, and drawn a pixel wide they would hide every layer but
+    # the top one in dense areas. They are drawn one sub-pixel wide instead, so that routing
+    # shades by density. Text drawn that thin fades, so the labels are rendered apart at the
+    # usual width and patched in.
+    def render(visible, linewidth, oversampling):
+        for node, key in zip(view.each_layer(), order + ["macro", "block", "mark", "text"]):
+            node.visible = key in visible
+        return view.get_pixels_with_options(width_px, height_px, linewidth, oversampling, 0, frame)
+
+    rest = [key for key in order if key not in METAL_COLOURS] + ["macro", "block", "mark"]
+    labels = render(rest, 0, 2).diff(render(rest + ["text"], 0, 2))
+    pixels = render(order + ["macro", "block", "mark"], 1, 3)
+    pixels.patch(labels)
+    pixels.write_png(image)
 
 
 def macro_label(name):
@@ -644,16 +712,84 @@ def macro_label(name):
     return plain.rsplit(".", 1)[0]
 
 
+# CONTENT
+def placement(layout, macros, level, kinds, unit):
+    """Cells coloured by unit."""
+    counts = collections.Counter(unit[name] for name in unit if kinds[name] in ("logic", "sequential"))
+    named = [key for key, _, _, pattern in level["units"] if pattern and key not in ("clock",) + PARTITIONS]
+    missing = [key for key in named if not counts[key]]
+    if missing:
+        sys.exit(f"no cells found for units: {', '.join(missing)}")
+
+    styles = [(key, legend, fill) for key, legend, fill, _ in level["units"] if key in PARTITIONS or counts[key]]
+    order = sorted((key for key, _, _ in styles), key=lambda key: (key != "other", key == "clock"))
+
+    # Each unit's cells are merged and closed by a pixel or two, so that row gaps and
+    # single sites do not break a unit into dots.
+    def shapes(scale):
+        regions = collections.defaultdict(db.Region)
+        for name, component in layout["components"].items():
+            if kinds[name] in ("logic", "sequential"):
+                regions[unit[name]].insert(cell_box(layout, macros, component))
+        closing = int(level.get("closing", 0.6) * scale * 1000)
+        return {key: region.merged().sized(closing).sized(-closing) for key, region in regions.items()}
+
+    total = sum(counts.values())
+    report = [f"{counts[key]:7,} {100.0 * counts[key] / total:5.1f}%  {legend}"
+              for key, legend, _, _ in level["units"] if counts[key]]
+    return styles, order, shapes, [], report
+
+
+def routing(layout, macros, metals, level, kinds, unit):
+    """Signal wires coloured by metal over faint cells."""
+    scale = 1000 / layout["dbu"]
+    used = [metal for metal in metals if layout["wires"].get(metal)]
+    unknown = sorted(set(layout["wires"]) - set(metals))
+    if unknown:
+        sys.exit(f"no routing layer in the LEFs for {', '.join(unknown)}")
+    if not used:
+        sys.exit("no routed signal wires in the DEF")
+
+    partitions = {unit.get(name) for name in kinds if kinds[name] == "block"}
+    styles = [(key, legend, fill) for key, legend, fill, _ in level["units"] if key in partitions & set(PARTITIONS)]
+    styles.append(("cells", CELL_LEGEND, CELL_FILL))
+    styles.extend((metal, metal_legend(metal), METAL_COLOURS[metal]) for metal in used)
+    order = [key for key, _, _ in styles]
+
+    def wire(x1, y1, x2, y2, half):
+        return db.Box(int(min(x1, x2) * scale - half), int(min(y1, y2) * scale - half),
+                      int(max(x1, x2) * scale + half), int(max(y1, y2) * scale + half))
+
+    def shapes(picture_scale):
+        regions = {key: db.Region() for key in order}
+        for name, component in layout["components"].items():
+            if kinds[name] in ("logic", "sequential"):
+                regions["cells"].insert(cell_box(layout, macros, component))
+        closing = int(0.6 * picture_scale * 1000)
+        regions["cells"] = regions["cells"].merged().sized(closing).sized(-closing)
+        for metal in used:
+            half = metals[metal] * 500
+            regions[metal].insert([wire(*segment, half) for segment in layout["wires"][metal]])
+        return regions
+
+    report = []
+    for metal in used:
+        length = sum(abs(x2 - x1) + abs(y2 - y1) for x1, y1, x2, y2 in layout["wires"][metal])
+        report.append(f"{length / layout['dbu'] / 1000:9,.1f} mm  {metal_legend(metal)}")
+    return styles, order, shapes, [ROUTING_NOTE], report
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draw a level's placement with its units coloured.")
+    parser = argparse.ArgumentParser(description="Draw a level's placement or routing in rows.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int)
+    parser.add_argument("--routed", action="store_true", help="draw the signal wires by metal layer")
     arguments = parser.parse_args()
 
-    macros = read_lefs(arguments.lef)
-    layout = read_def(arguments.def_path)
+    macros, metals = read_lefs(arguments.lef)
+    layout = read_def(arguments.def_path, arguments.routed)
     level = LEVELS.get(layout.get("design"))
     if level is None:
         sys.exit(f"no unit list for design {layout.get('design')}")
@@ -661,17 +797,14 @@ def main():
         sys.exit(f"{arguments.def_path}: no placed components or nets")
 
     kinds, unit = assign_units(layout, macros, level)
-    counts = collections.Counter(unit[name] for name in unit if kinds[name] in ("logic", "sequential"))
-    named = [key for key, _, _, pattern in level["units"] if pattern and key not in ("clock",) + PARTITIONS]
-    missing = [key for key in named if not counts[key]]
-    if missing:
-        sys.exit(f"no cells found for units: {', '.join(missing)}")
-
-    draw(layout, macros, level, kinds, unit, counts, arguments.image, arguments.width or level["width"])
-    total = sum(counts.values())
-    for key, legend, _, _ in level["units"]:
-        if counts[key]:
-            print(f"{layout['design']:12} {counts[key]:7,} {100.0 * counts[key] / total:5.1f}%  {legend}")
+    if arguments.routed:
+        styles, order, shapes, notes, report = routing(layout, macros, metals, level, kinds, unit)
+    else:
+        styles, order, shapes, notes, report = placement(layout, macros, level, kinds, unit)
+    draw(layout, macros, level, kinds, unit, styles, order, shapes, notes, arguments.image,
+         arguments.width or level["width"], arguments.routed)
+    for line in report:
+        print(f"{layout['design']:12} {line}")
 
 
 if __name__ == "__main__":
