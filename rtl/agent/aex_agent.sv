@@ -315,6 +315,7 @@ module aex_agent
   aex_response_buffer u_response_buffer (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),

@@ -6,6 +6,7 @@ module aex_response_buffer
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          part_id,
   input  logic                link_up,
   input  logic                rsp_valid,
@@ -51,6 +52,8 @@ module aex_response_buffer
   logic [PENDING_BITS-1:0] pending_credits_q;
   logic                    rsp_credit_q;
 
+  logic                    front_clk;
+
   // ROUTE
   // A response's agent and tag are decoded into one bit per ORT entry of the partition as it
   // enters a head register, so cycle 1 selects its entry without a decoder. A response for
@@ -64,6 +67,16 @@ module aex_response_buffer
       end
     end
   endfunction
+
+  // CLOCK GATE
+  // The input register stays on the ungated clock, because its load is the port's rsp_valid.
+  // The front's gate leaves out pop, which comes late in cycle 1.
+  aex_clock_gate u_front_gate (
+    .clk        (clk),
+    .enable     (input_valid_q || front_valid_q || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (front_clk)
+  );
 
   // INPUT REGISTER, CYCLE 0
   always_ff @(posedge clk) begin
@@ -109,22 +122,41 @@ module aex_response_buffer
 
   assign body_head = body_q[read_pointer_q];
 
-  always_ff @(posedge clk) begin
+  // An empty front takes only a valid input. Whatever it held before is never read, because
+  // the front turns valid only at an edge that loads it.
+  always_ff @(posedge front_clk) begin
     if (front_valid_q) begin
       if (pop) begin
         front_q <= body_empty ? input_q : body_head;
         front_route_q <= body_empty ? input_route_q : route(body_head[0 +: 4], body_head[RSP_TAG_LSB - RSP_AGENT_LSB +: TAG_BITS], part_id);
       end
-    end else begin
+    end else if (input_valid_q) begin
       front_q <= input_q;
       front_route_q <= input_route_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (body_push) begin
-      body_q[write_pointer_q] <= input_q;
+  // BODY ENTRIES
+  // An entry's gate opens when it is the next to be written behind a valid front, and the
+  // push itself, which depends on pop, still selects the load.
+  for (genvar i = 0; i < BODY_DEPTH; i++) begin : g_body
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    aex_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((input_valid_q && front_valid_q && write_pointer_q == POINTER_BITS'(i)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (body_push && write_pointer_q == POINTER_BITS'(i)) begin
+        entry <= input_q;
+      end
     end
+
+    assign body_q[i] = entry;
   end
 
   always_ff @(posedge clk) begin
