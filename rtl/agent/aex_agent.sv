@@ -316,6 +316,7 @@ module aex_agent
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .scan_en   (scan_en),
     .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),
@@ -361,6 +362,7 @@ module aex_agent
   aex_completion_builder u_builder (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .part_id             (part_id_q),
     .head_valid          (head_valid),
     .head_matched        (matched),

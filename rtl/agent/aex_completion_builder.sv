@@ -4,6 +4,7 @@ module aex_completion_builder
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          part_id,
 
   // HEAD OF THE RESPONSE BUFFER
@@ -83,6 +84,10 @@ module aex_completion_builder
   logic        accept;
   logic        load;
 
+  logic        stage1_clk;
+  logic        stage2_clk;
+  logic        port_clk;
+
   // STAGE 1 REGISTER
   logic        s1_valid_q;
   logic        s1_loaded_q;
@@ -126,8 +131,34 @@ module aex_completion_builder
   logic [63:0] new_hash;
   logic [63:0] signature;
 
+  logic                s2_loaded_q;
   logic                cmp_valid_q;
   logic [CMP_BITS-1:0] cmp_data_q;
+
+  // CLOCK GATES
+  // Stage 1 opens for any response at the head, which covers its load without the stall
+  // terms. Stage 2 and the port register copy the stage before them in every cycle, so
+  // each opens only in the cycle after that stage has taken new values.
+  aex_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (head_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (stage1_clk)
+  );
+
+  aex_clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (s1_loaded_q || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
+  aex_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (s2_loaded_q || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
 
   // OUTCOME, CYCLE 1
   assign is_fetch_add = entry_opcode == OP_FETCH_ADD;
@@ -196,7 +227,7 @@ module aex_completion_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     if (!rst_n) begin
       s1_word_q <= '0;
       s1_agent_q <= '0;
@@ -270,9 +301,10 @@ module aex_completion_builder
     end
   end
 
-  // Stage 2 and port data load every cycle: they follow stage 1, which holds still while stalled.
-  // The delta is new - old for every operation, because one that writes nothing has new = old.
-  always_ff @(posedge clk) begin
+  // Stage 2 and the port data copy the stage before them, and follow stage 1, which holds
+  // still while stalled. The delta is new - old for every operation, because one that
+  // writes nothing has new = old.
+  always_ff @(posedge stage2_clk) begin
     s2_word_q <= s1_word_q;
     s2_agent_q <= s1_agent_q;
     s2_opcode_q <= s1_opcode_q;
@@ -309,15 +341,18 @@ module aex_completion_builder
   assign signature = new_hash - old_hash;
 
   // PORT REGISTER
+  // s2_loaded_q leaves reset at 1, so the port data takes a reset stage 1's values once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s2_loaded_q <= 1'b1;
       cmp_valid_q <= 1'b0;
     end else begin
+      s2_loaded_q <= s1_loaded_q;
       cmp_valid_q <= s2_valid_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     cmp_data_q[CMP_WORD_LSB +: WORD_BITS] <= s2_word_q;
     cmp_data_q[CMP_AGENT_LSB +: 4] <= {part_id, s2_agent_q};
     cmp_data_q[CMP_OP_LSB +: 3] <= s2_opcode_q;
