@@ -193,6 +193,7 @@ module aex_agent
   aex_agent_regs u_regs (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .run_phase    (run_phase_q),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
@@ -317,6 +318,7 @@ module aex_agent
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .scan_en   (scan_en),
+    .scan_en   (scan_en),
     .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),
@@ -362,6 +364,7 @@ module aex_agent
   aex_completion_builder u_builder (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .scan_en             (scan_en),
     .part_id             (part_id_q),
     .head_valid          (head_valid),

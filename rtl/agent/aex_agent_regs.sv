@@ -4,6 +4,7 @@ module aex_agent_regs
 (
   input  logic                                           clk,
   input  logic                                           rst_n,
+  input  logic                                           scan_en,
   input  logic [2:0]                                     run_phase,
 
   // REGISTER BUS
@@ -95,6 +96,8 @@ module aex_agent_regs
   logic        rb_error_q;
   logic [31:0] rb_rdata_q;
 
+  logic        response_clk;
+
   assign run_active = run_phase != PHASE_IDLE && run_phase != PHASE_DONE;
 
   // REQUEST CAPTURE
@@ -137,30 +140,55 @@ module aex_agent_regs
   assign ring_hold = pending_q && !write_q && ring_data_hit && !refused;
 
   // CONFIGURATION REGISTERS
+  // Each agent's registers have a gate that opens for a register write within the agent's
+  // address range. The decode uses only the registered bus request, so no port feeds it.
+  for (genvar a = 0; a < AGENTS_PER_PARTITION; a++) begin : g_config
+    logic        config_clk;
+    logic [31:0] op_count_value;
+    logic [23:0] mix_value;
+    logic [8:0]  word_base_value;
+    logic [8:0]  word_mask_value;
+    logic [31:0] seed_value;
+
+    aex_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((pending_q && write_q && agent_hit && agent_select == 2'(a)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      if (!rst_n) begin
+        op_count_value <= RESET_OP_COUNT;
+        mix_value <= RESET_MIX;
+        word_base_value <= '0;
+        word_mask_value <= RESET_WORD_MASK;
+        seed_value <= '0;
+      end else if (write_enable && agent_hit && agent_select == 2'(a)) begin
+        case (agent_offset)
+          OFFSET_OP_COUNT: op_count_value <= write_data_q;
+          OFFSET_MIX:      mix_value <= write_data_q[23:0];
+          OFFSET_WORDS: begin
+            word_base_value <= write_data_q[8:0];
+            word_mask_value <= write_data_q[24:16];
+          end
+          default:         seed_value <= write_data_q;
+        endcase
+      end
+    end
+
+    assign op_count_q[a] = op_count_value;
+    assign mix_q[a] = mix_value;
+    assign word_base_q[a] = word_base_value;
+    assign word_mask_q[a] = word_mask_value;
+    assign seed_q[a] = seed_value;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int a = 0; a < AGENTS_PER_PARTITION; a++) begin
-        op_count_q[a] <= RESET_OP_COUNT;
-        mix_q[a] <= RESET_MIX;
-        word_base_q[a] <= '0;
-        word_mask_q[a] <= RESET_WORD_MASK;
-        seed_q[a] <= '0;
-      end
       ring_index_q <= '0;
-    end else if (write_enable) begin
-      if (agent_hit) begin
-        case (agent_offset)
-          OFFSET_OP_COUNT: op_count_q[agent_select] <= write_data_q;
-          OFFSET_MIX:      mix_q[agent_select] <= write_data_q[23:0];
-          OFFSET_WORDS: begin
-            word_base_q[agent_select] <= write_data_q[8:0];
-            word_mask_q[agent_select] <= write_data_q[24:16];
-          end
-          default:         seed_q[agent_select] <= write_data_q;
-        endcase
-      end else begin
-        ring_index_q <= write_data_q[7:0];
-      end
+    end else if (write_enable && !agent_hit) begin
+      ring_index_q <= write_data_q[7:0];
     end
   end
 
@@ -194,6 +222,13 @@ module aex_agent_regs
   end
 
   // RESPONSE
+  aex_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (pending_q || ring_wait_q || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
   // A ring read holds the completion pipeline for a cycle, reads the macro in the next and
   // answers when the macro's data is out, two cycles later than the other registers.
   always_ff @(posedge clk) begin
@@ -203,7 +238,6 @@ module aex_agent_regs
       ring_high_q <= 1'b0;
       rb_ack_q <= 1'b0;
       rb_error_q <= 1'b0;
-      rb_rdata_q <= '0;
     end else begin
       ring_read_q <= ring_hold;
       ring_wait_q <= ring_read_q;
@@ -212,11 +246,16 @@ module aex_agent_regs
       end
       rb_ack_q <= (pending_q && !ring_hold) || ring_wait_q;
       rb_error_q <= pending_q && refused;
-      if (ring_wait_q) begin
-        rb_rdata_q <= ring_high_q ? ring_data[63:32] : ring_data[31:0];
-      end else if (pending_q && !ring_hold) begin
-        rb_rdata_q <= (write_q || refused) ? 32'd0 : read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      rb_rdata_q <= '0;
+    end else if (ring_wait_q) begin
+      rb_rdata_q <= ring_high_q ? ring_data[63:32] : ring_data[31:0];
+    end else if (pending_q && !ring_hold) begin
+      rb_rdata_q <= (write_q || refused) ? 32'd0 : read_value;
     end
   end
 
