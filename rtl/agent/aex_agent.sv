@@ -194,6 +194,7 @@ module aex_agent
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .scan_en      (scan_en),
     .run_phase    (run_phase_q),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
@@ -296,6 +297,7 @@ module aex_agent
   aex_request_arbiter u_arbiter (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .part_id      (part_id_q),
     .link_up      (link_up),
     .req_credit   (req_credit),
@@ -316,6 +318,7 @@ module aex_agent
   aex_response_buffer u_response_buffer (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .scan_en   (scan_en),
     .scan_en   (scan_en),
     .scan_en   (scan_en),
@@ -364,6 +367,7 @@ module aex_agent
   aex_completion_builder u_builder (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .scan_en             (scan_en),
     .scan_en             (scan_en),
     .part_id             (part_id_q),

@@ -4,6 +4,7 @@ module aex_request_arbiter
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic [1:0]                              part_id,
   input  logic                                    link_up,
   input  logic                                    req_credit,
@@ -29,6 +30,7 @@ module aex_request_arbiter
   logic                   req_valid_q;
   logic [REQ_BITS-1:0]    req_data_q;
   logic [REQ_BITS-1:0]    grant_data;
+  logic                   port_clk;
 
   // ROUND ROBIN FROM THE AGENT AFTER THE LAST GRANT
   always_comb begin
@@ -80,15 +82,28 @@ module aex_request_arbiter
   end
 
   // PORT REGISTER
+  // The gate opens while any agent asks, without the credit count that the grant also
+  // waits for.
+  aex_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     ((|agent_valid) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
-      req_data_q <= '0;
     end else begin
       req_valid_q <= grant_any;
-      if (grant_any) begin
-        req_data_q <= grant_data;
-      end
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      req_data_q <= '0;
+    end else if (grant_any) begin
+      req_data_q <= grant_data;
     end
   end
 
