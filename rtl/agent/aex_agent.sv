@@ -195,6 +195,7 @@ module aex_agent
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .scan_en      (scan_en),
+    .scan_en      (scan_en),
     .run_phase    (run_phase_q),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
@@ -298,6 +299,7 @@ module aex_agent
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .scan_en      (scan_en),
     .part_id      (part_id_q),
     .link_up      (link_up),
     .req_credit   (req_credit),
@@ -318,6 +320,7 @@ module aex_agent
   aex_response_buffer u_response_buffer (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .scan_en   (scan_en),
     .scan_en   (scan_en),
     .scan_en   (scan_en),
@@ -367,6 +370,7 @@ module aex_agent
   aex_completion_builder u_builder (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .scan_en             (scan_en),
     .scan_en             (scan_en),
     .scan_en             (scan_en),
@@ -454,6 +458,7 @@ module aex_agent
   aex_agent_trace u_trace (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .trace_mode    (trace_mode_q),
     .trace_agent   (trace_agent_q),
     .stamp         (stamp_q),

@@ -4,6 +4,7 @@ module aex_agent_trace
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            trace_mode,
   input  logic [3:0]            trace_agent,
   input  logic [7:0]            stamp,
@@ -36,22 +37,37 @@ module aex_agent_trace
   logic [EVENT_BITS-1:0] error_event;
   logic                  ev_valid_q;
   logic [EVENT_BITS-1:0] ev_data_q;
+  logic                  event_clk;
 
   assign issue_hit = trace_mode == MODE_ISSUES && issue_valid && issue_agent == trace_agent;
   assign issue_event = {stamp, issue_agent, issue_opcode, issue_tag, issue_word, issue_operand};
   assign error_event = {error_code, error_agent, error_tag, error_word, error_value};
 
+  // CLOCK GATE
+  // The gate stays open through the whole of error mode, because an error is known only
+  // late in the response's cycle.
+  aex_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (issue_hit || trace_mode == MODE_ERRORS || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_valid_q <= 1'b0;
-      ev_data_q <= '0;
     end else begin
       ev_valid_q <= issue_hit || (trace_mode == MODE_ERRORS && error_valid);
-      if (issue_hit) begin
-        ev_data_q <= issue_event;
-      end else if (trace_mode == MODE_ERRORS && error_valid) begin
-        ev_data_q <= error_event;
-      end
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    if (!rst_n) begin
+      ev_data_q <= '0;
+    end else if (issue_hit) begin
+      ev_data_q <= issue_event;
+    end else if (trace_mode == MODE_ERRORS && error_valid) begin
+      ev_data_q <= error_event;
     end
   end
 
