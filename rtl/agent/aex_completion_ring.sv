@@ -2,6 +2,7 @@
 module aex_completion_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        write,
   input  logic [63:0] write_entry,
@@ -12,10 +13,20 @@ module aex_completion_ring (
 );
 
   logic [7:0] head_q;
+  logic       memory_clk;
+
+  // The macro's clock pin draws its full power on every edge, with or without an access, so
+  // its clock runs only for a read or a write. It keeps its read data between reads.
+  aex_clock_gate u_memory_gate (
+    .clk        (clk),
+    .enable     (write || read || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (memory_clk)
+  );
 
   // Reads and writes never meet: the completion pipeline is held in the cycle before a read.
   aex_sram_ring64 u_sram (
-    .clk       (clk),
+    .clk       (memory_clk),
     .enable    (write || read),
     .write     (write),
     .address   (read ? read_index : head_q),
