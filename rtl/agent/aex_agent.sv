@@ -193,6 +193,7 @@ module aex_agent
   aex_agent_regs u_regs (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .run_phase    (run_phase_q),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
@@ -295,6 +296,7 @@ module aex_agent
   aex_request_arbiter u_arbiter (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .part_id      (part_id_q),
     .link_up      (link_up),
     .req_credit   (req_credit),
@@ -315,6 +317,7 @@ module aex_agent
   aex_response_buffer u_response_buffer (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .part_id   (part_id_q),
     .link_up   (link_up),
     .rsp_valid (rsp_valid),
@@ -360,6 +363,7 @@ module aex_agent
   aex_completion_builder u_builder (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .part_id             (part_id_q),
     .head_valid          (head_valid),
     .head_matched        (matched),
@@ -413,6 +417,7 @@ module aex_agent
   aex_completion_ring u_ring (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (phase_clear),
     .write      (ring_write),
     .write_entry(ring_entry),
@@ -444,6 +449,7 @@ module aex_agent
   aex_agent_trace u_trace (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .trace_mode    (trace_mode_q),
     .trace_agent   (trace_agent_q),
     .stamp         (stamp_q),
