@@ -4,9 +4,7 @@ module aex_link_layer
 (
   input  logic                core_clk,
   input  logic                rst_n,
-  input  logic                scan_en,
   input  logic [47:0]         base_address,
-  input  logic                base_update,
 
   // MESH PINS
   output logic                mesh_req_valid,
@@ -51,26 +49,6 @@ module aex_link_layer
   logic                    rsp_valid_port_q;
   logic [RSP_BITS-1:0]     rsp_data_port_q;
   logic                    rsp_credit_port_q;
-  logic                    base_clk;
-  logic                    request_clk;
-
-  // CLOCK GATES
-  // The base copy loads only in the cycle after the register block's base changes,
-  // which reset also covers. Request data is meaningful only with valid, so its port
-  // flops load only with a request from the partition.
-  aex_clock_gate u_base_gate (
-    .clk        (core_clk),
-    .enable     (base_update || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (base_clk)
-  );
-
-  aex_clock_gate u_request_gate (
-    .clk        (core_clk),
-    .enable     (agent_req_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (request_clk)
-  );
 
   // LINK BRING-UP
   assign link_ready = ready_count_q[COUNT_BITS-1];
@@ -100,7 +78,7 @@ module aex_link_layer
   // Only the low twelve bits are added on the partition's path, and their carry selects
   // the base's upper bits or those plus one, which depend on the static base alone. The
   // local copy of the base keeps the long wire from the register block flop to flop.
-  always_ff @(posedge base_clk) begin
+  always_ff @(posedge core_clk) begin
     base_q <= base_address;
   end
 
@@ -129,7 +107,7 @@ module aex_link_layer
     end
   end
 
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge core_clk) begin
     req_data_port_q <= request_data;
   end
 

@@ -4,7 +4,6 @@ module aex_register_master
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
 
   // BRIDGE HANDSHAKE
   input  logic                          request_toggle,
@@ -38,7 +37,6 @@ module aex_register_master
   output logic                          irq_clear,
   output logic                          irq_enable,
   output logic [47:0]                   base_address,
-  output logic                          base_update,
   output logic [31:0]                   drain_limit,
   output logic [31:0]                   readback_limit,
   output logic [1:0]                    trace_mode,
@@ -145,7 +143,6 @@ module aex_register_master
   logic                          abort_q;
   logic                          irq_clear_q;
   logic                          trace_lost_clear_q;
-  logic                          base_update_q;
 
   logic [3:0]                    block;
   logic [5:0]                    word;
@@ -158,8 +155,6 @@ module aex_register_master
   logic [31:0]                   bus_rdata;
   logic                          bus_ack;
   logic                          bus_error;
-  logic                          access_clk;
-  logic                          config_clk;
 
   // HANDSHAKE SYNCHRONIZERS
   // Not reset: during this side's reset they must keep following the bridge.
@@ -176,25 +171,6 @@ module aex_register_master
     request_sync_q <= request_sync;
     flush_sync_q <= flush_sync;
   end
-
-  // CLOCK GATES
-  // The access gate opens from the accepted request until the master is idle again,
-  // and for the agent error scan. The partitions' responses are read only in the wait
-  // states, whose previous cycle is never an idle one outside a scan. Configuration
-  // and bus write data load only in the decode state.
-  aex_clock_gate u_access_gate (
-    .clk        (core_clk),
-    .enable     (accept || (state_q != MASTER_IDLE) || scan_active_q || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (access_clk)
-  );
-
-  aex_clock_gate u_config_gate (
-    .clk        (core_clk),
-    .enable     ((state_q == MASTER_DECODE) || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (config_clk)
-  );
 
   // READY DELAY
   assign ready_q = ready_count_q[READY_BITS-1];
@@ -232,11 +208,6 @@ module aex_register_master
     end else if ((state_q == MASTER_RESPOND) && !stale_q) begin
       acknowledge_toggle_q <= captured_toggle_q;
       response_error_q <= result_error_q;
-    end
-  end
-
-  always_ff @(posedge access_clk) begin
-    if (!adopt && (state_q == MASTER_RESPOND) && !stale_q) begin
       response_rdata_q <= result_rdata_q;
     end
   end
@@ -296,7 +267,7 @@ module aex_register_master
     end
   end
 
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge core_clk) begin
     rb_error_q <= rb_error;
     rb_rdata_q <= rb_rdata;
   end
@@ -421,7 +392,7 @@ module aex_register_master
   end
 
   // CAPTURED REQUEST AND RESULT
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge core_clk) begin
     if (accept) begin
       captured_address_q <= request_address;
       captured_write_q <= request_write;
@@ -433,7 +404,7 @@ module aex_register_master
   // The bus response is taken in every cycle of the wait, so the acknowledge doesn't
   // gate the 33 result flops. The last cycle taken is the acknowledge's, because the
   // master leaves the wait with it.
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge core_clk) begin
     if (state_q == MASTER_DECODE) begin
       result_rdata_q <= top_block ? top_rdata : '0;
       result_error_q <= top_block && top_write_error;
@@ -451,17 +422,12 @@ module aex_register_master
     end else if (state_q == MASTER_DECODE) begin
       rb_write_q <= captured_write_q;
       rb_addr_q <= word;
-    end
-  end
-
-  always_ff @(posedge config_clk) begin
-    if (state_q == MASTER_DECODE) begin
       rb_wdata_q <= captured_wdata_q;
     end
   end
 
   // TOP CONFIGURATION REGISTERS
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       irq_enable_q <= 1'b0;
       base_q <= '0;
@@ -488,13 +454,11 @@ module aex_register_master
       abort_q <= 1'b0;
       irq_clear_q <= 1'b0;
       trace_lost_clear_q <= 1'b0;
-      base_update_q <= 1'b0;
     end else begin
       start_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[0];
       abort_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[1];
       irq_clear_q <= top_write && (word == WORD_CONTROL) && captured_wdata_q[2];
       trace_lost_clear_q <= top_write && (word == WORD_TRACE_LOST);
-      base_update_q <= top_write && ((word == WORD_BASE_LO) || (word == WORD_BASE_HI));
     end
   end
 
@@ -515,7 +479,6 @@ module aex_register_master
   assign irq_clear = irq_clear_q;
   assign irq_enable = irq_enable_q;
   assign base_address = {base_q, 3'd0};
-  assign base_update = base_update_q;
   assign drain_limit = drain_limit_q;
   assign readback_limit = readback_limit_q;
   assign trace_mode = trace_control_q[1:0];

@@ -4,7 +4,6 @@ module aex_run_controller
 (
   input  logic                               core_clk,
   input  logic                               rst_n,
-  input  logic                               scan_en,
 
   // REGISTER COMMANDS
   input  logic                               start,
@@ -104,40 +103,6 @@ module aex_run_controller
   logic                            timed_out;
   logic [NUM_PARTITIONS-1:0][5:0]  partition_first_next;
   logic [7:0]                      stuck_next;
-  logic                            run_step;
-  logic                            run_count_clk;
-  logic                            limit_clk;
-  logic                            stuck_clk;
-
-  // CLOCK GATES
-  // The stuck entry pipeline runs while a run is active and in the cycle of an accepted
-  // START. A time-out comes three cycles after START at the earliest (an abort in CLEAR
-  // with a zero drain limit), so its three stages always hold busy bits sampled since
-  // the START, as they would without the gate.
-  aex_clock_gate u_run_count_gate (
-    .clk        (core_clk),
-    .enable     ((phase_q == PHASE_RUN) || start_accepted || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (run_count_clk)
-  );
-
-  aex_clock_gate u_limit_gate (
-    .clk        (core_clk),
-    .enable     ((phase_q == PHASE_CLEAR)
-                 || (phase_q == PHASE_DRAIN)
-                 || (phase_q == PHASE_READBACK)
-                 || start_accepted
-                 || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (limit_clk)
-  );
-
-  aex_clock_gate u_stuck_gate (
-    .clk        (core_clk),
-    .enable     (active || start_accepted || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (stuck_clk)
-  );
 
   // STATUS INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -146,6 +111,7 @@ module aex_run_controller
     run_done_q <= run_done;
     drained_q <= drained;
     readback_done_q <= readback_done;
+    ort_busy_q <= ort_busy;
     clear_done_q <= clear_done;
     checker_idle_q <= checker_idle;
     compare_done_q <= compare_done;
@@ -264,7 +230,7 @@ module aex_run_controller
   assign limit_reached = ((phase_q == PHASE_DRAIN) && drain_expired_q)
                       || ((phase_q == PHASE_READBACK) && readback_expired_q);
 
-  always_ff @(posedge limit_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       drain_remaining_q <= '0;
       drain_expired_q <= 1'b1;
@@ -306,21 +272,16 @@ module aex_run_controller
 
   // CYCLE COUNTERS
   // Each counter stops at all ones.
-  assign run_step = (phase_q == PHASE_RUN) && !(&run_cycles_q);
 
-  always_ff @(posedge run_count_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n || start_accepted) begin
       run_cycles_q <= '0;
-    end else begin
-      run_cycles_q <= run_cycles_q + 32'(run_step);
-    end
-  end
-
-  always_ff @(posedge limit_clk) begin
-    if (!rst_n || start_accepted) begin
       drain_cycles_q <= '0;
       readback_cycles_q <= '0;
     end else begin
+      if ((phase_q == PHASE_RUN) && !(&run_cycles_q)) begin
+        run_cycles_q <= run_cycles_q + 32'd1;
+      end
       if ((phase_q == PHASE_DRAIN) && !(&drain_cycles_q)) begin
         drain_cycles_q <= drain_cycles_q + 32'd1;
       end
@@ -335,10 +296,6 @@ module aex_run_controller
   // and registered, and the next cycle picks the lowest partition that has one. The busy
   // bits are a few cycles old by then, which makes no difference to an entry that has been
   // stuck since long before the limit passed.
-  always_ff @(posedge stuck_clk) begin
-    ort_busy_q <= ort_busy;
-  end
-
   always_comb begin
     for (int partition = 0; partition < NUM_PARTITIONS; partition++) begin
       partition_first_next[partition] = '0;
@@ -352,7 +309,7 @@ module aex_run_controller
     end
   end
 
-  always_ff @(posedge stuck_clk) begin
+  always_ff @(posedge core_clk) begin
     partition_first_q <= partition_first_next;
   end
 
@@ -365,11 +322,11 @@ module aex_run_controller
     end
   end
 
-  always_ff @(posedge stuck_clk) begin
+  always_ff @(posedge core_clk) begin
     stuck_candidate_q <= stuck_next;
   end
 
-  always_ff @(posedge stuck_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n || start_accepted) begin
       stuck_q <= '0;
     end else if (timed_out) begin

@@ -112,7 +112,6 @@ module aex_top
   logic                                     trace_lost_clear;
   logic [31:0]                              trace_lost;
   logic [47:0]                              base_address;
-  logic                                     base_update;
   logic                                     start;
   logic                                     abort;
   logic                                     irq_clear;
@@ -160,9 +159,7 @@ module aex_top
   aex_link_layer u_link0 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 0]),
-    .scan_en         (scan_en),
     .base_address    (base_address),
-    .base_update     (base_update),
     .mesh_req_valid  (mesh0_req_valid),
     .mesh_req_data   (mesh0_req_data),
     .mesh_req_credit (mesh0_req_credit),
@@ -182,9 +179,7 @@ module aex_top
   aex_link_layer u_link1 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 1]),
-    .scan_en         (scan_en),
     .base_address    (base_address),
-    .base_update     (base_update),
     .mesh_req_valid  (mesh1_req_valid),
     .mesh_req_data   (mesh1_req_data),
     .mesh_req_credit (mesh1_req_credit),
@@ -204,9 +199,7 @@ module aex_top
   aex_link_layer u_link2 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 2]),
-    .scan_en         (scan_en),
     .base_address    (base_address),
-    .base_update     (base_update),
     .mesh_req_valid  (mesh2_req_valid),
     .mesh_req_data   (mesh2_req_data),
     .mesh_req_credit (mesh2_req_credit),
@@ -226,9 +219,7 @@ module aex_top
   aex_link_layer u_link3 (
     .core_clk        (core_clk),
     .rst_n           (rst_n[LINK_COPY + 3]),
-    .scan_en         (scan_en),
     .base_address    (base_address),
-    .base_update     (base_update),
     .mesh_req_valid  (mesh3_req_valid),
     .mesh_req_data   (mesh3_req_data),
     .mesh_req_credit (mesh3_req_credit),
@@ -441,7 +432,6 @@ module aex_top
   aex_run_controller u_run_controller (
     .core_clk       (core_clk),
     .rst_n          (rst_n[CONTROL_COPY]),
-    .scan_en        (scan_en),
     .start          (start),
     .abort          (abort),
     .irq_clear      (irq_clear),
@@ -478,7 +468,6 @@ module aex_top
   aex_register_master u_register_master (
     .core_clk          (core_clk),
     .rst_n             (rst_n[CONTROL_COPY]),
-    .scan_en           (scan_en),
     .request_toggle    (request_toggle),
     .flush_request     (flush_request),
     .request_address   (request_address),
@@ -504,7 +493,6 @@ module aex_top
     .irq_clear         (irq_clear),
     .irq_enable        (irq_enable),
     .base_address      (base_address),
-    .base_update       (base_update),
     .drain_limit       (drain_limit),
     .readback_limit    (readback_limit),
     .trace_mode        (trace_mode),
@@ -556,7 +544,6 @@ module aex_top
   aex_trace_filter u_trace_filter (
     .core_clk   (core_clk),
     .rst_n      (rst_n[TRACE_COPY]),
-    .scan_en    (scan_en),
     .trace_mode (trace_mode),
     .lost_clear (trace_lost_clear),
     .event_valid(event_valid),

@@ -4,7 +4,6 @@ module aex_trace_filter
 (
   input  logic                                  core_clk,
   input  logic                                  rst_n,
-  input  logic                                  scan_en,
   input  logic [1:0]                            trace_mode,
   input  logic                                  lost_clear,
 
@@ -37,36 +36,6 @@ module aex_trace_filter
   logic [2:0]                         valid_count;
   logic [2:0]                         lost_now;
   logic [32:0]                        lost_sum;
-  logic [SOURCES-1:0]                 event_clk;
-  logic                               lost_clk;
-  logic                               output_clk;
-
-  // CLOCK GATES
-  // A source's event data is read only with its valid bit, and the output data only
-  // with trace_valid, so each group loads only when its valid is set. The lost count
-  // adds zero in every cycle without a loss or a clear.
-  for (genvar source_index = 0; source_index < SOURCES; source_index++) begin : g_event_gate
-    aex_clock_gate u_event_gate (
-      .clk        (core_clk),
-      .enable     (event_valid[source_index] || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk  (event_clk[source_index])
-    );
-  end
-
-  aex_clock_gate u_lost_gate (
-    .clk        (core_clk),
-    .enable     (lost_clear || (lost_now_q != 3'd0) || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (lost_clk)
-  );
-
-  aex_clock_gate u_output_gate (
-    .clk        (core_clk),
-    .enable     (any_event || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (output_clk)
-  );
 
   // INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -79,14 +48,8 @@ module aex_trace_filter
     end
   end
 
-  for (genvar source_index = 0; source_index < SOURCES; source_index++) begin : g_event_data
-    logic [EVENT_BITS-1:0] data_q;
-
-    always_ff @(posedge event_clk[source_index]) begin
-      data_q <= event_data[source_index];
-    end
-
-    assign event_data_q[source_index] = data_q;
+  always_ff @(posedge core_clk) begin
+    event_data_q <= event_data;
   end
 
   // PRIORITY: CHECKER, THEN PARTITIONS 0 TO 3
@@ -136,7 +99,7 @@ module aex_trace_filter
     end
   end
 
-  always_ff @(posedge lost_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lost_count_q <= '0;
     end else if (lost_clear) begin
@@ -170,7 +133,7 @@ module aex_trace_filter
     end
   end
 
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge core_clk) begin
     trace_data_q <= {trace_kind_q, gap_pending_q, source, 2'b00, selected_data};
   end
 
