@@ -1218,6 +1218,99 @@ At 0.63 V each share is 9.5 mV. For IR analysis we take 3 mW per ``fakeregfile_1
 mostly in its four bank columns, and each agent partition's 2 mW. Logic power comes from the workload
 run's activity.
 
+Clock gating
+------------
+
+Power is judged on the workload run at TT, each partition in its own sign-off run and the top with
+the partitions' figures added. The goal is 113.0 mW for the hierarchy. Release 1.0 read 126.2 mW, and
+its instance tables showed where it went (``make power-groups`` groups them by unit and kind).
+
+- The checker's eight bank macros took 20.5 mW from their Liberty, nearly all of it clock pin
+  energy (1.345 pJ an edge on ``rclk`` and on ``wclk``), on every cycle that the bank's gate was open
+  (about 41%), whether or not the macro read or wrote.
+- Each agent partition's ring macro took 3.1 mW the same way on every cycle.
+- Outside the agent cores, about 2,550 registers of an agent partition had no gate and took
+  1.35 uW each, against 0.52 uW for the cores' gated registers.
+- The checker's failed-operation counters (512 registers), its register block, rings, compare and
+  trace registers had no gate either.
+- The limits' allowance for the macros (35 mW over the hierarchy) is fixed.
+
+Every macro clock now runs only on an access. Each bank has a read clock gate enabled by ``b1_read``
+and a write clock gate enabled by ``b2_write``, shared by its sums and signatures macros, and the
+agent's ring macro has a gate enabled by its read or write. The enables are the very registers that
+the macros sample, so each gate sees its enable a full cycle ahead, and the macros' models hold their
+read data while no read is clocked.
+
+Register groups that load only on a known condition have a gate each, enabled by that condition.
+
+.. list-table:: Clock gates added for release 1.1 (enable open on the workload run)
+   :header-rows: 1
+   :widths: 34 14 30 22
+
+   * - Group
+     - Registers
+     - Enable
+     - Open
+   * - Bank macro read and write clocks (checker, 4 x 2)
+     - 8 macros
+     - ``b1_read``, ``b2_write``
+     - 30% to 31%
+   * - Failed-operation counters (checker, 16)
+     - 512
+     - counter clear or a counted failure
+     - 3.1% to 3.4%
+   * - Register block: retired count, loss counters, response
+     - 130
+     - the count's, counters' or request's condition
+     - 36%, 2.6%, 0.4%
+   * - Ring queues and memory ports (checker, 2 x 2)
+     - 208
+     - queue not empty or pushed; read or pop
+     - 16% to 17%; 10%
+   * - Compare failure record, trace event data (checker)
+     - 109
+     - a failing word; the event valid
+     - 2.5%; 30%
+   * - Response buffer entries and front (agent, 8)
+     - 828
+     - the entry's write; input or front valid
+     - 0.3% each; 29% to 34%
+   * - Completion builder stages and port data (agent, 3)
+     - 756
+     - the stage before took new values
+     - 28% to 34%
+   * - Configuration registers and read data (agent, 5)
+     - 456
+     - a register write to the agent; a pending read
+     - 0.07% each; 0.5%
+   * - Request port data, trace event data (agent)
+     - 256
+     - any request valid; a traced event
+     - 28% to 33%; 0%
+   * - Ring macro clock (agent)
+     - 1 macro
+     - read or write
+     - 28% to 33%
+
+Each gate follows the rules of `Clocks and modes`_ and `Resets`_: its enable is forced while its
+domain's reset is asserted and its test enable is ``scan_en``. Groups whose only load condition is an
+input port are left ungated, because the enable would start from a port with a large input delay:
+the checker's ingress stages (``cmp*_valid``, 696 registers), the agent's response input and register
+request capture, and the bank credit counters.
+
+The top's own registers (2,758, 3.8 mW) are not gated in this release. Gates on its link layers,
+register master, run controller and trace filter returned 2.9 mW of the top's 7.9 mW on a trial
+layout, but the tree builder hung each gate where it hangs a register and built a tree below it, so
+the gated registers came about 45 ps after the rest. The register bus into agent partition 3 missed
+setup by 37 ps, and the mean clock arrival that the port budgets count from moved late, which took the
+mesh inputs at 473 ps below zero. Moving each late gate up the tree brought the groups within 25 ps of
+the free registers, but three such layouts left the router with 2,300 to 3,100 violations among link
+1's port registers. The trials are in run record Release 1.1.
+
+The gates lengthen the partitions' trees. Their mean insertion at SS rose from 162.7 to 196.3 ps in an
+agent partition and from 211.9 to 240.5 ps in the checker, which the top's tree allows for from the
+figures written beside the timing views (see `Clocking`_).
+
 Test
 ====
 
@@ -1395,6 +1488,10 @@ in 51 cycles, an agent partition reported ``init_done`` while its agents' last I
 waited in their request slots, so the run left INIT with 496 of 512 stores answered and hung in RUN.
 Since commit b23e9f4 an agent reports its INIT and readback sequences finished only once its request
 slot is empty.
+
+The clock gates of release 1.1 (see `Clock gating`_) are RTL changes after freeze for the power goal.
+Each commit names the lines of the release 1.0 power tables that call for it. They change no port,
+and the bench, which is fixed from release 1.0 on, passes unchanged on them.
 
 Protocol models
 ===============

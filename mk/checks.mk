@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 4
 
 $(shell mkdir -p $(BUILD))
-CI_STEPS := test-model signoff-function reset-sim ci-flow equivalence placed-defs check-floorplan signoff-early
+CI_STEPS := test-model power-groups-cases signoff-function reset-sim ci-flow equivalence placed-defs check-floorplan signoff-early
 
 .PHONY: test test-model signoff-function signoff-early placed-defs check-floorplan model
 
