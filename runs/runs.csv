@@ -61,3 +61,10 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 016B,2026-12-23,0b2eeec,aex_checker,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
 016C,2026-12-23,0b2eeec,aex_top,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),68.0,0.0,9.9,1,0,2960.8,84.8
 016D,2026-12-23,0b2eeec,aex_top_eco,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),17.2,0.0,9.9,,0,2960.8,84.8
+017A,2026-12-23,12d4654,aex_checker,routed with the checker's clock gates; power on the workload 52.45 mW (59.16 at release 1.0),1.7,0.0,10.4,,,8722.7,51.9
+017A,2026-12-23,12d4654,aex_agent,routed with the agent's clock gates; power on the workload 8.93 mW (14.78 at release 1.0),20.7,0.0,10.9,,,5275.6,53.8
+017B,2026-12-23,12d4654,aex_top,routed with the top's own clock gates; the top's own power 5.05 mW (7.9); register bus to agent 3 misses setup,-37.1,-139.9,8.8,,,3226.7,85.1
+017C,2026-12-23,12d4654,aex_top,gates moved up the tree by up to three buffers after the tree (script not committed); detailed route left 2597 violations,,,,,2597,,
+017D,2026-12-23,12d4654,aex_top,gates moved up by one buffer at most; detailed route left 3118 violations,,,,,3118,,
+017E,2026-12-23,12d4654,aex_top,gates moved up by up to three buffers with the joined nets' non-default rule removed; detailed route left 2369 violations,,,,,2369,,
+017F,2026-12-23,b16d769,aex_top_eco,top without its own gates on the gated partitions; ECO sign-off slack only,55.5,0.0,10.3,,,,

@@ -4,68 +4,68 @@ aex_agent,bench_completion_to_trace_cycles,12
 aex_agent,bench_completion_update_cycle_bound,8
 aex_agent,bench_cycles,6083
 aex_agent,bench_hot_word_completions_per_cycle,1
-aex_agent,cell_area_um2,5218.05
+aex_agent,cell_area_um2,5275.64
 aex_agent,core_area_um2,11179.9
 aex_agent,die_area_um2,11643
 aex_agent,excepted_endpoints,0
 aex_agent,exceptions,4
-aex_agent,hold_slack_ns,0.009931
+aex_agent,hold_slack_ns,0.010914
 aex_agent,period_ns,0.909
-aex_agent,power_mw,14.782
-aex_agent,setup_slack_ns,0.007973
-aex_agent,synth_cells,29900
-aex_agent,timed_endpoints,27138
-aex_agent,wire_length_um,208293
+aex_agent,power_mw,8.93027
+aex_agent,setup_slack_ns,0.02074
+aex_agent,synth_cells,28608
+aex_agent,timed_endpoints,27180
+aex_agent,wire_length_um,210890
 aex_checker,bench_atomics_per_cycle,3.173
 aex_checker,bench_completion_to_trace_cycles,12
 aex_checker,bench_completion_update_cycle_bound,8
 aex_checker,bench_cycles,6083
 aex_checker,bench_hot_word_completions_per_cycle,1
-aex_checker,cell_area_um2,8647.95
+aex_checker,cell_area_um2,8722.7
 aex_checker,core_area_um2,22674.8
 aex_checker,die_area_um2,23393.3
 aex_checker,excepted_endpoints,0
 aex_checker,exceptions,4
-aex_checker,hold_slack_ns,0.010341
+aex_checker,hold_slack_ns,0.010377
 aex_checker,period_ns,0.909
-aex_checker,power_mw,59.161
-aex_checker,setup_slack_ns,0.004163
-aex_checker,synth_cells,31001
-aex_checker,timed_endpoints,59254
-aex_checker,wire_length_um,433255
+aex_checker,power_mw,52.4492
+aex_checker,setup_slack_ns,0.001709
+aex_checker,synth_cells,31056
+aex_checker,timed_endpoints,59320
+aex_checker,wire_length_um,432811
 aex_top,bench_atomics_per_cycle,3.173
 aex_top,bench_completion_to_trace_cycles,12
 aex_top,bench_completion_update_cycle_bound,8
 aex_top,bench_cycles,6083
 aex_top,bench_hot_word_completions_per_cycle,1
-aex_top,cell_area_um2,2960.79
+aex_top,cell_area_um2,3231.28
 aex_top,core_area_um2,86164.3
 aex_top,die_area_um2,88016.5
 aex_top,excepted_endpoints,426
 aex_top,exceptions,11
-aex_top,hold_slack_ns,0.009891
+aex_top,hold_slack_ns,-0.000855
 aex_top,max_delays_ns,17.909
 aex_top,period_ns,0.909
-aex_top,power_mw,126.174
-aex_top,setup_slack_ns,0.068032
-aex_top,synth_cells,7325
+aex_top,power_mw,96.1583
+aex_top,setup_slack_ns,0.04294
+aex_top,synth_cells,7386
 aex_top,timed_endpoints,15573
-aex_top,wire_length_um,426753
+aex_top,wire_length_um,442423
 aex_top_eco,bench_atomics_per_cycle,3.173
 aex_top_eco,bench_completion_to_trace_cycles,12
 aex_top_eco,bench_completion_update_cycle_bound,8
 aex_top_eco,bench_cycles,6083
 aex_top_eco,bench_hot_word_completions_per_cycle,1
-aex_top_eco,cell_area_um2,2960.79
+aex_top_eco,cell_area_um2,3229.6
 aex_top_eco,core_area_um2,86164.3
 aex_top_eco,die_area_um2,88016.5
 aex_top_eco,excepted_endpoints,426
 aex_top_eco,exceptions,11
-aex_top_eco,hold_slack_ns,0.009891
+aex_top_eco,hold_slack_ns,0.010333
 aex_top_eco,max_delays_ns,17.909
 aex_top_eco,period_ns,0.909
-aex_top_eco,power_mw,126.17
-aex_top_eco,setup_slack_ns,0.017212
-aex_top_eco,synth_cells,7325
+aex_top_eco,power_mw,96.1717
+aex_top_eco,setup_slack_ns,0.055471
+aex_top_eco,synth_cells,7386
 aex_top_eco,timed_endpoints,15573
-aex_top_eco,wire_length_um,426344
+aex_top_eco,wire_length_um,444440
