@@ -68,3 +68,7 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 017D,2026-12-23,12d4654,aex_top,gates moved up by one buffer at most; detailed route left 3118 violations,,,,,3118,,
 017E,2026-12-23,12d4654,aex_top,gates moved up by up to three buffers with the joined nets' non-default rule removed; detailed route left 2369 violations,,,,,2369,,
 017F,2026-12-23,b16d769,aex_top_eco,top without its own gates on the gated partitions; ECO sign-off slack only,55.5,0.0,10.3,,,,
+018A,2026-12-23,c118252,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8
+018B,2026-12-23,c118252,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
+018C,2026-12-23,c118252,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: hold at FF on one mesh input); hierarchy power 96.16 mW,42.9,0.0,-0.9,,0,3231.3,85.1
+018D,2026-12-23,c118252,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: frozen netlist and placement after the ECO's repair),55.5,0.0,10.3,,0,3229.6,85.1
