@@ -76,8 +76,8 @@ Clocks and port budgets
 
 ``core_clk`` (909 ps) enters at the middle of the north edge and ``ahb_hclk`` (2.5 ns, asynchronous to
 it) on the west edge. The block's clock tree starts at the pins, so the die delivers each clock to
-its pin with no latency of the block's own. The core clock's insertion to the registers is about 0.38
-ns at SS (the sign-off's clock latency figure) and about 0.23 ns at FF.
+its pin with no latency of the block's own. The core clock's insertion to the registers is about 0.40
+ns at SS (the sign-off's clock latency figure in release 1.1) and about 0.25 ns at FF.
 
 Every port budget counts from the mean clock arrival at the top's own registers, not from the clock
 pin. The hand-off's constraints write this as ``-reference_pin`` on one register near that mean. The

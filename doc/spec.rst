@@ -1157,31 +1157,36 @@ and at FF, with each level's own extracted parasitics, and judges the first two 
      - Measured
    * - Spread inside one partition
      - 25 ps
-     - 7.6 ps in an agent, 22.1 ps in the checker
+     - 11.6 ps in an agent, 23.4 ps in the checker
    * - Spread over the hierarchy: spine arrivals, the top's own clusters, mismatch between agent and
        checker trees, and the partitions' own spread
      - 45 ps
-     - 32.7 ps (the top's own registers 27.7 ps, level means from 367.3 to 386.3 ps)
+     - 50.8 ps (the top's own registers 42.9 ps, level means from 373.8 to 390.6 ps)
    * - Derates on the unshared insertion, less the common path credit
      - 50 ps
-     - 49.0 ps
+     - 47.7 ps
    * - Margin
      - 5 ps
-     - 18.3 ps
+     - 1.5 ps
    * - Skew as judged
      - 100 ps
-     - 81.7 ps (56.2 ps at FF)
+     - 98.5 ps (73.1 ps at FF)
 
 The plan split the skew as 30 ps inside a partition, 40 ps for spine, clusters and mismatch, and 30 ps
 for derates and error, taking 250 ps of unshared insertion. The measured insertion is about 375 ps at
 SS, and the paths of registers in different partitions part at the spine's first or second buffer, so
-the derates take about 49 ps. The split above follows the measured one (run records Top clock tree
-held to 15 ps and Release 1.0). Read with no common path credit the bound is 89.5 ps at SS.
+the derates take about 48 ps. The split above follows the measured one (run records Top clock tree
+held to 15 ps and Release 1.0). The measured column is release 1.1's, whose hierarchy spread is over
+its budget by 5.8 ps and leaves 1.5 ps of margin, because the partitions' trees grew with their clock
+gates and the top's own registers now spread over 42.9 ps (27.7 ps at release 1.0, when the judged
+skew was 81.7 ps). Read with no common path credit the bound is 107.2 ps at SS (run record Release
+1.1).
 
 Two settings hold the spread. The top's tree builder is held to 15 ps of skew, because at 35 ps it
 spent the skew on timing and spread the top's own registers over 42 ps. The checker's internal tree is
-about 49 ps longer than an agent's (mean insertion 211.9 against 162.7 ps at SS, measured on the
-routed partitions and written beside their timing views). After the tree is built, the top estimates
+about 44 ps longer than an agent's (mean insertion 240.5 against 196.3 ps at SS in release 1.1, and
+211.9 against 162.7 ps before the partitions' clock gates, measured on the routed partitions and
+written beside their timing views). After the tree is built, the top estimates
 each partition's registers at the arrival at its clock pin plus that insertion, and adds clock buffers
 at the checker's pin while the checker is short of the agents' mean by more than half a buffer. On the
 current layout it adds none. The estimate uses placement parasitics, so the routed means can differ
