@@ -1,6 +1,15 @@
 # ROUTED TIMING REPAIR
 # Runs after detailed routing. laypnr repairs setup, hold and the electrical limits on
 # extracted wires, routes its changes and extracts again, and takes back a round that loses.
+if {[info exists ::env(ROUTE_PORT_REFERENCE)]} {
+  # The port budgets count from the register nearest the mean clock arrival, which the
+  # constraints found when the tree was built, on estimated wires. Routed, another register
+  # may be nearest, so the constraints are read again on extracted wires first.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
 repair_routed_timing \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
