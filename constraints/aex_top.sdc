@@ -74,6 +74,10 @@ if {$mode eq "flow"} {
   # With scan_en free, the flow times scan_en through the scan enable tree and the scan
   # output gates within one functional period. Those paths exist only in shift mode.
   dict set budget scan 0
+
+  # The flow builds the base to the ECO revision's mesh budget of 473 ps, so that the ECO
+  # can keep the base's cells and placement.
+  dict set budget mesh 473
 }
 
 # Mesh links

@@ -35,6 +35,11 @@ export CLOCK_SKEW_LIMIT = 15
 export POST_CTS_TCL = $(FLOW_DIR)/aex_top/clock_balance.tcl
 export PARTITION_CLOCK_FILES = $(call PARTITION_VIEWS,aex_agent)_clock_slow.txt $(call PARTITION_VIEWS,aex_checker)_clock_slow.txt
 
+# ROUTING REPAIR
+# Between the tree and routing the port registers drift against the mean clock arrival,
+# so the routed repair finds the port budgets' register again.
+export ROUTE_PORT_REFERENCE = 1
+
 # LAYERS
 # Signals route to M7, and M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
