@@ -90,8 +90,8 @@ HANDOFF_ECO := $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.
 
 # OWN CHECKS
 # The floorplan with the trace pins on the south edge, flat timing of the ECO's hierarchy at
-# its mesh budget, and the scan shift through the ECO's netlist, whose chains the base
-# stitched.
+# its mesh budget, the scan shift through the ECO's netlist, whose chains the base stitched,
+# and the ECO's routed top proven equal to the frozen RTL.
 check-routed-eco: $(ECO_WORK)/eco.done
 	TRACE_EDGE=south $(call check_floorplan,aex_top,$(ECO_WORK)/final/aex_top.def,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7)
 
@@ -110,6 +110,7 @@ eco-checks:
 	$(MAKE) --no-print-directory check-routed-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	exit $$status
 
 .PHONY: eco eco-changes eco-changes-cases check-routed-eco flat-timing-eco scan-shift-eco eco-checks

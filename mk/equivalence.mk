@@ -1,6 +1,7 @@
 # ECO EQUIVALENCE
 # The ECO revision's routed top against the frozen RTL, with the partitions as black boxes on
-# both sides and the top's synthesis stages as hints. CI does not run it.
+# both sides and the top's synthesis stages as hints. make signoff runs it among the ECO's own
+# checks; CI does not run it.
 ECO_NETLIST ?= $(BUILD)/aex_top_eco/final/aex_top.v
 ECO_EQUIVALENCE ?= $(BUILD)/aex_top_eco/equivalence
 TOP_CLOCKS := core_clk ahb_hclk
