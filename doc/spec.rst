@@ -1192,6 +1192,16 @@ at the checker's pin while the checker is short of the agents' mean by more than
 current layout it adds none. The estimate uses placement parasitics, so the routed means can differ
 from it by a few picoseconds.
 
+The port budgets count from the top's own register nearest the mean clock arrival, which the
+constraints find each time they are read. The flow reads them after the tree on estimated wires, and
+routing can move that register well away from the mean: in release 1.1's first run the tree stage's
+reference, one of link 0's port registers, came about 20 ps after the routed mean at FF. Hold repair
+against it left mesh 0's inputs 0.9 ps short and loaded the mesh outputs with up to eight hold
+buffers, so they missed the ECO's 473 ps by 24 ps (run record Port reference after routing). The
+top's routed repair therefore reads the constraints again on extracted wires, and the flow times the
+base's mesh ports at the ECO's 473 ps, while the base's sign-off and views keep 382 ps. Setup then
+bounds the hold buffers on the mesh outputs.
+
 The ECO raises the mesh links' input and output delays to 473 ps with the clock tree frozen. Measured
 from the ``core_clk`` pin, an output path then has 909 - 27 - 473 = 409 ps for the port flop's clock
 insertion, its clock-to-output (about 90 ps at SS) and the path to its pin within 20 um (about 40 ps),

@@ -72,3 +72,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 018B,2026-12-23,c118252,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
 018C,2026-12-23,c118252,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: hold at FF on one mesh input); hierarchy power 96.16 mW,42.9,0.0,-0.9,,0,3231.3,85.1
 018D,2026-12-23,c118252,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: frozen netlist and placement after the ECO's repair),55.5,0.0,10.3,,0,3229.6,85.1
+019A,2026-12-23,bf291e8,aex_top,development build of release 1.1's layout; sign-off slack and clocks (hold at FF on mesh0_rsp_data[54]),42.9,0.0,-0.9,,,,
+019B,2026-12-23,01f1c7b,aex_top,routed repair against the routed port reference and mesh ports at 473 ps in the flow; sign-off slack and clocks,53.9,0.0,9.7,,,,
+019C,2026-12-23,01f1c7b,aex_top_eco,ECO script on 019B with no cell changed; sign-off slack clocks and frozen,53.9,0.0,9.7,,,,
