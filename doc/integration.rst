@@ -76,13 +76,13 @@ Clocks and port budgets
 
 ``core_clk`` (909 ps) enters at the middle of the north edge and ``ahb_hclk`` (2.5 ns, asynchronous to
 it) on the west edge. The block's clock tree starts at the pins, so the die delivers each clock to
-its pin with no latency of the block's own. The core clock's insertion to the registers is about 0.40
-ns at SS (the sign-off's clock latency figure in release 1.1) and about 0.25 ns at FF.
+its pin with no latency of the block's own. The core clock's insertion to the registers is about 0.38
+ns at SS (the sign-off's clock latency figure in release 1.1) and about 0.24 ns at FF.
 
 Every port budget counts from the mean clock arrival at the top's own registers, not from the clock
 pin. The hand-off's constraints write this as ``-reference_pin`` on one register near that mean. The
 die's timing must therefore give the block's ports the budgets below, measured from the same clock
-edge at those registers, which lies about 367 ps after the ``core_clk`` pin at SS.
+edge at those registers, which lies about 379 ps after the ``core_clk`` pin at SS.
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

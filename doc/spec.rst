@@ -1161,26 +1161,27 @@ and at FF, with each level's own extracted parasitics, and judges the first two 
    * - Spread over the hierarchy: spine arrivals, the top's own clusters, mismatch between agent and
        checker trees, and the partitions' own spread
      - 45 ps
-     - 50.8 ps (the top's own registers 42.9 ps, level means from 373.8 to 390.6 ps)
+     - 41.8 ps (the top's own registers 31.0 ps, level means from 361.0 to 386.9 ps)
    * - Derates on the unshared insertion, less the common path credit
      - 50 ps
-     - 47.7 ps
+     - 47.2 ps
    * - Margin
      - 5 ps
-     - 1.5 ps
+     - 11.1 ps
    * - Skew as judged
      - 100 ps
-     - 98.5 ps (73.1 ps at FF)
+     - 88.9 ps (62.5 ps at FF)
 
 The plan split the skew as 30 ps inside a partition, 40 ps for spine, clusters and mismatch, and 30 ps
 for derates and error, taking 250 ps of unshared insertion. The measured insertion is about 375 ps at
 SS, and the paths of registers in different partitions part at the spine's first or second buffer, so
 the derates take about 48 ps. The split above follows the measured one (run records Top clock tree
-held to 15 ps and Release 1.0). The measured column is release 1.1's, whose hierarchy spread is over
-its budget by 5.8 ps and leaves 1.5 ps of margin, because the partitions' trees grew with their clock
-gates and the top's own registers now spread over 42.9 ps (27.7 ps at release 1.0, when the judged
-skew was 81.7 ps). Read with no common path credit the bound is 107.2 ps at SS (run record Release
-1.1).
+held to 15 ps and Release 1.0). The measured column is release 1.1's (run record Release 1.1 signed
+off). The partitions' trees grew by 30 to 34 ps with their clock gates, and in release 1.1's first run
+the top's own registers spread over 42.9 ps, the hierarchy over 50.8 ps and the judged skew reached
+98.5 ps. With the routed port reference and the mesh ports at 473 ps in the flow (see below) the top's
+tree came out with its own registers over 31.0 ps (27.7 ps at release 1.0, when the judged skew was
+81.7 ps). Read with no common path credit the bound is 99.6 ps at SS.
 
 Two settings hold the spread. The top's tree builder is held to 15 ps of skew, because at 35 ps it
 spent the skew on timing and spread the top's own registers over 42 ps. The checker's internal tree is
@@ -1208,9 +1209,10 @@ insertion, its clock-to-output (about 90 ps at SS) and the path to its pin withi
 which allows about 280 ps of insertion at the mesh port flops. The clock tree is built to that
 allowance, and the base revision is already checked with the mesh ports at 473 ps from the mean clock
 arrival, with the propagated clock at SS (second review's case 2). A base that passes this check needs
-no change to its tree for the ECO. On the release 1.0 layouts the check leaves 13.9 ps of setup slack
-on the mesh inputs and 145.5 ps on the outputs, and the ECO revision's sign-off reads +17.2 ps of setup
-at SS with the 473 ps budgets (run records Release 1.0 and ECO revision).
+no change to its tree for the ECO. On the release 1.1 layouts the check leaves 88.8 ps of setup slack
+on the mesh inputs and 65.5 ps on the outputs, and the ECO revision's sign-off reads +53.9 ps of setup
+at SS with the 473 ps budgets (run record Release 1.1 signed off). Release 1.0 left 13.9 and 145.5 ps
+(run records Release 1.0 and ECO revision).
 
 Power
 =====
@@ -1461,7 +1463,8 @@ pin, wire or cell changes: the mesh ports meet 473 ps with the base's tree and p
 trace outputs keep 153 ps of setup slack, so no repair or retiming stage is needed and no RTL patch
 is made. Its constraints are the base's with the mesh budget at 473 ps, and its sign-off freezes
 ports, netlist, logic, clock tree, placement, pins and outline against the base's final layout with
-only the trace pins excepted (run record ECO revision).
+only the trace pins excepted (run record ECO revision). On release 1.1 it again changed no cell, and
+the trace outputs keep 110.3 ps at their south-edge pins (run record Release 1.1 signed off).
 
 RTL freeze
 ==========

@@ -75,3 +75,7 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 019A,2026-12-23,bf291e8,aex_top,development build of release 1.1's layout; sign-off slack and clocks (hold at FF on mesh0_rsp_data[54]),42.9,0.0,-0.9,,,,
 019B,2026-12-23,01f1c7b,aex_top,routed repair against the routed port reference and mesh ports at 473 ps in the flow; sign-off slack and clocks,53.9,0.0,9.7,,,,
 019C,2026-12-23,01f1c7b,aex_top_eco,ECO script on 019B with no cell changed; sign-off slack clocks and frozen,53.9,0.0,9.7,,,,
+020A,2026-12-24,bc4adb7,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8
+020B,2026-12-24,bc4adb7,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
+020C,2026-12-24,bc4adb7,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); hierarchy power 96.15 mW,53.9,0.0,9.7,,0,2996.1,84.9
+020D,2026-12-24,bc4adb7,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); no cell changed by the ECO,53.9,0.0,9.7,,0,2996.1,84.9

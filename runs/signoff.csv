@@ -38,34 +38,34 @@ aex_top,bench_completion_to_trace_cycles,12
 aex_top,bench_completion_update_cycle_bound,8
 aex_top,bench_cycles,6083
 aex_top,bench_hot_word_completions_per_cycle,1
-aex_top,cell_area_um2,3231.28
+aex_top,cell_area_um2,2996.13
 aex_top,core_area_um2,86164.3
 aex_top,die_area_um2,88016.5
 aex_top,excepted_endpoints,426
 aex_top,exceptions,11
-aex_top,hold_slack_ns,-0.000855
+aex_top,hold_slack_ns,0.009721
 aex_top,max_delays_ns,17.909
 aex_top,period_ns,0.909
-aex_top,power_mw,96.1583
-aex_top,setup_slack_ns,0.04294
-aex_top,synth_cells,7386
+aex_top,power_mw,96.1538
+aex_top,setup_slack_ns,0.053886
+aex_top,synth_cells,7427
 aex_top,timed_endpoints,15573
-aex_top,wire_length_um,442423
+aex_top,wire_length_um,430300
 aex_top_eco,bench_atomics_per_cycle,3.173
 aex_top_eco,bench_completion_to_trace_cycles,12
 aex_top_eco,bench_completion_update_cycle_bound,8
 aex_top_eco,bench_cycles,6083
 aex_top_eco,bench_hot_word_completions_per_cycle,1
-aex_top_eco,cell_area_um2,3229.6
+aex_top_eco,cell_area_um2,2996.13
 aex_top_eco,core_area_um2,86164.3
 aex_top_eco,die_area_um2,88016.5
 aex_top_eco,excepted_endpoints,426
 aex_top_eco,exceptions,11
-aex_top_eco,hold_slack_ns,0.010333
+aex_top_eco,hold_slack_ns,0.009721
 aex_top_eco,max_delays_ns,17.909
 aex_top_eco,period_ns,0.909
-aex_top_eco,power_mw,96.1717
-aex_top_eco,setup_slack_ns,0.055471
-aex_top_eco,synth_cells,7386
+aex_top_eco,power_mw,96.1497
+aex_top_eco,setup_slack_ns,0.053886
+aex_top_eco,synth_cells,7427
 aex_top_eco,timed_endpoints,15573
-aex_top_eco,wire_length_um,444440
+aex_top_eco,wire_length_um,430044
