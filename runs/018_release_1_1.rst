@@ -138,3 +138,6 @@ What is open
   balanced to the mean after the tree, or hold repair against the routed reference register, are the
   next steps, followed by a base that meets 473 ps on the mesh outputs with its tree as built.
 - Flat timing and the ECO's frozen check follow from the same cause.
+
+Both were taken up in run record Port reference after routing, and release 1.1 was signed off at
+commit bc4adb7 (run record Release 1.1 signed off).
