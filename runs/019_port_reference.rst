@@ -92,7 +92,7 @@ failing outputs and not the inputs' slack.
 
 On 019B the ECO revision's sign-off checks slack, clocks and frozen pass (setup +53.9 ps at SS, hold
 +9.7 ps; 9 of 9 frozen items, the tenth being the open row that this fix clears), flat timing of both
-revisions passes, and the ECO's routed top is proven equal to the frozen RTL (EQUIVALENT, exit 0). The
+revisions passes, and the ECO's routed top is proven equal to the frozen RTL (exit status 0). The
 whole sign-off of this layout is the release run (run record Release 1.1 signed off).
 
 Not done

@@ -25,7 +25,9 @@ commit.
    FLOORPLAN CHECK PASS aex_top
    FLAT TIMING PASS
    SCAN SHIFT PASS levels 1 chains 54
-   Verdict: EQUIVALENT (exit 0)
+
+The ECO's routed top was proven equal to the frozen RTL with the partitions as black boxes (``make
+equivalence-eco``, exit status 0), now the last of the ECO's own checks.
 
 The partitions came out as in the first release 1.1 run (runs 018A and 018B), to the last digit of
 every recorded figure, since nothing that they read changed. The top's figures are those of the
