@@ -101,7 +101,8 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
 
 # PLACEMENT
 PLACE_INPUTS = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc flow/common/settings.mk \
-  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/dont_use.tcl $(wildcard flow/$(1)/*) \
+  flow/common/scan_first_place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/dont_use.tcl \
+  $(wildcard flow/$(1)/*) \
   $($(1)_VIEWS)
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.done FORCE

@@ -321,12 +321,26 @@ proc through_buffers {net} {
   return $loads
 }
 
+# Spare flops stand outside the chains with their clocks tied, until a metal fix wires
+# one into a leaf and a chain.
+proc spare_flop {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {[string match "spare_*" [$inst getName]] && $clock ne "NULL"
+    && [string match "spare_*_tie_lo" [$clock getName]]}]
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match "SDF*" [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+note "$spare_flops spare flops with tied clocks stand outside the chains"
 set chained 0
 set chains 0
 set free_places 0

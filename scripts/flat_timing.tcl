@@ -181,11 +181,18 @@ set_propagated_clock [all_clocks]
 set own_mean [mean_of [own_arrivals $core_clock]]
 figure reference $core_clock pin $::env(CORE_REFERENCE_PIN) mean [ps $own_mean] memories [llength $memory_cells]
 
+# Spare flops have their clocks tied and are counted apart.
 set clocked 0
 foreach clock [all_clocks] {
   incr clocked [llength [all_registers -clock $clock]]
 }
-figure registers all [llength [all_registers]] clocked $clocked
+set spare 0
+foreach register [all_registers] {
+  if {[string match spare_*_flop [get_property $register name]]} {
+    incr spare
+  }
+}
+figure registers all [llength [all_registers]] clocked $clocked spare $spare
 
 # SLACK
 foreach {side check} {max setup min hold} {

@@ -12,7 +12,7 @@ PATTERNS = {
     "spef": rf"spef {NAME} annotated (\d+) file {NAME}",
     "annotation": rf"annotation {NAME} unannotated (\d+) with_loads (\d+)",
     "reference": rf"reference {NAME} pin {NAME} mean {NUMBER} memories (\d+)",
-    "registers": r"registers all (\d+) clocked (\d+)",
+    "registers": r"registers all (\d+) clocked (\d+) spare (\d+)",
     "setup": rf"(setup) wns {NUMBER} tns {NUMBER} violators (\d+)",
     "hold": rf"(hold) wns {NUMBER} tns {NUMBER} violators (\d+)",
     "crossing": rf"crossing (setup|hold) slack {NUMBER} from {NAME} to {NAME}",
@@ -69,7 +69,7 @@ def parse(name, text, problems):
         elif kind == "reference":
             session.reference = (fields[0], fields[1], float(fields[2]), int(fields[3]))
         elif kind == "registers":
-            session.registers = (int(fields[0]), int(fields[1]))
+            session.registers = (int(fields[0]), int(fields[1]), int(fields[2]))
         elif kind in ("setup", "hold"):
             session.slack[fields[0]] = (float(fields[1]), float(fields[2]), int(fields[3]))
         elif kind == "crossing":
@@ -129,8 +129,9 @@ def judge(session, problems):
         problems.append(f"{name}: no mean clock arrival reference")
     if session.registers is None:
         problems.append(f"{name}: no register count")
-    elif session.registers[1] < session.registers[0]:
-        problems.append(f"{name}: {session.registers[0] - session.registers[1]} registers have no clock")
+    elif session.registers[1] + session.registers[2] < session.registers[0]:
+        unclocked = session.registers[0] - session.registers[1] - session.registers[2]
+        problems.append(f"{name}: {unclocked} registers have no clock")
     for check in ("setup", "hold"):
         if check not in session.slack:
             problems.append(f"{name}: no {check} slack")

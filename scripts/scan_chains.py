@@ -14,6 +14,8 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE | re.DOTALL)
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+SPARE_TIE = re.compile(r"^spare_\d+_tie_lo$")
 OTHER_STATE = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -244,16 +246,24 @@ def port_index(bit):
     return int(re.search(r"\[(\d+)\]$", bit).group(1))
 
 
+# Spare flops stand outside the chains with their clocks tied, until a metal fix wires
+# one into a leaf and a chain.
+def spare_flop(name, pins):
+    clock = pins.get("CLK", [None])[0]
+    return bool(SPARE_FLOP.match(name) and clock and SPARE_TIE.match(clock))
+
+
 def trace_level(module, partition_chains):
     level = Level(module, partition_chains)
     instances = {name: (master, pins) for master, name, pins in module.instances}
-    scan_flops = [name for master, name, pins in module.instances if SCAN_FLOP.match(master)]
+    scan_flops = [name for master, name, pins in module.instances
+                  if SCAN_FLOP.match(master) and not spare_flop(name, pins)]
     problems = []
 
     for master, name, pins in module.instances:
         if OTHER_STATE.match(master):
             problems.append(f"{name} ({master}) is a state element outside the chains")
-        if SCAN_FLOP.match(master):
+        if SCAN_FLOP.match(master) and not spare_flop(name, pins):
             enable = pins.get("SE", [None])[0]
             if enable is None or level.find(enable) not in level.scan_enable:
                 problems.append(f"{name}: SE is not driven from scan_en")

@@ -27,3 +27,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# SPARE CELLS
+# 25 groups of 13 cells, about 1% of the routed partition's cells, one to every 23 x 19 um.
+export SPARE_GRID = 5 5

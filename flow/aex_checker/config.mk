@@ -27,3 +27,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# SPARE CELLS
+# 36 groups of 13 cells, about 1% of the routed partition's cells, one to every 26 x 24 um.
+export SPARE_GRID = 9 4

@@ -8,8 +8,9 @@ export DESIGN_NICKNAME = aex_top
 
 # PARTITIONS
 # Each partition enters as a hardened block, by the LEF, GDS and timing views written from
-# its routed layout, one corner a session.
-PARTITION_VIEWS = $(realpath $(FLOW_DIR)/..)/build/$(1)/final/$(1)
+# its routed layout, one corner a session. A revision may name another folder of views for
+# a partition, as PARTITION_FINAL_<name>.
+PARTITION_VIEWS = $(or $(PARTITION_FINAL_$(1)),$(realpath $(FLOW_DIR)/..)/build/$(1)/final)/$(1)
 export MACRO_LEF_FILES = $(call PARTITION_VIEWS,aex_agent).lef $(call PARTITION_VIEWS,aex_checker).lef
 export ADDITIONAL_GDS = $(call PARTITION_VIEWS,aex_agent).gds $(call PARTITION_VIEWS,aex_checker).gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_slow.lib $(call PARTITION_VIEWS,aex_checker)_slow.lib
@@ -59,6 +60,13 @@ export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aex_top/trace_region.tcl
+
+# SPARE CELLS
+# Nine groups along each band and one in each end column, 20 groups of 13 cells, about 1%
+# of the top's own routed cells. The channels between partitions take none.
+export SPARE_OUTSIDE_BLOCKS = 1
+export SPARE_BAND_GROUPS = 9
+
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aex_top/global_route.tcl

@@ -30,6 +30,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # PLACEMENT
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -19,9 +19,10 @@ if {$corner eq "slow"} {
 
 # CLOCK INSERTION
 # The mean clock arrival at the registers and memories, counted from the clock pin, lets the
-# top balance each partition's pin against its internal tree. Clock gates are not sinks.
+# top balance each partition's pin against its internal tree. Clock gates are not sinks,
+# and neither are the spare flops, whose clocks are tied.
 set sinks {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [all_clocks]] {
   if {![get_property [get_property $pin instance] is_clock_gate]} {
     lappend sinks $pin
   }
