@@ -21,12 +21,18 @@ eco_timing = SIGNOFF_MODE=$(2) $(call eco_flow,run RUN_SCRIPT=$(CURDIR)/eco/eco_
   TIMING_DIR=$(abspath $(3)) ECO_SDC=$(CURDIR)/$(ECO_SDC) TIMING_LABEL=$(1) TIMING_JUDGE=$(4) \
   TIMING_REPORT=$(abspath $(ECO_REPORTS))/eco_timing_$(1)_$(2).txt RUN_LOG_NAME_STEM=7_timing_$(1)_$(2),timing_$(1)_$(2))
 
+# The revision's top reads the agent's views and the fixed checker's.
+ECO_PARTITION_FILES = $(call partition_views,aex_agent) $(call final,aex_agent)/aex_agent.gds \
+  $(patsubst $(call final,aex_checker)/%,$(CHECKER_ECO_FINAL)/%,$(call partition_views,aex_checker)) \
+  $(CHECKER_ECO_FINAL)/aex_checker.gds
 ECO_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_SDC) eco/aex_top_eco.tcl eco/eco_timing.tcl \
   constraints/aex_top.sdc flow/outline.mk flow/common/settings.mk flow/aex_top/config.mk \
-  flow/aex_top/global_route.tcl flow/aex_top/final_report.tcl tools/tools.mk mk/eco.mk \
-  $(aex_top_VIEWS) $(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition).gds)
+  flow/aex_top/global_route.tcl flow/aex_top/final_report.tcl tools/tools.mk mk/eco.mk $(ECO_PARTITION_FILES)
 
-$(ECO_WORK)/eco.stamp: $(BUILD)/aex_top/final.done FORCE
+$(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.done: \
+  export PARTITION_FINAL_aex_checker = $(abspath $(CHECKER_ECO_FINAL))
+
+$(ECO_WORK)/eco.stamp: $(BUILD)/aex_top/final.done $(BUILD)/aex_checker_eco/views.done FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(ECO_WORK)/eco.done: $(ECO_WORK)/eco.stamp
@@ -131,3 +137,105 @@ eco-pictures: doc/images/aex_top_eco.png doc/images/aex_top_eco_placement.png
 .PHONY: eco-pictures
 
 $(ECO_WORK)/final/aex_top.v: $(ECO_WORK)/eco.done ;
+
+# PATCHED DESIGN
+# The checker's TRACE_LOST fix stands as a patch to the RTL, the reference model, the
+# interface text and the bench. make applies it to a copy, so the base's files and the locked
+# bench stay as they are.
+ECO_PATCH := eco/aex_checker_eco.patch
+PATCHED := $(BUILD)/patched
+PATCHED_SOURCES := rtl tb model macros doc/interface.rst
+
+$(PATCHED)/patch.stamp: FORCE
+	$(call stamp,$(ECO_PATCH) $(shell find $(PATCHED_SOURCES) -type f -not -path '*/__pycache__/*' | sort))
+
+$(PATCHED)/patch.done: $(PATCHED)/patch.stamp
+	rm -rf $(PATCHED)/tree
+	@mkdir -p $(PATCHED)/tree/doc
+	cp -r rtl tb model macros $(PATCHED)/tree/
+	cp doc/interface.rst $(PATCHED)/tree/doc/
+	patch -p1 -d $(PATCHED)/tree --no-backup-if-mismatch -s < $(ECO_PATCH)
+	touch $@
+
+patched: $(PATCHED)/patch.done
+.PHONY: patched
+
+# Synthesis of the patched checker, which the metal fix is proved against.
+aex_checker_eco_RTL = $(patsubst rtl/%,$(PATCHED)/tree/rtl/%,$(aex_checker_RTL))
+
+$(PATCHED)/synth/netlist.v: $(PATCHED)/patch.done tools/synth.tcl tools/tools.mk constraints/aex_checker.sdc
+	@mkdir -p $(@D)
+	printf '%s\n' $(aex_checker_eco_RTL) > $(@D)/files.f
+	NUM_CORES=$(THREADS) $(PIN) $(call synthesize,aex_checker,constraints/aex_checker.sdc,$(@D)/files.f,$(@D)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cp $(@D)/aex_checker.v $@
+
+# CHECKER METAL FIX
+# A script on the base checker's routed database wires spare cells into the counter's next
+# state, routes the changed nets alone and leaves every cell and the fill in place. The
+# flow's final steps then write the database, netlist, SPEF and GDS, and the views follow
+# one corner a session, with the base's LEF, which a metal fix can't change.
+CHECKER_ECO_WORK := $(BUILD)/aex_checker_eco
+CHECKER_ECO_BASE = $(call results,aex_checker)
+CHECKER_ECO_RESULTS := $(CHECKER_ECO_WORK)/results/asap7/aex_checker/base
+CHECKER_ECO_FINAL := $(CHECKER_ECO_WORK)/final
+
+checker_eco_flow = $(call flow,aex_checker,$(1),$(CHECKER_ECO_WORK)) > $(CHECKER_ECO_WORK)/$(2).log 2>&1 \
+  || (tail -20 $(CHECKER_ECO_WORK)/$(2).log; exit 1)
+
+CHECKER_ECO_INPUTS = $(CHECKER_ECO_BASE)/6_final.odb $(CHECKER_ECO_BASE)/6_final.spef eco/aex_checker_eco.tcl \
+  constraints/aex_checker.sdc flow/outline.mk flow/common/settings.mk flow/aex_checker/config.mk tools/tools.mk mk/eco.mk
+
+$(CHECKER_ECO_WORK)/eco.stamp: $(BUILD)/aex_checker/final.done FORCE
+	$(call stamp,$(CHECKER_ECO_INPUTS))
+
+$(CHECKER_ECO_WORK)/eco.done: $(CHECKER_ECO_WORK)/eco.stamp
+	rm -rf $(CHECKER_ECO_WORK)/results $(CHECKER_ECO_WORK)/logs $(CHECKER_ECO_WORK)/reports \
+	  $(CHECKER_ECO_WORK)/objects $(CHECKER_ECO_FINAL)
+	@mkdir -p $(CHECKER_ECO_WORK)/reports/asap7/aex_checker/base
+	$(call checker_eco_flow,run RUN_SCRIPT=$(CURDIR)/eco/aex_checker_eco.tcl \
+	  ECO_BASE_DIR=$(abspath $(CHECKER_ECO_BASE)) RUN_LOG_NAME_STEM=5_eco,eco)
+	@grep -h "^ECO \|FLW-017[0-9]" $(CHECKER_ECO_WORK)/eco.log
+	$(call checker_eco_flow,do-finish,finish)
+	$(call checker_eco_flow,do-gds,gds)
+	@mkdir -p $(CHECKER_ECO_FINAL)
+	cp $(CHECKER_ECO_RESULTS)/6_final.def $(CHECKER_ECO_FINAL)/aex_checker.def
+	cp $(CHECKER_ECO_RESULTS)/6_final.gds $(CHECKER_ECO_FINAL)/aex_checker.gds
+	cp $(CHECKER_ECO_RESULTS)/6_final.v $(CHECKER_ECO_FINAL)/aex_checker.v
+	cp $(CHECKER_ECO_RESULTS)/6_final.spef $(CHECKER_ECO_FINAL)/aex_checker.spef
+	touch $@
+
+$(CHECKER_ECO_WORK)/views.done: $(CHECKER_ECO_WORK)/eco.done $(BUILD)/aex_checker/views.done constraints/aex_checker.sdc \
+  flow/common/write_views.tcl
+	grep -v '^set_driving_cell' constraints/aex_checker.sdc > $(CHECKER_ECO_FINAL)/aex_checker_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,aex_checker,$(corner),$(CHECKER_ECO_WORK));)
+	@if ! cmp -s $(CHECKER_ECO_FINAL)/aex_checker.lef $(call final,aex_checker)/aex_checker.lef; then \
+	  echo "CHECKER ECO FAIL: the fixed checker's LEF differs from the base's"; exit 1; fi
+	touch $@
+
+$(CHECKER_ECO_WORK)/mode_sdc.done: $(CHECKER_ECO_WORK)/eco.done constraints/aex_checker.sdc flow/common/write_mode_sdc.tcl
+	$(foreach mode,func shift,$(call write_mode_sdc,aex_checker,$(mode),$(CHECKER_ECO_WORK),constraints/aex_checker.sdc);)
+	touch $@
+
+checker-eco: $(CHECKER_ECO_WORK)/views.done
+.PHONY: checker-eco
+
+# TRACE_LOST BENCH
+# The patch's checker bench must pass on the patched RTL and on the fixed checker's routed
+# netlist, and fail on the base RTL, which drops a loss in the cycle of a clearing write.
+TRACE_LOST_TB := aex_checker_trace_lost_tb
+TRACE_LOST_SIM := $(BUILD)/trace_lost
+TRACE_LOST_BENCH = $(PATCHED)/tree/tb/$(TRACE_LOST_TB).sv
+
+# $(call trace_lost_run,NAME,MODE,SOURCES,PASS_OR_FAIL)
+trace_lost_run = rm -rf $(TRACE_LOST_SIM)/$(1) && mkdir -p $(TRACE_LOST_SIM)/$(1) && \
+  printf '%s\n' $(3) $(TRACE_LOST_BENCH) > $(TRACE_LOST_SIM)/$(1)/files.f && \
+  { $(PIN) $(call simulate,$(2),$(TRACE_LOST_TB),$(TRACE_LOST_SIM)/$(1)/files.f,$(TRACE_LOST_SIM)/$(1)/sim.log); \
+    echo $$? > $(TRACE_LOST_SIM)/$(1)/status; } && \
+  python3 scripts/sim_verdict.py bench --expect $(4) --level $(TRACE_LOST_SIM)/$(1)
+
+trace-lost-bench: $(PATCHED)/patch.done $(CHECKER_ECO_WORK)/eco.done $(BUILD)/scan/cells.done
+	@$(call trace_lost_run,base_rtl,rtl,$(aex_checker_RTL) $(wildcard macros/*.sv tb/cells/*.sv),fail)
+	@$(call trace_lost_run,patched_rtl,rtl,$(aex_checker_eco_RTL) $(wildcard macros/*.sv tb/cells/*.sv),pass)
+	@$(call trace_lost_run,eco_netlist,gates,$(SIM_CELL_MODELS) $(wildcard macros/*.sv) rtl/aex_pkg.sv \
+	  $(CHECKER_ECO_FINAL)/aex_checker.v,pass)
+.PHONY: trace-lost-bench

@@ -156,10 +156,39 @@ def judge_reset(folder, source):
     return level, controls, misses
 
 
+# A bench expected to fail must reach its own failing verdict, so that a run that never
+# compiled or never finished can't count as the expected failure.
+def judge_bench(folder, expect):
+    name = os.path.basename(os.path.normpath(folder))
+    misses = []
+    log = read(os.path.join(folder, "sim.log"))
+    code = None
+    text = read(os.path.join(folder, "status"))
+    if text is not None and text.strip().isdigit():
+        code = int(text)
+    if log is None:
+        return name, 0, ["no simulation log"]
+    if code is None:
+        misses.append("no exit status")
+    passed = re.search(r"^BENCH PASS$", log, re.MULTILINE)
+    failed = re.search(r"BENCH FAIL", log)
+    errors = [line.strip() for line in log.splitlines() if line.startswith("ERROR")]
+    if expect == "pass":
+        if code != 0 or not passed or failed or errors:
+            misses.append(f"expected to pass, exit status {code}, {len(errors)} error lines")
+    else:
+        if code == 0 or passed or not failed or not errors:
+            misses.append(f"expected to fail with errors, exit status {code}, {len(errors)} error lines")
+    for line in errors:
+        print(f"  {name}: {line}")
+    return name, 1, misses
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["scan", "reset"])
+    parser.add_argument("check", choices=["scan", "reset", "bench"])
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar=("FOLDER", "RTL"))
+    parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
     arguments = parser.parse_args()
 
     total = 0
@@ -167,6 +196,8 @@ def main():
     for level in arguments.level:
         if arguments.check == "scan":
             name, count, misses = judge_scan(level[0])
+        elif arguments.check == "bench":
+            name, count, misses = judge_bench(level[0], arguments.expect)
         else:
             if len(level) != 2:
                 parser.error("a reset level needs its folder and its RTL file")
@@ -177,8 +208,8 @@ def main():
         if misses:
             failed.append(name)
 
-    title = "SCAN SHIFT" if arguments.check == "scan" else "RESET SIM"
-    counted = "chains" if arguments.check == "scan" else "control outputs"
+    title = {"scan": "SCAN SHIFT", "reset": "RESET SIM", "bench": f"BENCH ({arguments.expect} expected)"}[arguments.check]
+    counted = {"scan": "chains", "reset": "control outputs", "bench": "runs"}[arguments.check]
     if failed:
         print(f"{title} FAIL levels {len(arguments.level)} {counted} {total} failed {' '.join(failed)}")
         return 1

@@ -1,4 +1,4 @@
-include = "signoff/aex_checker.limits.toml"
+include = ["signoff/aex_checker.limits.toml", "signoff/aex_checker.shared.toml"]
 design = "designs/aex_checker.json"
 
 [vars]
@@ -8,66 +8,3 @@ level = "build/aex_checker"
 synth = "$level/synth/netlist.v"
 def = "$level/final/aex_checker.def"
 gds = "$level/final/aex_checker.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/aex_checker.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/aex_checker.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
-
-# PORT BUDGETS
-# Split from the top's budgets in the specification's port budget section.
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 0.382]
-output_ns = [0.0, 0.382]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = ["cmp*_valid", "cmp*_data"]
-modes = ["func"]
-input_ns = [0.0, 0.68]
-
-[[timing.port]]
-name = ["cmp*_credit"]
-modes = ["func"]
-output_ns = [0.0, 0.68]
-
-[[timing.port]]
-name = ["ev_valid", "ev_data"]
-modes = ["func"]
-output_ns = [0.0, 0.409]
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
-reason = "the checker's only writable register, RING_INDEX, holds nine bits; the register bus is 32 bits wide at every block"
-
-[[allow]]
-what = "unread_input"
-names = ["trace_agent", "test_mode"]
-reason = "the checker traces bank retirements and its own errors, never one agent's issues; it has no asynchronous reset or test bypass for test_mode to select"
