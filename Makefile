@@ -49,6 +49,9 @@ partition_views = $(call final,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$
 aex_top_VIEWS := $(foreach partition,$(PARTITIONS),$(call partition_views,$(partition)))
 aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call final,$(partition))/$(partition)_slow.lib)
 
+# The top's layout reads each partition's views from this build's final folders.
+$(foreach partition,$(PARTITIONS),$(eval export PARTITION_FINAL_$(partition) ?= $(abspath $(call final,$(partition)))))
+
 $(BUILD)/%/views.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_views.tcl
 	grep -v '^set_driving_cell' constraints/$*.sdc > $(call final,$*)/$*_views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$*,$(corner),$(BUILD)/$*);)
@@ -140,7 +143,7 @@ $(BUILD)/%/final.report: $(BUILD)/%/final.done flow/common/report_stage.tcl
 # CLOCK TREE
 # The tree is built on the repaired placement, which the flow reads as 3_place.
 CTS_INPUTS = $(call results,$(1))/3_6_place_repair_timing.odb flow/common/settings.mk tools/tools.mk \
-  flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/$(1)/config.mk constraints/$(1).sdc \
+  flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/scan_reorder.tcl flow/$(1)/config.mk constraints/$(1).sdc \
   $(wildcard flow/$(1)/clock_balance.tcl) $($(1)_VIEWS)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.done FORCE

@@ -1,3 +1,6 @@
+# SCAN ORDER
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+
 # CONSTRAINTS AGAIN
 # Port budgets count from the registers' mean clock arrival, which exists only now that the
 # tree stands, so the level's constraints are read again before timing repair.
