@@ -18,11 +18,12 @@ lef = "build/aex_agent/final/aex_agent.lef"
 gds = "build/aex_agent/final/aex_agent.gds"
 lib = { slow = "build/aex_agent/final/aex_agent_slow.lib", fast = "build/aex_agent/final/aex_agent_fast.lib", typical = "build/aex_agent/final/aex_agent_typical.lib" }
 
+# Each revision names its checker's folder: the ECO revision's checker carries the metal fix.
 [[macro]]
 name = "aex_checker"
-lef = "build/aex_checker/final/aex_checker.lef"
-gds = "build/aex_checker/final/aex_checker.gds"
-lib = { slow = "build/aex_checker/final/aex_checker_slow.lib", fast = "build/aex_checker/final/aex_checker_fast.lib", typical = "build/aex_checker/final/aex_checker_typical.lib" }
+lef = "$checker/aex_checker.lef"
+gds = "$checker/aex_checker.gds"
+lib = { slow = "$checker/aex_checker_slow.lib", fast = "$checker/aex_checker_fast.lib", typical = "$checker/aex_checker_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 level = "build/aex_top"
+checker = "build/aex_checker/final"
 
 [files]
 synth = "$level/synth/netlist.v"
