@@ -16,6 +16,8 @@ proc report_slack {label} {
     utl::report [format "ECO %-6s %-4s setup %8.1f ps  tns %8.1f ps  hold %8.1f ps  tns %8.1f ps" $label $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    set ::worst($label,$corner,max) [worst_slack -max -corner $corner]
+    set ::worst($label,$corner,min) [worst_slack -min -corner $corner]
   }
 }
 report_slack base
@@ -59,6 +61,15 @@ proc driver_of {net} {
   return ""
 }
 
+# The gate that computes a net, through any buffers that repair put after it.
+proc logic_driver_of {net} {
+  set driver [driver_of $net]
+  while {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set driver [driver_of [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]]
+  }
+  return $driver
+}
+
 proc input_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -71,13 +82,13 @@ proc input_nets {inst} {
 
 # HOLD TERM
 # Bits 0 and 1 load their sums ANDed with the term that is 1 outside reset and outside a
-# clearing write, the one net that feeds both bits' next-state gates. The equivalence proof
-# against the patched RTL confirms the term that this finds.
+# clearing write, the one net that feeds both bits' next-state gates, behind any buffers.
+# The equivalence proof against the patched RTL confirms the term that this finds.
 set common {}
 foreach flop [lrange $counters 0 1] {
-  set driver [driver_of [[$flop findITerm D] getNet]]
-  if {$driver eq "" || ![string match AND* [[$driver getMaster] getName]]} {
-    utl::error FLW 172 "[$flop getName] has no AND gate at its D pin."
+  set driver [logic_driver_of [[$flop findITerm D] getNet]]
+  if {$driver eq "" || ![regexp {^(AND|OA)} [[$driver getMaster] getName]]} {
+    utl::error FLW 172 "[$flop getName] has no AND gate ahead of its D pin."
   }
   set nets [input_nets $driver]
   if {$common eq ""} {
@@ -253,9 +264,21 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_eco.spef
 read_spef $::env(OBJECTS_DIR)/5_eco.spef
 report_slack routed
+
+# The fix's own paths must meet setup and hold, and no other path may end worse than the
+# base's where the base misses.
+set fix_nets [get_nets eco_trace_lost_*]
 foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
-    utl::error FLW 178 "The metal fix misses timing at the $corner corner."
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -through $fix_nets -path_delay $side -corner $corner] 0]
+    set slack [get_property $path slack]
+    utl::info FLW 179 [format "Fix paths at %s, %s: %.1f ps." $corner $side $slack]
+    if {$slack < 0} {
+      utl::error FLW 178 "The metal fix misses $side timing at the $corner corner."
+    }
+    if {$::worst(routed,$corner,$side) < min(0.0, $::worst(base,$corner,$side)) - 0.05} {
+      utl::error FLW 180 "The metal fix leaves $side timing at the $corner corner worse than the base's."
+    }
   }
 }
 report_checks -corner slow -path_delay max -through [get_nets eco_trace_lost_*] -format full_clock_expanded \

@@ -60,9 +60,10 @@ eco: $(ECO_WORK)/eco.done
 # CELLS CHANGED
 # The ECO's final DEF against the base's, level by level. The partitions are not changed by
 # the ECO and keep their base DEF, so only the top is compared.
-eco-changes: $(ECO_WORK)/eco.done
+eco-changes: $(ECO_WORK)/eco.done $(CHECKER_ECO_WORK)/eco.done
 	python3 scripts/eco_changes.py --level aex_top $(call final_def,aex_top) $(ECO_WORK)/final/aex_top.def \
 	  --movable-pins '$(ECO_MOVABLE_PINS)'
+	python3 scripts/eco_changes.py --level aex_checker $(call final_def,aex_checker) $(CHECKER_ECO_FINAL)/aex_checker.def
 
 # The comparison must fail on a DEF with too many cells moved, on one it can't parse, and
 # on the ECO's own DEF where trace_valid is not among the pins it may move. The first two
@@ -98,16 +99,17 @@ HANDOFF_ECO := $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.
 # The floorplan with the trace pins on the south edge, flat timing of the ECO's hierarchy at
 # its mesh budget, the scan shift through the ECO's netlist, whose chains the base stitched,
 # and the ECO's routed top proven equal to the frozen RTL.
-check-routed-eco: $(ECO_WORK)/eco.done
+check-routed-eco: $(ECO_WORK)/eco.done $(CHECKER_ECO_WORK)/eco.done
 	TRACE_EDGE=south $(call check_floorplan,aex_top,$(ECO_WORK)/final/aex_top.def,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7)
+	$(call check_floorplan,aex_checker,$(CHECKER_ECO_FINAL)/aex_checker.def,,M6)
 
 flat-timing-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/flat_eco FLAT_TOP_FINAL=$(ECO_WORK)/final \
-	  FLAT_REVISION_MESH=$(ECO_MESH_BUDGET)
+	  FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) FLAT_REVISION_MESH=$(ECO_MESH_BUDGET)
 
 scan-shift-eco: $(ECO_WORK)/eco.done
-	$(MAKE) --no-print-directory scan-shift-aex_top SIM_BUILD=$(BUILD)/scan_eco \
-	  SCAN_NETLIST_aex_top=$(ECO_WORK)/final/aex_top.v
+	$(MAKE) --no-print-directory scan-shift-aex_top scan-shift-aex_checker SIM_BUILD=$(BUILD)/scan_eco \
+	  SCAN_NETLIST_aex_top=$(ECO_WORK)/final/aex_top.v SCAN_NETLIST_aex_checker=$(CHECKER_ECO_FINAL)/aex_checker.v
 
 eco-checks:
 	@status=0; \
@@ -117,6 +119,8 @@ eco-checks:
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory equivalence-checker-eco || status=1; \
+	$(MAKE) --no-print-directory trace-lost-bench || status=1; \
 	exit $$status
 
 .PHONY: eco eco-changes eco-changes-cases check-routed-eco flat-timing-eco scan-shift-eco eco-checks

@@ -25,7 +25,8 @@ endif
 # Every session reads one copy of the final netlists and SPEF files, so that a level
 # rebuilt during the run can't mix two layouts. A file that changes while it is copied
 # stops the run.
-flat_final = $(if $(filter aex_top,$(1)),$(FLAT_TOP_FINAL),$(FLAT_BUILD)/$(1)/final)
+FLAT_CHECKER_FINAL ?= $(FLAT_BUILD)/aex_checker/final
+flat_final = $(if $(filter aex_top,$(1)),$(FLAT_TOP_FINAL),$(if $(filter aex_checker,$(1)),$(FLAT_CHECKER_FINAL),$(FLAT_BUILD)/$(1)/final))
 FLAT_FILES := $(foreach level,$(LEVELS),$(foreach kind,v spef,$(call flat_final,$(level))/$(level).$(kind)))
 
 # Liberty as the flow reads it for the partitions: the cells' corner lists and the
