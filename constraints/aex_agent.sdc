@@ -52,10 +52,14 @@ set_load 4 [all_outputs]
 # Every budget counts from the mean clock arrival at this level's registers. The shift
 # mode gives each port 30% of its period.
 set core [at_mean_arrival core_clk]
-set budget [dict create link 382 stream 680 credit 640 control 382 trace 409 scan 382 scan_out 382]
+set budget [dict create link_in 310 link_out 382 stream 680 credit 640 control 366 bus 594 control_out 382 trace 409 scan 382 scan_out 382]
+set hold_budget [dict create control 10]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
+  }
+  dict for {interface value} $hold_budget {
+    dict set hold_budget $interface 0
   }
 }
 if {$mode eq "flow"} {
@@ -68,9 +72,9 @@ if {$mode eq "flow"} {
 # Mesh link, through the top's port flops
 set link_inputs [get_ports {link_up req_credit rsp_valid rsp_data[*]}]
 set link_outputs [get_ports {req_valid req_data[*] rsp_credit}]
-set_input_delay {*}$core -max [dict get $budget link] $link_inputs
+set_input_delay {*}$core -max [dict get $budget link_in] $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max [dict get $budget link] $link_outputs
+set_output_delay {*}$core -max [dict get $budget link_out] $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Completion stream to the checker: one flop-to-flop cycle, 202 ps of it inside each partition
@@ -83,12 +87,17 @@ set credit_inputs [get_ports {cmp_credit[*]}]
 set_input_delay {*}$core -max [dict get $budget credit] $credit_inputs
 set_input_delay {*}$core -min 0 $credit_inputs
 
-# Run control, register bus and straps, between registers of the top and of the agent
-set control_inputs [get_ports {core_rst_n part_id[*] run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
+# Run control, register bus and straps, between registers of the top and of the agent. The
+# register bus's address, data and trace settings come from the hub in the middle of the
+# strip and take longer to reach A0 and A3 than the run control does.
+set control_inputs [get_ports {core_rst_n part_id[*] run_phase[*] rb_req}]
+set bus_inputs [get_ports {rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
 set control_outputs [get_ports {init_done run_done drained readback_done ort_busy[*] rb_ack rb_error rb_rdata[*]}]
 set_input_delay {*}$core -max [dict get $budget control] $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
-set_output_delay {*}$core -max [dict get $budget control] $control_outputs
+set_input_delay {*}$core -min [dict get $hold_budget control] $control_inputs
+set_input_delay {*}$core -max [dict get $budget bus] $bus_inputs
+set_input_delay {*}$core -min [dict get $hold_budget control] $bus_inputs
+set_output_delay {*}$core -max [dict get $budget control_out] $control_outputs
 set_output_delay {*}$core -min 0 $control_outputs
 
 # Trace events, toward the trace port's 409 ps

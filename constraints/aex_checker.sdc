@@ -52,10 +52,14 @@ set_load 4 [all_outputs]
 # Every budget counts from the mean clock arrival at this level's registers. The shift
 # mode gives each port 30% of its period.
 set core [at_mean_arrival core_clk]
-set budget [dict create stream 680 credit 680 control 382 trace 409 scan 382 scan_out 382]
+set budget [dict create far_stream 660 near_stream 280 credit 680 control 316 control_out 382 trace 409 scan 382 scan_out 382]
+set hold_budget [dict create far_stream 135 near_stream 14 control 22]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
+  }
+  dict for {interface value} $hold_budget {
+    dict set hold_budget $interface 0
   }
 }
 if {$mode eq "flow"} {
@@ -65,22 +69,28 @@ if {$mode eq "flow"} {
   dict set budget scan 0
 }
 
-# Completion streams from the agents: one flop-to-flop cycle, 202 ps of it inside each partition
-set stream_inputs [get_ports {cmp*_valid cmp*_data[*]}]
-set_input_delay {*}$core -max [dict get $budget stream] $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+# Completion streams from the agents, from the top's measured arrivals. A0 and A3 stand
+# beyond the near partitions, so their streams cross up to 300 um of the band and arrive
+# late even at FF, while A1's and A2's abut the checker.
+set far_stream_inputs [get_ports {cmp0_valid cmp0_data[*] cmp3_valid cmp3_data[*]}]
+set near_stream_inputs [get_ports {cmp1_valid cmp1_data[*] cmp2_valid cmp2_data[*]}]
+set_input_delay {*}$core -max [dict get $budget far_stream] $far_stream_inputs
+set_input_delay {*}$core -min [dict get $hold_budget far_stream] $far_stream_inputs
+set_input_delay {*}$core -max [dict get $budget near_stream] $near_stream_inputs
+set_input_delay {*}$core -min [dict get $hold_budget near_stream] $near_stream_inputs
 
 # Stream credits back to the agents, registered here
 set credit_outputs [get_ports {cmp*_credit[*]}]
 set_output_delay {*}$core -max [dict get $budget credit] $credit_outputs
 set_output_delay {*}$core -min 0 $credit_outputs
 
-# Run control and register bus, between registers of the top and of the checker
+# Run control and register bus, between registers of the top and of the checker. The
+# outputs keep the plan's 382 ps, more than the top takes.
 set control_inputs [get_ports {core_rst_n run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
 set control_outputs [get_ports {clear_done idle compare_done compare_pass rb_ack rb_error rb_rdata[*]}]
 set_input_delay {*}$core -max [dict get $budget control] $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
-set_output_delay {*}$core -max [dict get $budget control] $control_outputs
+set_input_delay {*}$core -min [dict get $hold_budget control] $control_inputs
+set_output_delay {*}$core -max [dict get $budget control_out] $control_outputs
 set_output_delay {*}$core -min 0 $control_outputs
 
 # Trace events, toward the trace port's 409 ps

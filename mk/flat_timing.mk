@@ -86,3 +86,30 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 	@python3 scripts/flat_timing_summary.py --root $(FLAT) --sessions $(FLAT_SESSIONS) \
 	  $(FLAT_MESH_ARGUMENTS) --mesh-budget $(FLAT_MESH_BUDGET) \
 	  --skew-limit $(FLAT_SKEW_LIMIT) --out $(FLAT)/summary.txt
+
+# PORT BUDGETS
+# The partitions' port budgets from the hierarchy's measured arrivals: the flat hierarchy at
+# each corner gives what the top takes outside each partition pin, and each partition alone
+# in OpenSTA, as sign-off times it, gives its own slack there. The summary proposes each
+# group's figures with the margins below. Runs outside CI and make signoff.
+PORT_BUDGETS ?= $(BUILD)/port_budgets
+BUDGET_SETUP_MARGIN ?= 25
+BUDGET_HOLD_MARGIN ?= 15
+
+port_budget_session = mkdir -p $(PORT_BUDGETS)/$(1) && \
+  SIGNOFF_MODE=func FLAT_CORNER=$(2) FLAT_LIBERTY="$$(cat $(PORT_BUDGETS)/inputs/liberty_$(2).txt)" \
+  FLAT_INPUTS=$(abspath $(PORT_BUDGETS))/inputs FLAT_CLOCK=core_clk FLAT_REPORT_DIR=$(abspath $(PORT_BUDGETS))/$(1) \
+  $(3) timeout $(FLAT_TIME_LIMIT) taskset -c $(FLAT_CPUS) $(4) -exit -no_init -no_splash -threads $(FLAT_THREADS) \
+  scripts/port_budgets.tcl > $(PORT_BUDGETS)/$(1)/session.log 2>&1
+
+port-budgets:
+	$(MAKE) --no-print-directory flat-inputs FLAT=$(PORT_BUDGETS)
+	$(foreach corner,slow fast,$(call port_budget_session,flat_$(corner),$(corner),FLAT_SKEW=0 FLAT_TOP=aex_top \
+	  FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=$(CURDIR)/constraints/aex_top.sdc,$(OPENROAD_EXE)) &&) true
+	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(call port_budget_session,$(partition)_$(corner),$(corner),\
+	  PORT_PARTITION=$(partition) PORT_SDC=$(CURDIR)/constraints/$(partition).sdc,sta) &&)) true
+	python3 scripts/port_budgets.py --flat $(PORT_BUDGETS)/flat_slow $(PORT_BUDGETS)/flat_fast \
+	  --alone $(foreach partition,$(PARTITIONS),$(PORT_BUDGETS)/$(partition)_slow $(PORT_BUDGETS)/$(partition)_fast) \
+	  --setup-margin $(BUDGET_SETUP_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) \
+	  --out $(PORT_BUDGETS)/summary.txt --pins $(PORT_BUDGETS)/pins.txt
+.PHONY: port-budgets

@@ -28,7 +28,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# Split from the top's budgets in the specification's port budget section.
+# Split from the top's budgets and its measured arrivals in the specification's port budget
+# section.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -37,10 +38,31 @@ output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.382]
-output_ns = [0.0, 0.382]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+input_ns = [0.0, 0.382]
+
+[[timing.port]]
+name = ["scan_out", "req_valid", "req_data", "rsp_credit", "init_done", "run_done", "drained", "readback_done", "ort_busy", "rb_ack", "rb_error", "rb_rdata"]
+output_ns = [0.0, 0.382]
+
+[[timing.port]]
+name = ["link_up", "req_credit", "rsp_valid", "rsp_data"]
+modes = ["func"]
+input_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = ["core_rst_n", "part_id", "run_phase", "rb_req"]
+modes = ["func"]
+input_ns = [0.01, 0.366]
+
+[[timing.port]]
+name = ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+modes = ["func"]
+input_ns = [0.01, 0.594]
 
 [[timing.port]]
 name = ["cmp_valid", "cmp_data"]

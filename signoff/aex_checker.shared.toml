@@ -21,7 +21,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# Split from the top's budgets in the specification's port budget section.
+# Split from the top's budgets and its measured arrivals in the specification's port budget
+# section. Inputs that the top's registers reach late even at FF carry a hold budget.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -30,15 +31,31 @@ output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.382]
-output_ns = [0.0, 0.382]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
-name = ["cmp*_valid", "cmp*_data"]
+name = ["scan_en", "test_mode", "scan_in"]
+input_ns = [0.0, 0.382]
+
+[[timing.port]]
+name = ["scan_out", "clear_done", "idle", "compare_done", "compare_pass", "rb_ack", "rb_error", "rb_rdata"]
+output_ns = [0.0, 0.382]
+
+[[timing.port]]
+name = ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["func"]
-input_ns = [0.0, 0.68]
+input_ns = [0.022, 0.316]
+
+[[timing.port]]
+name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
+modes = ["func"]
+input_ns = [0.135, 0.66]
+
+[[timing.port]]
+name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
+modes = ["func"]
+input_ns = [0.014, 0.28]
 
 [[timing.port]]
 name = ["cmp*_credit"]

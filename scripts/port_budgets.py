@@ -1,0 +1,613 @@
+import argparse
+import collections
+import math
+import pathlib
+import re
+import sys
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+NAME = r"(\S+)"
+
+# PORT GROUPS
+# The groups of the specification's partition port budget table, by port name without its
+# index. The checker's credit outputs belong to its stream.
+GROUPS = {
+    "aex_agent": {
+        "input": {
+            "link": ["link_up", "req_credit", "rsp_valid", "rsp_data"],
+            "credit": ["cmp_credit"],
+            "control": ["core_rst_n", "part_id", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata",
+                        "trace_mode", "trace_bank", "trace_agent"],
+            "scan": ["scan_en", "test_mode", "scan_in"],
+        },
+        "output": {
+            "link": ["req_valid", "req_data", "rsp_credit"],
+            "stream": ["cmp_valid", "cmp_data"],
+            "control": ["init_done", "run_done", "drained", "readback_done", "ort_busy", "rb_ack", "rb_error",
+                        "rb_rdata"],
+            "trace": ["ev_valid", "ev_data"],
+            "scan": ["scan_out"],
+        },
+    },
+    "aex_checker": {
+        "input": {
+            "stream": [f"cmp{stream}_{name}" for stream in range(4) for name in ("valid", "data")],
+            "control": ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode",
+                        "trace_bank", "trace_agent"],
+            "scan": ["scan_en", "test_mode", "scan_in"],
+        },
+        "output": {
+            "stream": [f"cmp{stream}_credit" for stream in range(4)],
+            "control": ["clear_done", "idle", "compare_done", "compare_pass", "rb_ack", "rb_error", "rb_rdata"],
+            "trace": ["ev_valid", "ev_data"],
+            "scan": ["scan_out"],
+        },
+    },
+}
+
+# Scan ports are constant in func. Their figures are shown, and their budgets kept.
+KEPT = {"scan"}
+
+PATTERNS = {
+    "session": rf"session mode (func|shift) corner (slow|fast) alone ([01])",
+    "mean": rf"mean {NAME} module {NAME} pins (\d+) mean {NUMBER}",
+    "port": (
+        rf"port {NAME} {NAME} (input|output) (max|min) slack {NUMBER} start {NAME} from {NAME} end {NAME} to {NAME}"
+        rf" leave {NAME} {NAME} enter {NAME} {NAME}"
+    ),
+    "untimed": rf"untimed {NAME} {NAME} (input|output) (max|min)",
+    "pins": r"pins paths (\d+) untimed (\d+)",
+    "end": r"end",
+}
+
+SDC_DELAY = re.compile(r"set_(input|output)_delay (-?[\d.]+) .*-(min|max) .*\[get_ports \{([^}]*)\}\]\s*$")
+SDC_PERIOD = re.compile(r"create_clock -name (\S+) -period ([\d.]+)")
+SDC_UNCERTAINTY = re.compile(r"set_clock_uncertainty -(setup|hold) ([\d.]+)")
+
+
+class Session:
+    def __init__(self, folder, problems):
+        self.folder = folder
+        self.corner = None
+        self.alone = None
+        self.means = {}
+        self.modules = {}
+        self.ports = {}
+        self.untimed = []
+        self.ended = False
+        report = folder / "ports.txt"
+        if not report.is_file():
+            problems.append(f"{folder}: no ports.txt")
+            return
+        for number, line in enumerate(report.read_text().splitlines(), 1):
+            if not line.strip():
+                continue
+            kind = line.split()[0]
+            match = re.fullmatch(PATTERNS[kind], line.strip()) if kind in PATTERNS else None
+            if match is None:
+                problems.append(f"{report}: line {number} does not parse: {line.strip()[:100]}")
+                continue
+            fields = match.groups()
+            if kind == "session":
+                self.corner = fields[1]
+                self.alone = fields[2] == "1"
+            elif kind == "mean":
+                self.modules[fields[0]] = fields[1]
+                self.means[fields[0]] = float(fields[3])
+            elif kind == "port":
+                level, port, direction, side, slack, start, source, end, target, leave, leave_at, enter, enter_at = fields
+                self.ports[(level, port, side)] = {
+                    "level": level,
+                    "port": port,
+                    "direction": direction,
+                    "side": side,
+                    "slack": float(slack),
+                    "start": start,
+                    "source": source,
+                    "end": end,
+                    "target": target,
+                    "leave": (leave, None if leave_at == "-" else float(leave_at)),
+                    "enter": (enter, None if enter_at == "-" else float(enter_at)),
+                }
+            elif kind == "untimed":
+                self.untimed.append((fields[0], fields[1], fields[2], fields[3]))
+            elif kind == "end":
+                self.ended = True
+        if not self.ended:
+            problems.append(f"{report}: the report stops before its end line")
+
+
+def read_budgets(path, problems):
+    budgets = collections.defaultdict(dict)
+    clock = {}
+    for line in path.read_text().splitlines():
+        match = SDC_DELAY.match(line)
+        if match:
+            _, value, side, ports = match.groups()
+            for port in ports.split():
+                budgets[port][side] = float(value)
+            continue
+        match = SDC_PERIOD.match(line)
+        if match:
+            clock["period"] = float(match.group(2))
+            continue
+        match = SDC_UNCERTAINTY.match(line)
+        if match:
+            clock[match.group(1)] = float(match.group(2))
+    for key in ("period", "setup", "hold"):
+        if key not in clock:
+            problems.append(f"{path}: no clock {key}")
+    return budgets, clock
+
+
+def base_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def group_of(module, direction, port, problems):
+    name = base_name(port)
+    for group, names in GROUPS[module][direction].items():
+        if name in names:
+            return group
+    problems.append(f"{module}: {direction} {port} is in no port group")
+    return None
+
+
+# TABLES
+def table(header, rows):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    lines = []
+    for row in [header] + rows:
+        cells = [str(cell).ljust(width) if index == 0 else str(cell).rjust(width) for index, (cell, width) in enumerate(zip(row, widths))]
+        lines.append("  ".join(cells))
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return lines
+
+
+def ps(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True, nargs=2, type=pathlib.Path, metavar=("SLOW", "FAST"))
+    parser.add_argument("--alone", required=True, nargs="+", type=pathlib.Path)
+    parser.add_argument("--setup-margin", required=True, type=float)
+    parser.add_argument("--hold-margin", required=True, type=float)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--pins", type=pathlib.Path, help="every pin's figures, one a line")
+    arguments = parser.parse_args()
+    problems = []
+
+    # SESSIONS
+    flat = {}
+    for folder, corner in zip(arguments.flat, ("slow", "fast")):
+        session = Session(folder, problems)
+        if session.corner != corner or session.alone:
+            problems.append(f"{folder}: expected a flat session at the {corner} corner")
+        flat[corner] = session
+    alone = {}
+    budgets = {}
+    clocks = {}
+    for folder in arguments.alone:
+        session = Session(folder, problems)
+        if not session.alone or len(session.means) != 1:
+            problems.append(f"{folder}: expected a partition timed alone")
+            continue
+        module = next(iter(session.modules.values()))
+        alone[(module, session.corner)] = session
+        if (folder / "constraints.sdc").is_file():
+            budgets[(module, session.corner)], clocks[(module, session.corner)] = read_budgets(folder / "constraints.sdc", problems)
+        else:
+            problems.append(f"{folder}: no constraints.sdc")
+    for module in GROUPS:
+        for corner in ("slow", "fast"):
+            if (module, corner) not in alone:
+                problems.append(f"{module} was not timed alone at the {corner} corner")
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    periods = {clock["period"] for clock in clocks.values()}
+    setups = {clock["setup"] for clock in clocks.values()}
+    holds = {clock["hold"] for clock in clocks.values()}
+    if len(periods) != 1 or len(setups) != 1 or len(holds) != 1:
+        problems.append("the partitions' constraints differ in period or uncertainty")
+        return finish(problems, [], arguments.out)
+    cycle = periods.pop() - setups.pop()
+    hold_uncertainty = holds.pop()
+    instance_module = flat["slow"].modules
+    for level, module in instance_module.items():
+        if module not in GROUPS or flat["fast"].modules.get(level) != module:
+            problems.append(f"{level}: partition {module} has no port groups, or differs between corners")
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    # PINS
+    # Every figure counts from the mean clock arrival of the partition whose pin it is. At SS
+    # (max) the outside delay of an input is its latest arrival, and of an output the cycle
+    # less its required time. At FF (min) it is the earliest arrival of an input, and of an
+    # output the hold uncertainty less its hold required time. The effective outside is the
+    # budget at which the partition's own slack at the pin would equal the flat slack, so it
+    # also holds what the partition's own timing reads differently, such as the real load on
+    # an output and the reference register's early and late arrival.
+    pins = {}
+    for side, corner in (("max", "slow"), ("min", "fast")):
+        session = flat[corner]
+        for (level, port, entry_side), entry in session.ports.items():
+            if entry_side != side:
+                continue
+            module = instance_module[level]
+            direction = entry["direction"]
+            own_point, own_at = entry["enter"] if direction == "input" else entry["leave"]
+            if own_at is None or not own_point.startswith(level + "/"):
+                problems.append(f"{level}/{port} {side}: the path has no point inside {level}")
+                continue
+            mean = session.means[level]
+            required = own_at + entry["slack"] if side == "max" else own_at - entry["slack"]
+            edge = cycle if side == "max" else hold_uncertainty
+            if direction == "input":
+                outside = own_at - mean
+                inside = edge + mean - required
+            else:
+                inside = own_at - mean
+                outside = edge + mean - required
+            own = alone[(module, corner)].ports.get((module, port, side))
+            budget = budgets[(module, corner)].get(port, {}).get(side)
+            if own is None or budget is None:
+                problems.append(f"{level}/{port} {side}: timed in the hierarchy but not alone, or without a budget")
+                continue
+            if side == "max":
+                effective = budget + own["slack"] - entry["slack"]
+            else:
+                effective = budget + entry["slack"] - own["slack"]
+            other = entry["source"] if direction == "input" else entry["target"]
+            pins[(level, port, side)] = {
+                "level": level,
+                "module": module,
+                "port": port,
+                "direction": direction,
+                "side": side,
+                "group": group_of(module, direction, port, problems),
+                "outside": outside,
+                "inside": inside,
+                "effective": effective,
+                "flat_slack": entry["slack"],
+                "own_slack": own["slack"],
+                "budget": budget,
+                "other": other,
+                "other_name": entry["start"] if direction == "input" else entry["end"],
+                "own_point": own_point,
+                "far_point": entry["leave"][0] if direction == "input" else entry["enter"][0],
+            }
+    for level, port, direction, side in flat["slow"].untimed + flat["fast"].untimed:
+        group_of(instance_module[level], direction, port, problems)
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    # PARTITION TO PARTITION
+    # Where the other end is a partition, the outside holds that partition's own inside, which
+    # its budget bounds. The top's share is what the outside leaves over that partition's own
+    # inside, which is the cycle less its budget and own slack at SS, and the hold uncertainty
+    # less its budget plus its own slack at FF.
+    leaving = {(pin["side"], pin["own_point"]): key for key, pin in pins.items() if pin["direction"] == "output"}
+    for key, pin in pins.items():
+        if pin["direction"] != "input" or pin["other"] not in instance_module:
+            continue
+        sender_key = leaving.get((pin["side"], pin["far_point"]))
+        if sender_key is None:
+            problems.append(f"{pin['level']}/{pin['port']} {pin['side']}: no pin of {pin['other']} leaves at {pin['far_point']}")
+            continue
+        sender = pins[sender_key]
+        if pin["side"] == "max":
+            sender_inside = cycle - sender["budget"] - sender["own_slack"]
+        else:
+            sender_inside = hold_uncertainty - sender["budget"] + sender["own_slack"]
+        pin["sender"] = sender_key
+        pin["top_share"] = pin["effective"] - sender_inside
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    # PROPOSAL
+    groups = collections.defaultdict(list)
+    for pin in pins.values():
+        groups[(pin["module"], pin["group"], pin["direction"])].append(pin)
+    current = {}
+    for key, members in groups.items():
+        for side in ("max", "min"):
+            values = {pin["budget"] for pin in members if pin["side"] == side}
+            if len(values) != 1:
+                problems.append(f"{' '.join(key)}: {len(values)} {side} budgets in one group")
+            else:
+                current[(key, side)] = values.pop()
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    figures = []
+    paired = {side for pair in PAIRS for side in pair}
+    for key, members in sorted(groups.items()):
+        if key in paired:
+            continue
+        if key[1] in KEPT:
+            figures.append(figure(key, members, current[(key, "max")], current[(key, "min")], current, "kept, constant in func"))
+            continue
+        if any(pin["other"] in instance_module for pin in members):
+            problems.append(f"{' '.join(key)}: a pin crosses to another partition outside the paired groups")
+            continue
+        figures += top_figures(key, members, current, arguments)
+    for sender, receiver in PAIRS:
+        figures += paired_figures(sender, receiver, groups, pins, current, cycle, hold_uncertainty, arguments, problems)
+    if problems:
+        return finish(problems, [], arguments.out)
+
+    if arguments.pins:
+        columns = ["level", "port", "group", "direction", "side", "outside", "effective", "inside", "flat_slack", "own_slack",
+                   "budget", "other", "other_name", "top_share"]
+        rows = [" ".join(columns)]
+        for pin in pins.values():
+            rows.append(" ".join(f"{pin[column]:.2f}" if isinstance(pin.get(column), float) else str(pin.get(column, "-")) for column in columns))
+        arguments.pins.write_text("\n".join(rows) + "\n")
+
+    lines = report(arguments, flat, groups, figures, instance_module, cycle, hold_uncertainty)
+    return finish(problems, lines, arguments.out)
+
+
+def ports_of(members, side):
+    by_port = collections.defaultdict(list)
+    for pin in members:
+        if pin["side"] == side:
+            by_port[pin["port"]].append(pin)
+    return by_port
+
+
+def figure(key, members, maximum, minimum, current, rule, kept=None):
+    late = [pin for pin in members if pin["side"] == "max"]
+    early = [pin for pin in members if pin["side"] == "min"]
+    before_max, before_min = current[(key, "max")], current[(key, "min")]
+    return {
+        "key": key,
+        "ports": sorted({pin["port"] for pin in members}),
+        "max": maximum,
+        "min": minimum,
+        "current": (before_max, before_min),
+        "late": max(late, key=lambda pin: pin["effective"]),
+        "late_plain": max(late, key=lambda pin: pin["outside"]),
+        "early": min(early, key=lambda pin: pin["effective"]),
+        "early_plain": min(early, key=lambda pin: pin["outside"]),
+        "own_setup": (min(pin["own_slack"] for pin in late), min(pin["own_slack"] + before_max - maximum for pin in late)),
+        "own_hold": (min(pin["own_slack"] for pin in early), min(pin["own_slack"] + minimum - before_min for pin in early)),
+        "kept": kept,
+        "rule": rule,
+    }
+
+
+# Where one figure would take a port's own slack below zero, the group is cut into the fewest
+# runs of signals, by need, that each fit one figure. A signal whose bits can't share one
+# figure is cut into bits, and a bit whose need is above its own room keeps a run of its own
+# and shows the miss.
+def top_figures(key, members, current, arguments):
+    late = ports_of(members, "max")
+    early = ports_of(members, "min")
+    need = {port: max(pin["effective"] for pin in pins) + arguments.setup_margin for port, pins in late.items()}
+    room = {port: current[(key, "max")] + pins[0]["own_slack"] for port, pins in late.items()}
+    units = []
+    for name in sorted({base_name(port) for port in need}):
+        bits = [port for port in need if base_name(port) == name]
+        if max(need[port] for port in bits) <= min(room[port] for port in bits):
+            units.append(bits)
+        else:
+            units += [[port] for port in bits]
+    runs = []
+    for unit in sorted(units, key=lambda unit: max(need[port] for port in unit)):
+        if runs and max(need[port] for port in unit) <= min(room[port] for port in runs[-1] + unit):
+            runs[-1] += unit
+        else:
+            runs.append(list(unit))
+    rule = "effective outside and margin" if len(runs) == 1 else f"effective outside and margin, {len(runs)} runs"
+    figures = []
+    for run in runs:
+        chosen = [pin for pin in members if pin["port"] in run]
+        maximum = math.ceil(max(need[port] for port in run))
+        minimum = math.floor(min(pin["effective"] for port in run for pin in early.get(port, [])) - arguments.hold_margin)
+        kept = (min(maximum - pin["effective"] for pin in chosen if pin["side"] == "max"),
+                min(pin["effective"] - minimum for pin in chosen if pin["side"] == "min"))
+        figures.append(figure(key, chosen, maximum, minimum, current, rule, kept))
+    return figures
+
+
+# Between two partitions the top's share takes the margin, and the rest is shared so that
+# both partitions keep the same own slack on the tightest stream, at SS and at FF alike. The
+# agent partition, one block in four places, has one figure. The checker has one a stream.
+PAIRS = [
+    (("aex_agent", "stream", "output"), ("aex_checker", "stream", "input")),
+    (("aex_checker", "stream", "output"), ("aex_agent", "credit", "input")),
+]
+
+
+def stream_of(port):
+    match = re.match(r"cmp(\d)_", port)
+    return int(match.group(1)) if match else None
+
+
+def paired_figures(sender, receiver, groups, pins, current, cycle, hold_uncertainty, arguments, problems):
+    agent_key = sender if sender[0] == "aex_agent" else receiver
+    checker_key = receiver if agent_key == sender else sender
+    crossings = collections.defaultdict(lambda: {"max": [], "min": []})
+    for pin in groups[receiver]:
+        if "top_share" not in pin:
+            problems.append(f"{pin['level']}/{pin['port']}: no sending partition found")
+            continue
+        checker_pin = pin if receiver == checker_key else pins[pin["sender"]]
+        crossings[stream_of(checker_pin["port"])][pin["side"]].append(pin)
+    agent_pins = groups[agent_key]
+    checker_pins = groups[checker_key]
+    agent_max, agent_min = current[(agent_key, "max")], current[(agent_key, "min")]
+    checker_max, checker_min = current[(checker_key, "max")], current[(checker_key, "min")]
+
+    def own(pins, side, stream=None):
+        return min(pin["own_slack"] for pin in pins if pin["side"] == side and (stream is None or stream_of(pin["port"]) == stream))
+
+    # Setup figures
+    share = {stream: max(pin["top_share"] for pin in sides["max"]) + arguments.setup_margin for stream, sides in crossings.items()}
+    spare = {stream: own(agent_pins, "max") + agent_max + own(checker_pins, "max", stream) + checker_max - cycle - share[stream]
+             for stream in crossings}
+    tightest = min(spare, key=lambda stream: spare[stream])
+    agent_figure = math.floor(agent_max + own(agent_pins, "max") - spare[tightest] / 2)
+    checker_figure = {stream: math.ceil(cycle + share[stream] - agent_figure) for stream in crossings}
+
+    # Hold figures
+    least = {stream: min(pin["top_share"] for pin in sides["min"]) - arguments.hold_margin for stream, sides in crossings.items()}
+    spare = {stream: own(agent_pins, "min") - agent_min + own(checker_pins, "min", stream) - checker_min + hold_uncertainty + least[stream]
+             for stream in crossings}
+    tightest = min(spare, key=lambda stream: spare[stream])
+    agent_hold = math.floor(agent_min - own(agent_pins, "min") + spare[tightest] / 2)
+    checker_hold = {stream: math.floor(hold_uncertainty + least[stream] - agent_hold) for stream in crossings}
+
+    def kept(stream, maximum_sum, minimum_sum):
+        sides = crossings[stream]
+        setup = min(maximum_sum - cycle - pin["top_share"] for pin in sides["max"])
+        hold = min(hold_uncertainty - minimum_sum + pin["top_share"] for pin in sides["min"])
+        return setup, hold
+
+    rule = "top's share and margin, rest shared"
+    figures = []
+    agent_kept = [kept(stream, agent_figure + checker_figure[stream], agent_hold + checker_hold[stream]) for stream in crossings]
+    figures.append(figure(agent_key, agent_pins, agent_figure, agent_hold, current, rule,
+                          (min(entry[0] for entry in agent_kept), min(entry[1] for entry in agent_kept))))
+    for stream in sorted(crossings):
+        chosen = [pin for pin in checker_pins if stream_of(pin["port"]) == stream]
+        figures.append(figure(checker_key, chosen, checker_figure[stream], checker_hold[stream], current, rule,
+                              kept(stream, agent_figure + checker_figure[stream], agent_hold + checker_hold[stream])))
+        figures[-1]["share"] = (share[stream] - arguments.setup_margin, least[stream] + arguments.hold_margin)
+    return figures
+
+
+def compress(ports):
+    indices = collections.defaultdict(list)
+    for port in ports:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+        if match:
+            indices[match.group(1)].append(int(match.group(2)))
+        else:
+            indices[port] = []
+    names = []
+    for name, values in sorted(indices.items()):
+        if not values:
+            names.append(name)
+            continue
+        values.sort()
+        runs = []
+        for value in values:
+            if runs and value == runs[-1][1] + 1:
+                runs[-1][1] = value
+            else:
+                runs.append([value, value])
+        names.append(name + "[" + ",".join(f"{low}" if low == high else f"{low}:{high}" for low, high in runs) + "]")
+    return " ".join(names)
+
+
+def worst(members, side, field):
+    chosen = [pin for pin in members if pin["side"] == side]
+    if not chosen:
+        return None
+    return (max if side == "max" else min)(chosen, key=lambda pin: pin[field])
+
+
+def report(arguments, flat, groups, figures, instance_module, cycle, hold_uncertainty):
+    lines = []
+    lines.append(f"Cycle {cycle:g} ps less setup uncertainty; hold uncertainty {hold_uncertainty:g} ps; "
+                 f"margins {arguments.setup_margin:g} ps at SS and {arguments.hold_margin:g} ps at FF")
+    lines.append("")
+
+    rows = []
+    for corner in ("slow", "fast"):
+        for level, mean in sorted(flat[corner].means.items()):
+            rows.append([corner, level, instance_module[level], f"{mean:.2f}"])
+    lines.append("Mean clock arrival at each partition's registers in the hierarchy (ps)")
+    lines += table(["corner", "instance", "partition", "mean"], rows)
+    lines.append("")
+
+    # BY INSTANCE
+    rows = []
+    for (module, group, direction), members in sorted(groups.items()):
+        for level in sorted({pin["level"] for pin in members}):
+            own = [pin for pin in members if pin["level"] == level]
+            late = worst(own, "max", "outside")
+            early = worst(own, "min", "outside")
+            rows.append([
+                group, direction, level, len([pin for pin in own if pin["side"] == "max"]),
+                ps(late["outside"]), late["port"], late["other"], ps(worst(own, "max", "effective")["effective"]),
+                ps(early["outside"]), early["port"], early["other"], ps(worst(own, "min", "effective")["effective"]),
+                ps(min(pin["flat_slack"] for pin in own if pin["side"] == "max")),
+                ps(min(pin["flat_slack"] for pin in own if pin["side"] == "min")),
+            ])
+    lines.append("Outside delay by group and instance (ps): SS max and FF min from the mean, and effective")
+    lines += table(["group", "dir", "instance", "pins", "SS max", "at", "from", "SS eff", "FF min", "at", "from", "FF eff",
+                    "flat setup", "flat hold"], rows)
+    lines.append("")
+
+    # UNTIMED
+    untimed = collections.Counter()
+    for level, port, direction, side in flat["slow"].untimed:
+        if side == "max":
+            untimed[(instance_module[level], base_name(port), direction)] += 1
+    if untimed:
+        lines.append("Pins with no timed path in func (all instances): " + ", ".join(
+            f"{module} {direction} {name} {count}" for (module, name, direction), count in sorted(untimed.items())))
+        lines.append("")
+
+    # PROPOSAL
+    rows = []
+    for entry in figures:
+        module, group, direction = entry["key"]
+        before_max, before_min = entry["current"]
+        kept = entry["kept"]
+        rows.append([
+            module, group, direction, compress(entry["ports"]),
+            entry["late_plain"]["level"], ps(entry["late_plain"]["outside"]), ps(entry["late"]["effective"]),
+            entry["early_plain"]["level"], ps(entry["early_plain"]["outside"]), ps(entry["early"]["effective"]),
+            f"{before_max:g}/{before_min:g}", f"{entry['max']:g}/{entry['min']:g}",
+            f"{ps(entry['own_setup'][0])} > {ps(entry['own_setup'][1])}",
+            f"{ps(entry['own_hold'][0])} > {ps(entry['own_hold'][1])}",
+            "-" if kept is None else f"{ps(kept[0])}/{ps(kept[1])}",
+            entry["rule"],
+        ])
+    lines.append("Budgets (ps): worst outside at SS and least at FF, from the mean and effective; current and proposed")
+    lines.append("max/min; the partition's own worst slack at these ports now and with the proposal; what the")
+    lines.append("crossings keep at SS/FF when the partitions use their new budgets in full")
+    lines += table(["partition", "group", "dir", "ports", "SS at", "SS max", "SS eff", "FF at", "FF min", "FF eff",
+                    "current", "proposed", "own setup", "own hold", "kept", "rule"], rows)
+    lines.append("")
+
+    rows = []
+    for entry in figures:
+        if "share" not in entry:
+            continue
+        stream = stream_of(entry["ports"][0])
+        agent = next(other for other in figures if other["key"][0] == "aex_agent" and other["rule"] == entry["rule"]
+                     and (other["key"][2] == "output") == (entry["key"][2] == "input"))
+        rows.append([
+            f"{entry['key'][1]} {entry['key'][2]}", f"cmp{stream}",
+            ps(cycle - agent["max"]), ps(entry["share"][0]), ps(cycle - entry["max"]),
+            ps((cycle - agent["max"]) + entry["share"][0] + (cycle - entry["max"])),
+            ps(hold_uncertainty - agent["min"]), ps(entry["share"][1]), ps(hold_uncertainty - entry["min"]),
+        ])
+    lines.append("Crossings between partitions (ps): the agent's inside budget, the top's worst share and the checker's inside")
+    lines.append("budget at SS, with their sum against the cycle; the inside minimums and the top's least share at FF")
+    lines += table(["checker side", "stream", "agent in", "top", "checker in", "sum", "agent min", "top min", "checker min"], rows)
+    lines.append("")
+    return lines
+
+
+def finish(problems, lines, out):
+    for problem in problems:
+        lines.append(f"FAIL {problem}")
+    lines.append("PORT BUDGETS FAIL" if problems else "PORT BUDGETS DONE")
+    text = "\n".join(lines) + "\n"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(text)
+    sys.stdout.write(text)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
