@@ -200,7 +200,8 @@ include mk/equivalence.mk
 # One folder per revision, with every level's routed database (the layout tool's own and
 # DEF), GDS, LEF, timing views per corner, netlist, SPEF per corner and constraints per mode.
 # The kit has one set of extraction rules, so the slow and fast SPEF are the same file. The
-# partitions are the same in both revisions.
+# agent partition is the same in both revisions, and the ECO revision's checker carries the
+# metal fix.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_BASE := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done $(BUILD)/$(level)/views.done $(BUILD)/$(level)/mode_sdc.done)
 
@@ -216,7 +217,8 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 handoff: $(HANDOFF_BASE) $(HANDOFF_ECO)
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),$(call handoff_level,base,$(level),$(BUILD)/$(level)) &&) true
-	$(foreach level,$(PARTITIONS),$(call handoff_level,eco,$(level),$(BUILD)/$(level)) &&) true
+	$(call handoff_level,eco,aex_agent,$(BUILD)/aex_agent)
+	$(call handoff_level,eco,aex_checker,$(CHECKER_ECO_WORK))
 	$(call handoff_level,eco,aex_top,$(ECO_WORK))
 	@ls -l $(HANDOFF)/*/*
 

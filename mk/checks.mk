@@ -92,19 +92,20 @@ check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 
 # SIGN-OFF
 # Every level of both revisions from a clean checkout to GDS, then the sign-off command on
-# the partitions side by side and on the base and ECO tops side by side after them, whose
-# levels checks read the partitions' verdicts, and the project's own checks on both
-# revisions. Runs outside CI; its failures are the next work.
+# the partitions and the fixed checker side by side and on the base and ECO tops side by side
+# after them, whose levels checks read the partitions' verdicts, and the project's own checks
+# on both revisions. Runs outside CI; its failures are the next work.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_BLOCKS := aex_checker aex_agent aex_checker_eco
 SIGNOFF_TOPS := aex_top aex_top_eco
 signoff: handoff pictures eco-pictures
 	@status=0; \
-	pids=""; for level in $(PARTITIONS); do \
+	pids=""; for level in $(SIGNOFF_BLOCKS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(PARTITIONS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
+	for level in $(SIGNOFF_BLOCKS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
 	pids=""; for top in $(SIGNOFF_TOPS); do \
 	  signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$top.log 2>&1 & \
 	  pids="$$pids $$!"; \

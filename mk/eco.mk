@@ -29,8 +29,9 @@ ECO_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_SDC) eco/aex
   constraints/aex_top.sdc flow/outline.mk flow/common/settings.mk flow/aex_top/config.mk \
   flow/aex_top/global_route.tcl flow/aex_top/final_report.tcl tools/tools.mk mk/eco.mk $(ECO_PARTITION_FILES)
 
+# Private, so that a base top rebuilt as a prerequisite still reads the base checker.
 $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.done: \
-  export PARTITION_FINAL_aex_checker = $(abspath $(CHECKER_ECO_FINAL))
+  private export PARTITION_FINAL_aex_checker = $(abspath $(CHECKER_ECO_FINAL))
 
 $(ECO_WORK)/eco.stamp: $(BUILD)/aex_top/final.done $(BUILD)/aex_checker_eco/views.done FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -93,7 +94,8 @@ $(ECO_WORK)/mode_sdc.done: $(ECO_WORK)/eco.done constraints/aex_top.sdc $(ECO_SD
 	$(foreach mode,func shift,$(call write_mode_sdc,aex_top,$(mode),$(ECO_WORK),$(ECO_SDC));)
 	touch $@
 
-HANDOFF_ECO := $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.done
+HANDOFF_ECO := $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.done \
+  $(BUILD)/aex_checker_eco/views.done $(BUILD)/aex_checker_eco/mode_sdc.done $(BUILD)/patched/synth/netlist.v
 
 # OWN CHECKS
 # The floorplan with the trace pins on the south edge, flat timing of the ECO's hierarchy at

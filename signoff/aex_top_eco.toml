@@ -1,6 +1,6 @@
 include = ["signoff/aex_top.limits.toml", "signoff/aex_top.shared.toml"]
 name = "aex_top_eco"
-design = "design.json"
+design = "designs/aex_top_eco.json"
 patience = 3
 
 [vars]

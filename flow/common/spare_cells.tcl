@@ -218,7 +218,8 @@ foreach net [$block getNets] {
   }
 }
 # REACH
-# The farthest register from its nearest group, on the global placement.
+# The farthest register from its nearest group, along x and y as wires run, on the global
+# placement.
 set centres {}
 foreach inst [$block getInsts] {
   if {[string match spare_*_tie [$inst getName]]} {
@@ -236,7 +237,7 @@ foreach inst [$block getInsts] {
   set y [[$inst getBBox] yCenter]
   set nearest ""
   foreach {cx cy} $centres {
-    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
     }
