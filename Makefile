@@ -140,6 +140,19 @@ $(BUILD)/%/final.report: $(BUILD)/%/final.done flow/common/report_stage.tcl
 	$(call report_stage,$*,6_final,6_2_report)
 	touch $@
 
+# AREA BY UNIT AND KIND
+# Each partition's routed standard-cell area by RTL unit and by kind (synthesized logic, scan,
+# resizing, hold, repair and port buffers, tree, taps), with the slack through every buffer
+# and upsized cell, in the level's reports folder.
+$(BUILD)/%/area.report: $(BUILD)/%/final.done flow/common/area_groups.tcl
+	$(call flow,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/area_groups.tcl RUN_LOG_NAME_STEM=7_area) > $(BUILD)/$*/area.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/area.log; exit 1)
+	cat $(call reports,$*)/area_summary_flow.txt
+	touch $@
+
+area-groups: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/area.report)
+.PHONY: area-groups
+
 # CLOCK TREE
 # The tree is built on the repaired placement, which the flow reads as 3_place.
 CTS_INPUTS = $(call results,$(1))/3_6_place_repair_timing.odb flow/common/settings.mk tools/tools.mk \

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 56b249e..5b95d2b 100644
+index 56b249e..c1377c0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -887,8 +887,10 @@ Block 1, byte addresses 0x100 to 0x1FF. Counters are cleared at CLEAR unless not
@@ -9,9 +9,9 @@ index 56b249e..5b95d2b 100644
 -     - mismatch events lost in the checker, not cleared at CLEAR. A loss in the cycle of a clearing
 -       write is not counted
 +     - mismatch events lost in the checker, not cleared at CLEAR. A clearing write loads the losses
-+       of its own cycle, the cycle in which its request is at the checker's register port, so no
-+       loss is missed. A loss falls five cycles after its READBACK completion is at the checker's
-+       stream port
++       of its own cycle, the cycle in which its request is at the checker's register port, as the
++       top's TRACE_LOST counts a loss in the cycle of its clear. A loss falls five cycles after its
++       READBACK completion is at the checker's stream port
     * - 0x40 + 4a
       - FAILED[a]
       - RO
@@ -87,10 +87,10 @@ index eea3f0b..b39db38 100644
      end
 diff --git a/tb/aex_checker_trace_lost_tb.sv b/tb/aex_checker_trace_lost_tb.sv
 new file mode 100644
-index 0000000..c349f00
+index 0000000..813b088
 --- /dev/null
 +++ b/tb/aex_checker_trace_lost_tb.sv
-@@ -0,0 +1,313 @@
+@@ -0,0 +1,329 @@
 +module aex_checker_trace_lost_tb;
 +
 +  timeunit 1ns;
@@ -358,6 +358,18 @@ index 0000000..c349f00
 +    check_trace_lost(name, expected);
 +  endtask
 +
++  // Three groups build a count of 7, then a clear in a one-loss group's cycle must leave 1.
++  task automatic sum_case(input string name);
++    clear_trace_lost({name, ", first clear"});
++    check_trace_lost({name, ", after the first clear"}, 32'd0);
++    mismatch_group({name, ", three losses"}, 4, 1'b0, 0);
++    mismatch_group({name, ", three more losses"}, 4, 1'b0, 0);
++    mismatch_group({name, ", one more loss"}, 2, 1'b0, 0);
++    check_trace_lost({name, ", sum of three groups"}, 32'd7);
++    mismatch_group(name, 2, 1'b1, 0);
++    check_trace_lost(name, 32'd1);
++  endtask
++
 +  initial begin
 +    // reset, released just after an edge
 +    repeat (RESET_EDGES) @(posedge core_clk);
@@ -386,6 +398,10 @@ index 0000000..c349f00
 +    loss_case("two losses, write a cycle before", 2, -1);
 +    loss_case("two losses, write in their cycle", 2, 0);
 +    loss_case("two losses, write a cycle after", 2, 1);
++    loss_case("three losses, write a cycle before", 3, -1);
++    loss_case("three losses, write in their cycle", 3, 0);
++    loss_case("three losses, write a cycle after", 3, 1);
++    sum_case("count of seven, write in a loss's cycle");
 +
 +    // VERDICT
 +    failures += bus_errors;
