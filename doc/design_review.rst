@@ -241,3 +241,86 @@ and flow checks by their make target. A case that no run or check covers yet say
        ``test_own_write_between_load_exclusive_and_store_conditional``, link model in ``make model``
        (the variants that issue an LL with a request outstanding to its word, or free the ORT entry at
        the SC's issue, stop)
+
+Release 1.2: spare cells and the TRACE_LOST fix
+===============================================
+
+The plan for release 1.2 (spare cells in every level, chains ordered by clock leaf, the measured port
+budgets and a metal-only fix of the checker's TRACE_LOST in the ECO revision) was reviewed the same
+way, by a reviewer who had no part in it and worked from the requirements, the specification and the
+plan. It found the cases below. The reviewer also checked the fix's boolean form against the patched
+RTL in every case, reset in the clearing cycle included, the metal-only claim on a dev layout (no
+component of 113,642 changed, 13 nets rewired), the tie fanout (30 inputs, no limit set) and the
+chain order's effect on chain lengths and on each chain's first and last flop, and found no fault
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare stage measured reach as a straight line, so a checker register 18.7 um from its group
+       by that measure lay 25 um from it along the wires. The TRACE_LOST fix took a group about 20 um
+       away and cost bit 0's path 121 ps at SS, not the 10 ps of wire that the plan allowed, which left
+       6.6 ps with the 382 ps reset budget.
+     - serious
+     - Reach is measured along x and y and stated as 30 um in a partition and 100 um in the top. The
+       specification gives the measured cost of a fix and names the paths that can take no metal fix
+       (the far stream inputs, the bank loop, the top's mesh and trace ports).
+     - the spare stage's reach report on every run; the fix's own path check in the metal fix script
+       (setup and hold through the new nets at both corners, run record Release 1.2 development)
+   * - E2
+     - ``make eco`` rebuilds a stale base top as a prerequisite of the ECO top, and the ECO targets'
+       exported checker views reached that prerequisite too, so the base top would be laid out against
+       the fixed checker without any check seeing it.
+     - serious
+     - The ECO targets export the fixed checker's views as private variables, which prerequisites do not
+       inherit.
+     - the base top's stamp of its partition views (``make`` on a touched checker file)
+   * - E3
+     - The requirements let the ECO carry an RTL patch only if one is needed, and the I/O ECO alone
+       needs none. About 1,050 spare cells might read as cells that serve no function.
+     - serious
+     - None needed. The TRACE_LOST change is a functional fix asked for in the ECO revision, the only
+       revision whose masks are still to be cut, and it keeps the base's RTL and bench as they are.
+       Spares serve metal fixes after the masks, which the ECO's 5% of added cells cannot, since added
+       cells change every layer.
+     - the patch's bench and the equivalence proof against the patched RTL
+   * - E4
+     - A fix that uses a spare flop wires its ``CLK``, ``SI`` and ``QN`` but leaves ``SE`` tied low, so
+       the chain breaks in shift, and the new sink on a clock leaf fails the frozen clock tree check.
+     - minor
+     - The specification has the fix wire ``SE`` to the chain's scan enable, insert the flop between two
+       flops of its own leaf, and list it under the frozen table's exceptions with a reason.
+     - ``make scan-shift-eco`` and the sign-off frozen check, when a fix uses a spare flop (none does in
+       release 1.2)
+   * - E5
+     - The patch's bench tested one and two losses only, so a clear that kept bits 2 and up, or a count
+       held to two bits, passed.
+     - minor
+     - The bench adds three losses in one cycle and a count of seven cleared in a loss's cycle. A
+       counter that keeps bits 2 and up on a clear now fails four reads.
+     - ``make trace-lost-bench``
+   * - E6
+     - "No loss is missed" overstates the rule: losses between a read and the clear that follows are
+       counted and then cleared, and the two counters count different events.
+     - minor
+     - The interface row states the rule as the top's: a loss in the cycle of a clear is counted.
+     - none needed beyond the wording
+   * - E7
+     - The ECO top's sign-off ran its bench on the base checker's RTL.
+     - minor
+     - The ECO top's design description names the patched RTL and bench.
+     - the ECO top's bench and gate simulation in sign-off
+   * - E8
+     - With spares and the chain order, the base checker's worst setup in the flow's own timing fell to
+       -0.5 ps, on the stream inputs.
+     - minor
+     - The measured budgets give the stream inputs their real arrivals, and the checker holds +14.1 ps
+       in the flow's timing on the dev layout.
+     - sign-off slack of aex_checker in the release run

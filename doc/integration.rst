@@ -4,8 +4,10 @@ Integration notes
 
 Ashbourne-AEX is delivered as one hardened block, ``aex_top``, in two revisions. The base revision
 has the mesh links at 382 ps and the trace bus on the east edge. The ECO revision has the mesh links
-at 473 ps and the trace bus at the east end of the south edge. Everything else is the same in both:
-the outline, the clock tree, the partitions and their places, the power grid and every other pin.
+at 473 ps and the trace bus at the east end of the south edge, and since release 1.2 its checker
+partition carries a metal fix of the checker's TRACE_LOST. Everything else is the same in both: the
+outline, the clock tree, the partitions and their places, the power grid, every cell and every other
+pin. The ECO revision's masks differ from the base's in metal and via layers alone.
 These notes give the block as chip integration sees it. The ports' function is in the interface
 description, and the reasons for the numbers are in the specification.
 
@@ -156,7 +158,30 @@ level (``aex_top``, ``aex_agent``, ``aex_checker``) with:
   ``LEVEL_shift.sdc``), with the port budgets' reference pin resolved.
 
 Chip integration reads the top's views. The partitions' views are what the top's own timing reads,
-and are given for flat analysis. The partitions are the same files in both revisions.
+and are given for flat analysis. The agent partition is the same files in both revisions.
+
+ECO revision
+============
+
+The ECO revision changes the following for chip integration, and nothing else.
+
+- The trace bus pins move to the east end of the south edge, and the mesh links take 473 ps.
+- The checker partition's GDS, netlist, timing views and SPEF are new. Its LEF is the base's, byte
+  for byte, and its GDS differs from the base's in metal and via layers only: six spare cells take
+  new connections, and no cell is added, moved or removed.
+- A write to the checker's TRACE_LOST (register block 1, offset 0x20) loads the losses of its own
+  cycle, where the base cleared them, as the interface description of the revision gives it. Software
+  that clears the checker's and the top's TRACE_LOST together can then add them without missing an
+  event. The base revision keeps the old rule.
+
+Spare cells
+===========
+
+Every level holds spare cells for later metal fixes, about 1% of its cells, named ``spare_*`` with
+tie nets ``spare_*_tie_lo``. Their inputs are tied low and their outputs open, so they draw leakage
+only, and the spare flops have their clocks tied and are on no scan chain. They count in each level's
+utilization. A metal fix on the die takes the unused spares of a level, which its netlist and DEF list
+by name.
 
 Estimates
 =========

@@ -1334,6 +1334,12 @@ Test
 - Full scan. Scan flops are swapped in after the floorplan and chains are stitched by location after a
   first global placement. Chains hold at most 1,000 flops and stay within one level. The top's chains
   keep at least 100 free places for flops that the ECO may add.
+- Once the tree stands, each chain is ordered by clock leaf before timing repair. A chain keeps its
+  flops, its first flop behind the port and its last, and takes the others leaf by leaf, in the order
+  in which it first reaches each leaf. A shift hop between two leaves has their skew to cover in hold,
+  and release 1.1 put a hold buffer on most such hops (9,403 in the checker, 691 um2). Ordered, the
+  chains cross between leaves about a quarter as often.
+- Spare flops are on no chain. A fix that uses one wires its ``SI`` and ``QN`` into a chain.
 - A chain holds flops of one clock only. The bridge's ``ahb_hclk`` flops take one of the top's chains.
 - Every clock gate's test enable is ``scan_en``, so gates pass the clock in ``shift`` and follow their
   functional enable in capture.
@@ -1380,7 +1386,8 @@ partition, so each crossing is one flop-to-flop cycle of 882 ps through the top.
 between the partition and what lies outside it, from the top's budgets and from the longest crossing,
 the completion stream from A0 or A3 to the checker across at most 300 um. The budgets count from the
 mean clock arrival at the level's registers, and the flat-timing script checks the real clock
-arrivals at both ends.
+arrivals at both ends. The table gives the plan's split. Since release 1.2 the partitions' inputs
+take their figures from the measured hierarchy instead (see `Measured budgets`_).
 
 .. list-table:: Partition port budgets in ``func``
    :header-rows: 1
@@ -1433,13 +1440,94 @@ to about 250 um in 382 ps less the launching flop's clock-to-output, which place
 fails, a register stage in the band is the remedy, because no control path has a fixed latency. The
 register bus waits for its acknowledge, and the run controller lets every condition settle for 8 cycles.
 
+Measured budgets
+----------------
+
+For release 1.2 we derived the input budgets again from the release 1.1 hierarchy (``make port-budgets``
+on the layouts of run 020). The flat hierarchy gives, for every partition pin, what the top takes
+outside it: an input's latest arrival at SS and earliest at FF, counted from the receiving
+partition's mean clock arrival, and an output's time left to the capturing register. Each partition
+alone, timed as sign-off times it, gives its own slack at the same pin, and the effective outside
+delay is the one at which the partition's own check equals the flat one. A new budget is the worst
+effective outside delay at SS plus 25 ps, and the least at FF less 15 ps. The margins cover what the
+worst crossings lost from release 1.0 to 1.1 (22.4 ps of setup, 12.4 ps of hold).
+
+.. list-table:: Partition inputs from the release 1.1 hierarchy (ps)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Inputs
+     - SS outside, worst
+     - FF outside, least
+     - Budget 1.1
+     - Budget 1.2
+     - Own slack 1.1 at SS
+   * - checker, streams from A0 and A3
+     - 598.5
+     - 180.7
+     - 680 / 0
+     - 660 / 135
+     - +1.0
+   * - checker, streams from A1 and A2
+     - 223.2
+     - 57.0
+     - 680 / 0
+     - 280 / 14
+     - +1.0
+   * - checker, run control and register bus
+     - 290.5
+     - 37.1
+     - 382 / 0
+     - 316 / 22
+     - +60.2
+   * - agent, link
+     - 284.1
+     - 18.5
+     - 382 / 0
+     - 310 / 0
+     - +45.2
+   * - agent, reset, run phase, ``part_id``, ``rb_req``
+     - 340.2
+     - 25.5
+     - 382 / 0
+     - 366 / 10
+     - +110.2
+   * - agent, register bus address and data, trace settings
+     - 569.0
+     - 25.9
+     - 382 / 0
+     - 594 / 10
+     - +271.6
+   * - agent, stream credits
+     - 572.9
+     - 31.9
+     - 640 / 0
+     - 640 / 0
+     - +24.6
+
+Budgets are written max / min. The far streams arrive late even at FF, so the checker needs no hold
+buffers on them, and the near streams leave the checker far more than the 202 ps of the plan. The
+agent's register bus inputs take 569 ps outside, more than the 382 ps of the plan, because the hub
+in the middle of the strip reaches A0 and A3 across most of the band. The agent keeps 59.6 ps of its
+own at the new figure, by the same linear reading. The agent's stream credits are left as they were.
+
+The outputs keep the figures of the table above. Their measured outside delays exceed those budgets
+on the agent's link, control and trace outputs, by up to 287 ps on ``req_data[10:12]``, where the
+link layer adds the address offset after the partition pin, and their least outside delays at FF
+fall to -44 ps. Every such crossing closes because the agent's own side is short: the flat timing
+checks each crossing at both corners and is the check that holds them. Budgets fitted to the
+measured outputs would need a figure for each run of bits and leave the agent 8 to 34 ps of setup at
+its outputs, so release 1.2 keeps the plan's output budgets and lists the mismatch as open.
+
 ECO readiness
 =============
 
 The ECO raises the mesh links' input and output delays to 473 ps and moves the trace bus to the east
 end of the south edge, with its 409 ps. The clock tree, the SRAMs, the partition placement and all
 other pins stay frozen, at most 5% of any level's cells change, and any new flop joins an existing
-clock leaf and scan chain. It touches only the top. We prepare the base as follows.
+clock leaf and scan chain. Since release 1.2 the ECO revision also carries a fix of the checker's
+TRACE_LOST (see `TRACE_LOST fix`_), and the whole revision changes metal and via layers only. We
+prepare the base as follows.
 
 - Mesh port flops sit at their pins from the first floorplan, with no logic between flop and pin.
   The credit and valid input port flops have no reset, since ``link_up``, which reset clears,
@@ -1450,7 +1538,8 @@ clock leaf and scan chain. It touches only the top. We prepare the base as follo
   end, with the 473 ps that the 409 ps budget leaves.
 - The top's chains keep far more than the 100 free places that a trace retiming stage of 73 flops needs,
   and such a stage is about 1% of the top's 7,335 cells at trial synthesis, well under the 5%.
-- The ECO may add and move cells within its 5%, so the base places no spare cells.
+- Every level places spare cells (see `Spare cells`_), so a functional fix found after the masks are
+  cut needs new metal and via masks only.
 
 One item is open. The hub (register master, run controller and trace selector) and the AHB-Lite
 bridge are placed by the placer, not by regions. A placement region for each was tried, and every
@@ -1460,11 +1549,142 @@ blocks).
 The ECO revision came out as prepared. The script on the base's routed top places the 73 trace pins on
 M5 at the south edge's east end, from x 728.65 to 739.79 um, and routes their nets again. No other
 pin, wire or cell changes: the mesh ports meet 473 ps with the base's tree and port flops, and the
-trace outputs keep 153 ps of setup slack, so no repair or retiming stage is needed and no RTL patch
-is made. Its constraints are the base's with the mesh budget at 473 ps, and its sign-off freezes
-ports, netlist, logic, clock tree, placement, pins and outline against the base's final layout with
-only the trace pins excepted (run record ECO revision). On release 1.1 it again changed no cell, and
-the trace outputs keep 110.3 ps at their south-edge pins (run record Release 1.1 signed off).
+trace outputs keep 153 ps of setup slack, so no repair or retiming stage is needed. Its constraints
+are the base's with the mesh budget at 473 ps, and its sign-off freezes ports, netlist, logic, clock
+tree, placement, pins and outline against the base's final layout with only the trace pins excepted
+(run record ECO revision). On release 1.1 it again changed no cell, and the trace outputs keep 110.3 ps
+at their south-edge pins (run record Release 1.1 signed off). The script has no repair of its own
+that uses spares: a change that missed timing would stop it.
+
+Spare cells
+-----------
+
+A metal fix here is one of three kinds: a register bit with its next-state logic, an inverted or
+gated term, or a buffer on a long net. A spare group holds the cells for one fix of each kind that
+the TRACE_LOST fix or a one-bit state change would need, on one tie cell. Every cell is LVT, the
+library of the flops and the tree, so a fix is no slower than the logic around it.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - a register bit, on an existing clock leaf and chain once used
+   * - ``AO22x1``
+     - 2
+     - a next state ORed with a loaded value, or a multiplexer with an inverter
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a gated or inverted two-term function
+   * - ``XOR2x1``
+     - 1
+     - a parity, compare or toggle bit
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - a gated term
+   * - ``BUFx4f``
+     - 1
+     - a buffer on a long net
+   * - ``INVx1``
+     - 3
+     - complements for the terms above
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+A group takes 5.78 um of row, 1.56 um2. A scripted stage right after global placement puts each group
+at a point of an even grid over the level's logic area and each of its cells into the free span of a
+row nearest that point, outside the rows cut for the macros and their halos, taps, blockages and
+other spares. The cells are then held FIRM, so that legalization, the tree and every repair place
+around them. In the top the groups stand along the north and south bands and in the end columns,
+and none in the channels between partitions.
+
+.. list-table:: Spares by level (farthest register along x and y, release 1.1's global placement)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Grid
+     - Spare cells
+     - Area
+     - Farthest register
+   * - aex_agent
+     - 25
+     - 5 x 5, one to every 23 x 19 um
+     - 325
+     - 39.0 um2, 0.35% of the core
+     - 21 um
+   * - aex_checker
+     - 36
+     - 9 x 4, one to every 26 x 24 um
+     - 468
+     - 56.2 um2, 0.25% of the core
+     - 26 um
+   * - aex_top
+     - 20
+     - 9 on each band, 1 in each end column
+     - 260
+     - 31.2 um2
+     - 91 um (a register of the run controller in a channel)
+
+That is about 1% of each level's routed cells. The stated reach, along x and y, is 30 um in a
+partition and 100 um in the top, and the spare stage reports the farthest register on every run.
+
+A fix costs more than its wire. The TRACE_LOST fix below put one AO22 and a 20 um round trip on the
+counter's next state, which took 121 ps from that path at SS (run record Release 1.2 development):
+73 ps in the AO22, 36 ps more in the buffer that now drives the longer wire, and 8 ps of setup. So a
+metal fix can go only on a path with well over 100 ps to spare. The checker's far stream inputs, the
+bank loop and the top's mesh and trace ports have far less, and take no metal fix. A change there
+needs new masks.
+
+Every input of a group, the flop's ``D``, ``SI``, ``SE`` and ``CLK`` included, is tied low through the
+group's ``TIELOx1``, and every output is left open. The gates therefore never switch and cost leakage
+alone, and the flop draws no clock power. A spare flop is on no chain and has no clock, so the tree
+builder never sees it, the floorplan and scan checks count spare flops apart, and the partitions'
+views leave them out of the mean clock insertion. The resizer may not size, buffer or remove a spare
+gate or a tie net. The flop carries no such mark, because the tree builder stops at a flop that does.
+Cells are named ``spare_<group>_<cell>`` and tie nets ``spare_<group>_tie_lo``, so a query by name
+finds them.
+
+A metal fix takes the unused spares nearest the logic it changes, takes their inputs off the tie net
+and wires them in. A flop's ``CLK`` then goes to an existing leaf net, its ``SE`` to the chain's scan
+enable, and its ``SI`` and ``QN`` into the chain between two flops of that leaf. The sign-off's frozen
+clock tree counts the new sink, so that revision lists the flop as an exception with its reason. The
+nets that change lose their wires and are routed again, and no cell is added, moved or removed, so
+only metal and via layers differ from the base.
+
+TRACE_LOST fix
+--------------
+
+In the base a clearing write to the checker's TRACE_LOST sets it to 0 and drops any loss that the
+trace records in the same cycle, while the top's TRACE_LOST counts such a loss after the clear.
+Release 1.2 gives the checker the top's rule: a clearing write loads the losses of its own cycle (0
+to 3). A loss in the cycle of a clear is then counted by both counters alike, and software that sums
+the losses it read before each clear and after the last one misses none. The change stands as a
+patch to the RTL, the reference model, the interface text and the bench, and make applies it to a
+copy, so the base's files stay as they are.
+
+A cycle loses at most three events, so bits 2 and up of the count are 0 after a clear under either
+rule, and the fix changes bits 0 and 1 alone. The base's next state of bit i is ``hold AND sum[i]``,
+where ``hold`` is 1 outside reset and outside a clearing write. The fixed next state is
+
+    D[i] = next[i] OR (clear AND lost[i])
+
+with ``clear = reset_n AND NOT hold``, which is 1 exactly in a clearing cycle outside reset. That
+takes six spare cells of one group: an inverter and a NOR2 for ``clear``, and for each bit an
+inverter, since the loss register gives ``QN``, and an AO22 with both A inputs on the old next state.
+
+The script on the base's routed checker finds the two count registers and the loss registers by their
+RTL names, the ``hold`` term as the one net that feeds both bits' next-state AND gates, and the reset
+as the net of ``core_rst_n``'s buffer tree nearest the chosen inverter. It stops if any of these is
+not found as expected, and the proof against the patched RTL's synthesis confirms what it found. It
+logs every connection that it changes, routes the changed nets alone and writes the revision's
+database, netlist, SPEF, GDS and timing views. The views keep the base's LEF, and make fails if the
+revision's own LEF differs from it.
 
 RTL freeze
 ==========
