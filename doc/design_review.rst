@@ -284,7 +284,7 @@ there.
      - the base top's stamp of its partition views (``make`` on a touched checker file)
    * - E3
      - The requirements let the ECO carry an RTL patch only if one is needed, and the I/O ECO alone
-       needs none. About 1,050 spare cells might read as cells that serve no function.
+       needs none. The 2,028 spare cells of the hierarchy might read as cells that serve no function.
      - serious
      - None needed. The TRACE_LOST change is a functional fix asked for in the ECO revision, the only
        revision whose masks are still to be cut, and it keeps the base's RTL and bench as they are.
