@@ -50,16 +50,14 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers. The shift
-# mode gives each port 30% of its period.
+# mode gives each port 30% of its period. The hold budgets are the top's least arrivals,
+# which the shift clock's period does not change.
 set core [at_mean_arrival core_clk]
 set budget [dict create link_in 310 link_out 382 stream 680 credit 640 control 366 bus 594 control_out 382 trace 409 scan 382 scan_out 382]
 set hold_budget [dict create control 10]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
-  }
-  dict for {interface value} $hold_budget {
-    dict set hold_budget $interface 0
   }
 }
 if {$mode eq "flow"} {

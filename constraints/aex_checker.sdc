@@ -50,16 +50,14 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every budget counts from the mean clock arrival at this level's registers. The shift
-# mode gives each port 30% of its period.
+# mode gives each port 30% of its period. The hold budgets are the top's least arrivals,
+# which the shift clock's period does not change.
 set core [at_mean_arrival core_clk]
 set budget [dict create far_stream 660 near_stream 280 credit 680 control 316 control_out 382 trace 409 scan 382 scan_out 382]
 set hold_budget [dict create far_stream 135 near_stream 14 control 22]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
-  }
-  dict for {interface value} $hold_budget {
-    dict set hold_budget $interface 0
   }
 }
 if {$mode eq "flow"} {

@@ -33,8 +33,17 @@ reason = "scan flops are swapped in and stitched after placement; in func scan_e
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "link_up", "req_credit", "rsp_valid", "rsp_data", "cmp_credit"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["core_rst_n", "part_id", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+modes = ["shift"]
+input_ns = [0.01, 3.0]
 
 [[timing.port]]
 name = ["*"]

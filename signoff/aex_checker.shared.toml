@@ -26,8 +26,27 @@ reason = "scan flops are swapped in and stitched after placement; in func scan_e
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+modes = ["shift"]
+input_ns = [0.022, 3.0]
+
+[[timing.port]]
+name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
+modes = ["shift"]
+input_ns = [0.135, 3.0]
+
+[[timing.port]]
+name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
+modes = ["shift"]
+input_ns = [0.014, 3.0]
 
 [[timing.port]]
 name = ["*"]
