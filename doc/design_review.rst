@@ -273,7 +273,8 @@ there.
        specification gives the measured cost of a fix and names the paths that can take no metal fix
        (the far stream inputs, the bank loop, the top's mesh and trace ports).
      - the spare stage's reach report on every run; the fix's own path check in the metal fix script
-       (setup and hold through the new nets at both corners, run record Release 1.2 development)
+       (setup and hold through the new nets at both corners; 100.6 ps of setup left at SS in run
+       021C, run record Release 1.2 development)
    * - E2
      - ``make eco`` rebuilds a stale base top as a prerequisite of the ECO top, and the ECO targets'
        exported checker views reached that prerequisite too, so the base top would be laid out against

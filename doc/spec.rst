@@ -1634,10 +1634,11 @@ and none in the channels between partitions.
 That is about 1% of each level's routed cells. The stated reach, along x and y, is 30 um in a
 partition and 100 um in the top, and the spare stage reports the farthest register on every run.
 
-A fix costs more than its wire. The TRACE_LOST fix below put one AO22 and a 20 um round trip on the
-counter's next state, which took 121 ps from that path at SS (run record Release 1.2 development):
-73 ps in the AO22, 36 ps more in the buffer that now drives the longer wire, and 8 ps of setup. So a
-metal fix can go only on a path with well over 100 ps to spare. The checker's far stream inputs, the
+A fix costs more than its wire. The TRACE_LOST fix below put one AO22 and a round trip of about 25 um
+on the counter's next state, which took 128 ps (bit 0) and 108 ps (bit 1) from those paths at SS (run
+record Release 1.2 development). On an earlier layout the reviewer split such a cost into about 73 ps
+in the AO22, 36 ps in the buffer that drives the longer wire and 8 ps of setup. So a metal fix can go
+only on a path with well over 100 ps to spare. The checker's far stream inputs, the
 bank loop and the top's mesh and trace ports have far less, and take no metal fix. A change there
 needs new masks.
 

@@ -92,3 +92,118 @@ Fixes
      - 1.9%
 
 So the spares' 39.0 um2 (agent) and 56.2 um2 (checker) are covered with 0.5 and 2.5 points to spare.
+
+The stage reports on the global placement of run 021 put the farthest register 20 um (agent), 26 um
+(checker) and 89 um (top) from its nearest spare group along x and y, within the stated 30 and 100 um.
+Chain order took the checker's hops between leaves from 11,558 to 3,332, the agent's from 3,598 to 526
+and the top's from 730 to 118.
+
+The TRACE_LOST fix (run 021C)
+-----------------------------
+
+The patch's bench fails on the base RTL, as it must, in the four cases where a clearing write meets
+losses in its own cycle, and passes on the patched RTL and on the fixed checker's routed netlist
+(``make trace-lost-bench``):
+
+.. code-block:: text
+
+   base_rtl: ERROR TRACE_LOST one loss, write in its cycle expected 1 read 0
+   base_rtl: ERROR TRACE_LOST two losses, write in their cycle expected 2 read 0
+   base_rtl: ERROR TRACE_LOST three losses, write in their cycle expected 3 read 0
+   base_rtl: ERROR TRACE_LOST count of seven, write in a loss's cycle expected 1 read 0
+   BENCH (fail expected) PASS levels 1 runs 1
+   BENCH (pass expected) PASS levels 1 runs 1
+   BENCH (pass expected) PASS levels 1 runs 1
+
+The base checker's routed netlist fails the same four cases. The metal fix script took six spares from
+the two groups nearest the counter, 25 to 27 um away, and logged each connection:
+
+.. code-block:: text
+
+   spare_30_inv1/A spare_30_tie_lo -> net1257
+   spare_21_nor/B spare_21_tie_lo -> net2827
+   spare_30_ao1/A1 spare_30_tie_lo -> _22719_
+   u_regs.trace_lost_count\[0\]$_SDFF_PP0_/D _22719_ -> eco_trace_lost_next0
+   u_regs.trace_lost_count\[1\]$_SDFF_PP0_/D _22722_ -> eco_trace_lost_next1
+   [INFO FLW-0176] Routed with 0 violations and 0 antenna violations.
+   [INFO FLW-0179] Fix paths at slow, max: 102.7 ps.
+   [INFO FLW-0179] Fix paths at fast, min: 38.9 ps.
+
+``net1257`` is a net of ``core_rst_n``'s buffer tree and ``net2827`` the counter's hold term. The
+fix took 128 ps of setup at SS from bit 0's next state (228.7 to 100.6 ps) and 108 ps from bit 1's
+(217.2 to 109.5 ps), and left its hold at 38.9 and 51.5 ps at FF. The rest of the checker's timing is
+unchanged. The routed netlist is proved equal to the patched RTL's synthesis (``make
+equivalence-checker-eco``, exit status 0 in 53 s). The same netlist against the base RTL's
+synthesis ended without a proof (exit status 2 after 14 minutes), so the proof tells the two rules
+apart. The fixed checker's LEF equals the base's byte for byte.
+
+The ECO top read the fixed checker's views, placed the 73 trace pins on the south edge and again
+changed no cell:
+
+.. code-block:: text
+
+   ECO base   slow setup      3.0 ps  tns      0.0 ps  hold     32.8 ps  tns      0.0 ps
+   ECO base   fast setup    240.1 ps  tns      0.0 ps  hold     10.8 ps  tns      0.0 ps
+   [INFO FLW-0146] The routed change meets setup and hold at both corners, so no cell is changed.
+
+The flow's own timing of the base top at the ECO's 473 ps kept 3.0 ps at SS, against 48.7 ps in
+release 1.1. Its worst path is the agent's request address into link 3's port register, the crossing
+on which the top takes more than the agent's output budget gives it (specification, Measured budgets).
+
+Sign-off on the development build (runs 021A to 021E)
+-----------------------------------------------------
+
+The sign-off command ran on run 021's layouts with ``--only function,logic,timing,layout``, so the DRC
+and LVS decks, the lock and the project checks were left out. Every level passed every check it ran
+but one: the checker and the fixed checker missed hold in shift mode on the far stream inputs.
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.028124 ns (at least 0), cmp0_data[19] to g_ingress[0].u_ingress.data[19]$_DFF_P_/D; 363 of 29525 endpoints miss, by 8.49 ns in all
+   SIGNOFF PARTIAL aex_agent (not signed off): 24 passed; not applicable: frozen, antenna
+   SIGNOFF PARTIAL aex_top (not signed off): 24 passed; not applicable: frozen, antenna
+   SIGNOFF PARTIAL aex_top_eco (not signed off): 25 passed; not applicable: antenna
+
+The constraints had set the new input hold budgets to 0 in shift mode, while the layout, built to the
+functional budgets, has no hold buffers on those inputs. The budgets are the top's least arrivals,
+which the shift period does not change, so commit 015cf3f keeps them in shift mode. The checker's
+slack check then passed all 36 items on the same layout. Both frozen checks passed: the fixed
+checker's 6 items and the ECO top's 10, base layers included.
+
+.. list-table:: Development build against release 1.1 (sign-off figures; the hierarchy's flat timing)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (020)
+     - Development (021)
+   * - Setup slack at SS: agent, top
+     - +20.7, +53.9 ps
+     - +19.5, +7.2 ps
+   * - Hold slack: agent, top
+     - +10.9, +9.7 ps
+     - +9.4, +10.5 ps
+   * - Power on the workload at TT: agent, top's own
+     - 8.93, 7.98 mW
+     - 9.05, 7.87 mW
+   * - Flat timing, worst setup at SS (worst crossing) and worst hold at FF
+     - +14.6 (+52.8), +10.0 ps
+     - +6.5 (+6.5), +10.8 ps
+   * - Derated skew with common path credit, SS and FF
+     - 88.9, 62.5 ps
+     - 91.9, 65.3 ps
+   * - Mesh ports at 473 ps in flat timing, inputs and outputs
+     - +88.8, +65.5 ps
+     - +60.0, +131.2 ps
+
+The top's worst setup at sign-off is the same crossing, now 7.2 ps. The own checks passed on both
+revisions of run 021: floorplan checks on every level and on the fixed checker, flat timing, scan shift
+of all 78 chains and of the ECO revision's, the four-state reset run, the ECO cell changes on the top
+and the checker (no cell changed, 73 trace pins moved) and the fixed checker's proof and bench.
+
+Not run on this build: the DRC and LVS decks, the goals (hierarchy power), and the sign-off of the
+checker's and fixed checker's remaining timing groups after the shift budgets changed. A ``make
+signoff`` from a clean checkout of commit 4ec9a0a was started after this run.
+
+.. image:: ../doc/images/aex_checker_placement.png
+   :alt: Placement of the development checker, spare groups in black
+   :width: 100%

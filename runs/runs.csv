@@ -79,3 +79,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 020B,2026-12-24,bc4adb7,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
 020C,2026-12-24,bc4adb7,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); hierarchy power 96.15 mW,53.9,0.0,9.7,,0,2996.1,84.9
 020D,2026-12-24,bc4adb7,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); no cell changed by the ECO,53.9,0.0,9.7,,0,2996.1,84.9
+021A,2026-12-24,efd7891,aex_agent,development build with spares and chains ordered by clock leaf; sign-off without decks passed 24 checks; power 9.05 mW,19.5,0.0,9.4,,,5240.7,53.5
+021B,2026-12-24,efd7891,aex_checker,development build with spares; sign-off without decks failed hold in shift mode on the far stream inputs (-31.5 ps); passed after commit 015cf3f,,,,,,8162.1,49.5
+021C,2026-12-24,efd7891,aex_checker_eco,metal fix of TRACE_LOST on six spares; frozen base layers passed; fix paths +102.7 ps setup and +38.9 ps hold,,,,,,8162.1,49.5
+021D,2026-12-24,efd7891,aex_top,development build with spares and the constraints read again before the repair after global routing; sign-off without decks passed 24 checks,7.2,0.0,10.5,,,3081.7,85.0
+021E,2026-12-24,efd7891,aex_top_eco,ECO on the development top with the fixed checker's views; no cell changed; sign-off without decks passed 25 checks,,,,,,3081.7,85.0
