@@ -1644,7 +1644,9 @@ needs new masks.
 
 Every input of a group, the flop's ``D``, ``SI``, ``SE`` and ``CLK`` included, is tied low through the
 group's ``TIELOx1``, and every output is left open. The gates therefore never switch and cost leakage
-alone, and the flop draws no clock power. A spare flop is on no chain and has no clock, so the tree
+alone, and the flop draws no clock power. At TT the spares leak 0.34 uW in an agent partition, 0.48 uW in the
+checker and 0.27 uW in the top, 2.1 uW in the hierarchy, under 0.01% of its power on the workload
+(run 021, OpenSTA's power report on the spare instances). A spare flop is on no chain and has no clock, so the tree
 builder never sees it, the floorplan and scan checks count spare flops apart, and the partitions'
 views leave them out of the mean clock insertion. The resizer may not size, buffer or remove a spare
 gate or a tie net. The flop carries no such mark, because the tree builder stops at a flop that does.
