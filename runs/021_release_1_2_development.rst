@@ -201,8 +201,25 @@ of all 78 chains and of the ECO revision's, the four-state reset run, the ECO ce
 and the checker (no cell changed, 73 trace pins moved) and the fixed checker's proof and bench.
 
 Not run on this build: the DRC and LVS decks, the goals (hierarchy power), and the sign-off of the
-checker's and fixed checker's remaining timing groups after the shift budgets changed. A ``make
-signoff`` from a clean checkout of commit 4ec9a0a was started after this run.
+checker's and fixed checker's remaining timing groups after the shift budgets changed.
+
+Release run of commit 4ec9a0a, partitions
+-----------------------------------------
+
+``make signoff`` from a clean clone of commit 4ec9a0a started at 06:12 UTC, with an empty build folder,
+8 threads on cores 0 to 13 for the flow, and ``--record``. Its partitions and the fixed checker came out
+as in run 021, and every check of theirs passed, the decks included:
+
+.. code-block:: text
+
+   SIGNOFF PASS aex_agent: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aex_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aex_checker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The agent holds +19.5 ps of setup and +12.0 ps of hold and reads 9.05 mW; the checker +16.7 ps and
++12.1 ps (release 1.1: +1.7 and +10.4 ps) and 52.44 mW, the same in its fixed revision. The tops'
+sign-off and the own checks of both revisions had not ended when this record was written, so release
+1.2 is not signed off here.
 
 .. image:: ../doc/images/aex_checker_placement.png
    :alt: Placement of the development checker, spare groups in black
