@@ -61,7 +61,7 @@ eco: $(ECO_WORK)/eco.done
 # CELLS CHANGED
 # The ECO's final DEF against the base's, level by level. The partitions are not changed by
 # the ECO and keep their base DEF, so only the top is compared.
-eco-changes: $(ECO_WORK)/eco.done $(CHECKER_ECO_WORK)/eco.done
+eco-changes: $(ECO_WORK)/eco.done $(BUILD)/aex_checker_eco/eco.done
 	python3 scripts/eco_changes.py --level aex_top $(call final_def,aex_top) $(ECO_WORK)/final/aex_top.def \
 	  --movable-pins '$(ECO_MOVABLE_PINS)'
 	python3 scripts/eco_changes.py --level aex_checker $(call final_def,aex_checker) $(CHECKER_ECO_FINAL)/aex_checker.def
@@ -101,7 +101,7 @@ HANDOFF_ECO := $(ECO_WORK)/eco.done $(ECO_WORK)/views.done $(ECO_WORK)/mode_sdc.
 # The floorplan with the trace pins on the south edge, flat timing of the ECO's hierarchy at
 # its mesh budget, the scan shift through the ECO's netlist, whose chains the base stitched,
 # and the ECO's routed top proven equal to the frozen RTL.
-check-routed-eco: $(ECO_WORK)/eco.done $(CHECKER_ECO_WORK)/eco.done
+check-routed-eco: $(ECO_WORK)/eco.done $(BUILD)/aex_checker_eco/eco.done
 	TRACE_EDGE=south $(call check_floorplan,aex_top,$(ECO_WORK)/final/aex_top.def,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7)
 	$(call check_floorplan,aex_checker,$(CHECKER_ECO_FINAL)/aex_checker.def,,M6)
 

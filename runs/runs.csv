@@ -84,3 +84,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 021C,2026-12-24,efd7891,aex_checker_eco,metal fix of TRACE_LOST on six spares; frozen base layers passed; fix paths +102.7 ps setup and +38.9 ps hold,,,,,,8162.1,49.5
 021D,2026-12-24,efd7891,aex_top,development build with spares and the constraints read again before the repair after global routing; sign-off without decks passed 24 checks,7.2,0.0,10.5,,,3081.7,85.0
 021E,2026-12-24,efd7891,aex_top_eco,ECO on the development top with the fixed checker's views; no cell changed; sign-off without decks passed 25 checks,,,,,,3081.7,85.0
+022A,2026-12-24,4ec9a0a,aex_agent,release 1.2 run from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,,0,5240.7,53.5
+022B,2026-12-24,4ec9a0a,aex_checker,release 1.2 run from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,,0,8162.1,49.5
+022C,2026-12-24,4ec9a0a,aex_checker_eco,release 1.2 run (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.7,0.0,12.1,,0,8162.1,49.5
+022D,2026-12-24,4ec9a0a,aex_top,release 1.2 run (SIGNOFF PASS); hierarchy power 96.49 mW; two ECO own checks did not start (make rule),7.2,0.0,10.5,,0,3081.7,85.0
+022E,2026-12-24,4ec9a0a,aex_top_eco,release 1.2 run (SIGNOFF PASS); no cell changed,7.2,0.0,10.5,,0,3081.7,85.0
