@@ -2,7 +2,8 @@ Release 1.2 signed off
 ======================
 
 ``make signoff`` ran from a clean clone of commit d5a6d7e from 2026-12-24 11:35 to 14:30 UTC, with an
-empty build folder, 8 threads on cores 0 to 13 for the flow, and ``--record``. Every level of both
+empty build folder, 8 threads on cores 0 to 13 for the flow, the sign-off command at version 1.6d, and
+``--record``. Every level of both
 revisions passes the sign-off command, every own check passes on both revisions, and make stopped at
 no rule (its log holds no make error line). Release 1.2 is signed off at commit d5a6d7e. The verdict
 lines of the log, in their order:
