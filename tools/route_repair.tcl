@@ -10,6 +10,10 @@ if {[info exists ::env(ROUTE_PORT_REFERENCE)]} {
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
 }
+# The routed repair takes no list of cells not to use from the flow, so it gets the
+# flow's own list here, and every stage repairs with the same cells.
+source $::env(FLOW_COMMON)/dont_use.tcl
+
 repair_routed_timing \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
