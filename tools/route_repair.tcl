@@ -9,6 +9,7 @@ if {[info exists ::env(ROUTE_PORT_REFERENCE)]} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
+  utl::info FLW 153 "Port budgets count from [get_full_name [lindex [at_mean_arrival core_clk] end]] on routed wires."
 }
 # The routed repair takes no list of cells not to use from the flow, so it gets the
 # flow's own list here, and every stage repairs with the same cells.
