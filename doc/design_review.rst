@@ -325,3 +325,93 @@ there.
      - The measured budgets give the stream inputs their real arrivals, and the checker holds +14.1 ps
        in the flow's timing on the dev layout.
      - sign-off slack of aex_checker in the release run
+
+Release 1.3: the request stage in the link layer
+================================================
+
+The plan for release 1.3 moves the pool base add off the crossing from each agent partition to its
+link layer: the link layer registers the partition's request, valid and response credit as they
+arrive and adds the base in the next cycle (see the specification's Request stage section). It was
+reviewed the same way, by a reviewer who had no part in it, given the requirements, the
+specification and the plan for the change, with the drafted RTL to read. The reviewer worked each
+case below by hand, edge by edge, and ran no simulation. Cases that hold are listed as well, with
+what was worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - BASE written during a run, and around a core reset. A configuration write during a run is
+       refused, so stores and RUN operations always see the BASE of their run, with one edge of margin
+       where there were two. After a READBACK time-out a BASE write in the first DONE cycle now meets a
+       load granted one edge earlier than before. Such loads lie outside the pool and change no word.
+     - minor
+     - The specification's Request stage section states which BASE a request takes and the window
+       after a time-out.
+     - wording; the ``operations`` run's refused register writes
+   * - L2
+     - INIT and READBACK addresses through the stage, with a carry out of the low 12 bits (BASE
+       0xFFFF_FFFF_FFF8 and w = 511 give 0x0000_0000_0FF0), their order, and a request in the stage at
+       a core reset. Holds: the add is unchanged, the stage keeps order, and ``link_up`` falls on the
+       edge that would drop it.
+     - none
+     - none needed
+     - every run's INIT and READBACK, whose random BASE sets the low bits so that offsets carry, and the ``core_reset`` runs
+   * - L3
+     - The ORT loop becomes 26 cycles (27 with a buffer wait), so the specification's 25-cycle loop and
+       rate table are wrong. The bound at depth 5 falls from 3.20 to 3.08 (2.96 at 27).
+     - minor
+     - Latency and throughput, the model's timing and its table give the 26 and 27-cycle figures.
+     - ``make test-model``; the bench's ``FIGURE atomics_per_cycle`` 3.064 on the stage's RTL
+   * - L4
+     - The response credit takes one more cycle to the stop. The response buffer's loop becomes 6 + s
+       cycles, so a stop with a turnaround s of 5 limits a link to 8 / 11 = 0.73 responses per cycle,
+       below the 0.8 that the specification claimed for s up to 5. The bench's stop has s = 1.
+     - minor
+     - Derived sizes states the 6 + s loop: full rate for s up to 2, at least 0.8 for s up to 4.
+     - the specification's figure; the bench stop at s = 1 is not limited
+   * - L5
+     - The request credit loop grows from 7 to 8 cycles with the test fabric. It still carries one
+       request per cycle on each link against the 0.77 that depth 5 needs.
+     - minor
+     - Derived sizes states the loop.
+     - the workload run's rate
+   * - L6
+     - The bank update within 10 cycles of the response port. Holds: no stage lies on the response
+       or completion path.
+     - none
+     - none needed
+     - the bench's ``FIGURE completion_update_cycle_bound`` (8 on the stage's RTL)
+   * - L7
+     - The ECO revision. The stage is a base change (632 new flops would exceed the ECO's 5% and need
+       new clock leaves), so both top revisions are laid out and signed off again. Ports and port flops
+       are unchanged, so the ECO script and its frozen table still apply.
+     - note
+     - Release 1.3 rebuilds the base and runs the ECO on it.
+     - the release run's sign-off of aex_top and aex_top_eco
+   * - L8
+     - Resets. At C+4 the stage and the port flops drop whatever they hold, and the agent partitions
+       reset at C+5. No stale request leaves, because ``link_up`` stays low for 17 cycles.
+     - none
+     - none needed
+     - ``core_reset`` runs and ``make reset-sim``
+   * - L9
+     - The drafted stage kept the offset's 36 unused upper bits (36 registers per link that drive
+       nothing) and gave its valid and credit a reset that the ``link_up`` gate already makes
+       redundant, a change that no test could observe.
+     - minor
+     - The stage keeps only the 156 data bits that the port uses, and has no reset (158 registers per
+       link, 632 in all).
+     - synthesis register counts; the reset bench of the top
+   * - L10
+     - An unreset data stage could carry X to a control output after reset. Holds: the agent's request
+       data resets to 0 and no control output depends on the data stage.
+     - none
+     - none needed
+     - ``make reset-sim``

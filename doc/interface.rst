@@ -249,7 +249,9 @@ each partition is a synchronous active-low reset from the last stage of the top'
      - out
      - 1, 192
      - request, at most one per cycle, only against a request credit. ``req_data`` carries the
-       word's byte offset 8w in its address field, and the top adds BASE
+       word's byte offset 8w in its address field. The top registers the request as it arrives
+       and adds BASE in the next cycle, so it is at ``mesh<p>_req_data`` two cycles after it
+       leaves the partition
    * - ``req_credit``
      - in
      - 1
@@ -262,7 +264,7 @@ each partition is a synchronous active-low reset from the last stage of the top'
      - out
      - 1
      - response credit pulse. Eight pulses on consecutive cycles after ``link_up`` rises, then one
-       for every response taken from the buffer
+       for every response taken from the buffer. It is at ``mesh<p>_rsp_credit`` two cycles later
    * - ``cmp_valid``, ``cmp_data``
      - out
      - 1, 173

@@ -363,7 +363,9 @@ partition behind it holds the request credit count, the response buffer and the 
 - The response buffer holds ``RSP_BUFFER_DEPTH`` = 8 responses. After ``link_up`` rises the partition
   grants 8 response credits, then one for every response taken from the buffer. An empty buffer
   passes the input register straight to the completion pipeline.
-- The link adds the word's byte offset (8w) to BASE on the way out.
+- The link registers the partition's request, valid and response credit in its partition stage as
+  they arrive, and in the next cycle adds the word's byte offset (8w) to BASE on the way to the port
+  flops (see `Request stage`_).
 
 ``mesh<n>_link_up`` follows these rules, which answer the first review's case of a core reset in
 mid-run.
@@ -380,6 +382,37 @@ mid-run.
   credits in the following cycles, one per cycle. The stop grants request credits only once every
   request that it took before the reset has been performed, so old requests can't change a word after
   the next INIT (second review's case 3).
+
+Request stage
+-------------
+
+Since release 1.3 each link layer registers the agent partition's ``req_valid``, ``req_data`` and
+``rsp_credit`` as they arrive, with no logic between the partition pin and these registers, and adds
+the base in the next cycle, between them and the port flops. Up to release 1.2 the add sat on the
+crossing itself. A 12-bit add whose carry selects the upper base bits made each run of address bits
+arrive at its own time, so the top's worst setup path at SS (+7.2 ps in release 1.2, agent 3's
+``req_data`` into link 3's port flop) was a crossing that the agent's output budget could not bound
+with one figure per group (up to 287 ps beyond the plan's 382 ps on ``req_data[10:12]``).
+
+We weighed three places for the add.
+
+- A stage in the link layer (chosen). The partitions and their pins are unchanged. It costs one
+  cycle on the request path, 158 registers per link (632 in the top, since the offset's 36 unused
+  upper bits are not staged) and about 0.9 mW, and the rate bound falls from 3.20 to 3.08 per cycle
+  at ``ORT_DEPTH`` = 5, which keeps 6% over 2.8 with the response waiting a cycle (see `Latency and
+  throughput`_).
+- The agent holds BASE and adds it before its request register. There is no added latency, but every
+  agent partition takes 48 more input pins, and the add lands on the agent's arbiter-to-port path.
+- The add stays on the crossing, with a budget for each run of address bits. Those budgets would
+  follow the layout, not the interface.
+
+The stage has no reset. The port flops take its valid and credit only while ``link_up`` is high, and
+``link_up`` stays low for 17 cycles after a core reset, so a request or credit in the stage when the
+reset asserts is dropped like one in the port flops. BASE reaches the add through the link's own
+copy, as before, so a request takes the BASE value held one cycle after it leaves the partition.
+A configuration write during a run is refused (see the interface's register rules), so only a load
+granted in the first cycle of DONE after a READBACK time-out can meet a new BASE, one grant edge
+earlier than before, and it lies outside the pool.
 
 Completions
 -----------
@@ -732,36 +765,37 @@ the macro's write setup (50 ps). The read takes 218 ps in the macro's typical-on
 its 10% derate, which leaves about 590 ps for wires, multiplexer and adder before OCV. Hold buffers for
 the write data go on the outputs of the delta and bypass registers, never on the read-data path.
 
-An ORT entry is busy from its grant until its response leaves cycle 1. The request passes two register
-stages on the way out (the partition's request register and the link's port flop), the test fabric
-answers 20 cycles after the request is at the port, and the response passes two stages on the way in
-(the link's port flop and the partition's input register). So an entry is busy 2 + 20 + 2 + 1 = 25
-cycles, or 26 when the response waits a cycle in a non-empty response buffer. Sixteen agents with D
-entries each then complete at most 16D / 25 operations per cycle.
+An ORT entry is busy from its grant until its response leaves cycle 1. The request passes three
+register stages on the way out (the partition's request register, the link's partition stage and its
+port flop), the test fabric answers 20 cycles after the request is at the port, and the response
+passes two stages on the way in (the link's port flop and the partition's input register). So an entry
+is busy 3 + 20 + 2 + 1 = 26 cycles, or 27 when the response waits a cycle in a non-empty response
+buffer. Sixteen agents with D entries each then complete at most 16D / 26 operations per cycle.
+Releases up to 1.2 had no partition stage and a loop of 25 cycles (see `Request stage`_).
 
 .. list-table:: Rate bound by the ORT
    :header-rows: 1
 
    * - ``ORT_DEPTH``
-     - 25-cycle loop
      - 26-cycle loop
-     - Margin over 2.8 at 26 cycles
+     - 27-cycle loop
+     - Margin over 2.8 at 27 cycles
    * - 4
-     - 2.56
      - 2.46
+     - 2.37
      - none
    * - 5
-     - 3.20
      - 3.08
-     - 10%
+     - 2.96
+     - 6%
    * - 6
-     - 3.84
      - 3.69
-     - 32%
+     - 3.56
+     - 27%
 
 The bound ignores losses to link sharing (each link carries one request and one response per cycle,
 against 0.8 per cycle at depth 5) and to bank conflicts (each bank retires one per cycle, against 0.8
-per cycle with uniform words). Depth 5 leaves a margin of 10% or less for them, depth 6 a third. The
+per cycle with uniform words). Depth 5 leaves a margin of 6% or less for them, depth 6 a quarter. The
 workload run measures the rate, which it prints as ``FIGURE atomics_per_cycle``: completions retired
 by the banks per ``core_clk`` cycle over the steady part of the run, taken from RETIRED and RUN_CYCLES
 over 1,300 cycles that start 200 cycles into RUN, with all 16 agents on the whole pool. It must be at
@@ -791,7 +825,8 @@ least 2.8. The depth within 2 to 8 that meets 2.8 with the fewest cells is chose
 ``ORT_DEPTH`` stays 5. The figure of 3.154 is 13% over the 2.8 target and comes from the bench check of
 the sign-off run on the top, commit 3688690. The cell counts are those of the depth comparison's trial
 synthesis, and the current RTL gives 30,037 cells at depth 5. Depth 6 would add about 1,460 cells per
-partition for margin that the rate doesn't need.
+partition for margin that the rate doesn't need. With release 1.3's request stage the bench check
+reads 3.064 (a bench run of the top at the request stage's RTL), 9% over the target.
 
 With every agent on one word all completions go to one bank, and the rate falls to the bank's own
 one per cycle.
@@ -849,12 +884,19 @@ at 0.67 against 0.8. Full rate for a lone stream would take Q = 6 and 32 more qu
 queues hold 16 x 4 x 171 = 10,944 bits in flops, the largest single item in the checker.
 
 Response buffer. A response taken from the buffer at the end of cycle 1 returns a credit from the
-partition's credit register at the end of cycle 2, which the link's port flop passes to the pin at the
-end of cycle 3. A response sent against it passes the link's port flop and the partition's input
-register. The loop is therefore 5 of our own cycles plus the stop's own turnaround s from credit to
-response. The buffer covers it at one response per cycle while 5 + s <= 8, that is for a stop that
-answers a credit within 3 cycles. A slower stop limits a link to 8 / (5 + s) responses per cycle,
-still above the 0.8 that depth 5 needs for any s up to 5.
+partition's credit register at the end of cycle 2, which the link's partition stage takes at the end
+of cycle 3 and its port flop passes to the pin at the end of cycle 4. A response sent against it
+passes the link's port flop and the partition's input register. The loop is therefore 6 of our own
+cycles plus the stop's own turnaround s from credit to response. The buffer covers it at one response
+per cycle while 6 + s <= 8, that is for a stop that answers a credit within 2 cycles. A slower stop
+limits a link to 8 / (6 + s) responses per cycle, at least the 0.8 that depth 5 needs for any s up
+to 4.
+
+Request credits. The request credit loop runs from a credit at the pin through the link's port
+flop, the partition's credit count and arbiter, its request register, the link's partition stage and
+port flop, to the stop, which returns the credit after its own turnaround r. It is 6 + r cycles, 8
+with the test fabric (7 before the partition stage), whose credits still keep one request per cycle
+on each link against the 0.77 that depth 5 needs at 26 cycles.
 
 Lock rings. Each ring's queue takes at most two entries per cycle (its two banks) and writes one. The
 queue is fixed at two entries with a count of lost entries, and two entries are not a bound derived

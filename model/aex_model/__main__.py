@@ -33,7 +33,7 @@ def print_throughput(cycles, seed):
     print(f"THROUGHPUT (completions retired per cycle over {cycles} cycles after warm-up, seed {seed})")
     print(f"{'ORT':>3s} {'trip':>4s} {'ideal':>6s} {'uniform q4':>10s} {'uniform q8':>10s} "
           f"{'hot bank':>8s} {'hot word':>8s} {'G/s q4':>7s}")
-    for round_trip in (25, 26):
+    for round_trip in (26, 27):
         timing = throughput.Timing(round_trip=round_trip)
         for depth in (4, 5, 6):
             ideal = throughput.ideal_rate(depth, round_trip)

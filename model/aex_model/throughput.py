@@ -13,7 +13,7 @@ TARGET_PER_CYCLE = 2.8
 # bank arbitration, pop to the credit being usable at the stall point, buffer pop to a new response
 @dataclass(frozen=True)
 class Timing:
-    round_trip: int = 25
+    round_trip: int = 26
     stall_to_arbitration: int = 4
     bank_credit_return: int = 2
     response_credit_loop: int = 6

@@ -7,12 +7,12 @@ def test_ideal_rate():
 
 
 def test_planned_depth_meets_the_target():
-    result = simulate(5, Timing(round_trip=26), "uniform", cycles=3000, warmup=500)
-    assert 2.8 <= result.per_cycle <= ideal_rate(5, 26) + 0.01
+    result = simulate(5, Timing(round_trip=27), "uniform", cycles=3000, warmup=500)
+    assert 2.8 <= result.per_cycle <= ideal_rate(5, 27) + 0.01
 
 
 def test_four_entries_miss_the_target():
-    assert simulate(4, Timing(round_trip=25), "uniform", cycles=3000, warmup=500).per_cycle < 2.8
+    assert simulate(4, Timing(round_trip=26), "uniform", cycles=3000, warmup=500).per_cycle < 2.8
 
 
 def test_one_word_retires_one_per_cycle():

@@ -37,6 +37,11 @@ module aex_link_layer
   logic                    link_ready;
   logic                    link_up_q;
   logic                    link_up_port_q;
+  logic                    req_valid_stage_q;
+  logic [REQ_ADDR_LSB-1:0] req_fields_stage_q;
+  logic [OFFSET_BITS-1:0]  req_offset_stage_q;
+  logic [REQ_BITS-1:REQ_ADDR_LSB+ADDRESS_BITS] req_operands_stage_q;
+  logic                    rsp_credit_stage_q;
   logic [ADDRESS_BITS-1:0] base_q;
   logic [ADDRESS_BITS-1:OFFSET_BITS] base_high_next;
   logic [OFFSET_BITS:0]    low_sum;
@@ -73,16 +78,29 @@ module aex_link_layer
     end
   end
 
+  // PARTITION STAGE
+  // The partition's outputs are registered as they arrive, so that the crossing from the
+  // partition carries no logic, and the base and the link state are applied one cycle later.
+  // The stage has no reset: the port flops take it only with link_up, which stays low for
+  // 17 cycles after a reset, and the offset's unused upper bits are not kept.
+  always_ff @(posedge core_clk) begin
+    req_valid_stage_q <= agent_req_valid;
+    rsp_credit_stage_q <= agent_rsp_credit;
+    req_fields_stage_q <= agent_req_data[REQ_ADDR_LSB-1:0];
+    req_offset_stage_q <= agent_req_data[REQ_ADDR_LSB +: OFFSET_BITS];
+    req_operands_stage_q <= agent_req_data[REQ_BITS-1:REQ_ADDR_LSB+ADDRESS_BITS];
+  end
+
   // REQUEST ADDRESS
   // The partition sends the word's byte offset, below 4 KB, and the base is added here.
-  // Only the low twelve bits are added on the partition's path, and their carry selects
-  // the base's upper bits or those plus one, which depend on the static base alone. The
-  // local copy of the base keeps the long wire from the register block flop to flop.
+  // Only the low twelve bits are added, and their carry selects the base's upper bits or
+  // those plus one, which depend on the static base alone. The local copy of the base
+  // keeps the long wire from the register block flop to flop.
   always_ff @(posedge core_clk) begin
     base_q <= base_address;
   end
 
-  assign low_sum = {1'b0, base_q[OFFSET_BITS-1:0]} + {1'b0, agent_req_data[REQ_ADDR_LSB +: OFFSET_BITS]};
+  assign low_sum = {1'b0, base_q[OFFSET_BITS-1:0]} + {1'b0, req_offset_stage_q};
   assign base_high_next = base_q[ADDRESS_BITS-1:OFFSET_BITS] + 1'b1;
   assign request_address[OFFSET_BITS-1:0] = low_sum[OFFSET_BITS-1:0];
   assign request_address[ADDRESS_BITS-1:OFFSET_BITS] = low_sum[OFFSET_BITS]
@@ -91,10 +109,7 @@ module aex_link_layer
 
   assign unused_offset_bits = |agent_req_data[REQ_ADDR_LSB + OFFSET_BITS +: ADDRESS_BITS - OFFSET_BITS];
 
-  always_comb begin
-    request_data = agent_req_data;
-    request_data[REQ_ADDR_LSB +: ADDRESS_BITS] = request_address;
-  end
+  assign request_data = {req_operands_stage_q, request_address, req_fields_stage_q};
 
   // OUTPUT PORT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -102,8 +117,8 @@ module aex_link_layer
       req_valid_port_q <= 1'b0;
       rsp_credit_port_q <= 1'b0;
     end else begin
-      req_valid_port_q <= agent_req_valid & link_up_q;
-      rsp_credit_port_q <= agent_rsp_credit & link_up_q;
+      req_valid_port_q <= req_valid_stage_q & link_up_q;
+      rsp_credit_port_q <= rsp_credit_stage_q & link_up_q;
     end
   end
 
