@@ -49,12 +49,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Every budget counts from the mean clock arrival at this level's registers. The shift
-# mode gives each port 30% of its period. The hold budgets are the top's least arrivals,
-# which the shift clock's period does not change.
+# Every budget counts from the mean clock arrival at this level's registers, and its figures
+# are the specification's measured budgets. The shift mode gives each port 30% of its
+# period. The hold budgets are the top's least arrivals, which the shift clock's period
+# does not change.
 set core [at_mean_arrival core_clk]
-set budget [dict create link_in 310 link_out 382 stream 680 credit 640 control 366 bus 594 control_out 382 trace 409 scan 382 scan_out 382]
-set hold_budget [dict create control 10]
+set budget [dict create link_in 310 link_out 557 stream 655 credit 640 control 422 bus 613 run_out 589 bus_out 570 trace 604 scan 382 scan_out 382]
+set hold_budget [dict create link_out -52 stream -11 control 23 bus 76 run_out -38 bus_out -7 trace -62]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
@@ -67,18 +68,18 @@ if {$mode eq "flow"} {
   dict set budget scan 0
 }
 
-# Mesh link, through the top's port flops
+# Mesh link, through the top's port flops and, on the way out, the link's partition stage
 set link_inputs [get_ports {link_up req_credit rsp_valid rsp_data[*]}]
 set link_outputs [get_ports {req_valid req_data[*] rsp_credit}]
 set_input_delay {*}$core -max [dict get $budget link_in] $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max [dict get $budget link_out] $link_outputs
-set_output_delay {*}$core -min 0 $link_outputs
+set_output_delay {*}$core -min [dict get $hold_budget link_out] $link_outputs
 
-# Completion stream to the checker: one flop-to-flop cycle, 202 ps of it inside each partition
+# Completion stream to the checker's ingress registers
 set stream_outputs [get_ports {cmp_valid cmp_data[*]}]
 set_output_delay {*}$core -max [dict get $budget stream] $stream_outputs
-set_output_delay {*}$core -min 0 $stream_outputs
+set_output_delay {*}$core -min [dict get $hold_budget stream] $stream_outputs
 
 # Stream credits from the checker: 242 ps inside the agent for the credit counters
 set credit_inputs [get_ports {cmp_credit[*]}]
@@ -90,18 +91,21 @@ set_input_delay {*}$core -min 0 $credit_inputs
 # strip and take longer to reach A0 and A3 than the run control does.
 set control_inputs [get_ports {core_rst_n part_id[*] run_phase[*] rb_req}]
 set bus_inputs [get_ports {rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
-set control_outputs [get_ports {init_done run_done drained readback_done ort_busy[*] rb_ack rb_error rb_rdata[*]}]
+set run_outputs [get_ports {init_done run_done drained readback_done ort_busy[*]}]
+set bus_outputs [get_ports {rb_ack rb_error rb_rdata[*]}]
 set_input_delay {*}$core -max [dict get $budget control] $control_inputs
 set_input_delay {*}$core -min [dict get $hold_budget control] $control_inputs
 set_input_delay {*}$core -max [dict get $budget bus] $bus_inputs
-set_input_delay {*}$core -min [dict get $hold_budget control] $bus_inputs
-set_output_delay {*}$core -max [dict get $budget control_out] $control_outputs
-set_output_delay {*}$core -min 0 $control_outputs
+set_input_delay {*}$core -min [dict get $hold_budget bus] $bus_inputs
+set_output_delay {*}$core -max [dict get $budget run_out] $run_outputs
+set_output_delay {*}$core -min [dict get $hold_budget run_out] $run_outputs
+set_output_delay {*}$core -max [dict get $budget bus_out] $bus_outputs
+set_output_delay {*}$core -min [dict get $hold_budget bus_out] $bus_outputs
 
-# Trace events, toward the trace port's 409 ps
+# Trace events, toward the top's event registers
 set trace_outputs [get_ports {ev_valid ev_data[*]}]
 set_output_delay {*}$core -max [dict get $budget trace] $trace_outputs
-set_output_delay {*}$core -min 0 $trace_outputs
+set_output_delay {*}$core -min [dict get $hold_budget trace] $trace_outputs
 
 # Scan
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]

@@ -49,12 +49,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Every budget counts from the mean clock arrival at this level's registers. The shift
-# mode gives each port 30% of its period. The hold budgets are the top's least arrivals,
-# which the shift clock's period does not change.
+# Every budget counts from the mean clock arrival at this level's registers, and its figures
+# are the specification's measured budgets. The shift mode gives each port 30% of its
+# period. The hold budgets are the top's least arrivals, which the shift clock's period
+# does not change.
 set core [at_mean_arrival core_clk]
-set budget [dict create far_stream 660 near_stream 280 credit 680 control 316 control_out 382 trace 409 scan 382 scan_out 382]
-set hold_budget [dict create far_stream 135 near_stream 14 control 22]
+set budget [dict create far_stream 660 near_stream 280 credit 653 control 322 request 448 run_out 322 bus_out 333 trace 281 scan 382 scan_out 382]
+set hold_budget [dict create far_stream 135 near_stream 14 credit -11 control 43 request 164 run_out -16 bus_out 0 trace 0]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]
@@ -80,21 +81,27 @@ set_input_delay {*}$core -min [dict get $hold_budget near_stream] $near_stream_i
 # Stream credits back to the agents, registered here
 set credit_outputs [get_ports {cmp*_credit[*]}]
 set_output_delay {*}$core -max [dict get $budget credit] $credit_outputs
-set_output_delay {*}$core -min 0 $credit_outputs
+set_output_delay {*}$core -min [dict get $hold_budget credit] $credit_outputs
 
-# Run control and register bus, between registers of the top and of the checker. The
-# outputs keep the plan's 382 ps, more than the top takes.
-set control_inputs [get_ports {core_rst_n run_phase[*] rb_req rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
-set control_outputs [get_ports {clear_done idle compare_done compare_pass rb_ack rb_error rb_rdata[*]}]
+# Run control and register bus, between registers of the top and of the checker. The bus
+# request comes from the hub's own register and arrives later than the rest.
+set control_inputs [get_ports {core_rst_n run_phase[*] rb_write rb_addr[*] rb_wdata[*] trace_mode[*] trace_bank[*] trace_agent[*]}]
+set request_inputs [get_ports rb_req]
+set run_outputs [get_ports {clear_done idle compare_done compare_pass}]
+set bus_outputs [get_ports {rb_ack rb_error rb_rdata[*]}]
 set_input_delay {*}$core -max [dict get $budget control] $control_inputs
 set_input_delay {*}$core -min [dict get $hold_budget control] $control_inputs
-set_output_delay {*}$core -max [dict get $budget control_out] $control_outputs
-set_output_delay {*}$core -min 0 $control_outputs
+set_input_delay {*}$core -max [dict get $budget request] $request_inputs
+set_input_delay {*}$core -min [dict get $hold_budget request] $request_inputs
+set_output_delay {*}$core -max [dict get $budget run_out] $run_outputs
+set_output_delay {*}$core -min [dict get $hold_budget run_out] $run_outputs
+set_output_delay {*}$core -max [dict get $budget bus_out] $bus_outputs
+set_output_delay {*}$core -min [dict get $hold_budget bus_out] $bus_outputs
 
-# Trace events, toward the trace port's 409 ps
+# Trace events, toward the top's event registers
 set trace_outputs [get_ports {ev_valid ev_data[*]}]
 set_output_delay {*}$core -max [dict get $budget trace] $trace_outputs
-set_output_delay {*}$core -min 0 $trace_outputs
+set_output_delay {*}$core -min [dict get $hold_budget trace] $trace_outputs
 
 # Scan
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]

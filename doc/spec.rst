@@ -1561,6 +1561,133 @@ checks each crossing at both corners and is the check that holds them. Budgets f
 measured outputs would need a figure for each run of bits and leave the agent 8 to 34 ps of setup at
 its outputs, so release 1.2 keeps the plan's output budgets and lists the mismatch as open.
 
+Release 1.3 budgets
+-------------------
+
+For release 1.3 we derived every output budget, and the inputs whose arrivals had moved, from the
+release 1.2 hierarchy (``make port-budgets`` on the layouts of run 023) by the same rule, with one
+figure per group. Where the worst outside at SS plus 25 ps would leave some port of the partition
+less than 10 ps of its own setup slack, the figure stops there, and the group is listed as open with
+the figure it would need. The link outputs take their figure from the bits that crossed without logic
+in release 1.2 (all but ``req_data[10:17]``), since every bit crosses without logic to the link's
+partition stage in release 1.3. Positive output hold budgets of the checker are held at 0, because
+the scan shift mode allows no positive minimum on an output.
+
+.. list-table:: Partition budgets of release 1.3 from the release 1.2 hierarchy (ps)
+   :header-rows: 1
+   :widths: 30 12 12 12 12 11 11
+
+   * - Group
+     - SS outside, effective
+     - FF outside, effective
+     - Budget 1.2
+     - Budget 1.3
+     - Own setup 1.2 > 1.3
+     - Own hold 1.2 > 1.3
+   * - agent link outputs
+     - 530.6 (704.5 with the add)
+     - -36.0
+     - 382 / 0
+     - 557 / -52
+     - +185.8 > +10.9
+     - +51.9 > -0.1
+   * - agent stream outputs
+     - 629.3
+     - 4.8
+     - 680 / 0
+     - 655 / -11
+     - +48.8 > +73.8
+     - +40.1 > +29.1
+   * - agent run control outputs
+     - 618.1
+     - -22.5
+     - 382 / 0
+     - 589 / -38 (needs 644)
+     - +217.4 > +10.4
+     - +54.3 > +16.3
+   * - agent register bus outputs
+     - 597.8
+     - 8.6
+     - 382 / 0
+     - 570 / -7 (needs 623)
+     - +198.1 > +10.0
+     - +59.2 > +52.2
+   * - agent trace outputs
+     - 578.8
+     - -46.3
+     - 409 / 0
+     - 604 / -62
+     - +228.6 > +33.6
+     - +65.3 > +3.3
+   * - agent run control inputs
+     - 397.0
+     - 38.9
+     - 366 / 10
+     - 422 / 23
+     - +155.6 > +99.6
+     - +21.5 > +34.5
+   * - agent register bus and trace settings
+     - 587.8
+     - 91.9
+     - 594 / 10
+     - 613 / 76
+     - +59.5 > +40.5
+     - +20.6 > +86.6
+   * - checker stream credits
+     - 627.0
+     - 4.0
+     - 680 / 0
+     - 653 / -11
+     - +75.2 > +102.1
+     - +45.7 > +34.7
+   * - checker run control outputs
+     - 296.4
+     - -0.6
+     - 382 / 0
+     - 322 / -16
+     - +244.5 > +304.5
+     - +53.9 > +37.9
+   * - checker register bus outputs
+     - 307.2
+     - 32.8
+     - 382 / 0
+     - 333 / 0
+     - +309.9 > +358.9
+     - +49.0 > +49.0
+   * - checker trace outputs
+     - 255.3
+     - 17.9
+     - 409 / 0
+     - 281 / 0
+     - +235.7 > +363.7
+     - +52.4 > +52.4
+   * - checker ``rb_req``
+     - 422.7
+     - 180.0
+     - 316 / 22
+     - 448 / 164
+     - +296.4 > +164.4
+     - +36.1 > +178.1
+   * - checker run control and bus inputs
+     - 296.3
+     - 58.8
+     - 316 / 22
+     - 322 / 43
+     - +43.5 > +37.5
+     - +17.8 > +38.8
+
+The link inputs (310 / 0), the agent's stream credits (640 / 0) and the checker's stream inputs
+(660 / 135 far, 280 / 14 near) stay as release 1.2 had them: their effective outside delays moved by
+less than the margins and stay below the budgets. The own slack columns are each partition's slack on
+the release 1.2 layouts, read linearly at the new figure. The partitions are laid out again to the new
+figures, so their own slack in release 1.3 is measured on the new layouts (see the run record of
+release 1.3).
+
+Two groups stay open. The agent's run control outputs need 644 ps for ``run_done`` from A3 and its
+register bus outputs 623 ps for ``rb_ack`` from A0, both of which cross most of the strip to the hub,
+while ``readback_done`` and ``rb_rdata[18]`` leave the agent only 599 and 580 ps. Their figures keep
+10 ps of the agent's own slack, and flat timing holds the rest of their crossings.
+
 ECO readiness
 =============
 

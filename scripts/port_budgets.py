@@ -16,29 +16,32 @@ GROUPS = {
         "input": {
             "link": ["link_up", "req_credit", "rsp_valid", "rsp_data"],
             "credit": ["cmp_credit"],
-            "control": ["core_rst_n", "part_id", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata",
-                        "trace_mode", "trace_bank", "trace_agent"],
+            "control": ["core_rst_n", "part_id", "run_phase", "rb_req"],
+            "bus": ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"],
             "scan": ["scan_en", "test_mode", "scan_in"],
         },
         "output": {
             "link": ["req_valid", "req_data", "rsp_credit"],
             "stream": ["cmp_valid", "cmp_data"],
-            "control": ["init_done", "run_done", "drained", "readback_done", "ort_busy", "rb_ack", "rb_error",
-                        "rb_rdata"],
+            "control": ["init_done", "run_done", "drained", "readback_done", "ort_busy"],
+            "bus": ["rb_ack", "rb_error", "rb_rdata"],
             "trace": ["ev_valid", "ev_data"],
             "scan": ["scan_out"],
         },
     },
     "aex_checker": {
         "input": {
-            "stream": [f"cmp{stream}_{name}" for stream in range(4) for name in ("valid", "data")],
-            "control": ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode",
-                        "trace_bank", "trace_agent"],
+            "far_stream": [f"cmp{stream}_{name}" for stream in (0, 3) for name in ("valid", "data")],
+            "near_stream": [f"cmp{stream}_{name}" for stream in (1, 2) for name in ("valid", "data")],
+            "control": ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank",
+                        "trace_agent"],
+            "request": ["rb_req"],
             "scan": ["scan_en", "test_mode", "scan_in"],
         },
         "output": {
             "stream": [f"cmp{stream}_credit" for stream in range(4)],
-            "control": ["clear_done", "idle", "compare_done", "compare_pass", "rb_ack", "rb_error", "rb_rdata"],
+            "control": ["clear_done", "idle", "compare_done", "compare_pass"],
+            "bus": ["rb_ack", "rb_error", "rb_rdata"],
             "trace": ["ev_valid", "ev_data"],
             "scan": ["scan_out"],
         },
@@ -311,31 +314,26 @@ def main():
     groups = collections.defaultdict(list)
     for pin in pins.values():
         groups[(pin["module"], pin["group"], pin["direction"])].append(pin)
+    # Since release 1.2 a group may hold runs of ports with budgets of their own, such as the
+    # checker's near and far streams. The tightest stands for the group in the tables, and
+    # every computation takes each pin's own budget.
     current = {}
     for key, members in groups.items():
-        for side in ("max", "min"):
+        for side, tightest in (("max", max), ("min", min)):
             values = {pin["budget"] for pin in members if pin["side"] == side}
-            if len(values) != 1:
-                problems.append(f"{' '.join(key)}: {len(values)} {side} budgets in one group")
+            if not values:
+                problems.append(f"{' '.join(key)}: no {side} budget")
             else:
-                current[(key, side)] = values.pop()
+                current[(key, side)] = tightest(values)
     if problems:
         return finish(problems, [], arguments.out)
 
     figures = []
-    paired = {side for pair in PAIRS for side in pair}
     for key, members in sorted(groups.items()):
-        if key in paired:
-            continue
         if key[1] in KEPT:
             figures.append(figure(key, members, current[(key, "max")], current[(key, "min")], current, "kept, constant in func"))
             continue
-        if any(pin["other"] in instance_module for pin in members):
-            problems.append(f"{' '.join(key)}: a pin crosses to another partition outside the paired groups")
-            continue
         figures += top_figures(key, members, current, arguments)
-    for sender, receiver in PAIRS:
-        figures += paired_figures(sender, receiver, groups, pins, current, cycle, hold_uncertainty, arguments, problems)
     if problems:
         return finish(problems, [], arguments.out)
 
@@ -373,112 +371,30 @@ def figure(key, members, maximum, minimum, current, rule, kept=None):
         "late_plain": max(late, key=lambda pin: pin["outside"]),
         "early": min(early, key=lambda pin: pin["effective"]),
         "early_plain": min(early, key=lambda pin: pin["outside"]),
-        "own_setup": (min(pin["own_slack"] for pin in late), min(pin["own_slack"] + before_max - maximum for pin in late)),
-        "own_hold": (min(pin["own_slack"] for pin in early), min(pin["own_slack"] + minimum - before_min for pin in early)),
+        "own_setup": (min(pin["own_slack"] for pin in late), min(pin["own_slack"] + pin["budget"] - maximum for pin in late)),
+        "own_hold": (min(pin["own_slack"] for pin in early), min(pin["own_slack"] + minimum - pin["budget"] for pin in early)),
         "kept": kept,
         "rule": rule,
     }
 
 
-# Where one figure would take a port's own slack below zero, the group is cut into the fewest
-# runs of signals, by need, that each fit one figure. A signal whose bits can't share one
-# figure is cut into bits, and a bit whose need is above its own room keeps a run of its own
-# and shows the miss.
+# Each group takes one figure: its worst effective outside at SS plus the margin, and its
+# least at FF less the margin. Where that figure would leave a port of the partition less
+# than OWN_ROOM of its own slack, the figure stops at that much room, and the group shows
+# the miss against its worst outside, which flat timing then holds.
+OWN_ROOM = 10.0
+
+
 def top_figures(key, members, current, arguments):
-    late = ports_of(members, "max")
-    early = ports_of(members, "min")
-    need = {port: max(pin["effective"] for pin in pins) + arguments.setup_margin for port, pins in late.items()}
-    room = {port: current[(key, "max")] + pins[0]["own_slack"] for port, pins in late.items()}
-    units = []
-    for name in sorted({base_name(port) for port in need}):
-        bits = [port for port in need if base_name(port) == name]
-        if max(need[port] for port in bits) <= min(room[port] for port in bits):
-            units.append(bits)
-        else:
-            units += [[port] for port in bits]
-    runs = []
-    for unit in sorted(units, key=lambda unit: max(need[port] for port in unit)):
-        if runs and max(need[port] for port in unit) <= min(room[port] for port in runs[-1] + unit):
-            runs[-1] += unit
-        else:
-            runs.append(list(unit))
-    rule = "effective outside and margin" if len(runs) == 1 else f"effective outside and margin, {len(runs)} runs"
-    figures = []
-    for run in runs:
-        chosen = [pin for pin in members if pin["port"] in run]
-        maximum = math.ceil(max(need[port] for port in run))
-        minimum = math.floor(min(pin["effective"] for port in run for pin in early.get(port, [])) - arguments.hold_margin)
-        kept = (min(maximum - pin["effective"] for pin in chosen if pin["side"] == "max"),
-                min(pin["effective"] - minimum for pin in chosen if pin["side"] == "min"))
-        figures.append(figure(key, chosen, maximum, minimum, current, rule, kept))
-    return figures
-
-
-# Between two partitions the top's share takes the margin, and the rest is shared so that
-# both partitions keep the same own slack on the tightest stream, at SS and at FF alike. The
-# agent partition, one block in four places, has one figure. The checker has one a stream.
-PAIRS = [
-    (("aex_agent", "stream", "output"), ("aex_checker", "stream", "input")),
-    (("aex_checker", "stream", "output"), ("aex_agent", "credit", "input")),
-]
-
-
-def stream_of(port):
-    match = re.match(r"cmp(\d)_", port)
-    return int(match.group(1)) if match else None
-
-
-def paired_figures(sender, receiver, groups, pins, current, cycle, hold_uncertainty, arguments, problems):
-    agent_key = sender if sender[0] == "aex_agent" else receiver
-    checker_key = receiver if agent_key == sender else sender
-    crossings = collections.defaultdict(lambda: {"max": [], "min": []})
-    for pin in groups[receiver]:
-        if "top_share" not in pin:
-            problems.append(f"{pin['level']}/{pin['port']}: no sending partition found")
-            continue
-        checker_pin = pin if receiver == checker_key else pins[pin["sender"]]
-        crossings[stream_of(checker_pin["port"])][pin["side"]].append(pin)
-    agent_pins = groups[agent_key]
-    checker_pins = groups[checker_key]
-    agent_max, agent_min = current[(agent_key, "max")], current[(agent_key, "min")]
-    checker_max, checker_min = current[(checker_key, "max")], current[(checker_key, "min")]
-
-    def own(pins, side, stream=None):
-        return min(pin["own_slack"] for pin in pins if pin["side"] == side and (stream is None or stream_of(pin["port"]) == stream))
-
-    # Setup figures
-    share = {stream: max(pin["top_share"] for pin in sides["max"]) + arguments.setup_margin for stream, sides in crossings.items()}
-    spare = {stream: own(agent_pins, "max") + agent_max + own(checker_pins, "max", stream) + checker_max - cycle - share[stream]
-             for stream in crossings}
-    tightest = min(spare, key=lambda stream: spare[stream])
-    agent_figure = math.floor(agent_max + own(agent_pins, "max") - spare[tightest] / 2)
-    checker_figure = {stream: math.ceil(cycle + share[stream] - agent_figure) for stream in crossings}
-
-    # Hold figures
-    least = {stream: min(pin["top_share"] for pin in sides["min"]) - arguments.hold_margin for stream, sides in crossings.items()}
-    spare = {stream: own(agent_pins, "min") - agent_min + own(checker_pins, "min", stream) - checker_min + hold_uncertainty + least[stream]
-             for stream in crossings}
-    tightest = min(spare, key=lambda stream: spare[stream])
-    agent_hold = math.floor(agent_min - own(agent_pins, "min") + spare[tightest] / 2)
-    checker_hold = {stream: math.floor(hold_uncertainty + least[stream] - agent_hold) for stream in crossings}
-
-    def kept(stream, maximum_sum, minimum_sum):
-        sides = crossings[stream]
-        setup = min(maximum_sum - cycle - pin["top_share"] for pin in sides["max"])
-        hold = min(hold_uncertainty - minimum_sum + pin["top_share"] for pin in sides["min"])
-        return setup, hold
-
-    rule = "top's share and margin, rest shared"
-    figures = []
-    agent_kept = [kept(stream, agent_figure + checker_figure[stream], agent_hold + checker_hold[stream]) for stream in crossings]
-    figures.append(figure(agent_key, agent_pins, agent_figure, agent_hold, current, rule,
-                          (min(entry[0] for entry in agent_kept), min(entry[1] for entry in agent_kept))))
-    for stream in sorted(crossings):
-        chosen = [pin for pin in checker_pins if stream_of(pin["port"]) == stream]
-        figures.append(figure(checker_key, chosen, checker_figure[stream], checker_hold[stream], current, rule,
-                              kept(stream, agent_figure + checker_figure[stream], agent_hold + checker_hold[stream])))
-        figures[-1]["share"] = (share[stream] - arguments.setup_margin, least[stream] + arguments.hold_margin)
-    return figures
+    late = [pin for pin in members if pin["side"] == "max"]
+    early = [pin for pin in members if pin["side"] == "min"]
+    need = max(pin["effective"] for pin in late) + arguments.setup_margin
+    room = min(pin["budget"] + pin["own_slack"] for pin in late) - OWN_ROOM
+    maximum = math.ceil(need) if need <= room else math.floor(room)
+    rule = "effective outside and margin" if need <= room else f"held by own room, short of {math.ceil(need)}"
+    minimum = math.floor(min(pin["effective"] for pin in early) - arguments.hold_margin)
+    kept = (min(maximum - pin["effective"] for pin in late), min(pin["effective"] - minimum for pin in early))
+    return [figure(key, members, maximum, minimum, current, rule, kept)]
 
 
 def compress(ports):
@@ -578,23 +494,6 @@ def report(arguments, flat, groups, figures, instance_module, cycle, hold_uncert
                     "current", "proposed", "own setup", "own hold", "kept", "rule"], rows)
     lines.append("")
 
-    rows = []
-    for entry in figures:
-        if "share" not in entry:
-            continue
-        stream = stream_of(entry["ports"][0])
-        agent = next(other for other in figures if other["key"][0] == "aex_agent" and other["rule"] == entry["rule"]
-                     and (other["key"][2] == "output") == (entry["key"][2] == "input"))
-        rows.append([
-            f"{entry['key'][1]} {entry['key'][2]}", f"cmp{stream}",
-            ps(cycle - agent["max"]), ps(entry["share"][0]), ps(cycle - entry["max"]),
-            ps((cycle - agent["max"]) + entry["share"][0] + (cycle - entry["max"])),
-            ps(hold_uncertainty - agent["min"]), ps(entry["share"][1]), ps(hold_uncertainty - entry["min"]),
-        ])
-    lines.append("Crossings between partitions (ps): the agent's inside budget, the top's worst share and the checker's inside")
-    lines.append("budget at SS, with their sum against the cycle; the inside minimums and the top's least share at FF")
-    lines += table(["checker side", "stream", "agent in", "top", "checker in", "sum", "agent min", "top min", "checker min"], rows)
-    lines.append("")
     return lines
 
 

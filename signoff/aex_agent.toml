@@ -28,8 +28,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# Split from the top's budgets and its measured arrivals in the specification's port budget
-# section.
+# The specification's measured budgets, from the release 1.2 hierarchy.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -41,9 +40,14 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 
 [[timing.port]]
-name = ["core_rst_n", "part_id", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+name = ["core_rst_n", "part_id", "run_phase", "rb_req"]
 modes = ["shift"]
-input_ns = [0.01, 3.0]
+input_ns = [0.023, 3.0]
+
+[[timing.port]]
+name = ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+modes = ["shift"]
+input_ns = [0.076, 3.0]
 
 [[timing.port]]
 name = ["*"]
@@ -55,8 +59,23 @@ name = ["scan_en", "test_mode", "scan_in"]
 input_ns = [0.0, 0.382]
 
 [[timing.port]]
-name = ["scan_out", "req_valid", "req_data", "rsp_credit", "init_done", "run_done", "drained", "readback_done", "ort_busy", "rb_ack", "rb_error", "rb_rdata"]
+name = ["scan_out"]
 output_ns = [0.0, 0.382]
+
+[[timing.port]]
+name = ["req_valid", "req_data", "rsp_credit"]
+modes = ["func"]
+output_ns = [-0.052, 0.557]
+
+[[timing.port]]
+name = ["init_done", "run_done", "drained", "readback_done", "ort_busy"]
+modes = ["func"]
+output_ns = [-0.038, 0.589]
+
+[[timing.port]]
+name = ["rb_ack", "rb_error", "rb_rdata"]
+modes = ["func"]
+output_ns = [-0.007, 0.57]
 
 [[timing.port]]
 name = ["link_up", "req_credit", "rsp_valid", "rsp_data"]
@@ -66,17 +85,17 @@ input_ns = [0.0, 0.31]
 [[timing.port]]
 name = ["core_rst_n", "part_id", "run_phase", "rb_req"]
 modes = ["func"]
-input_ns = [0.01, 0.366]
+input_ns = [0.023, 0.422]
 
 [[timing.port]]
 name = ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["func"]
-input_ns = [0.01, 0.594]
+input_ns = [0.076, 0.613]
 
 [[timing.port]]
 name = ["cmp_valid", "cmp_data"]
 modes = ["func"]
-output_ns = [0.0, 0.68]
+output_ns = [-0.011, 0.655]
 
 [[timing.port]]
 name = ["cmp_credit"]
@@ -86,7 +105,7 @@ input_ns = [0.0, 0.64]
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [0.0, 0.409]
+output_ns = [-0.062, 0.604]
 
 # STRUCTURE
 [[allow]]

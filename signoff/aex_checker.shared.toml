@@ -21,8 +21,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# Split from the top's budgets and its measured arrivals in the specification's port budget
-# section. Inputs that the top's registers reach late even at FF carry a hold budget.
+# The specification's measured budgets, from the release 1.2 hierarchy. Inputs that the top's
+# registers reach late even at FF carry a hold budget.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -34,9 +34,14 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 
 [[timing.port]]
-name = ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["shift"]
-input_ns = [0.022, 3.0]
+input_ns = [0.043, 3.0]
+
+[[timing.port]]
+name = ["rb_req"]
+modes = ["shift"]
+input_ns = [0.164, 3.0]
 
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
@@ -58,13 +63,28 @@ name = ["scan_en", "test_mode", "scan_in"]
 input_ns = [0.0, 0.382]
 
 [[timing.port]]
-name = ["scan_out", "clear_done", "idle", "compare_done", "compare_pass", "rb_ack", "rb_error", "rb_rdata"]
+name = ["scan_out"]
 output_ns = [0.0, 0.382]
 
 [[timing.port]]
-name = ["core_rst_n", "run_phase", "rb_req", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+name = ["clear_done", "idle", "compare_done", "compare_pass"]
 modes = ["func"]
-input_ns = [0.022, 0.316]
+output_ns = [-0.016, 0.322]
+
+[[timing.port]]
+name = ["rb_ack", "rb_error", "rb_rdata"]
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
+modes = ["func"]
+input_ns = [0.043, 0.322]
+
+[[timing.port]]
+name = ["rb_req"]
+modes = ["func"]
+input_ns = [0.164, 0.448]
 
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
@@ -79,12 +99,12 @@ input_ns = [0.014, 0.28]
 [[timing.port]]
 name = ["cmp*_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.68]
+output_ns = [-0.011, 0.653]
 
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [0.0, 0.409]
+output_ns = [0.0, 0.281]
 
 # STRUCTURE
 [[allow]]
