@@ -15,6 +15,7 @@ read_spef $::env(ECO_BASE_DIR)/6_final.spef
 read_sdc $::env(ECO_SDC)
 read_spef $::env(ECO_BASE_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
+utl::info FLW 154 "Port budgets count from [get_full_name [lindex [at_mean_arrival core_clk] end]] on the base's routed wires."
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc report_slack {label} {

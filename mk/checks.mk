@@ -114,6 +114,7 @@ signoff: handoff pictures eco-pictures
 	for top in $(SIGNOFF_TOPS); do tail -n 3 $(BUILD)/signoff.$$top.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory port-reference || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

@@ -109,6 +109,12 @@ flat-timing-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/flat_eco FLAT_TOP_FINAL=$(ECO_WORK)/final \
 	  FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) FLAT_REVISION_MESH=$(ECO_MESH_BUDGET)
 
+port-reference-eco: $(ECO_WORK)/eco.done
+	$(MAKE) --no-print-directory port-reference PORT_REFERENCE=$(BUILD)/port_reference_eco PORT_REFERENCE_LEVEL=aex_top_eco \
+	  PORT_REFERENCE_SDC=$(ECO_SDC) PORT_REFERENCE_COMPARE=flow_eco PORT_REFERENCE_LOGS=$(ECO_WORK)/eco.log \
+	  FLAT_TOP_FINAL=$(ECO_WORK)/final FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) \
+	  PORT_REFERENCE_VIEWS="$(call final,aex_agent) $(CHECKER_ECO_FINAL)"
+
 scan-shift-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory scan-shift-aex_top scan-shift-aex_checker SIM_BUILD=$(BUILD)/scan_eco \
 	  SCAN_NETLIST_aex_top=$(ECO_WORK)/final/aex_top.v SCAN_NETLIST_aex_checker=$(CHECKER_ECO_FINAL)/aex_checker.v
@@ -119,13 +125,14 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-changes-cases || status=1; \
 	$(MAKE) --no-print-directory check-routed-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory port-reference-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(MAKE) --no-print-directory equivalence-checker-eco || status=1; \
 	$(MAKE) --no-print-directory trace-lost-bench || status=1; \
 	exit $$status
 
-.PHONY: eco eco-changes eco-changes-cases check-routed-eco flat-timing-eco scan-shift-eco eco-checks
+.PHONY: eco eco-changes eco-changes-cases check-routed-eco flat-timing-eco port-reference-eco scan-shift-eco eco-checks
 
 # PICTURES
 # The ECO's routed top and its placement picture, drawn as the base's are.

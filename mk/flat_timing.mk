@@ -113,3 +113,34 @@ port-budgets:
 	  --setup-margin $(BUDGET_SETUP_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) \
 	  --out $(PORT_BUDGETS)/summary.txt --pins $(PORT_BUDGETS)/pins.txt
 .PHONY: port-budgets
+
+# PORT REFERENCE
+# The register that the top's port budgets count from, as the flow picked it for its last
+# repair and as sign-off picked it at SS and at FF, each timed on the routed top with its
+# partitions' views in a session with one corner loaded, as sign-off times it. The flow's
+# hold margin must cover the gap between the two picks at FF. Runs after sign-off.
+PORT_REFERENCE ?= $(BUILD)/port_reference
+PORT_REFERENCE_LEVEL ?= aex_top
+PORT_REFERENCE_SDC ?= constraints/aex_top.sdc
+PORT_REFERENCE_COMPARE ?= flow_route
+PORT_REFERENCE_LOGS ?= $(foreach stage,5_1_grt 5_2_route,$(BUILD)/aex_top/logs/asap7/aex_top/base/$(stage).log)
+PORT_REFERENCE_VIEWS ?= $(foreach partition,$(PARTITIONS),$(call final,$(partition)))
+PORT_REFERENCE_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/common/settings.mk)
+port_reference_arguments = --level $(PORT_REFERENCE_LEVEL) --signoff $(BUILD)/signoff/$(PORT_REFERENCE_LEVEL)/timing \
+  --sessions $(PORT_REFERENCE) --margin $(PORT_REFERENCE_MARGIN) --compare $(PORT_REFERENCE_COMPARE) \
+  --out $(PORT_REFERENCE)/summary.txt $(PORT_REFERENCE_LOGS)
+
+port-reference:
+	$(MAKE) --no-print-directory flat-inputs FLAT=$(PORT_REFERENCE)
+	@picks="$$(python3 scripts/port_reference.py $(port_reference_arguments) --picks-only)" || exit 1; \
+	for corner in slow fast; do \
+	  views=""; for folder in $(PORT_REFERENCE_VIEWS); do views="$$views $$(ls $$folder/*_$$corner.lib)"; done; \
+	  REF_INPUTS=$(abspath $(PORT_REFERENCE))/inputs REF_TOP=aex_top REF_CLOCK=core_clk REF_CORNER=$$corner \
+	  REF_LIBERTY="$$(cat $(PORT_REFERENCE)/inputs/liberty_$$corner.txt) $$views" REF_SDC=$(CURDIR)/$(PORT_REFERENCE_SDC) \
+	  REF_PINS="$$picks" REF_OUT=$(abspath $(PORT_REFERENCE))/$$corner.txt \
+	  timeout $(FLAT_TIME_LIMIT) taskset -c $(FLAT_CPUS) $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(FLAT_THREADS) \
+	    scripts/port_reference.tcl > $(PORT_REFERENCE)/session_$$corner.log 2>&1 \
+	    || { tail -5 $(PORT_REFERENCE)/session_$$corner.log; echo "PORT REFERENCE FAIL: the $$corner session stopped"; exit 1; }; \
+	done
+	python3 scripts/port_reference.py $(port_reference_arguments)
+.PHONY: port-reference
