@@ -55,7 +55,7 @@ set_load 4 [all_outputs]
 # does not change.
 set core [at_mean_arrival core_clk]
 set budget [dict create link_in 310 link_out 557 stream 655 credit 640 control 422 bus 613 run_out 589 bus_out 570 trace 604 scan 382 scan_out 382]
-set hold_budget [dict create link_out -52 stream -11 control 23 bus 76 run_out -38 bus_out -7 trace -62]
+set hold_budget [dict create link_out -41 stream -11 control 23 bus 76 run_out -38 bus_out -7 trace -55]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]

@@ -1568,7 +1568,12 @@ For release 1.3 we derived every output budget, and the inputs whose arrivals ha
 release 1.2 hierarchy (``make port-budgets`` on the layouts of run 023) by the same rule, with one
 figure per group. Where the worst outside at SS plus 25 ps would leave some port of the partition
 less than 10 ps of its own setup slack, the figure stops there, and the group is listed as open with
-the figure it would need. The link outputs take their figure from the bits that crossed without logic
+the figure it would need. Where the least outside at FF less 15 ps would take the partition's own
+hold slack below the flow's 10 ps hold margin, the hold figure stops there too. A first agent layout
+with the full hold figures on the link (-52 ps) and trace (-62 ps) outputs took 921 more hold buffers,
+reached 54.5% utilization against the 54% limit and left -1.0 ps of setup on ``ev_data``, so those two
+groups keep 5.0 and 8.7 ps of hold margin against their least measured outside instead of 15. The
+link outputs take their setup figure from the bits that crossed without logic
 in release 1.2 (all but ``req_data[10:17]``), since every bit crosses without logic to the link's
 partition stage in release 1.3. Positive output hold budgets of the checker are held at 0, because
 the scan shift mode allows no positive minimum on an output.
@@ -1588,9 +1593,9 @@ the scan shift mode allows no positive minimum on an output.
      - 530.6 (704.5 with the add)
      - -36.0
      - 382 / 0
-     - 557 / -52
+     - 557 / -41
      - +185.8 > +10.9
-     - +51.9 > -0.1
+     - +51.9 > +10.9
    * - agent stream outputs
      - 629.3
      - 4.8
@@ -1616,9 +1621,9 @@ the scan shift mode allows no positive minimum on an output.
      - 578.8
      - -46.3
      - 409 / 0
-     - 604 / -62
+     - 604 / -55
      - +228.6 > +33.6
-     - +65.3 > +3.3
+     - +65.3 > +10.3
    * - agent run control inputs
      - 397.0
      - 38.9
@@ -1805,9 +1810,11 @@ partition and 100 um in the top, and the spare stage reports the farthest regist
 
 A fix costs more than its wire. The TRACE_LOST fix below put one AO22 and a round trip of about 25 um
 on the counter's next state, which took 128 ps (bit 0) and 108 ps (bit 1) from those paths at SS (run
-record Release 1.2 development). On an earlier layout the reviewer split such a cost into about 73 ps
-in the AO22, 36 ps in the buffer that drives the longer wire and 8 ps of setup. So a metal fix can go
-only on a path with well over 100 ps to spare. The checker's far stream inputs, the
+record Release 1.2 development). Timed stage by stage on release 1.2's base and fixed checkers (run
+record Release 1.3, path reports of bit 0 at SS), the 127.9 ps of bit 0 split into 75.6 ps in the AO22
+and its wires, 44.4 ps more in the AND3 that now drives the longer wire to the spare, 11.4 ps more of
+setup at the flop from the slower edge, and -3.5 ps in the stages ahead. So a metal fix can go only
+on a path with well over 100 ps to spare. The checker's far stream inputs, the
 bank loop and the top's mesh and trace ports have far less, and take no metal fix. A change there
 needs new masks.
 

@@ -379,10 +379,14 @@ def figure(key, members, maximum, minimum, current, rule, kept=None):
 
 
 # Each group takes one figure: its worst effective outside at SS plus the margin, and its
-# least at FF less the margin. Where that figure would leave a port of the partition less
-# than OWN_ROOM of its own slack, the figure stops at that much room, and the group shows
-# the miss against its worst outside, which flat timing then holds.
+# least at FF less the margin. Where the setup figure would leave a port of the partition
+# less than OWN_ROOM of its own slack, it stops at that much room, and the group shows the
+# miss against its worst outside, which flat timing then holds. The hold figure stops where
+# the partition's own hold slack on the layout measured would fall below the flow's hold
+# margin, so that a figure never adds hold buffers for the margin alone, and the group shows
+# the margin left against its least outside.
 OWN_ROOM = 10.0
+FLOW_HOLD_MARGIN = 10.0
 
 
 def top_figures(key, members, current, arguments):
@@ -392,7 +396,11 @@ def top_figures(key, members, current, arguments):
     room = min(pin["budget"] + pin["own_slack"] for pin in late) - OWN_ROOM
     maximum = math.ceil(need) if need <= room else math.floor(room)
     rule = "effective outside and margin" if need <= room else f"held by own room, short of {math.ceil(need)}"
-    minimum = math.floor(min(pin["effective"] for pin in early) - arguments.hold_margin)
+    least = min(pin["effective"] for pin in early) - arguments.hold_margin
+    hold_room = max(pin["budget"] - pin["own_slack"] for pin in early) + FLOW_HOLD_MARGIN
+    minimum = math.floor(least) if least >= hold_room else math.ceil(hold_room)
+    if least < hold_room:
+        rule += f"; hold held by own slack, short of {math.floor(least)}"
     kept = (min(maximum - pin["effective"] for pin in late), min(pin["effective"] - minimum for pin in early))
     return [figure(key, members, maximum, minimum, current, rule, kept)]
 

@@ -65,7 +65,7 @@ output_ns = [0.0, 0.382]
 [[timing.port]]
 name = ["req_valid", "req_data", "rsp_credit"]
 modes = ["func"]
-output_ns = [-0.052, 0.557]
+output_ns = [-0.041, 0.557]
 
 [[timing.port]]
 name = ["init_done", "run_done", "drained", "readback_done", "ort_busy"]
@@ -105,7 +105,7 @@ input_ns = [0.0, 0.64]
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [-0.062, 0.604]
+output_ns = [-0.055, 0.604]
 
 # STRUCTURE
 [[allow]]
