@@ -89,8 +89,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 022C,2026-12-24,4ec9a0a,aex_checker_eco,release 1.2 run (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.7,0.0,12.1,,0,8162.1,49.5
 022D,2026-12-24,4ec9a0a,aex_top,release 1.2 run (SIGNOFF PASS); hierarchy power 96.49 mW; two ECO own checks did not start (make rule),7.2,0.0,10.5,,0,3081.7,85.0
 022E,2026-12-24,4ec9a0a,aex_top_eco,release 1.2 run (SIGNOFF PASS); no cell changed,7.2,0.0,10.5,,0,3081.7,85.0
-023A,2026-12-24,d5a6d7e,aex_agent,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,,0,5240.7,53.5
-023B,2026-12-24,d5a6d7e,aex_checker,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,,0,8162.1,49.5
-023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,,0,8162.1,49.5
-023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,,0,3081.7,85.0
-023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,,0,3081.7,85.0
+023A,2026-12-24,d5a6d7e,aex_agent,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,9,0,5240.7,53.5
+023B,2026-12-24,d5a6d7e,aex_checker,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,128,0,8162.1,49.5
+023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,128,0,8162.1,49.5
+023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,1,0,3081.7,85.0
+023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,1,0,3081.7,85.0
