@@ -1688,10 +1688,88 @@ the release 1.2 layouts, read linearly at the new figure. The partitions are lai
 figures, so their own slack in release 1.3 is measured on the new layouts (see the run record of
 release 1.3).
 
-Two groups stay open. The agent's run control outputs need 644 ps for ``run_done`` from A3 and its
-register bus outputs 623 ps for ``rb_ack`` from A0, both of which cross most of the strip to the hub,
-while ``readback_done`` and ``rb_rdata[18]`` leave the agent only 599 and 580 ps. Their figures keep
-10 ps of the agent's own slack, and flat timing holds the rest of their crossings.
+On the release 1.2 layouts two groups could not take their figure. The agent's run control outputs
+needed 644 ps for ``run_done`` from A3 and its register bus outputs 623 ps for ``rb_ack`` from A0,
+both of which cross most of the strip to the hub, while ``readback_done`` and ``rb_rdata[18]`` left the
+agent only 599 and 580 ps.
+
+The partitions laid out to these figures, and the top with its request stage, moved several
+arrivals by more than the margins, so we derived the moved groups once more on that hierarchy
+(``make port-budgets`` on the layouts of commit 2863bff, whose netlists a clean build reproduced bit
+for bit). The link outputs now end at the link's partition stage beside the agent, so their outside
+delay fell from 704.5 to 191.6 ps. The hub's register bus reaches A3 and the checker later than
+before.
+
+.. list-table:: Groups derived again on the first release 1.3 layouts (ps)
+   :header-rows: 1
+   :widths: 28 13 13 13 17 16
+
+   * - Group
+     - SS outside, effective
+     - FF outside, effective
+     - First figure
+     - Second figure
+     - Taken
+   * - agent link outputs
+     - 191.6
+     - -60.4
+     - 557 / -41
+     - 217 / -74 (hold needs -76)
+     - first
+   * - agent run control outputs
+     - 536.5
+     - -31.2
+     - 589 / -38
+     - 562 / -47
+     - first
+   * - agent register bus outputs
+     - 588.4
+     - -0.6
+     - 570 / -7
+     - 614 / -16
+     - first
+   * - agent run control inputs
+     - 470.9
+     - 27.6
+     - 422 / 23
+     - 496 / 12
+     - first
+   * - agent register bus and trace settings
+     - 702.9
+     - 41.8
+     - 613 / 76
+     - 713 / 26 (needs 728)
+     - first
+   * - checker run control and bus inputs
+     - 384.2
+     - 40.0
+     - 322 / 43
+     - 347 / 24 (needs 410)
+     - second
+   * - checker far streams
+     - 673.4
+     - 192.7
+     - 660 / 135
+     - 681 / 177 (needs 699)
+     - second
+   * - checker trace outputs
+     - 308.2
+     - 13.4
+     - 281 / 0
+     - 334 / -2
+     - second
+
+The other groups keep their first figures, which still cover their effective outside delays. The
+checker took its second figures and stays at 50.7% utilization with +19.2 ps of setup in the flow's
+timing. The agent did not. With all its second figures it came to 54.6% utilization, against its
+54% limit, with 717 more hold buffers, and with only the output figures changed to 54.1%. Its first
+layout reached 53.7% and +12.4 ps of setup at sign-off, so the agent keeps its first figures.
+
+Four agent groups therefore stay open on release 1.3's own layouts: the link outputs' hold (the
+agent's -41 ps against -60.4 ps measured), the run control outputs' hold (-38 against -31.2 ps with
+no margin left), the register bus outputs (570 against 588.4 ps) and the register bus and trace
+settings (613 against 702.9 ps). What limits them is the agent's area at its 54% limit and the hub's
+distance from A0 and A3 across the strip. Flat timing holds each of these crossings at both corners.
 
 ECO readiness
 =============

@@ -1,96 +1,96 @@
-run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,utilization pct
-001A,2026-12-22,45afea7,aex_checker,clock tree (stock wire estimate and buffers),,,,,,,
-001B,2026-12-22,45afea7,aex_checker,clock tree (memories hung on leaves),,,,,,,
-001C,2026-12-22,45afea7,aex_checker,clock tree (memories as tree sinks),,,,,,,
-003A,2026-12-22,45afea7,aex_agent,clock tree,-20.2,-20.2,10.0,,,5217.6,53.3
-003B,2026-12-23,9713cea,aex_agent,final,18.1,0.0,11.9,,0,5269.3,53.8
-004A,2026-12-22,45afea7,aex_checker,detailed route (no routed repair),-6.2,-61.1,5.7,6,0,8515.5,53.5
-004B,2026-12-23,9713cea,aex_checker,final,-3.6,-103.6,10.8,6,0,8587.0,53.8
-004C,2026-12-23,9713cea,aex_checker,final (ordered stream pins),-7.3,-321.0,8.5,,0,8715.6,54.4
-004D,2026-12-23,d4463d5,aex_checker,final,5.2,0.0,7.0,32,0,8731.9,54.5
-005A,2026-12-23,9713cea,aex_top,global route failed (stock reserve),,,,53788,,,
-005B,2026-12-23,9713cea,aex_top,global route failed (reserve 0.1),,,,10730,,,
-005C,2026-12-23,9713cea,aex_top,global route failed (M4 and M6 free),,,,2421,,,
-005D,2026-12-23,9713cea,aex_top,global route failed (hub regions),,,,109846,,,
-005E,2026-12-23,9713cea,aex_top,global route failed (link pins aligned),,,,1112,,,
-005F,2026-12-23,9713cea,aex_top,global route failed (aligned and hub regions),,,,96361,,,
-005G,2026-12-23,9713cea,aex_top,global route failed (density 0.25),,,,3685,,,
-005H,2026-12-23,9713cea,aex_top,global route failed (stream pins ordered),,,,860,,,
-005I,2026-12-23,9713cea,aex_top,global route failed (bridge and trace regions and channel blockages),,,,6750,,,
-005J,2026-12-23,9713cea,aex_top,global route failed (bridge at the south-west corner),,,,12590,,,
-005K,2026-12-23,9713cea,aex_top,global route failed (M2 free too),,,,201,,,
-005L,2026-12-23,9713cea,aex_top,global route failed (density 0.32),,,,2551,,,
-005M,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.15),,,,165,,,
-005N,2026-12-23,9713cea,aex_top,global route failed (channel blockages),,,,960,,,
-005O,2026-12-23,9713cea,aex_top,global route failed (register master region),,,,15251,,,
-005P,2026-12-23,9713cea,aex_top,global route failed (trace output region),,,,447,,,
-005Q,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.1 and M7 0.05),,,,153,,,
-005R,2026-12-23,d4463d5,aex_top,global route (agents' trace events on the south edge),,,,0,,,
-006A,2026-12-23,ba078f8,aex_agent,final,12.6,0.0,11.9,1,0,5266.4,53.7
-006B,2026-12-23,d4463d5,aex_top,final,-12.3,-42.7,8.3,12,0,2867.6,84.7
-006C,2026-12-23,d4463d5,aex_top,final (scan outputs at the shift time),2.1,0.0,9.7,1,0,2874.9,84.7
-006D,2026-12-23,d4463d5,aex_top,final (port buffers and reset pin hold),4.2,0.0,3.7,1,0,2895.0,84.7
-006E,2026-12-23,ba078f8,aex_top,final,17.5,0.0,3.6,1,0,2897.2,84.7
-006F,2026-12-23,807c223,aex_top,final (mesh credit and valid ports buffered),34.8,0.0,6.1,3,0,2814.3,84.6
-008A,2026-12-23,3142347,aex_agent,sign-off (SIGNOFF PASS),11.7,0.0,11.5,0,0,5266.4,53.7
-008B,2026-12-23,3142347,aex_checker,sign-off (SIGNOFF PASS),2.1,0.0,9.6,0,0,8731.9,54.5
-008C,2026-12-23,3142347,aex_top,sign-off (SIGNOFF FAIL: ir drc levels),31.9,0.0,10.0,0,5205,2814.3,84.6
-009X,2026-12-23,b76c0c9,aex_checker,final failed (uncommitted trial core of 230.58 um: 1240 router faults at the memory pins),,,,,1240,,
-009A,2026-12-23,8bbbf16,aex_checker,final (core 233.28 um),0.1,0.0,10.4,22,0,8648.0,51.6
-009B,2026-12-23,8bbbf16,aex_agent,final (rebuilt for the outline file),12.6,0.0,11.9,6,0,5266.4,53.7
-009Y,2026-12-23,c60b0ff,aex_top,final (two make calls may have overlapped; not used),5.7,0.0,10.2,2,0,,84.7
-009C,2026-12-23,4cadb10,aex_top,final (M6 straps in the bands; trace region; checker clock pin delay),31.6,0.0,10.2,1,0,2951.5,84.8
-009D,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: full M6 to M7 arrays; M8 and M9 at 10.8 um; drop 1.82% VDD),3.5,0.0,-9.4,1,0,2919.5,84.8
-009E,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 2.0 um at 5.4 um; drop 1.21% VDD),12.5,0.0,,3,42,,
-009F,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M7 and M8 at 5.4 um; drop 1.04% VDD),0.8,0.0,,3,42,,
-009G,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 1.6 um at 5.4 um; drop 1.29% VDD),10.6,0.0,10.3,1,0,,
-009H,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 and M9 1.6 um at 5.4 um; drop 1.07% VDD),10.7,0.0,10.3,1,0,,
-012A,2026-12-23,4cadb10,aex_top,sign-off of run 009C (SIGNOFF FAIL: ir at the checker's pins; stale pending rows),39.2,0.0,10.1,,0,2951.5,84.8
-012B,2026-12-23,79540af,aex_agent,sign-off (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6
-012C,2026-12-23,79540af,aex_checker,sign-off (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
-012D,2026-12-23,d20250b,aex_agent,release sign-off from a clean checkout (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6
-012E,2026-12-23,d20250b,aex_checker,release sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
-012F,2026-12-23,d20250b,aex_top,release sign-off from a clean checkout (SIGNOFF PASS),20.2,0.0,10.0,,0,2842.2,84.7
-013A,2026-12-23,fb74f24,aex_agent,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),8.0,0.0,9.9,1,0,5218.1,53.3
-013B,2026-12-23,fb74f24,aex_checker,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),4.2,0.0,10.3,22,0,8648.0,51.6
-013C,2026-12-23,fb74f24,aex_top,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),35.8,0.0,9.9,1,0,2926.0,84.8
-014A,2026-12-23,39c245a,aex_top,routed trial: tree at 35 ps with the derived checker delay (flat derated skew 91.6 ps at SS),11.9,0.0,,1,0,,
-014B,2026-12-23,39c245a,aex_top,routed trial: tree at 15 ps with the derived checker delay (flat derated skew 81.7 ps at SS; sign-off timing and electrical PASS),68.0,0.0,9.9,1,0,,
-015A,2026-12-23,0b2eeec,aex_top_eco,ECO on the routed base top: 73 trace pins to the south edge and their nets rerouted; no cell changed,14.0,0.0,10.1,,0,2960.8,84.8
-016A,2026-12-23,0b2eeec,aex_agent,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),8.0,0.0,9.9,,0,5218.1,53.3
-016B,2026-12-23,0b2eeec,aex_checker,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6
-016C,2026-12-23,0b2eeec,aex_top,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),68.0,0.0,9.9,1,0,2960.8,84.8
-016D,2026-12-23,0b2eeec,aex_top_eco,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),17.2,0.0,9.9,,0,2960.8,84.8
-017A,2026-12-23,12d4654,aex_checker,routed with the checker's clock gates; power on the workload 52.45 mW (59.16 at release 1.0),1.7,0.0,10.4,,,8722.7,51.9
-017A,2026-12-23,12d4654,aex_agent,routed with the agent's clock gates; power on the workload 8.93 mW (14.78 at release 1.0),20.7,0.0,10.9,,,5275.6,53.8
-017B,2026-12-23,12d4654,aex_top,routed with the top's own clock gates; the top's own power 5.05 mW (7.9); register bus to agent 3 misses setup,-37.1,-139.9,8.8,,,3226.7,85.1
-017C,2026-12-23,12d4654,aex_top,gates moved up the tree by up to three buffers after the tree (script not committed); detailed route left 2597 violations,,,,,2597,,
-017D,2026-12-23,12d4654,aex_top,gates moved up by one buffer at most; detailed route left 3118 violations,,,,,3118,,
-017E,2026-12-23,12d4654,aex_top,gates moved up by up to three buffers with the joined nets' non-default rule removed; detailed route left 2369 violations,,,,,2369,,
-017F,2026-12-23,b16d769,aex_top_eco,top without its own gates on the gated partitions; ECO sign-off slack only,55.5,0.0,10.3,,,,
-018A,2026-12-23,c118252,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8
-018B,2026-12-23,c118252,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
-018C,2026-12-23,c118252,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: hold at FF on one mesh input); hierarchy power 96.16 mW,42.9,0.0,-0.9,,0,3231.3,85.1
-018D,2026-12-23,c118252,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: frozen netlist and placement after the ECO's repair),55.5,0.0,10.3,,0,3229.6,85.1
-019A,2026-12-23,bf291e8,aex_top,development build of release 1.1's layout; sign-off slack and clocks (hold at FF on mesh0_rsp_data[54]),42.9,0.0,-0.9,,,,
-019B,2026-12-23,01f1c7b,aex_top,routed repair against the routed port reference and mesh ports at 473 ps in the flow; sign-off slack and clocks,53.9,0.0,9.7,,,,
-019C,2026-12-23,01f1c7b,aex_top_eco,ECO script on 019B with no cell changed; sign-off slack clocks and frozen,53.9,0.0,9.7,,,,
-020A,2026-12-24,bc4adb7,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8
-020B,2026-12-24,bc4adb7,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9
-020C,2026-12-24,bc4adb7,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); hierarchy power 96.15 mW,53.9,0.0,9.7,,0,2996.1,84.9
-020D,2026-12-24,bc4adb7,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); no cell changed by the ECO,53.9,0.0,9.7,,0,2996.1,84.9
-021A,2026-12-24,efd7891,aex_agent,development build with spares and chains ordered by clock leaf; sign-off without decks passed 24 checks; power 9.05 mW,19.5,0.0,9.4,,,5240.7,53.5
-021B,2026-12-24,efd7891,aex_checker,development build with spares; sign-off without decks failed hold in shift mode on the far stream inputs (-31.5 ps); passed after commit 015cf3f,,,,,,8162.1,49.5
-021C,2026-12-24,efd7891,aex_checker_eco,metal fix of TRACE_LOST on six spares; frozen base layers passed; fix paths +102.7 ps setup and +38.9 ps hold,,,,,,8162.1,49.5
-021D,2026-12-24,efd7891,aex_top,development build with spares and the constraints read again before the repair after global routing; sign-off without decks passed 24 checks,7.2,0.0,10.5,,,3081.7,85.0
-021E,2026-12-24,efd7891,aex_top_eco,ECO on the development top with the fixed checker's views; no cell changed; sign-off without decks passed 25 checks,,,,,,3081.7,85.0
-022A,2026-12-24,4ec9a0a,aex_agent,release 1.2 run from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,,0,5240.7,53.5
-022B,2026-12-24,4ec9a0a,aex_checker,release 1.2 run from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,,0,8162.1,49.5
-022C,2026-12-24,4ec9a0a,aex_checker_eco,release 1.2 run (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.7,0.0,12.1,,0,8162.1,49.5
-022D,2026-12-24,4ec9a0a,aex_top,release 1.2 run (SIGNOFF PASS); hierarchy power 96.49 mW; two ECO own checks did not start (make rule),7.2,0.0,10.5,,0,3081.7,85.0
-022E,2026-12-24,4ec9a0a,aex_top_eco,release 1.2 run (SIGNOFF PASS); no cell changed,7.2,0.0,10.5,,0,3081.7,85.0
-023A,2026-12-24,d5a6d7e,aex_agent,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,9,0,5240.7,53.5
-023B,2026-12-24,d5a6d7e,aex_checker,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,128,0,8162.1,49.5
-023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,128,0,8162.1,49.5
-023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,1,0,3081.7,85.0
-023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,1,0,3081.7,85.0
+run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,utilization pct,flow port reference,sign-off port reference SS / FF
+001A,2026-12-22,45afea7,aex_checker,clock tree (stock wire estimate and buffers),,,,,,,,,
+001B,2026-12-22,45afea7,aex_checker,clock tree (memories hung on leaves),,,,,,,,,
+001C,2026-12-22,45afea7,aex_checker,clock tree (memories as tree sinks),,,,,,,,,
+003A,2026-12-22,45afea7,aex_agent,clock tree,-20.2,-20.2,10.0,,,5217.6,53.3,,
+003B,2026-12-23,9713cea,aex_agent,final,18.1,0.0,11.9,,0,5269.3,53.8,,
+004A,2026-12-22,45afea7,aex_checker,detailed route (no routed repair),-6.2,-61.1,5.7,6,0,8515.5,53.5,,
+004B,2026-12-23,9713cea,aex_checker,final,-3.6,-103.6,10.8,6,0,8587.0,53.8,,
+004C,2026-12-23,9713cea,aex_checker,final (ordered stream pins),-7.3,-321.0,8.5,,0,8715.6,54.4,,
+004D,2026-12-23,d4463d5,aex_checker,final,5.2,0.0,7.0,32,0,8731.9,54.5,,
+005A,2026-12-23,9713cea,aex_top,global route failed (stock reserve),,,,53788,,,,,
+005B,2026-12-23,9713cea,aex_top,global route failed (reserve 0.1),,,,10730,,,,,
+005C,2026-12-23,9713cea,aex_top,global route failed (M4 and M6 free),,,,2421,,,,,
+005D,2026-12-23,9713cea,aex_top,global route failed (hub regions),,,,109846,,,,,
+005E,2026-12-23,9713cea,aex_top,global route failed (link pins aligned),,,,1112,,,,,
+005F,2026-12-23,9713cea,aex_top,global route failed (aligned and hub regions),,,,96361,,,,,
+005G,2026-12-23,9713cea,aex_top,global route failed (density 0.25),,,,3685,,,,,
+005H,2026-12-23,9713cea,aex_top,global route failed (stream pins ordered),,,,860,,,,,
+005I,2026-12-23,9713cea,aex_top,global route failed (bridge and trace regions and channel blockages),,,,6750,,,,,
+005J,2026-12-23,9713cea,aex_top,global route failed (bridge at the south-west corner),,,,12590,,,,,
+005K,2026-12-23,9713cea,aex_top,global route failed (M2 free too),,,,201,,,,,
+005L,2026-12-23,9713cea,aex_top,global route failed (density 0.32),,,,2551,,,,,
+005M,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.15),,,,165,,,,,
+005N,2026-12-23,9713cea,aex_top,global route failed (channel blockages),,,,960,,,,,
+005O,2026-12-23,9713cea,aex_top,global route failed (register master region),,,,15251,,,,,
+005P,2026-12-23,9713cea,aex_top,global route failed (trace output region),,,,447,,,,,
+005Q,2026-12-23,9713cea,aex_top,global route failed (vertical reserve 0.1 and M7 0.05),,,,153,,,,,
+005R,2026-12-23,d4463d5,aex_top,global route (agents' trace events on the south edge),,,,0,,,,,
+006A,2026-12-23,ba078f8,aex_agent,final,12.6,0.0,11.9,1,0,5266.4,53.7,,
+006B,2026-12-23,d4463d5,aex_top,final,-12.3,-42.7,8.3,12,0,2867.6,84.7,,
+006C,2026-12-23,d4463d5,aex_top,final (scan outputs at the shift time),2.1,0.0,9.7,1,0,2874.9,84.7,,
+006D,2026-12-23,d4463d5,aex_top,final (port buffers and reset pin hold),4.2,0.0,3.7,1,0,2895.0,84.7,,
+006E,2026-12-23,ba078f8,aex_top,final,17.5,0.0,3.6,1,0,2897.2,84.7,,
+006F,2026-12-23,807c223,aex_top,final (mesh credit and valid ports buffered),34.8,0.0,6.1,3,0,2814.3,84.6,,
+008A,2026-12-23,3142347,aex_agent,sign-off (SIGNOFF PASS),11.7,0.0,11.5,0,0,5266.4,53.7,,
+008B,2026-12-23,3142347,aex_checker,sign-off (SIGNOFF PASS),2.1,0.0,9.6,0,0,8731.9,54.5,,
+008C,2026-12-23,3142347,aex_top,sign-off (SIGNOFF FAIL: ir drc levels),31.9,0.0,10.0,0,5205,2814.3,84.6,,
+009X,2026-12-23,b76c0c9,aex_checker,final failed (uncommitted trial core of 230.58 um: 1240 router faults at the memory pins),,,,,1240,,,,
+009A,2026-12-23,8bbbf16,aex_checker,final (core 233.28 um),0.1,0.0,10.4,22,0,8648.0,51.6,,
+009B,2026-12-23,8bbbf16,aex_agent,final (rebuilt for the outline file),12.6,0.0,11.9,6,0,5266.4,53.7,,
+009Y,2026-12-23,c60b0ff,aex_top,final (two make calls may have overlapped; not used),5.7,0.0,10.2,2,0,,84.7,,
+009C,2026-12-23,4cadb10,aex_top,final (M6 straps in the bands; trace region; checker clock pin delay),31.6,0.0,10.2,1,0,2951.5,84.8,,
+009D,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: full M6 to M7 arrays; M8 and M9 at 10.8 um; drop 1.82% VDD),3.5,0.0,-9.4,1,0,2919.5,84.8,,
+009E,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 2.0 um at 5.4 um; drop 1.21% VDD),12.5,0.0,,3,42,,,,
+009F,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M7 and M8 at 5.4 um; drop 1.04% VDD),0.8,0.0,,3,42,,,,
+009G,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 1.6 um at 5.4 um; drop 1.29% VDD),10.6,0.0,10.3,1,0,,,,
+009H,2026-12-23,4cadb10,aex_top,final (uncommitted grid trial: M8 and M9 1.6 um at 5.4 um; drop 1.07% VDD),10.7,0.0,10.3,1,0,,,,
+012A,2026-12-23,4cadb10,aex_top,sign-off of run 009C (SIGNOFF FAIL: ir at the checker's pins; stale pending rows),39.2,0.0,10.1,,0,2951.5,84.8,,
+012B,2026-12-23,79540af,aex_agent,sign-off (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6,,
+012C,2026-12-23,79540af,aex_checker,sign-off (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6,,
+012D,2026-12-23,d20250b,aex_agent,release sign-off from a clean checkout (SIGNOFF PASS),14.5,0.0,10.9,,0,5250.6,53.6,,
+012E,2026-12-23,d20250b,aex_checker,release sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6,,
+012F,2026-12-23,d20250b,aex_top,release sign-off from a clean checkout (SIGNOFF PASS),20.2,0.0,10.0,,0,2842.2,84.7,,
+013A,2026-12-23,fb74f24,aex_agent,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),8.0,0.0,9.9,1,0,5218.1,53.3,,
+013B,2026-12-23,fb74f24,aex_checker,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),4.2,0.0,10.3,22,0,8648.0,51.6,,
+013C,2026-12-23,fb74f24,aex_top,release sign-off from a clean checkout after the INIT fix (SIGNOFF PASS),35.8,0.0,9.9,1,0,2926.0,84.8,,
+014A,2026-12-23,39c245a,aex_top,routed trial: tree at 35 ps with the derived checker delay (flat derated skew 91.6 ps at SS),11.9,0.0,,1,0,,,,
+014B,2026-12-23,39c245a,aex_top,routed trial: tree at 15 ps with the derived checker delay (flat derated skew 81.7 ps at SS; sign-off timing and electrical PASS),68.0,0.0,9.9,1,0,,,,
+015A,2026-12-23,0b2eeec,aex_top_eco,ECO on the routed base top: 73 trace pins to the south edge and their nets rerouted; no cell changed,14.0,0.0,10.1,,0,2960.8,84.8,,
+016A,2026-12-23,0b2eeec,aex_agent,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),8.0,0.0,9.9,,0,5218.1,53.3,,
+016B,2026-12-23,0b2eeec,aex_checker,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),4.2,0.0,10.3,,0,8648.0,51.6,,
+016C,2026-12-23,0b2eeec,aex_top,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),68.0,0.0,9.9,1,0,2960.8,84.8,,
+016D,2026-12-23,0b2eeec,aex_top_eco,release 1.0 sign-off from a clean checkout (SIGNOFF PASS),17.2,0.0,9.9,,0,2960.8,84.8,,
+017A,2026-12-23,12d4654,aex_checker,routed with the checker's clock gates; power on the workload 52.45 mW (59.16 at release 1.0),1.7,0.0,10.4,,,8722.7,51.9,,
+017A,2026-12-23,12d4654,aex_agent,routed with the agent's clock gates; power on the workload 8.93 mW (14.78 at release 1.0),20.7,0.0,10.9,,,5275.6,53.8,,
+017B,2026-12-23,12d4654,aex_top,routed with the top's own clock gates; the top's own power 5.05 mW (7.9); register bus to agent 3 misses setup,-37.1,-139.9,8.8,,,3226.7,85.1,,
+017C,2026-12-23,12d4654,aex_top,gates moved up the tree by up to three buffers after the tree (script not committed); detailed route left 2597 violations,,,,,2597,,,,
+017D,2026-12-23,12d4654,aex_top,gates moved up by one buffer at most; detailed route left 3118 violations,,,,,3118,,,,
+017E,2026-12-23,12d4654,aex_top,gates moved up by up to three buffers with the joined nets' non-default rule removed; detailed route left 2369 violations,,,,,2369,,,,
+017F,2026-12-23,b16d769,aex_top_eco,top without its own gates on the gated partitions; ECO sign-off slack only,55.5,0.0,10.3,,,,,,
+018A,2026-12-23,c118252,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8,,
+018B,2026-12-23,c118252,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9,,
+018C,2026-12-23,c118252,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: hold at FF on one mesh input); hierarchy power 96.16 mW,42.9,0.0,-0.9,,0,3231.3,85.1,,
+018D,2026-12-23,c118252,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF FAIL: frozen netlist and placement after the ECO's repair),55.5,0.0,10.3,,0,3229.6,85.1,,
+019A,2026-12-23,bf291e8,aex_top,development build of release 1.1's layout; sign-off slack and clocks (hold at FF on mesh0_rsp_data[54]),42.9,0.0,-0.9,,,,,,
+019B,2026-12-23,01f1c7b,aex_top,routed repair against the routed port reference and mesh ports at 473 ps in the flow; sign-off slack and clocks,53.9,0.0,9.7,,,,,,
+019C,2026-12-23,01f1c7b,aex_top_eco,ECO script on 019B with no cell changed; sign-off slack clocks and frozen,53.9,0.0,9.7,,,,,,
+020A,2026-12-24,bc4adb7,aex_agent,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 8.93 mW,20.7,0.0,10.9,,0,5275.6,53.8,,
+020B,2026-12-24,bc4adb7,aex_checker,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); power 52.45 mW,1.7,0.0,10.4,,0,8722.7,51.9,,
+020C,2026-12-24,bc4adb7,aex_top,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); hierarchy power 96.15 mW,53.9,0.0,9.7,,0,2996.1,84.9,,
+020D,2026-12-24,bc4adb7,aex_top_eco,release 1.1 sign-off from a clean checkout (SIGNOFF PASS); no cell changed by the ECO,53.9,0.0,9.7,,0,2996.1,84.9,,
+021A,2026-12-24,efd7891,aex_agent,development build with spares and chains ordered by clock leaf; sign-off without decks passed 24 checks; power 9.05 mW,19.5,0.0,9.4,,,5240.7,53.5,,
+021B,2026-12-24,efd7891,aex_checker,development build with spares; sign-off without decks failed hold in shift mode on the far stream inputs (-31.5 ps); passed after commit 015cf3f,,,,,,8162.1,49.5,,
+021C,2026-12-24,efd7891,aex_checker_eco,metal fix of TRACE_LOST on six spares; frozen base layers passed; fix paths +102.7 ps setup and +38.9 ps hold,,,,,,8162.1,49.5,,
+021D,2026-12-24,efd7891,aex_top,development build with spares and the constraints read again before the repair after global routing; sign-off without decks passed 24 checks,7.2,0.0,10.5,,,3081.7,85.0,,
+021E,2026-12-24,efd7891,aex_top_eco,ECO on the development top with the fixed checker's views; no cell changed; sign-off without decks passed 25 checks,,,,,,3081.7,85.0,,
+022A,2026-12-24,4ec9a0a,aex_agent,release 1.2 run from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,,0,5240.7,53.5,,
+022B,2026-12-24,4ec9a0a,aex_checker,release 1.2 run from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,,0,8162.1,49.5,,
+022C,2026-12-24,4ec9a0a,aex_checker_eco,release 1.2 run (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.7,0.0,12.1,,0,8162.1,49.5,,
+022D,2026-12-24,4ec9a0a,aex_top,release 1.2 run (SIGNOFF PASS); hierarchy power 96.49 mW; two ECO own checks did not start (make rule),7.2,0.0,10.5,,0,3081.7,85.0,,
+022E,2026-12-24,4ec9a0a,aex_top_eco,release 1.2 run (SIGNOFF PASS); no cell changed,7.2,0.0,10.5,,0,3081.7,85.0,,
+023A,2026-12-24,d5a6d7e,aex_agent,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 9.05 mW,19.5,0.0,12.0,9,0,5240.7,53.5,,
+023B,2026-12-24,d5a6d7e,aex_checker,release 1.2 signed off from a clean checkout (SIGNOFF PASS); power 52.44 mW,16.7,0.0,12.1,128,0,8162.1,49.5,,
+023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,128,0,8162.1,49.5,,
+023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]
+023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]

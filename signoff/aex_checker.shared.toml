@@ -36,7 +36,7 @@ input_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["shift"]
-input_ns = [0.043, 3.0]
+input_ns = [0.024, 3.0]
 
 [[timing.port]]
 name = ["rb_req"]
@@ -46,7 +46,7 @@ input_ns = [0.164, 3.0]
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
 modes = ["shift"]
-input_ns = [0.135, 3.0]
+input_ns = [0.177, 3.0]
 
 [[timing.port]]
 name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
@@ -79,7 +79,7 @@ output_ns = [0.0, 0.333]
 [[timing.port]]
 name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["func"]
-input_ns = [0.043, 0.322]
+input_ns = [0.024, 0.347]
 
 [[timing.port]]
 name = ["rb_req"]
@@ -89,7 +89,7 @@ input_ns = [0.164, 0.448]
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
 modes = ["func"]
-input_ns = [0.135, 0.66]
+input_ns = [0.177, 0.681]
 
 [[timing.port]]
 name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
@@ -104,7 +104,7 @@ output_ns = [-0.011, 0.653]
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [0.0, 0.281]
+output_ns = [-0.002, 0.334]
 
 # STRUCTURE
 [[allow]]
