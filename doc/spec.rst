@@ -1765,11 +1765,170 @@ timing. The agent did not. With all its second figures it came to 54.6% utilizat
 54% limit, with 717 more hold buffers, and with only the output figures changed to 54.1%. Its first
 layout reached 53.7% and +12.4 ps of setup at sign-off, so the agent keeps its first figures.
 
-Four agent groups therefore stay open on release 1.3's own layouts: the link outputs' hold (the
-agent's -41 ps against -60.4 ps measured), the run control outputs' hold (-38 against -31.2 ps with
-no margin left), the register bus outputs (570 against 588.4 ps) and the register bus and trace
-settings (613 against 702.9 ps). What limits them is the agent's area at its 54% limit and the hub's
-distance from A0 and A3 across the strip. Flat timing holds each of these crossings at both corners.
+The release 1.3 layouts (the release run of commit d2aa1b8) moved the hub's arrivals once more. The
+table gives each group's figure, its effective outside delay on those layouts, and each partition's
+own worst slack at its pins beside the worst slack of the same crossings in flat timing, at SS for
+setup and FF for hold (``make port-budgets`` on the release build).
+
+.. list-table:: Release 1.3 budgets against the release 1.3 hierarchy (ps)
+   :header-rows: 1
+   :widths: 28 12 10 10 10 10 10 10
+
+   * - Group
+     - Budget
+     - SS outside
+     - Own setup
+     - Flat setup
+     - FF outside
+     - Own hold
+     - Flat hold
+   * - agent link inputs
+     - 310 / 0
+     - 394.0
+     - +106.2
+     - +150.8
+     - 17.4
+     - +24.0
+     - +45.9
+   * - agent run control inputs
+     - 422 / 23
+     - 455.8
+     - +119.0
+     - +85.3
+     - 35.3
+     - +25.2
+     - +41.1
+   * - agent register bus and trace settings
+     - 613 / 76
+     - 641.2
+     - +110.9
+     - +112.9
+     - 94.5
+     - +63.8
+     - +84.0
+   * - agent stream credits
+     - 640 / 0
+     - 559.2
+     - +11.7
+     - +95.9
+     - 41.9
+     - +23.7
+     - +66.4
+   * - agent link outputs
+     - 557 / -41
+     - 198.1
+     - +63.0
+     - +447.6
+     - -36.2
+     - +43.9
+     - +52.0
+   * - agent stream outputs
+     - 655 / -11
+     - 628.4
+     - +61.6
+     - +116.9
+     - 9.2
+     - +38.7
+     - +61.0
+   * - agent run control outputs
+     - 589 / -38
+     - 537.5
+     - +69.4
+     - +127.5
+     - -24.7
+     - +42.8
+     - +57.3
+   * - agent register bus outputs
+     - 570 / -7
+     - 619.4
+     - +96.2
+     - +104.4
+     - 18.7
+     - +49.0
+     - +99.7
+   * - agent trace outputs
+     - 604 / -55
+     - 526.3
+     - +37.2
+     - +138.1
+     - -33.4
+     - +27.4
+     - +57.8
+   * - checker far streams
+     - 681 / 177
+     - 669.1
+     - +41.1
+     - +116.9
+     - 181.4
+     - +146.6
+     - +155.1
+   * - checker near streams
+     - 280 / 14
+     - 230.8
+     - +213.9
+     - +315.4
+     - 46.5
+     - +24.8
+     - +61.0
+   * - checker run control and bus inputs
+     - 347 / 24
+     - 324.2
+     - +44.1
+     - +283.2
+     - 52.4
+     - +23.4
+     - +60.7
+   * - checker ``rb_req``
+     - 448 / 164
+     - 303.0
+     - +154.2
+     - +299.3
+     - 128.5
+     - +161.8
+     - +126.3
+   * - checker stream credits
+     - 653 / -11
+     - 648.3
+     - +82.4
+     - +95.9
+     - 17.4
+     - +36.5
+     - +66.4
+   * - checker run control outputs
+     - 322 / -16
+     - 157.4
+     - +266.6
+     - +543.5
+     - -40.2
+     - +38.0
+     - +60.3
+   * - checker register bus outputs
+     - 333 / 0
+     - 183.2
+     - +365.2
+     - +560.2
+     - -4.4
+     - +49.8
+     - +55.2
+   * - checker trace outputs
+     - 334 / -2
+     - 184.7
+     - +336.2
+     - +487.2
+     - -10.5
+     - +48.7
+     - +59.8
+
+Every partition's own check and every flat crossing passes. Eight groups' figures do not cover their
+measured outside delay, so for them the partition's own check is not the bound, and flat timing
+holds the crossing: the agent's link inputs (310 against 394.0 ps), run control inputs (422 against
+455.8 ps), register bus and trace settings (613 against 641.2 ps) and register bus outputs (570
+against 619.4 ps) at SS, and the checker's ``rb_req`` (164 against 128.5 ps), run control outputs (-16
+against -40.2 ps), register bus outputs (0 against -4.4 ps) and trace outputs (-2 against -10.5 ps)
+at FF. What limits them is that each layout of the top moves the hub's arrivals by up to 115 ps,
+so figures taken from one hierarchy do not hold on the next, and the agent has no area left for
+figures set far above its measured need. On these layouts the agent would keep 21 to 67 ps of its own
+setup at the figures the script now proposes (645 ps for its bus outputs, 667 ps for its bus inputs).
 
 ECO readiness
 =============
