@@ -1357,7 +1357,8 @@ input port are left ungated, because the enable would start from a port with a l
 the checker's ingress stages (``cmp*_valid``, 696 registers), the agent's response input and register
 request capture, and the bank credit counters.
 
-The top's own registers (2,758, 3.8 mW) are not gated in this release. Gates on its link layers,
+The top's own registers (3,390 since release 1.3's request stage, 2,758 drawing 3.8 mW before) are
+not gated. Gates on its link layers,
 register master, run controller and trace filter returned 2.9 mW of the top's 7.9 mW on a trial
 layout, but the tree builder hung each gate where it hangs a register and built a tree below it, so
 the gated registers came about 45 ps after the rest. The register bus into agent partition 3 missed

@@ -94,3 +94,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,128,0,8162.1,49.5,,
 023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]
 023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]
+024A,2026-12-24,d2aa1b8,aex_agent,release 1.3 from a clean checkout (SIGNOFF PASS); power 8.98 mW; release 1.3 budgets; no HB cell,12.4,0.0,12.2,9,0,5265.0,53.7,,
+024B,2026-12-24,d2aa1b8,aex_checker,release 1.3 from a clean checkout (SIGNOFF PASS); power 52.43 mW; budgets derived twice; no HB cell,21.5,0.0,12.2,1210,0,8438.4,50.7,,
+024C,2026-12-24,d2aa1b8,aex_checker_eco,release 1.3 (SIGNOFF PASS); TRACE_LOST metal fix on six spares; 0 of 48919 cells changed,19.7,0.0,12.2,1210,0,8438.4,50.7,,
+024D,2026-12-24,d2aa1b8,aex_top,release 1.3 with the request stage (SIGNOFF PASS); hierarchy power 97.48 mW; every own check passed,31.6,0.0,10.8,68,0,3307.2,85.2,global route u_register_master.readback_limit_q[3]; routed u_trace_filter.event_data_q[112],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
+024E,2026-12-24,d2aa1b8,aex_top_eco,release 1.3 (SIGNOFF PASS); 0 of 32138 cells changed; 73 trace pins moved; mesh at 473 ps,17.0,0.0,10.8,68,0,3307.2,85.2,ECO script u_register_master.rb_rdata_q[46],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
