@@ -1,9 +1,10 @@
 # SCAN ORDER BY CLOCK LEAF
 # Runs once the tree stands, before timing repair. A shift hop between flops on different
 # leaf buffers sees their skew as a hold requirement, and hold repair put a buffer on most
-# such hops. Each chain keeps its flops and its last flop, and takes them leaf by leaf: the
-# leaves in the order in which the chain first reaches them, and each leaf's flops in their
-# order along the chain.
+# such hops. Each chain keeps its flops, its first and its last flop, and takes them leaf by
+# leaf, each leaf's flops in their order along the chain. The leaves are taken nearest first.
+# In the order in which the stitched chain first reached them, the checker's chains laid half
+# as much shift wire again, and global route overflowed beside the lock rings.
 set block [ord::get_db_block]
 
 # The next flop of a chain, through any buffers and inverters that repair put on its path.
@@ -90,12 +91,38 @@ foreach port [$block getBTerms] {
   set last [lindex $flops end]
   set tail_net [[$last findITerm QN] getNet]
 
-  # Leaves in the order first reached
+  # Leaves nearest first
+  # From the end of the last leaf taken, the walk goes on to the nearer end of the nearest
+  # leaf left, and takes that leaf's flops from that end.
   set leaves {}
-  foreach inst [lrange $flops 0 end-1] {
+  foreach inst [lrange $flops 1 end-1] {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ordered [concat {*}[dict values $leaves] [list $last]]
+  set ordered [list [lindex $flops 0]]
+  set first_leaf [[[lindex $flops 0] findITerm CLK] getNet]
+  if {[dict exists $leaves [$first_leaf getName]]} {
+    lappend ordered {*}[dict get $leaves [$first_leaf getName]]
+    dict unset leaves [$first_leaf getName]
+  }
+  while {[dict size $leaves] > 0} {
+    lassign [[lindex $ordered end] getLocation] x y
+    set nearest ""
+    dict for {leaf members} $leaves {
+      lassign [[lindex $members 0] getLocation] head_x head_y
+      lassign [[lindex $members end] getLocation] tail_x tail_y
+      set head [expr {abs($head_x - $x) + abs($head_y - $y)}]
+      set tail [expr {abs($tail_x - $x) + abs($tail_y - $y)}]
+      if {$nearest eq "" || min($head, $tail) < $distance} {
+        set nearest $leaf
+        set distance [expr {min($head, $tail)}]
+        set reverse [expr {$tail < $head}]
+      }
+    }
+    set members [dict get $leaves $nearest]
+    lappend ordered {*}[expr {$reverse ? [lreverse $members] : $members}]
+    dict unset leaves $nearest
+  }
+  lappend ordered $last
 
   set previous_leaf ""
   foreach inst $flops {
