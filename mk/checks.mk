@@ -49,7 +49,7 @@ CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram_256x64.lef
 check_floorplan = LEVEL=$(1) DEF=$(2) LEFS="$(CHECK_LEFS) $(3)" MAX_ROUTING_LAYER=$(4) \
-  MACRO_PLACE_HALO="$(MACRO_PLACE_HALO)" FLOW_COMMON=flow/common \
+  MACRO_PLACE_HALO="$(MACRO_PLACE_HALO)" FLOW_COMMON=flow/common FLOW_DIR=flow \
   openroad -exit -no_init scripts/check_floorplan.tcl
 
 MACRO_PLACE_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO = //p' flow/common/settings.mk)
@@ -63,6 +63,22 @@ check-floorplan: placed-defs
 	  $(call check_floorplan,aex_top,$(call placed_def,aex_top),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7) || status=1; \
 	else echo "NOTE aex_top: not placed in this build, not checked"; fi; \
 	exit $$status
+
+# The floorplan check must fail on the top's final DEF with one register of the hub moved
+# from its region to the middle of the south band over agent 0.
+FLOORPLAN_CASES := $(BUILD)/floorplan_cases
+floorplan-cases: $(BUILD)/aex_top/final.done
+	@mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/floorplan_moved_register.py --name '^u_register_master\.rb_addr_q' --to 60000 4320 \
+	  $(call final_def,aex_top) $(FLOORPLAN_CASES)/moved_register.def
+	@if $(call check_floorplan,aex_top,$(FLOORPLAN_CASES)/moved_register.def,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7) \
+	  > $(FLOORPLAN_CASES)/moved_register.log; then \
+	  echo "FLOORPLAN CASES FAIL: the check passed a hub register out of its region"; exit 1; \
+	elif ! grep -q "lies outside its region hub" $(FLOORPLAN_CASES)/moved_register.log; then \
+	  tail -3 $(FLOORPLAN_CASES)/moved_register.log; echo "FLOORPLAN CASES FAIL: the check failed for another reason"; exit 1; \
+	fi
+	@echo "FLOORPLAN CASES PASS: the check failed the DEF with a hub register out of its region"
+.PHONY: floorplan-cases
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed partitions, constraints on the top's netlist. CI
@@ -113,7 +129,9 @@ signoff: handoff pictures eco-pictures
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for top in $(SIGNOFF_TOPS); do tail -n 3 $(BUILD)/signoff.$$top.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory floorplan-cases || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory port-budgets-cover || status=1; \
 	$(MAKE) --no-print-directory port-reference || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
