@@ -91,10 +91,14 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 # The partitions' port budgets from the hierarchy's measured arrivals: the flat hierarchy at
 # each corner gives what the top takes outside each partition pin, and each partition alone
 # in OpenSTA, as sign-off times it, gives its own slack there. The summary proposes each
-# group's figures with the margins below. Runs outside CI and make signoff.
+# group's figures with the margins below, and with PORT_BUDGET_COVER=--cover it fails unless
+# every budget covers the measured layout. The six sessions run side by side on FLAT_CPUS.
+# port-budgets-cover checks the base's budgets on the base hierarchy and on the ECO
+# revision's, whose top and checker the ECO changed.
 PORT_BUDGETS ?= $(BUILD)/port_budgets
 BUDGET_SETUP_MARGIN ?= 25
 BUDGET_HOLD_MARGIN ?= 15
+PORT_BUDGET_COVER ?=
 
 port_budget_session = mkdir -p $(PORT_BUDGETS)/$(1) && \
   SIGNOFF_MODE=func FLAT_CORNER=$(2) FLAT_LIBERTY="$$(cat $(PORT_BUDGETS)/inputs/liberty_$(2).txt)" \
@@ -104,15 +108,32 @@ port_budget_session = mkdir -p $(PORT_BUDGETS)/$(1) && \
 
 port-budgets:
 	$(MAKE) --no-print-directory flat-inputs FLAT=$(PORT_BUDGETS)
-	$(foreach corner,slow fast,$(call port_budget_session,flat_$(corner),$(corner),FLAT_SKEW=0 FLAT_TOP=aex_top \
-	  FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=$(CURDIR)/constraints/aex_top.sdc,$(OPENROAD_EXE)) &&) true
-	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,$(call port_budget_session,$(partition)_$(corner),$(corner),\
-	  PORT_PARTITION=$(partition) PORT_SDC=$(CURDIR)/constraints/$(partition).sdc,sta) &&)) true
+	@pids=""; \
+	$(foreach corner,slow fast,($(call port_budget_session,flat_$(corner),$(corner),FLAT_SKEW=0 FLAT_TOP=aex_top \
+	  FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=$(CURDIR)/constraints/aex_top.sdc,$(OPENROAD_EXE))) & pids="$$pids $$!";) \
+	$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,($(call port_budget_session,$(partition)_$(corner),$(corner),\
+	  PORT_PARTITION=$(partition) PORT_SDC=$(CURDIR)/constraints/$(partition).sdc,sta)) & pids="$$pids $$!";)) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "PORT BUDGETS FAIL: a session stopped"; exit 1; fi
 	python3 scripts/port_budgets.py --flat $(PORT_BUDGETS)/flat_slow $(PORT_BUDGETS)/flat_fast \
 	  --alone $(foreach partition,$(PARTITIONS),$(PORT_BUDGETS)/$(partition)_slow $(PORT_BUDGETS)/$(partition)_fast) \
-	  --setup-margin $(BUDGET_SETUP_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) \
+	  --setup-margin $(BUDGET_SETUP_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) $(PORT_BUDGET_COVER) \
 	  --out $(PORT_BUDGETS)/summary.txt --pins $(PORT_BUDGETS)/pins.txt
 .PHONY: port-budgets
+
+port-budgets-cover:
+	@status=0; \
+	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets FLAT_CPUS=$(CPUS) \
+	  > $(BUILD)/port_budgets.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets_eco FLAT_CPUS=$(CPUS) \
+	  FLAT_TOP_FINAL=$(ECO_WORK)/final FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) \
+	  > $(BUILD)/port_budgets_eco.log 2>&1 || status=1; \
+	for revision in port_budgets port_budgets_eco; do \
+	  echo "$$revision: $$(tail -n 1 $(BUILD)/$$revision.log)"; \
+	  grep "^FAIL" $(BUILD)/$$revision.log || true; \
+	done; \
+	exit $$status
+.PHONY: port-budgets-cover
 
 # PORT REFERENCE
 # The register that the top's port budgets count from, as the flow picked it for its last

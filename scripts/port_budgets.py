@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--hold-margin", required=True, type=float)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--pins", type=pathlib.Path, help="every pin's figures, one a line")
+    parser.add_argument("--cover", action="store_true", help="fail unless every budget covers this layout")
     arguments = parser.parse_args()
     problems = []
 
@@ -346,7 +347,42 @@ def main():
         arguments.pins.write_text("\n".join(rows) + "\n")
 
     lines = report(arguments, flat, groups, figures, instance_module, cycle, hold_uncertainty)
+    if arguments.cover:
+        lines += cover(groups, problems)
     return finish(problems, lines, arguments.out)
+
+
+# COVER
+# The budgets hold on this layout when every pin's effective outside stays within its own
+# budget: at most its max at SS and at least its min at FF. Scan ports are constant in func.
+# Each group shows its tightest figures, its worst effective outside and the least room left.
+def cover(groups, problems):
+    rows = []
+    short = []
+    for (module, group, direction), members in sorted(groups.items()):
+        if group in KEPT:
+            continue
+        late = [pin for pin in members if pin["side"] == "max"]
+        early = [pin for pin in members if pin["side"] == "min"]
+        setup_room = min(pin["budget"] - pin["effective"] for pin in late)
+        hold_room = min(pin["effective"] - pin["budget"] for pin in early)
+        worst_late = max(late, key=lambda pin: pin["effective"] - pin["budget"])
+        worst_early = min(early, key=lambda pin: pin["effective"] - pin["budget"])
+        rows.append([module, group, direction, f"{worst_late['budget']:g}/{worst_early['budget']:g}",
+                     ps(worst_late["effective"]), ps(setup_room), ps(worst_early["effective"]), ps(hold_room),
+                     "covered" if setup_room >= 0 and hold_room >= 0 else "SHORT"])
+        if setup_room < 0:
+            short.append(f"{module} {group} {direction}: {worst_late['level']}/{worst_late['port']} takes "
+                         f"{worst_late['effective']:.1f} ps at SS, over its budget of {worst_late['budget']:g}")
+        if hold_room < 0:
+            short.append(f"{module} {group} {direction}: {worst_early['level']}/{worst_early['port']} takes "
+                         f"{worst_early['effective']:.1f} ps at FF, under its budget of {worst_early['budget']:g}")
+    lines = ["Budgets against this layout (ps): the tightest budget max/min, the worst effective outside at SS",
+             "and the room left to the max, the least effective outside at FF and the room left to the min"]
+    lines += table(["partition", "group", "dir", "budget", "SS eff", "room", "FF eff", "room", "verdict"], rows)
+    lines.append("")
+    problems += [f"budget short: {line}" for line in short]
+    return lines
 
 
 def ports_of(members, side):
