@@ -52,6 +52,36 @@ aex_top_SYNTH_LIBS := $(foreach partition,$(PARTITIONS),$(call final,$(partition
 # The top's layout reads each partition's views from this build's final folders.
 $(foreach partition,$(PARTITIONS),$(eval export PARTITION_FINAL_$(partition) ?= $(abspath $(call final,$(partition)))))
 
+# BUDGET VIEWS
+# The base top's layout, from the floorplan to its final report, times every partition
+# crossing against the partition's port budgets rather than against its routed timing: each
+# budget view is the partition's timing view at one corner with the arcs of its functional
+# ports set from its func constraints' budgets (scripts/budget_views.py). A partition's own
+# sign-off holds it to its budgets, so the top's side then stays within them on any layout,
+# and flat timing of the real views checks both sides together. Sign-off, flat timing, the
+# top's own views, power and the ECO revision read the real views. Ports that no path inside
+# the partition reaches have no arc to set, and are named here; the generator fails on an
+# unnamed one, and on a named one that has an arc.
+BUDGET_VIEWS := $(BUILD)/aex_top/budget_views
+BUDGET_CORNERS := slow fast
+BUDGET_UNTIMED_aex_agent := rsp_data[0] rsp_data[1] rsp_data[2] trace_bank[0] trace_bank[1]
+BUDGET_UNTIMED_aex_checker := $(foreach bit,$(shell seq 9 31),rb_wdata[$(bit)]) $(foreach bit,0 1 2 3,trace_agent[$(bit)])
+
+define budget_view
+$(BUDGET_VIEWS)/$(1)_$(2).lib: $(call final,$(1))/$(1)_$(2).lib $(call final,$(1))/$(1)_clock_$(2).txt \
+  $(BUILD)/$(1)/mode_sdc.done scripts/budget_views.py scripts/port_budgets.py
+	@mkdir -p $$(@D)
+	python3 scripts/budget_views.py --lib $(call final,$(1))/$(1)_$(2).lib --sdc $(call final,$(1))/$(1)_func.sdc \
+	  --clock $(call final,$(1))/$(1)_clock_$(2).txt --out $$@ $$(if $$(BUDGET_UNTIMED_$(1)),--untimed $$(BUDGET_UNTIMED_$(1)))
+endef
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_view,$(partition),$(corner)))))
+aex_top_BUDGET_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(BUDGET_VIEWS)/$(partition)_$(corner).lib))
+aex_top_VIEWS += $(aex_top_BUDGET_VIEWS)
+$(foreach stage,floorplan place cts grt route final,$(BUILD)/aex_top/$(stage).done): \
+  private export PARTITION_BUDGET_VIEWS = $(abspath $(BUDGET_VIEWS))
+$(BUILD)/aex_top/floorplan.done: | $(aex_top_BUDGET_VIEWS)
+$(BUILD)/aex_top/place.stamp: $(aex_top_BUDGET_VIEWS)
+
 $(BUILD)/%/views.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_views.tcl
 	grep -v '^set_driving_cell' constraints/$*.sdc > $(call final,$*)/$*_views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$*,$(corner),$(BUILD)/$*);)

@@ -13,8 +13,11 @@ export DESIGN_NICKNAME = aex_top
 PARTITION_VIEWS = $(or $(PARTITION_FINAL_$(1)),$(realpath $(FLOW_DIR)/..)/build/$(1)/final)/$(1)
 export MACRO_LEF_FILES = $(call PARTITION_VIEWS,aex_agent).lef $(call PARTITION_VIEWS,aex_checker).lef
 export ADDITIONAL_GDS = $(call PARTITION_VIEWS,aex_agent).gds $(call PARTITION_VIEWS,aex_checker).gds
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_slow.lib $(call PARTITION_VIEWS,aex_checker)_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_fast.lib $(call PARTITION_VIEWS,aex_checker)_fast.lib
+# The base top's layout times the partition crossings against their port budgets: given
+# PARTITION_BUDGET_VIEWS, the slow and fast views are the partitions' budget views.
+PARTITION_TIMING = $(if $(PARTITION_BUDGET_VIEWS),$(PARTITION_BUDGET_VIEWS)/$(1),$(call PARTITION_VIEWS,$(1)))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_TIMING,aex_agent)_slow.lib $(call PARTITION_TIMING,aex_checker)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_TIMING,aex_agent)_fast.lib $(call PARTITION_TIMING,aex_checker)_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,aex_agent)_typical.lib $(call PARTITION_VIEWS,aex_checker)_typical.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
