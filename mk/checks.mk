@@ -64,20 +64,20 @@ check-floorplan: placed-defs
 	else echo "NOTE aex_top: not placed in this build, not checked"; fi; \
 	exit $$status
 
-# The floorplan check must fail on the top's final DEF with one register of the hub moved
-# from its region to the middle of the south band over agent 0.
+# The floorplan check must fail on the top's final DEF with one trace output register moved
+# from its region to the south band under agent 0.
 FLOORPLAN_CASES := $(BUILD)/floorplan_cases
 floorplan-cases: $(BUILD)/aex_top/final.done
 	@mkdir -p $(FLOORPLAN_CASES)
-	python3 tests/cases/floorplan_moved_register.py --name '^u_register_master\.rb_addr_q' --to 60000 4320 \
+	python3 tests/cases/floorplan_moved_register.py --name '^u_trace_filter\.trace_data_q\\?\[5\\?\]' --to 60000 4320 \
 	  $(call final_def,aex_top) $(FLOORPLAN_CASES)/moved_register.def
 	@if $(call check_floorplan,aex_top,$(FLOORPLAN_CASES)/moved_register.def,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).lef),M7) \
 	  > $(FLOORPLAN_CASES)/moved_register.log; then \
-	  echo "FLOORPLAN CASES FAIL: the check passed a hub register out of its region"; exit 1; \
-	elif ! grep -q "lies outside its region hub" $(FLOORPLAN_CASES)/moved_register.log; then \
+	  echo "FLOORPLAN CASES FAIL: the check passed a trace output register out of its region"; exit 1; \
+	elif ! grep -q "lies outside its region trace_output" $(FLOORPLAN_CASES)/moved_register.log; then \
 	  tail -3 $(FLOORPLAN_CASES)/moved_register.log; echo "FLOORPLAN CASES FAIL: the check failed for another reason"; exit 1; \
 	fi
-	@echo "FLOORPLAN CASES PASS: the check failed the DEF with a hub register out of its region"
+	@echo "FLOORPLAN CASES PASS: the check failed the DEF with a trace output register out of its region"
 .PHONY: floorplan-cases
 
 # EARLY SIGN-OFF

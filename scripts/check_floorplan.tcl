@@ -189,12 +189,11 @@ if {$level eq "aex_top"} {
   if {$east_column > $channel_limit} {
     fail [format "east column of %.2f um is over %.0f um" $east_column $channel_limit]
   }
-  # HUB REGIONS
-  # Every register that the floorplan gives a region stands inside it, each region holds
-  # registers, the bands' regions lie in their band, and each partition's port region and
-  # the hub cover the x-centre of the pins they serve.
-  source $::env(FLOW_DIR)/aex_top/hub_members.tcl
-  set planned_regions {bridge port_a0 port_a1 port_a2 port_a3 hub trace_output}
+  # REGIONS
+  # Every register that the floorplan gives a region stands inside it, and the trace output
+  # region holds registers and lies in the east column.
+  source $::env(FLOW_DIR)/aex_top/region_members.tcl
+  set planned_regions {trace_output}
   set region_boxes [dict create]
   foreach region [$block getRegions] {
     set boxes {}
@@ -206,50 +205,18 @@ if {$level eq "aex_top"} {
   foreach name $planned_regions {
     if {![dict exists $region_boxes $name]} {
       fail "region $name is missing"
+      continue
     }
-  }
-  set partition_top [[[$block findInst u_checker] getBBox] yMax]
-  set partition_bottom [[[$block findInst u_checker] getBBox] yMin]
-  proc pin_centre {inst_name names} {
-    set low {}
-    set high {}
-    foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
-      regsub {\[.*$} [[$iterm getMTerm] getName] {} base
-      if {$base ni $names} continue
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$low eq "" || $x < $low} { set low $x }
-      if {$high eq "" || $x > $high} { set high $x }
-    }
-    if {$low eq ""} { return "" }
-    return [expr {($low + $high) / 2}]
-  }
-  set port_pins [hub_port_pins]
-  set served [dict create port_a0 u_agent0 port_a1 u_agent1 port_a2 u_agent2 port_a3 u_agent3 hub u_checker]
-  dict for {name boxes} $region_boxes {
-    foreach box $boxes {
+    foreach box [dict get $region_boxes $name] {
       lassign $box x0 y0 x1 y1
-      if {$name in {port_a0 port_a1 port_a2 port_a3 hub} && ($y0 < $partition_top || $y1 > [$core yMax])} {
-        fail [format "region %s at y %.2f to %.2f um is not in the north band" $name [um $y0] [um $y1]]
-      }
-      if {$name eq "bridge" && ($y0 < $partition_top || $x0 < [[[$block findInst u_checker] getBBox] xMin]
-          || $x1 > [lindex [dict get $region_boxes hub] 0 0])} {
-        fail [format "region bridge at x %.2f to %.2f um is not in the north band between the checker's west edge and the hub" [um $x0] [um $x1]]
-      }
       if {$name eq "trace_output" && ($x1 != [$core xMax] || $x0 < [[[$block findInst u_agent3] getBBox] xMax])} {
         fail [format "region trace_output at x %.2f to %.2f um is not the east column" [um $x0] [um $x1]]
-      }
-      if {[dict exists $served $name]} {
-        set centre [pin_centre [dict get $served $name] $port_pins]
-        if {$centre eq "" || $centre < $x0 || $centre > $x1} {
-          fail [format "region %s at x %.2f to %.2f um does not cover the pins of %s" $name [um $x0] [um $x1] [dict get $served $name]]
-        }
       }
     }
   }
   set members [dict create]
   foreach inst [$block getInsts] {
-    set name [hub_region_of [$inst getName]]
+    set name [region_of [$inst getName]]
     if {$name eq ""} continue
     dict incr members $name
     if {![dict exists $region_boxes $name]} continue

@@ -62,8 +62,8 @@ export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
-# The hub, the bridge and the trace registers stand in regions of the floorplan.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aex_top/hub_regions.tcl
+# The trace output registers stand in a region of the floorplan.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aex_top/regions.tcl
 
 # SPARE CELLS
 # Nine groups along each band and one in each end column, 20 groups of 13 cells, about 1%
