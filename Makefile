@@ -66,13 +66,20 @@ BUDGET_VIEWS := $(BUILD)/aex_top/budget_views
 BUDGET_CORNERS := slow fast
 BUDGET_UNTIMED_aex_agent := rsp_data[0] rsp_data[1] rsp_data[2] trace_bank[0] trace_bank[1]
 BUDGET_UNTIMED_aex_checker := $(foreach bit,$(shell seq 9 31),rb_wdata[$(bit)]) $(foreach bit,0 1 2 3,trace_agent[$(bit)])
+# The completion streams and their credits cross from one partition to the other, and keep
+# their real arcs at both ends: each partition's budget assumes the other's measured side, so
+# the two budgets together leave the top less than the wire between them (-39.9 ps at global
+# route on agent 1's stream into the checker).
+BUDGET_REAL_aex_agent := cmp_valid cmp_data cmp_credit
+BUDGET_REAL_aex_checker := $(foreach stream,0 1 2 3,cmp$(stream)_valid cmp$(stream)_data cmp$(stream)_credit)
 
 define budget_view
 $(BUDGET_VIEWS)/$(1)_$(2).lib: $(call final,$(1))/$(1)_$(2).lib $(call final,$(1))/$(1)_clock_$(2).txt \
   $(BUILD)/$(1)/mode_sdc.done scripts/budget_views.py scripts/port_budgets.py
 	@mkdir -p $$(@D)
 	python3 scripts/budget_views.py --lib $(call final,$(1))/$(1)_$(2).lib --sdc $(call final,$(1))/$(1)_func.sdc \
-	  --clock $(call final,$(1))/$(1)_clock_$(2).txt --out $$@ $$(if $$(BUDGET_UNTIMED_$(1)),--untimed $$(BUDGET_UNTIMED_$(1)))
+	  --clock $(call final,$(1))/$(1)_clock_$(2).txt --out $$@ $$(if $$(BUDGET_UNTIMED_$(1)),--untimed $$(BUDGET_UNTIMED_$(1))) \
+	  --real $$(BUDGET_REAL_$(1))
 endef
 $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_view,$(partition),$(corner)))))
 aex_top_BUDGET_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(BUDGET_VIEWS)/$(partition)_$(corner).lib))

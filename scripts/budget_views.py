@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from port_budgets import SDC_DELAY, SDC_PERIOD, SDC_UNCERTAINTY, read_budgets  # noqa: E402
 
-USAGE = "budget_views.py --lib IN.lib --sdc P_func.sdc --clock P_clock_CORNER.txt --out OUT.lib [--untimed PORT ...] [--derate LATE EARLY]"
+USAGE = "budget_views.py --lib IN.lib --sdc P_func.sdc --clock P_clock_CORNER.txt --out OUT.lib [--untimed PORT ...] [--real NAME ...] [--derate LATE EARLY]"
 
 SCAN = re.compile(r"(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])")
 CLOCK_LINE = re.compile(r"(\S+) mean_insertion_ps (-?\d+(?:\.\d+)?) sinks (\d+)")
@@ -193,7 +193,7 @@ def rewrite_table(text, table, value, edits, label):
         edits.append((row_start, row_end, NUMBER.sub(constant, text[row_start:row_end])))
 
 
-def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed):
+def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, real=()):
     late_cycle, hold_uncertainty, insertion, late_derate, early_derate = figures
     edits = []
     values = {}
@@ -212,9 +212,18 @@ def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed):
         if port not in pins:
             problems.append(f"{port} is named untimed but has no pin in the view")
 
+    bases = {re.sub(r"\[\d+\]$", "", name) for name in pins}
+    for base in real:
+        if base not in bases:
+            problems.append(f"{base} is named real but has no pin in the view")
     for name, (pin, direction) in sorted(pins.items()):
         timings = pin.find("timing")
         if SCAN.fullmatch(name) or pin.attributes.get("clock") == "true" or direction not in ("input", "output"):
+            continue
+        # A crossing between two partitions keeps the real arcs at both ends: with both
+        # partitions' budgets the top would be left only what the two budgets leave over,
+        # which each partition's own margins take from it twice.
+        if re.sub(r"\[\d+\]$", "", name) in real:
             continue
         if name in directions and directions[name] != direction:
             problems.append(f"{direction} {name} has an {directions[name]} delay in the constraints")
@@ -306,6 +315,8 @@ def main():
                         help="the top's cell delay derates, if not those of the partition's constraints")
     parser.add_argument("--untimed", nargs="+", default=[], metavar="PORT",
                         help="budgeted ports that no path reaches inside the partition, kept without arcs (NAME[LOW:HIGH] for a range)")
+    parser.add_argument("--real", nargs="+", default=[], metavar="NAME",
+                        help="ports, by name without index, that keep their real arcs")
     arguments = parser.parse_args()
 
     try:
@@ -330,7 +341,7 @@ def main():
         if len(cells) != 1:
             raise Problem(f"{arguments.lib}: expected one cell, found {len(cells)}")
         figures = (clock["period"] - clock["setup"], clock["hold"], insertion, derates["late"], derates["early"])
-        edits, values = plan_edits(original, cells[0], budgets, directions, clock_name, figures, untimed)
+        edits, values = plan_edits(original, cells[0], budgets, directions, clock_name, figures, untimed, set(arguments.real))
     except (OSError, Problem) as error:
         sys.stderr.write(f"BUDGET VIEW FAIL\n{error}\n")
         return 1
@@ -340,7 +351,8 @@ def main():
               f"{arguments.sdc} and the clock insertion of {arguments.clock} "
               f"({clock_name} {insertion:g} ps, period {clock['period']:g} ps, uncertainty {clock['setup']:g}/"
               f"{clock['hold']:g} ps, output arcs divided by the cell derates {derates['late']:g}/{derates['early']:g}). {len(values)} ports carry budget arcs"
-              f"{', and ' + ' '.join(arguments.untimed) + ' none' if arguments.untimed else ''}. */\n")
+              f"{', and ' + ' '.join(arguments.untimed) + ' none' if arguments.untimed else ''}"
+              f"{'; ' + ' '.join(arguments.real) + ' keep their real arcs' if arguments.real else ''}. */\n")
     text = banner + apply(original, edits)
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text(text)
