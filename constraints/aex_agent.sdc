@@ -54,8 +54,8 @@ set_load 4 [all_outputs]
 # period. The hold budgets are the top's least arrivals, which the shift clock's period
 # does not change.
 set core [at_mean_arrival core_clk]
-set budget [dict create link_in 310 link_out 557 stream 655 credit 640 control 422 bus 613 run_out 589 bus_out 570 trace 604 scan 382 scan_out 382]
-set hold_budget [dict create link_out -41 stream -11 control 23 bus 76 run_out -38 bus_out -7 trace -55]
+set budget [dict create link_in 219 link_out 384 stream 665 credit 570 control 344 bus 605 run_out 558 bus_out 575 trace 583 scan 382 scan_out 382]
+set hold_budget [dict create link_out -8 stream 0 control 33 bus 85 run_out -3 bus_out 0 trace -41]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]

@@ -54,8 +54,8 @@ set_load 4 [all_outputs]
 # period. The hold budgets are the top's least arrivals, which the shift clock's period
 # does not change.
 set core [at_mean_arrival core_clk]
-set budget [dict create far_stream 681 near_stream 280 credit 653 control 347 request 448 run_out 322 bus_out 333 trace 334 scan 382 scan_out 382]
-set hold_budget [dict create far_stream 177 near_stream 14 credit -11 control 24 request 164 run_out -16 bus_out 0 trace -2]
+set budget [dict create far_stream 712 near_stream 233 credit 675 control 302 request 452 run_out 352 bus_out 369 trace 372 scan 382 scan_out 382]
+set hold_budget [dict create far_stream 163 near_stream 34 credit 0 control 41 request 151 run_out 0 bus_out 0 trace 0]
 if {$shift} {
   dict for {interface value} $budget {
     dict set budget $interface [expr {0.30 * $period}]

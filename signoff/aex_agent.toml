@@ -28,7 +28,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# The specification's measured budgets, from the release 1.2 hierarchy.
+# The specification's measured budgets, from the release 1.4 hierarchy.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -42,12 +42,12 @@ input_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["core_rst_n", "part_id", "run_phase", "rb_req"]
 modes = ["shift"]
-input_ns = [0.023, 3.0]
+input_ns = [0.033, 3.0]
 
 [[timing.port]]
 name = ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["shift"]
-input_ns = [0.076, 3.0]
+input_ns = [0.085, 3.0]
 
 [[timing.port]]
 name = ["*"]
@@ -65,47 +65,47 @@ output_ns = [0.0, 0.382]
 [[timing.port]]
 name = ["req_valid", "req_data", "rsp_credit"]
 modes = ["func"]
-output_ns = [-0.041, 0.557]
+output_ns = [-0.008, 0.384]
 
 [[timing.port]]
 name = ["init_done", "run_done", "drained", "readback_done", "ort_busy"]
 modes = ["func"]
-output_ns = [-0.038, 0.589]
+output_ns = [-0.003, 0.558]
 
 [[timing.port]]
 name = ["rb_ack", "rb_error", "rb_rdata"]
 modes = ["func"]
-output_ns = [-0.007, 0.57]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["link_up", "req_credit", "rsp_valid", "rsp_data"]
 modes = ["func"]
-input_ns = [0.0, 0.31]
+input_ns = [0.0, 0.219]
 
 [[timing.port]]
 name = ["core_rst_n", "part_id", "run_phase", "rb_req"]
 modes = ["func"]
-input_ns = [0.023, 0.422]
+input_ns = [0.033, 0.344]
 
 [[timing.port]]
 name = ["rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["func"]
-input_ns = [0.076, 0.613]
+input_ns = [0.085, 0.605]
 
 [[timing.port]]
 name = ["cmp_valid", "cmp_data"]
 modes = ["func"]
-output_ns = [-0.011, 0.655]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name = ["cmp_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [-0.055, 0.604]
+output_ns = [-0.041, 0.583]
 
 # STRUCTURE
 [[allow]]

@@ -21,7 +21,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; in func scan_en and test_mode are 0"
 
 # PORT BUDGETS
-# The specification's measured budgets, from the release 1.2 hierarchy. Inputs that the top's
+# The specification's measured budgets, from the release 1.4 hierarchy. Inputs that the top's
 # registers reach late even at FF carry a hold budget.
 [[timing.port]]
 name = ["*"]
@@ -36,22 +36,22 @@ input_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["shift"]
-input_ns = [0.024, 3.0]
+input_ns = [0.041, 3.0]
 
 [[timing.port]]
 name = ["rb_req"]
 modes = ["shift"]
-input_ns = [0.164, 3.0]
+input_ns = [0.151, 3.0]
 
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
 modes = ["shift"]
-input_ns = [0.177, 3.0]
+input_ns = [0.163, 3.0]
 
 [[timing.port]]
 name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
 modes = ["shift"]
-input_ns = [0.014, 3.0]
+input_ns = [0.034, 3.0]
 
 [[timing.port]]
 name = ["*"]
@@ -69,42 +69,42 @@ output_ns = [0.0, 0.382]
 [[timing.port]]
 name = ["clear_done", "idle", "compare_done", "compare_pass"]
 modes = ["func"]
-output_ns = [-0.016, 0.322]
+output_ns = [0.0, 0.352]
 
 [[timing.port]]
 name = ["rb_ack", "rb_error", "rb_rdata"]
 modes = ["func"]
-output_ns = [0.0, 0.333]
+output_ns = [0.0, 0.369]
 
 [[timing.port]]
 name = ["core_rst_n", "run_phase", "rb_write", "rb_addr", "rb_wdata", "trace_mode", "trace_bank", "trace_agent"]
 modes = ["func"]
-input_ns = [0.024, 0.347]
+input_ns = [0.041, 0.302]
 
 [[timing.port]]
 name = ["rb_req"]
 modes = ["func"]
-input_ns = [0.164, 0.448]
+input_ns = [0.151, 0.452]
 
 [[timing.port]]
 name = ["cmp0_valid", "cmp0_data", "cmp3_valid", "cmp3_data"]
 modes = ["func"]
-input_ns = [0.177, 0.681]
+input_ns = [0.163, 0.712]
 
 [[timing.port]]
 name = ["cmp1_valid", "cmp1_data", "cmp2_valid", "cmp2_data"]
 modes = ["func"]
-input_ns = [0.014, 0.28]
+input_ns = [0.034, 0.233]
 
 [[timing.port]]
 name = ["cmp*_credit"]
 modes = ["func"]
-output_ns = [-0.011, 0.653]
+output_ns = [0.0, 0.675]
 
 [[timing.port]]
 name = ["ev_valid", "ev_data"]
 modes = ["func"]
-output_ns = [-0.002, 0.334]
+output_ns = [0.0, 0.372]
 
 # STRUCTURE
 [[allow]]
