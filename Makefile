@@ -73,9 +73,16 @@ BUDGET_UNTIMED_aex_checker := $(foreach bit,$(shell seq 9 31),rb_wdata[$(bit)]) 
 BUDGET_REAL_aex_agent := cmp_valid cmp_data cmp_credit
 BUDGET_REAL_aex_checker := $(foreach stream,0 1 2 3,cmp$(stream)_valid cmp$(stream)_data cmp$(stream)_credit)
 
+# The views and the insertion figure come from the partition's views stage, and the func
+# constraints from its mode constraints; named as targets, so that make looks for them only
+# once those stages have run.
+$(foreach partition,$(PARTITIONS),$(eval $(call final,$(partition))/$(partition)_func.sdc: $(BUILD)/$(partition)/mode_sdc.done ;))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval \
+  $(call final,$(partition))/$(partition)_$(corner).lib $(call final,$(partition))/$(partition)_clock_$(corner).txt: $(BUILD)/$(partition)/views.done ;)))
+
 define budget_view
 $(BUDGET_VIEWS)/$(1)_$(2).lib: $(call final,$(1))/$(1)_$(2).lib $(call final,$(1))/$(1)_clock_$(2).txt \
-  $(BUILD)/$(1)/mode_sdc.done scripts/budget_views.py scripts/port_budgets.py
+  $(call final,$(1))/$(1)_func.sdc scripts/budget_views.py scripts/port_budgets.py
 	@mkdir -p $$(@D)
 	python3 scripts/budget_views.py --lib $(call final,$(1))/$(1)_$(2).lib --sdc $(call final,$(1))/$(1)_func.sdc \
 	  --clock $(call final,$(1))/$(1)_clock_$(2).txt --out $$@ $$(if $$(BUDGET_UNTIMED_$(1)),--untimed $$(BUDGET_UNTIMED_$(1))) \
