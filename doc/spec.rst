@@ -940,6 +940,20 @@ That gives 6 + 4 x 8 + 16 = 54 chains, and 54 ``scan_in`` and 54 ``scan_out`` pi
 ``ORT_DEPTH`` = 6 would add about 460 flops to an agent partition (four agents, 114 bits each), which
 still fits 8 chains. A count that outgrows its chains adds chains and changes the top's scan ports.
 
+Once the clock tree stands, each chain is ordered by clock leaf, so that a shift hop seldom crosses
+from one leaf buffer to another and needs a hold buffer. Each chain keeps its flops, its first and
+its last flop, and takes the leaves nearest first, each leaf's flops in their order along the chain.
+Until release 1.3 the leaves came in the order in which the stitched chain first reached them, so a
+chain jumped back and forth across the partition: release 1.3's checker laid 96,686 um of shift wire,
+about 15% of its global-route wire, against 64,735 um nearest first, and its global route ended
+1,210 tracks over the adjusted capacity after repair, beside and below the two lock rings, where
+91% of it lay within one gcell of an M5 power strap (every edge over the adjusted capacity still had
+free tracks, and detailed routing ended clean). On a copy of that checker the nearest-first order
+took the overflow to 213 tracks and its global-route wire from 640,773 to 599,645 um, with the flow's
+routed setup slack at +15.9 ps. The agent's and the top's figures of 9 and 68 tracks were first-route
+figures, which the run table read because the last incremental route prints no report when none is
+left over; both read 0 after repair.
+
 Floorplan
 =========
 
@@ -950,8 +964,82 @@ top M7, which is vertical, so no east-west wire crosses a partition and all long
 stays in the bands.
 
 The plan puts the AHB-Lite bridge and the core reset synchronizer in the west column and the trace
-output registers at the south end of the east column. The top's flow places only the partitions and
-the pins, and leaves every cell of the top to the placer (see `ECO readiness`_).
+output registers at the south end of the east column. The top's flow places the partitions, the pins
+and the trace output registers, which stand in a region of the east column's lower half, and leaves
+every other cell of the top to the placer (see `Hub placement`_).
+
+Hub placement
+-------------
+
+Release 1.4 tried to place the hub (register master, run controller and trace selector) and the
+AHB-Lite bridge by regions, found from the partitions' pins and sized from the data flow, so that
+each crossing between the hub and a partition keeps its length on every layout of the top. Each
+trial ran on the release 1.3 partitions and was judged at global route and, where that passed, at
+detailed routing. The placer keeps every other cell out of a region, which decided every result.
+
+.. list-table:: Hub region trials on the release 1.3 partitions (development build, 2026-12-24)
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Regions (real partition views unless noted)
+     - HPWL after placement (um)
+     - Result
+   * - none (release 1.3, run 024)
+     - 381,583
+     - routed clean
+   * - the whole hub, 562 registers, in 140 um of the north band over the checker; each agent's
+       port registers over its pins; the event registers in 120 um of the south band; the bridge
+       in the west column
+     - 691,115
+     - global route 69,849 tracks over and not converging, stopped; the hub's logic stood outside
+       the region
+   * - registers alone at half density: agents' port registers over their pins, the shared
+       registers and the checker's port registers over the checker's pins, the event registers
+       in the south band, the bridge with the handshake's core side in the west column
+     - 463,656
+     - global route 835 tracks over, in the north band over agent 1's link layer and in the
+       channel between agents 0 and 1
+   * - the same with the bridge alone at the north end of the west column
+     - 453,686
+     - stopped before global route: the picture showed the hub's logic drawn west over agents 0
+       and 1
+   * - every register master and run controller register in the hub region (561 registers, 49 um),
+       with budget views of the release 1.3 budgets
+     - 496,844
+     - global route 30,870 tracks over, stopped
+   * - the shared and checker port registers alone over the checker's pins, bridge at the north
+       end of the west column; budget views, then real views
+     - 453,672
+     - global route 300 and 1,323 tracks over, over agent 1's link layer
+   * - the bridge over the checker, west of the hub
+     - 411,213
+     - global route 727 tracks over, at the bridge and hub regions
+   * - the same, registers at a fifth of their area
+     - 434,473
+     - global route 1,166 tracks over, at the regions' edges
+   * - the port, hub and bridge regions also holding the logic that feeds their registers, at half
+       density
+     - 432,003
+     - global route 163 tracks over, at the event registers' region in the south band
+   * - the same without the event registers' region
+     - 396,018
+     - global route 2 tracks; detailed routing left 4,619 faults at the shared registers over the
+       checker's pins
+   * - the shared registers at three tenths density over the checker's pins
+     - not read
+     - global route 96 tracks over there
+   * - the shared registers just east of the checker's pins, at half density and at three tenths
+     - 404,674 and not read
+     - global route 54 and 1 tracks; detailed routing left 2,164 and 4,056 faults around the
+       shared registers and the bridge
+   * - the agents' port regions alone, with their logic
+     - 428,256
+     - global route 217 tracks over: the register master's read select followed agents 0 and 1
+       over agent 1's link layer
+
+No region of the hub or the bridge routed, so release 1.4 keeps release 1.3's placement of the hub
+and holds the top's side of each crossing to the partition's budget by timing instead (see `Release
+1.4 budgets`_). The placement picture of the top shows where the placer put the hub.
 
 The placement pictures show where each unit's cells stand on the release 1.0 layout. Cells are coloured
 by unit, macros are outlined and named, and pins are marked by group. A cell whose name carries no
@@ -1931,6 +2019,449 @@ so figures taken from one hierarchy do not hold on the next, and the agent has n
 figures set far above its measured need. On these layouts the agent would keep 21 to 67 ps of its own
 setup at the figures the script now proposes (645 ps for its bus outputs, 667 ps for its bus inputs).
 
+Release 1.4 budgets
+-------------------
+
+Release 1.3's budgets held on the layout they came from and not on the next: the top's repair
+worked a crossing only until flat timing passed, so the top's side of each crossing followed the
+partition's real timing and the placement of the hub, and moved by up to 115 ps between layouts.
+Release 1.4 makes each budget a contract on both sides. The base top's layout, from its floorplan to
+its final report, reads budget views of the partitions: each partition's timing view at one corner
+with the arcs of its functional ports set from its own budgets (an input's setup check (T - Us) - I
+- B_max and hold check I + B_min - Uh, an output's late and early clock-to-output I + (T - Us) -
+B_max and I + Uh - B_min, divided by the top's cell derates, where T is the period, Us and Uh the
+uncertainties and I the partition's mean clock insertion). The top's repair then holds its side of
+every crossing within the budget that the partition's own sign-off assumed, on any layout, and
+flat timing of the real views checks both sides together. Sign-off, flat timing, power, the top's
+own views and the ECO revision read the real views. Timed on the release 1.3 top, each pin's slack
+with the budget views equalled its budget less its measured outside delay to within -17.3 to +5.2 ps,
+most of which is the top's clock variation at the partition's clock pin, which the views leave on
+the top's side.
+
+The completion streams and their credits keep their real arcs at both ends. Each crosses from one
+partition to the other, and each partition's budget assumes the other side as measured, so with
+both budgets the top is left less than the wire between them: the first top with budget views read
+-39.9 ps at global route on agent 1's stream into the checker.
+
+The budgets were derived once, by release 1.3's rule (worst effective outside at SS plus 25 ps,
+least at FF less 15 ps, one figure per group, the setup figure held where it would leave a port
+less than 10 ps of its own slack), on a layout of this release: the development top of commit
+411c588 with the release 1.3 partitions and budget views of the release 1.3 figures (``make
+port-budgets``, 2026-12-24). Output hold figures above 0 stop at 0, since the shift mode allows no
+positive minimum on an output, and the link and credit inputs keep a hold figure of 0.
+
+.. list-table:: Budgets of release 1.4 from the development layout (ps)
+   :header-rows: 1
+   :widths: 30 12 12 12 12 11 11
+
+   * - Group
+     - SS outside, effective
+     - FF outside, effective
+     - Budget 1.3
+     - Budget 1.4
+     - Own setup 1.3 > 1.4
+     - Own hold 1.3 > 1.4
+   * - agent link inputs
+     - 193.7
+     - 37.0
+     - 310 / 0
+     - 219 / 0
+     - +106.2 > +197.2
+     - +24.0 > +24.0
+   * - agent run control inputs
+     - 318.5
+     - 49.0
+     - 422 / 23
+     - 344 / 33
+     - +119.0 > +197.0
+     - +25.2 > +35.2
+   * - agent register bus and trace settings
+     - 579.6
+     - 100.2
+     - 613 / 76
+     - 605 / 85
+     - +110.9 > +118.9
+     - +63.8 > +72.8
+   * - agent stream credits
+     - 544.7
+     - 44.2
+     - 640 / 0
+     - 570 / 0
+     - +11.7 > +81.7
+     - +23.7 > +23.7
+   * - agent link outputs
+     - 359.0
+     - 7.3
+     - 557 / -41
+     - 384 / -8
+     - +63.0 > +236.0
+     - +43.9 > +76.9
+   * - agent stream outputs
+     - 639.8
+     - 15.5
+     - 655 / -11
+     - 665 / 0
+     - +61.6 > +51.6
+     - +38.7 > +49.7
+   * - agent run control outputs
+     - 532.1
+     - 13.0
+     - 589 / -38
+     - 558 / -3
+     - +69.4 > +100.4
+     - +42.8 > +77.8
+   * - agent register bus outputs
+     - 549.9
+     - 62.8
+     - 570 / -7
+     - 575 / 0
+     - +96.2 > +91.2
+     - +49.0 > +56.0
+   * - agent trace outputs
+     - 557.3
+     - -25.1
+     - 604 / -55
+     - 583 / -41
+     - +37.2 > +58.2
+     - +27.4 > +41.4
+   * - checker far streams
+     - 688.8
+     - 178.2
+     - 681 / 177
+     - 712 / 163 (needs 714)
+     - +41.1 > +10.1
+     - +146.6 > +132.6
+   * - checker near streams
+     - 207.0
+     - 49.3
+     - 280 / 14
+     - 233 / 34
+     - +213.9 > +260.9
+     - +24.8 > +44.8
+   * - checker run control and bus inputs
+     - 276.3
+     - 56.2
+     - 347 / 24
+     - 302 / 41
+     - +44.1 > +89.1
+     - +23.4 > +40.4
+   * - checker ``rb_req``
+     - 426.9
+     - 166.6
+     - 448 / 164
+     - 452 / 151
+     - +154.2 > +150.2
+     - +161.8 > +148.8
+   * - checker stream credits
+     - 649.7
+     - 20.0
+     - 653 / -11
+     - 675 / 0
+     - +82.4 > +60.4
+     - +36.5 > +47.5
+   * - checker run control outputs
+     - 327.0
+     - 65.1
+     - 322 / -16
+     - 352 / 0
+     - +266.6 > +236.5
+     - +38.0 > +54.0
+   * - checker register bus outputs
+     - 343.9
+     - 61.1
+     - 333 / 0
+     - 369 / 0
+     - +365.2 > +329.2
+     - +49.8 > +49.8
+   * - checker trace outputs
+     - 346.9
+     - 63.5
+     - 334 / -2
+     - 372 / 0
+     - +336.2 > +298.2
+     - +48.7 > +50.7
+
+The own slack columns are each partition's slack on its release 1.3 layout, read linearly at the
+new figure. Held to the release 1.3 figures, the top's side of the agents' register bus inputs came
+to 579.6 ps at most (641.2 ps on the release 1.3 top) and of their link inputs to 193.7 ps (394.0
+ps). On that layout every agent group stayed within its release 1.3 figure. The checker's register
+bus, run control and trace outputs exceeded theirs in effective terms by 10.9, 5.0 and 12.9 ps, while
+their plain outside delays, which the budget views hold, stayed within (319.9, 302.2 and 321.3 ps
+against 333, 322 and 334): the effective figure adds what the checker's own check reads
+differently at its pins, such as the real load on an output. The far streams, which keep their real
+arcs, exceeded theirs by 7.8 ps.
+
+On the release layouts (the release run of commit a2e2cdc, both revisions) ``make
+port-budgets-cover`` finds eleven of the seventeen groups covered in both revisions and six short,
+the same six in each. The table gives each group's budget, its worst effective outside at SS and
+least at FF on the layout the figures came from and on the release layouts, and the largest move
+between them.
+
+.. list-table:: Release 1.4 budgets against the release layouts of both revisions (ps)
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10 12
+
+   * - Group
+     - Budget
+     - SS, derivation
+     - SS, base / ECO
+     - FF, derivation
+     - FF, base / ECO
+     - Largest move
+     - Covered
+   * - agent register bus and trace settings
+     - 605 / 85
+     - 579.6
+     - 557.4 / 557.4
+     - 100.2
+     - 142.1 / 142.1
+     - 41.9
+     - yes
+   * - agent register bus outputs
+     - 575 / 0
+     - 549.9
+     - 597.8 / 597.8
+     - 62.8
+     - 48.4 / 48.4
+     - 47.9
+     - no
+   * - agent run control inputs
+     - 344 / 33
+     - 318.5
+     - 291.1 / 291.1
+     - 49.0
+     - 57.3 / 57.3
+     - 27.4
+     - yes
+   * - agent run control outputs
+     - 558 / -3
+     - 532.1
+     - 530.2 / 530.2
+     - 13.0
+     - 46.7 / 46.7
+     - 33.7
+     - yes
+   * - agent stream credits
+     - 570 / 0
+     - 544.7
+     - 553.8 / 553.8
+     - 44.2
+     - 44.3 / 44.3
+     - 9.1
+     - yes
+   * - agent link inputs
+     - 219 / 0
+     - 193.7
+     - 175.6 / 175.6
+     - 37.0
+     - 31.8 / 31.8
+     - 18.1
+     - yes
+   * - agent link outputs
+     - 384 / -8
+     - 359.0
+     - 287.4 / 287.4
+     - 7.3
+     - 20.8 / 20.8
+     - 71.6
+     - yes
+   * - agent stream outputs
+     - 665 / 0
+     - 639.8
+     - 671.1 / 671.1
+     - 15.5
+     - -20.5 / -20.5
+     - 36.0
+     - no
+   * - agent trace outputs
+     - 583 / -41
+     - 557.3
+     - 519.9 / 519.9
+     - -25.1
+     - 0.9 / 0.9
+     - 37.4
+     - yes
+   * - checker register bus outputs
+     - 369 / 0
+     - 343.9
+     - 324.5 / 324.8
+     - 61.1
+     - 56.7 / 57.0
+     - 19.4
+     - yes
+   * - checker run control and bus inputs
+     - 302 / 41
+     - 276.3
+     - 242.6 / 242.3
+     - 56.2
+     - 66.4 / 66.1
+     - 34.0
+     - yes
+   * - checker run control outputs
+     - 352 / 0
+     - 327.0
+     - 365.7 / 366.1
+     - 65.1
+     - 67.2 / 67.6
+     - 39.1
+     - no
+   * - checker far streams
+     - 712 / 163
+     - 688.8
+     - 726.5 / 726.2
+     - 178.2
+     - 185.9 / 185.6
+     - 37.7
+     - no
+   * - checker near streams
+     - 233 / 34
+     - 207.0
+     - 223.7 / 223.4
+     - 49.3
+     - 36.3 / 35.9
+     - 16.7
+     - yes
+   * - checker ``rb_req``
+     - 452 / 151
+     - 426.9
+     - 419.2 / 418.9
+     - 166.6
+     - 184.3 / 184.0
+     - 17.7
+     - yes
+   * - checker stream credits
+     - 675 / 0
+     - 649.7
+     - 689.4 / 689.7
+     - 20.0
+     - 14.2 / 14.6
+     - 40.0
+     - no
+   * - checker trace outputs
+     - 372 / 0
+     - 346.9
+     - 317.7 / 318.0
+     - 63.5
+     - 47.5 / 47.8
+     - 29.2
+     - yes
+
+Two causes leave the six groups short, each larger than the 25 ps margin.
+
+- The completion streams and their credits keep their real arcs, so the top's side of them is
+  not held by the budget views and moved as in earlier releases: agent stream outputs by 31.3 ps
+  at SS and 36.0 ps at FF, checker far streams by 37.7 ps and credits by 39.7 ps at SS.
+- The budget views hold each output's plain outside delay, from the pin, and the effective figure
+  adds what the partition's own check reads differently. The agent's ``rb_rdata[9]`` from agent 0
+  takes 564.1 ps outside its pin, within its 575 ps, and 597.8 ps effective: alone, the agent
+  times its outputs into the 4 fF of its constraints, while the top hangs the hub's long wire on
+  them. The checker's ``clear_done`` is the same case (341.2 ps plain, 365.7 ps effective, budget
+  352).
+
+Every crossing of those groups passes flat timing and each partition's own check (table below),
+so flat timing bounds them, as it bounded release 1.3's eight. The next steps are a budget view for
+the streams that holds the top's share alone, and output loads in the partitions' constraints
+from the top's measured wires.
+
+.. list-table:: Each partition's own worst slack at the group's pins and the worst slack of the same crossings in flat timing, base / ECO (ps)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Group
+     - Own setup (SS)
+     - Flat setup (SS)
+     - Own hold (FF)
+     - Flat hold (FF)
+   * - agent register bus and trace settings
+     - +125.6 / +125.6
+     - +185.9 / +185.9
+     - +76.0 / +76.0
+     - +134.8 / +134.8
+   * - agent register bus outputs
+     - +80.5 / +80.5
+     - +68.6 / +68.6
+     - +55.2 / +55.2
+     - +123.2 / +123.2
+   * - agent run control inputs
+     - +226.4 / +226.4
+     - +279.3 / +279.3
+     - +22.6 / +22.6
+     - +46.9 / +46.9
+   * - agent run control outputs
+     - +124.0 / +124.0
+     - +196.4 / +196.4
+     - +52.5 / +52.5
+     - +102.5 / +102.4
+   * - agent stream credits
+     - +43.6 / +43.6
+     - +62.9 / +62.9
+     - +17.9 / +17.9
+     - +66.0 / +66.0
+   * - agent link inputs
+     - +175.1 / +175.1
+     - +275.1 / +275.1
+     - +17.5 / +17.5
+     - +51.0 / +51.0
+   * - agent link outputs
+     - +198.3 / +198.3
+     - +318.2 / +318.2
+     - +45.4 / +45.4
+     - +82.9 / +82.9
+   * - agent stream outputs
+     - +63.3 / +63.3
+     - +62.3 / +62.3
+     - +40.2 / +40.2
+     - +22.4 / +22.4
+   * - agent trace outputs
+     - +55.1 / +55.1
+     - +138.1 / +138.1
+     - +41.0 / +41.0
+     - +86.0 / +86.0
+   * - checker register bus outputs
+     - +324.9 / +325.1
+     - +389.8 / +389.8
+     - +42.6 / +42.3
+     - +99.3 / +99.3
+   * - checker run control and bus inputs
+     - +40.4 / +40.1
+     - +180.5 / +180.7
+     - +30.6 / +30.9
+     - +64.9 / +64.9
+   * - checker run control outputs
+     - +226.9 / +227.2
+     - +267.0 / +267.0
+     - +52.2 / +51.9
+     - +119.5 / +119.5
+   * - checker far streams
+     - +32.6 / +32.3
+     - +62.3 / +62.3
+     - +131.6 / +132.0
+     - +161.0 / +160.9
+   * - checker near streams
+     - +246.3 / +246.0
+     - +313.9 / +313.9
+     - +16.3 / +16.7
+     - +22.4 / +22.4
+   * - checker ``rb_req``
+     - +142.5 / +142.2
+     - +175.3 / +175.3
+     - +157.3 / +157.7
+     - +190.7 / +190.7
+   * - checker stream credits
+     - +67.4 / +67.7
+     - +62.9 / +62.9
+     - +44.0 / +43.7
+     - +66.0 / +66.0
+   * - checker trace outputs
+     - +303.6 / +303.9
+     - +406.3 / +406.2
+     - +42.6 / +42.2
+     - +99.4 / +99.4
+
+No crossing needed a register stage in the top: with the top held to its budgets, every agent group
+keeps at least 51.6 ps of its own setup slack at the new figures, and the hub's latencies stay as
+release 1.3 states them.
+
 ECO readiness
 =============
 
@@ -1954,9 +2485,8 @@ prepare the base as follows.
   cut needs new metal and via masks only.
 
 One item is open. The hub (register master, run controller and trace selector) and the AHB-Lite
-bridge are placed by the placer, not by regions. A placement region for each was tried, and every
-one made the top's global route worse (see the run record Top global route with the partitions as
-blocks).
+bridge are placed by the placer, not by regions. Release 1.4 tried regions for each again, and none
+routed (see `Hub placement`_).
 
 The ECO revision came out as prepared. The script on the base's routed top places the 73 trace pins on
 M5 at the south edge's east end, from x 728.65 to 739.79 um, and routes their nets again. No other

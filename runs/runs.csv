@@ -94,8 +94,28 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 023C,2026-12-24,d5a6d7e,aex_checker_eco,release 1.2 signed off (SIGNOFF PASS); TRACE_LOST metal fix on six spares; no cell changed,16.7,0.0,12.1,128,0,8162.1,49.5,,
 023D,2026-12-24,d5a6d7e,aex_top,release 1.2 signed off (SIGNOFF PASS); hierarchy power 96.49 mW; every own check passed,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]
 023E,2026-12-24,d5a6d7e,aex_top_eco,release 1.2 signed off (SIGNOFF PASS); no cell changed; 73 trace pins moved,7.2,0.0,10.5,1,0,3081.7,85.0,global route u_trace_filter.event_data_q[144]; routed pick not logged before release 1.3,u_link1.req_data_port_q[145] / u_link2.req_data_port_q[36]
-024A,2026-12-24,d2aa1b8,aex_agent,release 1.3 from a clean checkout (SIGNOFF PASS); power 8.98 mW; release 1.3 budgets; no HB cell,12.4,0.0,12.2,9,0,5265.0,53.7,,
+024A,2026-12-24,d2aa1b8,aex_agent,release 1.3 from a clean checkout (SIGNOFF PASS); power 8.98 mW; release 1.3 budgets; no HB cell,12.4,0.0,12.2,0,0,5265.0,53.7,,
 024B,2026-12-24,d2aa1b8,aex_checker,release 1.3 from a clean checkout (SIGNOFF PASS); power 52.43 mW; budgets derived twice; no HB cell,21.5,0.0,12.2,1210,0,8438.4,50.7,,
 024C,2026-12-24,d2aa1b8,aex_checker_eco,release 1.3 (SIGNOFF PASS); TRACE_LOST metal fix on six spares; 0 of 48919 cells changed,19.7,0.0,12.2,1210,0,8438.4,50.7,,
-024D,2026-12-24,d2aa1b8,aex_top,release 1.3 with the request stage (SIGNOFF PASS); hierarchy power 97.48 mW; every own check passed,31.6,0.0,10.8,68,0,3307.2,85.2,global route u_register_master.readback_limit_q[3]; routed u_trace_filter.event_data_q[112],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
-024E,2026-12-24,d2aa1b8,aex_top_eco,release 1.3 (SIGNOFF PASS); 0 of 32138 cells changed; 73 trace pins moved; mesh at 473 ps,17.0,0.0,10.8,68,0,3307.2,85.2,ECO script u_register_master.rb_rdata_q[46],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
+024D,2026-12-24,d2aa1b8,aex_top,release 1.3 with the request stage (SIGNOFF PASS); hierarchy power 97.48 mW; every own check passed,31.6,0.0,10.8,0,0,3307.2,85.2,global route u_register_master.readback_limit_q[3]; routed u_trace_filter.event_data_q[112],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
+024E,2026-12-24,d2aa1b8,aex_top_eco,release 1.3 (SIGNOFF PASS); 0 of 32138 cells changed; 73 trace pins moved; mesh at 473 ps,17.0,0.0,10.8,0,0,3307.2,85.2,ECO script u_register_master.rb_rdata_q[46],u_trace_filter.lost_count_q[7] / u_link2.req_data_port_q[127]
+025A,2026-12-24,uncommitted after 6a65bb4,aex_top,"hub trial: whole hub in 140 um, port and event regions, bridge in west column; global route stopped, not converging",,,,69849,,,,,
+025B,2026-12-24,uncommitted after 6a65bb4,aex_top,"hub trial: registers alone at half density, bridge with handshake in west column; global route failed",,,,835,,,,,
+025C,2026-12-24,uncommitted after 6a65bb4,aex_top,"hub trial: every hub register in 49 um over the checker, budget views of release 1.3 figures; global route stopped",,,,30870,,,,,
+025D,2026-12-24,uncommitted after 6a65bb4,aex_top,"hub trial: shared registers over checker pins, bridge at north end of west column, budget views; global route failed",,,,300,,,,,
+025E,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: as 025D with real views; global route failed,,,,1323,,,,,
+025F,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: bridge over checker west of the hub; global route failed,,,,727,,,,,
+025G,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: registers at a fifth of their area; global route failed,,,,1166,,,,,
+025H,2026-12-24,uncommitted after 6a65bb4,aex_top,"hub trial: regions with the logic feeding their registers, event registers in south band; global route failed",,,,163,,,,,
+025I,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: as 025H without event region; detailed route failed with 4619 faults,,,,2,,,,,
+025J,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: as 025I at three tenths density; global route failed,,,,96,,,,,
+025K,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: shared registers east of checker pins at half density; detailed route failed with 2164 faults,,,,54,,,,,
+025L,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: as 025K at three tenths density; detailed route failed with 4056 faults,,,,1,,,,,
+025M,2026-12-24,uncommitted after 6a65bb4,aex_top,hub trial: agents port regions alone; global route failed,,,,217,,,,,
+025N,2026-12-24,a0d78dd,aex_top,no hub region; budget views of release 1.3 figures with streams budgeted; routed clean; global route repair -39.9 ps on a stream,,,,1,,,,,
+025O,2026-12-24,411c588,aex_top,no hub region; budget views of release 1.3 figures; layout the release 1.4 budgets came from (make port-budgets),,,,0,,,,,
+026A,2026-12-25,a2e2cdc,aex_agent,release 1.4 from a clean checkout (SIGNOFF PASS); power 9.48 mW; release 1.4 budgets,27.4,0.0,10.7,0,0,5269.5,53.8,,
+026B,2026-12-25,a2e2cdc,aex_checker,release 1.4 from a clean checkout (SIGNOFF PASS); power 51.96 mW; scan leaves nearest first,16.5,0.0,12.1,52,0,8151.6,49.4,,
+026C,2026-12-25,a2e2cdc,aex_checker_eco,release 1.4 (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.5,0.0,12.1,52,0,8151.6,49.4,,
+026D,2026-12-25,a2e2cdc,aex_top,release 1.4 with budget views in the layout (SIGNOFF PASS); hierarchy power 99.01 mW,16.9,0.0,10.4,0,0,3575.8,85.5,,
+026E,2026-12-25,a2e2cdc,aex_top_eco,release 1.4 (SIGNOFF PASS); mesh at 473 ps,16.9,0.0,10.4,0,0,3575.8,85.5,,
