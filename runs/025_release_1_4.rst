@@ -14,7 +14,36 @@ views before their stage had written them); commit a2e2cdc names them as targets
    SIGNOFF PASS aex_checker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS aex_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS aex_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-OWN_CHECKS
+   FLOORPLAN CHECK PASS aex_checker
+   FLOORPLAN CHECK PASS aex_agent
+   FLOORPLAN CHECK PASS aex_top
+   FLOORPLAN CASES PASS: the check failed the DEF with a trace output register out of its region
+   FLAT TIMING PASS
+   port_budgets: make[2]: *** [mk/flat_timing.mk:112: port-budgets] Error 1
+   port_budgets_eco: make[2]: *** [mk/flat_timing.mk:112: port-budgets] Error 1
+   PORT REFERENCE FAIL aex_top
+   SCAN SHIFT PASS levels 3 chains 78
+   RESET SIM PASS levels 3 control outputs 41
+   ECO CHANGES PASS                  (aex_top: 0 of 35489 cells changed, 73 pins moved east to south)
+   ECO CHANGES PASS                  (aex_checker: 0 of 45668 cells changed)
+   ECO CASES PASS: the comparison failed the moved, cut and pins DEFs
+   FLOORPLAN CHECK PASS aex_top
+   FLOORPLAN CHECK PASS aex_checker
+   FLAT TIMING PASS
+   PORT REFERENCE PASS aex_top_eco
+   SCAN SHIFT PASS levels 1 chains 54
+   SCAN SHIFT PASS levels 1 chains 16
+   BENCH (fail expected) PASS levels 1 runs 1
+   BENCH (pass expected) PASS levels 1 runs 1
+   BENCH (pass expected) PASS levels 1 runs 1
+
+Both ECO proofs ended EQUIVALENT with exit status 0. make stopped with an error, from two own checks:
+``make port-budgets-cover`` fails in both revisions on the six groups below, and ``make
+port-reference`` fails on the base. The port reference check found the flow's last pick
+(``u_trace_filter.trace_data_q[10]``, routed repair) 10.56 ps early at FF against sign-off's pick
+(``u_run_controller.run_phase_q[12]``), 0.56 ps over the flow's 10 ps hold margin; sign-off's hold
+slack on the top is +10.4 ps. The ECO revision passes it. The mutant draws and their survivors are
+those of release 1.3.
 
 Development trials (runs 025A to 025O)
 --------------------------------------
