@@ -696,6 +696,7 @@ module aex_tb;
         readers[w] = 4'(u_scoreboard.readback_agent[w]);
         stored_sums[w] = u_scoreboard.word_sum[w][43:0];
       end
+      u_trace.stamp_origin = release_edge;
       case (cfg_trace_mode)
         0: u_trace.check_off();
         1: u_trace.check_bank(cfg_trace_bank);
@@ -885,22 +886,28 @@ module aex_tb;
         tb_error($sformatf("lock rings took %0d and %0d entries and lost %0d, for %0d and %0d successful CAS and SC",
                            written[0], written[1], lost, successes[0], successes[1]));
       end
+      // Every entry still held is read back, newest first, and each must be a success not yet
+      // matched: a corrupted entry can't pass for another success of the same agent and word.
       for (int r = 0; r < 2; r++) begin
-        for (int j = 1; j <= 6 && j <= written[r]; j++) begin
-          logic found;
+        for (int j = 1; j <= 256 && j <= written[r]; j++) begin
+          int match;
           reg_write(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)});
           reg_read(REG_LOCK_RING_DATA, data);
-          reg_expect(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)},
-                     "lock RING_INDEX after a ring read");
-          found = 1'b0;
+          if (j <= 6) begin
+            reg_expect(REG_LOCK_RING_INDEX, {23'h0, 1'(r), 8'(int'(head[8 * r +: 8]) - j)},
+                       "lock RING_INDEX after a ring read");
+          end
+          match = -1;
           for (int k = 0; k < entries[r].size(); k++) begin
-            if (entries[r][k] == data) begin
-              found = 1'b1;
+            if (match < 0 && entries[r][k] == data) begin
+              match = k;
             end
           end
-          if (!found) begin
-            tb_error($sformatf("lock ring %0d entry %0d back reads word %0d agent %0d sequence %0d, no such success", r,
-                               j, data[31:23], data[22:19], data[18:0]));
+          if (match < 0) begin
+            tb_error($sformatf("lock ring %0d entry %0d back reads word %0d agent %0d sequence %0d, no such success or one read twice",
+                               r, j, data[31:23], data[22:19], data[18:0]));
+          end else begin
+            entries[r].delete(match);
           end
         end
       end
@@ -1289,6 +1296,17 @@ module aex_tb;
       cfg_trace_bank = 2;
       cfg_full_check = 1'b1;
       cfg_ring_check = 1'b1;
+      cfg_lock_ring_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+
+      // CAS and SC on sixteen words of banks 0 and 1, lock ring 0 read back whole. Forty
+      // operations an agent take the written values' sequences past 16, so that bit 4 of an
+      // entry is set, and the two banks' successes meet in one cycle, so that an entry waits in
+      // the queue's second slot while another arrives.
+      config_reset();
+      config_agents(0, 15, 40, mix_of(SLOT_CAS, SLOT_LL_SC, SLOT_CAS, SLOT_LL_SC, SLOT_CAS, SLOT_LL_SC,
+                                      SLOT_CAS, SLOT_LL_SC), 0, 9'h01D);
+      cfg_full_check = 1'b1;
       cfg_lock_ring_check = 1'b1;
       run_and_check(CAUSE_PASS, 20000);
 

@@ -24,6 +24,15 @@ module aex_tb_trace_monitor (
   int matched = 0;
   int timed = 0;
 
+  // The edge D that first samples the released core reset pin, set by the bench before each
+  // check. The interface description, section Trace, takes the stamp from the partition's cycle
+  // counter, and the specification, section Core reset, starts the agent partitions at edge
+  // D+5: the counter holds 0 from its reset up to edge D+4 and rises by one at every edge from
+  // D+5, so after edge E it reads E - D - 4 modulo 256.
+  int unsigned stamp_origin = 0;
+  int stamp_origin_offset = 0;
+  int stamp_origin_errors = 0;
+
   function automatic void start_capture();
     events.delete();
     event_edges.delete();
@@ -66,6 +75,28 @@ module aex_tb_trace_monitor (
     end
     if (events[i][65:64] != 2'b00) begin
       tb_error($sformatf("trace event %0d has spare bits %b", i, events[i][65:64]));
+    end
+  endfunction
+
+  // Edges from the cycle that a stamp is taken in back to the edge at which the bench saw the
+  // event at the block's pins. A response that the link's port flop takes from the pins at edge R
+  // stands at the agent partition's input pins in the cycle after edge R, and its input register
+  // takes the counter of that cycle with it. A request that the mesh pins show up to edge Q left
+  // the partition in the cycle after edge Q - 3: the link's input register and its base stage
+  // lie between (specification, section Request stage).
+  localparam int RETIRE_STAMP_EDGE = 0;
+  localparam int ISSUE_STAMP_EDGE = 3;
+
+  function automatic void check_stamp_origin(input int i, input int p, input logic [7:0] stamp,
+                                             input int unsigned recorded, input int edges_before);
+    logic [7:0] expected;
+    expected = 8'(recorded - edges_before - stamp_origin - 4);
+    if (stamp != expected) begin
+      stamp_origin_errors++;
+      if (stamp_origin_errors <= 4) begin
+        tb_error($sformatf("trace event %0d from partition %0d carries stamp %0d; its cycle counter, started after edge %0d + 4, reads %0d",
+                           i, p, stamp, stamp_origin, expected));
+      end
     end
   endfunction
 
@@ -153,6 +184,7 @@ module aex_tb_trace_monitor (
         note_latency(timed == 0, latency);
         timed++;
         offset = int'(8'(body[63:56] - expected.edge_count[7:0]));
+        check_stamp_origin(i, p, body[63:56], expected.edge_count, RETIRE_STAMP_EDGE);
         if (!offset_seen[p]) begin
           offset_seen[p] = 1'b1;
           offset_min[p] = offset;
@@ -207,6 +239,7 @@ module aex_tb_trace_monitor (
                            expected.tag, expected.word, expected.operand[36:0]));
       end
       note_latency(matched == 0, int'(event_edges[i]) - int'(expected.edge_count));
+      check_stamp_origin(i, p, body[63:56], expected.edge_count, ISSUE_STAMP_EDGE);
       matched++;
     end
     if (matched != issue_log[agent].size()) begin
