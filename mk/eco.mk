@@ -107,7 +107,8 @@ check-routed-eco: $(ECO_WORK)/eco.done $(BUILD)/aex_checker_eco/eco.done
 
 flat-timing-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/flat_eco FLAT_TOP_FINAL=$(ECO_WORK)/final \
-	  FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) FLAT_REVISION_MESH=$(ECO_MESH_BUDGET)
+	  FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) FLAT_REVISION_MESH=$(ECO_MESH_BUDGET) \
+	  FLAT_SIGNOFF_TOP=$(BUILD)/signoff/aex_top_eco FLAT_SIGNOFF_CHECKER=$(BUILD)/signoff/aex_checker_eco
 
 port-reference-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory port-reference PORT_REFERENCE=$(BUILD)/port_reference_eco PORT_REFERENCE_LEVEL=aex_top_eco \

@@ -19,7 +19,7 @@ FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_MESH_ARGUMENTS := --mesh-session func_slow
 endif
 
-.PHONY: flat-timing flat-inputs $(addprefix flat-session-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-inputs flat-parasitics $(addprefix flat-session-,$(FLAT_SESSIONS))
 
 # INPUTS
 # Every session reads one copy of the final netlists and SPEF files, so that a level
@@ -53,6 +53,26 @@ flat-inputs:
 	  if [ ! -s $(FLAT)/inputs/liberty_$$corner.txt ]; then echo "FLAT TIMING FAIL: the flow names no $$corner Liberty"; exit 1; fi; \
 	done
 
+# The sessions time sign-off's own extraction of every level, at SS for the slow corner and FF
+# for the fast one, so the levels' sign-off runs come first. The final SPEF files stay in
+# the inputs for the port budget and port reference sessions.
+FLAT_SIGNOFF ?= $(FLAT_BUILD)/signoff
+FLAT_SIGNOFF_TOP ?= $(FLAT_SIGNOFF)/aex_top
+FLAT_SIGNOFF_CHECKER ?= $(FLAT_SIGNOFF)/aex_checker
+flat_signoff = $(if $(filter aex_top,$(1)),$(FLAT_SIGNOFF_TOP),$(if $(filter aex_checker,$(1)),$(FLAT_SIGNOFF_CHECKER),$(FLAT_SIGNOFF)/$(1)))
+FLAT_PARASITICS := $(foreach level,$(LEVELS),$(call flat_signoff,$(level))/parasitics/SS.spef:$(level)_slow.spef \
+  $(call flat_signoff,$(level))/parasitics/FF.spef:$(level)_fast.spef)
+
+flat-parasitics: flat-inputs
+	@for pair in $(FLAT_PARASITICS); do \
+	  file=$${pair%:*}; copy=$(FLAT)/inputs/$${pair##*:}; \
+	  if [ ! -s $$file ]; then echo "FLAT TIMING FAIL: $$file is missing or empty"; exit 1; fi; \
+	  cp -p $$file $$copy || exit 1; \
+	  if ! cmp -s $$file $$copy; then echo "FLAT TIMING FAIL: $$file changed while it was copied"; exit 1; fi; \
+	  printf '%s %s %s\n' "$$(date -u -r $$file '+%Y-%m-%dT%H:%M:%SZ')" "$$(sha256sum < $$file | cut -c1-16)" $$file \
+	    >> $(FLAT)/inputs/manifest.txt; \
+	done
+
 # SESSIONS
 # $(call flat_session,NAME,MODE,CORNER,MESH_BUDGET,SKEW) runs one session and keeps its
 # exit status for the summary, which judges it.
@@ -66,19 +86,19 @@ flat_session = mkdir -p $(FLAT)/$(1); rm -f $(FLAT)/$(1)/*; \
   echo $$? > $(FLAT)/$(1)/status; \
   echo "flat timing session $(1): exit $$(cat $(FLAT)/$(1)/status)"
 
-flat-session-func_slow: flat-inputs
+flat-session-func_slow: flat-parasitics
 	@$(call flat_session,func_slow,func,slow,$(FLAT_REVISION_MESH),1)
 
-flat-session-func_fast: flat-inputs
+flat-session-func_fast: flat-parasitics
 	@$(call flat_session,func_fast,func,fast,$(FLAT_REVISION_MESH),1)
 
-flat-session-shift_slow: flat-inputs
+flat-session-shift_slow: flat-parasitics
 	@$(call flat_session,shift_slow,shift,slow,$(FLAT_REVISION_MESH),0)
 
-flat-session-shift_fast: flat-inputs
+flat-session-shift_fast: flat-parasitics
 	@$(call flat_session,shift_fast,shift,fast,$(FLAT_REVISION_MESH),0)
 
-flat-session-mesh_eco_slow: flat-inputs
+flat-session-mesh_eco_slow: flat-parasitics
 	@$(call flat_session,mesh_eco_slow,func,slow,$(FLAT_MESH_BUDGET),0)
 
 # SUMMARY

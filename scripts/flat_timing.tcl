@@ -62,12 +62,16 @@ proc unannotated_drivers {} {
   return $pins
 }
 
+# Each level is timed on sign-off's own extraction at this corner, as its sign-off report
+# times it. The router's extraction of the same layout gives the nets 8 to 10% more
+# capacitance, which costs a path of long buffered wires tens of picoseconds.
+set corner $::env(FLAT_CORNER)
 set levels [list top]
-set spef_files [dict create top $inputs/$top.spef]
+set spef_files [dict create top $inputs/${top}_$corner.spef]
 foreach instance $partitions {
   set name [get_full_name $instance]
   lappend levels $name
-  dict set spef_files $name $inputs/[get_property $instance ref_name].spef
+  dict set spef_files $name $inputs/[get_property $instance ref_name]_$corner.spef
 }
 
 proc level_of {name} {
@@ -102,6 +106,10 @@ foreach name [unannotated_drivers] {
   set level [level_of $name]
   dict incr open_drivers $level
   set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    # Sign-off's extraction leaves out the nets of unused input ports, whose drivers are ports.
+    set pin [get_ports -quiet $name]
+  }
   if {$pin eq ""} {
     dict incr loaded_drivers $level
     puts $paths "unannotated driver not found by name: $name"
