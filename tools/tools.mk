@@ -26,6 +26,10 @@ prove_equivalent = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(or $(6),core
 # a netlist with zero delay.
 simulate = tools/simulate.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call build_bench,TOP,FILE_LIST,OBJ_DIR,LOG) builds a bench once as an executable,
+# OBJ_DIR/bench, with the options that the sign-off command builds the bench with.
+build_bench = tools/build_bench.sh $(1) $(2) $(3) $(4)
+
 # LAYOUT HOOKS
 # laypnr's own options and steps, which the layout settings in flow/ name only by these
 # variables. Its tree builder spends skew on timing unless -max_skew bounds it, and the
