@@ -10,7 +10,7 @@ obj=$3
 log=$4
 
 options=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
-         -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe
+         -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench
          --top-module "$top" -o bench --x-initial unique --x-assign unique --Mdir "$obj" -f "$file_list")
 
 {
