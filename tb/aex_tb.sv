@@ -232,6 +232,17 @@ module aex_tb;
     end
   end
 
+  // The same edge D, as a process on the rising edge sees it: the pin is released between
+  // edges, so this reading can't race the edge count, which moves on the falling edge.
+  int unsigned sampled_release_edge = 0;
+  logic core_pin_was_high = 1'b0;
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && !core_pin_was_high) begin
+      sampled_release_edge = edge_now;
+    end
+    core_pin_was_high = (core_rst_n === 1'b1);
+  end
+
   logic ahb_plan = 1'b0;
   realtime ahb_assert_at = 0.0;
   int ahb_release_edges = 0;
@@ -696,7 +707,7 @@ module aex_tb;
         readers[w] = 4'(u_scoreboard.readback_agent[w]);
         stored_sums[w] = u_scoreboard.word_sum[w][43:0];
       end
-      u_trace.stamp_origin = release_edge;
+      u_trace.stamp_origin = sampled_release_edge;
       case (cfg_trace_mode)
         0: u_trace.check_off();
         1: u_trace.check_bank(cfg_trace_bank);
