@@ -331,3 +331,4 @@ include mk/checks.mk
 include mk/flat_timing.mk
 include mk/scan_sim.mk
 include mk/power.mk
+include mk/gate_checks.mk

@@ -1439,6 +1439,25 @@ Register groups that load only on a known condition have a gate each, enabled by
      - read or write
      - 28% to 33%
 
+When a gate is open
+~~~~~~~~~~~~~~~~~~~
+
+A gate must be open in every cycle in which its registers load, and it is closed in every other
+cycle outside reset and shift: its enable is the load condition and nothing more, so that the
+power figures of this section hold. For the two groups below the bench checks this at every
+edge of every run (``make gate-checks``, which binds ``tb/gates/aex_gate_checks.sv`` into the
+checker; the sign-off bench judges ports alone). An enable that stays high where it may be low
+changes no port and no register value, since the registers it clocks are rewritten before any
+result uses them or load their own value, so only such a check or the power figure can show it.
+
+- Each bank's gate (``u_bank_gate``, the bank's B1 and B2 registers) is open exactly in the
+  cycles in which a completion for the bank waits in any stream's queue, CLEAR is zeroing the
+  bank's rows, or an update or a CLEAR row is in B1, B2 or the result stage, and while the reset
+  is asserted.
+- The loss counters' gate (RING_LOST and the checker's TRACE_LOST) is open exactly in the cycles
+  in which a lock ring loses an entry, the checker loses a trace event, TRACE_LOST is written, or
+  the counters are cleared, and while the reset is asserted.
+
 Each gate follows the rules of `Clocks and modes`_ and `Resets`_: its enable is forced while its
 domain's reset is asserted and its test enable is ``scan_en``. Groups whose only load condition is an
 input port are left ungated, because the enable would start from a port with a large input delay:

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Writes a copy of rtl/ with one of the checker's clock gates held open, for the gate
+checks to be seen failing: 'pending' holds bank 0's 'pending' at 1 (its bank
+gate stays open), 'loss' holds the loss terms of the loss counters' gate at 1. Fails when
+the line to change is not found, so that a case never runs on the unchanged design."""
+import argparse
+import os
+import shutil
+import sys
+
+CASES = {
+    "pending": ("checker/aex_checker_router.sv",
+                "pending[b]    = pending[b] | nonempty[s][b];",
+                "pending[b]    = pending[b] | nonempty[s][b] | (b == 0);"),
+    "loss": ("checker/aex_checker_regs.sv",
+             "assign lost_load        = (ring_lost != '0) || (trace_lost != '0) || trace_lost_clear;",
+             "assign lost_load        = 1'b1 || trace_lost_clear;"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--case", choices=sorted(CASES), required=True)
+    parser.add_argument("--out", required=True, help="folder for the RTL copy")
+    arguments = parser.parse_args()
+    path, old, new = CASES[arguments.case]
+    shutil.rmtree(arguments.out, ignore_errors=True)
+    shutil.copytree("rtl", arguments.out)
+    target = os.path.join(arguments.out, path)
+    with open(target) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        print(f"GATE CASE FAIL: '{old}' is not found once in {path}")
+        return 1
+    with open(target, "w") as handle:
+        handle.write(text.replace(old, new))
+    print(f"gate case {arguments.case}: {path} changed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
