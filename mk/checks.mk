@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 4
 
 $(shell mkdir -p $(BUILD))
-CI_STEPS := test-model power-groups-cases signoff-function reset-sim gate-checks gate-checks-cases ci-flow equivalence placed-defs check-floorplan signoff-early
+CI_STEPS := test-model power-groups-cases signoff-function reset-sim gate-checks gate-checks-cases trace-filter-bench ci-flow equivalence placed-defs check-floorplan signoff-early
 
 .PHONY: test test-model signoff-function signoff-early placed-defs check-floorplan model
 
@@ -137,6 +137,7 @@ signoff: handoff pictures eco-pictures
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory gate-checks-cases || status=1; \
+	$(MAKE) --no-print-directory trace-filter-bench || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

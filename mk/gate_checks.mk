@@ -22,8 +22,32 @@ gate-checks:
 gate-checks-cases:
 	@status=0; for case in $(GATE_CASES); do \
 	  rm -rf $(GATE_CHECKS)/case_$$case; mkdir -p $(GATE_CHECKS)/case_$$case; \
-	  python3 tests/cases/gate_stuck_open.py --case $$case --out $(GATE_CHECKS)/case_$$case/rtl || { status=1; continue; }; \
+	  python3 tests/cases/rtl_mutation.py --case $$case --out $(GATE_CHECKS)/case_$$case/rtl || { status=1; continue; }; \
 	  $(call gate_bench,$(GATE_CHECKS)/case_$$case,$(GATE_CHECKS)/case_$$case/rtl) || status=1; \
 	  echo "gate case $$case:"; \
 	  $(PIN) python3 scripts/gate_checks.py run --out $(GATE_CHECKS)/case_$$case --jobs $(GATE_JOBS) --expect-fail || status=1; \
 	done; exit $$status
+
+# TRACE FILTER BENCH
+# The top's TRACE_LOST at its bound, on the trace filter alone with the count preloaded
+# (tb/filter/aex_trace_filter_lost_tb.sv): it must pass on the RTL and fail on a copy whose
+# count wraps, the survivor of the sign-off draw that no run of the testbench can reach.
+TRACE_FILTER_SIM := $(BUILD)/trace_filter
+TRACE_FILTER_TB := aex_trace_filter_lost_tb
+
+# $(call trace_filter_run,NAME,RTL_ROOT,PASS_OR_FAIL)
+trace_filter_run = rm -rf $(TRACE_FILTER_SIM)/$(1) && mkdir -p $(TRACE_FILTER_SIM)/$(1) && \
+  printf '%s\n' $(2)/aex_pkg.sv $(2)/top/aex_trace_filter.sv tb/filter/$(TRACE_FILTER_TB).sv > $(TRACE_FILTER_SIM)/$(1)/files.f && \
+  { $(PIN) $(call simulate,rtl,$(TRACE_FILTER_TB),$(TRACE_FILTER_SIM)/$(1)/files.f,$(TRACE_FILTER_SIM)/$(1)/sim.log); \
+    echo $$? > $(TRACE_FILTER_SIM)/$(1)/status; } && \
+  python3 scripts/sim_verdict.py bench --expect $(3) --level $(TRACE_FILTER_SIM)/$(1)
+
+trace-filter-bench:
+	@status=0; \
+	$(call trace_filter_run,rtl,rtl,pass) || status=1; \
+	rm -rf $(TRACE_FILTER_SIM)/case_rtl; \
+	python3 tests/cases/rtl_mutation.py --case lost_wrap --out $(TRACE_FILTER_SIM)/case_rtl || status=1; \
+	$(call trace_filter_run,lost_wrap,$(TRACE_FILTER_SIM)/case_rtl,fail) || status=1; \
+	exit $$status
+
+.PHONY: trace-filter-bench

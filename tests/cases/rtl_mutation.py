@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Writes a copy of rtl/ with one of the checker's clock gates held open, for the gate
-checks to be seen failing: 'pending' holds bank 0's 'pending' at 1 (its bank
-gate stays open), 'loss' holds the loss terms of the loss counters' gate at 1. Fails when
-the line to change is not found, so that a case never runs on the unchanged design."""
+"""Writes a copy of rtl/ with one change, for an own check to be seen failing on it:
+'pending' holds bank 0's 'pending' at 1 (its bank gate stays open) and 'loss' holds the loss
+terms of the loss counters' gate at 1, for the gate checks; 'lost_wrap' lets the top's
+lost-event count wrap past 2^32 - 1, for the trace filter's bench. Fails when the line to
+change is not found, so that a case never runs on the unchanged design."""
 import argparse
 import os
 import shutil
@@ -15,6 +16,9 @@ CASES = {
     "loss": ("checker/aex_checker_regs.sv",
              "assign lost_load        = (ring_lost != '0) || (trace_lost != '0) || trace_lost_clear;",
              "assign lost_load        = 1'b1 || trace_lost_clear;"),
+    "lost_wrap": ("top/aex_trace_filter.sv",
+                  "end else if (!lost_sum[32]) begin",
+                  "end else if (1'b1) begin"),
 }
 
 
@@ -30,11 +34,11 @@ def main():
     with open(target) as handle:
         text = handle.read()
     if text.count(old) != 1:
-        print(f"GATE CASE FAIL: '{old}' is not found once in {path}")
+        print(f"RTL CASE FAIL: '{old}' is not found once in {path}")
         return 1
     with open(target, "w") as handle:
         handle.write(text.replace(old, new))
-    print(f"gate case {arguments.case}: {path} changed")
+    print(f"RTL case {arguments.case}: {path} changed")
     return 0
 
 
