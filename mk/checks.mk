@@ -142,3 +142,25 @@ signoff: handoff pictures eco-pictures
 	exit $$status
 
 .PHONY: check-routed signoff
+
+# MUTANT DRAWS AT OTHER SEEDS
+# The sign-off command's mutants check at each level with further draws (--seed), each in its
+# own folder, then a table of the caught counts and survivors. The bars judge the sign-off draw
+# only; these show the bench's strength beyond that one sample. Runs outside CI.
+MUTANT_SEEDS ?= 1 2 3 4
+MUTANT_DRAWS ?= $(BUILD)/mutant_draws
+MUTANT_LEVELS := aex_agent aex_checker aex_top
+mutant-draws:
+	@mkdir -p $(MUTANT_DRAWS)
+	@for seed in $(MUTANT_SEEDS); do \
+	  pids=""; for level in $(MUTANT_LEVELS); do \
+	    signoff run signoff/$$level.toml --only mutants --seed $$seed -j $(SIGNOFF_JOBS) \
+	      --out $(MUTANT_DRAWS)/$$level.s$$seed > $(MUTANT_DRAWS)/$$level.s$$seed.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	done
+	@python3 scripts/mutant_draws.py --root $(MUTANT_DRAWS) --levels $(MUTANT_LEVELS) --seeds $(MUTANT_SEEDS) \
+	  --csv $(MUTANT_DRAWS)/draws.csv
+
+.PHONY: mutant-draws
