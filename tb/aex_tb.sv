@@ -1233,6 +1233,7 @@ module aex_tb;
     // OPERATIONS
     task automatic test_operations();
       test_register_map();
+      step_read_only_writes();
 
       // fetch-add alone, bank 1 trace, registers refused while active, START with ABORT
       config_reset();
@@ -1257,6 +1258,7 @@ module aex_tb;
       cfg_irq = 1'b0;
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 20000);
+      check_ring_heads();
 
       // CAS alone on few words, lock rings; the CAS table must supply live values
       config_reset();
@@ -1648,6 +1650,8 @@ module aex_tb;
       u_fabric.arm_fault(FAULT_CAS_STATUS, 1, 2, -1, 10, int'(OP_CAS), -1);
       run_and_check(CAUSE_AGENT_ERROR, 20000);
       expect_injected(FAULT_CAS_STATUS, 1);
+      step_cas_error_count();
+      step_forced_table_value();
 
       // ERROR status on one fetch-add of every agent: counted once, not performed
       config_reset();
@@ -2318,6 +2322,7 @@ module aex_tb;
                                        SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD), 100, 9'h003);
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 40000);
+      check_ll_beside_other();
       u_fabric.latency = 20;
       tb_info($sformatf("LL draws held back by ORT entries 0 to 4: %0d %0d %0d %0d %0d", u_scoreboard.ll_held_by_tag[0],
                         u_scoreboard.ll_held_by_tag[1], u_scoreboard.ll_held_by_tag[2],
@@ -2418,14 +2423,119 @@ module aex_tb;
       cfg_readback_limit = 32'd20000;
       u_fabric.credit_throttle = 50;
       tb_info("sparser request credits through a whole run");
+      u_scoreboard.check_rotation = 1'b1;
       start_run();
       wait_done(40000);
       u_fabric.credit_throttle = 0;
+      check_grant_rotation();
       if (phase_of(run_status) > int'(PHASE_INIT) && u_scoreboard.init_answered < NUM_WORDS) begin
         tb_error($sformatf("the run left INIT with %0d of %0d initial stores answered", u_scoreboard.init_answered,
                            NUM_WORDS));
       end
       finish_run(CAUSE_PASS);
+    endtask
+
+    // RELEASE 1.5 STEPS (aex_agent draws)
+
+    // Writes to the read-only and unused offsets of every agent partition are ignored,
+    // so the configuration and ring index keep their values.
+    task automatic step_read_only_writes();
+      logic [31:0] seeds[NUM_AGENTS];
+      logic [31:0] status_values[NUM_AGENTS];
+      logic [31:0] ring_indices[NUM_PARTITIONS];
+      logic [7:0] partition_offsets[6] = '{PART_DROPPED, PART_RING_DATA_LO, PART_RING_DATA_HI, PART_RING_HEAD,
+                                           8'hD4, 8'hFC};
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        reg_read(agent_register(a, AGENT_SEED), seeds[a]);
+        reg_read(agent_register(a, AGENT_ISSUED + 8'(4 * (a % 8))), status_values[a]);
+        reg_write(agent_register(a, AGENT_ISSUED + 8'(4 * (a % 8))), ~seeds[a]);
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_read(partition_register(p, PART_RING_INDEX), ring_indices[p]);
+        foreach (partition_offsets[i]) begin
+          reg_write(partition_register(p, partition_offsets[i]), 32'hFFFF_FF00 | 32'(16 * i + p));
+        end
+      end
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        reg_expect(agent_register(a, AGENT_SEED), seeds[a], $sformatf("SEED[%0d] after a read-only write", a));
+        reg_expect(agent_register(a, AGENT_ISSUED + 8'(4 * (a % 8))), status_values[a],
+                   $sformatf("read-only offset %0d of agent %0d after a write", 16 + 4 * (a % 8), a));
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_expect(partition_register(p, PART_RING_INDEX), ring_indices[p],
+                   $sformatf("RING_INDEX of partition %0d after read-only writes", p));
+        reg_expect(partition_register(p, 8'hD4), 32'h0, $sformatf("unused offset of partition %0d", p));
+      end
+    endtask
+
+    // More than 1,023 CAS status faults on one agent: CAS_ERRORS counts past bit 10
+    task automatic step_cas_error_count();
+      config_reset();
+      config_agents(3, 3, 1040, mix_all(SLOT_CAS), 0, 9'h1FF);
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_CAS_STATUS, 1040, 0, 3, 1, int'(OP_CAS), -1);
+      run_and_check(CAUSE_AGENT_ERROR, 40000);
+      expect_injected(FAULT_CAS_STATUS, 1040);
+      u_fabric.disarm_faults();
+    endtask
+
+    // RUN loads of word 77 whose old value has sequence bit 24 set put that value in the
+    // agent's only CAS table entry, and a CAS drawn from the entry must send it whole as its
+    // compare value. The forced values are withdrawn once RUN has issued everything, so the
+    // readback is clean.
+    task automatic step_forced_table_value();
+      logic [63:0] forced_value;
+      forced_value = initial_value(77) | 64'h0001_0000_0000_0005;
+      config_reset();
+      config_agents(2, 2, 64, mix_of(SLOT_LOAD, SLOT_CAS, SLOT_LOAD, SLOT_LOAD, SLOT_LOAD, SLOT_CAS, SLOT_LOAD, SLOT_LOAD),
+                    77, 9'h000);
+      u_fabric.disarm_faults();
+      for (int k = 0; k < 64; k++) begin
+        u_fabric.force_old(FAULT_OLD_VALUE, 77, OP_LOAD, forced_value);
+      end
+      u_scoreboard.watched_compare = forced_value;
+      u_scoreboard.watched_compare_seen = 0;
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 64; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.disarm_faults();
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+      tb_info($sformatf("CAS of agent 2 comparing the forced table value: %0d", u_scoreboard.watched_compare_seen));
+      if (u_scoreboard.watched_compare_seen == 0) begin
+        tb_error("no CAS of agent 2 compared the forced value that its table held");
+      end
+    endtask
+
+    // CLEAR returns every completion ring's head to 0, so after a run that follows another
+    // without a reset each head equals the run's own completions.
+    task automatic check_ring_heads();
+      logic [31:0] head;
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_read(partition_register(p, PART_RING_HEAD), head);
+        if (head[7:0] != 8'(completion_log[p].size())) begin
+          tb_error($sformatf("partition %0d RING_HEAD is %0d after a run of %0d completions", p, head[7:0],
+                             completion_log[p].size()));
+        end
+      end
+    endtask
+
+    // The slow-fabric LL run must issue some LL beside requests to other words
+    task automatic check_ll_beside_other();
+      tb_info($sformatf("LLs issued while other words were in flight: %0d", u_scoreboard.ll_beside_other));
+      if (u_scoreboard.ll_beside_other == 0) begin
+        tb_error("every LL waited for all of its agent's requests, not only those to its word");
+      end
+    endtask
+
+    // The sparse-credit run must have held some grants to the round-robin order
+    task automatic check_grant_rotation();
+      u_scoreboard.check_rotation = 1'b0;
+      tb_info($sformatf("RUN grants held to the round-robin order: %0d", u_scoreboard.rotation_checked));
+      if (u_scoreboard.rotation_checked < 16) begin
+        tb_error("too few RUN grants were held to the round-robin order");
+      end
     endtask
 
     // MAIN

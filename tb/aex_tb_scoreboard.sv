@@ -92,6 +92,17 @@ module aex_tb_scoreboard (
   // in flight at the next issue was in its entry at the skipped draw, except an SC, which
   // may have been granted after it.
   int ll_held_by_tag[8];
+  int ll_beside_other;  // LLs issued while another word of the agent was in flight
+
+  // CAS COMPARE VALUE WATCHED BY A STEP
+  logic [63:0] watched_compare = 64'h0;
+  int watched_compare_seen;
+
+  // GRANT ORDER
+  logic check_rotation = 1'b0;
+  int rotation_checked;
+  int rotation_last[NUM_PARTITIONS];
+  int unsigned rotation_edge[NUM_PARTITIONS];
 
   // AGENT STATE
   int op_count[NUM_AGENTS];
@@ -196,6 +207,7 @@ module aex_tb_scoreboard (
       opcode_completions[op] = 0;
       ll_held_by_tag[op] = 0;
     end
+    ll_beside_other = 0;
     for (int w = 0; w < NUM_WORDS; w++) begin
       init_seen[w] = 1'b0;
       readback_seen[w] = 1'b0;
@@ -723,6 +735,7 @@ module aex_tb_scoreboard (
     if (ort_busy[g][t]) begin
       return;
     end
+    note_rotation(n, g, opcode == OP_STORE || (opcode == OP_LOAD && run_requests[g] >= op_count[g]));
 
     // classify: stores are INIT's, and loads past an agent's count are READBACK's
     if (opcode == OP_STORE) begin
@@ -781,6 +794,8 @@ module aex_tb_scoreboard (
         check_table_draw(g, t, opcode, w, compare);
       end
       check_reservation_rule(n, g, opcode, w);
+      note_ll_beside_other(g, opcode, w);
+      watched_compare_seen += int'(opcode == OP_CAS && compare == watched_compare);
       if (opcode == OP_SWAP || opcode == OP_CAS || opcode == OP_STORE_COND) begin
         if (operand[63:59] != 5'(g) || operand[23:0] != 24'd0 || operand[58:24] != next_sequence[g]) begin
           tb_error($sformatf("agent %0d %s writes %h, expected owner %0d sequence %0d count 0", g,
@@ -805,6 +820,47 @@ module aex_tb_scoreboard (
     entry.word = w;
     entry.operand = operand;
     issue_log[g].push_back(entry);
+  endfunction
+
+  // RELEASE 1.5 STEPS (aex_agent draws)
+  // With request credits far apart every agent with operations left has its request slot
+  // full at a grant, so the partition's arbiter must take the first of them after the agent
+  // it granted last.
+  localparam int ROTATION_SETTLE = 8;
+
+  function automatic void note_rotation(input int n, input int g, input logic not_run);
+    int local_agent;
+    int other;
+    local_agent = g % AGENTS_PER_PARTITION;
+    if (check_rotation && !not_run && edge_now >= rotation_edge[n] + ROTATION_SETTLE) begin
+      for (int step = 1; step < AGENTS_PER_PARTITION; step++) begin
+        other = (rotation_last[n] + step) % AGENTS_PER_PARTITION;
+        if (other == local_agent) begin
+          break;
+        end
+        if (run_requests[n * AGENTS_PER_PARTITION + other] < op_count[n * AGENTS_PER_PARTITION + other]) begin
+          tb_error($sformatf("link %0d granted agent %0d after agent %0d while agent %0d still had operations left",
+                             n, g, n * AGENTS_PER_PARTITION + rotation_last[n], n * AGENTS_PER_PARTITION + other));
+        end
+      end
+      rotation_checked++;
+    end
+    rotation_last[n] = local_agent;
+    rotation_edge[n] = edge_now;
+  endfunction
+
+  // Only a busy entry for the LL's own word holds the LL back, so with a slow fabric some
+  // LLs must leave while the agent has other words in flight.
+  function automatic void note_ll_beside_other(input int g, input logic [2:0] opcode, input int w);
+    if (opcode != OP_LOAD_EXCL) begin
+      return;
+    end
+    for (int t = 0; t < 8; t++) begin
+      if (ort_busy[g][t] && ort_kind[g][t] == KIND_RUN && ort_word[g][t] != w) begin
+        ll_beside_other++;
+        return;
+      end
+    end
   endfunction
 
   // An agent issues LL only with nothing in flight to that word, and then nothing
