@@ -1298,6 +1298,7 @@ module aex_tb;
       if (u_scoreboard.table_checked < 40) begin
         tb_error($sformatf("only %0d CAS held to the table model", u_scoreboard.table_checked));
       end
+      step_table_last_agents();
       u_fabric.request_credits = 8;
       core_reset_pulse(CORE_RESET_CYCLES, 0.5);
       recover_core("after the CAS table run");
@@ -1756,6 +1757,7 @@ module aex_tb;
       core_reset_pulse(CORE_RESET_CYCLES, 0.6);
       recover_core("after a wrong tag");
       u_fabric.disarm_faults();
+      step_dropped_count();
 
       // dropped readback response: readback time-out
       config_reset();
@@ -2300,6 +2302,7 @@ module aex_tb;
         tb_error($sformatf("aborted run ended with %0d requests still in the fabric", u_fabric.outstanding()));
       end
       finish_run(CAUSE_ABORT);
+      step_abort_empty_slots();
       clean_run("after an abort");
 
       // an agent's own requests performed in any order around its LL and SC, with the
@@ -2428,6 +2431,7 @@ module aex_tb;
       wait_done(40000);
       u_fabric.credit_throttle = 0;
       check_grant_rotation();
+      step_grant_rotation();
       if (phase_of(run_status) > int'(PHASE_INIT) && u_scoreboard.init_answered < NUM_WORDS) begin
         tb_error($sformatf("the run left INIT with %0d of %0d initial stores answered", u_scoreboard.init_answered,
                            NUM_WORDS));
@@ -2472,6 +2476,7 @@ module aex_tb;
     task automatic step_cas_error_count();
       config_reset();
       config_agents(3, 3, 1040, mix_all(SLOT_CAS), 0, 9'h1FF);
+      cfg_full_check = 1'b1;
       u_fabric.disarm_faults();
       u_fabric.arm_fault(FAULT_CAS_STATUS, 1040, 0, 3, 1, int'(OP_CAS), -1);
       run_and_check(CAUSE_AGENT_ERROR, 40000);
@@ -2521,12 +2526,121 @@ module aex_tb;
       end
     endtask
 
-    // The slow-fabric LL run must issue some LL beside requests to other words
-    task automatic check_ll_beside_other();
-      tb_info($sformatf("LLs issued while other words were in flight: %0d", u_scoreboard.ll_beside_other));
-      if (u_scoreboard.ll_beside_other == 0) begin
-        tb_error("every LL waited for all of its agent's requests, not only those to its word");
+    // CAS table held exactly for the last agent of every partition, with the links still
+    // at one request credit from the table run before
+    task automatic step_table_last_agents();
+      config_reset();
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        config_agents(4 * p + 3, 4 * p + 3, 40, MIX_TABLE, 64, 9'h013);
       end
+      cfg_full_check = 1'b1;
+      u_scoreboard.exact_table = 1'b1;
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.init_answered < NUM_WORDS; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 50;
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 160; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_scoreboard.exact_table = 1'b0;
+      u_fabric.credit_throttle = 0;
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+      if (u_scoreboard.table_checked < 40) begin
+        tb_error($sformatf("only %0d CAS of the last agents held to the table model", u_scoreboard.table_checked));
+      end
+    endtask
+
+    // Each of agent 9's four responses carries a wrong tag, which names the lowest entry
+    // that the fabric holds free. The second names entry 0, still busy in the block, and
+    // answers it, and the other three are dropped, so DROPPED of partition 2 reaches 3.
+    task automatic step_dropped_count();
+      config_reset();
+      config_agents(0, 15, 16, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      config_agents(9, 9, 4, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_drain_limit = 32'd600;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_TAG, 4, -1, 9, 1, int'(OP_FETCH_ADD), -1);
+      start_run();
+      wait_done(20000);
+      expect_injected(FAULT_TAG, 4);
+      expected_stuck_agent = -1;
+      for (int t = ORT_DEPTH - 1; t >= 0; t--) begin
+        if (u_scoreboard.ort_busy[9][t]) begin
+          expected_stuck_agent = 9;
+          expected_stuck_tag = t;
+        end
+      end
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      if (u_scoreboard.dropped[2] != 3) begin
+        tb_error($sformatf("four wrong tags were seen as %0d dropped responses, expected 3", u_scoreboard.dropped[2]));
+      end
+      core_reset_pulse(CORE_RESET_CYCLES, 0.4);
+      recover_core("after four wrong tags");
+      u_fabric.disarm_faults();
+    endtask
+
+    // ABORT while LL/SC pairs keep the request slots of agent 0 of every partition mostly
+    // empty: DRAIN issues no new operation, so the count of RUN requests stays where it was
+    // once the abort has reached the partitions.
+    task automatic step_abort_empty_slots();
+      int requests;
+      config_reset();
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        config_agents(4 * p, 4 * p, 400, mix_of(SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_FETCH_ADD, SLOT_LL_SC,
+                                                SLOT_FETCH_ADD, SLOT_LL_SC, SLOT_FETCH_ADD), 40 + 8 * p, 9'h001);
+      end
+      start_run();
+      while (u_scoreboard.run_total < 60) @(posedge core_clk);
+      reg_write(REG_CONTROL, CONTROL_ABORT);
+      core_cycles(20);
+      requests = u_scoreboard.run_total;
+      wait_done(20000);
+      if (u_scoreboard.run_total != requests) begin
+        tb_error($sformatf("%0d RUN requests left the block after the abort", u_scoreboard.run_total - requests));
+      end
+      finish_run(CAUSE_ABORT);
+    endtask
+
+    // The slow-fabric LL run must issue, for every agent, some LL beside requests to other words
+    task automatic check_ll_beside_other();
+      string counts;
+      counts = "";
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        counts = {counts, $sformatf(" %0d", u_scoreboard.ll_beside_other[a])};
+      end
+      tb_info($sformatf("LLs issued while other words were in flight, agents 0 to 15:%s", counts));
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        if (u_scoreboard.ll_beside_other[a] == 0) begin
+          tb_error($sformatf("every LL of agent %0d waited for all of its requests, not only those to its word", a));
+        end
+      end
+    endtask
+
+    // RUN at sparse request credits, one in 52 cycles and then one in 51, so that the
+    // arbiter's pointer is held over idle spans of both parities
+    task automatic step_grant_rotation();
+      config_reset();
+      config_agents(0, 15, 8, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.init_answered < NUM_WORDS; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_scoreboard.rotation_checked = 0;
+      u_scoreboard.check_rotation = 1'b1;
+      u_fabric.credit_throttle = 51;
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 64; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 50;
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 128; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 0;
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+      check_grant_rotation();
     endtask
 
     // The sparse-credit run must have held some grants to the round-robin order

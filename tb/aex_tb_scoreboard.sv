@@ -92,7 +92,7 @@ module aex_tb_scoreboard (
   // in flight at the next issue was in its entry at the skipped draw, except an SC, which
   // may have been granted after it.
   int ll_held_by_tag[8];
-  int ll_beside_other;  // LLs issued while another word of the agent was in flight
+  int ll_beside_other[NUM_AGENTS];  // LLs issued while another word of the agent was in flight
 
   // CAS COMPARE VALUE WATCHED BY A STEP
   logic [63:0] watched_compare = 64'h0;
@@ -207,7 +207,9 @@ module aex_tb_scoreboard (
       opcode_completions[op] = 0;
       ll_held_by_tag[op] = 0;
     end
-    ll_beside_other = 0;
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      ll_beside_other[a] = 0;
+    end
     for (int w = 0; w < NUM_WORDS; w++) begin
       init_seen[w] = 1'b0;
       readback_seen[w] = 1'b0;
@@ -857,7 +859,7 @@ module aex_tb_scoreboard (
     end
     for (int t = 0; t < 8; t++) begin
       if (ort_busy[g][t] && ort_kind[g][t] == KIND_RUN && ort_word[g][t] != w) begin
-        ll_beside_other++;
+        ll_beside_other[g]++;
         return;
       end
     end
