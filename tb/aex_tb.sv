@@ -1468,6 +1468,7 @@ module aex_tb;
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 40000);
       check_stream_shares(0);
+      two_stream_shares(3);
     endtask
 
     // With every stream's queue for a bank held full, its round-robin arbiter grants
@@ -1715,6 +1716,7 @@ module aex_tb;
                            u_scoreboard.word_signature_bad[CLAW_WORD]));
       end
       u_fabric.disarm_faults();
+      checker_trace_losses();
 
       // dropped response: drain time-out, the entry reported, START blocked until a core reset
       config_reset();
@@ -2650,6 +2652,75 @@ module aex_tb;
       if (u_scoreboard.rotation_checked < 16) begin
         tb_error("too few RUN grants were held to the round-robin order");
       end
+    endtask
+
+    // RELEASE 1.5 STEPS (aex_checker draws)
+
+    // Two streams alone on one bank, both queues held full: the round-robin arbiter must
+    // alternate between them, so that each takes half of the bank's retirements. With all
+    // four streams waiting a wrong priority pointer can still visit every stream in turn.
+    task automatic two_stream_shares(input int bank);
+      int run_events[$];
+      int count[NUM_PARTITIONS];
+      int first;
+      int last;
+      config_reset();
+      config_agents(0, 7, 48, mix_all(SLOT_FETCH_ADD), bank, 9'h1FC);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = bank;
+      run_and_check(CAUSE_PASS, 40000);
+      foreach (u_trace.events[i]) begin
+        logic [63:0] body;
+        body = u_trace.events[i][63:0];
+        if (!body[38] && body[42:40] != OP_STORE) begin
+          run_events.push_back(int'(body[46:43]) / AGENTS_PER_PARTITION);
+        end
+      end
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        count[p] = 0;
+      end
+      first = run_events.size() / 10;
+      last = run_events.size() * 6 / 10;
+      for (int i = first; i < last; i++) begin
+        count[run_events[i]]++;
+      end
+      tb_info($sformatf("bank %0d retirements %0d to %0d by stream with streams 0 and 1 waiting: %0d %0d %0d %0d",
+                        bank, first, last - 1, count[0], count[1], count[2], count[3]));
+      if (last - first < 100) begin
+        tb_error($sformatf("bank %0d retired %0d run completions, too few to judge its arbiter", bank,
+                           run_events.size()));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (5 * count[p] < 2 * (last - first) || 5 * count[p] > 3 * (last - first)) begin
+          tb_error($sformatf("stream %0d took %0d of %0d retirements of bank %0d with streams 0 and 1 waiting", p,
+                             count[p], last - first, bank));
+        end
+      end
+    endtask
+
+    // Mismatches of several banks in one cycle: the lowest bank's goes to the trace and the
+    // others are counted in the checker's TRACE_LOST. Wrong readback values on the first
+    // sixteen words of every readback agent make the two readback streams fail together.
+    task automatic checker_trace_losses();
+      logic [31:0] data;
+      config_reset();
+      config_agents(0, 0, 4, mix_all(SLOT_FETCH_ADD), 500, 9'h000);
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      for (int w = 0; w < 64; w++) begin
+        u_fabric.force_old(FAULT_READBACK_VALUE, w, OP_LOAD, ~initial_value(w));
+        u_fabric.force_old(FAULT_READBACK_VALUE, 256 + w, OP_LOAD, ~initial_value(256 + w));
+      end
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      expect_injected(FAULT_READBACK_VALUE, 128);
+      reg_read(REG_CHECKER_TRACE_LOST, data);
+      tb_info($sformatf("checker TRACE_LOST rose by %0d for %0d mismatches", data - checker_lost_before,
+                        u_scoreboard.predicted_mismatches));
+      if (data == checker_lost_before) begin
+        tb_error("no mismatch event was lost in the checker with two readback streams failing");
+      end
+      u_fabric.disarm_faults();
     endtask
 
     // MAIN
