@@ -1469,6 +1469,7 @@ module aex_tb;
       run_and_check(CAUSE_PASS, 40000);
       check_stream_shares(0);
       two_stream_shares(3);
+      full_stream_queue();
     endtask
 
     // With every stream's queue for a bank held full, its round-robin arbiter grants
@@ -2721,6 +2722,23 @@ module aex_tb;
         tb_error("no mismatch event was lost in the checker with two readback streams failing");
       end
       u_fabric.disarm_faults();
+    endtask
+
+    // A stream queue filled to its depth. Link 3's first four INIT stores straggle, so that
+    // stream 3 gives each bank its last INIT completion and the round-robin pointer of bank 2
+    // rests on stream 3. RUN then opens with every agent on bank 2 in step: streams 0 to 2
+    // go first, and stream 3's four completions all wait in its queue.
+    task automatic full_stream_queue();
+      config_reset();
+      config_agents(0, 15, 8, mix_all(SLOT_FETCH_ADD), 2, 9'h1FC);
+      cfg_full_check = 1'b1;
+      u_fabric.straggler_link = 3;
+      u_fabric.straggler_latency = 400;
+      u_fabric.straggler_count = 4;
+      run_and_check(CAUSE_PASS, 20000);
+      u_fabric.straggler_count = 0;
+      u_fabric.straggler_link = -1;
+      u_fabric.straggler_latency = 600;
     endtask
 
     // MAIN
