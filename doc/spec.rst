@@ -1444,7 +1444,7 @@ When a gate is open
 
 A gate must be open in every cycle in which its registers load, and it is closed in every other
 cycle outside reset and shift: its enable is the load condition and nothing more, so that the
-power figures of this section hold. For the two groups below the bench checks this at every
+power figures of this section hold. For the groups below the bench checks this at every
 edge of every run (``make gate-checks``, which binds ``tb/gates/aex_gate_checks.sv`` into the
 checker; the sign-off bench judges ports alone). An enable that stays high where it may be low
 changes no port and no register value, since the registers it clocks are rewritten before any
@@ -1454,6 +1454,9 @@ result uses them or load their own value, so only such a check or the power figu
   cycles in which a completion for the bank waits in any stream's queue, CLEAR is zeroing the
   bank's rows, or an update or a CLEAR row is in B1, B2 or the result stage, and while the reset
   is asserted.
+- Each bank's macro read gate and write gate are open exactly in the cycles in which ``b1_read``,
+  and ``b2_write``, the registered port enables that the macros sample, are set, and while the
+  reset is asserted.
 - The loss counters' gate (RING_LOST and the checker's TRACE_LOST) is open exactly in the cycles
   in which a lock ring loses an entry, the checker loses a trace event, TRACE_LOST is written, or
   the counters are cleared, and while the reset is asserted.

@@ -6,7 +6,7 @@
 # when the checks catch each.
 GATE_CHECKS := $(BUILD)/gate_checks
 GATE_JOBS ?= 4
-GATE_CASES := pending loss
+GATE_CASES := pending loss read_gate
 
 # $(call gate_bench,FOLDER,RTL_ROOT) writes the file list and builds the bench in FOLDER.
 gate_bench = mkdir -p $(1) && python3 scripts/gate_checks.py files --out $(1) --rtl-root $(2) && \

@@ -23,7 +23,7 @@ import sys
 
 BIND_FILE = "tb/gates/aex_gate_checks.sv"
 SUMMARY = re.compile(r"^GATE CHECKS (\d+) edges out of reset, (\d+) failures; "
-                     r"closed edges: banks (\d+) (\d+) (\d+) (\d+), loss counters (\d+)$")
+                     r"closed edges: banks (\d+) (\d+) (\d+) (\d+), loss counters (\d+), bank macros (\d+)$")
 RUN_SECONDS = 120
 
 
@@ -97,7 +97,7 @@ def judge(name, code, text, expect_fail):
         # An assertion stops the run at its first failure, before the summary.
         stopped = [line for line in lines if "GATE CHECK " in line and "Assertion failed" in line]
         if stopped:
-            return [0, len(stopped), 0, 0, 0, 0, 0], []
+            return [0, len(stopped), 0, 0, 0, 0, 0, 0], []
         return summary, faults
     if code != 0:
         faults.append(f"{name}: exit {code}")
@@ -130,7 +130,7 @@ def run(out, jobs, expect_fail):
         results = list(pool.map(lambda entry: one_run(out, entry, period_ns), plusargs))
     faults = []
     caught = []
-    closed = [0] * 5
+    closed = [0] * 6
     edges = 0
     for name, code, text in results:
         summary, run_faults = judge(name, code, text, expect_fail)
@@ -143,7 +143,7 @@ def run(out, jobs, expect_fail):
             edges += summary[0]
             closed = [total + value for total, value in zip(closed, summary[2:])]
             print(f"{name}: {summary[0]} edges checked, {summary[1]} failures, closed edges banks "
-                  f"{summary[2]} {summary[3]} {summary[4]} {summary[5]}, loss counters {summary[6]}")
+                  f"{summary[2]} {summary[3]} {summary[4]} {summary[5]}, loss counters {summary[6]}, bank macros {summary[7]}")
             if summary[1] > 0:
                 caught.append(name)
     if expect_fail:

@@ -1,4 +1,5 @@
-// Clock gate enables of the checker, held to the specification's section Clock gating at
+// Clock gate enables of the checker (bank gates, bank macro read and write gates, loss
+// counters' gate), held to the specification's section Clock gating at
 // every edge of every run. Bound into aex_checker by the gate-check bench only: the sign-off
 // bench judges the ports alone and may not reach inside the design.
 //
@@ -17,6 +18,11 @@ module aex_checker_gate_checks #(
   input logic [STREAMS-1:0][BANKS-1:0] queue_nonempty,
   input logic [BANKS-1:0]              clear_active,
   input logic [BANKS-1:0]              busy,
+  // bank macro read and write gates
+  input logic [BANKS-1:0]              read_enable,
+  input logic [BANKS-1:0]              b1_read,
+  input logic [BANKS-1:0]              write_enable,
+  input logic [BANKS-1:0]              b2_write,
   // loss counters' gate
   input logic                          lost_enable,
   input logic                          counter_clear,
@@ -33,6 +39,7 @@ module aex_checker_gate_checks #(
   int unsigned edges = 0;
   int unsigned bank_closed[BANKS];
   int unsigned lost_closed = 0;
+  int unsigned macro_closed = 0;
   int unsigned failures = 0;
 
   initial begin
@@ -62,6 +69,16 @@ module aex_checker_gate_checks #(
         if (bank_enable[b] === 1'b0) begin
           bank_closed[b]++;
         end
+        if (read_enable[b] !== b1_read[b] || write_enable[b] !== b2_write[b]) begin
+          failures++;
+          if (failures <= 8) begin
+            $error("GATE CHECK bank %0d macro gate enables read %b write %b, expected b1_read %b b2_write %b",
+                   b, read_enable[b], write_enable[b], b1_read[b], b2_write[b]);
+          end
+        end
+        if (read_enable[b] === 1'b0 && write_enable[b] === 1'b0) begin
+          macro_closed++;
+        end
       end
       expected = counter_clear || (ring_lost != '0) || (trace_lost != '0)
                  || (request && write && (address == TRACE_LOST_ADDRESS));
@@ -79,8 +96,8 @@ module aex_checker_gate_checks #(
   end
 
   final begin
-    $display("GATE CHECKS %0d edges out of reset, %0d failures; closed edges: banks %0d %0d %0d %0d, loss counters %0d",
-             edges, failures, bank_closed[0], bank_closed[1], bank_closed[2], bank_closed[3], lost_closed);
+    $display("GATE CHECKS %0d edges out of reset, %0d failures; closed edges: banks %0d %0d %0d %0d, loss counters %0d, bank macros %0d",
+             edges, failures, bank_closed[0], bank_closed[1], bank_closed[2], bank_closed[3], lost_closed, macro_closed);
   end
 
 endmodule
@@ -101,6 +118,12 @@ bind aex_checker aex_checker_gate_checks u_gate_checks (
   .clear_active  ({g_bank[3].u_bank.clear_active, g_bank[2].u_bank.clear_active,
                    g_bank[1].u_bank.clear_active, g_bank[0].u_bank.clear_active}),
   .busy          ({g_bank[3].u_bank.busy, g_bank[2].u_bank.busy, g_bank[1].u_bank.busy, g_bank[0].u_bank.busy}),
+  .read_enable   ({g_bank[3].u_bank.u_read_gate.enable, g_bank[2].u_bank.u_read_gate.enable,
+                   g_bank[1].u_bank.u_read_gate.enable, g_bank[0].u_bank.u_read_gate.enable}),
+  .b1_read       ({g_bank[3].u_bank.b1_read, g_bank[2].u_bank.b1_read, g_bank[1].u_bank.b1_read, g_bank[0].u_bank.b1_read}),
+  .write_enable  ({g_bank[3].u_bank.u_write_gate.enable, g_bank[2].u_bank.u_write_gate.enable,
+                   g_bank[1].u_bank.u_write_gate.enable, g_bank[0].u_bank.u_write_gate.enable}),
+  .b2_write      ({g_bank[3].u_bank.b2_write, g_bank[2].u_bank.b2_write, g_bank[1].u_bank.b2_write, g_bank[0].u_bank.b2_write}),
   .lost_enable   (u_regs.u_lost_gate.enable),
   .counter_clear (u_regs.counter_clear),
   .ring_lost     (u_regs.ring_lost),

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes a copy of rtl/ with one change, for an own check to be seen failing on it:
 'pending' holds bank 0's 'pending' at 1 (its bank gate stays open) and 'loss' holds the loss
-terms of the loss counters' gate at 1, for the gate checks; 'lost_wrap' lets the top's
+terms of the loss counters' gate at 1 and 'read_gate' every bank macro's read gate open, for the
+gate checks; 'lost_wrap' lets the top's
 lost-event count wrap past 2^32 - 1, for the trace filter's bench. Fails when the line to
 change is not found, so that a case never runs on the unchanged design."""
 import argparse
@@ -16,6 +17,9 @@ CASES = {
     "loss": ("checker/aex_checker_regs.sv",
              "assign lost_load        = (ring_lost != '0) || (trace_lost != '0) || trace_lost_clear;",
              "assign lost_load        = 1'b1 || trace_lost_clear;"),
+    "read_gate": ("checker/aex_checker_bank.sv",
+                  ".enable     (b1_read || !rst_n),",
+                  ".enable     (1'b1),"),
     "lost_wrap": ("top/aex_trace_filter.sv",
                   "end else if (!lost_sum[32]) begin",
                   "end else if (1'b1) begin"),
