@@ -1334,6 +1334,7 @@ module aex_tb;
       run_and_check(CAUSE_PASS, 20000);
 
       test_latency();
+      lock_ring_one_bank();
     endtask
 
     // One agent alone on bank 0, so that no completion waits: the retirement trace
@@ -1470,6 +1471,7 @@ module aex_tb;
       check_stream_shares(0);
       two_stream_shares(3);
       full_stream_queue();
+      bank2_stream_shares();
     endtask
 
     // With every stream's queue for a bank held full, its round-robin arbiter grants
@@ -1780,6 +1782,7 @@ module aex_tb;
       recover_core("after a dropped readback");
       u_fabric.disarm_faults();
       clean_run("after a dropped readback");
+      flipped_load_compares();
     endtask
 
     // TRACE
@@ -2739,6 +2742,56 @@ module aex_tb;
       u_fabric.straggler_count = 0;
       u_fabric.straggler_link = -1;
       u_fabric.straggler_latency = 600;
+    // RELEASE 1.5 STEPS (aex_top draws)
+    // Bank 2's arbiter with every stream waiting, as bank 0's in the contention run.
+    task automatic bank2_stream_shares();
+      config_reset();
+      config_agents(0, 15, 48, mix_all(SLOT_FETCH_ADD), 2, 9'h1FC);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 2;
+      cfg_full_check = 1'b1;
+      run_and_check(CAUSE_PASS, 40000);
+      check_stream_shares(2);
+    endtask
+
+    // CAS compares against a value that differs from the word in bit 39 only. The loads of
+    // agents 12 to 15 report their word with bit 39 flipped, which puts that value in the
+    // agent's CAS table, and each CAS drawn from it must fail in the agent as in the fabric.
+    task automatic flipped_load_compares();
+      config_reset();
+      for (int a = 12; a < 16; a++) begin
+        config_agents(a, a, 40, mix_of(SLOT_LOAD, SLOT_CAS, SLOT_LOAD, SLOT_CAS, SLOT_LOAD, SLOT_CAS, SLOT_LOAD,
+                                       SLOT_CAS), 200 + a, 9'h000);
+      end
+      cfg_full_check = 1'b1;
+      u_fabric.disarm_faults();
+      for (int a = 12; a < 16; a++) begin
+        u_fabric.load_flip[a] = 64'h1 << 39;
+      end
+      u_fabric.flipped_compares = 0;
+      run_and_check(CAUSE_PASS, 20000);
+      u_fabric.disarm_faults();
+      tb_info($sformatf("%0d CAS compared a flipped value", u_fabric.flipped_compares));
+      if (u_fabric.flipped_compares == 0) begin
+        tb_error("no CAS compared a value with bit 39 flipped");
+      end
+    endtask
+
+    // Lock ring 0 fed by bank 0 alone takes at most one entry a cycle and pops one a cycle,
+    // so its queue never fills and RING_LOST must stay 0.
+    task automatic lock_ring_one_bank();
+      logic [31:0] lost;
+      config_reset();
+      config_agents(0, 15, 16, mix_of(SLOT_CAS, SLOT_LL_SC, SLOT_CAS, SLOT_LL_SC, SLOT_CAS, SLOT_LL_SC, SLOT_CAS,
+                                      SLOT_LL_SC), 0, 9'h03C);
+      cfg_full_check = 1'b1;
+      cfg_lock_ring_check = 1'b1;
+      run_and_check(CAUSE_PASS, 20000);
+      reg_read(REG_RING_LOST, lost);
+      if (lost != 32'h0 || u_scoreboard.total_of(0) + u_scoreboard.total_of(1) == 0) begin
+        tb_error($sformatf("lock ring 0 fed by bank 0 alone lost %0d entries of %0d successful CAS and SC", lost,
+                           u_scoreboard.total_of(0) + u_scoreboard.total_of(1)));
+      end
     endtask
 
     // MAIN

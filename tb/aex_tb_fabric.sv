@@ -81,6 +81,10 @@ module aex_tb_fabric (
 
   forced_old_t forced_olds[$];
 
+  // Bits flipped in the old value of every load of an agent, from the word as it is then
+  logic [63:0] load_flip[NUM_AGENTS] = '{default: 64'h0};
+  int flipped_compares = 0;
+
   // WORD MEMORY
   logic [63:0] memory_value[NUM_WORDS];
   logic [19:0] memory_version[NUM_WORDS];
@@ -179,6 +183,7 @@ module aex_tb_fabric (
   function automatic void disarm_faults();
     fault_specs.delete();
     forced_olds.delete();
+    load_flip = '{default: 64'h0};
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
   endfunction
@@ -460,6 +465,9 @@ module aex_tb_fabric (
         end
         OP_CAS: begin
           success = (current == entry.compare);
+          if (load_flip[entry.agent] != 64'h0 && entry.compare == (current ^ load_flip[entry.agent])) begin
+            flipped_compares++;
+          end
           if (success) begin
             write_word(w, entry.operand, version + 20'h1, entry.agent);
             written = 1'b1;
@@ -513,6 +521,11 @@ module aex_tb_fabric (
       entry.old_value = forced_olds[forced].value;
       note_fault(forced_olds[forced].kind, id, entry.tag);
       forced_olds.delete(forced);
+    end
+
+    if (entry.opcode == OP_LOAD && entry.status == STATUS_OK && load_flip[entry.agent] != 64'h0) begin
+      entry.old_value = current ^ load_flip[entry.agent];
+      note_fault(FAULT_OLD_VALUE, id, entry.tag);
     end
 
     entry.performed = 1'b1;
