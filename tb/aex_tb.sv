@@ -1334,7 +1334,9 @@ module aex_tb;
       run_and_check(CAUSE_PASS, 20000);
 
       test_latency();
+      uncontended_bank3();
       lock_ring_one_bank();
+      cas_table_other_agents();
     endtask
 
     // One agent alone on bank 0, so that no completion waits: the retirement trace
@@ -1472,6 +1474,8 @@ module aex_tb;
       two_stream_shares(3);
       full_stream_queue();
       bank2_stream_shares();
+      bank_stream_shares(1);
+      bank_stream_shares(2);
     endtask
 
     // With every stream's queue for a bank held full, its round-robin arbiter grants
@@ -1783,6 +1787,10 @@ module aex_tb;
       u_fabric.disarm_faults();
       clean_run("after a dropped readback");
       flipped_load_compares();
+      every_word_mismatches();
+      illegal_fail_status();
+      wrong_tag_on_link(1);
+      wrong_tag_on_link(3);
     endtask
 
     // TRACE
@@ -1890,6 +1898,7 @@ module aex_tb;
       for (int phase = int'(PHASE_CLEAR); phase <= int'(PHASE_DONE); phase++) begin
         reset_in_phase(phase);
       end
+      ring_heads_after_reset("after a reset in DONE");
       clean_run("after resets in every phase");
 
       // with requests of the old run still in the fabric
@@ -2743,15 +2752,15 @@ module aex_tb;
       u_fabric.straggler_link = -1;
       u_fabric.straggler_latency = 600;
     // RELEASE 1.5 STEPS (aex_top draws)
-    // Bank 2's arbiter with every stream waiting, as bank 0's in the contention run.
-    task automatic bank2_stream_shares();
+    // A bank's arbiter with every stream waiting, as bank 0's in the contention run.
+    task automatic bank_stream_shares(input int bank);
       config_reset();
-      config_agents(0, 15, 48, mix_all(SLOT_FETCH_ADD), 2, 9'h1FC);
+      config_agents(0, 15, 48, mix_all(SLOT_FETCH_ADD), bank, 9'h1FC);
       cfg_trace_mode = 1;
-      cfg_trace_bank = 2;
+      cfg_trace_bank = bank;
       cfg_full_check = 1'b1;
       run_and_check(CAUSE_PASS, 40000);
-      check_stream_shares(2);
+      check_stream_shares(bank);
     endtask
 
     // CAS compares against a value that differs from the word in bit 39 only. The loads of
@@ -2792,6 +2801,158 @@ module aex_tb;
         tb_error($sformatf("lock ring 0 fed by bank 0 alone lost %0d entries of %0d successful CAS and SC", lost,
                            u_scoreboard.total_of(0) + u_scoreboard.total_of(1)));
       end
+    endtask
+
+    // Every agent's OP_COUNT and MIX written during a run: each write is answered ERROR and
+    // changes nothing.
+    task automatic refused_config_writes();
+      logic [31:0] data;
+      logic error;
+      logic aborted;
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        reg_access(1'b1, agent_register(a, AGENT_OP_COUNT), ~32'(cfg_op_count[a]), data, error, aborted);
+        if (!error) begin
+          tb_error($sformatf("OP_COUNT[%0d] write during a run was not answered ERROR", a));
+        end
+        reg_access(1'b1, agent_register(a, AGENT_MIX), {8'h0, ~cfg_mix[a]}, data, error, aborted);
+        if (!error) begin
+          tb_error($sformatf("MIX[%0d] write during a run was not answered ERROR", a));
+        end
+      end
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        reg_expect(agent_register(a, AGENT_OP_COUNT), 32'(cfg_op_count[a]),
+                   $sformatf("OP_COUNT[%0d] after a refused write", a));
+        reg_expect(agent_register(a, AGENT_MIX), {8'h0, cfg_mix[a]}, $sformatf("MIX[%0d] after a refused write", a));
+      end
+    endtask
+
+    // Every word read back wrong, with nothing issued in RUN. Responses that come up to eight
+    // cycles late make the two readback streams meet in a bank, so that three completions can
+    // retire in one cycle and two mismatch events are lost at once. The checker's TRACE_LOST
+    // then must clear on a write.
+    task automatic every_word_mismatches();
+      logic [31:0] lost_before;
+      logic [31:0] lost_now;
+      config_reset();
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 3;
+      u_fabric.disarm_faults();
+      for (int w = 0; w < NUM_WORDS; w++) begin
+        u_fabric.force_old(FAULT_READBACK_VALUE, w, OP_LOAD, initial_value(w) ^ 64'h1);
+      end
+      reg_read(REG_CHECKER_TRACE_LOST, lost_before);
+      u_fabric.response_jitter = 8;
+      run_and_check(CAUSE_COMPARE_FAIL, 20000);
+      u_fabric.response_jitter = 0;
+      expect_injected(FAULT_READBACK_VALUE, NUM_WORDS);
+      u_fabric.disarm_faults();
+      reg_read(REG_CHECKER_TRACE_LOST, lost_now);
+      tb_info($sformatf("%0d mismatch events lost in the checker", lost_now - lost_before));
+      if (lost_now == lost_before) begin
+        tb_error("no mismatch event was lost in the checker with every word failing");
+      end
+      reg_write(REG_CHECKER_TRACE_LOST, 32'h0);
+      reg_expect(REG_CHECKER_TRACE_LOST, 32'h0, "checker TRACE_LOST after its clearing write");
+    endtask
+
+    // A wrong tag on another link, as on link 2 in the faults run: dropped, counted and timed out.
+    task automatic wrong_tag_on_link(input int link);
+      config_reset();
+      config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_drain_limit = 32'd600;
+      u_fabric.disarm_faults();
+      u_fabric.arm_fault(FAULT_TAG, 1, -1, AGENTS_PER_PARTITION * link + 2, 10, int'(OP_FETCH_ADD), -1);
+      start_run();
+      wait_done(20000);
+      expect_injected(FAULT_TAG, 1);
+      if (injected_log.size() > 0) begin
+        expected_stuck_agent = injected_log[0].agent;
+        expected_stuck_tag = injected_log[0].tag;
+      end
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      if (u_scoreboard.dropped[link] != 1) begin
+        tb_error($sformatf("the wrong tag on link %0d was not seen as a dropped response (%0d)", link,
+                           u_scoreboard.dropped[link]));
+      end
+      core_reset_pulse(CORE_RESET_CYCLES, 0.4);
+      recover_core($sformatf("after a wrong tag on link %0d", link));
+      u_fabric.disarm_faults();
+    endtask
+
+    // FAIL on a fetch-add of one agent in each partition: a status error, counted and not
+    // performed. The trace follows agent 0's issues, so no error event may reach it.
+    task automatic illegal_fail_status();
+      config_reset();
+      config_agents(0, 15, 8, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
+      cfg_full_check = 1'b1;
+      cfg_trace_mode = 2;
+      cfg_trace_agent = 0;
+      u_fabric.disarm_faults();
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        u_fabric.fail_status[5 * p] = 1;
+      end
+      run_and_check(CAUSE_AGENT_ERROR, 20000);
+      expect_injected(FAULT_STATUS_ERROR, NUM_PARTITIONS);
+      u_fabric.disarm_faults();
+    endtask
+
+    // Agent 12 alone on bank 3, as agent 0 on bank 0 in the latency step: its bursts of five
+    // completions to one bank must pass without waiting on the stream credits of partition 3.
+    task automatic uncontended_bank3();
+      config_reset();
+      config_agents(12, 12, 40, mix_of(SLOT_FETCH_ADD, SLOT_SWAP, SLOT_FETCH_ADD, SLOT_CAS, SLOT_FETCH_ADD,
+                                       SLOT_SWAP, SLOT_FETCH_ADD, SLOT_FETCH_ADD), 3, 9'h1FC);
+      cfg_trace_mode = 1;
+      cfg_trace_bank = 3;
+      run_and_check(CAUSE_PASS, 20000);
+      tb_info($sformatf("agent 12 on bank 3: response port to trace port %0d to %0d cycles", u_trace.latency_min,
+                        u_trace.latency_max));
+      if (u_trace.latency_max != u_trace.latency_min) begin
+        tb_error($sformatf("uncontended completions of agent 12 took %0d to %0d cycles to the trace port",
+                           u_trace.latency_min, u_trace.latency_max));
+      end
+    endtask
+
+    // A core reset returns every ring head to 0.
+    task automatic ring_heads_after_reset(input string where);
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        reg_expect(partition_register(p, PART_RING_HEAD), 32'h0, $sformatf("partition %0d RING_HEAD %s", p, where));
+      end
+      reg_expect(REG_LOCK_RING_HEAD, 32'h0, {"lock RING_HEAD ", where});
+    endtask
+
+    // The CAS table run of the operations run, with agents 2, 7, 8 and 14, whose local
+    // numbers that run leaves out on their links.
+    task automatic cas_table_other_agents();
+      u_fabric.request_credits = 1;
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("before the second CAS table run");
+      config_reset();
+      config_agents(2, 2, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(7, 7, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(8, 8, 40, MIX_TABLE, 64, 9'h013);
+      config_agents(14, 14, 40, MIX_TABLE, 64, 9'h013);
+      cfg_full_check = 1'b1;
+      u_scoreboard.exact_table = 1'b1;
+      start_run();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.init_answered < NUM_WORDS; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_fabric.credit_throttle = 50;
+      refused_config_writes();
+      for (int cycle = 0; cycle < 20000 && u_scoreboard.run_total < 160; cycle++) begin
+        @(posedge core_clk);
+      end
+      u_scoreboard.exact_table = 1'b0;
+      u_fabric.credit_throttle = 0;
+      wait_done(20000);
+      finish_run(CAUSE_PASS);
+      if (u_scoreboard.table_checked < 40) begin
+        tb_error($sformatf("only %0d CAS held to the table model", u_scoreboard.table_checked));
+      end
+      u_fabric.request_credits = 8;
+      core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      recover_core("after the second CAS table run");
     endtask
 
     // MAIN

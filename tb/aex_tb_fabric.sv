@@ -85,6 +85,12 @@ module aex_tb_fabric (
   logic [63:0] load_flip[NUM_AGENTS] = '{default: 64'h0};
   int flipped_compares = 0;
 
+  // Up to this many cycles added at random to each response's latency
+  int response_jitter = 0;
+
+  // Fetch-adds of an agent answered FAIL, which only CAS and SC may be, and not performed
+  int fail_status[NUM_AGENTS] = '{default: 0};
+
   // WORD MEMORY
   logic [63:0] memory_value[NUM_WORDS];
   logic [19:0] memory_version[NUM_WORDS];
@@ -184,6 +190,7 @@ module aex_tb_fabric (
     fault_specs.delete();
     forced_olds.delete();
     load_flip = '{default: 64'h0};
+    fail_status = '{default: 0};
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
   endfunction
@@ -372,6 +379,9 @@ module aex_tb_fabric (
       end
       entry.perform_at = edge_now + delay;
       entry.respond_at = edge_now + latency;
+      if (response_jitter > 0) begin
+        entry.respond_at += random_range(0, response_jitter);
+      end
     end
 
     id = next_id;
@@ -426,6 +436,10 @@ module aex_tb_fabric (
     if (fault_applies(FAULT_STATUS_ERROR, id)) begin
       note_fault(FAULT_STATUS_ERROR, id, entry.tag);
       entry.status = STATUS_ERROR;
+    end else if (fail_status[entry.agent] > 0 && entry.opcode == OP_FETCH_ADD) begin
+      fail_status[entry.agent]--;
+      note_fault(FAULT_STATUS_ERROR, id, entry.tag);
+      entry.status = STATUS_FAIL;
     end else begin
       case (entry.opcode)
         OP_LOAD: begin
