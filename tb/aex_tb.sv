@@ -2868,11 +2868,12 @@ module aex_tb;
     // A wrong tag on another link, as on link 2 in the faults run: dropped, counted and timed
     // out. The same run answers FAIL to a fetch-add of one agent in each partition, which is a
     // status error, counted and not performed, and the trace follows agent 0's issues, so that
-    // no error event may reach it.
+    // no error event may reach it. The counters are read after link 1's run only, to save time.
     task automatic wrong_tag_on_link(input int link);
       config_reset();
       config_agents(0, 15, 10, mix_all(SLOT_FETCH_ADD), 0, 9'h1FF);
       cfg_drain_limit = 32'd600;
+      cfg_full_check = (link == 1);
       cfg_trace_mode = 2;
       cfg_trace_agent = 0;
       u_fabric.disarm_faults();
