@@ -1472,7 +1472,6 @@ module aex_tb;
       check_stream_shares(0);
       two_stream_shares(3);
       full_stream_queue();
-      bank2_stream_shares();
       bank_stream_shares(1);
       bank_stream_shares(2);
     endtask
@@ -2749,6 +2748,8 @@ module aex_tb;
       u_fabric.straggler_count = 0;
       u_fabric.straggler_link = -1;
       u_fabric.straggler_latency = 600;
+    endtask
+
     // RELEASE 1.5 STEPS (aex_top draws)
     // A bank's arbiter with every stream waiting, as bank 0's in the contention run.
     task automatic bank_stream_shares(input int bank);
