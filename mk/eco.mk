@@ -114,6 +114,7 @@ port-reference-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory port-reference PORT_REFERENCE=$(BUILD)/port_reference_eco PORT_REFERENCE_LEVEL=aex_top_eco \
 	  PORT_REFERENCE_SDC=$(ECO_SDC) PORT_REFERENCE_COMPARE=flow_eco PORT_REFERENCE_LOGS=$(ECO_WORK)/eco.log \
 	  FLAT_TOP_FINAL=$(ECO_WORK)/final FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) \
+	  FLAT_SIGNOFF_TOP=$(BUILD)/signoff/aex_top_eco FLAT_SIGNOFF_CHECKER=$(BUILD)/signoff/aex_checker_eco \
 	  PORT_REFERENCE_VIEWS="$(call final,aex_agent) $(CHECKER_ECO_FINAL)"
 
 scan-shift-eco: $(ECO_WORK)/eco.done

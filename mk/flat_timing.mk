@@ -54,8 +54,8 @@ flat-inputs:
 	done
 
 # The sessions time sign-off's own extraction of every level, at SS for the slow corner and FF
-# for the fast one, so the levels' sign-off runs come first. The final SPEF files stay in
-# the inputs for the port budget and port reference sessions.
+# for the fast one, so the levels' sign-off runs come first. The port budget and port
+# reference sessions read the same copies.
 FLAT_SIGNOFF ?= $(FLAT_BUILD)/signoff
 FLAT_SIGNOFF_TOP ?= $(FLAT_SIGNOFF)/aex_top
 FLAT_SIGNOFF_CHECKER ?= $(FLAT_SIGNOFF)/aex_checker
@@ -127,7 +127,7 @@ port_budget_session = mkdir -p $(PORT_BUDGETS)/$(1) && \
   scripts/port_budgets.tcl > $(PORT_BUDGETS)/$(1)/session.log 2>&1
 
 port-budgets:
-	$(MAKE) --no-print-directory flat-inputs FLAT=$(PORT_BUDGETS)
+	$(MAKE) --no-print-directory flat-parasitics FLAT=$(PORT_BUDGETS)
 	@pids=""; \
 	$(foreach corner,slow fast,($(call port_budget_session,flat_$(corner),$(corner),FLAT_SKEW=0 FLAT_TOP=aex_top \
 	  FLAT_PARTITIONS="$(PARTITIONS)" FLAT_SDC=$(CURDIR)/constraints/aex_top.sdc,$(OPENROAD_EXE))) & pids="$$pids $$!";) \
@@ -147,6 +147,7 @@ port-budgets-cover:
 	  > $(BUILD)/port_budgets.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets_eco FLAT_CPUS=$(CPUS) \
 	  FLAT_TOP_FINAL=$(ECO_WORK)/final FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) \
+	  FLAT_SIGNOFF_TOP=$(BUILD)/signoff/aex_top_eco FLAT_SIGNOFF_CHECKER=$(BUILD)/signoff/aex_checker_eco \
 	  > $(BUILD)/port_budgets_eco.log 2>&1 || status=1; \
 	for revision in port_budgets port_budgets_eco; do \
 	  echo "$$revision: $$(tail -n 1 $(BUILD)/$$revision.log)"; \
@@ -172,7 +173,7 @@ port_reference_arguments = --level $(PORT_REFERENCE_LEVEL) --signoff $(BUILD)/si
   --out $(PORT_REFERENCE)/summary.txt $(PORT_REFERENCE_LOGS)
 
 port-reference:
-	$(MAKE) --no-print-directory flat-inputs FLAT=$(PORT_REFERENCE)
+	$(MAKE) --no-print-directory flat-parasitics FLAT=$(PORT_REFERENCE)
 	@picks="$$(python3 scripts/port_reference.py $(port_reference_arguments) --picks-only)" || exit 1; \
 	for corner in slow fast; do \
 	  views=""; for folder in $(PORT_REFERENCE_VIEWS); do views="$$views $$(ls $$folder/*_$$corner.lib)"; done; \

@@ -25,7 +25,7 @@ if {$alone} {
   }
   read_verilog $inputs/$module.v
   link_design $module
-  read_spef $inputs/$module.spef
+  read_spef $inputs/${module}_$::env(FLAT_CORNER).spef
 
   # Unannotated drivers without loads
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
@@ -38,6 +38,16 @@ if {$alone} {
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     if {$net eq "NULL"} {
       set net ""
+    }
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      # Sign-off's extraction leaves out the nets of unused input ports, whose drivers are
+      # ports. The timer takes no port for get_nets -of_objects, so the port's net is found
+      # by its name.
+      set pin [get_ports $name]
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        error "$module: no net of port $name"
+      }
     }
     if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1)} {
       error "$module: driver $name has loads and no parasitics"

@@ -7,14 +7,14 @@ proc ps {value} {
 }
 
 # LAYOUT
-# The top alone, with its partitions as blocks by their timing views, one corner loaded,
-# as sign-off times it.
+# The top alone, with its partitions as blocks by their timing views, one corner loaded and
+# sign-off's own extraction of the top at that corner, as sign-off times it.
 foreach library $::env(REF_LIBERTY) {
   read_liberty $library
 }
 read_verilog $inputs/$top.v
 link_design $top
-read_spef $inputs/$top.spef
+read_spef $inputs/${top}_$::env(REF_CORNER).spef
 
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
