@@ -1276,7 +1276,11 @@ at the capture, with both 5% derates, less the difference of late and early arri
 pin that the two share. This is the figure that setup and hold analysis sees on any path between the
 two. The plain spread of arrivals leaves the derates out, and the bound with no common path credit
 counts pessimism on the shared spine that no path sees. ``make flat-timing`` measures all three at SS
-and at FF, with each level's own extracted parasitics, and judges the first two against 100 ps.
+and at FF, with each level's parasitics as the sign-off command extracts them, and judges the first
+two against 100 ps. Up to release 1.4 it read the router's extraction of the same layouts, which
+gives the nets 8 to 10% more capacitance; on release 1.4's top that put a trace selector path at
++2.96 ps against sign-off's +42.9 ps (run record Release 1.5). The port budget and port reference
+checks read sign-off's extraction too since release 1.5.
 
 .. list-table:: Skew budget at SS
    :header-rows: 1
