@@ -119,3 +119,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 026C,2026-12-25,a2e2cdc,aex_checker_eco,release 1.4 (SIGNOFF PASS); TRACE_LOST metal fix on six spares,16.5,0.0,12.1,52,0,8151.6,49.4,,
 026D,2026-12-25,a2e2cdc,aex_top,release 1.4 with budget views in the layout (SIGNOFF PASS); hierarchy power 99.01 mW,16.9,0.0,10.4,0,0,3575.8,85.5,routed u_trace_filter.trace_data_q[10],u_register_master.drain_limit_q[10] / u_run_controller.run_phase_q[12]
 026E,2026-12-25,a2e2cdc,aex_top_eco,release 1.4 (SIGNOFF PASS); mesh at 473 ps,16.9,0.0,10.4,0,0,3575.8,85.5,ECO script u_register_master.rb_rdata_q[21],u_link0.req_operands_stage_q[133] / u_link0.req_data_port_q[81]
+027A,2026-12-25,c0bf542,aex_agent,release 1.5 from a clean checkout (SIGNOFF PASS); layout as 026A; sign-off draw 30 and 20 caught,27.4,0.0,10.7,0,0,5269.5,53.8,,
+027B,2026-12-25,c0bf542,aex_checker,release 1.5 from a clean checkout (SIGNOFF PASS); layout as 026B; sign-off draw 30 and 18 caught,16.5,0.0,12.1,52,0,8151.6,49.4,,
+027C,2026-12-25,c0bf542,aex_checker_eco,release 1.5 (SIGNOFF PASS); TRACE_LOST metal fix on six spares as 026C,16.5,0.0,12.1,52,0,8151.6,49.4,,
+027D,2026-12-25,c0bf542,aex_top,release 1.5 (SIGNOFF PASS); layout as 026D; hierarchy power 99.01 mW; own checks on sign-off's extraction,16.9,0.0,10.4,0,0,3575.8,85.5,routed u_trace_filter.trace_data_q[10],u_register_master.drain_limit_q[10] / u_run_controller.run_phase_q[12]
+027E,2026-12-25,c0bf542,aex_top_eco,release 1.5 (SIGNOFF PASS); mesh at 473 ps,16.9,0.0,10.4,0,0,3575.8,85.5,ECO script u_register_master.rb_rdata_q[21],u_link0.req_operands_stage_q[133] / u_link0.req_data_port_q[81]
