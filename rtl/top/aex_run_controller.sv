@@ -20,6 +20,7 @@ module aex_run_controller
   input  logic [NUM_PARTITIONS-1:0]          drained,
   input  logic [NUM_PARTITIONS-1:0]          readback_done,
   input  logic [NUM_AGENTS*ORT_DEPTH-1:0]    ort_busy,
+  input  logic [NUM_PARTITIONS-1:0]          response_valid,
   input  logic                               clear_done,
   input  logic                               checker_idle,
   input  logic                               compare_done,
@@ -67,6 +68,7 @@ module aex_run_controller
   logic [NUM_PARTITIONS-1:0]       drained_q;
   logic [NUM_PARTITIONS-1:0]       readback_done_q;
   logic [NUM_AGENTS*ORT_DEPTH-1:0] ort_busy_q;
+  logic                            response_q;
   logic                            clear_done_q;
   logic                            checker_idle_q;
   logic                            compare_done_q;
@@ -85,6 +87,8 @@ module aex_run_controller
   logic                            drain_expired_q;
   logic [31:0]                     readback_remaining_q;
   logic                            readback_expired_q;
+  logic [31:0]                     quiet_remaining_q;
+  logic                            quiet_expired_q;
   logic [31:0]                     run_cycles_q;
   logic [31:0]                     drain_cycles_q;
   logic [31:0]                     readback_cycles_q;
@@ -98,6 +102,7 @@ module aex_run_controller
   logic                            active;
   logic                            start_accepted;
   logic                            limit_reached;
+  logic                            issuing;
   logic [2:0]                      phase_next;
   logic [2:0]                      cause_next;
   logic                            timed_out;
@@ -112,6 +117,7 @@ module aex_run_controller
     drained_q <= drained;
     readback_done_q <= readback_done;
     ort_busy_q <= ort_busy;
+    response_q <= |response_valid;
     clear_done_q <= clear_done;
     checker_idle_q <= checker_idle;
     compare_done_q <= compare_done;
@@ -193,6 +199,10 @@ module aex_run_controller
           phase_next = PHASE_DRAIN;
         end else if (settled) begin
           phase_next = phase_q + 3'd1;
+        end else if (limit_reached_q) begin
+          phase_next = PHASE_DONE;
+          cause_next = CAUSE_DRAIN_TIMEOUT;
+          timed_out = 1'b1;
         end
       end
     endcase
@@ -227,8 +237,10 @@ module aex_run_controller
   // READBACK_CYCLES. It reaches zero when the cycle count reaches the limit, and a second
   // drain after an abort in readback continues the first one's count. The zero flag is
   // registered with the counter, so that no 32-bit compare lies before the phase logic.
+  assign issuing = (phase_q == PHASE_INIT) || (phase_q == PHASE_RUN);
   assign limit_reached = ((phase_q == PHASE_DRAIN) && drain_expired_q)
-                      || ((phase_q == PHASE_READBACK) && readback_expired_q);
+                      || ((phase_q == PHASE_READBACK) && readback_expired_q)
+                      || (issuing && quiet_expired_q);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -250,6 +262,23 @@ module aex_run_controller
         readback_remaining_q <= readback_remaining_q - 32'd1;
         readback_expired_q <= (readback_remaining_q == 32'd1);
       end
+    end
+  end
+
+  // RESPONSE GAP LIMIT
+  // In INIT and RUN the drain limit also bounds the cycles in a row without a response on
+  // any link. A request that is never answered would otherwise hold the phase for ever,
+  // through an INIT store or LL still owed, or a full ORT.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      quiet_remaining_q <= '0;
+      quiet_expired_q <= 1'b1;
+    end else if (!issuing || response_q) begin
+      quiet_remaining_q <= drain_limit;
+      quiet_expired_q <= (drain_limit == 32'd0);
+    end else if (!quiet_expired_q) begin
+      quiet_remaining_q <= quiet_remaining_q - 32'd1;
+      quiet_expired_q <= (quiet_remaining_q == 32'd1);
     end
   end
 
