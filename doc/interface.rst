@@ -772,7 +772,8 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - RO
      - 0
      - [2:0] phase, [3] run active, [6:4] cause (0 none, 1 pass, 2 compare fail, 3 abort, 4 drain
-       time-out, 5 readback time-out, 6 agent error), [7] START blocked, [8] interrupt pending,
+       time-out, also for DRAIN_LIMIT cycles without a response in INIT or RUN, 5 readback
+       time-out, 6 agent error), [7] START blocked, [8] interrupt pending,
        [12:9] ``link_up`` of links 3 to 0
    * - 0x0C
      - IRQ_ENABLE
@@ -828,8 +829,9 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - STUCK
      - RO
      - 0
-     - [0] valid, [4:1] global agent, [7:5] tag of the first busy ORT entry when a time limit passed,
-       from the busy bits three cycles before the time-out. Cleared by START
+     - [0] valid, [4:1] global agent, [7:5] tag of the first busy ORT entry when a time limit passed
+       (in any of INIT, RUN, DRAIN or READBACK), from the busy bits three cycles before the time-out.
+       0 if no entry was busy then. Cleared by START
 
 The limits are taken at CLEAR. A time-out ends DRAIN or READBACK two cycles after DRAIN_CYCLES or
 READBACK_CYCLES has reached its limit, so after a time-out the counter reads the limit + 2 (0xFFFFFFFF
@@ -838,6 +840,13 @@ COMPARE continues the first drain's count in DRAIN_CYCLES and toward DRAIN_LIMIT
 to the limit + 2 follows from this. If the first drain ended in one of the two cycles after
 DRAIN_CYCLES reached the limit, the second drain times out after 2 cycles, and DRAIN_CYCLES then reads
 the limit + 3 or + 4.
+
+In INIT and RUN, DRAIN_LIMIT bounds the cycles without a response. Let cycle t be the last cycle
+in which a response stood at any agent partition's response inputs. If none stands there in cycles
+t + 1 to t + DRAIN_LIMIT, the run enters DONE in cycle t + DRAIN_LIMIT + 4 with cause 4, unless the
+phase moved on before. With no response since INIT began, cycle t is the second cycle before INIT's
+first. START is then blocked, the interrupt is pending, DRAIN_CYCLES reads 0, and RUN_CYCLES reads
+0 after a time-out in INIT. A limit of 0 ends INIT 2 cycles after it begins.
 
 A write to TRACE_LOST clears it without missing a loss, because losses not yet counted at the clear
 are counted after it.

@@ -529,10 +529,10 @@ Run controller
      - INIT when the checker's clear is done and all four links are up
    * - INIT (2)
      - 512 stores of the initial values, 128 per link
-     - RUN when every partition's INIT is done and the checker is idle
+     - RUN when every partition's INIT is done and the checker is idle, DONE on a response time-out
    * - RUN (3)
      - agents issue their OP_COUNT operations
-     - DRAIN when every agent has finished
+     - DRAIN when every agent has finished, DONE on a response time-out
    * - DRAIN (4)
      - no new operation, wait for every ORT, buffer and pipeline to empty
      - READBACK when every partition is drained and the checker is idle, DONE if aborted
@@ -561,8 +561,19 @@ output register and the checker's ingress register while both report empty.
   drain time-out or readback time-out shortly after the count reaches DRAIN_LIMIT or READBACK_LIMIT,
   because the flag and the time-out are both registered. The interface description gives the exact
   cycle, and the counts that software then reads, in section Top registers.
+- DRAIN_LIMIT also bounds the wait for responses in INIT and RUN. Without it a request that the stop
+  never answers would hold either phase for ever, since an unanswered INIT store keeps its
+  partition's INIT from finishing, an unanswered LL keeps its agent's pair open, and five unanswered
+  requests fill the agent's ORT. A second down-counter is loaded with DRAIN_LIMIT outside INIT and
+  RUN and in the cycle after a response reaches any agent partition, and counts every other cycle.
+  When DRAIN_LIMIT cycles pass in INIT or RUN with no response on any link, the run ends in DONE with
+  cause drain time-out, as after a drain that timed out. DRAIN_CYCLES then reads 0. A stop that is
+  slow but working answers some request well within the limit (one request credit in 51 cycles, or
+  a 60-cycle latency, against the default of 65,536 cycles), so DRAIN_LIMIT must only exceed the
+  longest time the fabric can leave every request of the run unanswered, as it must for the drain.
 - On a time-out STUCK records the first busy ORT entry, the lowest global agent first and then the
-  lowest tag, and START stays blocked until a core reset (second review's case 3). Each partition's
+  lowest tag, or reads 0 when no entry is busy, and START stays blocked until a core reset (second
+  review's case 3). Each partition's
   first busy entry is found and registered, and the lowest partition that has one is picked in the
   next cycle, so STUCK is taken from busy bits that reached the run controller three cycles before the
   time-out. That makes no difference to an entry that has been stuck since long before the limit.
