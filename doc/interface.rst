@@ -772,7 +772,7 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - RO
      - 0
      - [2:0] phase, [3] run active, [6:4] cause (0 none, 1 pass, 2 compare fail, 3 abort, 4 drain
-       time-out, also for DRAIN_LIMIT cycles without a response in INIT or RUN, 5 readback
+       time-out, also for DRAIN_LIMIT cycles in INIT or RUN with no ORT entry taken or freed, 5 readback
        time-out, 6 agent error), [7] START blocked, [8] interrupt pending,
        [12:9] ``link_up`` of links 3 to 0
    * - 0x0C
@@ -841,12 +841,15 @@ to the limit + 2 follows from this. If the first drain ended in one of the two c
 DRAIN_CYCLES reached the limit, the second drain times out after 2 cycles, and DRAIN_CYCLES then reads
 the limit + 3 or + 4.
 
-In INIT and RUN, DRAIN_LIMIT bounds the cycles without a response. Let cycle t be the last cycle
-in which a response stood at any agent partition's response inputs. If none stands there in cycles
-t + 1 to t + DRAIN_LIMIT, the run enters DONE in cycle t + DRAIN_LIMIT + 4 with cause 4, unless the
-phase moved on before. With no response since INIT began, cycle t is the second cycle before INIT's
-first. START is then blocked, the interrupt is pending, DRAIN_CYCLES reads 0, and RUN_CYCLES reads
-0 after a time-out in INIT. A limit of 0 ends INIT 2 cycles after it begins.
+In INIT and RUN, DRAIN_LIMIT bounds the cycles in which no ORT entry is taken or freed. Let cycle t
+be the last cycle in which any agent partition's ``ort_busy`` outputs changed. If they don't change in
+cycles t + 1 to t + DRAIN_LIMIT, the run enters DONE in cycle t + DRAIN_LIMIT + 4 with cause 4,
+unless the phase moved on before. With no change since INIT began, cycle t is the second cycle
+before INIT's first. START is then blocked, the interrupt is pending, DRAIN_CYCLES reads 0, and
+RUN_CYCLES reads 0 after a time-out in INIT. A limit of 0 ends INIT 2 cycles after it begins. A
+response that stands at the partition's response inputs in cycle 0 frees its entry at the end of
+cycle 1, or later if it waits in the response buffer, so ``ort_busy`` changes in cycle 3 at the
+earliest.
 
 A write to TRACE_LOST clears it without missing a loss, because losses not yet counted at the clear
 are counted after it.

@@ -561,16 +561,18 @@ output register and the checker's ingress register while both report empty.
   drain time-out or readback time-out shortly after the count reaches DRAIN_LIMIT or READBACK_LIMIT,
   because the flag and the time-out are both registered. The interface description gives the exact
   cycle, and the counts that software then reads, in section Top registers.
-- DRAIN_LIMIT also bounds the wait for responses in INIT and RUN. Without it a request that the stop
-  never answers would hold either phase for ever, since an unanswered INIT store keeps its
-  partition's INIT from finishing, an unanswered LL keeps its agent's pair open, and five unanswered
-  requests fill the agent's ORT. A second down-counter is loaded with DRAIN_LIMIT outside INIT and
-  RUN and in the cycle after a response reaches any agent partition, and counts every other cycle.
-  When DRAIN_LIMIT cycles pass in INIT or RUN with no response on any link, the run ends in DONE with
-  cause drain time-out, as after a drain that timed out. DRAIN_CYCLES then reads 0. A stop that is
-  slow but working answers some request well within the limit (one request credit in 51 cycles, or
-  a 60-cycle latency, against the default of 65,536 cycles), so DRAIN_LIMIT must only exceed the
-  longest time the fabric can leave every request of the run unanswered, as it must for the drain.
+- DRAIN_LIMIT also bounds INIT and RUN while no ORT entry is taken or freed. Without it a request
+  that the stop never answers would hold either phase for ever, since an unanswered INIT store keeps
+  its partition's INIT from finishing, an unanswered LL keeps its agent's pair open, and five
+  unanswered requests fill the agent's ORT. The controller keeps the previous cycle's copy of the
+  registered ``ort_busy`` bits, and a second down-counter is loaded with DRAIN_LIMIT outside INIT
+  and RUN and whenever the two copies differ, and counts every other cycle. When DRAIN_LIMIT cycles
+  pass in INIT or RUN with every busy bit unchanged, the run ends in DONE with cause drain time-out,
+  as after a drain that timed out. DRAIN_CYCLES then reads 0. A stop that is slow but working takes
+  or answers some request well within the limit (one request credit in 51 cycles, or a 60-cycle
+  latency, against the default of 65,536 cycles), so DRAIN_LIMIT must only exceed the longest time
+  the fabric can leave every request of the run unanswered, as it must for the drain. A stop that
+  grants no request credit at all ends the same way, with no busy entry.
 - On a time-out STUCK records the first busy ORT entry, the lowest global agent first and then the
   lowest tag, or reads 0 when no entry is busy, and START stays blocked until a core reset (second
   review's case 3). Each partition's

@@ -20,7 +20,6 @@ module aex_run_controller
   input  logic [NUM_PARTITIONS-1:0]          drained,
   input  logic [NUM_PARTITIONS-1:0]          readback_done,
   input  logic [NUM_AGENTS*ORT_DEPTH-1:0]    ort_busy,
-  input  logic [NUM_PARTITIONS-1:0]          response_valid,
   input  logic                               clear_done,
   input  logic                               checker_idle,
   input  logic                               compare_done,
@@ -68,7 +67,7 @@ module aex_run_controller
   logic [NUM_PARTITIONS-1:0]       drained_q;
   logic [NUM_PARTITIONS-1:0]       readback_done_q;
   logic [NUM_AGENTS*ORT_DEPTH-1:0] ort_busy_q;
-  logic                            response_q;
+  logic [NUM_AGENTS*ORT_DEPTH-1:0] ort_busy_previous_q;
   logic                            clear_done_q;
   logic                            checker_idle_q;
   logic                            compare_done_q;
@@ -103,6 +102,7 @@ module aex_run_controller
   logic                            start_accepted;
   logic                            limit_reached;
   logic                            issuing;
+  logic                            ort_changed;
   logic [2:0]                      phase_next;
   logic [2:0]                      cause_next;
   logic                            timed_out;
@@ -117,7 +117,7 @@ module aex_run_controller
     drained_q <= drained;
     readback_done_q <= readback_done;
     ort_busy_q <= ort_busy;
-    response_q <= |response_valid;
+    ort_busy_previous_q <= ort_busy_q;
     clear_done_q <= clear_done;
     checker_idle_q <= checker_idle;
     compare_done_q <= compare_done;
@@ -265,15 +265,17 @@ module aex_run_controller
     end
   end
 
-  // RESPONSE GAP LIMIT
-  // In INIT and RUN the drain limit also bounds the cycles in a row without a response on
-  // any link. A request that is never answered would otherwise hold the phase for ever,
-  // through an INIT store or LL still owed, or a full ORT.
+  // ORT PROGRESS LIMIT
+  // In INIT and RUN the drain limit also bounds the cycles in a row in which no ORT entry
+  // is taken or freed. A request that is never answered would otherwise hold the phase for
+  // ever, through an INIT store or LL still owed, or a full ORT.
+  assign ort_changed = ort_busy_q != ort_busy_previous_q;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       quiet_remaining_q <= '0;
       quiet_expired_q <= 1'b1;
-    end else if (!issuing || response_q) begin
+    end else if (!issuing || ort_changed) begin
       quiet_remaining_q <= drain_limit;
       quiet_expired_q <= (drain_limit == 32'd0);
     end else if (!quiet_expired_q) begin

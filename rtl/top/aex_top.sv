@@ -444,7 +444,6 @@ module aex_top
     .drained        (drained),
     .readback_done  (readback_done),
     .ort_busy       (ort_busy),
-    .response_valid (agent_rsp_valid),
     .clear_done     (clear_done),
     .checker_idle   (checker_idle),
     .compare_done   (compare_done),
