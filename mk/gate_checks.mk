@@ -1,12 +1,14 @@
-# CLOCK GATE CHECKS
-# The testbench's twelve runs with the checker's gate enables held to the specification's
-# section Clock gating at every edge (tb/gates/aex_gate_checks.sv, bound into the checker).
-# The sign-off bench judges the ports alone, so these checks run in a build of their own.
-# gate-checks-cases runs them on copies of the RTL with a gate held open, and passes only
-# when the checks catch each.
+# GATE CHECKS
+# The testbench's runs, every plusargs entry of design.json, in a build of their own with two
+# sets of checks bound into the checker (tb/gates/). The gate checks hold the checker's gate
+# enables to the specification's section Clock gating at every edge. The queue checks stop a
+# push into a full stream queue and a pop from an empty one, each armed once its queue's reset
+# has been seen asserted. The sign-off bench judges the ports alone, so neither set is in it.
+# gate-checks-cases builds each case's RTL copy and passes only when the named check stops some
+# run. An entry is CASE:CHECK, or CASE:CHECK:TEST to run only that test's entries.
 GATE_CHECKS := $(BUILD)/gate_checks
 GATE_JOBS ?= 4
-GATE_CASES := pending loss read_gate
+GATE_CASES := pending:gate loss:gate read_gate:gate
 
 # $(call gate_bench,FOLDER,RTL_ROOT) writes the file list and builds the bench in FOLDER.
 gate_bench = mkdir -p $(1) && python3 scripts/gate_checks.py files --out $(1) --rtl-root $(2) && \
@@ -20,12 +22,14 @@ gate-checks:
 	@$(PIN) python3 scripts/gate_checks.py run --out $(GATE_CHECKS)/design --jobs $(GATE_JOBS)
 
 gate-checks-cases:
-	@status=0; for case in $(GATE_CASES); do \
+	@status=0; for entry in $(GATE_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; check=$${rest%%:*}; test=$${rest#$$check}; test=$${test#:}; \
 	  rm -rf $(GATE_CHECKS)/case_$$case; mkdir -p $(GATE_CHECKS)/case_$$case; \
 	  python3 tests/cases/rtl_mutation.py --case $$case --out $(GATE_CHECKS)/case_$$case/rtl || { status=1; continue; }; \
 	  $(call gate_bench,$(GATE_CHECKS)/case_$$case,$(GATE_CHECKS)/case_$$case/rtl) || status=1; \
 	  echo "gate case $$case:"; \
-	  $(PIN) python3 scripts/gate_checks.py run --out $(GATE_CHECKS)/case_$$case --jobs $(GATE_JOBS) --expect-fail || status=1; \
+	  $(PIN) python3 scripts/gate_checks.py run --out $(GATE_CHECKS)/case_$$case --jobs $(GATE_JOBS) \
+	    --expect-fail $$check $${test:+--test $$test} || status=1; \
 	done; exit $$status
 
 # TRACE FILTER BENCH
