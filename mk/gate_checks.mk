@@ -8,7 +8,7 @@
 # run. An entry is CASE:CHECK, or CASE:CHECK:TEST to run only that test's entries.
 GATE_CHECKS := $(BUILD)/gate_checks
 GATE_JOBS ?= 4
-GATE_CASES := pending:gate loss:gate read_gate:gate
+GATE_CASES := pending:gate loss:gate read_gate:gate credit_overflow:overflow:contention grant_empty:underflow:contention
 
 # $(call gate_bench,FOLDER,RTL_ROOT) writes the file list and builds the bench in FOLDER.
 gate_bench = mkdir -p $(1) && python3 scripts/gate_checks.py files --out $(1) --rtl-root $(2) && \

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Writes a copy of rtl/ with one change, for an own check to be seen failing on it:
-'pending' holds bank 0's 'pending' at 1 (its bank gate stays open) and 'loss' holds the loss
-terms of the loss counters' gate at 1 and 'read_gate' every bank macro's read gate open, for the
-gate checks; 'lost_wrap' lets the top's
-lost-event count wrap past 2^32 - 1, for the trace filter's bench. Fails when the line to
-change is not found, so that a case never runs on the unchanged design."""
+"""Writes a copy of rtl/ with one change, for an own check to be seen failing on it.
+For the gate checks, 'pending' holds bank 0's 'pending' at 1 (its bank gate stays open), 'loss'
+holds the loss terms of the loss counters' gate at 1 and 'read_gate' holds every bank macro's
+read gate open. For the queue checks, 'credit_overflow' starts every stream with one bank credit
+more than a queue holds, and 'grant_empty' lets a checker arbiter grant the first stream above
+its last grant, queue empty or not, whenever some stream above it requests. For the trace
+filter's bench, 'lost_wrap' lets the top's lost-event count wrap past 2^32 - 1. Fails when the
+line to change is not found, so that a case never runs on the unchanged design."""
 import argparse
 import os
 import shutil
@@ -20,6 +22,12 @@ CASES = {
     "read_gate": ("checker/aex_checker_bank.sv",
                   ".enable     (b1_read || !rst_n),",
                   ".enable     (1'b1),"),
+    "credit_overflow": ("agent/aex_bank_credits.sv",
+                        "count_q[b] <= COUNT_BITS'(BANK_QUEUE_DEPTH);",
+                        "count_q[b] <= COUNT_BITS'(BANK_QUEUE_DEPTH + 1);"),
+    "grant_empty": ("checker/aex_checker_arbiter.sv",
+                    "assign candidates = ((request & after_last) != '0) ? (request & after_last) : request;",
+                    "assign candidates = ((request & after_last) != '0) ? after_last : request;"),
     "lost_wrap": ("top/aex_trace_filter.sv",
                   "end else if (!lost_sum[32]) begin",
                   "end else if (1'b1) begin"),
