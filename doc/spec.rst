@@ -2824,7 +2824,7 @@ The models led to these decisions.
    * - no bypass
      - ``contention`` (back-to-back updates of one word from every partition)
    * - one initial credit too many
-     - ``contention`` (bursts of completions to one bank, with the queue's overflow assertion in the
-       RTL)
+     - ``contention`` (bursts of completions to one bank, with the stream queues' overflow check
+       that the gate-check build binds into every queue)
    * - stall limited to 4 cycles
      - ``contention`` (every agent on one word, one completion per cycle with no loss)
