@@ -261,9 +261,11 @@ grant. Each agent builds its next request in a one-entry request slot, which ask
 while the agent has a free ORT entry. The agent draws only while the slot is empty, so with a full ORT
 one drawn request waits in the slot.
 
-The generator is a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1, advanced 32 steps
-for every draw in RUN, issued or skipped (see below). CLEAR loads it with SEED, or with
-{28'h9E3779B, agent number} when SEED is 0. A draw uses these fields of the state.
+The generator is a 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1. Each step shifts
+the state one place toward bit 0 and, when the bit shifted out is 1, inverts the state bits that are set
+in 0x80200003. The LFSR is advanced 32 steps for every draw in RUN, issued or skipped (see below). CLEAR
+loads it with SEED, or with {28'h9E3779B, agent number} when SEED is 0. A draw takes the fields below
+from the state before its 32 steps, so a run's first draw uses the loaded seed.
 
 .. list-table::
    :header-rows: 1
