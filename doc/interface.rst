@@ -1155,9 +1155,10 @@ Where requests meet
      - The lowest bank's is offered to the trace. The others are counted in the checker's TRACE_LOST,
        and its next mismatch event has code bit 3 set. FIRST_FAIL takes the lowest bank's too.
    * - Two lock-ring entries in one cycle
-     - Both enter the ring's two-entry queue, the lower bank's first, and are written in that order on
-       the following cycles. An entry that finds the queue full is lost and counted in RING_LOST, the
-       higher bank's first.
+     - They enter the ring's two-entry queue, the lower bank's first, and are written in that order on
+       the following cycles. An entry that finds the queue full, after the place freed by the cycle's
+       write, is lost and counted in RING_LOST. With two entries waiting, the lower bank's new entry
+       is kept and the higher bank's is lost.
    * - A request from before a core reset and the next run
      - The stop performs every such request before it grants the first request credit after
        ``mesh<n>_link_up`` rises, so it precedes the next INIT.

@@ -511,7 +511,8 @@ when several fail in one cycle.
 
 The two lock-owner rings record successful CAS and SC completions as {word, agent, sequence[18:0]},
 ring 0 those of banks 0 and 1 and ring 1 those of banks 2 and 3. Each ring writes one entry per cycle
-from a two-entry queue. An entry that finds the queue full is lost and counted in RING_LOST.
+from a two-entry queue. The interface description, section Where requests meet, gives which entries a
+full queue loses.
 
 Run controller
 --------------
