@@ -259,7 +259,8 @@ each partition is a synchronous active-low reset from the last stage of the top'
    * - ``rsp_valid``, ``rsp_data``
      - in
      - 1, 96
-     - response from the mesh, valid 0 while ``link_up`` is 0. Cycle 0 is this input's register
+     - response from the mesh, valid 0 while ``link_up`` is 0. Cycle 0 is the cycle in which the
+       response is at this input
    * - ``rsp_credit``
      - out
      - 1
@@ -548,8 +549,7 @@ Completion
      - H(new, n_new) - H(old, n_old)
    * - [172:165]
      - stamp
-     - low 8 bits of the partition's cycle counter in the cycle before cycle 0, taken with the
-       response (see `Trace`_)
+     - low 8 bits of the partition's cycle counter in cycle 0, taken with the response (see `Trace`_)
 
 A completion is sent for every response that names a busy ORT entry, INIT stores and READBACK loads
 included. It leaves the partition in cycle 3 without contention and reaches the bank in cycle 8. The
@@ -1107,14 +1107,14 @@ Trace
      - bit 0 sum mismatch, bit 1 signature mismatch, bit 3 an earlier mismatch event was lost in the
        checker
 
-The stamp is the low 8 bits of the partition's cycle counter. The counter reads 0 in the cycle
-after edge D+4, the last edge at which the agent partition takes its reset values (D is the first
-edge at which the top's synchronizer samples ``core_rst_n`` high; see the specification, section Core
-reset), and rises by one at every edge after, so that it reads E - D - 4 modulo 256 in the cycle
-after edge E. A retirement carries the counter of the cycle in which the response stands at the
-partition's input pins, which the response input register takes with the response at the edge
-that starts cycle 0. An issue carries the counter of the cycle in which the request leaves the
-partition. The trace has no fixed latency from the event to ``trace_valid``.
+The stamp is the low 8 bits of the partition's cycle counter. The counter reads 0 in the cycle after
+edge D+4, the last edge at which the agent partition takes its reset values (D is the first edge at
+which the top's synchronizer samples ``core_rst_n`` high; see the specification, section Core reset),
+and rises by one at every edge after, so that it reads E - D - 4 modulo 256 in the cycle after edge E. A
+retirement carries the counter of cycle 0, in which the response stands at the partition's input pins,
+and the response input register takes it with the response at the end of cycle 0. An issue carries the
+counter of the cycle in which the request leaves the partition. The trace has no fixed latency from the
+event to ``trace_valid``.
 
 Where requests meet
 ===================

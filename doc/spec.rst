@@ -737,8 +737,8 @@ of old values, as the table shows.
 Latency and throughput
 ======================
 
-Cycle 0 is the cycle in which the response is valid at the output of ``aex_agent``'s response input
-register. Each cycle below does its work and registers the result at its end.
+Cycle 0 is the cycle in which the response stands at ``aex_agent``'s response inputs. The input register
+takes it at the end of cycle 0. Each cycle below does its work and registers the result at its end.
 
 .. list-table:: Completion latency without contention
    :header-rows: 1
@@ -889,10 +889,11 @@ changes nothing. A misdelivered version that differs by a multiple of 2^20 would
 Queues and buffers
 ------------------
 
-Stream credits. A completion takes its bank's credit when it leaves stage 1 (end of cycle 1). The
-checker pops it at the end of cycle 6, registers the credit pulse, and the partition's counter takes
-the pulse at the end of cycle 7. A credit is therefore away for 6 cycles, and a queue of depth Q lets
-one stream send at most Q / 6 completions per cycle to one bank. With Q = 4 that is 0.67 per cycle.
+Stream credits. A completion takes its bank's credit when it leaves the stage-1 register, at the end
+of cycle 2. The checker pops it at the end of cycle 6, registers the credit pulse, and the partition's
+counter takes the pulse at the end of cycle 7, so the next completion can take that credit at the end
+of cycle 8. A credit therefore serves one completion every 6 cycles, and a queue of depth Q lets one
+stream send at most Q / 6 completions per cycle to one bank. With Q = 4 that is 0.67 per cycle.
 A stream needs 0.2 per cycle for each bank with uniform words (0.8 per partition at ``ORT_DEPTH`` = 5)
 and 0.25 with every agent on one word, where the bank itself allows one per cycle in all. Only a
 partition whose four agents all aim at one bank while the others don't is held below its own rate,
