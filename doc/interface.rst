@@ -1153,7 +1153,8 @@ Where requests meet
        TRACE_LOST and the next event sent carries the gap bit. Only mode 3 can offer more than one.
    * - Two mismatches in one cycle in the checker
      - The lowest bank's is offered to the trace. The others are counted in the checker's TRACE_LOST,
-       and its next mismatch event has code bit 3 set. FIRST_FAIL takes the lowest bank's too.
+       and its next mismatch event, in this run or a later one, has code bit 3 set. A TRACE_CONTROL
+       mode other than 3 drops the flag. FIRST_FAIL takes the lowest bank's too.
    * - Two lock-ring entries in one cycle
      - They enter the ring's two-entry queue, the lower bank's first, and are written in that order on
        the following cycles. An entry that finds the queue full, after the place freed by the cycle's
