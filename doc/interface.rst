@@ -510,7 +510,8 @@ Link rules
   reset has been performed.
 - A response whose agent is not in the link's partition, or whose tag names an empty ORT entry, is
   dropped and counted in DROPPED. A response with status ERROR, or with FAIL for an operation other
-  than CAS and SC, is counted in STATUS_ERRORS and has no effect on the checker.
+  than CAS and SC, is counted in STATUS_ERRORS and changes no word's sum or signature, except that a
+  READBACK load is compared as usual with the value and version that it returns.
 
 Completion
 ==========

@@ -351,8 +351,8 @@ load nothing.
 
 A response names its agent and tag. One whose agent is not in the partition, or whose tag names an
 empty ORT entry, is dropped and counted in DROPPED. Status FAIL is legal only for CAS and SC. A FAIL
-for any other operation, or an ERROR, is counted in STATUS_ERRORS, and the operation contributes
-nothing to the checker.
+for any other operation, or an ERROR, is counted in STATUS_ERRORS, and `Completions`_ gives what its
+completion carries.
 
 Link
 ----
@@ -456,12 +456,12 @@ ties its values to consecutive update numbers, a closed loop of exchanged old va
      - operand, version + 1
      - new - old
      - 1 (status OK)
-   * - READBACK load
+   * - READBACK load, whatever its status
      - initial value, 0
      - response old, version
      - new - old
-     - 1
-   * - load, LL, INIT store, failed CAS, failed SC, FAIL or ERROR status
+     - 1, or 0 for FAIL or ERROR status
+   * - load, LL, INIT store, failed CAS, failed SC, and any other operation with FAIL or ERROR status
      - no contribution
      - no contribution
      - 0
