@@ -908,7 +908,8 @@ Block 1, byte addresses 0x100 to 0x1FF. Counters are cleared at CLEAR unless not
    * - 0x40 + 4a
      - FAILED[a]
      - RO
-     - failed CAS and SC of global agent a, a = 0 to 15
+     - CAS and SC completions of global agent a with success 0, those answered ERROR included, a = 0
+       to 15
 
 Agent partition registers
 -------------------------
