@@ -34,6 +34,7 @@ module aex_tb_fabric (
     logic discarded;
     logic dropped;
     logic collide;
+    logic withheld;
     logic [7:0] eligible;
     int send_tag;
     logic [63:0] old_value;
@@ -90,6 +91,25 @@ module aex_tb_fabric (
 
   // Fetch-adds of an agent answered FAIL, which only CAS and SC may be, and not performed
   int fail_status[NUM_AGENTS] = '{default: 0};
+
+  // UNANSWERED REQUESTS
+  // A withheld request is performed and never answered. Of one agent's INIT stores, or of
+  // its RUN requests, the first withhold_after pass, and then its next withhold_count requests
+  // of withhold_opcode (-1 for any) are withheld.
+  int withhold_agent = -1;
+  logic withhold_init = 1'b0;
+  int withhold_after = 0;
+  int withhold_opcode = -1;
+  int withhold_count = 0;
+  int withhold_seen = 0;
+  int withheld_tags[$];
+
+  // QUIET SPELLS
+  // Once quiet_after more responses have left, the stops send none for quiet_cycles edges
+  int quiet_after = 0;
+  int quiet_cycles = 0;
+  int quiet_left = 0;
+  int quiet_spells = 0;
 
   // WORD MEMORY
   logic [63:0] memory_value[NUM_WORDS];
@@ -191,6 +211,13 @@ module aex_tb_fabric (
     forced_olds.delete();
     load_flip = '{default: 64'h0};
     fail_status = '{default: 0};
+    withhold_agent = -1;
+    withhold_count = 0;
+    withhold_seen = 0;
+    withheld_tags.delete();
+    quiet_after = 0;
+    quiet_left = 0;
+    quiet_spells = 0;
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
   endfunction
@@ -310,6 +337,7 @@ module aex_tb_fabric (
     entry.discarded = 1'b0;
     entry.dropped = 1'b0;
     entry.collide = 1'b0;
+    entry.withheld = 1'b0;
     entry.send_tag = entry.tag;
     entry.old_value = 64'h0;
     entry.old_version = 20'h0;
@@ -382,6 +410,18 @@ module aex_tb_fabric (
       if (response_jitter > 0) begin
         entry.respond_at += random_range(0, response_jitter);
       end
+    end
+
+    // withheld for good
+    if (withhold_count > 0 && entry.agent == withhold_agent && ((entry.opcode == OP_STORE) == withhold_init)) begin
+      if (withhold_seen >= withhold_after && (withhold_opcode < 0 || int'(entry.opcode) == withhold_opcode)) begin
+        entry.withheld = 1'b1;
+        withhold_count--;
+        withheld_tags.push_back(entry.tag);
+        tb_info($sformatf("link %0d withholds the answer to agent %0d tag %0d, a %s of word %0d", n, entry.agent,
+                          entry.tag, opcode_name(entry.opcode), entry.word));
+      end
+      withhold_seen++;
     end
 
     id = next_id;
@@ -576,8 +616,8 @@ module aex_tb_fabric (
       int id;
       id = active_ids[i];
       if (requests[id].link == n && requests[id].performed && !requests[id].responded &&
-          !requests[id].discarded && !requests[id].dropped && requests[id].collide == collide &&
-          requests[id].respond_at <= edge_now + 1) begin
+          !requests[id].discarded && !requests[id].dropped && !requests[id].withheld &&
+          requests[id].collide == collide && requests[id].respond_at <= edge_now + 1) begin
         return id;
       end
     end
@@ -731,9 +771,12 @@ module aex_tb_fabric (
       end
 
       for (int n = 0; n < LINKS; n++) begin
-        if (chosen[n] >= 0 && response_credits[n] <= 0) begin
+        if (chosen[n] >= 0 && (response_credits[n] <= 0 || quiet_left > 0)) begin
           chosen[n] = -1;
         end
+      end
+      if (quiet_left > 0) begin
+        quiet_left--;
       end
 
       for (int n = 0; n < LINKS; n++) begin
@@ -758,6 +801,13 @@ module aex_tb_fabric (
             response_valid[n] = 1'b1;
             response_data[n] = response_of(id);
             responses_sent[n]++;
+            if (quiet_after > 0) begin
+              quiet_after--;
+              if (quiet_after == 0) begin
+                quiet_left = quiet_cycles;
+                quiet_spells++;
+              end
+            end
           end
         end
       end
