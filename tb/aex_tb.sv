@@ -305,6 +305,29 @@ module aex_tb;
     links_were_up = (mesh_link_up === 4'hF);
   end
 
+  // RESPONSES AT THE PINS
+  // A response that this edge sees at the pins stands at its partition's response inputs in
+  // the cycle that the edge starts, behind the link's port flop, so the edge names that cycle.
+  int unsigned last_response_edge = 0;
+  realtime last_response_time = 0.0;
+  logic response_seen = 1'b0;
+  int longest_silence = 0;
+  always @(posedge core_clk) begin
+    if ((|mesh_rsp_valid) === 1'b1) begin
+      if (response_seen && int'(edge_now - last_response_edge) - 1 > longest_silence) begin
+        longest_silence = int'(edge_now - last_response_edge) - 1;
+      end
+      response_seen = 1'b1;
+      last_response_edge = edge_now;
+      last_response_time = $realtime;
+    end
+  end
+
+  realtime irq_rise_time = 0.0;
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
   // SCAN OUTPUTS HELD LOW IN FUNCTIONAL MODE
   always @(posedge core_clk) begin
     if (core_reset_done && scan_out !== '0) begin
@@ -500,6 +523,7 @@ module aex_tb;
     int run_count = 0;
     int expected_stuck_agent = -1;
     int expected_stuck_tag = -1;
+    int silence_done_edge = -1;
     logic [31:0] checker_lost_before = 32'h0;
 
     task automatic start_run();
@@ -742,6 +766,7 @@ module aex_tb;
       u_scoreboard.stop_tracking();
       expected_stuck_agent = -1;
       expected_stuck_tag = -1;
+      silence_done_edge = -1;
     endtask
 
     // The phase counters against what the ports showed of each phase. A phase's
@@ -757,17 +782,34 @@ module aex_tb;
       reg_read(REG_RUN_CYCLES, run_cycles);
       reg_read(REG_DRAIN_CYCLES, drain_cycles);
       reg_read(REG_READBACK_CYCLES, readback_cycles);
-      if (u_scoreboard.run_total > 0) begin
+
+      // A time-out in INIT or RUN leaves DRAIN_CYCLES at 0, and RUN_CYCLES holds RUN up to DONE
+      if (silence_done_edge >= 0) begin
+        if (drain_cycles != 32'h0) begin
+          tb_error($sformatf("DRAIN_CYCLES reads %0d after a time-out in INIT or RUN", drain_cycles));
+        end
+        if (u_scoreboard.run_total == 0 && run_cycles != 32'h0) begin
+          tb_error($sformatf("RUN_CYCLES reads %0d after a time-out in INIT", run_cycles));
+        end
+        if (u_scoreboard.run_total > 0) begin
+          span = silence_done_edge - int'(u_scoreboard.first_run_request_edge);
+          if (run_cycles == 32'h0 || run_cycles < 32'(span) || run_cycles > 32'(span + SLACK)) begin
+            tb_error($sformatf("RUN_CYCLES reads %0d after a time-out in RUN, %0d cycles after its first request",
+                               run_cycles, span));
+          end
+        end
+      end else if (u_scoreboard.run_total > 0) begin
         span = int'(u_scoreboard.last_run_request_edge - u_scoreboard.first_run_request_edge);
         if (run_cycles < 32'(span) || run_cycles > 32'(span + SLACK)) begin
           tb_error($sformatf("RUN_CYCLES reads %0d, the requests of RUN spanned %0d cycles", run_cycles, span));
         end
       end
-      if (cause == CAUSE_DRAIN_TIMEOUT) begin
+      if (cause == CAUSE_DRAIN_TIMEOUT && silence_done_edge < 0) begin
         if (drain_cycles < cfg_drain_limit || drain_cycles > cfg_drain_limit + 8) begin
           tb_error($sformatf("DRAIN_CYCLES reads %0d after a drain time-out at %0d", drain_cycles, cfg_drain_limit));
         end
-      end else if (cause != CAUSE_ABORT && (drain_cycles < 8 || drain_cycles > 32'(4 * SLACK))) begin
+      end else if (cause != CAUSE_ABORT && cause != CAUSE_DRAIN_TIMEOUT &&
+                   (drain_cycles < 8 || drain_cycles > 32'(4 * SLACK))) begin
         tb_error($sformatf("DRAIN_CYCLES reads %0d", drain_cycles));
       end
       if (cause == CAUSE_READBACK_TIMEOUT) begin
@@ -1788,6 +1830,135 @@ module aex_tb;
       every_word_mismatches();
       wrong_tag_on_link(1);
       wrong_tag_on_link(3);
+    endtask
+
+    // UNANSWERED REQUESTS
+    localparam logic [31:0] SILENCE_LIMIT = 32'd300;
+    localparam int UNANSWERED_OPS = 60;
+
+    function automatic void config_random_mixes();
+      for (int a = 0; a < NUM_AGENTS; a++) begin
+        logic [23:0] mix;
+        for (int s = 0; s < 8; s++) begin
+          mix[3 * s +: 3] = 3'(random_range(0, 4));
+        end
+        config_agents(a, a, UNANSWERED_OPS, mix, random_range(0, 511), 9'h1FF);
+      end
+      cfg_drain_limit = SILENCE_LIMIT;
+      cfg_irq = 1'b1;
+      cfg_full_check = 1'b1;
+    endfunction
+
+    // With t the last cycle in which a response stood at a partition's inputs, the run enters
+    // DONE in cycle t + DRAIN_LIMIT + 4. The pending bit is set on that entry, the core's irq
+    // register takes it at the edge that ends the cycle (edge E), and irq rises at the third
+    // ahb_hclk edge after E: two in the synchronizer, one in the bridge's output register. So
+    // the rise comes more than two and at most three ahb_hclk periods after E. That places E,
+    // and with it the DONE cycle, within one ahb_hclk period, which holds two or three core
+    // cycles: a window of 2.75 cycles at the nominal clocks, with 1 ps allowed for edges that
+    // coincide.
+    task automatic check_silence_end(input string where);
+      realtime register_edge;
+      real delay_ns;
+      silence_done_edge = int'(last_response_edge) + int'(cfg_drain_limit) + 4;
+      register_edge = last_response_time + (real'(cfg_drain_limit) + 5.0) * core_period_ns;
+      delay_ns = irq_rise_time - register_edge;
+      if (irq !== 1'b1 || irq_rise_time < last_response_time) begin
+        tb_error($sformatf("no irq after the last response %s", where));
+      end else if (delay_ns < 2.0 * ahb_period_ns - 0.001 || delay_ns > 3.0 * ahb_period_ns + 0.001) begin
+        tb_error($sformatf("irq rose %0.3f ns after the edge that ends cycle t + %0d + 4 (t = %0d), not within %0.3f to %0.3f ns, %s",
+                           delay_ns, cfg_drain_limit, last_response_edge, 2.0 * ahb_period_ns,
+                           3.0 * ahb_period_ns, where));
+      end
+      tb_info($sformatf("last response in cycle %0d, irq %0.3f ns after the end of cycle %0d (%s)", last_response_edge,
+                        delay_ns, silence_done_edge, where));
+    endtask
+
+    // One case: a core reset of the minimum length, START, the stop withholds the chosen
+    // answers, and the run must end on its own in DONE with a drain time-out
+    task automatic unanswered_case(input string where, input int agent, input logic init, input int after,
+                                   input int opcode, input int count);
+      int stuck_agent;
+      int stuck_tag;
+      core_reset_now(CORE_RESET_CYCLES);
+      recover_core({"before ", where});
+      u_fabric.disarm_faults();
+      u_fabric.withhold_agent = agent;
+      u_fabric.withhold_init = init;
+      u_fabric.withhold_after = after;
+      u_fabric.withhold_opcode = opcode;
+      u_fabric.withhold_count = count;
+      tb_info($sformatf("unanswered requests: %s", where));
+      start_run();
+      wait_done(20000);
+      if (u_fabric.withheld_tags.size() != count) begin
+        tb_error($sformatf("the stop withheld %0d answers, not %0d (%s)", u_fabric.withheld_tags.size(), count, where));
+      end
+      check_silence_end(where);
+      u_fabric.first_outstanding(stuck_agent, stuck_tag);
+      if (stuck_agent != agent) begin
+        tb_error($sformatf("the first request left unanswered is agent %0d's tag %0d, not agent %0d's (%s)", stuck_agent,
+                           stuck_tag, agent, where));
+      end
+      expected_stuck_agent = stuck_agent;
+      expected_stuck_tag = stuck_tag;
+      finish_run(CAUSE_DRAIN_TIMEOUT);
+      if (init && u_scoreboard.run_total != 0) begin
+        tb_error($sformatf("%0d RUN requests with an INIT store unanswered", u_scoreboard.run_total));
+      end
+      if (!init && u_scoreboard.run_total == 0) begin
+        tb_error($sformatf("no RUN request before the time-out (%s)", where));
+      end
+      blocked_start_check();
+      core_reset_now(CORE_RESET_CYCLES);
+      recover_core({"after ", where});
+      u_fabric.disarm_faults();
+      clean_run({"after ", where});
+    endtask
+
+    task automatic test_unanswered();
+      // an INIT store of agent 9, taken on link 2 and never answered
+      config_reset();
+      config_random_mixes();
+      unanswered_case("an INIT store of agent 9", 9, 1'b1, random_range(0, NUM_WORDS / NUM_AGENTS - 1), -1, 1);
+
+      // agent 8's first LL after its tenth RUN request
+      config_reset();
+      config_random_mixes();
+      config_agents(8, 8, UNANSWERED_OPS, mix_all(SLOT_LL_SC), random_range(0, 511), 9'h1FF);
+      unanswered_case("an LL of agent 8", 8, 1'b0, 10, int'(OP_LOAD_EXCL), 1);
+
+      // five fetch-adds of agent 5 after its tenth RUN request, which fill its ORT
+      config_reset();
+      config_random_mixes();
+      config_agents(5, 5, UNANSWERED_OPS, mix_all(SLOT_FETCH_ADD), random_range(0, 511), 9'h1FF);
+      unanswered_case("five requests of agent 5", 5, 1'b0, 10, -1, ORT_DEPTH);
+
+      // A slow stop that must pass. The run times out only after DRAIN_LIMIT cycles in a row
+      // without a response at the partitions' inputs, so a stop may leave DRAIN_LIMIT - 1 such
+      // cycles. The stop falls silent for exactly that long once in INIT and once in RUN, and
+      // the port flop delays every response alike, so the partitions see the same gaps. A
+      // controller that ended either phase a cycle early fails the run.
+      config_reset();
+      config_random_mixes();
+      u_fabric.disarm_faults();
+      u_fabric.quiet_cycles = int'(SILENCE_LIMIT) - 1;
+      u_fabric.quiet_after = 200;
+      tb_info("stop silent for DRAIN_LIMIT - 1 cycles in INIT and in RUN");
+      response_seen = 1'b0;
+      longest_silence = 0;
+      start_run();
+      while (u_scoreboard.run_total < 200 && irq !== 1'b1) begin
+        @(posedge core_clk);
+      end
+      u_fabric.quiet_after = 1;
+      wait_done(20000);
+      if (u_fabric.quiet_spells != 2 || longest_silence != int'(SILENCE_LIMIT) - 1) begin
+        tb_error($sformatf("the stop fell silent %0d times, the longest for %0d cycles, not twice for %0d",
+                           u_fabric.quiet_spells, longest_silence, SILENCE_LIMIT - 1));
+      end
+      finish_run(CAUSE_PASS);
+      u_fabric.disarm_faults();
     endtask
 
     // TRACE
@@ -2976,6 +3147,7 @@ module aex_tb;
         "both_resets": test_both_resets();
         "review": test_review();
         "stress": test_stress();
+        "unanswered": test_unanswered();
         default: tb_error($sformatf("no test named %s", test_name));
       endcase
 
