@@ -49,7 +49,8 @@
       "+test=both_resets",
       "+test=review",
       "+test=stress",
-      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=unanswered"
     ]
   },
   "spec": "doc/spec.rst",
