@@ -795,7 +795,7 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - DRAIN_LIMIT
      - RW, config
      - 0x00010000
-     - cycles allowed in DRAIN
+     - cycles allowed in DRAIN, and in INIT and RUN with no ORT entry taken or freed
    * - 0x1C
      - READBACK_LIMIT
      - RW, config
@@ -850,7 +850,7 @@ before INIT's first. START is then blocked, the interrupt is pending, DRAIN_CYCL
 RUN_CYCLES reads 0 after a time-out in INIT. A limit of 0 ends INIT 2 cycles after it begins. A
 response that stands at the partition's response inputs in cycle 0 frees its entry at the end of
 cycle 1, or later if it waits in the response buffer, so ``ort_busy`` changes in cycle 3 at the
-earliest.
+earliest. A response that names no busy entry frees none and leaves the count running.
 
 A write to TRACE_LOST clears it without missing a loss, because losses not yet counted at the clear
 are counted after it.
