@@ -40,6 +40,7 @@ module aex_tb;
   logic [3:0][95:0] mesh_rsp_data;
   logic [3:0] mesh_rsp_credit;
   logic [3:0] mesh_link_up;
+  int unsigned ort_change_edge = 0;  // last ORT change that the pins have shown
   logic trace_valid;
   logic [71:0] trace_data;
   logic ahb_hsel;
@@ -116,14 +117,15 @@ module aex_tb;
 
   // BENCH COMPONENTS
   aex_tb_fabric u_fabric (
-    .core_clk  (core_clk),
-    .link_up   (mesh_link_up),
-    .req_valid (mesh_req_valid),
-    .req_data  (mesh_req_data),
-    .req_credit(mesh_req_credit),
-    .rsp_valid (mesh_rsp_valid),
-    .rsp_data  (mesh_rsp_data),
-    .rsp_credit(mesh_rsp_credit)
+    .core_clk       (core_clk),
+    .link_up        (mesh_link_up),
+    .req_valid      (mesh_req_valid),
+    .req_data       (mesh_req_data),
+    .req_credit     (mesh_req_credit),
+    .rsp_valid      (mesh_rsp_valid),
+    .rsp_data       (mesh_rsp_data),
+    .rsp_credit     (mesh_rsp_credit),
+    .ort_change_edge(ort_change_edge)
   );
 
   aex_tb_scoreboard u_scoreboard (
@@ -305,22 +307,77 @@ module aex_tb;
     links_were_up = (mesh_link_up === 4'hF);
   end
 
-  // RESPONSES AT THE PINS
-  // A response that this edge sees at the pins stands at its partition's response inputs in
-  // the cycle that the edge starts, behind the link's port flop, so the edge names that cycle.
-  int unsigned last_response_edge = 0;
-  realtime last_response_time = 0.0;
-  logic response_seen = 1'b0;
-  int longest_silence = 0;
-  always @(posedge core_clk) begin
-    if ((|mesh_rsp_valid) === 1'b1) begin
-      if (response_seen && int'(edge_now - last_response_edge) - 1 > longest_silence) begin
-        longest_silence = int'(edge_now - last_response_edge) - 1;
+  // ORT CHANGES SEEN AT THE PINS
+  // Each edge sees the pins of the cycle that it ends. A request there gives a change of
+  // ort_busy two cycles earlier, and a response credit beyond a link's initial grant gives one
+  // three cycles earlier, released by the oldest response still waiting on that link (see
+  // check_time_out_cycle). A response that names an empty entry would return a credit and
+  // free nothing, so this holds only for runs without wrong tags. ort_change_edge is the copy
+  // that the fabric reads, one edge late.
+  int unsigned ort_change_cycle = 0;
+  realtime ort_change_time = 0.0;
+  logic ort_change_seen = 1'b0;
+  logic ort_change_by_request = 1'b0;
+  int longest_unchanged = 0;
+  int longest_unchanged_spells = 0;
+  int response_cycles[4][$];
+  int initial_credits_left[4] = '{default: 0};
+  int stray_credits = 0;
+  int early_credits = 0;
+  int longest_credit_wait = 0;
+
+  function automatic void note_ort_change(input int unsigned cycle, input logic by_request);
+    int gap;
+    if (ort_change_seen && cycle > ort_change_cycle) begin
+      gap = int'(cycle - ort_change_cycle) - 1;
+      if (gap > longest_unchanged) begin
+        longest_unchanged = gap;
+        longest_unchanged_spells = 1;
+      end else if (gap == longest_unchanged) begin
+        longest_unchanged_spells++;
       end
-      response_seen = 1'b1;
-      last_response_edge = edge_now;
-      last_response_time = $realtime;
     end
+    if (!ort_change_seen || cycle >= ort_change_cycle) begin
+      ort_change_cycle = cycle;
+      ort_change_time = $realtime - real'(edge_now - cycle) * core_period_ns;
+      ort_change_by_request = by_request;
+    end
+    ort_change_seen = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (mesh_link_up[n] !== 1'b1) begin
+        response_cycles[n].delete();
+        initial_credits_left[n] = RSP_BUFFER_DEPTH;
+      end else begin
+        if (mesh_rsp_credit[n] === 1'b1) begin
+          if (initial_credits_left[n] > 0) begin
+            initial_credits_left[n]--;
+          end else if (response_cycles[n].size() == 0) begin
+            stray_credits++;
+          end else begin
+            int wait_cycles;
+            wait_cycles = int'(edge_now) - 1 - response_cycles[n].pop_front() - 6;
+            if (wait_cycles < 0) begin
+              early_credits++;
+            end else if (wait_cycles > longest_credit_wait) begin
+              longest_credit_wait = wait_cycles;
+            end
+            note_ort_change(edge_now - 3, 1'b0);
+          end
+        end
+        if (mesh_rsp_valid[n] === 1'b1) begin
+          response_cycles[n].push_back(int'(edge_now) - 1);
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (mesh_req_valid[n] === 1'b1) begin
+        note_ort_change(edge_now - 2, 1'b1);
+      end
+    end
+    ort_change_edge <= ort_change_cycle;
   end
 
   realtime irq_rise_time = 0.0;
@@ -523,7 +580,7 @@ module aex_tb;
     int run_count = 0;
     int expected_stuck_agent = -1;
     int expected_stuck_tag = -1;
-    int silence_done_edge = -1;
+    int time_out_done_edge = -1;
     logic [31:0] checker_lost_before = 32'h0;
 
     task automatic start_run();
@@ -766,7 +823,7 @@ module aex_tb;
       u_scoreboard.stop_tracking();
       expected_stuck_agent = -1;
       expected_stuck_tag = -1;
-      silence_done_edge = -1;
+      time_out_done_edge = -1;
     endtask
 
     // The phase counters against what the ports showed of each phase. A phase's
@@ -784,7 +841,7 @@ module aex_tb;
       reg_read(REG_READBACK_CYCLES, readback_cycles);
 
       // A time-out in INIT or RUN leaves DRAIN_CYCLES at 0, and RUN_CYCLES holds RUN up to DONE
-      if (silence_done_edge >= 0) begin
+      if (time_out_done_edge >= 0) begin
         if (drain_cycles != 32'h0) begin
           tb_error($sformatf("DRAIN_CYCLES reads %0d after a time-out in INIT or RUN", drain_cycles));
         end
@@ -792,7 +849,7 @@ module aex_tb;
           tb_error($sformatf("RUN_CYCLES reads %0d after a time-out in INIT", run_cycles));
         end
         if (u_scoreboard.run_total > 0) begin
-          span = silence_done_edge - int'(u_scoreboard.first_run_request_edge);
+          span = time_out_done_edge - int'(u_scoreboard.first_run_request_edge);
           if (run_cycles == 32'h0 || run_cycles < 32'(span) || run_cycles > 32'(span + SLACK)) begin
             tb_error($sformatf("RUN_CYCLES reads %0d after a time-out in RUN, %0d cycles after its first request",
                                run_cycles, span));
@@ -804,7 +861,7 @@ module aex_tb;
           tb_error($sformatf("RUN_CYCLES reads %0d, the requests of RUN spanned %0d cycles", run_cycles, span));
         end
       end
-      if (cause == CAUSE_DRAIN_TIMEOUT && silence_done_edge < 0) begin
+      if (cause == CAUSE_DRAIN_TIMEOUT && time_out_done_edge < 0) begin
         if (drain_cycles < cfg_drain_limit || drain_cycles > cfg_drain_limit + 8) begin
           tb_error($sformatf("DRAIN_CYCLES reads %0d after a drain time-out at %0d", drain_cycles, cfg_drain_limit));
         end
@@ -1849,29 +1906,46 @@ module aex_tb;
       cfg_full_check = 1'b1;
     endfunction
 
-    // With t the last cycle in which a response stood at a partition's inputs, the run enters
-    // DONE in cycle t + DRAIN_LIMIT + 4. The pending bit is set on that entry, the core's irq
-    // register takes it at the edge that ends the cycle (edge E), and irq rises at the third
-    // ahb_hclk edge after E: two in the synchronizer, one in the bridge's output register. So
-    // the rise comes more than two and at most three ahb_hclk periods after E. That places E,
-    // and with it the DONE cycle, within one ahb_hclk period, which holds two or three core
-    // cycles: a window of 2.75 cycles at the nominal clocks, with 1 ps allowed for edges that
-    // coincide.
-    task automatic check_silence_end(input string where);
+    // Cycle t is the last in which any partition's ort_busy outputs changed, taken from the
+    // pins. A request at the port in cycle p passed the partition's request register, the
+    // link's partition stage and the port flop, so it was granted in p - 3. Its entry is taken
+    // at the end of that cycle, and the ort_busy output register shows it a cycle later, in
+    // p - 1. A response at the port in cycle q stands at the partition's inputs in q + 1 (its
+    // cycle 0) and frees its entry at the end of its cycle 1, so ort_busy changes in its cycle
+    // 3 (q + 4), later by any cycles that it waits in the response buffer. The bench measures
+    // that wait instead of bounding it. The response credit that the release returns stands at
+    // the port in cycle 5 of the response (q + 6) when it did not wait, and later by the wait,
+    // so a credit in cycle c gives a change in c - 2. t is the latest change over the run.
+    //
+    // The run then enters DONE in cycle t + DRAIN_LIMIT + 4. The pending bit is set on that
+    // entry, the core's irq register takes it at the edge that ends the cycle (edge E), and irq
+    // rises at the third ahb_hclk edge after E, two in the synchronizer and one in the bridge's
+    // output register. So the rise comes more than two and at most three ahb_hclk periods after
+    // E, with 1 ps allowed for edges that coincide. With t exact, that window of one ahb_hclk
+    // period (two or three core cycles) is all the uncertainty left, and it comes from the
+    // crossing itself.
+    task automatic check_time_out_cycle(input string where);
       realtime register_edge;
       real delay_ns;
-      silence_done_edge = int'(last_response_edge) + int'(cfg_drain_limit) + 4;
-      register_edge = last_response_time + (real'(cfg_drain_limit) + 5.0) * core_period_ns;
+      time_out_done_edge = int'(ort_change_cycle) + int'(cfg_drain_limit) + 4;
+      register_edge = ort_change_time + (real'(cfg_drain_limit) + 5.0) * core_period_ns;
       delay_ns = irq_rise_time - register_edge;
-      if (irq !== 1'b1 || irq_rise_time < last_response_time) begin
-        tb_error($sformatf("no irq after the last response %s", where));
-      end else if (delay_ns < 2.0 * ahb_period_ns - 0.001 || delay_ns > 3.0 * ahb_period_ns + 0.001) begin
-        tb_error($sformatf("irq rose %0.3f ns after the edge that ends cycle t + %0d + 4 (t = %0d), not within %0.3f to %0.3f ns, %s",
-                           delay_ns, cfg_drain_limit, last_response_edge, 2.0 * ahb_period_ns,
-                           3.0 * ahb_period_ns, where));
+      if (stray_credits != 0 || early_credits != 0) begin
+        tb_error($sformatf("%0d response credits without a response and %0d before cycle 5 of their response (%s)",
+                           stray_credits, early_credits, where));
       end
-      tb_info($sformatf("last response in cycle %0d, irq %0.3f ns after the end of cycle %0d (%s)", last_response_edge,
-                        delay_ns, silence_done_edge, where));
+      if (irq !== 1'b1 || irq_rise_time < ort_change_time) begin
+        tb_error($sformatf("no irq after the last ORT change in cycle %0d (%s)", ort_change_cycle, where));
+      end else begin
+        if (delay_ns < 2.0 * ahb_period_ns - 0.001 || delay_ns > 3.0 * ahb_period_ns + 0.001) begin
+          tb_error($sformatf("irq rose %0.3f ns after the edge that ends cycle t + %0d + 4 (t = %0d), not within %0.3f to %0.3f ns, %s",
+                             delay_ns, cfg_drain_limit, ort_change_cycle, 2.0 * ahb_period_ns,
+                             3.0 * ahb_period_ns, where));
+        end
+        tb_info($sformatf("last ORT change in cycle %0d by a %s, irq %0.3f ns after the end of cycle %0d (%s)",
+                          ort_change_cycle, ort_change_by_request ? "grant" : "release", delay_ns,
+                          time_out_done_edge, where));
+      end
     endtask
 
     // One case: a core reset of the minimum length, START, the stop withholds the chosen
@@ -1894,7 +1968,7 @@ module aex_tb;
       if (u_fabric.withheld_tags.size() != count) begin
         tb_error($sformatf("the stop withheld %0d answers, not %0d (%s)", u_fabric.withheld_tags.size(), count, where));
       end
-      check_silence_end(where);
+      check_time_out_cycle(where);
       u_fabric.first_outstanding(stuck_agent, stuck_tag);
       if (stuck_agent != agent) begin
         tb_error($sformatf("the first request left unanswered is agent %0d's tag %0d, not agent %0d's (%s)", stuck_agent,
@@ -1934,29 +2008,36 @@ module aex_tb;
       config_agents(5, 5, UNANSWERED_OPS, mix_all(SLOT_FETCH_ADD), random_range(0, 511), 9'h1FF);
       unanswered_case("five requests of agent 5", 5, 1'b0, 10, -1, ORT_DEPTH);
 
-      // A slow stop that must pass. The run times out only after DRAIN_LIMIT cycles in a row
-      // without a response at the partitions' inputs, so a stop may leave DRAIN_LIMIT - 1 such
-      // cycles. The stop falls silent for exactly that long once in INIT and once in RUN, and
-      // the port flop delays every response alike, so the partitions see the same gaps. A
-      // controller that ended either phase a cycle early fails the run.
+      // A slow stop that must pass. The run times out after DRAIN_LIMIT cycles in a row with
+      // ort_busy unchanged, so a stop may leave DRAIN_LIMIT - 1 such cycles. Once in INIT and
+      // once in RUN the stop sends no response and no request credit until the pins have shown
+      // no ORT change for exactly that long. Withheld credits keep the agents from taking
+      // entries during the spell. A controller that ended either phase a cycle early fails.
       config_reset();
       config_random_mixes();
       u_fabric.disarm_faults();
       u_fabric.quiet_cycles = int'(SILENCE_LIMIT) - 1;
       u_fabric.quiet_after = 200;
-      tb_info("stop silent for DRAIN_LIMIT - 1 cycles in INIT and in RUN");
-      response_seen = 1'b0;
-      longest_silence = 0;
+      tb_info("stop quiet until ort_busy has stood for DRAIN_LIMIT - 1 cycles, in INIT and in RUN");
+      ort_change_seen = 1'b0;
+      longest_unchanged = 0;
+      longest_unchanged_spells = 0;
       start_run();
       while (u_scoreboard.run_total < 200 && irq !== 1'b1) begin
         @(posedge core_clk);
       end
       u_fabric.quiet_after = 1;
       wait_done(20000);
-      if (u_fabric.quiet_spells != 2 || longest_silence != int'(SILENCE_LIMIT) - 1) begin
-        tb_error($sformatf("the stop fell silent %0d times, the longest for %0d cycles, not twice for %0d",
-                           u_fabric.quiet_spells, longest_silence, SILENCE_LIMIT - 1));
+      if (u_fabric.quiet_spells != 2 || longest_unchanged != int'(SILENCE_LIMIT) - 1 || longest_unchanged_spells != 2) begin
+        tb_error($sformatf("the stop fell quiet %0d times, and the longest spell with ort_busy unchanged was %0d cycles, seen %0d times, not %0d cycles twice",
+                           u_fabric.quiet_spells, longest_unchanged, longest_unchanged_spells, SILENCE_LIMIT - 1));
       end
+      if (stray_credits != 0 || early_credits != 0) begin
+        tb_error($sformatf("%0d response credits without a response and %0d before cycle 5 of their response",
+                           stray_credits, early_credits));
+      end
+      tb_info($sformatf("longest spell with ort_busy unchanged %0d cycles, seen %0d times, and a response waited at most %0d cycles in the buffer",
+                        longest_unchanged, longest_unchanged_spells, longest_credit_wait));
       finish_run(CAUSE_PASS);
       u_fabric.disarm_faults();
     endtask

@@ -6,7 +6,8 @@ module aex_tb_fabric (
   output logic [3:0]       req_credit,
   output logic [3:0]       rsp_valid,
   output logic [3:0][95:0] rsp_data,
-  input  logic [3:0]       rsp_credit
+  input  logic [3:0]       rsp_credit,
+  input  int unsigned      ort_change_edge
 );
 
   timeunit 1ns;
@@ -105,10 +106,12 @@ module aex_tb_fabric (
   int withheld_tags[$];
 
   // QUIET SPELLS
-  // Once quiet_after more responses have left, the stops send none for quiet_cycles edges
+  // Once quiet_after more responses have left, the stops send no response and no request
+  // credit until ort_busy has stood unchanged for quiet_cycles cycles, as the pins show it
+  // in ort_change_edge
   int quiet_after = 0;
   int quiet_cycles = 0;
-  int quiet_left = 0;
+  logic quiet_active = 1'b0;
   int quiet_spells = 0;
 
   // WORD MEMORY
@@ -216,7 +219,7 @@ module aex_tb_fabric (
     withhold_seen = 0;
     withheld_tags.delete();
     quiet_after = 0;
-    quiet_left = 0;
+    quiet_active = 1'b0;
     quiet_spells = 0;
     collide_done[0] = 1'b0;
     collide_done[1] = 1'b0;
@@ -770,13 +773,23 @@ module aex_tb_fabric (
         requests[held[1]].collide = 1'b0;
       end
 
+      // end of a quiet spell
+      // A response or a request credit that stands at the port in cycle e changes ort_busy in
+      // e + 4 at the earliest, the response in its cycle 3 and the credit through the port flop
+      // and the credit count to a grant in e + 2. So the spell ends at the edge that starts
+      // cycle e = last change + quiet_cycles - 3, which leaves exactly quiet_cycles cycles
+      // unchanged. ort_change_edge shows a change three or four cycles late. A change that it
+      // has not shown by then, from a credit held since before the spell, would shorten the
+      // spell, and the bench's own measure of the spell would catch it.
+      if (quiet_active && edge_now + 3 >= ort_change_edge + quiet_cycles) begin
+        quiet_active = 1'b0;
+        tb_info($sformatf("stops answer again in cycle %0d, ORTs unchanged since cycle %0d", edge_now, ort_change_edge));
+      end
+
       for (int n = 0; n < LINKS; n++) begin
-        if (chosen[n] >= 0 && (response_credits[n] <= 0 || quiet_left > 0)) begin
+        if (chosen[n] >= 0 && (response_credits[n] <= 0 || quiet_active)) begin
           chosen[n] = -1;
         end
-      end
-      if (quiet_left > 0) begin
-        quiet_left--;
       end
 
       for (int n = 0; n < LINKS; n++) begin
@@ -803,8 +816,8 @@ module aex_tb_fabric (
             responses_sent[n]++;
             if (quiet_after > 0) begin
               quiet_after--;
-              if (quiet_after == 0) begin
-                quiet_left = quiet_cycles;
+              if (quiet_after == 0 && quiet_cycles > 0) begin
+                quiet_active = 1'b1;
                 quiet_spells++;
               end
             end
@@ -826,7 +839,7 @@ module aex_tb_fabric (
           void'(credit_returns[n].pop_front());
           credits_to_send[n]++;
         end
-        if (link_seen_up[n] && !old_pending && credits_to_send[n] > 0) begin
+        if (link_seen_up[n] && !old_pending && !quiet_active && credits_to_send[n] > 0) begin
           if (throttle_count[n] == 0) begin
             credit_pulse[n] = 1'b1;
             credits_to_send[n]--;
