@@ -49,8 +49,7 @@
       "+test=both_resets",
       "+test=review",
       "+test=stress",
-      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=unanswered"
+      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,8 +7,8 @@ it. They worked concrete cases through it by reading and calculation and reporte
 they could show. A second review of the plan added five cases (S1 to S5). Every fix below is part of
 the Ashbourne-AEX specification.
 
-Bench runs are named as they are selected, by ``+test=NAME``. The bench's test list holds thirteen
-runs, the twelve tests and a second ``core_reset`` run from a random start state
+Bench runs are named as they are selected, by ``+test=NAME``. The bench's test list holds twelve
+runs, the eleven tests and a second ``core_reset`` run from a random start state
 (``+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``), in which every register
 starts at a random value. Reference model tests are named by their test case (``make test-model``),
 and flow checks by their make target. A case that no run or check covers yet says so.
@@ -71,11 +71,11 @@ and flow checks by their make target. A case that no run or check covers yet say
        freed, DONE with the cause and the stuck agent and tag in STUCK, and ring reads whenever no
        run is active.
      - ``faults`` (dropped response and wrong tag: drain time-out, STUCK names the entry, START blocked
-       until a core reset, then a clean run; dropped readback load: readback time-out), ``review``
-       (abort with slow requests ends in DONE with cause abort and an empty fabric), ``unanswered``
-       (an INIT store, an LL and five fetch-adds never answered: the INIT and RUN time-out ends the
-       run in DONE with STUCK naming the entry; a stop that pauses one cycle short of the limit
-       passes), model test ``test_dropped_response_leaves_the_run_stuck``
+       until a core reset, then a clean run; dropped readback load: readback time-out; an INIT
+       store, an LL and five fetch-adds never answered: the INIT and RUN time-out ends the run in
+       DONE with STUCK naming the entry, and a stop that pauses one cycle short of the limit
+       passes), ``review`` (abort with slow requests ends in DONE with cause abort and an empty
+       fabric), model test ``test_dropped_response_leaves_the_run_stuck``
    * - R5
      - At power-up the run controller is idle and the agent and bank clock gates are closed, so ORT,
        reservation and bank valid bits keep unknown values, which reach ``mesh<n>_req_valid``.

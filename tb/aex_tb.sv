@@ -1887,6 +1887,7 @@ module aex_tb;
       every_word_mismatches();
       wrong_tag_on_link(1);
       wrong_tag_on_link(3);
+      test_unanswered();
     endtask
 
     // UNANSWERED REQUESTS
