@@ -313,7 +313,10 @@ module aex_tb;
   // three cycles earlier, released by the oldest response still waiting on that link (see
   // check_time_out_cycle). A response that names an empty entry would return a credit and
   // free nothing, so this holds only for runs without wrong tags. ort_change_edge is the copy
-  // that the fabric reads, one edge late.
+  // that the fabric reads, one edge late. The pins are read only once a core reset has taken
+  // every link down, because a netlist started from random or all-ones state drives random
+  // valids and credits before its reset comes through.
+  logic pins_armed = 1'b0;
   int unsigned ort_change_cycle = 0;
   realtime ort_change_time = 0.0;
   logic ort_change_seen = 1'b0;
@@ -346,8 +349,11 @@ module aex_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && mesh_link_up === 4'h0) begin
+      pins_armed = 1'b1;
+    end
     for (int n = 0; n < 4; n++) begin
-      if (mesh_link_up[n] !== 1'b1) begin
+      if (!pins_armed || mesh_link_up[n] !== 1'b1) begin
         response_cycles[n].delete();
         initial_credits_left[n] = RSP_BUFFER_DEPTH;
       end else begin
@@ -373,7 +379,7 @@ module aex_tb;
       end
     end
     for (int n = 0; n < 4; n++) begin
-      if (mesh_req_valid[n] === 1'b1) begin
+      if (pins_armed && mesh_link_up[n] === 1'b1 && mesh_req_valid[n] === 1'b1) begin
         note_ort_change(edge_now - 2, 1'b1);
       end
     end
