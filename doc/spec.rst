@@ -532,10 +532,10 @@ Run controller
      - INIT when the checker's clear is done and all four links are up
    * - INIT (2)
      - 512 stores of the initial values, 128 per link
-     - RUN when every partition's INIT is done and the checker is idle, DONE on a response time-out
+     - RUN when every partition's INIT is done and the checker is idle, DONE on a time-out
    * - RUN (3)
      - agents issue their OP_COUNT operations
-     - DRAIN when every agent has finished, DONE on a response time-out
+     - DRAIN when every agent has finished, DONE on a time-out
    * - DRAIN (4)
      - no new operation, wait for every ORT, buffer and pipeline to empty
      - READBACK when every partition is drained and the checker is idle, DONE if aborted
