@@ -124,3 +124,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 027C,2026-12-25,c0bf542,aex_checker_eco,release 1.5 (SIGNOFF PASS); TRACE_LOST metal fix on six spares as 026C,16.5,0.0,12.1,52,0,8151.6,49.4,,
 027D,2026-12-25,c0bf542,aex_top,release 1.5 (SIGNOFF PASS); layout as 026D; hierarchy power 99.01 mW; own checks on sign-off's extraction,16.9,0.0,10.4,0,0,3575.8,85.5,routed u_trace_filter.trace_data_q[10],u_register_master.drain_limit_q[10] / u_run_controller.run_phase_q[12]
 027E,2026-12-25,c0bf542,aex_top_eco,release 1.5 (SIGNOFF PASS); mesh at 473 ps,16.9,0.0,10.4,0,0,3575.8,85.5,ECO script u_register_master.rb_rdata_q[21],u_link0.req_operands_stage_q[133] / u_link0.req_data_port_q[81]
+028A,2026-12-25,4cbdad6,aex_agent,release 1.6 from a clean checkout (SIGNOFF PASS); layout as 027A; sign-off draw 30 and 20 caught,27.4,0.0,10.7,0,0,5269.5,53.8,,
+028B,2026-12-25,4cbdad6,aex_checker,release 1.6 from a clean checkout (SIGNOFF PASS); layout as 027B; sign-off draw 30 and 18 caught,16.5,0.0,12.1,52,0,8151.6,49.4,,
+028C,2026-12-25,4cbdad6,aex_checker_eco,release 1.6 (SIGNOFF PASS); TRACE_LOST metal fix on six spares as 027C,16.5,0.0,12.1,52,0,8151.6,49.4,,
+028D,2026-12-25,4cbdad6,aex_top,release 1.6 (SIGNOFF PASS); new layout for the INIT and RUN time-out; hierarchy power 99.20 mW; sign-off draw 29 and 20 caught,24.2,0.0,11.1,0,0,3754.4,85.7,routed u_register_master.rb_ack_q[1],u_trace_filter.trace_data_q[67] / u_trace_filter.trace_data_q[51]
+028E,2026-12-25,4cbdad6,aex_top_eco,release 1.6 (SIGNOFF PASS); ECO script on the new base; mesh at 473 ps,24.2,0.0,11.1,0,0,3754.4,85.7,ECO script u_link2.req_data_port_q[75],u_trace_filter.event_data_q[78] / u_trace_filter.trace_data_q[56]
