@@ -172,7 +172,8 @@ Results
      - 10.30 ps, fails
      - 7.86 ps, passes
 
-The partitions' final DEFs have the same content as release 1.5's, so their figures are unchanged.
+The partitions were laid out again from the same RTL, constraints and flow, and gave release 1.5's
+sign-off figures and layout pictures exactly (release 1.5's DEFs were not kept to compare).
 The top's extra 397 cells are the controller's copy of the 80 busy bits, their compare and the
 32-bit counter with its zero flag. The draws at seeds 1 to 4 were run again at the top on this
 commit's RTL and bench: 30 and 17, 30 and 18, 29 and 17, 27 and 20 caught, the counts and the
