@@ -795,7 +795,10 @@ Block 0, byte addresses 0x000 to 0x0FF.
      - DRAIN_LIMIT
      - RW, config
      - 0x00010000
-     - cycles allowed in DRAIN, and in INIT and RUN with no ORT entry taken or freed
+     - cycles allowed in DRAIN, and in INIT and RUN with no ORT entry taken or freed. Must exceed
+       36, or 40 if every OP_COUNT is 0: between the answer to INIT's last store and RUN's first
+       grant ``ort_busy`` can stand unchanged for 36 cycles, and a shorter limit ends INIT or RUN
+       with cause 4 on a working stop (specification, section Run controller)
    * - 0x1C
      - READBACK_LIMIT
      - RW, config

@@ -569,13 +569,30 @@ output register and the checker's ingress register while both report empty.
   its partition's INIT from finishing, an unanswered LL keeps its agent's pair open, and five
   unanswered requests fill the agent's ORT. The controller keeps the previous cycle's copy of the
   registered ``ort_busy`` bits, and a second down-counter is loaded with DRAIN_LIMIT outside INIT
-  and RUN and whenever the two copies differ, and counts every other cycle. When DRAIN_LIMIT cycles
-  pass in INIT or RUN with every busy bit unchanged, the run ends in DONE with cause drain time-out,
-  as after a drain that timed out. DRAIN_CYCLES then reads 0. A stop that is slow but working takes
-  or answers some request well within the limit (one request credit in 51 cycles, or a 60-cycle
-  latency, against the default of 65,536 cycles), so DRAIN_LIMIT must only exceed the longest time
-  the fabric can leave every request of the run unanswered, as it must for the drain. A stop that
-  grants no request credit at all ends the same way, with no busy entry.
+  and RUN and whenever the two copies differ, and counts down in every cycle in which it is not
+  loaded. When DRAIN_LIMIT cycles pass in INIT or RUN with every busy bit unchanged, the run ends in
+  DONE with cause drain time-out, as after a drain that timed out. DRAIN_CYCLES then reads 0. A stop
+  that grants no request credit at all ends the same way, with no busy entry.
+- DRAIN_LIMIT must exceed the longest time that the fabric can leave every request of the run
+  unanswered, as it must for the drain, and also the 36 cycles without an ORT change that the block
+  itself can leave between the answer to INIT's last store and RUN's first grant. A shorter limit
+  ends INIT or RUN with cause drain time-out on a working stop. Count from cycle 0 of the answer
+  that frees INIT's last entry: ``ort_busy`` changes in cycle 3 (cycles that the answer waits in the
+  response buffer move every cycle below alike). Let g be the cycle in which the checker's banks
+  grant the last INIT completion. The checker reports idle in cycle g + 4, its registered copy in
+  the controller completes INIT's advance condition in g + 5, and after the 8-cycle hold RUN begins
+  in g + 14. The agents see RUN in g + 16, and those with OP_COUNT above 0 fill their request slots.
+  The first slot is granted in g + 17 if its partition holds a request credit, and ``ort_busy``
+  shows the new entry in g + 19. So ``ort_busy`` stands unchanged from cycle 4 to cycle g + 18, for
+  g + 15 cycles. The store's own completion reaches the checker in cycle 4 and its bank grants it in
+  cycle 6 at the earliest, which gives 21 cycles. The gap is longest when the last completions of
+  all four partitions go to one bank. Each stream can then hold four of that bank's credits and a
+  fifth completion in its stage-1 register, the bank grants those 20 completions one per cycle, its
+  last grant is in cycle 21 at the latest, and the gap is 36 cycles. Cycles in which the stop
+  withholds the request credit at RUN's start add to the gap. If no agent has OP_COUNT above 0, RUN
+  takes no entry and leaves for DRAIN in cycle g + 27, and DRAIN_LIMIT must exceed g + 19, which is
+  40 cycles at the latest g. The default of 65,536 cycles is far above these bounds and above what a
+  slow but working stop leaves (one request credit in 51 cycles, or a 60-cycle latency).
 - On a time-out STUCK records the first busy ORT entry, the lowest global agent first and then the
   lowest tag, or reads 0 when no entry is busy, and START stays blocked until a core reset (second
   review's case 3). Each partition's
