@@ -179,8 +179,15 @@ def judge_bench(folder, expect):
     else:
         if code == 0 or passed or not failed or not errors:
             misses.append(f"expected to fail with errors, exit status {code}, {len(errors)} error lines")
-    for line in errors:
-        print(f"  {name}: {line}")
+    # A run that must fail shows what it caught as expected, without the simulator's ERROR
+    # word, so that a log of a passing check holds no line that reads as a failure.
+    if expect == "pass":
+        for line in errors:
+            print(f"  {name}: {line}")
+    else:
+        for line in errors:
+            message = re.sub(r"^ERROR:?\s*", "", line)
+            print(f"  {name}: caught as expected: {message}")
     return name, 1, misses
 
 
@@ -208,7 +215,8 @@ def main():
         if misses:
             failed.append(name)
 
-    title = {"scan": "SCAN SHIFT", "reset": "RESET SIM", "bench": f"BENCH ({arguments.expect} expected)"}[arguments.check]
+    names = " ".join(os.path.basename(os.path.normpath(level[0])) for level in arguments.level)
+    title = {"scan": "SCAN SHIFT", "reset": "RESET SIM", "bench": f"BENCH {names} ({arguments.expect} expected)"}[arguments.check]
     counted = {"scan": "chains", "reset": "control outputs", "bench": "runs"}[arguments.check]
     if failed:
         print(f"{title} FAIL levels {len(arguments.level)} {counted} {total} failed {' '.join(failed)}")
