@@ -114,32 +114,32 @@ check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 SIGNOFF_RECORD ?= --record
 SIGNOFF_BLOCKS := aex_checker aex_agent aex_checker_eco
 SIGNOFF_TOPS := aex_top aex_top_eco
+SIGNOFF_OWN_CHECKS := check-routed floorplan-cases flat-timing port-budgets-cover port-reference scan-shift \
+  reset-sim gate-checks gate-checks-cases trace-filter-bench eco-checks
+# Every step runs whatever an earlier one gave; the last lines name each level that the
+# sign-off command did not pass and each own check that failed, and make fails if any did.
 signoff: handoff pictures eco-pictures
-	@status=0; \
+	@failed=""; \
 	pids=""; for level in $(SIGNOFF_BLOCKS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  pids="$$pids $$level:$$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
 	for level in $(SIGNOFF_BLOCKS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
 	pids=""; for top in $(SIGNOFF_TOPS); do \
 	  signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$top.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  pids="$$pids $$top:$$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
 	for top in $(SIGNOFF_TOPS); do tail -n 3 $(BUILD)/signoff.$$top.log; done; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory floorplan-cases || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory port-budgets-cover || status=1; \
-	$(MAKE) --no-print-directory port-reference || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory gate-checks || status=1; \
-	$(MAKE) --no-print-directory gate-checks-cases || status=1; \
-	$(MAKE) --no-print-directory trace-filter-bench || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
+	levels="$$failed"; failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "SIGN-OFF SUMMARY"; \
+	echo "  sign-off command: $${levels:+not passed at$$levels}$${levels:-SIGNOFF PASS at every level}"; \
+	echo "  own checks: $${failed:+failed:$$failed}$${failed:-all $(words $(SIGNOFF_OWN_CHECKS)) passed}"; \
+	if [ -n "$$levels$$failed" ]; then exit 1; fi
 
 .PHONY: check-routed signoff
 

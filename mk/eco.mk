@@ -121,18 +121,15 @@ scan-shift-eco: $(ECO_WORK)/eco.done
 	$(MAKE) --no-print-directory scan-shift-aex_top scan-shift-aex_checker SIM_BUILD=$(BUILD)/scan_eco \
 	  SCAN_NETLIST_aex_top=$(ECO_WORK)/final/aex_top.v SCAN_NETLIST_aex_checker=$(CHECKER_ECO_FINAL)/aex_checker.v
 
+ECO_OWN_CHECKS := eco-changes eco-changes-cases check-routed-eco flat-timing-eco port-reference-eco scan-shift-eco \
+  equivalence-eco equivalence-checker-eco trace-lost-bench
 eco-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-changes || status=1; \
-	$(MAKE) --no-print-directory eco-changes-cases || status=1; \
-	$(MAKE) --no-print-directory check-routed-eco || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
-	$(MAKE) --no-print-directory port-reference-eco || status=1; \
-	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
-	$(MAKE) --no-print-directory equivalence-checker-eco || status=1; \
-	$(MAKE) --no-print-directory trace-lost-bench || status=1; \
-	exit $$status
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "ECO CHECKS PASS: all $(words $(ECO_OWN_CHECKS))"
 
 .PHONY: eco eco-changes eco-changes-cases check-routed-eco flat-timing-eco port-reference-eco scan-shift-eco eco-checks
 
