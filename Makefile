@@ -73,6 +73,18 @@ BUDGET_UNTIMED_aex_checker := $(foreach bit,$(shell seq 9 31),rb_wdata[$(bit)]) 
 BUDGET_REAL_aex_agent := cmp_valid cmp_data cmp_credit
 BUDGET_REAL_aex_checker := $(foreach stream,0 1 2 3,cmp$(stream)_valid cmp$(stream)_data cmp$(stream)_credit)
 
+# ROUTE BUDGET VIEWS
+# Detailed routing and the final stage read route budget views, the budget views but for the
+# agent's stream outputs, which take their early arc from their hold budget and keep their
+# real late arc. The routed repair then holds the agent's stream hold budget against the
+# checker's real inputs, while setup stays timed on the real arcs at both ends. The delay
+# that this adds goes in as the last repair, on routed wires, so that placement, the tree and
+# global routing stay as the budget views give them.
+ROUTE_BUDGET_VIEWS := $(BUILD)/aex_top/route_budget_views
+ROUTE_REAL_aex_agent := cmp_credit
+ROUTE_EARLY_aex_agent := cmp_valid cmp_data
+ROUTE_REAL_aex_checker := $(BUDGET_REAL_aex_checker)
+
 # The views and the insertion figure come from the partition's views stage, and the func
 # constraints from its mode constraints; named as targets, so that make looks for them only
 # once those stages have run.
@@ -80,21 +92,29 @@ $(foreach partition,$(PARTITIONS),$(eval $(call final,$(partition))/$(partition)
 $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval \
   $(call final,$(partition))/$(partition)_$(corner).lib $(call final,$(partition))/$(partition)_clock_$(corner).txt: $(BUILD)/$(partition)/views.done ;)))
 
+# $(call budget_view,PARTITION,CORNER,FOLDER,REAL,EARLY)
 define budget_view
-$(BUDGET_VIEWS)/$(1)_$(2).lib: $(call final,$(1))/$(1)_$(2).lib $(call final,$(1))/$(1)_clock_$(2).txt \
+$(3)/$(1)_$(2).lib: $(call final,$(1))/$(1)_$(2).lib $(call final,$(1))/$(1)_clock_$(2).txt \
   $(call final,$(1))/$(1)_func.sdc scripts/budget_views.py scripts/port_budgets.py
 	@mkdir -p $$(@D)
 	python3 scripts/budget_views.py --lib $(call final,$(1))/$(1)_$(2).lib --sdc $(call final,$(1))/$(1)_func.sdc \
 	  --clock $(call final,$(1))/$(1)_clock_$(2).txt --out $$@ $$(if $$(BUDGET_UNTIMED_$(1)),--untimed $$(BUDGET_UNTIMED_$(1))) \
-	  --real $$(BUDGET_REAL_$(1))
+	  --real $(4) $(if $(5),--early $(5))
 endef
-$(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_view,$(partition),$(corner)))))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_view,$(partition),$(corner),$(BUDGET_VIEWS),$(BUDGET_REAL_$(partition))))))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(eval \
+  $(call budget_view,$(partition),$(corner),$(ROUTE_BUDGET_VIEWS),$(ROUTE_REAL_$(partition)),$(ROUTE_EARLY_$(partition))))))
 aex_top_BUDGET_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(BUDGET_VIEWS)/$(partition)_$(corner).lib))
+aex_top_ROUTE_BUDGET_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(ROUTE_BUDGET_VIEWS)/$(partition)_$(corner).lib))
 aex_top_VIEWS += $(aex_top_BUDGET_VIEWS)
-$(foreach stage,floorplan place cts grt route final,$(BUILD)/aex_top/$(stage).done): \
+aex_top_ROUTE_VIEWS := $(aex_top_ROUTE_BUDGET_VIEWS)
+$(foreach stage,floorplan place cts grt,$(BUILD)/aex_top/$(stage).done): \
   private export PARTITION_BUDGET_VIEWS = $(abspath $(BUDGET_VIEWS))
+$(foreach stage,route final,$(BUILD)/aex_top/$(stage).done): \
+  private export PARTITION_BUDGET_VIEWS = $(abspath $(ROUTE_BUDGET_VIEWS))
 $(BUILD)/aex_top/floorplan.done: | $(aex_top_BUDGET_VIEWS)
 $(BUILD)/aex_top/place.stamp: $(aex_top_BUDGET_VIEWS)
+$(BUILD)/aex_top/route.stamp: $(aex_top_ROUTE_BUDGET_VIEWS)
 
 $(BUILD)/%/views.done: $(BUILD)/%/final.done constraints/%.sdc flow/common/write_views.tcl
 	grep -v '^set_driving_cell' constraints/$*.sdc > $(call final,$*)/$*_views.sdc
@@ -223,7 +243,7 @@ $(BUILD)/%/grt.done: $(BUILD)/%/grt.stamp
 
 # DETAILED ROUTE
 ROUTE_INPUTS = $(call results,$(1))/5_1_grt.odb flow/common/settings.mk tools/tools.mk tools/route_repair.tcl \
-  flow/$(1)/config.mk
+  flow/$(1)/config.mk $($(1)_ROUTE_VIEWS)
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/grt.done FORCE
 	$(call stamp,$(call ROUTE_INPUTS,$*))

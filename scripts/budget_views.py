@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from port_budgets import SDC_DELAY, SDC_PERIOD, SDC_UNCERTAINTY, read_budgets  # noqa: E402
 
-USAGE = "budget_views.py --lib IN.lib --sdc P_func.sdc --clock P_clock_CORNER.txt --out OUT.lib [--untimed PORT ...] [--real NAME ...] [--derate LATE EARLY]"
+USAGE = "budget_views.py --lib IN.lib --sdc P_func.sdc --clock P_clock_CORNER.txt --out OUT.lib [--untimed PORT ...] [--real NAME ...] [--early NAME ...] [--derate LATE EARLY]"
 
 SCAN = re.compile(r"(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])")
 CLOCK_LINE = re.compile(r"(\S+) mean_insertion_ps (-?\d+(?:\.\d+)?) sinks (\d+)")
@@ -193,7 +193,7 @@ def rewrite_table(text, table, value, edits, label):
         edits.append((row_start, row_end, NUMBER.sub(constant, text[row_start:row_end])))
 
 
-def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, real=()):
+def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, real=(), early_only=()):
     late_cycle, hold_uncertainty, insertion, late_derate, early_derate = figures
     edits = []
     values = {}
@@ -216,6 +216,11 @@ def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, re
     for base in real:
         if base not in bases:
             problems.append(f"{base} is named real but has no pin in the view")
+    for base in early_only:
+        if base not in bases:
+            problems.append(f"{base} is named early but has no pin in the view")
+        if base in real:
+            problems.append(f"{base} is named both real and early")
     for name, (pin, direction) in sorted(pins.items()):
         timings = pin.find("timing")
         if SCAN.fullmatch(name) or pin.attributes.get("clock") == "true" or direction not in ("input", "output"):
@@ -246,6 +251,9 @@ def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, re
             continue
         kinds = sorted(timing_type(timing) for timing in timings)
 
+        if direction == "input" and re.sub(r"\[\d+\]$", "", name) in early_only:
+            problems.append(f"input {name} is named early, which only an output can be")
+            continue
         if direction == "input":
             # Setup and hold at the pin, from its budget and the mean clock arrival
             setup = late_cycle - insertion - budget["max"]
@@ -280,7 +288,25 @@ def plan_edits(text, cell, budgets, directions, clock_name, figures, untimed, re
         if early > late:
             problems.append(f"output {name}: the budgets {budget['max']:g}/{budget['min']:g} leave an early time above the late")
             continue
-        for timing, value in ((plain[0], late), (conditional[0], early)):
+        arcs = ((plain[0], late), (conditional[0], early))
+        # An output named early keeps its real late arc and takes its early arc from its hold
+        # budget alone, so that the top holds its hold budget against the real receiver while
+        # setup stays timed on the real arcs at both ends. The budget's early time must stay
+        # below every value of the real late tables, or the timer would take it as the late one.
+        if re.sub(r"\[\d+\]$", "", name) in early_only:
+            real_late = [float(number) for table in plain[0].children if table.kind in DELAY_TABLES
+                         for entry in table.complex if entry[0] == "values"
+                         for _, row_start, row_end in entry[1] for number in NUMBER.findall(text[row_start:row_end])]
+            if not real_late:
+                problems.append(f"output {name} named early has no values in its late arc")
+                continue
+            if early > min(real_late):
+                problems.append(f"output {name}: the hold budget's early time {early:.2f} exceeds the real late arc's least value "
+                                f"{min(real_late):.2f}")
+                continue
+            arcs = ((conditional[0], early),)
+            late = None
+        for timing, value in arcs:
             tables = [table for table in timing.children if table.kind in DELAY_TABLES]
             if len(tables) != 2:
                 problems.append(f"output {name} has {len(tables)} delay tables in one arc, expected two")
@@ -317,6 +343,8 @@ def main():
                         help="budgeted ports that no path reaches inside the partition, kept without arcs (NAME[LOW:HIGH] for a range)")
     parser.add_argument("--real", nargs="+", default=[], metavar="NAME",
                         help="ports, by name without index, that keep their real arcs")
+    parser.add_argument("--early", nargs="+", default=[], metavar="NAME",
+                        help="outputs, by name without index, that keep their real late arc and take the early one from the hold budget")
     arguments = parser.parse_args()
 
     try:
@@ -341,7 +369,8 @@ def main():
         if len(cells) != 1:
             raise Problem(f"{arguments.lib}: expected one cell, found {len(cells)}")
         figures = (clock["period"] - clock["setup"], clock["hold"], insertion, derates["late"], derates["early"])
-        edits, values = plan_edits(original, cells[0], budgets, directions, clock_name, figures, untimed, set(arguments.real))
+        edits, values = plan_edits(original, cells[0], budgets, directions, clock_name, figures, untimed, set(arguments.real),
+                                   set(arguments.early))
     except (OSError, Problem) as error:
         sys.stderr.write(f"BUDGET VIEW FAIL\n{error}\n")
         return 1
@@ -352,7 +381,8 @@ def main():
               f"({clock_name} {insertion:g} ps, period {clock['period']:g} ps, uncertainty {clock['setup']:g}/"
               f"{clock['hold']:g} ps, output arcs divided by the cell derates {derates['late']:g}/{derates['early']:g}). {len(values)} ports carry budget arcs"
               f"{', and ' + ' '.join(arguments.untimed) + ' none' if arguments.untimed else ''}"
-              f"{'; ' + ' '.join(arguments.real) + ' keep their real arcs' if arguments.real else ''}. */\n")
+              f"{'; ' + ' '.join(arguments.real) + ' keep their real arcs' if arguments.real else ''}"
+              f"{'; ' + ' '.join(arguments.early) + ' keep their real late arc and take the early one from the hold budget' if arguments.early else ''}. */\n")
     text = banner + apply(original, edits)
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text(text)
