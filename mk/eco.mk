@@ -76,12 +76,20 @@ eco-changes-cases: $(ECO_WORK)/eco.done
 	head -c 200000 $(call final_def,aex_top) > $(ECO_CASES)/cut.def
 	cp $(ECO_WORK)/final/aex_top.def $(ECO_CASES)/pins.def
 	@for case in moved cut pins; do \
+	  case $$case in \
+	    moved) reason="of the cells changed" ;; \
+	    cut) reason="no complete COMPONENTS section" ;; \
+	    pins) reason="pins moved that the ECO does not move" ;; \
+	  esac; \
 	  if python3 scripts/eco_changes.py --level aex_top $(call final_def,aex_top) $(ECO_CASES)/$$case.def \
-	    --movable-pins 'trace_data*'; then \
+	    --movable-pins 'trace_data*' > $(ECO_CASES)/$$case.log 2>&1; then \
 	    echo "ECO CASES FAIL: the comparison passed the $$case DEF"; exit 1; \
 	  fi; \
+	  line=$$(grep -m 1 "^ECO CHANGES FAIL .*$$reason" $(ECO_CASES)/$$case.log) || { \
+	    tail -3 $(ECO_CASES)/$$case.log; echo "ECO CASES FAIL: the comparison failed the $$case DEF for another reason"; exit 1; }; \
+	  echo "  $$case DEF: caught as expected: $${line#ECO CHANGES FAIL }"; \
 	done
-	@echo "ECO CASES PASS: the comparison failed the moved, cut and pins DEFs"
+	@echo "ECO CASES PASS: the comparison failed the moved, cut and pins DEFs, each for its own reason"
 
 # VIEWS AND MODE CONSTRAINTS
 # The ECO revision's top as chip integration reads it, from its own constraints.
