@@ -55,7 +55,7 @@ aex_top,bench_completion_to_trace_cycles,12
 aex_top,bench_completion_update_cycle_bound,8
 aex_top,bench_cycles,6182
 aex_top,bench_hot_word_completions_per_cycle,1
-aex_top,cell_area_um2,3754.39
+aex_top,cell_area_um2,3796.18
 aex_top,core_area_um2,86164.3
 aex_top,die_area_um2,88016.5
 aex_top,excepted_endpoints,426
@@ -63,17 +63,17 @@ aex_top,exceptions,11
 aex_top,hold_slack_ns,0.011087
 aex_top,max_delays_ns,17.909
 aex_top,period_ns,0.909
-aex_top,power_mw,99.2012
+aex_top,power_mw,99.2544
 aex_top,setup_slack_ns,0.024194
 aex_top,synth_cells,8896
 aex_top,timed_endpoints,18553
-aex_top,wire_length_um,462086
+aex_top,wire_length_um,462315
 aex_top_eco,bench_atomics_per_cycle,3.064
 aex_top_eco,bench_completion_to_trace_cycles,12
 aex_top_eco,bench_completion_update_cycle_bound,8
 aex_top_eco,bench_cycles,6182
 aex_top_eco,bench_hot_word_completions_per_cycle,1
-aex_top_eco,cell_area_um2,3754.39
+aex_top_eco,cell_area_um2,3796.18
 aex_top_eco,core_area_um2,86164.3
 aex_top_eco,die_area_um2,88016.5
 aex_top_eco,excepted_endpoints,426
@@ -81,8 +81,8 @@ aex_top_eco,exceptions,11
 aex_top_eco,hold_slack_ns,0.011087
 aex_top_eco,max_delays_ns,17.909
 aex_top_eco,period_ns,0.909
-aex_top_eco,power_mw,99.1975
+aex_top_eco,power_mw,99.2507
 aex_top_eco,setup_slack_ns,0.024194
 aex_top_eco,synth_cells,8896
 aex_top_eco,timed_endpoints,18553
-aex_top_eco,wire_length_um,461766
+aex_top_eco,wire_length_um,461995
