@@ -2101,7 +2101,9 @@ the top's side.
 The completion streams and their credits keep their real arcs at both ends. Each crosses from one
 partition to the other, and each partition's budget assumes the other side as measured, so with
 both budgets the top is left less than the wire between them: the first top with budget views read
--39.9 ps at global route on agent 1's stream into the checker.
+-39.9 ps at global route on agent 1's stream into the checker. From release 1.7, detailed routing
+and the final stage time the agent's stream outputs from their hold budget at the early end (see
+`Release 1.7 stream hold`_).
 
 The budgets were derived once, by release 1.3's rule (worst effective outside at SS plus 25 ps,
 least at FF less 15 ps, one figure per group, the setup figure held where it would leave a port
@@ -2421,7 +2423,8 @@ Two causes leave the six groups short, each larger than the 25 ps margin.
 Every crossing of those groups passes flat timing and each partition's own check (table below),
 so flat timing bounds them, as it bounded release 1.3's eight. The next steps are a budget view for
 the streams that holds the top's share alone, and output loads in the partitions' constraints
-from the top's measured wires.
+from the top's measured wires. Release 1.7 takes the first for the agent's stream hold budget
+(see `Release 1.7 stream hold`_).
 
 .. list-table:: Each partition's own worst slack at the group's pins and the worst slack of the same crossings in flat timing, base / ECO (ps)
    :header-rows: 1
@@ -2521,6 +2524,73 @@ from the top's measured wires.
 No crossing needed a register stage in the top: with the top held to its budgets, every agent group
 keeps at least 51.6 ps of its own setup slack at the new figures, and the hub's latencies stay as
 release 1.3 states them.
+
+Release 1.7 stream hold
+-----------------------
+
+With real arcs at both ends of the completion streams, the top's repair held each stream crossing
+as flat timing times it and no further. On release 1.6's layouts every crossing passed flat timing,
+but the near streams, from A1 and A2 across the 4.32 um channels, fell short of the agent's stream
+hold budget: ``make port-budgets-cover`` read the least effective outside delay of the agent's
+stream outputs at FF as -20.1 ps against the budget of 0 (``u_agent2/cmp_data[161]``, both
+revisions). The agent's own sign-off times those outputs against an outside of at least 0 ps at
+FF, so the layout no longer kept the contract that the agent was signed off against.
+
+From release 1.7 the top's detailed routing and final stage read route budget views. They are the
+budget views with one change: the agent's stream outputs (``cmp_valid``, ``cmp_data``) take their
+early clock-to-output arc from their hold budget, I + Uh - B_min divided by the top's early cell
+derate as for every budgeted output, and keep their real late arc. The checker's stream inputs and
+both ends of the credits keep their real arcs. The routed repair then times each stream's hold from
+the agent's budgeted departure to the checker's real input check, with the flow's 10 ps hold
+margin, and adds the delay that the top's side lacks; setup stays timed on the real arcs at both
+ends. Placement, the tree and global routing read the budget views as before, so the layout up to
+global routing is the one the budget views give, and the stream delay goes in as the last repair,
+on routed wires. The generator fails if a budgeted early time would exceed the least value of the
+real late arc, which the timer would then take as the late departure.
+
+A trial that read the route budget views from the floorplan on moved the hub's placement and left
+the register bus 16.7 ps short of setup in the flow, so the stream delay is kept to the last
+repair (run record Release 1.7).
+
+On the release layouts (the release run of commit 7f12a80, both revisions, sign-off's extraction)
+every budget group covers its layout. The figures of the stream groups, against release 1.6:
+
+.. list-table:: The stream budgets against the release layouts of releases 1.6 and 1.7 (ps)
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Group and figure
+     - Budget
+     - Release 1.6
+     - Release 1.7
+   * - agent stream outputs, least effective outside at FF
+     - 0
+     - -20.1 (short)
+     - +2.1
+   * - agent stream outputs, worst effective outside at SS
+     - 665
+     - 623.8
+     - 623.8
+   * - checker near streams, worst effective outside at SS
+     - 233
+     - 217.4
+     - 226.1
+   * - checker near streams, least effective outside at FF
+     - 34
+     - 36.5
+     - 55.0
+   * - checker far streams, SS and FF
+     - 712 / 163
+     - 658.3, 175.5
+     - 658.2, 175.5
+
+The routed repair added 542 hold buffers, on the near streams in the channels on either side of the
+checker, and the top's netlist grew from 31,226 to 31,767 cells (cell area 3,754.4 to 3,796.2
+um^2). The flow's setup slack after the routed repair stayed at +1.2 ps, and sign-off's top setup
+and hold slack at +24.2 and +11.1 ps. The worst hold crossing in flat timing at FF moved from agent
+2's stream (22.0 ps) to a scan input of agent 0 (28.2 ps). Both stream groups cover their budgets by
+less than the derivation's margins, 2.1 ps at FF and 6.9 ps at SS: the repair works to the flow's
+10 ps hold margin against the checker's view, and the hierarchy on sign-off's extraction reads less.
 
 ECO readiness
 =============
