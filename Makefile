@@ -6,6 +6,8 @@ PARTITIONS := aex_checker aex_agent
 CPUS ?= 0-7
 THREADS ?= 8
 PIN := taskset -c $(CPUS)
+# The number of cores that CPUS names (a list such as 0-7 or 0,2,4-6).
+CPU_COUNT := $(shell echo '$(CPUS)' | tr ',' '\n' | awk -F- 'NF == 2 {n += $$2 - $$1 + 1} NF == 1 {n++} END {print n + 0}')
 
 .PHONY: all ci-flow equivalence FORCE
 .SECONDARY:

@@ -2,7 +2,8 @@
 # Model tests, the sign-off command's function and early groups, and the floorplan and
 # scan targets on placed levels. `make test` is what CI runs.
 
-SIGNOFF_JOBS ?= 4
+# The sign-off command runs one level at a time, pinned to CPUS with each of its cores.
+SIGNOFF_JOBS ?= $(CPU_COUNT)
 
 $(shell mkdir -p $(BUILD))
 CI_STEPS := test-model power-groups-cases signoff-function reset-sim gate-checks gate-checks-cases trace-filter-bench ci-flow equivalence placed-defs check-floorplan signoff-early
@@ -24,13 +25,11 @@ model:
 # coverage from RTL freeze on.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
-	@pids=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff_ci/$$level.function > $(BUILD)/signoff_ci.$$level.function.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	@status=0; for level in $(LEVELS); do \
+	  $(PIN) signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff_ci/$$level.function > $(BUILD)/signoff_ci.$$level.function.log 2>&1 || status=1; \
+	  cat $(BUILD)/signoff_ci.$$level.function.log; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do cat $(BUILD)/signoff_ci.$$level.function.log; done; \
 	exit $$status
 
 # PLACED DEF
@@ -91,9 +90,9 @@ $(BUILD)/ci/aex_top/netlist.v: $(aex_top_RTL) constraints/aex_top.sdc tools/synt
 
 signoff-early: placed-defs $(BUILD)/ci/aex_top/netlist.v
 	@status=0; \
-	signoff run signoff/aex_checker.toml --early $(call placed_def,aex_checker) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_checker.early || status=1; \
-	signoff run signoff/aex_agent.toml --early $(call placed_def,aex_agent) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_agent.early || status=1; \
-	signoff run signoff/aex_top.toml --early $(BUILD)/ci/aex_top/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
+	$(PIN) signoff run signoff/aex_checker.toml --early $(call placed_def,aex_checker) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_checker.early || status=1; \
+	$(PIN) signoff run signoff/aex_agent.toml --early $(call placed_def,aex_agent) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_agent.early || status=1; \
+	$(PIN) signoff run signoff/aex_top.toml --early $(BUILD)/ci/aex_top/netlist.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/aex_top.early || status=1; \
 	exit $$status
 
 # ROUTED LEVELS
@@ -108,37 +107,31 @@ check-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 
 # SIGN-OFF
 # Every level of both revisions from a clean checkout to GDS, then the sign-off command on
-# the partitions and the fixed checker side by side and on the base and ECO tops side by side
-# after them, whose levels checks read the partitions' verdicts, and the project's own checks
-# on both revisions. Runs outside CI; its failures are the next work.
+# each level in turn, the partitions and the fixed checker before the base and ECO tops, whose
+# levels checks read the partitions' verdicts, and the project's own checks on both revisions.
+# Runs outside CI; its failures are the next work.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_BLOCKS := aex_checker aex_agent aex_checker_eco
-SIGNOFF_TOPS := aex_top aex_top_eco
+SIGNOFF_LEVELS := aex_checker aex_agent aex_checker_eco aex_top aex_top_eco
 SIGNOFF_OWN_CHECKS := check-routed floorplan-cases flat-timing port-budgets-cover port-reference scan-shift \
   reset-sim gate-checks gate-checks-cases trace-filter-bench eco-checks
 # Every step runs whatever an earlier one gave; the last lines name each level that the
 # sign-off command did not pass and each own check that failed, and make fails if any did.
 signoff: handoff pictures eco-pictures
-	@failed=""; \
-	pids=""; for level in $(SIGNOFF_BLOCKS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 & \
-	  pids="$$pids $$level:$$!"; \
+	@levels=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$level.log 2>&1 \
+	    || levels="$$levels $$level"; \
+	  tail -n 3 $(BUILD)/signoff.$$level.log; \
 	done; \
-	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
-	for level in $(SIGNOFF_BLOCKS); do tail -n 3 $(BUILD)/signoff.$$level.log; done; \
-	pids=""; for top in $(SIGNOFF_TOPS); do \
-	  signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff.$$top.log 2>&1 & \
-	  pids="$$pids $$top:$$!"; \
-	done; \
-	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
-	for top in $(SIGNOFF_TOPS); do tail -n 3 $(BUILD)/signoff.$$top.log; done; \
-	levels="$$failed"; failed=""; \
+	failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "SIGN-OFF SUMMARY"; \
-	echo "  sign-off command: $${levels:+not passed at$$levels}$${levels:-SIGNOFF PASS at every level}"; \
-	echo "  own checks: $${failed:+failed:$$failed}$${failed:-all $(words $(SIGNOFF_OWN_CHECKS)) passed}"; \
+	if [ -n "$$levels" ]; then echo "  sign-off command: not passed at$$levels"; \
+	else echo "  sign-off command: SIGNOFF PASS at every level"; fi; \
+	if [ -n "$$failed" ]; then echo "  own checks: failed:$$failed"; \
+	else echo "  own checks: all $(words $(SIGNOFF_OWN_CHECKS)) passed"; fi; \
 	if [ -n "$$levels$$failed" ]; then exit 1; fi
 
 .PHONY: check-routed signoff
@@ -153,12 +146,10 @@ MUTANT_LEVELS := aex_agent aex_checker aex_top
 mutant-draws:
 	@mkdir -p $(MUTANT_DRAWS)
 	@for seed in $(MUTANT_SEEDS); do \
-	  pids=""; for level in $(MUTANT_LEVELS); do \
-	    signoff run signoff/$$level.toml --only mutants --seed $$seed -j $(SIGNOFF_JOBS) \
-	      --out $(MUTANT_DRAWS)/$$level.s$$seed > $(MUTANT_DRAWS)/$$level.s$$seed.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	  for level in $(MUTANT_LEVELS); do \
+	    $(PIN) signoff run signoff/$$level.toml --only mutants --seed $$seed -j $(SIGNOFF_JOBS) \
+	      --out $(MUTANT_DRAWS)/$$level.s$$seed > $(MUTANT_DRAWS)/$$level.s$$seed.log 2>&1; \
 	  done; \
-	  for pid in $$pids; do wait $$pid; done; \
 	done
 	@python3 scripts/mutant_draws.py --root $(MUTANT_DRAWS) --levels $(MUTANT_LEVELS) --seeds $(MUTANT_SEEDS) \
 	  --csv $(MUTANT_DRAWS)/draws.csv

@@ -1,7 +1,7 @@
 # FLAT TIMING
 FLAT ?= $(BUILD)/flat
 FLAT_BUILD ?= $(BUILD)
-FLAT_CPUS ?= 8-10
+FLAT_CPUS ?= $(CPUS)
 FLAT_THREADS ?= 3
 FLAT_SKEW_LIMIT ?= 100
 FLAT_MESH_BUDGET ?= 473
@@ -143,9 +143,9 @@ port-budgets:
 
 port-budgets-cover:
 	@status=0; \
-	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets FLAT_CPUS=$(CPUS) \
+	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets \
 	  > $(BUILD)/port_budgets.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets_eco FLAT_CPUS=$(CPUS) \
+	$(MAKE) --no-print-directory port-budgets PORT_BUDGET_COVER=--cover PORT_BUDGETS=$(BUILD)/port_budgets_eco \
 	  FLAT_TOP_FINAL=$(ECO_WORK)/final FLAT_CHECKER_FINAL=$(CHECKER_ECO_FINAL) \
 	  FLAT_SIGNOFF_TOP=$(BUILD)/signoff/aex_top_eco FLAT_SIGNOFF_CHECKER=$(BUILD)/signoff/aex_checker_eco \
 	  > $(BUILD)/port_budgets_eco.log 2>&1 || status=1; \
