@@ -150,6 +150,14 @@ Results
   2.81 ps on the ECO revision. The flat timing summaries differ only in their header (the commit
   and the dates of their inputs); sign-off's SPEF files differ only in their ``*DATE`` line.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 14bacc1 with an empty HOME, in the same cpuset and a memory group
+of 23 GB, from 01:54 to 02:15 UTC: 12 of 12 steps passed, exit status 0, at most 4.3 GB resident.
+``make signoff-function``, which now judges one level at a time, took 744 s (525 s with three levels
+side by side in the trial of 9541e08 on 14 cores).
+
 What was not checked
 --------------------
 
