@@ -74,8 +74,10 @@ cores and 23 GB before the change; each cause was read in the make includes at 9
 The change
 ----------
 
-- ``FLAT_CPUS`` is ``CPUS`` unless set, so every step of the run, the flow, pictures, simulations,
-  sign-off command and timing sessions alike, keeps to the cores of ``CPUS``.
+- ``FLAT_CPUS`` is ``CPUS`` unless set, and the sign-off command runs under ``taskset -c $(CPUS)``,
+  so no step of the run is pinned to cores outside ``CPUS``: the flow, pictures, simulations,
+  sign-off command and timing sessions are pinned to them, and the remaining one-thread scripts
+  are left to the scheduler.
 - The sign-off command judges one level at a time, in the order aex_checker, aex_agent,
   aex_checker_eco, aex_top, aex_top_eco, pinned to ``CPUS`` with ``SIGNOFF_JOBS`` jobs, by default
   the number of cores in ``CPUS`` (8). ``make signoff-function``, ``make signoff-early`` and ``make
