@@ -160,12 +160,38 @@ of 23 GB, from 01:54 to 02:15 UTC: 12 of 12 steps passed, exit status 0, at most
 ``make signoff-function``, which now judges one level at a time, took 744 s (525 s with three levels
 side by side in the trial of 9541e08 on 14 cores).
 
+Mutant draws
+------------
+
+``make mutant-draws CPUS=8-14`` in a checkout of commit c110897 (the make includes of 14bacc1)
+ran on a second machine of the same kind on 2026-12-27, from 02:44 to 03:41 UTC, in a cpuset of
+cores 8 to 14 and a memory group of 20 GB, beside a repeat of the release run on cores 0
+to 7. It ran the sign-off command's mutants check at seeds 1 to 4 on aex_agent, aex_checker and
+aex_top, one level at a time with 7 jobs, in 56 min, with at most 4.1 GB resident. Every draw
+passes its bars, and the survivors are the 40 that the testbench description lists under Draws
+at seeds 1 to 4, by level, seed and number, as at commit c0bf542:
+
+.. code-block:: text
+
+   aex_agent seed 1: PASS all 29/30 (1 others proved equivalent); control 18/20 (0 others proved equivalent); 3 survivors
+   aex_agent seed 2: PASS all 28/30 (0 others proved equivalent); control 19/20 (0 others proved equivalent); 3 survivors
+   aex_agent seed 3: PASS all 29/30 (0 others proved equivalent, 1 set aside); control 20/20 (0 others proved equivalent); 1 survivors
+   aex_agent seed 4: PASS all 27/30 (2 others proved equivalent, 1 set aside); control 18/20 (0 others proved equivalent); 5 survivors
+   aex_checker seed 1: PASS all 28/30 (0 others proved equivalent); control 18/20 (1 others proved equivalent); 4 survivors
+   aex_checker seed 2: PASS all 26/30 (1 others proved equivalent, 2 set aside); control 19/20 (3 others proved equivalent); 5 survivors
+   aex_checker seed 3: PASS all 30/30 (0 others proved equivalent); control 20/20 (4 others proved equivalent); 0 survivors
+   aex_checker seed 4: PASS all 26/30 (1 others proved equivalent, 2 set aside); control 17/20 (1 others proved equivalent); 7 survivors
+   aex_top seed 1: PASS all 30/30 (0 others proved equivalent); control 17/20 (1 others proved equivalent); 3 survivors
+   aex_top seed 2: PASS all 30/30 (1 others proved equivalent); control 18/20 (1 others proved equivalent); 2 survivors
+   aex_top seed 3: PASS all 29/30 (2 others proved equivalent, 1 set aside); control 17/20 (2 others proved equivalent); 4 survivors
+   aex_top seed 4: PASS all 27/30 (1 others proved equivalent); control 20/20 (0 others proved equivalent, 1 set aside); 3 survivors
+   MUTANT DRAWS READ: 12 draws
+
 What was not checked
 --------------------
 
 - The run was not made on a machine of 8 cores: a cpuset of cores 0 to 7 and a memory group of
   23 GB stood in for one. The memory group counts the page cache, so a machine of 23 GB with its own
   system running holds somewhat less for the run.
-- ``make mutant-draws`` was not run after it was changed to run one level at a time.
 - The make include changes have no test of their own; the requirements keep tests of the build
   scripts out of scope.
