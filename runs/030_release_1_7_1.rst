@@ -160,12 +160,79 @@ of 23 GB, from 01:54 to 02:15 UTC: 12 of 12 steps passed, exit status 0, at most
 ``make signoff-function``, which now judges one level at a time, took 744 s (525 s with three levels
 side by side in the trial of 9541e08 on 14 cores).
 
+Repeat on a second machine
+--------------------------
+
+The machine of the run above was replaced by another of the same kind (15 cores, 47 GB), which
+started with no build folder. ``make signoff`` ran there from a clean clone of commit c110897,
+whose make includes are those of 14bacc1 (the commits after it change documents alone), with an
+empty build folder and the same defaults, in a cpuset of cores 0 to 7 and a memory group of 23 GB,
+from 2026-12-27 02:44 to 05:37 UTC (runs 031A to 031E). make ended with exit status 0 and the same
+lines as above, ending with:
+
+.. code-block:: text
+
+   SIGNOFF PASS aex_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aex_agent: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aex_checker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aex_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS aex_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   ...
+   ECO CHECKS PASS: all 9
+   SIGN-OFF SUMMARY
+     sign-off command: SIGNOFF PASS at every level
+     own checks: all 11 passed
+
+.. list-table:: Repeat of release 1.7.1, cores 0 to 7, limit 23 GB, resident memory sampled every 10 s
+   :header-rows: 1
+
+   * - Part
+     - From, to (UTC)
+     - Time
+     - Most resident
+   * - Layouts of both revisions, views, pictures
+     - 02:44, 02:57
+     - 13 min
+     - 2.8 GB
+   * - Sign-off command, aex_checker
+     - 02:57, 03:16
+     - 19 min
+     - 14.9 GB
+   * - Sign-off command, aex_agent
+     - 03:16, 03:32
+     - 16 min
+     - 11.3 GB
+   * - Sign-off command, aex_checker_eco
+     - 03:32, 03:51
+     - 19 min
+     - 15.3 GB
+   * - Sign-off command, aex_top
+     - 03:51, 04:40
+     - 49 min
+     - 13.6 GB
+   * - Sign-off command, aex_top_eco
+     - 04:40, 05:26
+     - 46 min
+     - 14.5 GB
+   * - Own checks of both revisions
+     - 05:26, 05:37
+     - 12 min
+     - 4.1 GB
+
+The group's usage, page cache included, reached 22.8 GB at most and never its limit; no process
+was ended for memory. The sign-off command wrote the same figures to ``runs/signoff.csv``, the five
+layout pictures were redrawn byte-identical, and the port budget and port reference figures are
+those above (+2.1 ps on the agent's stream outputs at FF, 226.1 ps of 233 ps on the checker's near
+streams at SS, 7.86 ps and 2.81 ps at FF). The final DEFs were not compared with the first run's,
+whose build folder went with its machine. The mutant draws below shared the machine on cores 8 to
+14 from 02:44 to 03:41.
+
 Mutant draws
 ------------
 
 ``make mutant-draws CPUS=8-14`` in a checkout of commit c110897 (the make includes of 14bacc1)
 ran on a second machine of the same kind on 2026-12-27, from 02:44 to 03:41 UTC, in a cpuset of
-cores 8 to 14 and a memory group of 20 GB, beside a repeat of the release run on cores 0
+cores 8 to 14 and a memory group of 20 GB, beside the repeat of the release run on cores 0
 to 7. It ran the sign-off command's mutants check at seeds 1 to 4 on aex_agent, aex_checker and
 aex_top, one level at a time with 7 jobs, in 56 min, with at most 4.1 GB resident. Every draw
 passes its bars, and the survivors are the 40 that the testbench description lists under Draws
@@ -190,7 +257,7 @@ at seeds 1 to 4, by level, seed and number, as at commit c0bf542:
 What was not checked
 --------------------
 
-- The run was not made on a machine of 8 cores: a cpuset of cores 0 to 7 and a memory group of
+- Neither run was made on a machine of 8 cores: a cpuset of cores 0 to 7 and a memory group of
   23 GB stood in for one. The memory group counts the page cache, so a machine of 23 GB with its own
   system running holds somewhat less for the run.
 - The make include changes have no test of their own; the requirements keep tests of the build

@@ -139,3 +139,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count
 030C,2026-12-26,14bacc1,aex_checker_eco,release 1.7.1 (SIGNOFF PASS); TRACE_LOST metal fix as 029C,16.5,0.0,12.1,52,0,8151.6,49.4,,
 030D,2026-12-27,14bacc1,aex_top,release 1.7.1 on 8 cores and 23 GB (SIGNOFF PASS); layout as 029D; hierarchy power 99.25 mW,24.2,0.0,11.1,0,0,3796.2,85.8,routed u_register_master.rb_ack_q[1],u_trace_filter.trace_data_q[67] / u_trace_filter.trace_data_q[66]
 030E,2026-12-27,14bacc1,aex_top_eco,release 1.7.1 (SIGNOFF PASS); ECO script as 029E; mesh at 473 ps,24.2,0.0,11.1,0,0,3796.2,85.8,ECO script u_link2.req_data_port_q[80],u_trace_filter.event_data_q[163] / u_trace_filter.trace_data_q[56]
+031A,2026-12-27,c110897,aex_agent,release 1.7.1 repeated on a second machine in 8 cores and 23 GB (SIGNOFF PASS); figures and pictures as 030A,27.4,0.0,10.7,0,0,5269.5,53.8,,
+031B,2026-12-27,c110897,aex_checker,release 1.7.1 repeated on a second machine in 8 cores and 23 GB (SIGNOFF PASS); figures and pictures as 030B,16.5,0.0,12.1,52,0,8151.6,49.4,,
+031C,2026-12-27,c110897,aex_checker_eco,release 1.7.1 repeated on a second machine in 8 cores and 23 GB (SIGNOFF PASS); figures and pictures as 030C,16.5,0.0,12.1,52,0,8151.6,49.4,,
+031D,2026-12-27,c110897,aex_top,release 1.7.1 repeated on a second machine in 8 cores and 23 GB (SIGNOFF PASS); figures and pictures as 030D,24.2,0.0,11.1,0,0,3796.2,85.8,routed u_register_master.rb_ack_q[1],u_trace_filter.trace_data_q[67] / u_trace_filter.trace_data_q[66]
+031E,2026-12-27,c110897,aex_top_eco,release 1.7.1 repeated on a second machine in 8 cores and 23 GB (SIGNOFF PASS); figures and pictures as 030E,24.2,0.0,11.1,0,0,3796.2,85.8,ECO script u_link2.req_data_port_q[80],u_trace_filter.event_data_q[163] / u_trace_filter.trace_data_q[56]
