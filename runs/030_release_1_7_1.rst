@@ -254,6 +254,18 @@ at seeds 1 to 4, by level, seed and number, as at commit c0bf542:
    aex_top seed 4: PASS all 27/30 (1 others proved equivalent); control 20/20 (0 others proved equivalent, 1 set aside); 3 survivors
    MUTANT DRAWS READ: 12 draws
 
+The port reference row
+----------------------
+
+The pending ``port_reference`` row, whose reason starts with ``tool:``, was tried again on the
+second machine: a session of the layout tool at the version that ``tools/README.rst`` lists still
+has none of OpenSTA's inner commands (``::sta::set_input_delay_cmd`` is missing), so the sign-off
+helper's procedures there still take the path for such tools and hold both corners in one session.
+The row stays, and ``make port-reference`` passed in the repeat run with the gaps above. The
+partition timing views were read again against the sign-off command's notes on closing: each
+corner's view is written in a session of its own, from constraints without ``set_driving_cell``,
+as before.
+
 What was not checked
 --------------------
 
