@@ -159,7 +159,7 @@ CI
 of 23 GB, from 01:54 to 02:15 UTC: 12 of 12 steps passed, exit status 0, at most 4.3 GB resident.
 ``make signoff-function``, which now judges one level at a time, took 744 s (525 s with three levels
 side by side in the trial of 9541e08 on 14 cores). On the second machine the same trial of commit
-507d6e9 (documents alone changed since 14bacc1), from 05:53 to 06:13 UTC, passed 12 of 12 steps
+507d6e9 (documents alone changed since 14bacc1), from 05:49 to 06:09 UTC, passed 12 of 12 steps
 with exit status 0 in 20 min, at most 4.6 GB resident; ``make signoff-function`` took 710 s.
 
 Repeat on a second machine
