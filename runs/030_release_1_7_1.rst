@@ -262,8 +262,8 @@ The port reference row
 The pending ``port_reference`` row, whose reason starts with ``tool:``, was tried again on the
 second machine: a session of the layout tool at the version that ``tools/README.rst`` lists still
 has none of OpenSTA's inner commands (``::sta::set_input_delay_cmd`` is missing), so the sign-off
-helper's procedures there still take the path for such tools and hold both corners in one session.
-The row stays, and ``make port-reference`` passed in the repeat run with the gaps above. The
+command's constraint procedures there still take the path for such tools and hold both corners
+in one session. The row stays, and ``make port-reference`` passed in the repeat run with the gaps above. The
 partition timing views were read again against the sign-off command's notes on closing: each
 corner's view is written in a session of its own, from constraints without ``set_driving_cell``,
 as before.
